@@ -1,0 +1,54 @@
+# ============================================================================
+# mdc_slice.toml : sign-off configuration of the cache slice
+# ============================================================================
+
+include = "signoff/mdc_slice.limits.toml"
+design  = "designs/mdc_slice.json"
+
+[files]
+synth = "build/mdc_slice/results/asap7/mdc_slice/base/1_2_yosys.v"
+odb   = "build/mdc_slice/results/asap7/mdc_slice/base/6_final.odb"
+gds   = "build/mdc_slice/results/asap7/mdc_slice/base/6_final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["flow/mdc_slice/constraints/mdc_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/mdc_slice/constraints/mdc_slice_shift.sdc"]
+
+# ---------------------------------------------------------------- port budgets
+# One set for all four placements: the top takes 60% of the period outside
+# every port in functional mode.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.667]
+output_ns = [0.0, 0.667]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+ports  = ["scan_in*", "scan_out*"]
+hold   = { scan_en = 0 }
+stage  = "layout"
+reason = "flip-flops become scan flip-flops at the floorplan and are stitched after global placement"
