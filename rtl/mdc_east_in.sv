@@ -1,0 +1,178 @@
+// ============================================================================
+// mdc_east_in.sv : east response input registers, queues and credits
+// ============================================================================
+
+module mdc_east_in
+  import mdc_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    test_mode,
+
+  // east response channels
+  input  logic                    east_rsp_valid,
+  input  logic [RSP_HDR_BITS-1:0] east_rsp_hdr,
+  output logic                    east_rsp_crd,
+  input  logic                    east_rdata_valid,
+  input  logic [BEAT_BITS-1:0]    east_rdata_data,
+  output logic                    east_rdata_crd,
+
+  // heads toward the response path
+  output logic                    header_valid,
+  output logic [19:0]             header,
+  input  logic                    header_take,
+  output logic                    beat_valid,
+  output logic [BEAT_BITS-1:0]    beat_data,
+  input  logic                    beat_take
+);
+
+  localparam int HEADER_DEPTH = 8;
+  localparam int HEADER_BITS  = 20;
+  localparam int BEAT_DEPTH   = 16;
+
+  // ---------------------------------------------------------------- input registers
+  logic                    input_header_valid;
+  logic [HEADER_BITS-1:0]  input_header;
+  logic                    input_beat_valid;
+  logic [BEAT_BITS-1:0]    input_beat;
+  logic                    input_beat_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_header_valid <= 1'b0;
+      input_beat_valid   <= 1'b0;
+    end else begin
+      input_header_valid <= east_rsp_valid;
+      input_beat_valid   <= east_rdata_valid;
+    end
+  end
+
+  // Status, tag and opcode only
+  always_ff @(posedge clk) begin
+    input_header <= {east_rsp_hdr[21:20], east_rsp_hdr[19:4], east_rsp_hdr[1:0]};
+  end
+
+  mdc_clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (east_rdata_valid),
+    .test_mode (test_mode),
+    .gated_clk (input_beat_clk)
+  );
+
+  always_ff @(posedge input_beat_clk) begin
+    input_beat <= east_rdata_data;
+  end
+
+  // ---------------------------------------------------------------- header queue
+  // Entry 0 is always the oldest, so the table index of the next header comes
+  // straight from a register. With the queue empty the input register feeds
+  // the response path directly.
+  logic [HEADER_DEPTH-1:0][HEADER_BITS-1:0]  header_queue;
+  logic [3:0]                                header_count;
+  logic [3:0]                                count_taken;
+  logic [3:0]                                count_kept;
+  logic                                      header_empty;
+  logic                                      header_push;
+  logic                                      header_pop;
+  logic [3:0]                                header_slot;
+
+  assign header_valid = !header_empty || input_header_valid;
+  assign header       = header_empty ? input_header : header_queue[0];
+  assign header_pop   = header_take && !header_empty;
+  assign header_push  = input_header_valid && !(header_take && header_empty);
+  assign header_slot  = header_count - 4'(header_pop);
+
+  // Count and empty flag for both outcomes of header_take, which is late
+  assign count_taken = header_count + 4'(input_header_valid && !header_empty) - 4'(!header_empty);
+  assign count_kept  = header_count + 4'(input_header_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_count <= '0;
+      header_empty <= 1'b1;
+    end else begin
+      header_count <= header_take ? count_taken : count_kept;
+      header_empty <= header_take ? count_taken == '0 : count_kept == '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < HEADER_DEPTH; i++) begin
+      if (header_push && header_slot == 4'(i)) begin
+        header_queue[i] <= input_header;
+      end else if (header_pop && i < HEADER_DEPTH - 1) begin
+        header_queue[i] <= header_queue[i+1];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- beat queue
+  logic [BEAT_DEPTH-1:0][BEAT_BITS-1:0] beat_queue;
+  logic [4:0]                           beat_head;
+  logic [4:0]                           beat_tail;
+
+  assign beat_valid = beat_head != beat_tail;
+  assign beat_data  = beat_queue[beat_head[3:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_head <= '0;
+      beat_tail <= '0;
+    end else begin
+      beat_head <= beat_head + 5'(beat_take);
+      beat_tail <= beat_tail + 5'(input_beat_valid);
+    end
+  end
+
+  for (genvar e = 0; e < BEAT_DEPTH; e++) begin : g_beat
+    logic                 gated_clk;
+    logic [BEAT_BITS-1:0] data;
+
+    mdc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (input_beat_valid && beat_tail[3:0] == 4'(e)),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      data <= input_beat;
+    end
+
+    assign beat_queue[e] = data;
+  end
+
+  // ---------------------------------------------------------------- credit return
+  // Initial credits start CREDIT_DELAY cycles after reset, one a cycle, and
+  // every freed entry adds one.
+  logic [4:0] delay;
+  logic       started;
+  logic [4:0] header_owed;
+  logic [4:0] beat_owed;
+
+  logic [4:0] header_returned;
+  logic [4:0] beat_returned;
+
+  assign started         = delay >= 5'(CREDIT_DELAY - 1);
+  assign header_returned = header_owed - 5'(started && header_owed != '0);
+  assign beat_returned   = beat_owed - 5'(started && beat_owed != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delay          <= '0;
+      header_owed    <= 5'(HEADER_DEPTH);
+      beat_owed      <= 5'(BEAT_DEPTH);
+      east_rsp_crd   <= 1'b0;
+      east_rdata_crd <= 1'b0;
+    end else begin
+      if (!started) begin
+        delay <= delay + 5'd1;
+      end
+      east_rsp_crd   <= started && header_owed != '0;
+      east_rdata_crd <= started && beat_owed != '0;
+      header_owed    <= header_take ? header_returned + 5'd1 : header_returned;
+      beat_owed      <= beat_take ? beat_returned + 5'd1 : beat_returned;
+    end
+  end
+
+endmodule

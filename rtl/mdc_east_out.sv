@@ -1,0 +1,245 @@
+// ============================================================================
+// mdc_east_out.sv : east request register and write-data lane
+// ============================================================================
+
+module mdc_east_out
+  import mdc_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              test_mode,
+
+  // header from the arbiter
+  input  logic                              send_valid,
+  input  logic                              send_write,
+  input  logic [ADDR_BITS-1:0]              send_addr,
+  input  logic [ORT_BITS-1:0]               send_index,
+  output logic                              east_req_valid,
+  output logic [REQ_HDR_BITS-1:0]           east_req_hdr,
+
+  // write-data order
+  input  logic                              order_push,
+  input  logic                              order_west,
+  input  logic [1:0]                        order_slice,
+  input  logic                              order_discard,
+  output logic                              order_ready,
+
+  // beat sources
+  input  logic                              west_arrival,
+  input  logic                              wdq_valid,
+  input  logic [BEAT_BITS-1:0]              wdq_data,
+  output logic                              wdq_pop,
+  input  logic [SLICES-1:0]                 wb_valid,
+  input  logic [SLICES-1:0][BEAT_BITS-1:0]  wb_data,
+  output logic [SLICES-1:0]                 wb_pull,
+
+  // east write data
+  output logic                              east_wdata_valid,
+  output logic [BEAT_BITS-1:0]              east_wdata_data
+);
+
+  // ---------------------------------------------------------------- east request
+  logic header_clk;
+
+  mdc_clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    (send_valid),
+    .test_mode (test_mode),
+    .gated_clk (header_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      east_req_valid <= 1'b0;
+    end else begin
+      east_req_valid <= send_valid;
+    end
+  end
+
+  always_ff @(posedge header_clk) begin
+    east_req_hdr <= {28'b0, send_addr, 9'b0, send_index, 2'b00, META_NOOP,
+                     send_write ? OP_MEM_WR : OP_MEM_RD};
+  end
+
+  // ---------------------------------------------------------------- order queue
+  // Each entry stands for the two beats of one east write header, taken from
+  // the west queue (west) or from a slice, or taken and dropped (discard).
+  localparam int DEPTH        = 8;
+  localparam int POINTER_BITS = 4;
+
+  logic [DEPTH-1:0][2:0]   source;
+  logic [DEPTH-1:0]        discard;
+  logic [POINTER_BITS-1:0] head;
+  logic [POINTER_BITS-1:0] tail;
+  logic [POINTER_BITS-1:0] head_next;
+  logic [POINTER_BITS-1:0] tail_next;
+  logic [POINTER_BITS-1:0] occupancy;
+  logic [POINTER_BITS-1:0] occupancy_next;
+  logic [2:0]              first;
+  logic [2:0]              second;
+  logic                    first_discard;
+  logic                    complete;
+
+  assign head_next      = head + POINTER_BITS'(complete);
+  assign tail_next      = tail + POINTER_BITS'(order_push);
+  assign occupancy      = tail - head;
+  assign occupancy_next = tail_next - head_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head        <= '0;
+      tail        <= '0;
+      order_ready <= 1'b0;
+    end else begin
+      head        <= head_next;
+      tail        <= tail_next;
+      order_ready <= occupancy_next != POINTER_BITS'(DEPTH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_push) begin
+      source[tail[2:0]]  <= {order_west, order_slice};
+      discard[tail[2:0]] <= order_discard;
+    end
+  end
+
+  assign first         = source[head[2:0]];
+  assign second        = source[3'(head[2:0] + 3'd1)];
+  assign first_discard = discard[head[2:0]];
+
+  // ---------------------------------------------------------------- beat capture
+  // A pull is a registered ready. A beat moves in every cycle in which its
+  // source shows valid and the pull is set.
+  logic                             west_taken;
+  logic [BEAT_BITS-1:0]             west_beat;
+  logic [SLICES-1:0]                slice_taken;
+  logic [SLICES-1:0][BEAT_BITS-1:0] slice_beat;
+  logic                             west_clk;
+  logic                             captured;
+  logic [BEAT_BITS-1:0]             captured_beat;
+
+  mdc_clock_gate u_west_gate (
+    .clk       (clk),
+    .enable    (wdq_valid && wdq_pop),
+    .test_mode (test_mode),
+    .gated_clk (west_clk)
+  );
+
+  always_ff @(posedge west_clk) begin
+    west_beat <= wdq_data;
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice_beat
+    logic                 slice_clk;
+    logic [BEAT_BITS-1:0] data;
+
+    mdc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (wb_valid[s] && wb_pull[s]),
+      .test_mode (test_mode),
+      .gated_clk (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      data <= wb_data[s];
+    end
+
+    assign slice_beat[s] = data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_taken  <= 1'b0;
+      slice_taken <= '0;
+    end else begin
+      west_taken  <= wdq_valid && wdq_pop;
+      slice_taken <= wb_valid & wb_pull;
+    end
+  end
+
+  assign captured = west_taken || slice_taken != '0;
+
+  always_comb begin
+    captured_beat = west_taken ? west_beat : '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (slice_taken[s]) begin
+        captured_beat = captured_beat | slice_beat[s];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- beat output
+  logic beat_done;
+  logic send_beat;
+  logic data_clk;
+
+  assign complete  = captured && beat_done;
+  assign send_beat = captured && !first_discard;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_done        <= 1'b0;
+      east_wdata_valid <= 1'b0;
+    end else begin
+      beat_done        <= beat_done ^ captured;
+      east_wdata_valid <= send_beat;
+    end
+  end
+
+  mdc_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (send_beat),
+    .test_mode (test_mode),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    east_wdata_data <= captured_beat;
+  end
+
+  // ---------------------------------------------------------------- pull sequencing
+  // A pull never changes source while another is in flight, because a miss
+  // on the first source would let the second overtake it. A slice shows a
+  // pulled beat for one more cycle, so its pulls are a cycle apart.
+  logic       pull_active;
+  logic       pull_west;
+  logic       far;
+  logic       target_west;
+  logic [1:0] target_slice;
+  logic       target_present;
+  logic       pull_next;
+  logic [4:0] west_stored;
+
+  assign pull_active    = wdq_pop || wb_pull != '0;
+  assign pull_west      = wdq_pop;
+  assign far            = 2'(beat_done) + 2'(captured) + 2'(pull_active) >= 2'd2;
+  assign target_west    = far ? second[2] : first[2];
+  assign target_slice   = far ? second[1:0] : first[1:0];
+  assign target_present = far ? occupancy >= POINTER_BITS'(2) : occupancy != '0;
+  assign pull_next      = target_present && (!pull_active || (pull_west && target_west)) &&
+                          (!target_west || west_stored != '0);
+
+  // West beats are counted late from the port and a pull spends one, so
+  // wdq_pop is never set while the west queue is empty.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_stored <= '0;
+    end else begin
+      west_stored <= west_stored + 5'(west_arrival) - 5'(pull_next && target_west);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wdq_pop <= 1'b0;
+      wb_pull <= '0;
+    end else begin
+      wdq_pop <= pull_next && target_west;
+      for (int s = 0; s < SLICES; s++) begin
+        wb_pull[s] <= pull_next && !target_west && target_slice == 2'(s);
+      end
+    end
+  end
+
+endmodule
