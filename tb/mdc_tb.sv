@@ -1,0 +1,1293 @@
+// ============================================================================
+// mdc_tb.sv : self-checking testbench of mdc_top
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module mdc_tb;
+
+  import mdc_reference_pkg::*;
+  import mdc_tb_pkg::*;
+
+  localparam logic [63:0] META_BASE_VALUE = 64'h0002_0000_0000_0000;
+  localparam logic [63:0] META_BASE_OTHER = 64'h0000_C000_0000_0000;
+  localparam int          LONG_WAIT       = 40000;
+
+  // ---------------------------------------------------------------- clocks
+  logic clk          = 1'b0;
+  logic sensor_clk   = 1'b0;
+  logic rst_n        = 1'b0;
+  logic sensor_rst_n = 1'b0;
+  logic host_rst_n   = 1'b0;
+  logic dram_rst_n   = 1'b0;
+  logic test_mode    = 1'b0;
+
+  initial begin
+    real value;
+    if ($value$plusargs("period_ns=%f", value)) begin
+      period_ns = value;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #3.7;
+    forever begin
+      #5.0;
+      sensor_clk = ~sensor_clk;
+    end
+  end
+
+  // ---------------------------------------------------------------- link wires
+  logic         host_req_valid;
+  logic [95:0]  host_req_hdr;
+  logic         host_wdata_valid;
+  logic [255:0] host_wdata_data;
+  logic         dram_rsp_valid;
+  logic [31:0]  dram_rsp_hdr;
+  logic         dram_rdata_valid;
+  logic [255:0] dram_rdata_data;
+
+  logic         west_req_valid;
+  logic [95:0]  west_req_hdr;
+  logic         west_req_crd;
+  logic         west_wdata_valid;
+  logic [255:0] west_wdata_data;
+  logic         west_wdata_crd;
+  logic         west_rsp_valid;
+  logic [31:0]  west_rsp_hdr;
+  logic         west_rsp_crd;
+  logic         west_rdata_valid;
+  logic [255:0] west_rdata_data;
+  logic         west_rdata_crd;
+  logic         east_req_valid;
+  logic [95:0]  east_req_hdr;
+  logic         east_req_crd;
+  logic         east_wdata_valid;
+  logic [255:0] east_wdata_data;
+  logic         east_wdata_crd;
+  logic         east_rsp_valid;
+  logic [31:0]  east_rsp_hdr;
+  logic         east_rsp_crd;
+  logic         east_rdata_valid;
+  logic [255:0] east_rdata_data;
+  logic         east_rdata_crd;
+  logic [20:0]  scan_out;
+
+  // Inputs carry random transfers while the block is held in reset, which
+  // it must ignore.
+  logic         junk       = 1'b0;
+  logic [3:0]   junk_valid = '0;
+  logic [255:0] junk_data  = '0;
+
+  assign west_req_valid   = junk ? junk_valid[0]    : host_req_valid;
+  assign west_req_hdr     = junk ? junk_data[95:0]  : host_req_hdr;
+  assign west_wdata_valid = junk ? junk_valid[1]    : host_wdata_valid;
+  assign west_wdata_data  = junk ? junk_data        : host_wdata_data;
+  assign east_rsp_valid   = junk ? junk_valid[2]    : dram_rsp_valid;
+  assign east_rsp_hdr     = junk ? junk_data[31:0]  : dram_rsp_hdr;
+  assign east_rdata_valid = junk ? junk_valid[3]    : dram_rdata_valid;
+  assign east_rdata_data  = junk ? ~junk_data       : dram_rdata_data;
+
+  // ---------------------------------------------------------------- block
+  mdc_top dut (
+    .clk              (clk),
+    .sensor_clk       (sensor_clk),
+    .rst_n            (rst_n),
+    .sensor_rst_n     (sensor_rst_n),
+    .scan_en          (1'b0),
+    .test_mode        (test_mode),
+    .scan_in          (21'd0),
+    .scan_out         (scan_out),
+    .west_req_valid   (west_req_valid),
+    .west_req_hdr     (west_req_hdr),
+    .west_req_crd     (west_req_crd),
+    .west_wdata_valid (west_wdata_valid),
+    .west_wdata_data  (west_wdata_data),
+    .west_wdata_crd   (west_wdata_crd),
+    .west_rsp_valid   (west_rsp_valid),
+    .west_rsp_hdr     (west_rsp_hdr),
+    .west_rsp_crd     (west_rsp_crd),
+    .west_rdata_valid (west_rdata_valid),
+    .west_rdata_data  (west_rdata_data),
+    .west_rdata_crd   (west_rdata_crd),
+    .east_req_valid   (east_req_valid),
+    .east_req_hdr     (east_req_hdr),
+    .east_req_crd     (east_req_crd),
+    .east_wdata_valid (east_wdata_valid),
+    .east_wdata_data  (east_wdata_data),
+    .east_wdata_crd   (east_wdata_crd),
+    .east_rsp_valid   (east_rsp_valid),
+    .east_rsp_hdr     (east_rsp_hdr),
+    .east_rsp_crd     (east_rsp_crd),
+    .east_rdata_valid (east_rdata_valid),
+    .east_rdata_data  (east_rdata_data),
+    .east_rdata_crd   (east_rdata_crd)
+  );
+
+  // ---------------------------------------------------------------- link partners
+  mdc_host_model host (
+    .clk              (clk),
+    .rst_n            (host_rst_n),
+    .west_req_valid   (host_req_valid),
+    .west_req_hdr     (host_req_hdr),
+    .west_req_crd     (west_req_crd),
+    .west_wdata_valid (host_wdata_valid),
+    .west_wdata_data  (host_wdata_data),
+    .west_wdata_crd   (west_wdata_crd),
+    .west_rsp_valid   (west_rsp_valid),
+    .west_rsp_hdr     (west_rsp_hdr),
+    .west_rsp_crd     (west_rsp_crd),
+    .west_rdata_valid (west_rdata_valid),
+    .west_rdata_data  (west_rdata_data),
+    .west_rdata_crd   (west_rdata_crd)
+  );
+
+  mdc_dram_model dram (
+    .clk              (clk),
+    .rst_n            (dram_rst_n),
+    .east_req_valid   (east_req_valid),
+    .east_req_hdr     (east_req_hdr),
+    .east_req_crd     (east_req_crd),
+    .east_wdata_valid (east_wdata_valid),
+    .east_wdata_data  (east_wdata_data),
+    .east_wdata_crd   (east_wdata_crd),
+    .east_rsp_valid   (dram_rsp_valid),
+    .east_rsp_hdr     (dram_rsp_hdr),
+    .east_rsp_crd     (east_rsp_crd),
+    .east_rdata_valid (dram_rdata_valid),
+    .east_rdata_data  (dram_rdata_data),
+    .east_rdata_crd   (east_rdata_crd)
+  );
+
+  // ---------------------------------------------------------------- cycle count, reset windows, figures
+  longint block_reset_from = 0;
+  longint block_reset_to   = 7;
+  longint host_reset_from  = 0;
+  longint host_reset_to    = 7;
+  longint dram_reset_from  = 0;
+  longint dram_reset_to    = 7;
+  longint silent_from    = -1;
+  longint silent_to      = -1;
+  longint junk_from      = -1;
+  longint junk_to        = -1;
+  longint no_credit_to   = -1;
+  longint max_cycles     = 400000;
+  longint stall_limit    = 20000;
+
+  // The count moves on the falling edge, so that every process woken by a
+  // rising edge reads the number of the cycle that just ended.
+  always @(negedge clk) begin
+    cycle = cycle + 1;
+  end
+
+  always @(posedge clk) begin
+    rst_n      <= !(cycle + 1 >= block_reset_from && cycle + 1 <= block_reset_to);
+    host_rst_n <= !(cycle + 1 >= host_reset_from && cycle + 1 <= host_reset_to);
+    dram_rst_n <= !(cycle + 1 >= dram_reset_from && cycle + 1 <= dram_reset_to);
+
+    if (cycle >= silent_from && cycle <= silent_to) begin
+      if (west_req_crd || west_wdata_crd || west_rsp_valid || west_rdata_valid ||
+          east_req_valid || east_wdata_valid || east_rsp_crd || east_rdata_crd) begin
+        fail("the block drives a valid or a credit while rst_n holds it in reset");
+      end
+    end
+    if (cycle > silent_to && cycle < no_credit_to) begin
+      if (west_req_crd || west_wdata_crd || east_rsp_crd || east_rdata_crd) begin
+        fail($sformatf("the block returns a credit %0d cycles after rst_n rose, before its sixteen-cycle delay (west_req %0d west_wdata %0d east_rsp %0d east_rdata %0d)",
+                       cycle - (silent_to - 2), west_req_crd, west_wdata_crd, east_rsp_crd, east_rdata_crd));
+      end
+    end
+
+    junk       <= (cycle + 1 >= junk_from) && (cycle + 1 <= junk_to);
+    junk_valid <= 4'(random32());
+    for (int i = 0; i < 8; i++) begin
+      junk_data[32*i +: 32] <= random32();
+    end
+
+    if (verbose && (west_rsp_valid || west_rdata_valid || east_rdata_valid)) begin
+      $display("%0d port west_rsp %0d 0x%08h west_rdata %0d 0x%016h east_rdata %0d 0x%016h", cycle, west_rsp_valid, west_rsp_hdr,
+               west_rdata_valid, west_rdata_data[255:192], east_rdata_valid, east_rdata_data[255:192]);
+    end
+    if (verbose && (east_rsp_crd || east_rsp_valid || east_req_valid || !rst_n)) begin
+      $display("%0d port rst_n %0d east_req %0d 0x%024h east_rsp %0d 0x%08h east_rsp_crd %0d junk %0d", cycle, rst_n,
+               east_req_valid, east_req_hdr, east_rsp_valid, east_rsp_hdr, east_rsp_crd, junk);
+    end
+    if (window_open) begin
+      window_cycles++;
+      window_req_headers += int'(west_req_valid);
+      window_req_beats   += int'(west_wdata_valid);
+      window_rsp_headers += int'(west_rsp_valid);
+      window_rsp_beats   += int'(west_rdata_valid);
+    end
+
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: the run passed %0d cycles", max_cycles));
+      stop_run();
+    end
+    if ((host_outstanding > 0 || host_queue.size() > 0) && cycle - host_last_response > stall_limit && host_live && !host_pause &&
+        stop_countdown < 0) begin
+      fail($sformatf("watchdog: no response for %0d cycles with %0d requests outstanding (%s)", stall_limit, host_outstanding, step));
+      stop_run();
+    end
+  end
+
+  // The models print their state on the next edge, then the run ends.
+  int stop_countdown = -1;
+
+  function automatic void stop_run();
+    if (stop_countdown < 0) begin
+      dump_now       = 1'b1;
+      stop_countdown = 2;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (stop_countdown == 1) begin
+      dump_now = 1'b0;
+    end
+    if (stop_countdown == 0) begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    end
+    if (stop_countdown > 0) begin
+      stop_countdown--;
+    end
+  end
+
+  // ---------------------------------------------------------------- request builders
+  function automatic line_addr_t host_line(int slice, int set, int tag, int field);
+    return {2'b00, 28'(tag), 6'(set), 2'(slice), 8'(field)};
+  endfunction
+
+  function automatic logic [95:0] memory_header(logic [1:0] opcode, line_addr_t addr, bit update, logic [1:0] value);
+    logic [95:0] header;
+    header        = '0;
+    header[1:0]   = opcode;
+    header[3:2]   = update ? 2'd0 : 2'd3;
+    header[5:4]   = value;
+    header[67:22] = addr;
+    return header;
+  endfunction
+
+  function automatic line_t random_line();
+    line_t value;
+    for (int i = 0; i < 16; i++) begin
+      value[32*i +: 32] = random32();
+    end
+    return value;
+  endfunction
+
+  function automatic void push(logic [95:0] header, line_t data);
+    host_request_t request;
+    request.header = header;
+    request.data   = data;
+    host_queue.push_back(request);
+    if (header[1:0] == OP_MEM_WR) begin
+      host_beats.push_back(data[255:0]);
+      host_beat_write.push_back(host_writes_queued);
+      host_beats.push_back(data[511:256]);
+      host_beat_write.push_back(host_writes_queued);
+      host_writes_queued++;
+    end
+  endfunction
+
+  function automatic void read(line_addr_t addr, bit update = 1'b0, logic [1:0] value = 2'd0);
+    push(memory_header(OP_MEM_RD, addr, update, value), '0);
+  endfunction
+
+  function automatic void write(line_addr_t addr, bit update = 1'b0, logic [1:0] value = 2'd0);
+    push(memory_header(OP_MEM_WR, addr, update, value), random_line());
+  endfunction
+
+  function automatic void config_read(logic [7:0] register);
+    logic [95:0] header;
+    header        = '0;
+    header[1:0]   = OP_CFG_RD;
+    header[29:22] = register;
+    push(header, '0);
+  endfunction
+
+  function automatic void config_write(logic [7:0] register, logic [63:0] value);
+    logic [95:0] header;
+    header        = '0;
+    header[1:0]   = OP_CFG_WR;
+    header[29:22] = register;
+    header[95:32] = value;
+    push(header, '0);
+  endfunction
+
+  // A random memory request over a pool of lines: slices in slice_mask,
+  // sets 0 to sets-1, tags first_tag to first_tag+tags-1.
+  function automatic void random_request(int slice_mask, int sets, int first_tag, int tags, int fields);
+    int         slice;
+    line_addr_t addr;
+    bit         update;
+    logic [1:0] value;
+    logic [95:0] header;
+    do begin
+      slice = int'(random_below(4));
+    end while (((slice_mask >> slice) & 1) == 0);
+    addr   = host_line(slice, int'(random_below(sets)), first_tag + int'(random_below(tags)), int'(random_below(fields)));
+    update = chance(60);
+    value  = 2'(random32());
+    if (chance(50)) begin
+      header = memory_header(OP_MEM_RD, addr, update, value);
+    end else begin
+      header = memory_header(OP_MEM_WR, addr, update, value);
+    end
+    if (!update && chance(20)) begin
+      header[3:2] = 2'd1 + 2'(random_below(2));
+    end
+    push(header, random_line());
+  endfunction
+
+  // ---------------------------------------------------------------- waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_queue(int depth);
+    while (host_queue.size() > depth) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_responses();
+    while (host_queue.size() > 0 || host_outstanding > 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic drain();
+    int waited;
+    waited = 0;
+    while (host_queue.size() > 0 || host_beats.size() > 0 || host_outstanding > 0 || dram_pending > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > LONG_WAIT) begin
+        fail($sformatf("drain: traffic still open after %0d cycles (%s)", LONG_WAIT, step));
+        stop_run();
+      end
+    end
+  endtask
+
+  task automatic read_register(logic [7:0] register, output logic [63:0] value);
+    int previous;
+    previous = config_reads;
+    config_read(register);
+    while (config_reads == previous) begin
+      @(posedge clk);
+    end
+    value = config_value;
+  endtask
+
+  task automatic write_register(logic [7:0] register, logic [63:0] value);
+    int previous;
+    previous = config_writes;
+    config_write(register, value);
+    while (config_writes == previous) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic traffic(int count, int slice_mask, int sets, int first_tag, int tags, int fields);
+    for (int i = 0; i < count; i++) begin
+      random_request(slice_mask, sets, first_tag, tags, fields);
+      wait_queue(12);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- resets
+  task automatic wait_live();
+    int waited;
+    waited = 0;
+    while (!host_live || !dram_live) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200) begin
+        fail("link partners did not leave reset");
+        stop_run();
+      end
+    end
+  endtask
+
+  // rst_n low for block_cycles, the host and DRAM models released
+  // host_offset and dram_offset cycles after the block.
+  task automatic reset_block(int block_cycles, int host_offset, int dram_offset, bit with_sensor);
+    longint start;
+    longint release_block;
+    longint release_host;
+    longint release_dram;
+    longint last;
+    start         = cycle + 3;
+    release_block = start + block_cycles;
+    release_host  = release_block + host_offset;
+    release_dram  = release_block + dram_offset;
+    if (release_host < start + 4) release_host = start + 4;
+    if (release_dram < start + 4) release_dram = start + 4;
+    last = release_block;
+    if (release_host > last) last = release_host;
+    if (release_dram > last) last = release_dram;
+    block_reset_from = start;
+    block_reset_to   = release_block - 1;
+    host_reset_from  = start;
+    host_reset_to    = release_host - 1;
+    dram_reset_from  = start;
+    dram_reset_to    = release_dram - 1;
+    silent_from      = start + 3;
+    silent_to        = release_block + 2;
+    junk_from        = start + 3;
+    junk_to          = release_block + 1;
+    no_credit_to     = release_block + 2 + 15;
+    if (with_sensor) begin
+      fork
+        sensor_reset(4, 1'b0);
+      join_none
+    end
+    while (cycle < start + 3) begin
+      @(posedge clk);
+    end
+
+    // Every internal reset is in force here, so DRAM is settled.
+    reset_window = 1'b1;
+    reference.reset();
+    forwards.delete();
+    write_order.delete();
+    meta_writes_open.delete();
+
+    while (cycle <= last + 1) begin
+      @(posedge clk);
+    end
+    wait_live();
+    reset_window       = 1'b0;
+    host_last_response = cycle;
+  endtask
+
+  int unsigned sensor_code_next = 10'h101;
+
+  function automatic void sensor_code_change();
+    sensor_code_next = (sensor_code_next * 7 + 13) % 1021 + 1;
+    mdc_tsensor_stimulus::code = 10'(sensor_code_next);
+    sensor_present(10'(sensor_code_next));
+  endfunction
+
+  task automatic sensor_reset(int length, bit first_read);
+    @(posedge sensor_clk);
+    sensor_rst_n   <= 1'b0;
+    sensor_in_reset = 1'b1;
+    sensor_code_change();
+    repeat (length) @(posedge sensor_clk);
+    sensor_rst_n <= 1'b1;
+    sensor_codes_epoch.delete();
+    sensor_code_change();
+    sensor_release_cycle = cycle + 1;
+    sensor_last_count    = 0;
+    sensor_in_reset      = 1'b0;
+    if (first_read) begin
+      @(posedge clk);
+      config_read(REG_SENSOR);
+    end
+  endtask
+
+  // First access in the first cycle the host holds a credit. After rst_n
+  // META_BASE is 0, so the read uses a line above the reserved region.
+  task automatic start_block(bit enable, bit sensor_enable, bit first_read);
+    wait_live();
+    if (first_read) begin
+      read(host_line(int'(random_below(4)), 3, 28'h0F0_0000 + int'(random_below(64)), int'(random_below(256))), 1'b1, 2'd2);
+    end
+    config_write(REG_META_BASE, META_BASE_VALUE);
+    config_write(REG_CTRL, {62'd0, sensor_enable, enable});
+  endtask
+
+  task automatic check_credits();
+    if (host_held_req != 8 || host_held_wdata != 16 || dram_held_rsp != 8 || dram_held_rdata != 16) begin
+      fail($sformatf("idle credits: host holds %0d west_req and %0d west_wdata (expected 8 and 16), DRAM holds %0d east_rsp and %0d east_rdata (expected 8 and 16)",
+                     host_held_req, host_held_wdata, dram_held_rsp, dram_held_rdata));
+    end
+  endtask
+
+  task automatic quiet_status();
+    logic [63:0] value;
+    drain();
+    wait_cycles(40);
+    reference.quiet = 1'b1;
+    read_register(REG_STATUS, value);
+    reference.quiet = 1'b0;
+  endtask
+
+  task automatic finish_run();
+    drain();
+    quiet_status();
+    wait_cycles(40);
+    check_credits();
+    $display("%0d responses checked, %0d east requests, %0d cycles", responses_checked, east_requests, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  task automatic poll_flush();
+    logic [63:0] value;
+    int          polls;
+    polls = 0;
+    wait_queue(0);
+    while (reference.flush_running) begin
+      read_register(REG_STATUS, value);
+      polls++;
+      if (polls > 2000) begin
+        fail("FLUSH_DONE never set");
+        stop_run();
+      end
+      wait_cycles(10);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- tests
+  // ---------------------------------------------------------------- test: smoke
+  task automatic test_smoke();
+    logic [63:0] value;
+
+    // Test mode is only raised inside the reset, where it bypasses the
+    // reset synchronizers, because functional traffic in test mode is not
+    // specified.
+    step = "reset with test mode raised inside it";
+    fork
+      begin
+        wait_cycles(5);
+        test_mode <= 1'b1;
+        wait_cycles(4);
+        test_mode <= 1'b0;
+      end
+    join_none
+    reset_block(14, 0, 0, 1'b0);
+    start_block(1'b1, 1'b0, 1'b1);
+    read_register(REG_ID, value);
+    for (int s = 0; s < 4; s++) begin
+      read(host_line(s, 1, 5, 10));
+      read(host_line(s, 1, 5, 11), 1'b1, 2'd3);
+      write(host_line(s, 1, 5, 12), 1'b1, 2'd1);
+      write(host_line(s, 2, 6, 0));
+    end
+    drain();
+    for (int s = 0; s < 4; s++) begin
+      read(host_line(s, 1, 5, 11));
+      read(host_line(s, 1, 5, 12));
+      read(host_line(s, 2, 6, 0), 1'b1, 2'd2);
+    end
+    drain();
+    read_register(REG_CTRL, value);
+  endtask
+
+  // ---------------------------------------------------------------- test: mixed random traffic
+  task automatic test_mixed();
+    host_rsp_credits      = 63;
+    host_rdata_credits    = 63;
+    dram_req_credits      = 63;
+    dram_wdata_credits    = 5;
+    dram_latency_min      = 0;
+    dram_latency_max      = 40;
+    dram_fill_latency_min = 5;
+    dram_fill_latency_max = 80;
+    dram_error_percent    = 3;
+    dram_beats_early      = 1;
+    reset_block(6, 0, 0, 1'b0);
+    start_block(1'b1, 1'b0, 1'b0);
+    for (int phase = 0; phase < 8; phase++) begin
+      host_req_gap     = (phase % 3) * 15;
+      host_beat_gap    = (phase % 2) * 25;
+      host_beat_ahead  = (phase % 2 == 0) ? 0 : 12;
+      dram_beats_early = phase % 2;
+      traffic(400, 4'hF, 4, 1, 9, 24);
+      if (phase == 3) begin
+        config_write(REG_CTRL, 64'd0);
+      end
+      if (phase == 5) begin
+        config_write(REG_CTRL, 64'd1);
+      end
+    end
+    host_req_gap  = 0;
+    host_beat_gap = 0;
+    drain();
+    config_write(REG_FLUSH, 64'd1);
+    poll_flush();
+  endtask
+
+  // ---------------------------------------------------------------- test: same line and same word bursts
+  line_addr_t touched [$];
+
+  function automatic void touch(line_addr_t addr, int kind, logic [1:0] value);
+    touched.push_back(addr);
+    case (kind)
+      0: read(addr, 1'b1, value);
+      1: write(addr, 1'b1, value);
+      2: read(addr);
+      default: write(addr);
+    endcase
+  endfunction
+
+  task automatic read_back();
+    drain();
+    foreach (touched[i]) begin
+      read(touched[i]);
+      wait_queue(12);
+    end
+    touched.delete();
+    drain();
+  endtask
+
+  task automatic test_hazards();
+    dram_latency_min      = 2;
+    dram_latency_max      = 10;
+    dram_fill_latency_min = 20;
+    dram_fill_latency_max = 40;
+    start_block(1'b1, 1'b0, 1'b0);
+
+    step = "two to four requests to one uncached metadata line in consecutive cycles";
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < 2 + round; k++) begin
+          touch(host_line(s, 5 + round, 100, (k * 67 + round) % 256), int'(random_below(4)), 2'(random32()));
+        end
+        wait_queue(0);
+        wait_cycles(60);
+      end
+    end
+    read_back();
+
+    step = "four requests to one 128-bit word, first uncached then cached";
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < 4; k++) begin
+          touch(host_line(s, 9, 200, s * 64 + round * 8 + k), k == 3 ? 2 : k % 2, 2'(random32()));
+        end
+        wait_queue(0);
+      end
+      drain();
+    end
+    read_back();
+
+    step = "eviction in the cycle after an update to the victim";
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        read(host_line(s, 10, 300 + k, 0));
+      end
+      drain();
+      for (int k = 0; k < 4; k++) begin
+        touch(host_line(s, 10, 300 + k, 5 + k), 1, 2'(k + 1));
+        read(host_line(s, 10, 310 + k, 0), 1'b1, 2'd3);
+        touched.push_back(host_line(s, 10, 310 + k, 0));
+        wait_queue(0);
+        wait_cycles(80);
+      end
+    end
+    read_back();
+
+    step = "write retried while both fill buffers are busy, then a read of its line";
+    dram_fill_latency_min = 300;
+    dram_fill_latency_max = 300;
+    for (int s = 0; s < 4; s++) begin
+      read(host_line(s, 20, 400, 0));
+      read(host_line(s, 21, 401, 0));
+      write(host_line(s, 22, 402, 7), 1'b1, 2'(s));
+      read(host_line(s, 22, 402, 7));
+      touched.push_back(host_line(s, 22, 402, 7));
+    end
+    read_back();
+
+    step = "write parked behind a miss, then a write to another line";
+    dram_fill_latency_min = 100;
+    dram_fill_latency_max = 100;
+    for (int round = 0; round < 2; round++) begin
+      host_beat_ahead = round * 16;
+      for (int s = 0; s < 4; s++) begin
+        read(host_line(s, 30, 500 + round, 0));
+        touch(host_line(s, 30, 500 + round, 1), 1, 2'(s + round));
+        touch(host_line((s + 1) % 4, 31, 510 + round, 2), 1, 2'(s));
+        touch(host_line(s, 32, 520 + round, 3), 3, 2'd0);
+        touch(host_line(s, 30, 500 + round, 4), 1, 2'(3 - s));
+      end
+      read_back();
+    end
+    host_beat_ahead = 64;
+  endtask
+
+  // ---------------------------------------------------------------- test: many misses per slice
+  task automatic test_misses();
+    dram_latency_min      = 2;
+    dram_latency_max      = 20;
+    dram_fill_latency_min = 150;
+    dram_fill_latency_max = 300;
+    start_block(1'b1, 1'b0, 1'b0);
+
+    step = "six misses per slice in one set, with requests parked on each line";
+    for (int t = 0; t < 6; t++) begin
+      for (int s = 0; s < 4; s++) begin
+        touch(host_line(s, 40, 600 + t, t), 0, 2'(t + s));
+      end
+    end
+    for (int t = 0; t < 6; t++) begin
+      for (int s = 0; s < 4; s++) begin
+        touch(host_line(s, 40, 600 + t, 100 + t), 1, 2'(t));
+        touch(host_line(s, 40, 600 + t, 200 + t), 2, 2'd0);
+      end
+    end
+    read_back();
+
+    step = "six misses per slice across sets";
+    for (int t = 0; t < 6; t++) begin
+      for (int s = 0; s < 4; s++) begin
+        touch(host_line(s, 41 + t, 650, t), t % 2, 2'(t + s + 1));
+      end
+    end
+    for (int t = 0; t < 6; t++) begin
+      for (int s = 0; s < 4; s++) begin
+        touch(host_line(s, 41 + t, 650, 50 + t), 2, 2'd0);
+      end
+    end
+    read_back();
+
+    step = "one slice alone, more misses than fill buffers and pending lines";
+    for (int t = 0; t < 10; t++) begin
+      touch(host_line(2, 50 + t % 3, 660 + t, t), t % 3 == 0 ? 1 : 0, 2'(t));
+    end
+    read_back();
+
+    dram_fill_latency_min = 20;
+    dram_fill_latency_max = 200;
+    traffic(1500, 4'hF, 8, 700, 12, 8);
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------- test: writes under starved east credits, long miss
+  task automatic test_writes();
+    dram_latency_min      = 1;
+    dram_latency_max      = 12;
+    dram_fill_latency_min = 10;
+    dram_fill_latency_max = 40;
+    dram_wdata_credits    = 8;
+    dram_req_credits      = 8;
+    reset_block(6, 0, 0, 1'b0);
+    start_block(1'b1, 1'b0, 1'b0);
+    for (int s = 0; s < 4; s++) begin
+      for (int m = 0; m < 4; m++) begin
+        read(host_line(s, m, 800, 0));
+      end
+    end
+    drain();
+
+    step = "write bursts with a write miss in them while east credits are held back";
+    for (int round = 0; round < 4; round++) begin
+      fork
+        begin
+          wait_cycles(6);
+          dram_hold_req_credits   = (round % 2 == 0);
+          dram_hold_wdata_credits = 1'b1;
+          wait_cycles(300);
+          dram_hold_req_credits   = 1'b0;
+          dram_hold_wdata_credits = 1'b0;
+        end
+      join_none
+      for (int k = 0; k < 24; k++) begin
+        if (k == 5 || k == 13 || k == 20) begin
+          touch(host_line(k % 4, 8 + round, 820 + k, k), 1, 2'(k));
+        end else begin
+          touch(host_line(k % 4, k % 4, 800, 10 + k + round * 24), k % 7 == 0 ? 0 : 1, 2'(k + round));
+        end
+      end
+      wait_cycles(320);
+      read_back();
+    end
+
+    step = "a long miss with continuous hits behind it";
+    dram_fill_latency_min = 700;
+    dram_fill_latency_max = 700;
+    begin
+      longint issued;
+      touch(host_line(0, 60, 850, 0), 0, 2'd3);
+      wait_queue(0);
+      issued = cycle;
+      for (int k = 0; k < 400; k++) begin
+        touch(host_line(k % 4, (k / 4) % 4, 800, 100 + k / 16), k % 2, 2'(k));
+        wait_queue(8);
+      end
+      drain_hits(issued + 680);
+    end
+    read_back();
+  endtask
+
+  // Every request but the long miss must complete while its fill is open.
+  task automatic drain_hits(longint deadline);
+    while (cycle < deadline && (host_queue.size() > 0 || host_outstanding > 1)) begin
+      @(posedge clk);
+    end
+    if (host_queue.size() > 0 || host_outstanding > 1) begin
+      fail($sformatf("traffic behind a long miss stalled: %0d queued and %0d outstanding after %0d cycles",
+                     host_queue.size(), host_outstanding, deadline));
+    end
+  endtask
+
+  // ---------------------------------------------------------------- test: credits
+  task automatic test_credits();
+    int evictions;
+    dram_latency_min      = 0;
+    dram_latency_max      = 16;
+    dram_fill_latency_min = 4;
+    dram_fill_latency_max = 40;
+
+    step = "one or two credits on every channel the block sends on";
+    host_rsp_credits   = 1;
+    host_rdata_credits = 2;
+    dram_req_credits   = 1;
+    dram_wdata_credits = 2;
+    reset_block(5, 0, 0, 1'b0);
+    start_block(1'b1, 1'b0, 1'b0);
+    traffic(300, 4'hF, 4, 900, 6, 16);
+    drain();
+
+    step = "the most credits on every channel, each starved in turn";
+    host_rsp_credits   = 63;
+    host_rdata_credits = 63;
+    dram_req_credits   = 63;
+    dram_wdata_credits = 63;
+    reset_block(5, 0, 0, 1'b0);
+    start_block(1'b1, 1'b0, 1'b0);
+    for (int channel = 0; channel < 5; channel++) begin
+      fork
+        begin
+          wait_cycles(100);
+          case (channel)
+            0: host_hold_rsp_credits   = 1'b1;
+            1: host_hold_rdata_credits = 1'b1;
+            2: dram_hold_req_credits   = 1'b1;
+            3: dram_hold_wdata_credits = 1'b1;
+            default: dram_hold_responses = 1'b1;
+          endcase
+          wait_cycles(400);
+          host_hold_rsp_credits   = 1'b0;
+          host_hold_rdata_credits = 1'b0;
+          dram_hold_req_credits   = 1'b0;
+          dram_hold_wdata_credits = 1'b0;
+          dram_hold_responses     = 1'b0;
+        end
+      join_none
+      traffic(500, 4'hF, 4, 900, 6, 16);
+      drain();
+    end
+
+    step = "dirty victim missed again while east write data credits are held";
+    dram_wdata_credits = 2;
+    reset_block(5, 0, 0, 1'b0);
+    start_block(1'b1, 1'b0, 1'b0);
+    evictions = 0;
+    for (int round = 0; round < 8; round++) begin
+      int         s;
+      int         set;
+      line_addr_t victim;
+      s      = round % 4;
+      set    = 50 + round;
+      victim = host_line(s, set, 1000, 1);
+      touch(victim, 1, 2'(round + 1));
+      touch(host_line(s, set, 1000, 2), 0, 2'(round + 2));
+      drain();
+      for (int k = 1; k < 4; k++) begin
+        read(host_line(s, set, 1000 + k, 0));
+      end
+      drain();
+
+      // The host write takes the last east data credits, so the victim's
+      // writeback beats wait while its line is missed again.
+      dram_hold_wdata_credits = 1'b1;
+      write(host_line((s + 1) % 4, 0, 1090, round));
+      read(host_line(s, set, 1004, 0), 1'b1, 2'd1);
+      wait_responses();
+      touch(host_line(s, set, 1000, 3), 2, 2'd0);
+      wait_cycles(200);
+      dram_hold_wdata_credits = 1'b0;
+      read_back();
+      if (writebacks_seen.exists(reference.meta_line(victim)) && writebacks_seen[reference.meta_line(victim)] > 0) begin
+        evictions++;
+      end
+    end
+    $display("dirty victim evicted and missed again in %0d of 8 rounds", evictions);
+    if (evictions == 0) begin
+      fail("no round evicted the dirty pseudo-least recently used line");
+    end
+  endtask
+
+  // ---------------------------------------------------------------- test: flush
+  task automatic test_flush();
+    logic [63:0] value;
+    dram_latency_min      = 0;
+    dram_latency_max      = 20;
+    dram_fill_latency_min = 30;
+    dram_fill_latency_max = 200;
+    start_block(1'b1, 1'b0, 1'b0);
+
+    step = "flush under traffic, right after a write parked behind a miss";
+    traffic(700, 4'hF, 6, 1100, 8, 16);
+    read(host_line(1, 60, 1200, 0));
+    write(host_line(1, 60, 1200, 1), 1'b1, 2'd2);
+    config_write(REG_FLUSH, 64'd1);
+    config_write(REG_FLUSH, 64'd1);
+    config_read(REG_STATUS);
+    traffic(200, 4'hF, 6, 1300, 4, 16);
+    poll_flush();
+    drain();
+
+    step = "a quiet flush empties the cache";
+    write_register(REG_FLUSH, 64'd0);
+    config_write(REG_FLUSH, 64'd1);
+    poll_flush();
+    quiet_status();
+
+    step = "META_BASE refused while lines are valid, accepted once flushed";
+    read(host_line(0, 3, 1400, 0));
+    drain();
+    write_register(REG_CTRL, 64'd0);
+    write_register(REG_META_BASE, META_BASE_OTHER);
+    read_register(REG_META_BASE, value);
+    config_write(REG_FLUSH, 64'd1);
+    poll_flush();
+    write_register(REG_META_BASE, META_BASE_OTHER);
+    read_register(REG_META_BASE, value);
+    write_register(REG_CTRL, 64'd1);
+    traffic(400, 4'hF, 4, 1400, 6, 16);
+    drain();
+    config_write(REG_FLUSH, 64'd1);
+    poll_flush();
+  endtask
+
+  // ---------------------------------------------------------------- test: configuration, refusals, odd inputs
+  task automatic test_config();
+    logic [63:0] value;
+    logic [95:0] header;
+    line_addr_t  base;
+    start_block(1'b0, 1'b0, 1'b0);
+
+    step = "registers";
+    read_register(REG_ID, value);
+    read_register(REG_CTRL, value);
+    read_register(REG_META_BASE, value);
+    read_register(REG_FLUSH, value);
+    quiet_status();
+    write_register(REG_META_BASE, 64'hFFFF_FFFF_FFFF_FFFF);
+    read_register(REG_META_BASE, value);
+    write_register(REG_META_BASE, META_BASE_VALUE);
+    read_register(REG_META_BASE, value);
+    read_register(8'h06, value);
+    read_register(8'h7F, value);
+    read_register(8'hFF, value);
+    write_register(8'h09, 64'h1234);
+    header        = '0;
+    header[1:0]   = OP_CFG_RD;
+    header[31:30] = 2'b11;
+    header[95:32] = 64'hDEAD_BEEF_0000_0001;
+    push(header, '0);
+    write_register(REG_CTRL, 64'd2);
+    read_register(REG_CTRL, value);
+
+    step = "disabled: MetaValue 0 and no update";
+    for (int s = 0; s < 4; s++) begin
+      touch(host_line(s, 7, 1500, 9), s % 2, 2'd3);
+      touch(host_line(s, 7, 1500, 10), 2, 2'd0);
+    end
+    read_back();
+    write_register(REG_CTRL, 64'd1);
+    for (int s = 0; s < 4; s++) begin
+      touch(host_line(s, 7, 1500, 9), 2, 2'd0);
+      touch(host_line(s, 7, 1500, 11), 0, 2'd1);
+    end
+    read_back();
+    write_register(REG_META_BASE, META_BASE_OTHER);
+    read_register(REG_META_BASE, value);
+
+    step = "refused requests, each followed by a write whose beats must stay aligned";
+    base = META_BASE_VALUE[51:6];
+    for (int k = 0; k < 8; k++) begin
+      line_addr_t addr;
+      case (k)
+        0: addr = {2'b01, 44'(random32())};
+        1: addr = {2'b10, 44'(random32())};
+        2: addr = {2'b11, 44'(random32())};
+        3: addr = base;
+        4: addr = base - 1;
+        5: addr = base + 46'((64'h1 << 36) - 1);
+        6: addr = base + 46'(64'h1 << 36);
+        default: addr = base + 46'(random32());
+      endcase
+      read(addr, 1'b1, 2'd1);
+      write(addr, 1'b1, 2'd2);
+      write(host_line(k % 4, 11, 1600, k), 1'b1, 2'(k));
+      touched.push_back(host_line(k % 4, 11, 1600, k));
+    end
+    read_back();
+
+    step = "reserved header bits and MetaField codes, reserved DRAM response bits and opcodes";
+    dram_reserved_percent = 30;
+    dram_latency_min      = 0;
+    dram_latency_max      = 10;
+    for (int k = 0; k < 300; k++) begin
+      random_request(4'hF, 4, 1700, 6, 16);
+      if (chance(30)) begin
+        host_request_t request;
+        request = host_queue.pop_back();
+        request.header[95:68] = 28'(random32());
+        host_queue.push_back(request);
+      end
+      wait_queue(12);
+    end
+    drain();
+    dram_reserved_percent = 0;
+
+    step = "CTRL writes under traffic";
+    for (int k = 0; k < 600; k++) begin
+      random_request(4'hF, 4, 1800, 6, 16);
+      if (k % 75 == 74) begin
+        config_write(REG_CTRL, {62'd0, 1'b0, 1'(k / 75 % 2)});
+      end
+      wait_queue(12);
+    end
+    config_write(REG_CTRL, 64'd1);
+    drain();
+
+    step = "META_BASE refused while disabled with valid lines";
+    write_register(REG_CTRL, 64'd0);
+    quiet_status();
+    write_register(REG_META_BASE, META_BASE_OTHER);
+    write_register(REG_CTRL, 64'd1);
+
+    step = "responses with unknown tags";
+    wait_cycles(40);
+    for (int k = 0; k < 4; k++) begin
+      injection_t injection;
+      injection.opcode    = 2'(k);
+      injection.with_data = (k == 0);
+      dram_inject.push_back(injection);
+      reference.bad_response();
+    end
+    wait_cycles(60);
+    quiet_status();
+
+    step = "sensor readings";
+    write_register(REG_CTRL, 64'd3);
+    for (int k = 0; k < 4; k++) begin
+      repeat (40) @(posedge sensor_clk);
+      read_register(REG_SENSOR, value);
+      if (value[31:16] == 0) begin
+        fail("SENSOR shows no conversion with SENSOR_EN set for 400 ns");
+      end
+      sensor_code_change();
+    end
+  endtask
+
+  // ---------------------------------------------------------------- test: rst_n mid-traffic and link partners
+  task automatic test_reset();
+    int host_offsets [8] = '{-15, 15, 0, 15, -15, 7, -3, 11};
+    int dram_offsets [8] = '{15, -15, 0, 15, -15, -9, 12, 0};
+    logic [63:0] value;
+    dram_latency_min      = 0;
+    dram_latency_max      = 30;
+    dram_fill_latency_min = 10;
+    dram_fill_latency_max = 60;
+    start_block(1'b1, 1'b1, 1'b0);
+    traffic(300, 4'hF, 4, 2000, 8, 16);
+    drain();
+
+    step = "rst_n alone in mid-traffic, link partners released up to 15 cycles apart";
+    for (int i = 0; i < 8; i++) begin
+      for (int k = 0; k < 200; k++) begin
+        random_request(4'hF, 4, 2000, 8, 16);
+      end
+      wait_cycles(random_range(50, 250));
+      reset_block(20, host_offsets[i], dram_offsets[i], 1'b0);
+      start_block(1'b1, 1'b1, 1'b1);
+      traffic(150, 4'hF, 4, 2000, 8, 16);
+      quiet_status();
+      wait_cycles(40);
+      check_credits();
+    end
+
+    step = "both resets at their minimum length from a random state";
+    for (int i = 0; i < 6; i++) begin
+      for (int k = 0; k < 200; k++) begin
+        random_request(4'hF, 4, 2000, 8, 16);
+      end
+      wait_cycles(random_range(20, 300));
+      reset_block(4, 0, 0, 1'b1);
+      start_block(1'b1, 1'b1, 1'b1);
+      traffic(150, 4'hF, 4, 2000, 8, 16);
+      quiet_status();
+      wait_cycles(40);
+      check_credits();
+      read_register(REG_SENSOR, value);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- test: sensor resets
+  task automatic test_sensor();
+    logic [63:0] value;
+    dram_latency_min = 0;
+    dram_latency_max = 4;
+    start_block(1'b1, 1'b1, 1'b0);
+    repeat (60) @(posedge sensor_clk);
+    read_register(REG_SENSOR, value);
+    if (value[31:16] == 0) begin
+      fail("SENSOR shows no conversion 600 ns after SENSOR_EN");
+    end
+
+    step = "sensor_rst_n alone at each sensor cycle of a conversion and its transfer";
+    for (int k = 0; k < 40; k++) begin
+      sensor_reset(4, 1'b1);
+      fork
+        begin
+          wait_cycles(8);
+          read(host_line(k % 4, 12, 2100, k), 1'b1, 2'(k));
+        end
+      join_none
+      repeat (k) @(posedge sensor_clk);
+      config_read(REG_SENSOR);
+    end
+    repeat (60) @(posedge sensor_clk);
+    read_register(REG_SENSOR, value);
+    if (value[31:16] == 0) begin
+      fail("SENSOR shows no conversion 600 ns after a sensor reset");
+    end
+
+    step = "both resets at their minimum length, one sensor cycle later each time";
+    for (int k = 0; k < 24; k++) begin
+      reset_block(4, 0, 0, 1'b1);
+      start_block(1'b1, 1'b1, 1'b1);
+      config_read(REG_SENSOR);
+      repeat (k) @(posedge sensor_clk);
+    end
+    drain();
+
+    step = "rst_n alone at each clk cycle around the transfer of a reading";
+    for (int j = 0; j < 80; j++) begin
+      sensor_reset(4, 1'b0);
+      wait_cycles(140 + j);
+      reset_block(4, 0, 0, 1'b0);
+      start_block(1'b1, 1'b1, 1'b1);
+      read_register(REG_SENSOR, value);
+    end
+    repeat (60) @(posedge sensor_clk);
+    read_register(REG_SENSOR, value);
+    if (value[31:16] == 0) begin
+      fail("SENSOR shows no conversion 600 ns after rst_n");
+    end
+  endtask
+
+  // ---------------------------------------------------------------- test: sustained workload
+  task automatic test_workload();
+    int requests;
+    start_block(1'b1, 1'b0, 1'b0);
+
+    step = "warm-up installs eight lines in each slice, one a set";
+    for (int s = 0; s < 4; s++) begin
+      for (int m = 0; m < 8; m++) begin
+        read(host_line(s, m, 3000 + m, 0));
+      end
+    end
+    drain();
+
+    // slices in turn, reads and writes alternating in each slice,
+    // every other read and write carrying a Meta0-State update
+    step = "sustained all-hit traffic";
+    requests = 4000;
+    for (int i = 0; i < requests; i++) begin
+      int         s;
+      int         j;
+      int         m;
+      line_addr_t addr;
+      bit         update;
+      s      = i % 4;
+      j      = i / 4;
+      m      = j % 8;
+      addr   = host_line(s, m, 3000 + m, 1 + (j / 8) % 255);
+      update = ((j / 2) % 2) == 1;
+      if (j % 2 == 0) begin
+        read(addr, update, 2'(i));
+      end else begin
+        write(addr, update, 2'(i));
+      end
+    end
+    wait_cycles(700);
+    hit_latency_max = 0;
+    rsp_latency_max = 0;
+    window_open     = 1'b1;
+    wait_cycles(2000);
+    window_open     = 1'b0;
+    drain();
+
+    $display("FIGURE m2s_hdr_per_kcycle %0d",     window_req_headers * 1000 / window_cycles);
+    $display("FIGURE m2s_beat_per_kcycle %0d",    window_req_beats * 1000 / window_cycles);
+    $display("FIGURE s2m_hdr_per_kcycle %0d",     window_rsp_headers * 1000 / window_cycles);
+    $display("FIGURE s2m_beat_per_kcycle %0d",    window_rsp_beats * 1000 / window_cycles);
+    $display("FIGURE hit_latency_max_cycles %0d", hit_latency_max);
+    $display("FIGURE rsp_latency_max_cycles %0d", rsp_latency_max);
+  endtask
+
+
+  initial begin
+    string       test;
+    int unsigned seed_value;
+    seed_value = 1;
+    void'($value$plusargs("seed=%d", seed_value));
+    verbose = $test$plusargs("verbose");
+    seed(seed_value);
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "smoke";
+    end
+    memory    = new();
+    reference = new(memory);
+    cycle     = 0;
+    sensor_quiet_cycles = longint'(140.0 / period_ns);
+    junk      = 1'b0;
+    mdc_tsensor_stimulus::code = 10'h100;
+    sensor_present(10'h100);
+    sensor_in_reset = 1'b1;
+    silent_from  = 3;
+    silent_to    = 10;
+    no_credit_to = 25;
+
+    fork
+      begin
+        repeat (6) @(posedge sensor_clk);
+        sensor_rst_n <= 1'b1;
+        sensor_release_cycle = cycle + 1;
+        sensor_in_reset      = 1'b0;
+      end
+    join_none
+    while (cycle < 8) begin
+      @(posedge clk);
+    end
+
+    $display("test %s seed %0d period %0.3f ns", test, seed_value, period_ns);
+    case (test)
+      "smoke":    test_smoke();
+      "mixed":    test_mixed();
+      "hazards":  test_hazards();
+      "misses":   test_misses();
+      "writes":   test_writes();
+      "credits":  test_credits();
+      "flush":    test_flush();
+      "config":   test_config();
+      "reset":    test_reset();
+      "sensor":   test_sensor();
+      "workload": test_workload();
+      default: begin
+        fail($sformatf("unknown test %s", test));
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
