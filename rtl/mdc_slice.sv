@@ -5,7 +5,7 @@
 module mdc_slice
   import mdc_pkg::*;
 #(
-  parameter int LINE_BUFFERS = 2
+  parameter int LINE_BUFFERS = 1
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -25,6 +25,7 @@ module mdc_slice
   input  logic                  lkp_update,
   input  logic [1:0]            lkp_value,
   input  logic                  lkp_replay,
+  input  logic                  lkp_retry,
   input  logic                  lkp_bypass,
   input  logic                  lkp_release,
   input  logic [1:0]            lkp_pend,
@@ -67,6 +68,7 @@ module mdc_slice
 );
 
   // ---------------------------------------------------------------- nets
+  logic                                    slice_rst_n;
   logic                                    head_valid;
   logic [ENTRY_BITS-1:0]                   head_entry;
   logic [SET_BITS-1:0]                     head_set;
@@ -77,6 +79,7 @@ module mdc_slice
   logic                                    head_update;
   logic [1:0]                              head_value;
   logic                                    head_replay;
+  logic                                    head_retry;
   logic                                    head_bypass;
   logic                                    head_release;
   logic [1:0]                              head_pend;
@@ -161,10 +164,17 @@ module mdc_slice
   logic [1:0]                              accept_buf;
   logic                                    queue_empty;
 
+  // ---------------------------------------------------------------- reset pin register
+  // The slice leaves reset one cycle after the top. No lookup can arrive in that cycle,
+  // since the host gets its first credit 16 cycles after the reset ends.
+  always_ff @(posedge clk) begin
+    slice_rst_n <= rst_n;
+  end
+
   // ---------------------------------------------------------------- input queue
   mdc_slice_input u_input (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (slice_rst_n),
     .lkp_valid    (lkp_valid),
     .lkp_entry    (lkp_entry),
     .lkp_set      (lkp_set),
@@ -175,6 +185,7 @@ module mdc_slice
     .lkp_update   (lkp_update),
     .lkp_value    (lkp_value),
     .lkp_replay   (lkp_replay),
+    .lkp_retry    (lkp_retry),
     .lkp_bypass   (lkp_bypass),
     .lkp_release  (lkp_release),
     .lkp_pend     (lkp_pend),
@@ -190,6 +201,7 @@ module mdc_slice
     .head_update  (head_update),
     .head_value   (head_value),
     .head_replay  (head_replay),
+    .head_retry   (head_retry),
     .head_bypass  (head_bypass),
     .head_release (head_release),
     .head_pend    (head_pend),
@@ -201,7 +213,7 @@ module mdc_slice
 
   mdc_slice_lookup u_lookup (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (slice_rst_n),
     .head_valid        (head_valid),
     .head_entry        (head_entry),
     .head_set          (head_set),
@@ -212,6 +224,7 @@ module mdc_slice
     .head_update       (head_update),
     .head_value        (head_value),
     .head_replay       (head_replay),
+    .head_retry        (head_retry),
     .head_bypass       (head_bypass),
     .head_release      (head_release),
     .issue             (issue),
@@ -253,7 +266,7 @@ module mdc_slice
   // ---------------------------------------------------------------- update
   mdc_slice_update u_update (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (slice_rst_n),
     .head_set   (head_set),
     .head_word  (head_word),
     .s5_valid   (s5_valid),
@@ -306,7 +319,7 @@ module mdc_slice
 
   mdc_slice_state u_state (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (slice_rst_n),
     .lookup_set        (head_set),
     .lookup_valid      (lookup_valid),
     .maintenance_set   (maintenance_set),
@@ -328,7 +341,7 @@ module mdc_slice
   // ---------------------------------------------------------------- pending lines
   mdc_slice_pending u_pending (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (slice_rst_n),
     .allocate          (allocate),
     .allocate_line     (allocate_line),
     .free              (pend_free),
@@ -349,7 +362,7 @@ module mdc_slice
     .LINE_BUFFERS (LINE_BUFFERS)
   ) u_fill (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (slice_rst_n),
     .test_mode         (test_mode),
     .fill_valid        (fill_valid),
     .fill_buf          (fill_buf),
@@ -391,7 +404,7 @@ module mdc_slice
     .LINE_BUFFERS (LINE_BUFFERS)
   ) u_writeback (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (slice_rst_n),
     .test_mode   (test_mode),
     .capture     (capture),
     .capture_buf (capture_buf),
@@ -416,7 +429,7 @@ module mdc_slice
     .LINE_BUFFERS (LINE_BUFFERS)
   ) u_fwb_queue (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (slice_rst_n),
     .push_fill       (allocate),
     .fill_index      (buffer_index),
     .push_writeback  (capture),
@@ -436,7 +449,7 @@ module mdc_slice
   // ---------------------------------------------------------------- flush walk
   mdc_slice_flush u_flush (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (slice_rst_n),
     .flush_start          (flush_start),
     .flush_done           (flush_done),
     .busy                 (flush_busy),
@@ -460,7 +473,7 @@ module mdc_slice
   // A miss in S5 may take the last free buffer or line, so open_ok drops for that
   // cycle rather than show a free resource that is already gone.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!slice_rst_n) begin
       open_ok <= 1'b0;
       idle    <= 1'b0;
     end else begin

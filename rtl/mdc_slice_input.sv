@@ -19,6 +19,7 @@ module mdc_slice_input
   input  logic                  lkp_update,
   input  logic [1:0]            lkp_value,
   input  logic                  lkp_replay,
+  input  logic                  lkp_retry,
   input  logic                  lkp_bypass,
   input  logic                  lkp_release,
   input  logic [1:0]            lkp_pend,
@@ -36,6 +37,7 @@ module mdc_slice_input
   output logic                  head_update,
   output logic [1:0]            head_value,
   output logic                  head_replay,
+  output logic                  head_retry,
   output logic                  head_bypass,
   output logic                  head_release,
   output logic [1:0]            head_pend,
@@ -52,6 +54,7 @@ module mdc_slice_input
     logic                  update;
     logic [1:0]            value;
     logic                  replay;
+    logic                  retry;
     logic                  bypass;
     logic                  release_line;
     logic [1:0]            pend;
@@ -79,6 +82,8 @@ module mdc_slice_input
     end
   end
 
+  // A retry replay meets the pending compare as a new request does, even if the
+  // top also marks it as a replay.
   always_ff @(posedge clk) begin
     input_lookup.entry        <= lkp_entry;
     input_lookup.set          <= lkp_set;
@@ -88,7 +93,8 @@ module mdc_slice_input
     input_lookup.read         <= lkp_read;
     input_lookup.update       <= lkp_update;
     input_lookup.value        <= lkp_value;
-    input_lookup.replay       <= lkp_replay;
+    input_lookup.replay       <= lkp_replay && !lkp_retry;
+    input_lookup.retry        <= lkp_retry;
     input_lookup.bypass       <= lkp_bypass;
     input_lookup.release_line <= lkp_release;
     input_lookup.pend         <= lkp_pend;
@@ -142,6 +148,7 @@ module mdc_slice_input
   assign head_update  = head.update;
   assign head_value   = head.value;
   assign head_replay  = head.replay;
+  assign head_retry   = head.retry;
   assign head_bypass  = head.bypass;
   assign head_release = head.release_line;
   assign head_pend    = head.pend;

@@ -19,6 +19,7 @@ module mdc_slice_lookup
   input  logic                                   head_update,
   input  logic [1:0]                             head_value,
   input  logic                                   head_replay,
+  input  logic                                   head_retry,
   input  logic                                   head_bypass,
   input  logic                                   head_release,
   output logic                                   issue,
@@ -77,6 +78,7 @@ module mdc_slice_lookup
   logic [TAG_BITS-1:0]           s5_tag;
   logic                          s5_read;
   logic                          s5_update;
+  logic                          s5_retry;
   logic                          s5_bypass;
   logic [WAYS-1:0]               s5_way_valid;
   logic                          s5_held;
@@ -88,6 +90,9 @@ module mdc_slice_lookup
   logic                          forward;
   logic                          held;
   logic [1:0]                    held_pend;
+  logic                          retry_owed;
+  logic [7:0]                    retry_count;
+  logic                          opens_fill;
   logic [1:0]                    code;
 
   // ---------------------------------------------------------------- issue
@@ -99,8 +104,8 @@ module mdc_slice_lookup
   assign release_valid  = issue && head_release;
 
   // ---------------------------------------------------------------- pending compare in S4
-  // An installed pending line holds every new lookup until its last replay. A replay is
-  // held only by a line that is not installed yet, which a retried request can meet.
+  // Only a replay of an installed line passes its pending line. New lookups and retry
+  // replays are held by any pending line that they match, installed or not.
   always_comb begin
     block_index = '0;
     for (int p = 0; p < PENDING_LINES; p++) begin
@@ -132,6 +137,7 @@ module mdc_slice_lookup
     s5_read      <= head_read;
     s5_update    <= head_update;
     s5_value     <= head_value;
+    s5_retry     <= head_retry;
     s5_bypass    <= head_bypass;
     s5_way_valid <= set_valid;
     s5_held      <= |pending_block;
@@ -166,6 +172,11 @@ module mdc_slice_lookup
   assign held      = s5_held || forward;
   assign held_pend = forward ? res_pend : s5_held_pend;
 
+  // While a retried request waits in the top, a new miss is answered RETRY even
+  // with a fill buffer free, so that it cannot open its fill ahead of the retried one.
+  assign retry_owed = retry_count != 8'd0;
+  assign opens_fill = buffer_free && pend_free && (s5_retry || !retry_owed);
+
   always_comb begin
     if (s5_bypass) begin
       code = RES_HIT;
@@ -173,7 +184,7 @@ module mdc_slice_lookup
       code = RES_HELD;
     end else if (any_hit) begin
       code = RES_HIT;
-    end else if (buffer_free && pend_free) begin
+    end else if (opens_fill) begin
       code = RES_MISS;
     end else begin
       code = RES_RETRY;
@@ -183,9 +194,25 @@ module mdc_slice_lookup
   assign touch         = s5_valid && !s5_bypass && !held && any_hit;
   assign touch_dirty   = s5_update;
   assign write_word    = touch && s5_update;
-  assign allocate      = s5_valid && !s5_bypass && !held && !any_hit && buffer_free && pend_free;
+  assign allocate      = s5_valid && !s5_bypass && !held && !any_hit && opens_fill;
   assign allocate_line = {s5_tag, s5_set};
 
+  // ---------------------------------------------------------------- retried requests
+  // The count follows the top's retry list of this slice, and eight bits hold every
+  // stall-buffer entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_count <= '0;
+    end else if (s5_valid) begin
+      if (code == RES_RETRY && !s5_retry) begin
+        retry_count <= retry_count + 8'd1;
+      end else if (code != RES_RETRY && s5_retry) begin
+        retry_count <= retry_count - 8'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- result register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
