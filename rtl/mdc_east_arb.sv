@@ -59,11 +59,6 @@ module mdc_east_arb
   output logic                                  wb_idle
 );
 
-  localparam logic [1:0] KIND_READ      = 2'd0;
-  localparam logic [1:0] KIND_WRITE     = 2'd1;
-  localparam logic [1:0] KIND_FILL      = 2'd2;
-  localparam logic [1:0] KIND_WRITEBACK = 2'd3;
-
   localparam int REQUESTERS  = SLICES + 2;
   localparam int FWB         = SLICES + 1;
   localparam int POP_LATENCY = 3;

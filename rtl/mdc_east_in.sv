@@ -11,7 +11,9 @@ module mdc_east_in
 
   // east response channels
   input  logic                    east_rsp_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [RSP_HDR_BITS-1:0] east_rsp_hdr,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                    east_rsp_crd,
   input  logic                    east_rdata_valid,
   input  logic [BEAT_BITS-1:0]    east_rdata_data,
@@ -28,7 +30,7 @@ module mdc_east_in
 
   localparam int HEADER_DEPTH = 8;
   localparam int HEADER_BITS  = 20;
-  localparam int BEAT_DEPTH   = 16;
+  localparam int BEAT_DEPTH   = 8;
 
   // ---------------------------------------------------------------- input registers
   logic                    input_header_valid;
@@ -108,19 +110,19 @@ module mdc_east_in
 
   // ---------------------------------------------------------------- beat queue
   logic [BEAT_DEPTH-1:0][BEAT_BITS-1:0] beat_queue;
-  logic [4:0]                           beat_head;
-  logic [4:0]                           beat_tail;
+  logic [3:0]                           beat_head;
+  logic [3:0]                           beat_tail;
 
   assign beat_valid = beat_head != beat_tail;
-  assign beat_data  = beat_queue[beat_head[3:0]];
+  assign beat_data  = beat_queue[beat_head[2:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_head <= '0;
       beat_tail <= '0;
     end else begin
-      beat_head <= beat_head + 5'(beat_take);
-      beat_tail <= beat_tail + 5'(input_beat_valid);
+      beat_head <= beat_head + 4'(beat_take);
+      beat_tail <= beat_tail + 4'(input_beat_valid);
     end
   end
 
@@ -130,7 +132,7 @@ module mdc_east_in
 
     mdc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (input_beat_valid && beat_tail[3:0] == 4'(e)),
+      .enable    (input_beat_valid && beat_tail[2:0] == 3'(e)),
       .test_mode (test_mode),
       .gated_clk (gated_clk)
     );

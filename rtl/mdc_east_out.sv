@@ -110,14 +110,17 @@ module mdc_east_out
 
   // ---------------------------------------------------------------- beat capture
   // A pull is a registered ready. A beat moves in every cycle in which its
-  // source shows valid and the pull is set.
-  logic                             west_taken;
-  logic [BEAT_BITS-1:0]             west_beat;
-  logic [SLICES-1:0]                slice_taken;
-  logic [SLICES-1:0][BEAT_BITS-1:0] slice_beat;
-  logic                             west_clk;
-  logic                             captured;
-  logic [BEAT_BITS-1:0]             captured_beat;
+  // source shows valid and the pull is set. A west beat is registered once
+  // on its way across the spine. A slice beat leaves a register at the slice
+  // pins and goes straight to the output mux. Since a pull never changes
+  // source while another is in flight, the two paths never deliver in one
+  // cycle.
+  logic                 west_taken;
+  logic [BEAT_BITS-1:0] west_beat;
+  logic [SLICES-1:0]    slice_taken;
+  logic                 west_clk;
+  logic                 captured;
+  logic [BEAT_BITS-1:0] captured_beat;
 
   mdc_clock_gate u_west_gate (
     .clk       (clk),
@@ -130,41 +133,22 @@ module mdc_east_out
     west_beat <= wdq_data;
   end
 
-  for (genvar s = 0; s < SLICES; s++) begin : g_slice_beat
-    logic                 slice_clk;
-    logic [BEAT_BITS-1:0] data;
-
-    mdc_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (wb_valid[s] && wb_pull[s]),
-      .test_mode (test_mode),
-      .gated_clk (slice_clk)
-    );
-
-    always_ff @(posedge slice_clk) begin
-      data <= wb_data[s];
-    end
-
-    assign slice_beat[s] = data;
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      west_taken  <= 1'b0;
-      slice_taken <= '0;
+      west_taken <= 1'b0;
     end else begin
-      west_taken  <= wdq_valid && wdq_pop;
-      slice_taken <= wb_valid & wb_pull;
+      west_taken <= wdq_valid && wdq_pop;
     end
   end
 
-  assign captured = west_taken || slice_taken != '0;
+  assign slice_taken = wb_valid & wb_pull;
+  assign captured    = west_taken || slice_taken != '0;
 
   always_comb begin
     captured_beat = west_taken ? west_beat : '0;
     for (int s = 0; s < SLICES; s++) begin
       if (slice_taken[s]) begin
-        captured_beat = captured_beat | slice_beat[s];
+        captured_beat = captured_beat | wb_data[s];
       end
     end
   end
@@ -201,7 +185,10 @@ module mdc_east_out
   // ---------------------------------------------------------------- pull sequencing
   // A pull never changes source while another is in flight, because a miss
   // on the first source would let the second overtake it. A slice shows a
-  // pulled beat for one more cycle, so its pulls are a cycle apart.
+  // pulled beat for one more cycle, so its pulls are a cycle apart. A slice
+  // beat is captured in the cycle of its pull, and no pull is chosen in that
+  // cycle, so the count below leaves it out and the slice valid stays off
+  // this path.
   logic       pull_active;
   logic       pull_west;
   logic       far;
@@ -213,7 +200,7 @@ module mdc_east_out
 
   assign pull_active    = wdq_pop || wb_pull != '0;
   assign pull_west      = wdq_pop;
-  assign far            = 2'(beat_done) + 2'(captured) + 2'(pull_active) >= 2'd2;
+  assign far            = 2'(beat_done) + 2'(west_taken) + 2'(pull_active) >= 2'd2;
   assign target_west    = far ? second[2] : first[2];
   assign target_slice   = far ? second[1:0] : first[1:0];
   assign target_present = far ? occupancy >= POINTER_BITS'(2) : occupancy != '0;

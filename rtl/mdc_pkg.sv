@@ -78,4 +78,10 @@ package mdc_pkg;
     logic [1:0]  opcode;
   } rsp_hdr_t;
 
+  // ---------------------------------------------------------------- outstanding-table kinds
+  localparam logic [1:0] KIND_READ      = 2'd0;
+  localparam logic [1:0] KIND_WRITE     = 2'd1;
+  localparam logic [1:0] KIND_FILL      = 2'd2;
+  localparam logic [1:0] KIND_WRITEBACK = 2'd3;
+
 endpackage

@@ -29,8 +29,9 @@ module mdc_release
   input  logic [SLICES-1:0]                     read_grant
 );
 
-  localparam int DEPTH        = 8;
-  localparam int POINTER_BITS = 4;
+  localparam int DEPTH        = 4;
+  localparam int INDEX_BITS   = 2;
+  localparam int POINTER_BITS = INDEX_BITS + 1;
   localparam int PAYLOAD_BITS = HOST_TAG_BITS + ADDR_BITS;
 
   // ---------------------------------------------------------------- result capture
@@ -80,8 +81,8 @@ module mdc_release
 
     // Head release with result bypass
     assign read_request[s] = head_ready || (head_pending && result_valid[s] && resolve_hit);
-    assign read_value[s]   = head_ready ? value[head[2:0]] : result_value[s];
-    assign head_payload    = payload[head[2:0]];
+    assign read_value[s]   = head_ready ? value[head[INDEX_BITS-1:0]] : result_value[s];
+    assign head_payload    = payload[head[INDEX_BITS-1:0]];
     assign read_tag[s]     = head_payload[PAYLOAD_BITS-1 -: HOST_TAG_BITS];
     assign read_addr[s]    = head_payload[ADDR_BITS-1:0];
 
@@ -98,7 +99,8 @@ module mdc_release
       logic resolved;
       logic entry_hit;
       resolved  = position != resolve_next;
-      entry_hit = (resolve_now && position[2:0] == resolve[2:0]) ? resolve_hit : hit[position[2:0]];
+      entry_hit = (resolve_now && position[INDEX_BITS-1:0] == resolve[INDEX_BITS-1:0]) ?
+                  resolve_hit : hit[position[INDEX_BITS-1:0]];
       return {resolved && entry_hit, resolved && !entry_hit, !resolved && position != tail_next};
     endfunction
 
@@ -119,15 +121,17 @@ module mdc_release
         resolve <= resolve_next;
         tail    <= tail_next;
         {head_ready, head_dropped, head_pending} <= pop ? move_flags : stay_flags;
-        // A pop in this cycle is left out, which keeps the grant off this path.
-        rdq_ready[s] <= tail_next - head != POINTER_BITS'(DEPTH);
+        // A pop in this cycle is left out, which keeps the grant off this
+        // path. Dispatch registers its push, so one more push can be on its
+        // way when ready is sampled, and ready keeps room for two.
+        rdq_ready[s] <= tail_next - head < POINTER_BITS'(DEPTH - 1);
       end
     end
 
     always_ff @(posedge clk) begin
       if (resolve_now) begin
-        hit[resolve[2:0]]   <= resolve_hit;
-        value[resolve[2:0]] <= result_value[s];
+        hit[resolve[INDEX_BITS-1:0]]   <= resolve_hit;
+        value[resolve[INDEX_BITS-1:0]] <= result_value[s];
       end
     end
 
@@ -137,7 +141,7 @@ module mdc_release
       logic                    gated_clk;
       logic [PAYLOAD_BITS-1:0] data;
 
-      assign write = rdq_push[s] && tail[2:0] == 3'(e);
+      assign write = rdq_push[s] && tail[INDEX_BITS-1:0] == INDEX_BITS'(e);
 
       mdc_clock_gate u_gate (
         .clk       (clk),

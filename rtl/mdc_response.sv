@@ -50,11 +50,6 @@ module mdc_response
   output logic                    writeback_done
 );
 
-  localparam logic [1:0] KIND_READ      = 2'd0;
-  localparam logic [1:0] KIND_WRITE     = 2'd1;
-  localparam logic [1:0] KIND_FILL      = 2'd2;
-  localparam logic [1:0] KIND_WRITEBACK = 2'd3;
-
   localparam logic [1:0] CLASS_WEST      = 2'd0;
   localparam logic [1:0] CLASS_FILL      = 2'd1;
   localparam logic [1:0] CLASS_WRITEBACK = 2'd2;
@@ -244,10 +239,12 @@ module mdc_response
   logic header_wants;
   logic local_launch;
   logic loc_win;
+  logic loc_hold;
 
   assign header_wants = e2_valid && e2_class == CLASS_WEST && rsp_any &&
-                        (!e2_data || ticket_room);
-  assign local_launch = e2_valid && e2_class != CLASS_WEST && (!e2_data || ticket_room);
+                        (!e2_data || (ticket_room && !loc_hold));
+  assign local_launch = e2_valid && e2_class != CLASS_WEST &&
+                        (!e2_data || (ticket_room && !loc_hold));
   assign e2_launch    = (header_wants && !loc_win) || local_launch;
   assign ticket_push  = e2_launch && e2_data;
 
@@ -298,6 +295,7 @@ module mdc_response
   logic [3:0] waited;
   logic       urgent;
   logic       loc_credits_ok;
+  logic       loc_beats_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -323,10 +321,15 @@ module mdc_response
     end
   end
 
+  // The two beats of a local data response go west back to back, so it waits
+  // until every DRAM response launched ahead of it has sent its beats. Once
+  // urgent, it stops further data launches so that the tickets drain.
   assign urgent         = waited == 4'hf;
+  assign loc_hold       = urgent && loc_request_data[1];
   assign loc_credits_ok = rsp_any && (!loc_request_data[1] || rdata_pair);
-  assign loc_win        = loc_request[1] && cooldown == '0 && loc_credits_ok && !reserved &&
-                          (urgent || !header_wants);
+  assign loc_beats_ok   = !loc_request_data[1] || ticket_empty;
+  assign loc_win        = loc_request[1] && cooldown == '0 && loc_credits_ok && loc_beats_ok &&
+                          !reserved && (urgent || !header_wants);
 
   assign rsp_spend   = (header_wants && !loc_win) || loc_win;
   assign rdata_spend = loc_win && loc_request_data[1] ? 2'd2 :

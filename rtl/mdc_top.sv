@@ -11,7 +11,9 @@ module mdc_top
   input  logic                    sensor_rst_n,
   input  logic                    scan_en,
   input  logic                    test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [20:0]             scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [20:0]             scan_out,
 
   // west request channels
@@ -105,6 +107,7 @@ module mdc_top
   logic                                 lkp_update;
   logic [1:0]                           lkp_value;
   logic                                 lkp_replay;
+  logic                                 lkp_retry;
   logic                                 lkp_bypass;
   logic                                 lkp_release;
   logic [1:0]                           lkp_pend;
@@ -175,6 +178,7 @@ module mdc_top
     .lkp_update       (lkp_update),
     .lkp_value        (lkp_value),
     .lkp_replay       (lkp_replay),
+    .lkp_retry        (lkp_retry),
     .lkp_bypass       (lkp_bypass),
     .lkp_release      (lkp_release),
     .lkp_pend         (lkp_pend),
@@ -282,6 +286,7 @@ module mdc_top
     .lkp_update  (lkp_update),
     .lkp_value   (lkp_value),
     .lkp_replay  (lkp_replay),
+    .lkp_retry   (lkp_retry),
     .lkp_bypass  (lkp_bypass),
     .lkp_release (lkp_release),
     .lkp_pend    (lkp_pend),
@@ -330,6 +335,7 @@ module mdc_top
     .lkp_update  (lkp_update),
     .lkp_value   (lkp_value),
     .lkp_replay  (lkp_replay),
+    .lkp_retry   (lkp_retry),
     .lkp_bypass  (lkp_bypass),
     .lkp_release (lkp_release),
     .lkp_pend    (lkp_pend),
@@ -378,6 +384,7 @@ module mdc_top
     .lkp_update  (lkp_update),
     .lkp_value   (lkp_value),
     .lkp_replay  (lkp_replay),
+    .lkp_retry   (lkp_retry),
     .lkp_bypass  (lkp_bypass),
     .lkp_release (lkp_release),
     .lkp_pend    (lkp_pend),
@@ -426,6 +433,7 @@ module mdc_top
     .lkp_update  (lkp_update),
     .lkp_value   (lkp_value),
     .lkp_replay  (lkp_replay),
+    .lkp_retry   (lkp_retry),
     .lkp_bypass  (lkp_bypass),
     .lkp_release (lkp_release),
     .lkp_pend    (lkp_pend),

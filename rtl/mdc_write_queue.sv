@@ -65,6 +65,8 @@ module mdc_write_queue
   logic [DEPTH-1:0][PAYLOAD_BITS-1:0] payload;
   logic [PAYLOAD_BITS-1:0]            head_payload;
 
+  // Dispatch registers its push, so a push can already be on its way when
+  // wrq_ready is sampled. Ready therefore needs room for two entries.
   assign head_next      = head + POINTER_BITS'(write_pop);
   assign tail_next      = tail + POINTER_BITS'(wrq_push);
   assign occupancy_next = tail_next - head_next;
@@ -77,7 +79,7 @@ module mdc_write_queue
     end else begin
       head      <= head_next;
       tail      <= tail_next;
-      wrq_ready <= occupancy_next != POINTER_BITS'(DEPTH);
+      wrq_ready <= occupancy_next < POINTER_BITS'(DEPTH - 1);
     end
   end
 
