@@ -1,0 +1,248 @@
+// ============================================================================
+// mdc_west_in.sv : west request and write-data queues with credits
+// ============================================================================
+
+module mdc_west_in
+  import mdc_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    test_mode,
+
+  // west request channels
+  input  logic                    west_req_valid,
+  input  logic [REQ_HDR_BITS-1:0] west_req_hdr,
+  output logic                    west_req_crd,
+  input  logic                    west_wdata_valid,
+  input  logic [BEAT_BITS-1:0]    west_wdata_data,
+  output logic                    west_wdata_crd,
+
+  // request head toward dispatch
+  output logic                    request_valid,
+  output logic [REQ_HDR_BITS-1:0] request_hdr,
+  input  logic                    request_pop,
+
+  // write-data head toward the backend
+  output logic                    wdq_valid,
+  output logic [BEAT_BITS-1:0]    wdq_data,
+  input  logic                    wdq_pop
+);
+
+  localparam int REQUEST_CREDITS = 8;
+  localparam int DATA_CREDITS    = 16;
+  localparam int REQUEST_STORE   = REQUEST_CREDITS - 1;
+  localparam int DATA_STORE      = DATA_CREDITS - 1;
+
+  // ---------------------------------------------------------------- request queue
+  // The head register and seven stored headers hold all eight credits. A header
+  // is captured from the port straight into the head when the queue is empty,
+  // so the head is both the port register and the dispatch input. A header that
+  // goes to the head is also written to the free store slot, which is not
+  // counted, so that the store write does not wait for the pop decision.
+  logic                                        request_head_valid;
+  logic [REQ_HDR_BITS-1:0]                     request_head;
+  logic [REQUEST_STORE-1:0][REQ_HDR_BITS-1:0]  request_store;
+  logic [REQUEST_STORE-1:0]                    request_read;
+  logic [REQ_HDR_BITS-1:0]                     request_stored;
+  logic [2:0]                                  request_write;
+  logic [2:0]                                  request_count;
+  logic                                        request_from_store;
+  logic                                        request_in_to_head;
+  logic                                        request_in_to_store;
+  logic                                        request_store_write;
+
+  assign request_valid = request_head_valid;
+  assign request_hdr   = request_head;
+
+  assign request_from_store  = request_head_valid && request_pop && request_count != 3'd0;
+  assign request_in_to_head  = west_req_valid && (!request_head_valid || (request_pop && request_count == 3'd0));
+  assign request_in_to_store = west_req_valid && request_head_valid && !(request_pop && request_count == 3'd0);
+  assign request_store_write = west_req_valid && request_head_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_head_valid <= 1'b0;
+      request_read       <= REQUEST_STORE'(1);
+      request_write      <= '0;
+      request_count      <= '0;
+    end else begin
+      request_head_valid <= request_from_store || request_in_to_head
+                            || (request_head_valid && !request_pop);
+      if (request_from_store) begin
+        request_read <= {request_read[REQUEST_STORE-2:0], request_read[REQUEST_STORE-1]};
+      end
+      if (request_in_to_store) begin
+        request_write <= request_write == 3'(REQUEST_STORE - 1) ? 3'd0 : request_write + 3'd1;
+      end
+      request_count <= request_count + 3'(request_in_to_store) - 3'(request_from_store);
+    end
+  end
+
+  // The read pointer is one-hot, so the store is read through an AND-OR
+  // rather than a mux tree whose select lines fan out to every bit. The head
+  // takes the store whenever it holds a header, so the late pop drives only
+  // the clock gate.
+  always_comb begin
+    request_stored = '0;
+    for (int e = 0; e < REQUEST_STORE; e++) begin
+      request_stored = request_stored | (request_read[e] ? request_store[e] : '0);
+    end
+  end
+
+  logic request_head_clk;
+
+  mdc_clock_gate u_request_head_gate (
+    .clk       (clk),
+    .enable    (request_from_store || request_in_to_head),
+    .test_mode (test_mode),
+    .gated_clk (request_head_clk)
+  );
+
+  always_ff @(posedge request_head_clk) begin
+    request_head <= request_count != 3'd0 ? request_stored : west_req_hdr;
+  end
+
+  for (genvar e = 0; e < REQUEST_STORE; e++) begin : g_request_store
+    logic                    gated_clk;
+    logic [REQ_HDR_BITS-1:0] header;
+
+    mdc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (request_store_write && request_write == 3'(e)),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      header <= west_req_hdr;
+    end
+
+    assign request_store[e] = header;
+  end
+
+  // ---------------------------------------------------------------- write-data queue
+  logic                 data_in_valid;
+  logic [BEAT_BITS-1:0] data_in;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_in_valid <= 1'b0;
+    end else begin
+      data_in_valid <= west_wdata_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_in <= west_wdata_data;
+  end
+
+  logic                                  data_head_valid;
+  logic [BEAT_BITS-1:0]                  data_head;
+  logic [DATA_STORE-1:0][BEAT_BITS-1:0]  data_store;
+  logic [DATA_STORE-1:0]                 data_read;
+  logic [BEAT_BITS-1:0]                  data_stored;
+  logic [3:0]                            data_write;
+  logic [3:0]                            data_count;
+  logic                                  data_from_store;
+  logic                                  data_in_to_head;
+  logic                                  data_in_to_store;
+
+  assign wdq_valid = data_head_valid;
+  assign wdq_data  = data_head;
+
+  assign data_from_store  = data_head_valid && wdq_pop && data_count != 4'd0;
+  assign data_in_to_head  = data_in_valid && (!data_head_valid || (wdq_pop && data_count == 4'd0));
+  assign data_in_to_store = data_in_valid && data_head_valid && !(wdq_pop && data_count == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_head_valid <= 1'b0;
+      data_read       <= DATA_STORE'(1);
+      data_write      <= '0;
+      data_count      <= '0;
+    end else begin
+      data_head_valid <= data_from_store || data_in_to_head || (data_head_valid && !wdq_pop);
+      if (data_from_store) begin
+        data_read <= {data_read[DATA_STORE-2:0], data_read[DATA_STORE-1]};
+      end
+      if (data_in_to_store) begin
+        data_write <= data_write == 4'(DATA_STORE - 1) ? 4'd0 : data_write + 4'd1;
+      end
+      data_count <= data_count + 4'(data_in_to_store) - 4'(data_from_store);
+    end
+  end
+
+  always_comb begin
+    data_stored = '0;
+    for (int e = 0; e < DATA_STORE; e++) begin
+      data_stored = data_stored | (data_read[e] ? data_store[e] : '0);
+    end
+  end
+
+  logic data_head_clk;
+
+  mdc_clock_gate u_data_head_gate (
+    .clk       (clk),
+    .enable    (data_from_store || data_in_to_head),
+    .test_mode (test_mode),
+    .gated_clk (data_head_clk)
+  );
+
+  always_ff @(posedge data_head_clk) begin
+    data_head <= data_count != 4'd0 ? data_stored : data_in;
+  end
+
+  for (genvar e = 0; e < DATA_STORE; e++) begin : g_data_store
+    logic                 gated_clk;
+    logic [BEAT_BITS-1:0] beat;
+
+    mdc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (data_in_to_store && data_write == 4'(e)),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      beat <= data_in;
+    end
+
+    assign data_store[e] = beat;
+  end
+
+  // ---------------------------------------------------------------- credit return
+  // Initial credits start in cycle CREDIT_DELAY after the reset ends and go out
+  // one a cycle, interleaved with credits of freed entries.
+  logic [3:0] startup;
+  logic       seed;
+  logic [3:0] request_owed;
+  logic [3:0] request_owed_kept;
+  logic [4:0] data_owed;
+  logic       request_give;
+  logic       data_give;
+
+  assign seed              = startup == 4'(CREDIT_DELAY - 2);
+  assign request_give      = request_owed != 4'd0;
+  assign data_give         = data_owed != 5'd0;
+  assign request_owed_kept = request_owed + (seed ? 4'(REQUEST_CREDITS) : 4'd0) - 4'(request_give);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      startup        <= '0;
+      request_owed   <= '0;
+      data_owed      <= '0;
+      west_req_crd   <= 1'b0;
+      west_wdata_crd <= 1'b0;
+    end else begin
+      if (startup != 4'(CREDIT_DELAY - 1)) begin
+        startup <= startup + 4'd1;
+      end
+      request_owed   <= request_pop ? request_owed_kept + 4'd1 : request_owed_kept;
+      data_owed      <= data_owed + (seed ? 5'(DATA_CREDITS) : 5'd0)
+                        + 5'(wdq_pop) - 5'(data_give);
+      west_req_crd   <= request_give;
+      west_wdata_crd <= data_give;
+    end
+  end
+
+endmodule
