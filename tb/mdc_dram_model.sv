@@ -23,7 +23,7 @@ module mdc_dram_model (
   import mdc_tb_pkg::*;
 
   localparam int RSP_DEPTH   = 8;
-  localparam int RDATA_DEPTH = 16;
+  localparam int RDATA_DEPTH = 8;
 
   typedef enum logic [1:0] {HOST, FILL, WRITEBACK} kind_t;
 

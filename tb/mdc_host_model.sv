@@ -23,7 +23,7 @@ module mdc_host_model (
   import mdc_tb_pkg::*;
 
   localparam int REQ_DEPTH   = 8;
-  localparam int WDATA_DEPTH = 16;
+  localparam int WDATA_DEPTH = 8;
 
   typedef struct {
     logic [95:0] header;

@@ -505,8 +505,8 @@ module mdc_tb;
   endtask
 
   task automatic check_credits();
-    if (host_held_req != 8 || host_held_wdata != 16 || dram_held_rsp != 8 || dram_held_rdata != 16) begin
-      fail($sformatf("idle credits: host holds %0d west_req and %0d west_wdata (expected 8 and 16), DRAM holds %0d east_rsp and %0d east_rdata (expected 8 and 16)",
+    if (host_held_req != 8 || host_held_wdata != 8 || dram_held_rsp != 8 || dram_held_rdata != 8) begin
+      fail($sformatf("idle credits: host holds %0d west_req and %0d west_wdata (expected 8 and 8), DRAM holds %0d east_rsp and %0d east_rdata (expected 8 and 8)",
                      host_held_req, host_held_wdata, dram_held_rsp, dram_held_rdata));
     end
   endtask
