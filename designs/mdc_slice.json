@@ -30,9 +30,57 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "mdc_tb",
+    "files": [
+      "rtl/mdc_sync.sv",
+      "rtl/mdc_reset_sync.sv",
+      "rtl/mdc_rf_stall.sv",
+      "rtl/mdc_tsensor.sv",
+      "rtl/mdc_west_in.sv",
+      "rtl/mdc_config.sv",
+      "rtl/mdc_flush.sv",
+      "rtl/mdc_hazard.sv",
+      "rtl/mdc_stall_buffer.sv",
+      "rtl/mdc_dispatch.sv",
+      "rtl/mdc_frontend.sv",
+      "rtl/mdc_release.sv",
+      "rtl/mdc_write_queue.sv",
+      "rtl/mdc_ort.sv",
+      "rtl/mdc_east_arb.sv",
+      "rtl/mdc_east_out.sv",
+      "rtl/mdc_east_in.sv",
+      "rtl/mdc_response.sv",
+      "rtl/mdc_backend.sv",
+      "rtl/mdc_sensor_if.sv",
+      "rtl/mdc_top.sv",
+      "model/mdc_reference_pkg.sv",
+      "tb/mdc_tb_pkg.sv",
+      "tb/mdc_host_model.sv",
+      "tb/mdc_dram_model.sv",
+      "tb/mdc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 25,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=smoke",
+      "+test=mixed",
+      "+test=hazards",
+      "+test=misses",
+      "+test=writes",
+      "+test=credits",
+      "+test=flush",
+      "+test=config",
+      "+test=reset",
+      "+test=sensor",
+      "+test=workload"
+    ]
+  },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "model/mdc_reference_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram7_64x28"

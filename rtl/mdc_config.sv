@@ -146,8 +146,8 @@ module mdc_config
     end
   end
 
-  // The payload follows the head whenever the response register is free, so the
-  // late dispatch decision drives only loc_valid.
+  // The payload loads whenever the response register is free, so the packet
+  // valids drive only loc_valid.
   always_ff @(posedge clk) begin
     if (loc_free) begin
       loc_hdr  <= response;

@@ -9,11 +9,15 @@ module mdc_dispatch
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                test_mode,
 
   // request head
   input  logic                                request_valid,
   input  logic [REQ_HDR_BITS-1:0]             request_hdr,
   output logic                                request_pop,
+  input  logic                                request_load_pop,
+  input  logic                                request_load_stay,
+  input  logic [REQ_HDR_BITS-1:0]             request_next,
 
   // configuration
   input  logic                                enable,
@@ -52,6 +56,7 @@ module mdc_dispatch
   output logic                                lkp_update,
   output logic [1:0]                          lkp_value,
   output logic                                lkp_replay,
+  output logic                                lkp_retry,
   output logic                                lkp_bypass,
   output logic                                lkp_release,
   output logic [1:0]                          lkp_pend,
@@ -67,8 +72,8 @@ module mdc_dispatch
   input  logic [SLICES-1:0]                   open_ok,
 
   // hazard table
-  output logic [1:0]                          probe_slice,
-  output logic [LINE_BITS-1:0]                probe_line,
+  output logic [SLICES-1:0]                   probe_select,
+  output logic [SLICES-1:0][LINE_BITS-1:0]    probe_line,
   input  logic                                probe_hit,
   input  logic [3:0]                          probe_slot,
   input  logic [SLICES-1:0]                   slice_unknown,
@@ -77,7 +82,7 @@ module mdc_dispatch
   output logic                                fetch_grant,
   output logic                                fetch_return,
   output logic [LINE_BITS-1:0]                fetch_line,
-  output logic [SLICES-1:0][3:0]              outstanding_next,
+  output logic [SLICES-1:0][3:0]              outstanding_kept,
   output logic [SLICES-1:0]                   retry_sent,
   output logic [SLICES-1:0]                   result_valid,
   output logic [SLICES-1:0][1:0]              result_code,
@@ -112,9 +117,9 @@ module mdc_dispatch
   output logic                                read_enable,
   output logic [ENTRY_BITS-1:0]               read_entry,
   input  logic [127:0]                        read_data,
-  output logic [SLICES:0]                     link_valid,
-  output logic [SLICES:0][ENTRY_BITS-1:0]     link_entry,
-  output logic [SLICES:0][ENTRY_BITS-1:0]     link_next,
+  output logic [1:0]                          link_valid,
+  output logic [1:0][ENTRY_BITS-1:0]          link_entry,
+  output logic [1:0][ENTRY_BITS-1:0]          link_next,
   output logic [ENTRY_BITS-1:0]               follow_entry,
   input  logic [ENTRY_BITS-1:0]               follow_next
 );
@@ -130,17 +135,21 @@ module mdc_dispatch
   } stall_entry_t;
 
   // ---------------------------------------------------------------- slice event capture
-  logic [SLICES-1:0] open;
-  logic [SLICES-1:0] credit_back;
+  logic [SLICES-1:0]                 open;
+  logic [SLICES-1:0]                 credit_back;
+  logic [SLICES-1:0]                 arrive_valid;
+  logic [SLICES-1:0][ENTRY_BITS-1:0] arrive_entry;
+  logic [SLICES-1:0][1:0]            arrive_code;
+  logic [SLICES-1:0][1:0]            arrive_pend;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_valid  <= '0;
+      arrive_valid  <= '0;
       install_valid <= '0;
       open          <= '0;
       credit_back   <= '0;
     end else begin
-      result_valid  <= res_valid;
+      arrive_valid  <= res_valid;
       install_valid <= inst_valid;
       open          <= open_ok;
       credit_back   <= lkp_crd;
@@ -148,10 +157,100 @@ module mdc_dispatch
   end
 
   always_ff @(posedge clk) begin
-    result_entry <= res_entry;
-    result_code  <= res_code;
-    result_pend  <= res_pend;
+    arrive_entry <= res_entry;
+    arrive_code  <= res_code;
+    arrive_pend  <= res_pend;
     install_pend <= inst_pend;
+  end
+
+  // ---------------------------------------------------------------- result order
+  // Each slice's results are taken in order. A HIT only frees its entry and is
+  // taken at once. Any other result may append to a list, and one of them is
+  // taken a cycle, so slice results share a single link write port. The others
+  // wait in their slice's queue, which never overflows because a result counts
+  // as outstanding until it is taken.
+  localparam int RESULT_DEPTH = OUTSTANDING_LIMIT;
+  localparam int RESULT_BITS  = ENTRY_BITS + 4;
+  localparam int COUNT_BITS   = $clog2(RESULT_DEPTH) + 1;
+
+  logic [SLICES-1:0]   result_want;
+  logic [SLICES-1:0]   result_grant;
+  logic [SLICES-1:0]   result_turn;
+  logic [2*SLICES-1:0] want_doubled;
+  logic [2*SLICES-1:0] want_first;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_order
+    logic [RESULT_DEPTH-1:0][RESULT_BITS-1:0] queue;
+    logic [RESULT_DEPTH-1:0]                  queue_read;
+    logic [RESULT_DEPTH-1:0]                  queue_write;
+    logic [COUNT_BITS-1:0]                    queue_count;
+    logic [RESULT_BITS-1:0]                   arrived;
+    logic [RESULT_BITS-1:0]                   queued;
+    logic [RESULT_BITS-1:0]                   head;
+    logic                                     head_valid;
+    logic                                     take;
+    logic                                     push;
+    logic                                     pop;
+
+    always_comb begin
+      queued = '0;
+      for (int e = 0; e < RESULT_DEPTH; e++) begin
+        queued = queued | (queue_read[e] ? queue[e] : '0);
+      end
+    end
+
+    assign arrived        = {arrive_entry[s], arrive_code[s], arrive_pend[s]};
+    assign head_valid     = queue_count != '0 || arrive_valid[s];
+    assign head           = queue_count != '0 ? queued : arrived;
+    assign result_want[s] = head_valid && head[3:2] != RES_HIT;
+    assign take           = head_valid && (head[3:2] == RES_HIT || result_grant[s]);
+    assign push           = arrive_valid[s] && (queue_count != '0 || !take);
+    assign pop            = queue_count != '0 && take;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_read      <= RESULT_DEPTH'(1);
+        queue_write     <= RESULT_DEPTH'(1);
+        queue_count     <= '0;
+        result_valid[s] <= 1'b0;
+      end else begin
+        if (pop) begin
+          queue_read <= {queue_read[RESULT_DEPTH-2:0], queue_read[RESULT_DEPTH-1]};
+        end
+        if (push) begin
+          queue_write <= {queue_write[RESULT_DEPTH-2:0], queue_write[RESULT_DEPTH-1]};
+        end
+        queue_count     <= queue_count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+        result_valid[s] <= take;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      result_entry[s] <= head[RESULT_BITS-1:4];
+      result_code[s]  <= head[3:2];
+      result_pend[s]  <= head[1:0];
+    end
+
+    for (genvar e = 0; e < RESULT_DEPTH; e++) begin : g_entry
+      always_ff @(posedge clk) begin
+        if (push && queue_write[e]) begin
+          queue[e] <= arrived;
+        end
+      end
+    end
+  end
+
+  // round robin, the turn passing to the slice after the one served
+  assign want_doubled = {result_want, result_want} & ~({result_turn, result_turn} - (2*SLICES)'(1));
+  assign want_first   = want_doubled & ~(want_doubled - (2*SLICES)'(1));
+  assign result_grant = want_first[SLICES-1:0] | want_first[2*SLICES-1:SLICES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_turn <= SLICES'(1);
+    end else if (result_grant != '0) begin
+      result_turn <= {result_grant[SLICES-2:0], result_grant[SLICES-1]};
+    end
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_free
@@ -165,27 +264,31 @@ module mdc_dispatch
   logic [SLICES-1:0]      slice_room;
   logic [SLICES-1:0]      send;
 
+  // Both outcomes are counted ahead, so the late send decision only selects,
+  // and the room for the next cycle is registered.
   for (genvar s = 0; s < SLICES; s++) begin : g_credit
-    logic [3:0] outstanding_kept;
     logic [3:0] outstanding_sent;
     logic [2:0] credit_kept;
     logic [2:0] credit_sent;
+    logic       room_kept;
+    logic       room_sent;
 
-    // Both outcomes are counted ahead, so the late send decision only selects.
-    assign outstanding_kept    = outstanding[s] - 4'(result_valid[s]);
-    assign outstanding_sent    = outstanding_kept + 4'd1;
+    assign outstanding_kept[s] = outstanding[s] - 4'(result_valid[s]);
+    assign outstanding_sent    = outstanding_kept[s] + 4'd1;
     assign credit_kept         = credit[s] + 3'(credit_back[s]);
     assign credit_sent         = credit_kept - 3'd1;
-    assign slice_room[s]       = credit[s] != 3'd0 && outstanding[s] != 4'(OUTSTANDING_LIMIT);
-    assign outstanding_next[s] = send[s] ? outstanding_sent : outstanding_kept;
+    assign room_kept           = credit_kept != 3'd0 && outstanding_kept[s] != 4'(OUTSTANDING_LIMIT);
+    assign room_sent           = credit_sent != 3'd0 && outstanding_sent != 4'(OUTSTANDING_LIMIT);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit[s]      <= 3'(SLICE_CREDITS);
         outstanding[s] <= '0;
+        slice_room[s]  <= 1'b1;
       end else begin
         credit[s]      <= send[s] ? credit_sent : credit_kept;
-        outstanding[s] <= outstanding_next[s];
+        outstanding[s] <= send[s] ? outstanding_sent : outstanding_kept[s];
+        slice_room[s]  <= send[s] ? room_sent : room_kept;
       end
     end
   end
@@ -258,15 +361,24 @@ module mdc_dispatch
   end
 
   // ---------------------------------------------------------------- list links
-  for (genvar s = 0; s < SLICES; s++) begin : g_link
-    assign link_valid[s] = held_link_valid[s] || retry_link_valid[s];
-    assign link_entry[s] = held_link_valid[s] ? held_link_entry[s] : retry_link_entry[s];
-    assign link_next[s]  = held_link_valid[s] ? result_entry[s] : retry_link_next[s];
+  // At most one slice result that appends is taken a cycle, so the slices
+  // share port 0 without priority. Park appends use port 1.
+  always_comb begin
+    link_valid[0] = 1'b0;
+    link_entry[0] = '0;
+    link_next[0]  = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      link_valid[0] = link_valid[0] | held_link_valid[s] | retry_link_valid[s];
+      link_entry[0] = link_entry[0] | (held_link_valid[s] ? held_link_entry[s] : '0)
+                                    | (retry_link_valid[s] ? retry_link_entry[s] : '0);
+      link_next[0]  = link_next[0] | (held_link_valid[s] ? result_entry[s] : '0)
+                                   | (retry_link_valid[s] ? retry_link_next[s] : '0);
+    end
   end
 
-  assign link_valid[SLICES] = park_link_valid;
-  assign link_entry[SLICES] = park_link_entry;
-  assign link_next[SLICES]  = park_entry;
+  assign link_valid[1] = park_link_valid;
+  assign link_entry[1] = park_link_entry;
+  assign link_next[1]  = park_entry;
 
   // ---------------------------------------------------------------- replay read (R0) and issue (R1)
   // R0 reads the chosen stall entry while R1 is empty, and new requests wait
@@ -350,73 +462,167 @@ module mdc_dispatch
     end
   end
 
-  // ---------------------------------------------------------------- new request decode
+  // ---------------------------------------------------------------- request decode at capture
+  // The head is decoded as it is loaded, so that stage 2 sees only registered
+  // flags besides the hazard compare. A configuration write changes ENABLE or
+  // META_BASE a cycle after it leaves dispatch, so dispatch then pauses for two
+  // cycles and decodes the waiting head again in the second.
   /* verilator lint_off UNUSEDSIGNAL */
   req_hdr_t               head;
+  req_hdr_t               source;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic                   is_config;
-  logic                   is_read;
-  logic                   update;
-  logic [1:0]             slice;
-  logic [ADDR_BITS:0]     offset;
-  logic                   refused;
-  logic                   lookup;
-  logic                   write_only;
-  logic                   hit;
-  logic                   base_write;
+  logic [1:0]             settle;
+  logic                   redecode;
+  logic                   decode_load;
+  logic                   decode_load_hit;
+  logic                   decode_load_miss;
+  logic [9:0]             base_high_next;
+  logic                   in_region;
+  logic                   source_refused;
 
-  assign head       = req_hdr_t'(request_hdr);
-  assign is_config  = head.opcode[1];
-  assign is_read    = head.opcode == OP_MEM_RD;
-  assign update     = head.meta_field == META_STATE;
-  assign slice      = head.addr[9:8];
+  assign head     = req_hdr_t'(request_hdr);
+  assign redecode = settle[1];
+  assign source   = req_hdr_t'(redecode && request_valid ? request_hdr : request_next);
 
   // Reserved region META_BASE <= A < META_BASE + 2**42, in line units
-  assign offset     = {1'b0, head.addr} - {1'b0, meta_base};
-  assign refused    = head.addr[45:44] != 2'd0 || (!offset[ADDR_BITS] && offset[ADDR_BITS-1:36] == '0);
-  assign lookup     = !refused && (is_read || (update && enable));
-  assign write_only = !refused && !is_read && !(update && enable);
-  assign hit        = probe_hit && enable;
-  assign base_write = head.opcode == OP_CFG_WR && head.addr[7:0] == REG_META_BASE;
+  assign base_high_next = meta_base[45:36] + 10'd1;
+  assign in_region      = (source.addr[45:36] == meta_base[45:36] && source.addr[35:0] >= meta_base[35:0])
+                          || (source.addr[45:36] == base_high_next && meta_base[45:36] != 10'h3FF
+                              && source.addr[35:0] < meta_base[35:0]);
+  assign source_refused = source.addr[45:44] != 2'd0 || in_region;
 
-  assign probe_slice = slice;
-  assign probe_line  = head.addr[43:10];
+  logic                   head_config;
+  logic                   head_config_write;
+  logic                   head_base_write;
+  logic                   head_read;
+  logic                   head_update;
+  logic                   head_refuse;
+  logic                   head_lookup;
+  logic                   head_write_only;
+  logic                   head_enable;
+  logic [SLICES-1:0]      head_slice;
+
+  // The decode registers and the line copies are clock-gated, so that the late
+  // pop decision drives a few gate enables rather than their load muxes.
+  logic decode_clk;
+
+  mdc_clock_gate u_decode_gate (
+    .clk       (clk),
+    .enable    (decode_load),
+    .test_mode (test_mode),
+    .gated_clk (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    head_config       <= source.opcode[1];
+    head_config_write <= source.opcode == OP_CFG_WR;
+    head_base_write   <= source.opcode == OP_CFG_WR && source.addr[7:0] == REG_META_BASE;
+    head_read         <= source.opcode == OP_MEM_RD;
+    head_update       <= source.meta_field == META_STATE;
+    head_refuse       <= !source.opcode[1] && source_refused;
+    head_lookup       <= !source.opcode[1] && !source_refused
+                         && (source.opcode == OP_MEM_RD || (source.meta_field == META_STATE && enable));
+    head_write_only   <= !source.opcode[1] && !source_refused
+                         && source.opcode != OP_MEM_RD && !(source.meta_field == META_STATE && enable);
+    head_enable       <= enable;
+    head_slice        <= SLICES'(1) << source.addr[9:8];
+  end
+
+  // Each slice's pending lines are compared with a copy of the line of their
+  // own, which keeps the fan-out of the compare low.
+  for (genvar s = 0; s < SLICES; s++) begin : g_probe
+    logic                 probe_clk;
+    logic [LINE_BITS-1:0] line;
+
+    mdc_clock_gate u_probe_gate (
+      .clk       (clk),
+      .enable    (hit ? decode_load_hit && source.addr[9:8] == 2'(s)
+                      : decode_load_miss && source.addr[9:8] == 2'(s)),
+      .test_mode (test_mode),
+      .gated_clk (probe_clk)
+    );
+
+    always_ff @(posedge probe_clk) begin
+      line <= source.addr[43:10];
+    end
+
+    assign probe_line[s] = line;
+  end
+
+  assign probe_select = head_slice;
 
   // ---------------------------------------------------------------- new request decision
-  logic config_go;
-  logic refuse_go;
-  logic write_only_go;
-  logic lookup_go;
-  logic park_go;
-  logic send_go;
-  logic new_go;
+  // Every term but the hazard compare comes from a register. Each decision is
+  // made ahead for both outcomes of the compare, so probe_hit only selects.
+  logic              local_pending;
+  logic              local_room;
+  logic              slice_clear;
+  logic              slice_send_room;
+  logic              slice_read_room;
+  logic              hit;
+  logic              base_go;
+  logic              park_go;
+  logic              send_go;
+  logic              go_hit;
+  logic              go_miss;
+  logic              new_go;
+  logic              head_open;
+  logic [SLICES-1:0] replay_send;
+  logic [SLICES-1:0] new_send;
+
+  assign local_room      = !local_pending && loc_free;
+  assign slice_clear     = |(head_slice & ~retry_any & ~retry_inflight & ~slice_unknown);
+  assign slice_send_room = |(head_slice & slice_room);
+  assign slice_read_room = |(head_slice & rdq_ready);
+  assign hit             = probe_hit && head_enable;
+  assign head_open       = request_valid && !r1_valid && settle == 2'd0;
 
   // A META_BASE write waits until no metadata operation is in flight, so that
   // no fill or writeback meets a changing base.
-  assign config_go     = is_config && loc_free && (!base_write || quiet);
-  assign refuse_go     = !is_config && refused && !flush_busy && loc_free && (is_read || wrq_ready);
-  assign write_only_go = !is_config && write_only && !flush_busy && wrq_ready;
-  assign lookup_go     = !is_config && lookup && !flush_busy && alloc_ready
-                         && !retry_any[slice] && !retry_inflight[slice] && !slice_unknown[slice];
-  assign park_go       = lookup_go && hit && (is_read || wrq_ready);
-  assign send_go       = lookup_go && !hit && slice_room[slice] && (is_read ? rdq_ready[slice] : wrq_ready);
-  assign new_go        = request_valid && !r1_valid
-                         && (config_go || refuse_go || write_only_go || park_go || send_go);
+  assign base_go = (head_config && local_room && (!head_base_write || quiet))
+                   || (head_refuse && !flush_busy && local_room && (head_read || wrq_ready))
+                   || (head_write_only && !flush_busy && wrq_ready);
+  assign park_go = head_lookup && !flush_busy && alloc_ready && slice_clear && (head_read || wrq_ready);
+  assign send_go = park_go && slice_send_room && (!head_read || slice_read_room);
+  assign go_hit  = head_open && (base_go || park_go);
+  assign go_miss = head_open && (base_go || send_go);
+  assign new_go  = hit ? go_hit : go_miss;
 
-  assign request_pop  = new_go;
-  assign alloc        = new_go && (park_go || send_go);
+  assign decode_load_hit  = (go_hit ? request_load_pop : request_load_stay) || redecode;
+  assign decode_load_miss = (go_miss ? request_load_pop : request_load_stay) || redecode;
+  assign decode_load      = hit ? decode_load_hit : decode_load_miss;
 
-  assign config_valid = new_go && is_config;
-  assign config_write = head.opcode == OP_CFG_WR;
-  assign config_index = head.addr[7:0];
-  assign config_wdata = request_hdr[95:32];
-  assign config_tag   = head.tag;
-  assign refuse_valid = new_go && !is_config && refused;
-  assign refuse_read  = is_read;
-  assign refuse_tag   = head.tag;
+  assign request_pop = new_go;
+  assign alloc       = hit ? head_open && head_lookup && park_go : head_open && head_lookup && send_go;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_send
-    assign send[s] = (r1_issue && r1_slice == 2'(s)) || (new_go && send_go && slice == 2'(s));
+    assign replay_send[s] = r1_issue && r1_slice == 2'(s);
+    assign new_send[s]    = replay_send[s] || (head_open && send_go && head_slice[s]);
+    assign send[s]        = hit ? replay_send[s] : new_send[s];
+  end
+
+  // ---------------------------------------------------------------- local packets
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      local_pending <= 1'b0;
+      config_valid  <= 1'b0;
+      refuse_valid  <= 1'b0;
+      settle        <= '0;
+    end else begin
+      local_pending <= new_go && (head_config || head_refuse);
+      config_valid  <= new_go && head_config;
+      refuse_valid  <= new_go && head_refuse;
+      settle        <= {settle[0], new_go && head_config_write};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    config_write <= head_config_write;
+    config_index <= head.addr[7:0];
+    config_wdata <= request_hdr[95:32];
+    config_tag   <= head.tag;
+    refuse_read  <= head_read;
+    refuse_tag   <= head.tag;
   end
 
   // ---------------------------------------------------------------- dispatch register
@@ -440,11 +646,11 @@ module mdc_dispatch
       lkp_valid <= send;
       for (int s = 0; s < SLICES; s++) begin
         rdq_push[s] <= (r1_issue && r1_slice == 2'(s) && stored.read)
-                       || (new_go && send_go && is_read && slice == 2'(s));
+                       || (head_open && !hit && send_go && head_read && head_slice[s]);
       end
-      wrq_push    <= new_go && !is_config && !is_read;
+      wrq_push    <= new_go && !head_config && !head_read;
       stall_write <= alloc;
-      park_valid  <= new_go && park_go;
+      park_valid  <= head_open && hit && park_go;
     end
   end
 
@@ -457,22 +663,24 @@ module mdc_dispatch
       out_update  <= stored.update;
       out_value   <= stored.value;
       out_bypass  <= stored.bypass;
-      lkp_replay  <= 1'b1;
+      lkp_replay  <= !r1_retry;
+      lkp_retry   <= r1_retry;
       lkp_release <= replay_release;
       lkp_pend    <= r1_pend;
     end else begin
       out_entry   <= alloc_entry;
       out_tag     <= head.tag;
       out_addr    <= head.addr;
-      out_read    <= is_read;
-      out_update  <= update;
+      out_read    <= head_read;
+      out_update  <= head_update;
       out_value   <= head.meta_value;
-      out_bypass  <= !enable;
+      out_bypass  <= !head_enable;
       lkp_replay  <= 1'b0;
+      lkp_retry   <= 1'b0;
       lkp_release <= 1'b0;
       lkp_pend    <= '0;
     end
-    wrq_drop  <= refused;
+    wrq_drop  <= head_refuse;
     park_slot <= probe_slot;
   end
 

@@ -46,6 +46,7 @@ module mdc_frontend
   output logic                                lkp_update,
   output logic [1:0]                          lkp_value,
   output logic                                lkp_replay,
+  output logic                                lkp_retry,
   output logic                                lkp_bypass,
   output logic                                lkp_release,
   output logic [1:0]                          lkp_pend,
@@ -88,6 +89,9 @@ module mdc_frontend
   logic                    request_valid;
   logic [REQ_HDR_BITS-1:0] request_hdr;
   logic                    request_pop;
+  logic                    request_load_pop;
+  logic                    request_load_stay;
+  logic [REQ_HDR_BITS-1:0] request_next;
 
   mdc_west_in u_west_in (
     .clk              (clk),
@@ -102,6 +106,9 @@ module mdc_frontend
     .request_valid    (request_valid),
     .request_hdr      (request_hdr),
     .request_pop      (request_pop),
+    .request_load_pop (request_load_pop),
+    .request_load_stay(request_load_stay),
+    .request_next     (request_next),
     .wdq_valid        (wdq_valid),
     .wdq_data         (wdq_data),
     .wdq_pop          (wdq_pop)
@@ -169,8 +176,8 @@ module mdc_frontend
   );
 
   // ---------------------------------------------------------------- hazard table
-  logic [1:0]                        probe_slice;
-  logic [LINE_BITS-1:0]              probe_line;
+  logic [SLICES-1:0]                 probe_select;
+  logic [SLICES-1:0][LINE_BITS-1:0]  probe_line;
   logic                              probe_hit;
   logic [3:0]                        probe_slot;
   logic [SLICES-1:0]                 slice_unknown;
@@ -179,7 +186,7 @@ module mdc_frontend
   logic                              fetch_grant;
   logic                              fetch_return;
   logic [LINE_BITS-1:0]              fetch_line;
-  logic [SLICES-1:0][3:0]            outstanding_next;
+  logic [SLICES-1:0][3:0]            outstanding_kept;
   logic [SLICES-1:0]                 retry_sent;
   logic [SLICES-1:0]                 result_valid;
   logic [SLICES-1:0][1:0]            result_code;
@@ -206,7 +213,7 @@ module mdc_frontend
   mdc_hazard u_hazard (
     .clk              (clk),
     .rst_n            (rst_n),
-    .probe_slice      (probe_slice),
+    .probe_select     (probe_select),
     .probe_line       (probe_line),
     .probe_hit        (probe_hit),
     .probe_slot       (probe_slot),
@@ -216,7 +223,7 @@ module mdc_frontend
     .fetch_grant      (fetch_grant),
     .fetch_return     (fetch_return),
     .fetch_line       (fetch_line),
-    .outstanding_next (outstanding_next),
+    .outstanding_kept (outstanding_kept),
     .retry_sent       (retry_sent),
     .result_valid     (result_valid),
     .result_code      (result_code),
@@ -252,13 +259,13 @@ module mdc_frontend
   logic                              read_enable;
   logic [ENTRY_BITS-1:0]             read_entry;
   logic [127:0]                      read_data;
-  logic [SLICES:0]                   link_valid;
-  logic [SLICES:0][ENTRY_BITS-1:0]   link_entry;
-  logic [SLICES:0][ENTRY_BITS-1:0]   link_next;
+  logic [1:0]                        link_valid;
+  logic [1:0][ENTRY_BITS-1:0]        link_entry;
+  logic [1:0][ENTRY_BITS-1:0]        link_next;
   logic [ENTRY_BITS-1:0]             follow_entry;
 
   mdc_stall_buffer #(
-    .LINK_PORTS (SLICES + 1),
+    .LINK_PORTS (2),
     .DATA_BITS  (128)
   ) u_stall_buffer (
     .clk          (clk),
@@ -288,9 +295,13 @@ module mdc_frontend
   ) u_dispatch (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .request_valid    (request_valid),
     .request_hdr      (request_hdr),
     .request_pop      (request_pop),
+    .request_load_pop (request_load_pop),
+    .request_load_stay(request_load_stay),
+    .request_next     (request_next),
     .enable           (enable),
     .meta_base        (meta_base),
     .flush_busy       (flush_busy),
@@ -323,6 +334,7 @@ module mdc_frontend
     .lkp_update       (lkp_update),
     .lkp_value        (lkp_value),
     .lkp_replay       (lkp_replay),
+    .lkp_retry        (lkp_retry),
     .lkp_bypass       (lkp_bypass),
     .lkp_release      (lkp_release),
     .lkp_pend         (lkp_pend),
@@ -334,7 +346,7 @@ module mdc_frontend
     .inst_valid       (inst_valid),
     .inst_pend        (inst_pend),
     .open_ok          (open_ok),
-    .probe_slice      (probe_slice),
+    .probe_select     (probe_select),
     .probe_line       (probe_line),
     .probe_hit        (probe_hit),
     .probe_slot       (probe_slot),
@@ -344,7 +356,7 @@ module mdc_frontend
     .fetch_grant      (fetch_grant),
     .fetch_return     (fetch_return),
     .fetch_line       (fetch_line),
-    .outstanding_next (outstanding_next),
+    .outstanding_kept (outstanding_kept),
     .retry_sent       (retry_sent),
     .result_valid     (result_valid),
     .result_code      (result_code),

@@ -9,8 +9,8 @@ module mdc_hazard
   input  logic                                rst_n,
 
   // dispatch compare
-  input  logic [1:0]                          probe_slice,
-  input  logic [LINE_BITS-1:0]                probe_line,
+  input  logic [SLICES-1:0]                   probe_select,
+  input  logic [SLICES-1:0][LINE_BITS-1:0]    probe_line,
   output logic                                probe_hit,
   output logic [3:0]                          probe_slot,
   output logic [SLICES-1:0]                   slice_unknown,
@@ -23,7 +23,7 @@ module mdc_hazard
   input  logic [LINE_BITS-1:0]                fetch_line,
 
   // lookups in flight after this cycle
-  input  logic [SLICES-1:0][3:0]              outstanding_next,
+  input  logic [SLICES-1:0][3:0]              outstanding_kept,
   input  logic [SLICES-1:0]                   retry_sent,
 
   // slice results and installs
@@ -63,6 +63,7 @@ module mdc_hazard
   logic [HAZARD_SLOTS-1:0]                  wanted;
   logic [HAZARD_SLOTS-1:0][LINE_BITS-1:0]   line;
   logic [HAZARD_SLOTS-1:0][3:0]             drain;
+  logic [HAZARD_SLOTS-1:0]                  snap;
   logic [HAZARD_SLOTS-1:0]                  held_any;
   logic [HAZARD_SLOTS-1:0][ENTRY_BITS-1:0]  held_head;
   logic [HAZARD_SLOTS-1:0][ENTRY_BITS-1:0]  held_tail;
@@ -82,7 +83,8 @@ module mdc_hazard
   always_comb begin
     probe_slot = '0;
     for (int h = 0; h < HAZARD_SLOTS; h++) begin
-      match[h] = valid[h] && line_known[h] && h / PENDING_LINES == int'(probe_slice) && line[h] == probe_line;
+      match[h] = valid[h] && line_known[h] && probe_select[h / PENDING_LINES]
+                 && line[h] == probe_line[h / PENDING_LINES];
       if (match[h]) begin
         probe_slot = probe_slot | 4'(h);
       end
@@ -156,6 +158,7 @@ module mdc_hazard
         line_known[h] <= 1'b0;
         wanted[h]     <= 1'b0;
         drain[h]      <= '0;
+        snap[h]       <= 1'b0;
         held_any[h]   <= 1'b0;
         parked_any[h] <= 1'b0;
       end else begin
@@ -184,8 +187,11 @@ module mdc_hazard
           installed[h] <= 1'b0;
         end
 
-        if (create || retry_sent[S]) begin
-          drain[h] <= outstanding_next[S];
+        // The count of earlier lookups is taken a cycle after the entry opens,
+        // so that it does not wait for the send decision of that cycle.
+        snap[h] <= create || retry_sent[S];
+        if (snap[h]) begin
+          drain[h] <= outstanding_kept[S];
         end else if (result_valid[S] && drain[h] != 4'd0) begin
           drain[h] <= drain[h] - 4'd1;
         end
@@ -307,7 +313,7 @@ module mdc_hazard
       if (active_slot[h]) begin
         active_held          = active_held | held_any[h];
         active_parked        = active_parked | parked_any[h];
-        active_drained       = active_drained | (drain[h] == 4'd0);
+        active_drained       = active_drained | (drain[h] == 4'd0 && !snap[h]);
         active_held_single   = active_held_single | (held_head[h] == held_tail[h]);
         active_parked_single = active_parked_single | (parked_head[h] == parked_tail[h]);
         active_held_head     = active_held_head | held_head[h];

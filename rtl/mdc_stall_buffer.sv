@@ -5,7 +5,7 @@
 module mdc_stall_buffer
   import mdc_pkg::*;
 #(
-  parameter int LINK_PORTS = 5,
+  parameter int LINK_PORTS = 2,
   parameter int DATA_BITS  = 128
 ) (
   input  logic                                    clk,

@@ -21,6 +21,9 @@ module mdc_west_in
   output logic                    request_valid,
   output logic [REQ_HDR_BITS-1:0] request_hdr,
   input  logic                    request_pop,
+  output logic                    request_load_pop,
+  output logic                    request_load_stay,
+  output logic [REQ_HDR_BITS-1:0] request_next,
 
   // write-data head toward the backend
   output logic                    wdq_valid,
@@ -29,7 +32,7 @@ module mdc_west_in
 );
 
   localparam int REQUEST_CREDITS = 8;
-  localparam int DATA_CREDITS    = 16;
+  localparam int DATA_CREDITS    = 8;
   localparam int REQUEST_STORE   = REQUEST_CREDITS - 1;
   localparam int DATA_STORE      = DATA_CREDITS - 1;
 
@@ -50,6 +53,7 @@ module mdc_west_in
   logic                                        request_in_to_head;
   logic                                        request_in_to_store;
   logic                                        request_store_write;
+  logic                                        request_load;
 
   assign request_valid = request_head_valid;
   assign request_hdr   = request_head;
@@ -58,6 +62,15 @@ module mdc_west_in
   assign request_in_to_head  = west_req_valid && (!request_head_valid || (request_pop && request_count == 3'd0));
   assign request_in_to_store = west_req_valid && request_head_valid && !(request_pop && request_count == 3'd0);
   assign request_store_write = west_req_valid && request_head_valid;
+
+  // The count is formed for both pop outcomes, so the late pop only selects.
+  // A pop moves a stored header to the head, and an arriving header is stored
+  // unless it goes straight to the head.
+  logic [2:0] request_count_pop;
+  logic [2:0] request_count_stay;
+
+  assign request_count_pop  = request_count != 3'd0 ? request_count - 3'(!west_req_valid) : 3'd0;
+  assign request_count_stay = request_count + 3'(west_req_valid && request_head_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -74,7 +87,7 @@ module mdc_west_in
       if (request_in_to_store) begin
         request_write <= request_write == 3'(REQUEST_STORE - 1) ? 3'd0 : request_write + 3'd1;
       end
-      request_count <= request_count + 3'(request_in_to_store) - 3'(request_from_store);
+      request_count <= request_pop ? request_count_pop : request_count_stay;
     end
   end
 
@@ -93,13 +106,20 @@ module mdc_west_in
 
   mdc_clock_gate u_request_head_gate (
     .clk       (clk),
-    .enable    (request_from_store || request_in_to_head),
+    .enable    (request_load),
     .test_mode (test_mode),
     .gated_clk (request_head_clk)
   );
 
+  // The head load is known ahead for both pop outcomes, so the late pop only
+  // selects.
+  assign request_load_pop  = request_count != 3'd0 || west_req_valid;
+  assign request_load_stay = west_req_valid && !request_head_valid;
+  assign request_load      = request_pop ? request_load_pop : request_load_stay;
+  assign request_next = request_count != 3'd0 ? request_stored : west_req_hdr;
+
   always_ff @(posedge request_head_clk) begin
-    request_head <= request_count != 3'd0 ? request_stored : west_req_hdr;
+    request_head <= request_next;
   end
 
   for (genvar e = 0; e < REQUEST_STORE; e++) begin : g_request_store
@@ -121,38 +141,27 @@ module mdc_west_in
   end
 
   // ---------------------------------------------------------------- write-data queue
-  logic                 data_in_valid;
-  logic [BEAT_BITS-1:0] data_in;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      data_in_valid <= 1'b0;
-    end else begin
-      data_in_valid <= west_wdata_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    data_in <= west_wdata_data;
-  end
-
+  // Beats are captured from the port straight into the head or the store, as
+  // headers are. The head and seven stored beats hold all eight credits.
   logic                                  data_head_valid;
   logic [BEAT_BITS-1:0]                  data_head;
   logic [DATA_STORE-1:0][BEAT_BITS-1:0]  data_store;
   logic [DATA_STORE-1:0]                 data_read;
   logic [BEAT_BITS-1:0]                  data_stored;
-  logic [3:0]                            data_write;
-  logic [3:0]                            data_count;
+  logic [2:0]                            data_write;
+  logic [2:0]                            data_count;
   logic                                  data_from_store;
   logic                                  data_in_to_head;
   logic                                  data_in_to_store;
+  logic                                  data_store_write;
 
   assign wdq_valid = data_head_valid;
   assign wdq_data  = data_head;
 
-  assign data_from_store  = data_head_valid && wdq_pop && data_count != 4'd0;
-  assign data_in_to_head  = data_in_valid && (!data_head_valid || (wdq_pop && data_count == 4'd0));
-  assign data_in_to_store = data_in_valid && data_head_valid && !(wdq_pop && data_count == 4'd0);
+  assign data_from_store  = data_head_valid && wdq_pop && data_count != 3'd0;
+  assign data_in_to_head  = west_wdata_valid && (!data_head_valid || (wdq_pop && data_count == 3'd0));
+  assign data_in_to_store = west_wdata_valid && data_head_valid && !(wdq_pop && data_count == 3'd0);
+  assign data_store_write = west_wdata_valid && data_head_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -166,9 +175,9 @@ module mdc_west_in
         data_read <= {data_read[DATA_STORE-2:0], data_read[DATA_STORE-1]};
       end
       if (data_in_to_store) begin
-        data_write <= data_write == 4'(DATA_STORE - 1) ? 4'd0 : data_write + 4'd1;
+        data_write <= data_write == 3'(DATA_STORE - 1) ? 3'd0 : data_write + 3'd1;
       end
-      data_count <= data_count + 4'(data_in_to_store) - 4'(data_from_store);
+      data_count <= data_count + 3'(data_in_to_store) - 3'(data_from_store);
     end
   end
 
@@ -189,7 +198,7 @@ module mdc_west_in
   );
 
   always_ff @(posedge data_head_clk) begin
-    data_head <= data_count != 4'd0 ? data_stored : data_in;
+    data_head <= data_count != 3'd0 ? data_stored : west_wdata_data;
   end
 
   for (genvar e = 0; e < DATA_STORE; e++) begin : g_data_store
@@ -198,13 +207,13 @@ module mdc_west_in
 
     mdc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (data_in_to_store && data_write == 4'(e)),
+      .enable    (data_store_write && data_write == 3'(e)),
       .test_mode (test_mode),
       .gated_clk (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      beat <= data_in;
+      beat <= west_wdata_data;
     end
 
     assign data_store[e] = beat;
@@ -212,19 +221,20 @@ module mdc_west_in
 
   // ---------------------------------------------------------------- credit return
   // Initial credits start in cycle CREDIT_DELAY after the reset ends and go out
-  // one a cycle, interleaved with credits of freed entries.
+  // one a cycle. A freed entry returns its credit in the next cycle, and waits
+  // in the owed count only behind earlier credits.
   logic [3:0] startup;
   logic       seed;
   logic [3:0] request_owed;
-  logic [3:0] request_owed_kept;
-  logic [4:0] data_owed;
+  logic [3:0] data_owed;
+  logic       data_freed;
   logic       request_give;
   logic       data_give;
 
-  assign seed              = startup == 4'(CREDIT_DELAY - 2);
-  assign request_give      = request_owed != 4'd0;
-  assign data_give         = data_owed != 5'd0;
-  assign request_owed_kept = request_owed + (seed ? 4'(REQUEST_CREDITS) : 4'd0) - 4'(request_give);
+  assign seed         = startup == 4'(CREDIT_DELAY - 2);
+  assign data_freed   = wdq_pop && wdq_valid;
+  assign request_give = request_owed != 4'd0 || request_pop;
+  assign data_give    = data_owed != 4'd0 || data_freed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -237,9 +247,10 @@ module mdc_west_in
       if (startup != 4'(CREDIT_DELAY - 1)) begin
         startup <= startup + 4'd1;
       end
-      request_owed   <= request_pop ? request_owed_kept + 4'd1 : request_owed_kept;
-      data_owed      <= data_owed + (seed ? 5'(DATA_CREDITS) : 5'd0)
-                        + 5'(wdq_pop) - 5'(data_give);
+      request_owed   <= request_owed + (seed ? 4'(REQUEST_CREDITS) : 4'd0)
+                        - 4'(request_owed != 4'd0 && !request_pop);
+      data_owed      <= data_owed + (seed ? 4'(DATA_CREDITS) : 4'd0)
+                        - 4'(data_owed != 4'd0 && !data_freed);
       west_req_crd   <= request_give;
       west_wdata_crd <= data_give;
     end

@@ -52,3 +52,13 @@ ports  = ["scan_in*", "scan_out*"]
 hold   = { scan_en = 0 }
 stage  = "layout"
 reason = "flip-flops become scan flip-flops at the floorplan and are stitched after global placement"
+
+# The slice is tested where it stands, by the top's bench, so the bench
+# build needs the top's own macros too.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "mdc_tsensor"
+model = ["tb/mdc_tsensor_stimulus.sv", "rtl/models/mdc_tsensor.sv"]
