@@ -1,0 +1,81 @@
+# ============================================================================
+# config.mk : OpenROAD flow settings of mdc_top
+# ============================================================================
+MDC_ROOT      ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+MDC_TOP_BUILD ?= $(MDC_ROOT)/build/mdc_top
+MDC_TOP_FLOW   = $(MDC_ROOT)/flow/mdc_top
+
+export DESIGN_NAME     = mdc_top
+export DESIGN_NICKNAME = mdc_top
+export PLATFORM        = asap7
+
+# ---------------------------------------------------------------- sources
+# The RTL list is the design description's, without the macros' models and
+# without the slice's own modules (mdc_slice* and its SRAM wrappers), whose
+# abstract stands in for them. Read with its parameter, the slice's RTL
+# would not match the abstract's cell.
+MDC_RTL_FILES ?= $(shell python3 -c "import json, os; print(' '.join(f for f in json.load(open('$(MDC_ROOT)/designs/mdc_top.json'))['files'] if '/models/' not in f and not os.path.basename(f).startswith(('mdc_slice', 'mdc_sram_'))))")
+export VERILOG_FILES      = $(addprefix $(MDC_ROOT)/,$(MDC_RTL_FILES))
+export SDC_FILE           = $(MDC_TOP_FLOW)/constraints/mdc_top.sdc
+export MDC_TOP_SDC        = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
+
+# ---------------------------------------------------------------- macros
+# The slice is a hardened block. Its abstract comes from the slice's own
+# placement (make_slice_abstract.tcl) and is written into the build folder.
+MDC_SLICE_VIEWS ?= $(MDC_TOP_BUILD)/slice_abstract
+RF_NAME          = fakeregfile_128x64
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(RF_NAME).lef \
+                         $(MDC_ROOT)/views/mdc_tsensor.lef \
+                         $(MDC_SLICE_VIEWS)/mdc_slice.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(RF_NAME).lib \
+                         $(MDC_ROOT)/views/mdc_tsensor_ss.lib \
+                         $(MDC_SLICE_VIEWS)/mdc_slice_slow.lib
+export GDS_ALLOW_EMPTY = fake.* mdc_tsensor mdc_slice
+
+# ---------------------------------------------------------------- corners
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(PLATFORM_DIR)/lib/NLDM/$(RF_NAME).lib \
+                        $(MDC_ROOT)/views/mdc_tsensor_ff.lib \
+                        $(MDC_SLICE_VIEWS)/mdc_slice_fast.lib
+
+# ---------------------------------------------------------------- synthesis
+export ASAP7_USE_VT     = LVT RVT
+export ADDER_MAP_FILE  :=
+export ABC_AREA         = 0
+
+# ---------------------------------------------------------------- floorplan
+# 2 um margin + two 208 um slices + a 12 um channel across, and
+# 2 um + two 86 um slices + a 64 um spine up the die. The core stays 1.08 um
+# inside the die, so that the snapped ends of the M9 straps do too.
+export DIE_AREA            = 0 0 432 240
+export CORE_AREA           = 1.08 1.08 430.92 238.92
+export POST_FLOORPLAN_TCL  = $(MDC_TOP_FLOW)/floorplan.tcl
+export IO_CONSTRAINTS      = $(MDC_TOP_FLOW)/io.tcl
+export IO_PLACER_H         = M4 M6
+export IO_PLACER_V         = M5
+export PDN_TCL             = $(MDC_TOP_FLOW)/pdn.tcl
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export RTLMP_ARGS          = -halo_width 1 -halo_height 1
+
+# ---------------------------------------------------------------- placement
+# Timing-driven placement is off: its buffering pass threw the placement
+# of this thin spine out of convergence (HPWL up 20 times).
+export PLACE_DENSITY          = 0.65
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN      = 0
+
+# ---------------------------------------------------------------- clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(MDC_TOP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 20
+
+# ---------------------------------------------------------------- routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,45 @@
+# ============================================================================
+# make_slice_abstract.tcl : slice LEF and Liberty from its placement
+# ============================================================================
+# Run once for each corner (MDC_SLICE_CORNER = SS, TT or FF), because a
+# session with several corners writes the slow clock-to-output into every
+# view.
+set corner $::env(MDC_SLICE_CORNER)
+set views  $::env(MDC_SLICE_VIEWS)
+set kit    $::env(FLOW_HOME)/platforms/asap7
+
+# ---------------------------------------------------------------- libraries
+foreach lib [glob $kit/lib/NLDM/asap7sc7p5t_*VT_${corner}_nldm_*.lib*] {
+  read_liberty $lib
+}
+foreach lib [glob $kit/lib/NLDM/fakeram*.lib] {
+  read_liberty $lib
+}
+
+# ---------------------------------------------------------------- design
+read_db $::env(MDC_SLICE_ODB)
+
+# The views are written without the SDC's input drivers, since
+# write_timing_model would otherwise count a driving cell into every arc.
+set sdc_in  [file rootname $::env(MDC_SLICE_ODB)].sdc
+set sdc_out $views/mdc_slice_no_driver.sdc
+set source  [open $sdc_in]
+set target  [open $sdc_out w]
+foreach line [split [read $source] "\n"] {
+  if {![string match "*set_driving_cell*" $line]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+read_sdc $sdc_out
+
+source $kit/setRC.tcl
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- views
+set suffix [dict get {SS slow TT typ FF fast} $corner]
+write_timing_model -library_name mdc_slice_$suffix -cell_name mdc_slice $views/mdc_slice_$suffix.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/mdc_slice.lef
+}

@@ -1,0 +1,52 @@
+# ============================================================================
+# top.mk : make targets of the mdc_top flow
+# ============================================================================
+MDC_ROOT      ?= $(abspath .)
+MDC_TOP_BUILD ?= $(MDC_ROOT)/build/mdc_top
+MDC_SLICE_ODB ?= $(wildcard $(MDC_ROOT)/build/mdc_slice/results/asap7/mdc_slice/base/3_place.odb)
+
+# DFFHQx4 has no scan twin, so it is kept out of synthesis. The list goes
+# on the command line because the platform's settings overwrite it.
+MDC_TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Four threads a run, because the machine is shared.
+MDC_TOP_MAKE = $(MAKE) -C $(FLOW_HOME) \
+               DESIGN_CONFIG=$(MDC_ROOT)/flow/mdc_top/config.mk \
+               WORK_HOME=$(MDC_TOP_BUILD) \
+               MDC_ROOT=$(MDC_ROOT) MDC_TOP_BUILD=$(MDC_TOP_BUILD) \
+               DONT_USE_CELLS="$(MDC_TOP_DONT_USE)" \
+               NUM_CORES=4
+
+.PHONY: mdc_top-views mdc_top-abstract mdc_top-synth mdc_top-floorplan mdc_top-place mdc_top-grt mdc_top-clean
+
+# ---------------------------------------------------------------- views
+mdc_top-views:
+	python3 views/make_tsensor_views.py
+	python3 views/check_tsensor_views.py
+
+mdc_top-abstract: $(MDC_TOP_BUILD)/slice_abstract/mdc_slice.lef
+
+$(MDC_TOP_BUILD)/slice_abstract/mdc_slice.lef: $(MDC_SLICE_ODB)
+	@test -n "$(MDC_SLICE_ODB)" || { echo "mdc_top: no slice placement under build/mdc_slice" >&2; exit 1; }
+	mkdir -p $(dir $@)
+	for corner in SS TT FF; do \
+	  MDC_SLICE_ODB=$(MDC_SLICE_ODB) MDC_SLICE_VIEWS=$(dir $@) MDC_SLICE_CORNER=$$corner \
+	    openroad -exit -no_init -threads 4 flow/mdc_top/make_slice_abstract.tcl \
+	    > $(dir $@)/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
+# ---------------------------------------------------------------- flow stages
+mdc_top-synth: mdc_top-abstract
+	$(MDC_TOP_MAKE) synth
+
+mdc_top-floorplan: mdc_top-abstract
+	$(MDC_TOP_MAKE) floorplan
+
+mdc_top-place: mdc_top-abstract
+	$(MDC_TOP_MAKE) place
+
+mdc_top-grt: mdc_top-abstract
+	$(MDC_TOP_MAKE) grt
+
+mdc_top-clean:
+	rm -rf $(MDC_TOP_BUILD)
