@@ -36,12 +36,19 @@ export ADDER_MAP_FILE     =
 
 # ---------------------------------------------------------------- floorplan
 # Die and core of one slice, the same in all four placements at the top.
-# Cells of 3,100 um2 and macros of 5,969 um2 (4 x 16.72 x 84 plus
-# 4 x 14.63 x 6) need 17,440 um2 of core at 52%. A core of 205.848 x 84.24 um
-# (17,341 um2, 52.3%) on the rows and sites, with 1.08 um margins, gives the
-# die of 208 x 86.4 um. Scan flip-flops and taps bring it to 54%.
-export DIE_AREA             = 0 0 208.008 86.4
-export CORE_AREA            = 1.08 1.08 206.928 85.32
+# The core is sized for 52% of cells, taps and macros, with each flip-flop
+# counted at its scan twin, which the floorplan puts in its place.
+#   4 data macros, 16.72 x 84.0 um                5,618 um2
+#   4 tag macros, 14.63 x 6.0 um                    351 um2
+#   3,223 scan flip-flops at 0.3645 um2           1,175 um2
+#   16,113 other cells                            1,515 um2
+#   1,872 endcaps and 425 taps at 0.029 um2          67 um2
+#   total                                         8,726 um2
+# At 52% that is 16,781 um2, or 199.2 um over the 84.24 um of rows that the
+# data macros span. The core is 198.504 x 84.24 um (3,676 sites, 16,722 um2,
+# 52.2%), and margins of 1.08 um make the die 200.664 x 86.4 um.
+export DIE_AREA             = 0 0 200.664 86.4
+export CORE_AREA            = 1.08 1.08 199.584 85.32
 
 export PRE_FLOORPLAN_TCL    = $(SLICE_FLOW)/check_constraints.tcl
 export FOOTPRINT_TCL        = $(SLICE_FLOW)/floorplan.tcl
@@ -87,3 +94,4 @@ $(SLICE_RESULTS)/2_2_floorplan_macro.odb: $(SLICE_FLOW)/check_macros.tcl
 $(SLICE_RESULTS)/2_4_floorplan_pdn.odb:   $(SLICE_FLOW)/check_power.tcl
 $(SLICE_RESULTS)/3_3_place_gp.odb:        $(SLICE_FLOW)/scan_stitch.tcl
 $(SLICE_RESULTS)/3_5_place_dp.odb:        $(SLICE_FLOW)/check_placement.tcl
+$(SLICE_RESULTS)/4_1_cts.odb:             $(SLICE_FLOW)/clock_split.tcl $(SLICE_FLOW)/clock_join.tcl

@@ -35,7 +35,7 @@ proc on_site {x origin} {
 # 320 pins. No channel is narrower than 23 um, so none needs a blockage.
 set data_width   16.72
 set lookup_width 38.0
-set fill_width   52.0
+set fill_width   48.0
 
 set data_macros [instances_of fakeram_256x128]
 set tag_macros  [instances_of fakeram7_64x28]
@@ -105,7 +105,7 @@ proc spread_pins {names lx ux} {
 
 set lookup_ports [ports_in_order {
   lkp_valid lkp_entry* lkp_set* lkp_tag* lkp_word* lkp_field* lkp_read lkp_update
-  lkp_value* lkp_replay lkp_bypass lkp_release lkp_pend* lkp_crd
+  lkp_value* lkp_replay lkp_retry lkp_bypass lkp_release lkp_pend* lkp_crd
 }]
 set fill_ports [ports_in_order {
   clk rst_n scan_en test_mode scan_in* scan_out*

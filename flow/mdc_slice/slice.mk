@@ -30,8 +30,10 @@ slice-global-place:
 	$(SLICE_MAKE) 3_3_place_gp
 	cp -p $(SLICE_WORK)/results/asap7/mdc_slice/base/3_3_place_gp.odb $(SLICE_WORK)/placed.odb
 
+# The detailed placement replaces it when the whole placement is run.
 slice-place:
 	$(SLICE_MAKE) place
+	cp -p $(SLICE_WORK)/results/asap7/mdc_slice/base/3_place.odb $(SLICE_WORK)/placed.odb
 
 slice-cts:
 	$(SLICE_MAKE) cts
