@@ -31,12 +31,10 @@ module mdc_backend
   output logic [BEAT_BITS-1:0]                  west_rdata_data,
   input  logic                                  west_rdata_crd,
 
-  // west write beats, counted only
-  input  logic                                  west_wdata_valid,
-
   // frontend
   input  logic                                  wdq_valid,
   input  logic [BEAT_BITS-1:0]                  wdq_data,
+  input  logic [3:0]                            wdq_count,
   output logic                                  wdq_pop,
   input  logic                                  wrq_push,
   input  logic [HOST_TAG_BITS-1:0]              wrq_tag,
@@ -86,7 +84,6 @@ module mdc_backend
   logic [ADDR_BITS-1:0]                 write_addr;
   logic                                 write_drop;
   logic                                 write_pop;
-  logic                                 west_arrival;
 
   logic                                 free_valid;
   logic [ORT_BITS-1:0]                  free_index;
@@ -147,8 +144,8 @@ module mdc_backend
     .wrq_addr         (wrq_addr),
     .wrq_drop         (wrq_drop),
     .wrq_ready        (wrq_ready),
-    .west_wdata_valid (west_wdata_valid),
-    .west_arrival     (west_arrival),
+    .wdq_count        (wdq_count),
+    .wdq_pop          (wdq_pop),
     .write_valid      (write_valid),
     .write_tag        (write_tag),
     .write_addr       (write_addr),
@@ -210,7 +207,6 @@ module mdc_backend
     .order_slice      (order_slice),
     .order_discard    (order_discard),
     .order_ready      (order_ready),
-    .west_arrival     (west_arrival),
     .wdq_valid        (wdq_valid),
     .wdq_data         (wdq_data),
     .wdq_pop          (wdq_pop),

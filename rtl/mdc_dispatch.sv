@@ -108,7 +108,6 @@ module mdc_dispatch
   // stall buffer
   input  logic                                alloc_ready,
   input  logic [ENTRY_BITS-1:0]               alloc_entry,
-  output logic                                alloc,
   output logic [SLICES-1:0]                   free_valid,
   output logic [SLICES-1:0][ENTRY_BITS-1:0]   free_entry,
   output logic                                write_enable,
@@ -563,6 +562,7 @@ module mdc_dispatch
   logic              base_go;
   logic              park_go;
   logic              send_go;
+  logic              alloc;
   logic              go_hit;
   logic              go_miss;
   logic              new_go;

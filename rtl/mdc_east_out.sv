@@ -25,7 +25,6 @@ module mdc_east_out
   output logic                              order_ready,
 
   // beat sources
-  input  logic                              west_arrival,
   input  logic                              wdq_valid,
   input  logic [BEAT_BITS-1:0]              wdq_data,
   output logic                              wdq_pop,
@@ -189,33 +188,33 @@ module mdc_east_out
   // beat is captured in the cycle of its pull, and no pull is chosen in that
   // cycle, so the count below leaves it out and the slice valid stays off
   // this path.
+  //
+  // A host write is granted only when its two beats are in the west queue,
+  // so its pulls need no beat count, and an entry pushed in this cycle is
+  // pulled at once to return the west credits early. Slice entries wait a
+  // cycle in the queue, as before.
   logic       pull_active;
   logic       pull_west;
   logic       far;
+  logic       push_west;
+  logic [2:0] first_live;
+  logic [2:0] second_live;
   logic       target_west;
   logic [1:0] target_slice;
   logic       target_present;
   logic       pull_next;
-  logic [4:0] west_stored;
 
   assign pull_active    = wdq_pop || wb_pull != '0;
   assign pull_west      = wdq_pop;
   assign far            = 2'(beat_done) + 2'(west_taken) + 2'(pull_active) >= 2'd2;
-  assign target_west    = far ? second[2] : first[2];
-  assign target_slice   = far ? second[1:0] : first[1:0];
-  assign target_present = far ? occupancy >= POINTER_BITS'(2) : occupancy != '0;
-  assign pull_next      = target_present && (!pull_active || (pull_west && target_west)) &&
-                          (!target_west || west_stored != '0);
-
-  // West beats are counted late from the port and a pull spends one, so
-  // wdq_pop is never set while the west queue is empty.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      west_stored <= '0;
-    end else begin
-      west_stored <= west_stored + 5'(west_arrival) - 5'(pull_next && target_west);
-    end
-  end
+  assign push_west      = order_push && order_west;
+  assign first_live     = occupancy == '0 ? {1'b1, order_slice} : first;
+  assign second_live    = occupancy == POINTER_BITS'(1) ? {1'b1, order_slice} : second;
+  assign target_west    = far ? second_live[2] : first_live[2];
+  assign target_slice   = far ? second_live[1:0] : first_live[1:0];
+  assign target_present = far ? occupancy >= POINTER_BITS'(2) || (occupancy == POINTER_BITS'(1) && push_west)
+                              : occupancy != '0 || push_west;
+  assign pull_next      = target_present && (!pull_active || (pull_west && target_west));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

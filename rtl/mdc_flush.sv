@@ -48,8 +48,8 @@ module mdc_flush
     end
   end
 
-  // Slice idle is seen two registers late and the stall buffer empty flag one
-  // cycle after an allocation is written, so both must hold for two cycles.
+  // Slice idle is seen two registers late and the stall buffer empty flag two
+  // cycles after an allocation is written, so both must hold for two cycles.
   assign quiet = stall_empty && !stall_write && &idle_seen && calm;
 
   // ---------------------------------------------------------------- sequence

@@ -20,6 +20,7 @@ module mdc_frontend
   // write-data queue head
   output logic                                wdq_valid,
   output logic [BEAT_BITS-1:0]                wdq_data,
+  output logic [3:0]                          wdq_count,
   input  logic                                wdq_pop,
 
   // host writes in acceptance order
@@ -111,6 +112,7 @@ module mdc_frontend
     .request_next     (request_next),
     .wdq_valid        (wdq_valid),
     .wdq_data         (wdq_data),
+    .wdq_count        (wdq_count),
     .wdq_pop          (wdq_pop)
   );
 
@@ -251,7 +253,6 @@ module mdc_frontend
   // ---------------------------------------------------------------- stall buffer
   logic                              alloc_ready;
   logic [ENTRY_BITS-1:0]             alloc_entry;
-  logic                              alloc;
   logic [SLICES-1:0]                 free_valid;
   logic [SLICES-1:0][ENTRY_BITS-1:0] free_entry;
   logic [ENTRY_BITS-1:0]             write_entry;
@@ -272,7 +273,6 @@ module mdc_frontend
     .rst_n        (rst_n),
     .alloc_ready  (alloc_ready),
     .alloc_entry  (alloc_entry),
-    .alloc        (alloc),
     .free_valid   (free_valid),
     .free_entry   (free_entry),
     .empty        (stall_empty),
@@ -380,7 +380,6 @@ module mdc_frontend
     .replay_release   (replay_release),
     .alloc_ready      (alloc_ready),
     .alloc_entry      (alloc_entry),
-    .alloc            (alloc),
     .free_valid       (free_valid),
     .free_entry       (free_entry),
     .write_enable     (write_enable),

@@ -322,11 +322,22 @@ module mdc_hazard
     end
   end
 
+  // Readiness is registered, so that the pop does not wait for the list
+  // selection. A pop sets following or empties a list, and a retry sent to a
+  // slice reloads its drain counts, so both clear the register for a cycle.
+  // Nothing else clears readiness without a pop.
+  logic ready_base;
+  logic ready_kept;
+
+  assign ready_base = active_valid && (active_held || (active_parked && drained));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      following <= 1'b0;
+      following  <= 1'b0;
+      ready_kept <= 1'b0;
     end else begin
-      following <= replay_pop && (active_held ? !active_held_single : !active_parked_single);
+      following  <= replay_pop && (active_held ? !active_held_single : !active_parked_single);
+      ready_kept <= ready_base && !replay_pop && retry_sent == '0;
     end
   end
 
@@ -338,7 +349,7 @@ module mdc_hazard
 
   assign drained      = active_drained;
   assign lists_empty  = !active_held && !active_parked && !(park_valid && active_slot[park_slot]);
-  assign replay_ready = active_valid && !following && (active_held || (active_parked && drained));
+  assign replay_ready = ready_kept;
   assign replay_entry = active_held ? active_held_head : active_parked_head;
   assign replay_slot  = active;
   assign replay_last  = active_valid && lists_empty && drained;

@@ -14,7 +14,6 @@ module mdc_stall_buffer
   // allocation
   output logic                                    alloc_ready,
   output logic [ENTRY_BITS-1:0]                   alloc_entry,
-  input  logic                                    alloc,
 
   // release on a hit
   input  logic [SLICES-1:0]                       free_valid,
@@ -53,51 +52,55 @@ module mdc_stall_buffer
   end
 
   // ---------------------------------------------------------------- free list
-  // The next free entry is chosen a cycle ahead. The search skips the current
-  // candidate and the entry allocated in the previous cycle, which leaves the
-  // free map only when its stall-buffer write is done, so that the decision
-  // to allocate drives no more than the candidate register.
+  // The next free entry is chosen a cycle ahead, in every cycle, so that the
+  // late decision to allocate drives nothing here. The search skips the
+  // current candidate and the candidate of the previous cycle, which leaves
+  // the free map only when its stall-buffer write is done. Both are kept as
+  // registered one-hot masks, so that no decoder sits ahead of the search.
+  // With two free entries or fewer the candidate is offered every other or
+  // third cycle.
+  // The empty flag is taken from the registered map, a cycle after the map,
+  // so that it does not follow the free decoders.
   logic [STALL_ENTRIES-1:0] available;
   logic [STALL_ENTRIES-1:0] candidate_mask;
+  logic [STALL_ENTRIES-1:0] previous_mask;
   logic [STALL_ENTRIES-1:0] taken_mask;
   logic [STALL_ENTRIES-1:0] search;
   logic [STALL_ENTRIES-1:0] freed;
-  logic [STALL_ENTRIES-1:0] available_next;
+  logic [STALL_ENTRIES-1:0] found_mask;
   logic [ENTRY_BITS-1:0]    found_entry;
   logic                     found;
 
-  always_comb begin
-    candidate_mask = '0;
-    taken_mask     = '0;
-    if (alloc_ready) begin
-      candidate_mask[alloc_entry] = 1'b1;
-    end
-    if (write_enable) begin
-      taken_mask[write_entry] = 1'b1;
-    end
-    search = available & ~candidate_mask & ~taken_mask;
-  end
+  assign search     = available & ~candidate_mask & ~previous_mask;
+  assign taken_mask = write_enable ? previous_mask : '0;
 
   // lowest set bit, eight groups of sixteen
-  logic [7:0]      group_any;
-  logic [7:0][3:0] group_low;
-  logic [2:0]      group_pick;
+  logic [7:0]                 group_any;
+  logic [7:0][3:0]            group_low;
+  logic [7:0][15:0]           group_first;
+  logic [7:0]                 group_pick_mask;
+  logic [2:0]                 group_pick;
 
   always_comb begin
     for (int g = 0; g < 8; g++) begin
-      group_any[g] = |search[g*16 +: 16];
-      group_low[g] = '0;
+      group_any[g]   = |search[g*16 +: 16];
+      group_first[g] = search[g*16 +: 16] & (~search[g*16 +: 16] + 16'd1);
+      group_low[g]   = '0;
       for (int b = 15; b >= 0; b--) begin
         if (search[g*16 + b]) begin
           group_low[g] = 4'(b);
         end
       end
     end
-    group_pick = '0;
+    group_pick_mask = group_any & (~group_any + 8'd1);
+    group_pick      = '0;
     for (int g = 7; g >= 0; g--) begin
       if (group_any[g]) begin
         group_pick = 3'(g);
       end
+    end
+    for (int g = 0; g < 8; g++) begin
+      found_mask[g*16 +: 16] = group_pick_mask[g] ? group_first[g] : '0;
     end
     found       = |group_any;
     found_entry = {group_pick, group_low[group_pick]};
@@ -110,22 +113,23 @@ module mdc_stall_buffer
         freed[free_entry[s]] = 1'b1;
       end
     end
-    available_next = (available & ~taken_mask) | freed;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      available   <= '1;
-      alloc_ready <= 1'b0;
-      alloc_entry <= '0;
-      empty       <= 1'b1;
+      available      <= '1;
+      alloc_ready    <= 1'b0;
+      alloc_entry    <= '0;
+      candidate_mask <= '0;
+      previous_mask  <= '0;
+      empty          <= 1'b1;
     end else begin
-      available <= available_next;
-      empty     <= &available_next;
-      if (alloc || !alloc_ready) begin
-        alloc_ready <= found;
-        alloc_entry <= found_entry;
-      end
+      available      <= (available & ~taken_mask) | freed;
+      previous_mask  <= candidate_mask;
+      empty          <= &available;
+      alloc_ready    <= found;
+      alloc_entry    <= found_entry;
+      candidate_mask <= found_mask;
     end
   end
 

@@ -76,6 +76,7 @@ module mdc_top
   // ---------------------------------------------------------------- nets
   logic                                 wdq_valid;
   logic [BEAT_BITS-1:0]                 wdq_data;
+  logic [3:0]                           wdq_count;
   logic                                 wdq_pop;
   logic                                 wrq_push;
   logic [HOST_TAG_BITS-1:0]             wrq_tag;
@@ -158,6 +159,7 @@ module mdc_top
     .west_wdata_crd   (west_wdata_crd),
     .wdq_valid        (wdq_valid),
     .wdq_data         (wdq_data),
+    .wdq_count        (wdq_count),
     .wdq_pop          (wdq_pop),
     .wrq_push         (wrq_push),
     .wrq_tag          (wrq_tag),
@@ -230,9 +232,9 @@ module mdc_top
     .west_rdata_valid (west_rdata_valid),
     .west_rdata_data  (west_rdata_data),
     .west_rdata_crd   (west_rdata_crd),
-    .west_wdata_valid (west_wdata_valid),
     .wdq_valid        (wdq_valid),
     .wdq_data         (wdq_data),
+    .wdq_count        (wdq_count),
     .wdq_pop          (wdq_pop),
     .wrq_push         (wrq_push),
     .wrq_tag          (wrq_tag),

@@ -28,6 +28,7 @@ module mdc_west_in
   // write-data head toward the backend
   output logic                    wdq_valid,
   output logic [BEAT_BITS-1:0]    wdq_data,
+  output logic [3:0]              wdq_count,
   input  logic                    wdq_pop
 );
 
@@ -49,28 +50,36 @@ module mdc_west_in
   logic [REQ_HDR_BITS-1:0]                     request_stored;
   logic [2:0]                                  request_write;
   logic [2:0]                                  request_count;
-  logic                                        request_from_store;
-  logic                                        request_in_to_head;
-  logic                                        request_in_to_store;
   logic                                        request_store_write;
   logic                                        request_load;
 
   assign request_valid = request_head_valid;
   assign request_hdr   = request_head;
 
-  assign request_from_store  = request_head_valid && request_pop && request_count != 3'd0;
-  assign request_in_to_head  = west_req_valid && (!request_head_valid || (request_pop && request_count == 3'd0));
-  assign request_in_to_store = west_req_valid && request_head_valid && !(request_pop && request_count == 3'd0);
   assign request_store_write = west_req_valid && request_head_valid;
 
-  // The count is formed for both pop outcomes, so the late pop only selects.
-  // A pop moves a stored header to the head, and an arriving header is stored
-  // unless it goes straight to the head.
-  logic [2:0] request_count_pop;
-  logic [2:0] request_count_stay;
+  // Every pointer is formed for both pop outcomes, so the late pop only
+  // selects. A pop moves a stored header to the head, and an arriving header
+  // is stored unless it goes straight to the head.
+  logic [2:0]               request_count_pop;
+  logic [2:0]               request_count_stay;
+  logic [REQUEST_STORE-1:0] request_read_pop;
+  logic [2:0]               request_write_step;
+  logic [2:0]               request_write_pop;
+  logic [2:0]               request_write_stay;
+  logic                     request_head_pop;
+  logic                     request_head_stay;
 
   assign request_count_pop  = request_count != 3'd0 ? request_count - 3'(!west_req_valid) : 3'd0;
   assign request_count_stay = request_count + 3'(west_req_valid && request_head_valid);
+  assign request_read_pop   = request_head_valid && request_count != 3'd0
+                              ? {request_read[REQUEST_STORE-2:0], request_read[REQUEST_STORE-1]}
+                              : request_read;
+  assign request_write_step = request_write == 3'(REQUEST_STORE - 1) ? 3'd0 : request_write + 3'd1;
+  assign request_write_pop  = request_store_write && request_count != 3'd0 ? request_write_step : request_write;
+  assign request_write_stay = request_store_write ? request_write_step : request_write;
+  assign request_head_pop   = request_count != 3'd0 || west_req_valid;
+  assign request_head_stay  = request_head_valid || west_req_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -79,15 +88,10 @@ module mdc_west_in
       request_write      <= '0;
       request_count      <= '0;
     end else begin
-      request_head_valid <= request_from_store || request_in_to_head
-                            || (request_head_valid && !request_pop);
-      if (request_from_store) begin
-        request_read <= {request_read[REQUEST_STORE-2:0], request_read[REQUEST_STORE-1]};
-      end
-      if (request_in_to_store) begin
-        request_write <= request_write == 3'(REQUEST_STORE - 1) ? 3'd0 : request_write + 3'd1;
-      end
-      request_count <= request_pop ? request_count_pop : request_count_stay;
+      request_head_valid <= request_pop ? request_head_pop : request_head_stay;
+      request_read       <= request_pop ? request_read_pop : request_read;
+      request_write      <= request_pop ? request_write_pop : request_write_stay;
+      request_count      <= request_pop ? request_count_pop : request_count_stay;
     end
   end
 
@@ -181,6 +185,15 @@ module mdc_west_in
     end
   end
 
+  // beats held, head included
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wdq_count <= '0;
+    end else begin
+      wdq_count <= wdq_count + 4'(west_wdata_valid) - 4'(wdq_pop && data_head_valid);
+    end
+  end
+
   always_comb begin
     data_stored = '0;
     for (int e = 0; e < DATA_STORE; e++) begin
@@ -228,13 +241,15 @@ module mdc_west_in
   logic [3:0] request_owed;
   logic [3:0] data_owed;
   logic       data_freed;
-  logic       request_give;
+  logic [3:0] request_owed_seeded;
+  logic [3:0] request_owed_stay;
   logic       data_give;
 
-  assign seed         = startup == 4'(CREDIT_DELAY - 2);
-  assign data_freed   = wdq_pop && wdq_valid;
-  assign request_give = request_owed != 4'd0 || request_pop;
-  assign data_give    = data_owed != 4'd0 || data_freed;
+  assign seed                = startup == 4'(CREDIT_DELAY - 2);
+  assign data_freed          = wdq_pop && wdq_valid;
+  assign request_owed_seeded = request_owed + (seed ? 4'(REQUEST_CREDITS) : 4'd0);
+  assign request_owed_stay   = request_owed_seeded - 4'(request_owed != 4'd0);
+  assign data_give           = data_owed != 4'd0 || data_freed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -247,11 +262,10 @@ module mdc_west_in
       if (startup != 4'(CREDIT_DELAY - 1)) begin
         startup <= startup + 4'd1;
       end
-      request_owed   <= request_owed + (seed ? 4'(REQUEST_CREDITS) : 4'd0)
-                        - 4'(request_owed != 4'd0 && !request_pop);
+      request_owed   <= request_pop ? request_owed_seeded : request_owed_stay;
       data_owed      <= data_owed + (seed ? 4'(DATA_CREDITS) : 4'd0)
                         - 4'(data_owed != 4'd0 && !data_freed);
-      west_req_crd   <= request_give;
+      west_req_crd   <= request_pop || request_owed != 4'd0;
       west_wdata_crd <= data_give;
     end
   end

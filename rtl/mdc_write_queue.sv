@@ -16,9 +16,9 @@ module mdc_write_queue
   input  logic                     wrq_drop,
   output logic                     wrq_ready,
 
-  // beats accepted at the west port
-  input  logic                     west_wdata_valid,
-  output logic                     west_arrival,
+  // beats held at the west
+  input  logic [3:0]               wdq_count,
+  input  logic                     wdq_pop,
 
   // head toward the east arbiter
   output logic                     write_valid,
@@ -33,28 +33,22 @@ module mdc_write_queue
   localparam int PAYLOAD_BITS = 1 + HOST_TAG_BITS + ADDR_BITS;
 
   // ---------------------------------------------------------------- beat count
-  // Beats taken at the west port are counted here, two cycles late. A head
-  // leaves only once its own two beats have arrived, so that its data can
-  // follow it east without a gap.
-  logic       beat_west;
-  logic       beat_east;
-  logic [4:0] beats;
+  // The west queue reports its beats from a register, and a pop shows in that
+  // count a cycle later. Beats claimed by a granted head are held back until
+  // then. A head leaves only once its own two beats are in the west queue, so
+  // that its data can follow it east without a gap.
+  logic [4:0] claimed;
   logic       beats_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_west <= 1'b0;
-      beat_east <= 1'b0;
-      beats     <= '0;
+      claimed <= '0;
     end else begin
-      beat_west <= west_wdata_valid;
-      beat_east <= beat_west;
-      beats     <= beats + 5'(beat_east) - (write_pop ? 5'd2 : 5'd0);
+      claimed <= claimed + (write_pop ? 5'd2 : 5'd0) - 5'(wdq_pop);
     end
   end
 
-  assign beats_ready  = beats >= 5'd2;
-  assign west_arrival = beat_east;
+  assign beats_ready = 5'(wdq_count) >= claimed + 5'd2;
 
   // ---------------------------------------------------------------- queue
   logic [POINTER_BITS-1:0]            head;
