@@ -258,9 +258,12 @@ Full stall buffer, queue or outstanding table  The request waits at dispatch, an
 No free hazard entry, pending line or buffer   The miss is retried. The hazard table has one
                                                entry for each pending line, so it never
                                                fills on its own. While a slice has retried
-                                               requests, new requests to it wait at
-                                               dispatch, and only the oldest retried request
-                                               may open a fill.
+                                               requests, or the retry of one is in flight,
+                                               new requests to it wait at dispatch, and
+                                               only the oldest retried request may open a
+                                               fill. Each slice keeps one fill open, so a
+                                               miss to another line of the same slice is
+                                               retried until the open fill is installed.
 Flush under traffic                            The ``FLUSH`` write is answered at once and
                                                sets ``FLUSH_BUSY``. Memory requests accepted
                                                after it wait until ``FLUSH_DONE`` is set.

@@ -25,8 +25,8 @@ The block is built in ASAP7 at 900 MHz in two levels. The hardened slice
 copy caches 256 metadata lines four-way. The top ``mdc_top`` holds the
 slices, the top logic, a stall buffer of two ``fakeregfile_128x64`` macros
 and the thermal sensor ``mdc_tsensor``, a 24 x 24 um black box from the analog
-team. Sizes marked as estimates are fixed at RTL freeze from the first
-synthesis and placement.
+team. The slice figures below are measured. The top's outline is a first
+placement figure and is fixed at RTL freeze.
 
 The main figures are these.
 
@@ -37,8 +37,10 @@ Clocks                  ``clk`` 1.111 ns, ``sensor_clk`` 10 ns, asynchronous
 Throughput              one header and one 256-bit beat per cycle each way
 Capacity                4 slices x 64 sets x 4 ways, 1,024 metadata lines
 Macros                  32 in the slices, 2 in the top, and the sensor
-Cells (estimate)        20,000 per slice, about 20,000 in the top
-Die (estimate)          432 x 240 um
+Cells, slice            19,336 at synthesis (run s02)
+Cells, top              53,320 at the first top synthesis, slices aside
+Slice outline           200.664 x 86.4 um (run s02)
+Die (first placement)   417.3 x 240 um
 ======================  ====================================================
 
 2. Address Map and Cache Organization
@@ -93,9 +95,26 @@ lookup input queue          4 lookups             flip-flops
 fill and writeback queue    2 x LINE_BUFFERS      flip-flops, one queue in order
 ==========================  ====================  ===============================
 
-``LINE_BUFFERS`` is 2 in the RTL and may be 1 to 3. It sets how many fills a
-slice keeps open and moves the slice's size most, so the first synthesis
-fixes it at the value that comes nearest 20,000 cells.
+``LINE_BUFFERS`` may be 1 to 3. It sets how many fills a slice keeps open and
+moves the slice's size most, so it was set at the first synthesis to the
+value nearest 20,000 cells. The counts of that synthesis (run s01) are these.
+
+==============  ======  ==========
+LINE_BUFFERS    Cells   Flip-flops
+==============  ======  ==========
+1               19,184  3,208
+2               24,332  4,293
+3               26,252  5,386
+==============  ======  ==========
+
+``LINE_BUFFERS`` is therefore 1, the default of ``mdc_slice``, and the top
+does not override it. Each slice keeps one fill open and one writeback
+buffer. The four pending lines do not depend on it, so a slice can still
+hold requests for four lines, of which at most one has an open fill. A
+miss that finds the fill buffer busy is answered RETRY (section 4.3). At
+this size RETRY is part of normal operation under misses, not a rare
+overflow, and every miss behind an open fill of the same slice waits for
+that fill to be installed.
 
 2.3 Skewed word layout
 ----------------------
@@ -147,20 +166,23 @@ slices is driven from a register. The units are listed from west to east.
 ====================  ==============================================  ============
 Unit                  Work                                            In
 ====================  ==============================================  ============
-``mdc_west_in``       west input register, 8-header and 16-beat       frontend
-                      queues, credit return
+``mdc_west_in``       west input register, 8-header and 8-beat        frontend
+                      queues, credit return, beat count
 ``mdc_config``        registers, local responses                      frontend
 ``mdc_hazard``        16 entries {slice, pending line}, held and      frontend
                       parked lists, single-stage compare
 ``mdc_stall_buffer``  two ``mdc_rf_stall``, free map, list pointers   frontend
-``mdc_dispatch``      stage 2, replays, retry lists                   frontend
+                      with two write ports
+``mdc_dispatch``      stage 2, result queues, replays, retry lists    frontend
 ``mdc_flush``         flush sequence, quiet detection                 frontend
-``mdc_release``       four read queues of 8, one per slice            backend
-``mdc_write_queue``   host writes in acceptance order                 backend
+``mdc_release``       four read queues of 4, one per slice            backend
+``mdc_write_queue``   host writes in acceptance order, 4 deep         backend
 ``mdc_ort``           128-entry outstanding table                     backend
-``mdc_east_arb``      east arbitration, write-data order              backend
-``mdc_east_out``      east output register, east credits              backend
-``mdc_east_in``       east input queues (8 headers, 16 beats)         backend
+``mdc_east_arb``      east arbitration, metadata address, east        backend
+                      credits
+``mdc_east_out``      east output register, write-data order and      backend
+                      beat lane
+``mdc_east_in``       east input queues (8 headers, 8 beats)          backend
 ``mdc_response``      stages E1 to E5, fill beats to the slices       backend
 ``mdc_sensor_if``     sensor control and handshake to ``clk``         top
 ``mdc_reset_sync``    one for ``clk``, one for ``sensor_clk``         top
@@ -195,9 +217,12 @@ Port                Dir    Width  Description
 ``lkp_read``        in     1      1 read, 0 write
 ``lkp_update``      in     1      the field takes ``lkp_value`` (Meta0-State)
 ``lkp_value``       in     2      MetaValue to store
-``lkp_replay``      in     1      replay of a held, parked or retried request
+``lkp_replay``      in     1      replay of an installed line, from its hazard
+                                  entry's lists
+``lkp_retry``       in     1      retry replay, from the slice's retry list
 ``lkp_bypass``      in     1      cache disabled, answer HIT with value 0
-``lkp_release``     in     1      last replay of pending line ``lkp_pend``
+``lkp_release``     in     1      last replay of pending line ``lkp_pend``, which
+                                  is freed as this lookup enters S4
 ``lkp_pend``        in     2      pending line released by ``lkp_release``
 ``lkp_crd``         out    1      one pulse per lookup leaving the input queue
 ``res_valid``       out    1      result valid, one per lookup in lookup order
@@ -208,7 +233,8 @@ Port                Dir    Width  Description
 ``res_read``        out    1      the lookup was a read
 ``inst_valid``      out    1      pulse, pending line ``inst_pend`` installed
 ``inst_pend``       out    2      pending line installed
-``open_ok``         out    1      a fill buffer and a pending line are free
+``open_ok``         out    1      a fill buffer and a pending line are free, and
+                                  no miss in S5 is taking them
 ``fwb_valid``       out    1      head of the fill and writeback queue valid
 ``fwb_write``       out    1      1 writeback, 0 fill
 ``fwb_buf``         out    2      fill or writeback buffer index
@@ -228,8 +254,10 @@ Port                Dir    Width  Description
                                   fill or writeback
 ==================  =====  =====  ==================================================
 
-The lookup input queue holds 4 lookups, and the top's lookup credit count for
-each slice starts at 4 after reset.
+``lkp_replay`` and ``lkp_retry`` are never 1 together. The lookup input queue
+holds 4 lookups, and the top's lookup credit count for each slice starts at
+4 after reset. ``mdc_slice`` has one parameter, ``LINE_BUFFERS``, with the
+default 1 (section 2.2).
 
 4. Pipeline
 ===========
@@ -245,9 +273,10 @@ register loaded at the end of that cycle. Slice stages are named S3 to S7.
 =====  =====  ===========================  =====================================
 Cycle  Stage  Register, place              Work
 =====  =====  ===========================  =====================================
-0      1      west input, west edge        header captured
-1      2      dispatch, west spine         decode, steer by A[15:14], hazard
-                                           check, stall-buffer write,
+0      1      west input, west edge        header captured, decoded and
+                                           checked for a refused address,
+                                           slice selected by A[15:14]
+1      2      dispatch, west spine         hazard check, stall-buffer write,
                                            read-queue push
 2      S3     slice input, slice pins      transport to the slice
 3      S4     inside the macros            {set, word} to D0 to D3, set to T0
@@ -266,8 +295,8 @@ output.
 4.2 Update and bypass
 ---------------------
 
-A hit with an update merges its MetaValue into the word in S5, sets the line
-dirty and updates the pseudo-LRU bits. In S6 the merged word is written to
+A hit with an update merges its MetaValue into the word in S5. The line's
+dirty bit and the set's pseudo-LRU bits are updated one cycle later. In S6 the merged word is written to
 its data macro at {set, word}, and in S7 it is kept one more cycle for the
 bypass. The data macros are single-port, so a lookup may enter S4 in the
 cycle of an S6 write only if it reads the same set and word. It then takes
@@ -295,40 +324,63 @@ HIT     tag match on a valid way and no HELD    slice returns the old value and
                                                 the stall-buffer entry, and a
                                                 read becomes ready to leave east.
 MISS    no match, a fill buffer and a pending   slice takes both and queues the
-        line free, and no RETRY owed            fill. The top opens hazard entry
-                                                {slice, res_pend} with the
+        line free, and the retry count zero     fill. The top opens hazard entry
+        or the lookup a retry replay            {slice, res_pend} with the
                                                 request at the head of its held
                                                 list.
 HELD    match with a pending line that is not   the top appends the request to
-        installed, or with an installed         the held list of {slice,
-        pending line for a lookup that is not   res_pend}.
-        a replay
-RETRY   a miss with no free fill buffer or      the top appends the request to
-        pending line, or a miss of a lookup     the slice's retry list, or puts
-        that is not a replay while a RETRY is   a replay back at its head.
-        owed (rule 5)
+        installed, or with any pending line     the held list of {slice,
+        for a lookup without ``lkp_replay``     res_pend}.
+RETRY   a miss that may not open a fill         the top appends the request to
+                                                the slice's retry list, or puts
+                                                a retry replay back at its head.
 ======  ======================================  =================================
 
 A bypass lookup (cache disabled) is answered HIT with value 0 and changes no
-state. The stall-buffer entry is kept for MISS, HELD and RETRY.
+state. The stall-buffer entry is kept for MISS, HELD and RETRY. New requests
+and retry replays are held by every pending line that they match, installed
+or not, and only a replay with ``lkp_replay`` passes an installed pending
+line.
+
+Each slice keeps a retry count of 8 bits, which follows the length of its
+retry list in the top. It changes in S5 as follows.
+
+=========================================  ================================
+Result in S5                               Retry count
+=========================================  ================================
+RETRY to a lookup without ``lkp_retry``    plus 1
+RETRY to a retry replay                    unchanged
+any other result to a retry replay         minus 1
+any result to any other lookup             unchanged
+=========================================  ================================
+
+While the count is above zero, a lookup without ``lkp_retry`` that would open
+a fill is answered RETRY, even with a fill buffer and a pending line free.
+HIT and HELD are not affected. This stops a request that was dispatched
+before the top saw a RETRY from opening its fill ahead of the retried
+request (rule 5).
 
 4.4 Miss and fill
 -----------------
 
-The fill of a miss leaves east a few cycles after the miss. Cycle M is the
-miss's S5. The west slices may need one transport register more between the
-slice pins and the east arbiter.
+A miss sends its fill east in the steps below. The east arbiter sums the
+metadata line address ``META_BASE + line * 64`` 12 bits a cycle over four
+cycles, because a 46-bit carry chain does not close in one cycle and a fill
+or writeback can wait. The fill latency is not a bound of the interface.
 
-=====  ==========================  ================================================
-Cycle  Place                       Work
-=====  ==========================  ================================================
-M      S5                          fill buffer b and pending line p taken, fill
-                                   pushed on the fill and writeback queue
-M+1    top                         MISS seen, hazard entry {s, p} opened, read-queue
-                                   entry dropped, fill at the head of the queue
-M+2    east arbiter                fill taken (``fwb_pop``), ORT entry (fill, s, b)
-M+3    ``east_req``                memory read of ``META_BASE + line * 64``
-=====  ==========================  ================================================
+====  ==========================  ================================================
+Step  Place                       Work
+====  ==========================  ================================================
+1     S5                          fill buffer b and pending line p taken, fill
+                                  pushed on the fill and writeback queue
+2     top                         MISS taken from the slice's result queue,
+                                  hazard entry {s, p} opened, read-queue entry
+                                  dropped
+3     east arbiter                queue head captured and taken (``fwb_pop``)
+4     east arbiter                address summed over four cycles
+5     east arbiter                fill chosen in its turn, ORT entry (fill, s, b)
+6     ``east_req``                memory read of ``META_BASE + line * 64``
+====  ==========================  ================================================
 
 The fill response returns like any response (section 4.9) and leaves the
 response bus at E3. Cycle F is the cycle in which its header and beat 0 are on
@@ -354,9 +406,10 @@ takes two macro cycles. Cycle V is the first cycle after the drain.
 =====  ============================================================================
 Cycle  Work
 =====  ============================================================================
-V      victim chosen. A valid dirty victim is read whole into writeback buffer b
-       (the install waits while b is busy), and its writeback is pushed on the
-       queue behind every earlier fill and writeback.
+V      victim chosen and read whole. A valid dirty victim is captured into
+       writeback buffer b, the pair of fill buffer b (the install waits while b
+       is busy), and its writeback is pushed on the queue behind every earlier
+       fill and writeback.
 V+1    tag written to the victim way's tag macro and the four words to D0 to D3,
        valid 1, dirty 0, pseudo-LRU updated, pending line p installed with its
        way, fill buffer b freed
@@ -364,50 +417,72 @@ V+2    lookups resume
 =====  ============================================================================
 
 Because the drain comes first, every merge in flight to the victim is in the
-line that is written back. Lookups that wait in the input queue during the
+line that is written back. The drain also waits for the dirty and pseudo-LRU
+update of the last hit, which lands one cycle after its S5, so the victim
+choice sees it. Lookups that wait in the input queue during the
 install are taken afterwards, and one to the installed line is still answered
 HELD (rule 4).
 
 4.6 Replay
 ----------
 
-Cycle R is the cycle in which ``inst_valid`` for {s, p} reaches the top.
-Replays go ahead of new requests and leave dispatch one per cycle.
+Replays leave dispatch ahead of new requests. A replay reads its
+stall-buffer entry in one cycle and is sent in the next, and new requests
+wait while a replay is being sent. Retry replays go first (section 4.11),
+then the replays of one installed hazard entry at a time. A replay carries
+only the metadata operation, and a read pushes its read-queue entry again.
 
-=======  ==================================================================
-Cycle    Work
-=======  ==================================================================
-R        hazard entry {s, p} marked installed
-R+1      first replay, the head of the held list, with ``lkp_replay``. A read
-         pushes its read-queue entry again.
-R+2..4   S3, S4, S5 of the replay, which hits the installed line
-R+5      HIT at the top, stall-buffer entry freed
-R+1+n    n-th following replay, the held list first, then the parked list
-         once the lookups sent before the entry opened have returned
-=======  ==================================================================
+The replays of pending line p of slice s follow the steps below.
 
-The last replay carries ``lkp_release`` and ``lkp_pend`` = p and clears the
-hazard entry in its dispatch cycle. The slice frees p after that lookup, and
-a lookup directly behind it already sees p free.
+====  ========================================================================
+Step  Work
+====  ========================================================================
+1     ``inst_valid`` for {s, p} reaches the top, hazard entry {s, p} marked
+      installed
+2     replay fence. Every lookup that was in flight to slice s when the MISS
+      reached dispatch has returned its result.
+3     held list replayed in order with ``lkp_replay``. Each replay hits the
+      installed line, and a lookup answered HELD on p meanwhile joins the
+      held list.
+4     parked list replayed in order with ``lkp_replay``
+5     last replay sent with ``lkp_release`` and ``lkp_pend`` = p, hazard
+      entry {s, p} cleared in its dispatch cycle
+====  ========================================================================
+
+The fence count is taken one cycle after the entry opens, from the lookups
+then in flight to the slice. It includes the lookup dispatched in the cycle
+in which the MISS was taken, because that lookup was checked against the
+hazard table without the new entry. A retry replay sent to slice s while the
+entry is open restarts the count, because retry replays are not checked at
+dispatch and one may still be answered HELD on p. The last replay is known
+only when both lists are empty and the fence has passed.
+
+The slice frees p as the release lookup enters S4, so a lookup directly
+behind it already sees p free. No other lookup to the line is then in
+flight, since each slice takes its lookups in dispatch order.
 
 4.7 Writeback
 -------------
 
-A writeback leaves when it reaches the head of its slice's queue. Cycle P is
-the cycle in which the east arbiter takes it.
+A writeback leaves when it reaches the head of its slice's queue, in the
+steps below.
 
-=======  ==================================================================
-Cycle    Work
-=======  ==================================================================
-P        ORT entry (writeback), ``fwb_pop``
-P+1      memory write of ``META_BASE + line * 64`` on ``east_req``
-P+1..    beats 0 and 1 taken by ``wb_pull`` in ``east_wdata`` order. Those of
-         the west slices ride the west-to-east data bus.
-later    completion from DRAM at E2 frees the ORT entry and lowers the count
-         of writebacks in flight (``wb_idle``)
-=======  ==================================================================
+====  ========================================================================
+Step  Work
+====  ========================================================================
+1     queue head captured by the east arbiter and taken (``fwb_pop``)
+2     address summed over four cycles, as for a fill
+3     writeback chosen in its turn with two east data credits at hand, ORT
+      entry (writeback)
+4     memory write of ``META_BASE + line * 64`` on ``east_req``
+5     beats 0 and 1 taken by ``wb_pull`` in ``east_wdata`` order
+6     completion from DRAM at E2 frees the ORT entry and lowers the count of
+      writebacks in flight (``wb_idle``)
+====  ========================================================================
 
-The writeback buffer is freed when both beats have been taken.
+The slice drives ``wb_data`` from a register, and the top adds no register
+of its own before the merge (section 4.10). The writeback buffer is freed
+when both beats have been taken.
 
 4.8 Write path
 --------------
@@ -422,8 +497,9 @@ Cycle  Register, place              Work
 1      dispatch, west spine         write-queue push, and a lookup with a
                                     stall-buffer entry when it carries Meta0-State
 2      transport                    toward the east
-3      write queue, east spine      waits for its two beats and two east data
-                                    credits
+3      write queue, east spine      waits until its two beats are counted in
+                                    the west queue and two east data credits
+                                    are at hand
 4      east output, east edge       ORT entry, east tag
 5                                   header on ``east_req``, beats follow
 =====  ===========================  ================================================
@@ -448,22 +524,100 @@ Cycle  Stage  Register, place              Work
 5                                          header on ``west_rsp``
 =====  =====  ===========================  =====================================
 
-A response holds its place in the pipe while it waits for west credits.
+A response holds its place in the pipe while it waits for west credits. A
+local response (configuration or refused request) joins at E5 with lower
+priority. A local data response sends its two beats back to back, so it
+waits until no beat of an earlier DRAM data response is still owed on
+``west_rdata``. After 15 cycles of waiting it becomes urgent and stops new
+DRAM data responses from starting until it has gone.
 
 4.10 East arbitration
 ---------------------
 
 One header per cycle leaves on ``east_req``, chosen round robin among six
 requesters: the write queue, the four read queues, and one fill or writeback
-taken in turn from the slices' queues. A write is eligible only with its two
-beats and two east data credits at hand. The spare cycle of the hit path is
-meant to cover the arbitration wait in the all-hit workload, and the
-sustained run measures it. The arbiter records the order of the memory-write
-headers it sends, and the write-data bus delivers beats in that order.
+taken in turn from the slices' queues. A host write is granted only when its
+two beats are counted in the west write-data queue and two east data credits
+are at hand. The spare cycle of the hit path is meant to cover the
+arbitration wait in the all-hit workload, and the sustained run measures it.
+The arbiter records the order of the memory-write headers it sends in a
+write-data order queue of 8 entries, and the write-data lane delivers beats
+in that order.
 
 One 256-bit data bus runs each way along the spine. Fill beats ride the
-east-to-west response bus and writeback beats the west-to-east write-data
-bus, so no third data bus crosses the center.
+east-to-west response bus. The writeback beats of the two west slices merge
+onto the west-to-east write-data bus west of the center, and those of the
+east slices join it east of the center, so exactly one 256-bit bus crosses
+the center each way. The slice drives ``wb_data`` from a register, so the
+top keeps no writeback register of its own.
+
+4.11 Queues and flow control
+----------------------------
+
+Every queue inside the top is sized for the all-hit workload and for the
+credit loops of the links. The depths are these.
+
+=============================================  =========  ==========================
+Queue                                          Depth      In
+=============================================  =========  ==========================
+west request headers                           8          ``mdc_west_in``
+west write-data beats                          8          ``mdc_west_in``
+east response headers                          8          ``mdc_east_in``
+east read-data beats                           8          ``mdc_east_in``
+read queue, one per slice                      4          ``mdc_release``
+write queue, host write headers                4          ``mdc_write_queue``
+write-data order                               8          ``mdc_east_out``
+slice result queue, one per slice              8          ``mdc_dispatch``
+slice lookup input queue                       4          ``mdc_slice``
+lookups in flight per slice                    8          ``mdc_dispatch``
+=============================================  =========  ==========================
+
+The receiving queues at the ports hold exactly the credits that the block
+gives (Interface Specification, section 6.1), and each returns a credit only
+when an entry is freed.
+
+A queue that dispatch pushes reports room through a registered ready. Ready
+in cycle t allows one push in cycle t + 1, and a push already registered
+when ready is sampled is counted as in flight. Each such queue therefore
+raises ready only with room for two entries, the push in flight and the
+next.
+
+The west write-data queue reports its beat count to the write queue from a
+register, so a pop shows in the count one cycle late. The write queue counts
+the beats of every granted write as claimed until they show, and grants a
+host write only when its own two beats are counted in beyond those claimed.
+The beats are then pulled in the cycle after the grant, and the write's
+data follows its header east without a gap. With 8 write-data credits this
+loop sustains one beat per cycle in the sustained bench run.
+
+Slice results enter a queue of their own slice, one per slice. A HIT only
+frees its stall-buffer entry and is taken at once. One other result (MISS,
+HELD or RETRY) is taken per cycle over all four slices, round robin, because
+each appends to a list and the list pointers have one write port for
+results and one for parks. A slice never has more than 8 lookups in flight,
+so its result queue never overflows.
+
+Retry replays follow these rules, which section 5, rule 5, relies on.
+
+* New requests to slice s wait at dispatch while its retry list is not
+  empty or a retry replay of slice s is in flight. Every request behind them
+  waits too.
+* Only the head of the retry list is replayed, one at a time for each
+  slice, while the slice's registered ``open_ok`` is 1. A retry replay
+  carries ``lkp_retry``, never ``lkp_replay``.
+* A retry replay is not checked against the hazard table at dispatch. It
+  meets the pending-line compare in the slice like a new request, and a
+  match there is answered HELD and joins the held list.
+* A retry replay answered RETRY goes back to the head of its list.
+* New requests to slice s also wait while a hazard entry of slice s has no
+  line yet. A MISS names only its stall-buffer entry, so the line is read
+  back from the stall buffer before the entry can match.
+
+A configuration write changes ``CTRL`` or ``META_BASE`` one cycle after it
+leaves dispatch, so dispatch pauses for two cycles behind it and decodes the
+waiting request again. Requests are otherwise decoded and checked for a
+refused address as they are captured, so that the hazard compare is the only
+new work in stage 2.
 
 5. Ordering Rules
 =================
@@ -485,29 +639,32 @@ to one address. The two blocks of the expander cache disjoint metadata lines
    therefore never filled twice and never held in two ways.
 3. The hazard table at the west holds every pending line of every slice, 16
    entries indexed by slice and pending line, and is checked in a single
-   stage at dispatch. A new request or a retry replay to a pending line is
-   parked behind the line's earlier requests without a lookup. Replays of held
-   and parked requests are not checked.
+   stage at dispatch. A new request to a pending line is parked behind the
+   line's earlier requests without a lookup. Replays are not checked. A
+   retry replay meets the slice's pending-line compare instead, like a new
+   request.
 4. A hazard entry keeps every request parked on its line in acceptance order,
-   first the held list (the miss and every request answered HELD), then the
-   parked list. A lookup sent before the entry was opened can still be
-   answered HELD after the install, and it joins the held list, which is
-   replayed first. The parked list and the release therefore wait until the
-   result of every lookup sent to the slice before the entry was opened has
-   returned. The last replay clears the hazard entry and, one lookup later,
-   the slice's pending line. No lookup to the line is then in flight, since
-   each slice takes its lookups in dispatch order.
+   in two lists. The held list holds the miss and every request answered
+   HELD, and the parked list every request parked at dispatch. The held list
+   is replayed first. A lookup sent before the MISS reached dispatch can
+   still be answered HELD after the install, so the replays wait for the
+   replay fence of section 4.6. The last replay clears the hazard entry, and
+   the slice frees its pending line as that lookup enters S4. No other lookup
+   to the line is then in flight, since each slice takes its lookups in
+   dispatch order.
 5. Parked requests are replayed in order through dispatch, ahead of new
-   requests. A slice input never waits for a fill buffer. A miss that finds no
-   fill buffer or pending line is answered RETRY and waits in its stall-buffer
-   entry on its slice's retry list. While a slice has retried requests, new
-   requests to it wait at dispatch, and every request behind them waits too.
-   Only the oldest retried request of a slice may open a fill. Retry replays
-   leave one at a time from the head of the list while the slice shows
-   ``open_ok``, and a replay answered RETRY goes back to the head. From a
-   RETRY answer until a replay opens a fill, the slice answers RETRY to every
-   lookup that misses and is not a replay. This covers the requests that were
-   dispatched before the top saw the first RETRY.
+   requests. A slice input never waits for a fill buffer. A miss that may not
+   open a fill is answered RETRY and waits in its stall-buffer entry on its
+   slice's retry list. The slice counts the retried requests that it has not
+   yet answered otherwise, and while the count is above zero only a retry
+   replay may open a fill (section 4.3). This covers the requests that were
+   dispatched before the top saw the first RETRY. In the top, new requests to
+   the slice wait at dispatch while its retry list is not empty or a retry
+   replay of it is in flight, and retry replays leave one at a time from the
+   head of the list (section 4.11). The wait for a replay in flight is
+   needed as well as the count, because a request dispatched while the list
+   is briefly empty can otherwise be answered HELD ahead of a retried request
+   to its line.
 6. Every memory write goes east once, in acceptance order, when it first
    passes dispatch, even if its metadata operation is then parked, held or
    retried. Replays carry only the metadata operation.
@@ -528,7 +685,8 @@ to one address. The two blocks of the expander cache disjoint metadata lines
     that it met there, so its replays use the value of its acceptance.
 
 Rule 1 rests on rules 2 to 5 and 9, and the message and pipeline models check
-it (section 14).
+it (section 14). The retry count, the wait for a retry replay in flight, the
+replay fence and the two lists were each settled by the models.
 
 6. Configuration, Flush and Sensor
 ==================================
@@ -759,67 +917,69 @@ buses and the outstanding table. No other clock gating is inferred.
 10. Floorplan
 =============
 
-All sizes in this section are estimates. They are fixed at RTL freeze from the
-measured slice area.
+The slice outline is derived from the slice's measured area (section 10.2,
+run s02). The top's outline follows from it, and the figures of sections
+10.1, 10.3 and 10.5 are first placement figures, fixed at RTL freeze.
 
 10.1 Die
 --------
 
-The die is a 432 x 240 um rectangle (1.8 to 1) with the long side west to
+The die is a 417.3 x 240 um rectangle (1.74 to 1) with the long side west to
 east. Two rows of two slices lie north and south of a spine that runs the full
 width and holds all top logic. The regions are placed as follows, in um from
 the die's lower-left corner.
 
-=========================  ==============  ==============  ============
-Region                     x               y               Orientation
-=========================  ==============  ==============  ============
-``u_slice0``, north-west   2.0 to 210.0    151.6 to 238.0  R0
-``u_slice1``, north-east   222.0 to 430.0  151.6 to 238.0  R0
-``u_slice2``, south-west   2.0 to 210.0    2.0 to 88.4     MX
-``u_slice3``, south-east   222.0 to 430.0  2.0 to 88.4     MX
-spine                      2.0 to 430.0    88.4 to 151.6
-central channels           210.0 to 222.0  2.0 to 88.4,
-                                           151.6 to 238.0
-``u_tsensor``              204.0 to 228.0  108.0 to 132.0  R0
-sensor halo                199.0 to 233.0  103.0 to 137.0
-stall-buffer macros        64.8 to 81.52   103.2 to 136.8  R0 (west),
-                                                           MY (east)
-=========================  ==============  ==============  ============
+=========================  ================  ==============  ============
+Region                     x                 y               Orientation
+=========================  ================  ==============  ============
+``u_slice0``, north-west   2.0 to 202.7      151.6 to 238.0  R0
+``u_slice1``, north-east   214.7 to 415.3    151.6 to 238.0  R0
+``u_slice2``, south-west   2.0 to 202.7      2.0 to 88.4     MX
+``u_slice3``, south-east   214.7 to 415.3    2.0 to 88.4     MX
+spine                      2.0 to 415.3      88.4 to 151.6
+central channels           202.7 to 214.7    2.0 to 88.4,
+                                             151.6 to 238.0
+``u_tsensor``              196.7 to 220.7    108.0 to 132.0  R0
+sensor halo                191.7 to 225.7    103.0 to 137.0
+stall-buffer macros        64.8 to 81.52     103.2 to 136.8  R0 (west),
+                                                             MY (east)
+=========================  ================  ==============  ============
 
 Slice origins sit on the 0.048 um track grid, so the figures are rounded
 here.
 
 The north slices are placed R0 and the south slices MX, so every slice has
 its pin edge on the spine and the west-to-east order of its pins is the same
-in all four places. The width is 2 + 208 + 12 + 208 + 2 = 432 um. The height
-of 240 um holds two 86.4 um slices and 2 um margins, which leaves 63.2 um for
-the spine. The sensor's center is the die's center
-(216, 120), inside the 20 um allowed, where the arrays run hottest.
+in all four places. The width is 2 + 200.664 + 12 + 200.664 + 2 = 417.328 um,
+with 2 um margins and a 12 um channel. The height of 240 um holds two 86.4 um
+slices and 2 um margins, which leaves 63.2 um for the spine. The sensor's
+center is the die's center (208.7, 120), inside the 20 um allowed, where the
+arrays run hottest.
 
 10.2 Slice size
 ---------------
 
 The slice's area follows from 52% utilization, counting cells and macros over
-the slice. Its height is set by the data macro.
+the core. Scan flip-flops are counted at their scan area, because the swap
+happens before placement. The area at ``LINE_BUFFERS`` = 1 (run s02) is
+this.
 
 ============================================  =============
 Item                                          Area (um2)
 ============================================  =============
-4 data macros, 16.72 x 84.0 um                5,618
-4 tag macros, 14.63 x 6.0 um                  351
-4,400 scan flip-flops at 0.36 um2             1,600
-15,600 other cells at 0.11 um2                1,700
-total                                         9,269
-slice at 52%                                  17,825
+4 data macros, ``fakeram_256x128``            5,618
+4 tag macros, ``fakeram7_64x28``              351
+3,223 scan flip-flops                         1,175
+16,113 other cells                            1,515
+2,297 end caps and taps                       67
+total                                         8,726
+core at 52%                                   16,781
 ============================================  =============
 
-The 20,000 cells average 0.165 um2.
-
 The core is 312 rows of 0.27 um (84.24 um), which the 84.0 um data macros
-span, and margins of four rows (1.08 um) bring the slice to 86.4 um. The
-width is then 17,825 / 86.4 = 206 um. The slice is made 208 x 86.4 um
-(208.008 um on the site grid), which gives 51.6% over the slice and 53% over
-its 205.8 x 84.24 um core.
+span, so it is 16,781 / 84.24 = 199.2 um wide. It is made 198.504 x 84.24 um
+on the site grid. Margins of 1.08 um bring the slice to 200.664 x 86.4 um
+(2.32 to 1). Placed utilization is 52.1% (run s02).
 
 10.3 Spine height
 -----------------
@@ -828,7 +988,9 @@ The spine's height is set by the west-to-east tracks that pass the sensor,
 since M7 runs north to south and M8 and M9 carry power. No routing below M7
 crosses the 24 um sensor, but wires may pass through its 5 um halo, which is
 only free of cells. The wires that cross the center line are estimated below
-from the slice ports and the unit split. The read-queue and write-queue pushes
+from the slice ports and the unit split. The writeback beats of the west
+slices merge onto the write-data bus west of the center (section 4.10), so
+they add no wires here. The read-queue and write-queue pushes
 share one tag and address register, because dispatch issues one request per
 cycle.
 
@@ -836,7 +998,8 @@ cycle.
 Group                                          Direction      Wires
 =============================================  =============  =====
 write-data bus with writeback beats            west to east   257
-lookup bus to the east slices                  west to east   60
+write-data beat count                          west to east   4
+lookup bus to the east slices                  west to east   61
 read and write queue pushes                    west to east   68
 west slices' results to the release queues     west to east   12
 west slices' fill and writeback queue heads    west to east   76
@@ -844,16 +1007,16 @@ west slices' fill and writeback queue heads    west to east   76
 response bus, header and fill steering         east to west   295
 east slices' results and events                east to west   42
 handshakes (ready, pop, pull, idle)            east to west   13
-total                                                         869
+total                                                         874
 =============================================  =============  =====
 
 M4 (0.048 um pitch) and M6 (0.064 um pitch) give 36.5 west-to-east tracks per
-um of height. At 60% use, 869 wires need 869 / (0.6 x 36.5) = 40 um beside the
+um of height. At 60% use, 874 wires need 874 / (0.6 x 36.5) = 40 um beside the
 sensor, 20 um above it and 20 um below, so the spine is planned at
 24 + 40 = 64 um. The slices' 86.4 um leave 63.2 um in the 240 um die, that is
 19.6 um on each side and 429 usable tracks a side. The two data buses are
 each split in halves above and below the sensor, so each band carries about
-435 wires, 1.4% over 60%. M2 is left to the cells and is the reserve. The
+437 wires, 1.9% over 60%. M2 is left to the cells and is the reserve. The
 count is taken again from the netlist at RTL freeze, and the die grows by
 1 um if it still exceeds the tracks.
 
@@ -877,12 +1040,12 @@ T0 to T3           1.08 to 15.7     MY            tags, stacked against the west
                                                   core edge at mid-height, pins
                                                   east
 D0                 39.1 to 55.8     R0            pins west
-D1                 55.8 to 72.5     MY            pins east
-fill               72.5 to 124.6                  way select, merge, bypass,
+D1                 55.8 to 72.6     MY            pins east
+fill               72.6 to 120.6                  way select, merge, bypass,
                                                   fill buffers, install
-D2                 124.6 to 141.3   R0            pins west
-D3                 141.3 to 158.0   MY            pins east
-result             158.0 to 206.9                 writeback buffers, fill and
+D2                 120.6 to 137.3   R0            pins west
+D3                 137.3 to 154.0   MY            pins east
+result             154.0 to 199.6                 writeback buffers, fill and
                                                   writeback queue, results,
                                                   flush walk
 =================  ===============  ============  ==============================
@@ -907,12 +1070,13 @@ x (um)            Holds
 40 to 64.8        configuration decode, steering, hazard table
 64.8 to 81.52     stall-buffer macros, back to back, the west one facing the hazard
                   table and the east one facing dispatch
-81.52 to 199      dispatch, lookup bus, queue pushes, transport stages (E3, E4)
-199 to 233        sensor and halo, with the buses in the bands beside it, and the
+81.52 to 191.7    dispatch, lookup bus, queue pushes, transport stages (E3, E4),
+                  merge of the west slices' writeback beats
+191.7 to 225.7    sensor and halo, with the buses in the bands beside it, and the
                   sensor interface south of the sensor where its pins and
                   ``sensor_clk`` arrive
-233 to 330        release queues, outstanding table
-330 to 430        east arbiter, east output, east input queues, E1 and E2
+225.7 to 322      release queues, write queue, outstanding table
+322 to 415.3      east arbiter, east output, east input queues, E1 and E2
 ================  =================================================================
 
 The top's ports are placed as follows.
@@ -922,40 +1086,33 @@ Ports                                   Edge      Place               Layers
 ======================================  ========  ==================  ========
 ``west_*``                              west      y 89.4 to 150.6     M4, M6
 ``east_*``                              east      y 89.4 to 150.6     M4, M6
-``clk``, ``sensor_clk``                 south     x 211 to 221        M5
-``rst_n``, ``sensor_rst_n``             south     x 211 to 221        M5
-``scan_en``, ``test_mode``              south     x 211 to 221        M5
-``scan_in``, ``scan_out``               south     x 211 to 221        M5
+``clk``, ``sensor_clk``                 south     x 203.7 to 213.7    M5
+``rst_n``, ``sensor_rst_n``             south     x 203.7 to 213.7    M5
+``scan_en``, ``test_mode``              south     x 203.7 to 213.7    M5
+``scan_in``, ``scan_out``               south     x 203.7 to 213.7    M5
 ======================================  ========  ==================  ========
 
 Each side edge carries 648 pins in 61.2 um, which M4 and M6 at every second
 track (1,115 places) hold. The 48 pins of the south edge fit the 208 M5
 tracks of the central channel.
 
-10.6 Register estimate of the top
----------------------------------
+10.6 Measured size of the top
+-----------------------------
 
-The top's flip-flops are estimated below. The receive queues of the Interface
-Specification, section 6.1, dominate.
+The first synthesis of ``mdc_top``, with the slices, macros and sensor as
+black boxes, gave the figures below.
 
-===============================================  ============
-Item                                             Flip-flops
-===============================================  ============
-west header queue and input register             870
-west write-data queue, 16 beats                  4,096
-east response header queue, 8 headers            256
-east read-data queue, 16 beats                   4,096
-outstanding table, 128 x 18                      2,304
-response stages                                  1,440
-read queues, 4 x 8 x 64                          2,048
-write queue, hazard table, stall-buffer lists    2,650
-transport, dispatch, port and sensor registers   1,450
-total                                            about 19,200
-===============================================  ============
+=================================================  ==========
+Figure                                             Value
+=================================================  ==========
+cells                                              53,320
+logic cells, buffers and ties aside                49,471
+flip-flops                                         15,161
+limit on logic cells, 1.5 x 32,000                 48,000
+=================================================  ==========
 
-This is three times the 6,000 of the first plan, and puts the top near the
-cell limit of 32,000. The first synthesis decides, and the queue depths are
-the first place to save if it is over.
+The top is 1,471 logic cells (3%) over its limit. Work to reduce the count
+is open, and the limit is not relaxed.
 
 11. Power Grid
 ==============
@@ -992,7 +1149,7 @@ Each pitch is that of one VDD and VSS pair.
 ---------------------------------
 
 Each rail is fed at bump sites 50 um apart, entered as the points of the M9
-straps under each 16 um bump pad. With the sensor center at (cx, cy) = (216,
+straps under each 16 um bump pad. With the sensor center at (cx, cy) = (208.7,
 120), the two arrays are aligned so that a VDD and a VSS site lie over the
 sensor.
 
@@ -1001,7 +1158,7 @@ Item                        VDD                   VSS
 ==========================  ====================  ====================
 bump sites                  (cx - 8 + 50i,        (cx + 8 + 50i,
                             cy - 8 + 50j)         cy + 8 + 50j)
-site over the sensor        (208, 112)            (224, 128)
+site over the sensor        (200.7, 112)          (216.7, 128)
 ==========================  ====================  ====================
 
 Sites whose pad would cross the die edge are left out. The two pads over the
@@ -1190,130 +1347,93 @@ and the 20-cycle wait after a sensor reset (section 6.3) rests on it.
 
 The ordering and replay rules of section 5 are model-checked with Murphi
 (``rumur``) before the RTL is written. ``make model`` runs the two models
-outside CI. Each is built at the smallest size at which requests collide, and
-idle fields are left undefined so that equal states merge. A model that runs
-past five minutes is cut down, and this section then says what it leaves out.
-Each counterexample becomes a bench case.
+outside CI, and the Delphinus-MDC Protocol Models report gives their
+contents, traces and results in full. Each model is built at the smallest
+size at which requests collide, with idle fields undefined so that equal
+states merge. A message or result that the receiving state does not expect
+fails an assertion.
 
-14.1 Message model
-------------------
+The message model treats dispatch, one slice and DRAM as units that exchange
+messages in atomic steps. The pipeline model follows dispatch and one slice
+cycle by cycle, from stage 2 through S3 to S7 with the bypass from S6 and S7,
+the pending-line compare and its forward, the install and the release. Their
+sizes are these.
 
-The message model treats the block as units that exchange messages in atomic
-steps. It holds the host, dispatch with the hazard table and its held, parked
-and retry lists, two slices as lookup units with their pending lines, fill
-buffer and ordered fill and writeback queue, the east queues, DRAM and the
-flush. Results, install events and ``open_ok`` reach dispatch in steps of
-their own, so a new request can pass dispatch while an older result is still
-on its way. A message that the receiving state does not expect is an error,
-for example a HELD result for a free pending line, a second miss on a pending
-line, a fill response with no open fill, or a replay of a line that is not
-installed.
+=======================  ========  ============  ========  ===========
+Item                     Message   Message,      Pipeline  Pipeline,
+                                   flush                   2 buffers
+=======================  ========  ============  ========  ===========
+slices                   1         1             1         1
+metadata lines           2         2             2         2
+fields                   1 a line  1 a line      3         3
+ways                     1         1             1         2
+pending lines            1         1             1         2
+``LINE_BUFFERS``         1         1             1         2
+stall-buffer entries     3         2             2         2
+flush                    none      any           none      none
+=======================  ========  ============  ========  ===========
 
-Its size is the smallest at which every collision of section 5 can happen.
+Both models check order, data, ownership, the retry count and deadlock as a
+stuck state. Each fix is a constant, and every variant without its fix must
+fail on its named property. The results of ``make model`` are these.
 
-==============================  ==================================================
-Item                            Size
-==============================  ==================================================
-slices                          2
-metadata lines                  2 in each slice, in one set
-fields                          2 in each line, each standing for one 64-byte
-                                line of the host
-ways, pending lines, fills      1 each in each slice, so every second line
-                                forces a victim
-MetaValue                       2 values
-host                            one request per field, 2 in flight, a write
-                                answered when DRAM completes it
-stall buffer                    2 entries
-queues                          3 entries (lookups, east, fill and writeback)
-DRAM                            order kept at one address only
-==============================  ==================================================
+===================================  ===========  ======================================
+Run                                  States       Result
+===================================  ===========  ======================================
+message                              10,358,269   pass
+message, flush                       2,332,568    pass
+pipeline                             2,059,985    pass
+pipeline, 2 buffers                  404,039      pass
+message, 8 variants                               each fails as expected (retry rules
+                                                  0 to 3, writes, lists, fence, flush)
+pipeline, 2 variants                              each fails as expected (forward,
+                                                  bypass)
+===================================  ===========  ======================================
 
-It checks these properties.
+The whole run took 686 s. The models decided the slice's retry count, the
+wait at dispatch for a retry replay in flight, the replay fence and the
+order of the two lists (section 5). The message model at its size does not
+show that a count is needed beyond a one-bit flag, once dispatch waits for a
+retry replay in flight.
 
-* Ownership. A line is never held twice, in two ways, two pending lines or a
-  way and an open fill, and a miss opens only a free pending line.
-* Data. A lookup sees every earlier operation on its field, DRAM and the cache
-  together hold the last operation on every line, and a finished flush leaves
-  every earlier operation in DRAM.
-* Order. Operations on one line take effect in acceptance order, and a write
-  leaves east once, with its own beats, before its metadata operation
-  completes.
-* Deadlock. Every accepted request completes (a liveness property), and
-  ``cover`` statements show that a retried write, a read of a field whose
-  write is still retried, a parked write whose beats have left, a flush behind
-  a parked update and a dirty victim's writeback are all reached.
+The models leave out the following, which the testbench covers instead.
 
-Each fix of section 5 that the model holds has a switch. ``make model`` runs
-the design and then each switch off, and expects the property below to fail,
-so that the model is seen to catch the fault that the fix removes.
+* Neither model has a second slice, port credits, the outstanding table,
+  configuration requests, disabled mode, refused addresses, resets or the
+  sensor.
+* The message model has no word layout or bypass, and results reach
+  dispatch without delay.
+* The pipeline model has no host interface, writes going east, flush,
+  pseudo-LRU order or reads without update, which are left out to end the
+  run within five minutes.
+* Neither reaches a retry replay to a line that is already pending, which
+  needs two pending lines and more retried requests than the sizes allow.
+* Neither checks liveness, because rumur's liveness pass does not end within
+  five minutes. A request retried for ever while other work moves would not
+  be found.
 
-============  ===========================================  =================================
-Switch        Fix                                          Property expected to fail
-============  ===========================================  =================================
-RETRY_RULE    rule 5. At 1, new requests wait behind       a lookup sees every earlier
-              retries and retries replay one at a time     operation on its field
-              from the head. At 2, the design, the slice
-              also owes RETRY.
-WRITE_RULE    rule 6, writes go east at first dispatch     a write leaves east once, with
-                                                           its own beats
-LIST_RULE     rule 4, the parked list after the held list  operations on one line take
-                                                           effect in acceptance order
-FENCE_RULE    rule 4, the parked list and the release      operations on one line take
-              wait for lookups sent before the entry       effect in acceptance order
-              opened
-FLUSH_RULE    rule 9, the flush waits for every accepted   a finished flush leaves every
-              operation                                    earlier operation in DRAM
-============  ===========================================  =================================
-
-It leaves out cycle timing, widths, addresses outside the colliding lines,
-the pseudo-LRU order (the victim is any way that is not pinned, which covers
-more cases), port credits (modelled as bounded queues), ``CTRL`` and
-``META_BASE`` writes, resets and the sensor.
-
-14.2 Pipeline model
--------------------
-
-The pipeline model follows one slice and the top's dispatch cycle by cycle,
-because the pipeline reads pending-line state in S4 and writes it later. It
-holds stage 2 with the hazard table and its lists, one cycle of transport each
-way, the slice's input queue, S3 to S7 with the bypass from S6 and S7, the
-single-port rule of the data macros, the pending lines, the fill buffers, the
-install sequence with its drain, the owed RETRY and the release of a pending
-line. It has only the stalls and bypasses stated in section 4.
-
-==================  ============================================================
-Item                Size
-==================  ============================================================
-set                 one, two ways, two pending lines, one fill buffer
-metadata lines      three, one with two fields in one word and a third field
-                    in another word
-input queue         two lookups
-MetaValue           two values
-fill return         one to three cycles after the fill leaves, chosen freely
-==================  ============================================================
-
-It checks ownership, data and order as above, with two more properties. A
-merged word is never lost through the bypass or the install, and no lookup
-uses a macro word that an S6 write has made stale. Deadlock is checked as
-above. It leaves out the host interface, the outstanding table and east
-credits, writes going east (only their metadata operation is modelled), the
-flush, configuration, resets and the second slice.
+Each counterexample trace becomes a testbench case.
 
 15. Levels and Figures
 ======================
 
-The two levels and their limits are these.
+The two levels and their limits are these. The synthesized limit is 1.5
+times the cell setting.
 
-=============  ==============  ============  ==========  =============  ========
-Level          Cells, planned  Cells, limit  Layers      Supply         IR share
-=============  ==============  ============  ==========  =============  ========
-``mdc_slice``  20,000          40,000        M1 to M6    pins on M6     1%
-``mdc_top``    about 20,000    32,000        M1 to M7    straps M8, M9  2%
-=============  ==============  ============  ==========  =============  ========
+=============  =======  ========  ===========  ===========  ========  =============  ========
+Level          Cells,   Cells,    Synthesized  Measured     Layers    Supply         IR share
+               planned  setting   limit
+=============  =======  ========  ===========  ===========  ========  =============  ========
+``mdc_slice``  20,000   40,000    60,000       19,336 (1)   M1 to M6  pins on M6     1%
+``mdc_top``    16,000   32,000    48,000       49,471 (2)   M1 to M7  straps M8, M9  2%
+=============  =======  ========  ===========  ===========  ========  =============  ========
 
-The cell limits stand at twice each estimate, because synthesis settings alone
-move the count by half. Each synthesis records the counts against 20,000 and
-16,000.
+(1) Cells at synthesis, run s02. (2) Logic cells at the first top synthesis,
+buffers and ties aside (section 10.6).
+
+The cell settings stand at twice each estimate, because synthesis settings
+alone move the count by half. Each synthesis records the counts against
+20,000 and 16,000.
 
 The sustained bench run (``+test=workload``) prints the figures below on
 lines of the form ``FIGURE name value``. Each rate is counted over a steady
