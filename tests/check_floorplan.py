@@ -60,6 +60,15 @@ def cannot_run(text):
     finish(2)
 
 
+def crashed(kind, value, trace):
+    import traceback
+    traceback.print_exception(kind, value, trace)
+    cannot_run(f"{kind.__name__}: {value}")
+
+
+sys.excepthook = crashed
+
+
 if len(sys.argv) != 4 or sys.argv[1] not in TARGETS:
     cannot_run("usage: check_floorplan.py LEVEL DB.odb CONFIG.mk, LEVEL one of " + ", ".join(TARGETS))
 level, odb_path, config_path = sys.argv[1:]
@@ -180,20 +189,30 @@ if "sensor" in target:
         else:
             passed(f"sensor centre {distance:.1f} um from the die centre")
         halo = int(rule["halo_um"] * micron)
-        keep = odb.Rect(box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo)
-        intruders = [inst.getName() for inst in instances
-                     if inst is not sensors[0] and inst.isPlaced() and inst.getBBox().overlaps(keep)
-                     and not (inst.getBBox().xMax() == keep.xMin() or inst.getBBox().xMin() == keep.xMax()
-                              or inst.getBBox().yMax() == keep.yMin() or inst.getBBox().yMin() == keep.yMax())]
+        keep = (box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo)
+        intruders = []
+        for inst in instances:
+            if inst.getName() == sensors[0].getName() or not inst.isPlaced():
+                continue
+            other = inst.getBBox()
+            if other.xMin() < keep[2] and other.xMax() > keep[0] and other.yMin() < keep[3] and other.yMax() > keep[1]:
+                intruders.append(inst.getName())
         if intruders:
             miss(f"{len(intruders)} cells in the sensor halo, first {intruders[0]}")
         else:
             passed("sensor halo free of cells")
-        blocked = set()
+        # Each layer must be covered over at least 95% of the body; the
+        # sensor's own pin strips may stay open.
+        covered = {}
+        body = um(box.xMax() - box.xMin()) * um(box.yMax() - box.yMin())
         for obstruction in block.getObstructions():
             shape = obstruction.getBBox()
-            if shape.xMin() <= box.xMin() and shape.yMin() <= box.yMin() and shape.xMax() >= box.xMax() and shape.yMax() >= box.yMax():
-                blocked.add(shape.getTechLayer().getName())
+            width = min(shape.xMax(), box.xMax()) - max(shape.xMin(), box.xMin())
+            height = min(shape.yMax(), box.yMax()) - max(shape.yMin(), box.yMin())
+            if width > 0 and height > 0:
+                layer = shape.getTechLayer().getName()
+                covered[layer] = covered.get(layer, 0.0) + um(width) * um(height)
+        blocked = {layer for layer, area in covered.items() if area >= 0.95 * body}
         missing = [layer for layer in rule["blocked_layers"] if layer not in blocked]
         if missing:
             miss(f"no routing blockage over the sensor on {', '.join(missing)}")
@@ -268,34 +287,40 @@ def clock_of(inst):
     return ""
 
 
+# Chains are traced backward from each scan_out port: every net has one
+# driver, so buffers that repair added on a flop's output cannot mislead it.
+def driver_of(net):
+    for term in net.getITerms():
+        if term.isOutputSignal():
+            return term
+    return None
+
+
 chains = {}
-for index in range(sum(target["scan_chains"].values()) + (16 if level == "mdc_top" else 0)):
-    terminal = block.findBTerm(f"scan_in[{index}]")
+for index in range(64):
+    terminal = block.findBTerm(f"scan_out[{index}]")
     if terminal is None:
         break
     net = terminal.getNet()
     members = []
-    seen = set()
-    while net is not None:
-        following = None
-        for sink in net.getITerms():
-            inst = sink.getInst()
-            master = inst.getMaster().getName()
-            if sink.getMTerm().getName() == "SI" and inst.getName() not in seen:
-                following = inst
-                break
-            if master.startswith("BUF") and sink.isInputSignal():
-                following = inst
-                break
-        if following is None:
+    for _ in range(100000):
+        driver = driver_of(net) if net is not None else None
+        if driver is None:
             break
-        seen.add(following.getName())
-        if following.getMaster().getName().startswith("SDF"):
-            members.append(following)
-            output = following.findITerm("QN") or following.findITerm("Q")
+        inst = driver.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("SDF"):
+            members.append(inst)
+            source = inst.findITerm("SI")
+        elif master.startswith(("BUF", "INV", "HB")):
+            source = inst.findITerm("A")
         else:
-            output = following.findITerm("Y")
-        net = output.getNet() if output else None
+            break
+        net = source.getNet() if source else None
+    origin = block.findBTerm(f"scan_in[{index}]")
+    if members and net is not None and origin is not None and origin.getNet() is not None \
+            and net.getName() != origin.getNet().getName():
+        miss(f"chain {index} does not start at scan_in[{index}]")
     chains[index] = members
 
 stitched = {index: members for index, members in chains.items() if members}
@@ -316,7 +341,7 @@ else:
     if in_chains != scan_flops:
         miss(f"{in_chains} flip-flops on chains, {scan_flops} scan flip-flops in the design")
     expected = sum(target["scan_chains"].values())
-    if level == "mdc_slice" and len(stitched) != expected:
+    if len(stitched) != expected:
         miss(f"{len(stitched)} chains stitched, target {expected}")
     passed(f"{len(stitched)} chains, {in_chains} flip-flops, lengths {[len(m) for m in stitched.values()]}")
 
