@@ -263,21 +263,15 @@ module mdc_dispatch
   logic [SLICES-1:0]      slice_room;
   logic [SLICES-1:0]      send;
 
-  // Both outcomes are counted ahead, so the late send decision only selects,
-  // and the room for the next cycle is registered.
+  // A send is counted a cycle late, from the lookup valid register, which
+  // keeps the counters off the hazard compare. The room flag therefore
+  // assumes a send in the cycle in which it is formed and keeps one credit
+  // and one lookup in hand.
   for (genvar s = 0; s < SLICES; s++) begin : g_credit
-    logic [3:0] outstanding_sent;
     logic [2:0] credit_kept;
-    logic [2:0] credit_sent;
-    logic       room_kept;
-    logic       room_sent;
 
-    assign outstanding_kept[s] = outstanding[s] - 4'(result_valid[s]);
-    assign outstanding_sent    = outstanding_kept[s] + 4'd1;
-    assign credit_kept         = credit[s] + 3'(credit_back[s]);
-    assign credit_sent         = credit_kept - 3'd1;
-    assign room_kept           = credit_kept != 3'd0 && outstanding_kept[s] != 4'(OUTSTANDING_LIMIT);
-    assign room_sent           = credit_sent != 3'd0 && outstanding_sent != 4'(OUTSTANDING_LIMIT);
+    assign outstanding_kept[s] = outstanding[s] + 4'(lkp_valid[s]) - 4'(result_valid[s]);
+    assign credit_kept         = credit[s] + 3'(credit_back[s]) - 3'(lkp_valid[s]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -285,9 +279,9 @@ module mdc_dispatch
         outstanding[s] <= '0;
         slice_room[s]  <= 1'b1;
       end else begin
-        credit[s]      <= send[s] ? credit_sent : credit_kept;
-        outstanding[s] <= send[s] ? outstanding_sent : outstanding_kept[s];
-        slice_room[s]  <= send[s] ? room_sent : room_kept;
+        credit[s]      <= credit_kept;
+        outstanding[s] <= outstanding_kept[s];
+        slice_room[s]  <= credit_kept >= 3'd2 && outstanding_kept[s] < 4'(OUTSTANDING_LIMIT - 1);
       end
     end
   end

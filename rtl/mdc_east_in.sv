@@ -33,36 +33,22 @@ module mdc_east_in
   localparam int BEAT_DEPTH   = 8;
 
   // ---------------------------------------------------------------- input registers
+  // Beats skip the input register and are captured straight into the queue,
+  // whose entries sit at the east edge.
   logic                    input_header_valid;
   logic [HEADER_BITS-1:0]  input_header;
-  logic                    input_beat_valid;
-  logic [BEAT_BITS-1:0]    input_beat;
-  logic                    input_beat_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_header_valid <= 1'b0;
-      input_beat_valid   <= 1'b0;
     end else begin
       input_header_valid <= east_rsp_valid;
-      input_beat_valid   <= east_rdata_valid;
     end
   end
 
   // Status, tag and opcode only
   always_ff @(posedge clk) begin
     input_header <= {east_rsp_hdr[21:20], east_rsp_hdr[19:4], east_rsp_hdr[1:0]};
-  end
-
-  mdc_clock_gate u_input_gate (
-    .clk       (clk),
-    .enable    (east_rdata_valid),
-    .test_mode (test_mode),
-    .gated_clk (input_beat_clk)
-  );
-
-  always_ff @(posedge input_beat_clk) begin
-    input_beat <= east_rdata_data;
   end
 
   // ---------------------------------------------------------------- header queue
@@ -112,9 +98,18 @@ module mdc_east_in
   logic [BEAT_DEPTH-1:0][BEAT_BITS-1:0] beat_queue;
   logic [3:0]                           beat_head;
   logic [3:0]                           beat_tail;
+  logic [BEAT_DEPTH-1:0]                beat_select;
 
   assign beat_valid = beat_head != beat_tail;
-  assign beat_data  = beat_queue[beat_head[2:0]];
+
+  always_comb begin
+    beat_select                 = '0;
+    beat_select[beat_head[2:0]] = 1'b1;
+    beat_data                   = '0;
+    for (int e = 0; e < BEAT_DEPTH; e++) begin
+      beat_data = beat_data | ({BEAT_BITS{beat_select[e]}} & beat_queue[e]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,7 +117,7 @@ module mdc_east_in
       beat_tail <= '0;
     end else begin
       beat_head <= beat_head + 4'(beat_take);
-      beat_tail <= beat_tail + 4'(input_beat_valid);
+      beat_tail <= beat_tail + 4'(east_rdata_valid);
     end
   end
 
@@ -132,13 +127,13 @@ module mdc_east_in
 
     mdc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (input_beat_valid && beat_tail[2:0] == 3'(e)),
+      .enable    (east_rdata_valid && beat_tail[2:0] == 3'(e)),
       .test_mode (test_mode),
       .gated_clk (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      data <= input_beat;
+      data <= east_rdata_data;
     end
 
     assign beat_queue[e] = data;

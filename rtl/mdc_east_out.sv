@@ -109,47 +109,63 @@ module mdc_east_out
 
   // ---------------------------------------------------------------- beat capture
   // A pull is a registered ready. A beat moves in every cycle in which its
-  // source shows valid and the pull is set. A west beat is registered once
-  // on its way across the spine. A slice beat leaves a register at the slice
-  // pins and goes straight to the output mux. Since a pull never changes
-  // source while another is in flight, the two paths never deliver in one
-  // cycle.
+  // source shows valid and the pull is set. Beats of the west queue and of
+  // the west slices (0 and 2) are merged into one register west of the
+  // sensor, so that a single 256-bit bus crosses the centre. Beats of the
+  // east slices leave a register at their pins and go straight to the
+  // output mux. Since a pull never changes source while another is in
+  // flight, the two paths never deliver in one cycle. Only one source is
+  // pulled at a time, so the pulls alone select the beat.
+  logic                 west_pulled;
+  logic [1:0]           west_slice_pulled;
+  logic                 merge_load;
   logic                 west_taken;
   logic [BEAT_BITS-1:0] west_beat;
-  logic [SLICES-1:0]    slice_taken;
+  logic [BEAT_BITS-1:0] west_beat_inverted;
+  logic [1:0]           east_slice_taken;
   logic                 west_clk;
   logic                 captured;
   logic [BEAT_BITS-1:0] captured_beat;
 
+  assign west_pulled          = wdq_valid && wdq_pop;
+  assign west_slice_pulled[0] = wb_valid[0] && wb_pull[0];
+  assign west_slice_pulled[1] = wb_valid[2] && wb_pull[2];
+  assign merge_load           = west_pulled || west_slice_pulled != '0;
+
   mdc_clock_gate u_west_gate (
     .clk       (clk),
-    .enable    (wdq_valid && wdq_pop),
+    .enable    (merge_load),
     .test_mode (test_mode),
     .gated_clk (west_clk)
   );
 
+  // The merge register and the output register hold their beats inverted.
+  // The library's flip-flops have a QN output only, and this way neither
+  // the output mux nor the port needs an inverter on each bit.
   always_ff @(posedge west_clk) begin
-    west_beat <= wdq_data;
+    west_beat_inverted <= ~(({BEAT_BITS{wdq_pop}} & wdq_data)
+                          | ({BEAT_BITS{wb_pull[0]}} & wb_data[0])
+                          | ({BEAT_BITS{wb_pull[2]}} & wb_data[2]));
   end
+
+  assign west_beat = ~west_beat_inverted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       west_taken <= 1'b0;
     end else begin
-      west_taken <= wdq_valid && wdq_pop;
+      west_taken <= merge_load;
     end
   end
 
-  assign slice_taken = wb_valid & wb_pull;
-  assign captured    = west_taken || slice_taken != '0;
+  assign east_slice_taken[0] = wb_valid[1] && wb_pull[1];
+  assign east_slice_taken[1] = wb_valid[3] && wb_pull[3];
+  assign captured            = west_taken || east_slice_taken != '0;
 
   always_comb begin
-    captured_beat = west_taken ? west_beat : '0;
-    for (int s = 0; s < SLICES; s++) begin
-      if (slice_taken[s]) begin
-        captured_beat = captured_beat | wb_data[s];
-      end
-    end
+    captured_beat = ({BEAT_BITS{west_taken}} & west_beat)
+                  | ({BEAT_BITS{wb_pull[1]}} & wb_data[1])
+                  | ({BEAT_BITS{wb_pull[3]}} & wb_data[3]);
   end
 
   // ---------------------------------------------------------------- beat output
@@ -177,22 +193,27 @@ module mdc_east_out
     .gated_clk (data_clk)
   );
 
+  logic [BEAT_BITS-1:0] east_wdata_inverted;
+
   always_ff @(posedge data_clk) begin
-    east_wdata_data <= captured_beat;
+    east_wdata_inverted <= ~captured_beat;
   end
+
+  assign east_wdata_data = ~east_wdata_inverted;
 
   // ---------------------------------------------------------------- pull sequencing
   // A pull never changes source while another is in flight, because a miss
   // on the first source would let the second overtake it. A slice shows a
-  // pulled beat for one more cycle, so its pulls are a cycle apart. A slice
-  // beat is captured in the cycle of its pull, and no pull is chosen in that
-  // cycle, so the count below leaves it out and the slice valid stays off
-  // this path.
+  // pulled beat for one more cycle, so its pulls are a cycle apart and no
+  // pull is chosen in the cycle of a slice pull. The count below therefore
+  // leaves slice pulls out, and the slice valid stays off this path. An
+  // east slice beat is captured in the cycle of its pull, and a west slice
+  // beat shows in the next cycle as west_taken, like a host beat.
   //
   // A host write is granted only when its two beats are in the west queue,
   // so its pulls need no beat count, and an entry pushed in this cycle is
   // pulled at once to return the west credits early. Slice entries wait a
-  // cycle in the queue, as before.
+  // cycle in the queue.
   logic       pull_active;
   logic       pull_west;
   logic       far;

@@ -353,6 +353,31 @@ module mdc_hazard
   assign replay_entry = active_held ? active_held_head : active_parked_head;
   assign replay_slot  = active;
   assign replay_last  = active_valid && lists_empty && drained;
-  assign replay_wait  = active_valid && lists_empty && !drained;
+
+  // ---------------------------------------------------------------- replay wait
+  // The wait for earlier lookups is registered, so that the replay issue does
+  // not follow the list selection. It is formed for the lists as they stand
+  // after this cycle's pop, with appends left out and a retry send taken as a
+  // reload of the drain count. It can only be set too often, which delays a
+  // replay by a cycle, and never lets a last replay go early.
+  logic empty_after;
+
+  always_comb begin
+    if (!replay_pop) begin
+      empty_after = !active_held && !active_parked;
+    end else if (active_held) begin
+      empty_after = active_held_single && !active_parked;
+    end else begin
+      empty_after = active_parked_single;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_wait <= 1'b0;
+    end else begin
+      replay_wait <= active_valid && empty_after && (!active_drained || retry_sent != '0);
+    end
+  end
 
 endmodule

@@ -136,9 +136,20 @@ module mdc_ort
   end
 
   // ---------------------------------------------------------------- lookup
+  // The record is read through a decoded select and an AND-OR, which maps
+  // to fewer cells than a 128-way mux tree.
+  logic [ORT_ENTRIES-1:0] lookup_select;
   logic [RECORD_BITS-1:0] record;
 
-  assign record         = entries[lookup_index];
+  always_comb begin
+    lookup_select               = '0;
+    lookup_select[lookup_index] = 1'b1;
+    record                      = '0;
+    for (int e = 0; e < ORT_ENTRIES; e++) begin
+      record = record | ({RECORD_BITS{lookup_select[e]}} & entries[e]);
+    end
+  end
+
   assign lookup_valid   = occupied[lookup_index];
   assign lookup_kind    = record[RECORD_BITS-1 -: 2];
   assign lookup_payload = record[PAYLOAD_BITS-1:0];

@@ -12,7 +12,9 @@ module mdc_release
   // read headers from dispatch
   input  logic [SLICES-1:0]                     rdq_push,
   input  logic [HOST_TAG_BITS-1:0]              rdq_tag,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [ADDR_BITS-1:0]                  rdq_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [SLICES-1:0]                     rdq_ready,
 
   // slice results
@@ -32,7 +34,8 @@ module mdc_release
   localparam int DEPTH        = 4;
   localparam int INDEX_BITS   = 2;
   localparam int POINTER_BITS = INDEX_BITS + 1;
-  localparam int PAYLOAD_BITS = HOST_TAG_BITS + ADDR_BITS;
+  localparam int STORED_BITS  = ADDR_BITS - 4;
+  localparam int PAYLOAD_BITS = HOST_TAG_BITS + STORED_BITS;
 
   // ---------------------------------------------------------------- result capture
   logic [SLICES-1:0]      result_valid;
@@ -84,7 +87,7 @@ module mdc_release
     assign read_value[s]   = head_ready ? value[head[INDEX_BITS-1:0]] : result_value[s];
     assign head_payload    = payload[head[INDEX_BITS-1:0]];
     assign read_tag[s]     = head_payload[PAYLOAD_BITS-1 -: HOST_TAG_BITS];
-    assign read_addr[s]    = head_payload[ADDR_BITS-1:0];
+    assign read_addr[s]    = {2'b00, head_payload[STORED_BITS-1:8], 2'(s), head_payload[7:0]};
 
     assign drop = head_dropped || (head_pending && result_valid[s] && !resolve_hit);
     assign pop  = read_grant[s] || drop;
@@ -150,8 +153,10 @@ module mdc_release
         .gated_clk (gated_clk)
       );
 
+      // A[51:50] of a read that reaches a slice is zero, and A[15:14] names
+      // the slice, so neither is stored.
       always_ff @(posedge gated_clk) begin
-        data <= {rdq_tag, rdq_addr};
+        data <= {rdq_tag, rdq_addr[ADDR_BITS-3:10], rdq_addr[7:0]};
       end
 
       assign payload[e] = data;

@@ -382,10 +382,16 @@ module mdc_response
     .gated_clk (e3_clk)
   );
 
+  // E3 and E5 hold their beats inverted. The library's flip-flops have a QN
+  // output only, and this way the fill port, E4 and the west port take QN
+  // without an inverter on each of their 256 bits.
+  logic [BEAT_BITS-1:0] e3_inverted;
+
   always_ff @(posedge e3_clk) begin
-    e3_data <= beat_data;
+    e3_inverted <= ~beat_data;
   end
 
+  assign e3_data   = ~e3_inverted;
   assign fill_data = e3_data;
 
   // ---------------------------------------------------------------- E4 transport
@@ -455,14 +461,18 @@ module mdc_response
     .gated_clk (e5_clk)
   );
 
+  logic [BEAT_BITS-1:0] e5_inverted;
+
   always_ff @(posedge e5_clk) begin
     if (e4_beat) begin
-      west_rdata_data <= e4_data;
+      e5_inverted <= ~e4_data;
     end else if (e4_loc_first) begin
-      west_rdata_data <= {192'b0, loc_data};
+      e5_inverted <= ~{192'b0, loc_data};
     end else begin
-      west_rdata_data <= '0;
+      e5_inverted <= '1;
     end
   end
+
+  assign west_rdata_data = ~e5_inverted;
 
 endmodule
