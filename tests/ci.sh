@@ -59,7 +59,7 @@ slice_early() {
 }
 
 top_synthesis() {
-  make mdc_top-synth
+  make mdc_top-synth MDC_SLICE_ODB="$PWD/build/mdc_slice/placed.odb"
 }
 
 top_early() {
