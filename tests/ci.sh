@@ -63,7 +63,7 @@ top_synthesis() {
 }
 
 top_early() {
-  signoff run signoff/mdc_top.toml --early build/mdc_top/results/asap7/mdc_top/base/1_synth.v -j "$jobs" --out "$out/early_top"
+  signoff run signoff/mdc_top.toml --early build/mdc_top/results/asap7/mdc_top/base/1_2_yosys.v -j "$jobs" --out "$out/early_top"
 }
 
 # ---------------------------------------------------------------- run
