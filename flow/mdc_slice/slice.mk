@@ -29,11 +29,13 @@ slice-floorplan:
 slice-global-place:
 	$(SLICE_MAKE) 3_3_place_gp
 	cp -p $(SLICE_WORK)/results/asap7/mdc_slice/base/3_3_place_gp.odb $(SLICE_WORK)/placed.odb
+	cp -p $(SLICE_WORK)/results/asap7/mdc_slice/base/2_floorplan.sdc $(SLICE_WORK)/placed.sdc
 
 # The detailed placement replaces it when the whole placement is run.
 slice-place:
 	$(SLICE_MAKE) place
 	cp -p $(SLICE_WORK)/results/asap7/mdc_slice/base/3_place.odb $(SLICE_WORK)/placed.odb
+	cp -p $(SLICE_WORK)/results/asap7/mdc_slice/base/3_place.sdc $(SLICE_WORK)/placed.sdc
 
 slice-cts:
 	$(SLICE_MAKE) cts
