@@ -60,6 +60,7 @@ module mdc_dram_model (
   logic [255:0]  rbeats [$];
   int            unqueued_beats;
   bit            tags_open [logic [6:0]];
+  bit            fills_open [line_addr_t];
   longint        last_ready [line_addr_t];
 
   // ---------------------------------------------------------------- request classification
@@ -82,6 +83,17 @@ module mdc_dram_model (
       if (!reference.meta.exists(request.addr) && !reset_window) begin
         fail($sformatf("east %s of metadata line 0x%0h that no request has touched",
                        request.kind == FILL ? "fill" : "writeback", request.addr));
+      end
+      if (request.kind == FILL) begin
+        if (fills_open.exists(request.addr) && !reset_window) begin
+          fail($sformatf("second fill of metadata line 0x%0h while its first fill is open", request.addr));
+        end
+        fills_open[request.addr] = 1'b1;
+        if (fills_seen.exists(request.addr)) begin
+          fills_seen[request.addr]++;
+        end else begin
+          fills_seen[request.addr] = 1;
+        end
       end
       if (request.kind == WRITEBACK) begin
         if (writebacks_seen.exists(request.addr)) begin
@@ -212,6 +224,7 @@ module mdc_dram_model (
       committed.delete();
       rbeats.delete();
       tags_open.delete();
+      fills_open.delete();
       last_ready.delete();
       dram_inject.delete();
       dram_pending = 0;
@@ -363,6 +376,9 @@ module mdc_dram_model (
           rbeats.push_back(response.data[255:0]);
           rbeats.push_back(response.data[511:256]);
           unqueued_beats--;
+        end
+        if (response.kind == FILL) begin
+          fills_open.delete(response.addr);
         end
         if (response.kind == WRITEBACK && meta_writes_open.exists(response.addr)) begin
           meta_writes_open[response.addr]--;

@@ -717,6 +717,224 @@ module mdc_tb;
       read_back();
     end
     host_beat_ahead = 64;
+
+    dram_latency_min = 0;
+    dram_latency_max = 0;
+    case_forward();
+    case_bypass();
+    case_fence();
+    case_write_once();
+    case_flush_parked();
+  endtask
+
+  // ---------------------------------------------------------------- protocol model traces
+  // Every case takes fresh metadata lines L0 and L1 of one set in one slice.
+  int         case_tag = 4000;
+  line_addr_t single_fill [$];
+
+  function automatic line_addr_t case_line(int slice, int set, int line, int field);
+    return host_line(slice, set, case_tag + line, field);
+  endfunction
+
+  task automatic send_after(int gap);
+    wait_queue(0);
+    wait_cycles(gap);
+  endtask
+
+  task automatic check_single_fill();
+    drain();
+    foreach (single_fill[i]) begin
+      line_addr_t line;
+      line = reference.meta_line(single_fill[i]);
+      if (!fills_seen.exists(line) || fills_seen[line] != 1) begin
+        fail($sformatf("metadata line 0x%0h was filled %0d times in one case, expected once (%s)",
+                       line, fills_seen.exists(line) ? fills_seen[line] : 0, step));
+      end
+    end
+    single_fill.delete();
+  endtask
+
+  // forward of a line opened one stage ahead (FORWARD_RULE 0)
+  task automatic case_forward();
+    step = "two fields of one uncached line in consecutive lookups";
+    dram_fill_latency_min = 0;
+    dram_fill_latency_max = 2;
+    for (int gap = 0; gap < 3; gap++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int s = 0; s < 4; s++) begin
+          int set;
+          set = 34 + gap * 4 + kind;
+          case_tag += 2;
+          touch(case_line(s, set, 0, kind * 16 + 3), kind % 2, 2'(s + 1));
+          send_after(gap);
+          touch(case_line(s, set, 0, kind * 16 + ((kind % 2) ? 68 : 4)), (kind / 2) % 2, 2'(s + 2));
+          single_fill.push_back(case_line(s, set, 0, 0));
+          check_single_fill();
+        end
+      end
+    end
+    read_back();
+  endtask
+
+  // bypass of the word written in S6 (BYPASS_RULE 1)
+  task automatic case_bypass();
+    step = "updates to one cached word a few cycles apart";
+    dram_fill_latency_min = 0;
+    dram_fill_latency_max = 4;
+    for (int gap = 0; gap < 5; gap++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int s = 0; s < 4; s++) begin
+          int set;
+          int word;
+          set  = 48 + gap * 2 + kind;
+          word = (gap + s) % 4;
+          case_tag += 2;
+          read(case_line(s, set, 0, 255 - word * 64));
+          drain();
+          touch(case_line(s, set, 0, word * 64 + 5), kind, 2'(gap + 1));
+          send_after(gap);
+          touch(case_line(s, set, 0, word * 64 + 6), 0, 2'(gap + 2));
+          touch(case_line(s, set, 0, word * 64 + 7), kind, 2'(gap + 3));
+          read(case_line(s, set, 0, word * 64 + 5));
+          wait_queue(0);
+        end
+      end
+    end
+    read_back();
+  endtask
+
+  // replay fence (FENCE_RULE 0)
+  // R is sent before W's miss reaches dispatch. With one fill buffer R is
+  // answered long before the install, so the window stays closed here.
+  task automatic case_fence();
+    step = "a lookup still in the slice queue while its line installs";
+    for (int latency = 0; latency < 3; latency++) begin
+      for (int gap = 0; gap < 3; gap++) begin
+        for (int s = 0; s < 4; s++) begin
+          int set;
+          set = 11 + latency * 3 + gap;
+          dram_fill_latency_min = latency;
+          dram_fill_latency_max = latency;
+          case_tag += 2;
+          touch(case_line(s, set, 0, 7), 1, 2'(gap + 1));
+          touch(case_line(s, set, 1, 9), 0, 2'(s));
+          send_after(gap);
+          touch(case_line(s, set, 0, 200), 2, 2'd0);
+          touch(case_line(s, set, 0, 7), 0, 2'(latency));
+          single_fill.push_back(case_line(s, set, 0, 0));
+          single_fill.push_back(case_line(s, set, 1, 0));
+          check_single_fill();
+        end
+      end
+    end
+    read_back();
+  endtask
+
+  // write east once (WRITE_RULE 0)
+  task automatic case_write_once();
+    step = "writes with update that miss, are held and are retried";
+    for (int latency = 0; latency < 4; latency++) begin
+      for (int s = 0; s < 4; s++) begin
+        int set;
+        set = 23 + latency;
+        dram_fill_latency_min = latency * 6;
+        dram_fill_latency_max = latency * 6;
+        case_tag += 2;
+        touch(case_line(s, set, 0, 1), 1, 2'(s));
+        touch(case_line(s, set, 0, 2), 1, 2'(s + 1));
+        touch(case_line(s, set, 1, 3), 1, 2'(s + 2));
+        touch(case_line(s, set, 1, 4), 3, 2'd0);
+        touch(case_line(s, set, 0, 1), 1, 2'(s + 3));
+        single_fill.push_back(case_line(s, set, 0, 0));
+        single_fill.push_back(case_line(s, set, 1, 0));
+        check_single_fill();
+      end
+    end
+    read_back();
+  endtask
+
+  // flush behind a parked update (FLUSH_RULE 0)
+  task automatic case_flush_parked();
+    step = "flush right after a write with update that misses";
+    dram_fill_latency_min = 30;
+    dram_fill_latency_max = 30;
+    for (int gap = 0; gap < 6; gap++) begin
+      case_tag += 2;
+      write(case_line(gap % 4, 60, 0, gap), 1'b1, 2'(gap + 1));
+      if (gap == 5) begin
+        wait_responses();
+      end else begin
+        send_after(gap);
+      end
+      config_write(REG_FLUSH, 64'd1);
+      poll_flush();
+      drain();
+    end
+  endtask
+
+  // retry order (RETRY_RULE 3 to 0)
+  // U holds the fill buffer, and the spacing moves its install in between
+  // W1 and W2, so that W1's retry replay leaves while W2 is still in the
+  // slice queue. Hits in another set hold W2 back a cycle each. A read of the
+  // same field as W2 can only follow its completion.
+  task automatic case_retry_order();
+    step = "retried writes followed by reads of their line";
+    dram_fill_latency_min = 0;
+    dram_fill_latency_max = 0;
+    for (int s = 0; s < 4; s++) begin
+      read(host_line(s, 52, 4900, 0));
+    end
+    drain();
+    for (int hits = 0; hits < 4; hits += 2) begin
+      for (int spacing = 10; spacing < 28; spacing++) begin
+        for (int s = 0; s < 4; s++) begin
+          int set;
+          set = 53 + (hits * 18 + spacing) % 11;
+          case_tag += 2;
+          touch(case_line(s, set, 0, 0), 0, 2'(spacing));
+          send_after(spacing);
+          touch(case_line(s, set, 1, 10), 1, 2'(s + 1));
+          for (int k = 0; k < hits; k++) begin
+            touch(host_line(s, 52, 4900, 64 * k + spacing), 0, 2'(k + s));
+          end
+          touch(case_line(s, set, 1, 20), 1, 2'(s + 2));
+          touch(case_line(s, set, 1, 30), 0, 2'(s + 3));
+          touch(case_line(s, set, 1, 20), 0, 2'(hits));
+          touch(case_line(s, set, 1, 10), 2, 2'd0);
+          single_fill.push_back(case_line(s, set, 0, 0));
+          single_fill.push_back(case_line(s, set, 1, 0));
+          check_single_fill();
+        end
+      end
+    end
+    read_back();
+  endtask
+
+  // held list ahead of parked list (LIST_RULE 0)
+  // W2 is sent before W1's miss reaches dispatch and R after it, so R is
+  // parked before W2 is answered HELD.
+  task automatic case_list_order();
+    step = "held and parked requests on one missed line";
+    for (int latency = 0; latency < 3; latency++) begin
+      for (int gap = 0; gap < 6; gap++) begin
+        for (int s = 0; s < 4; s++) begin
+          int set;
+          set = 53 + (latency * 6 + gap) % 11;
+          dram_fill_latency_min = latency * 4;
+          dram_fill_latency_max = latency * 4;
+          case_tag += 2;
+          touch(case_line(s, set, 0, 40), 1, 2'(s));
+          touch(case_line(s, set, 0, 41), 1, 2'(s + 1));
+          send_after(gap);
+          touch(case_line(s, set, 0, 42), 0, 2'(s + 2));
+          touch(case_line(s, set, 0, 41), 0, 2'(latency));
+          touch(case_line(s, set, 0, 40), 2, 2'd0);
+          single_fill.push_back(case_line(s, set, 0, 0));
+          check_single_fill();
+        end
+      end
+    end
+    read_back();
   endtask
 
   // ---------------------------------------------------------------- test: many misses per slice
@@ -726,6 +944,15 @@ module mdc_tb;
     dram_fill_latency_min = 150;
     dram_fill_latency_max = 300;
     start_block(1'b1, 1'b0, 1'b0);
+
+    dram_latency_min = 0;
+    dram_latency_max = 0;
+    case_retry_order();
+    case_list_order();
+    dram_latency_min      = 2;
+    dram_latency_max      = 20;
+    dram_fill_latency_min = 150;
+    dram_fill_latency_max = 300;
 
     step = "six misses per slice in one set, with requests parked on each line";
     for (int t = 0; t < 6; t++) begin
@@ -805,6 +1032,18 @@ module mdc_tb;
       wait_cycles(320);
       read_back();
     end
+
+    // Every read but the first is parked, so the stall buffer fills and
+    // dispatch must wait with all its entries in use.
+    step = "a full stall buffer behind one long miss";
+    dram_fill_latency_min = 900;
+    dram_fill_latency_max = 900;
+    touch(host_line(1, 61, 860, 0), 0, 2'd1);
+    for (int f = 1; f < 160; f++) begin
+      touch(host_line(1, 61, 860, f), f % 3 == 0 ? 0 : 2, 2'(f));
+      wait_queue(12);
+    end
+    read_back();
 
     step = "a long miss with continuous hits behind it";
     dram_fill_latency_min = 700;
@@ -1227,13 +1466,28 @@ module mdc_tb;
     window_open     = 1'b0;
     drain();
 
-    $display("FIGURE m2s_hdr_per_kcycle %0d",     window_req_headers * 1000 / window_cycles);
-    $display("FIGURE m2s_beat_per_kcycle %0d",    window_req_beats * 1000 / window_cycles);
-    $display("FIGURE s2m_hdr_per_kcycle %0d",     window_rsp_headers * 1000 / window_cycles);
-    $display("FIGURE s2m_beat_per_kcycle %0d",    window_rsp_beats * 1000 / window_cycles);
-    $display("FIGURE hit_latency_max_cycles %0d", hit_latency_max);
-    $display("FIGURE rsp_latency_max_cycles %0d", rsp_latency_max);
+    figure_at_least("m2s_hdr_per_kcycle",  window_req_headers * 1000 / window_cycles, 1000);
+    figure_at_least("m2s_beat_per_kcycle", window_req_beats * 1000 / window_cycles,   1000);
+    figure_at_least("s2m_hdr_per_kcycle",  window_rsp_headers * 1000 / window_cycles, 1000);
+    figure_at_least("s2m_beat_per_kcycle", window_rsp_beats * 1000 / window_cycles,   1000);
+    figure_at_most("hit_latency_max_cycles", hit_latency_max, 8);
+    figure_at_most("rsp_latency_max_cycles", rsp_latency_max, 5);
   endtask
+
+  // ---------------------------------------------------------------- figures against the interface bounds
+  function automatic void figure_at_least(string name, int value, int bound);
+    $display("FIGURE %s %0d", name, value);
+    if (value < bound) begin
+      fail($sformatf("%s is %0d, below its bound of %0d", name, value, bound));
+    end
+  endfunction
+
+  function automatic void figure_at_most(string name, int value, int bound);
+    $display("FIGURE %s %0d", name, value);
+    if (value > bound) begin
+      fail($sformatf("%s is %0d, above its bound of %0d", name, value, bound));
+    end
+  endfunction
 
 
   initial begin

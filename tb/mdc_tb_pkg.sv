@@ -107,6 +107,7 @@ package mdc_tb_pkg;
   line_addr_t   write_order [$];
   int           meta_writes_open [line_addr_t];
   int           writebacks_seen [line_addr_t];
+  int           fills_seen [line_addr_t];
   bit           reset_window = 0;
 
   // ---------------------------------------------------------------- DRAM side
