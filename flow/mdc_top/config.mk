@@ -49,9 +49,11 @@ export ADDER_MAP_FILE  :=
 export ABC_AREA         = 0
 
 # ---------------------------------------------------------------- floorplan
-# 2 um margin + two 208 um slices + a 12 um channel across, and
-# 2 um + two 86 um slices + a 64 um spine up the die. The core stays 1.08 um
-# inside the die, so that the snapped ends of the M9 straps do too.
+# Two 200.664 um slices with an 11.976 um channel between them take
+# 413.3 um of the width, centred, which leaves 9.36 and 9.336 um at the
+# west and east edges. Two 86.4 um slices and 2 um margins leave a 63.2 um
+# spine up the die. The core stays 1.08 um inside the die, so that the
+# snapped ends of the M9 straps do too.
 export DIE_AREA            = 0 0 432 240
 export CORE_AREA           = 1.08 1.08 430.92 238.92
 export POST_FLOORPLAN_TCL  = $(MDC_TOP_FLOW)/floorplan.tcl
@@ -64,11 +66,19 @@ export MACRO_ROWS_HALO_Y   = 1
 export RTLMP_ARGS          = -halo_width 1 -halo_height 1
 
 # ---------------------------------------------------------------- placement
-# Timing-driven placement is off: its buffering pass threw the placement
-# of this thin spine out of convergence (HPWL up 20 times).
+# The timing-driven placer only weights nets, and its resizer changes are
+# undone (kept below an overflow of 0). Kept, its second rebuffering swapped
+# some 5,000 buffers at an overflow of 0.19, and the placement diverged.
+# Scan chains are stitched once the cells have places, and the placement is
+# repaired for slew and setup after legalization.
 export PLACE_DENSITY          = 0.65
 export GPL_ROUTABILITY_DRIVEN = 1
-export GPL_TIMING_DRIVEN      = 0
+export GPL_TIMING_DRIVEN      = 1
+export GPL_KEEP_OVERFLOW      = 0
+export PRE_GLOBAL_PLACE_TCL   = $(MDC_TOP_FLOW)/global_place_hold.tcl
+export POST_GLOBAL_PLACE_TCL  = $(MDC_TOP_FLOW)/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL  = $(MDC_TOP_FLOW)/place_repair.tcl
+export TNS_END_PERCENT        = 30
 
 # ---------------------------------------------------------------- clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -79,3 +89,12 @@ export HOLD_SLACK_MARGIN      = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_REPORT_METRICS = 1
+
+# ---------------------------------------------------------------- stage inputs
+# A stage is rebuilt, with every stage after it, when one of its own hook
+# scripts changes.
+MDC_TOP_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+
+$(MDC_TOP_RESULTS)/2_1_floorplan.odb: $(MDC_TOP_FLOW)/floorplan.tcl $(MDC_ROOT)/flow/mdc_slice/scan_swap.tcl
+$(MDC_TOP_RESULTS)/3_3_place_gp.odb:  $(MDC_TOP_FLOW)/global_place_hold.tcl $(MDC_TOP_FLOW)/global_place_post.tcl $(MDC_TOP_FLOW)/scan_stitch.tcl
+$(MDC_TOP_RESULTS)/3_5_place_dp.odb:  $(MDC_TOP_FLOW)/place_repair.tcl

@@ -12,6 +12,10 @@ proc on_track {value} {
   return [expr {round($value / 0.048) * 0.048}]
 }
 
+proc on_track_below {value} {
+  return [expr {floor($value / 0.048 + 1e-6) * 0.048}]
+}
+
 proc instances_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -25,8 +29,11 @@ proc instances_of {master_name} {
 # ---------------------------------------------------------------- slices
 # Slice n lies in row n / 2 (north first) and column n % 2 (west first).
 # North slices are placed R0 and south slices MX, so that every pin edge
-# faces the spine with the same west-to-east pin order.
+# faces the spine with the same west-to-east pin order. The pair in a row is
+# centred with the widest channel that stays on track and within 12 um, and
+# whatever the die has left over lies at its west and east edges.
 set margin 2.0
+set channel_limit 12.0
 set slices [instances_of mdc_slice]
 if {[llength $slices] != 4} {
   error "floorplan: expected four mdc_slice instances, found [llength $slices]"
@@ -35,15 +42,18 @@ set slice_master [[lindex $slices 0] getMaster]
 set slice_width  [ord::dbu_to_microns [$slice_master getWidth]]
 set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 
-set west_x [on_track $margin]
-set east_x [on_track [expr {$die_width - $margin - $slice_width}]]
+set west_x [on_track [expr {($die_width - 2 * $slice_width - $channel_limit) / 2}]]
+set east_x [on_track_below [expr {$west_x + $slice_width + $channel_limit}]]
+if {$west_x < $margin} {
+  error "floorplan: slices of $slice_width um and the channel do not fit in $die_width um"
+}
 set north_y [expr {$die_height - $margin - $slice_height}]
 set south_y $margin
 set spine_bottom [expr {$south_y + $slice_height}]
 set spine_top    $north_y
 set channel [expr {$east_x - $west_x - $slice_width}]
-if {$channel > 12.0} {
-  error "floorplan: channel between slices is $channel um, above 12 um"
+if {$channel > $channel_limit} {
+  error "floorplan: channel between slices is $channel um, above $channel_limit um"
 }
 
 foreach inst $slices {
@@ -101,11 +111,25 @@ foreach row [$block getRows] {
   }
 }
 
+# Every layer below M7 is blocked over the whole body, except the pin layer,
+# whose blockage starts above the 0.6 um strip that holds the pins.
+set pin_layers {}
+foreach mterm [[$sensor getMaster] getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      lappend pin_layers [[$shape getTechLayer] getName]
+    }
+  }
+}
 set pin_strip 0.6
 set tech [ord::get_db_tech]
 foreach layer_name {M1 M2 M3 M4 M5 M6} {
+  set bottom [expr {$layer_name in $pin_layers ? $sensor_y + $pin_strip : $sensor_y}]
   odb::dbObstruction_create $block [$tech findLayer $layer_name] \
-    [ord::microns_to_dbu $sensor_x] [ord::microns_to_dbu [expr {$sensor_y + $pin_strip}]] \
+    [ord::microns_to_dbu $sensor_x] [ord::microns_to_dbu $bottom] \
     [ord::microns_to_dbu [expr {$sensor_x + $sensor_size}]] [ord::microns_to_dbu [expr {$sensor_y + $sensor_size}]]
 }
 
@@ -130,5 +154,10 @@ foreach inst $register_files {
   set orientation MY
 }
 
-puts [format "floorplan: die %.1f x %.1f um, spine %.1f to %.1f um, channel %.3f um, sensor at (%.3f, %.3f)" \
-  $die_width $die_height $spine_bottom $spine_top $channel $sensor_x $sensor_y]
+puts [format "floorplan: die %.1f x %.1f um, slices at x %.3f and %.3f um, spine %.1f to %.1f um, channel %.3f um, sensor at (%.3f, %.3f)" \
+  $die_width $die_height $west_x $east_x $spine_bottom $spine_top $channel $sensor_x $sensor_y]
+
+# ---------------------------------------------------------------- scan flip-flops
+# The slice's swap serves the top unchanged. It skips the slices, the stall
+# buffer and the sensor, since their masters are blocks.
+source [file join [file dirname [info script]] .. mdc_slice scan_swap.tcl]

@@ -27,10 +27,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
-# With two line buffers a slice holds the upper bit of fwb_buf at 0, and
-# its abstract has no arc from that pin. The constant is stated here, so
-# that the registers it feeds are not left unconstrained.
-set_case_analysis 0 [get_pins {u_slice*/fwb_buf[1]}]
+# With one line buffer a slice holds both bits of fwb_buf at 0, and its
+# abstract has no arc from them. The constants are stated here, so that the
+# registers they feed are not left unconstrained.
+set_case_analysis 0 [get_pins {u_slice*/fwb_buf[*]}]
 
 # ---------------------------------------------------------------- port electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
