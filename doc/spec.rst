@@ -1298,6 +1298,39 @@ the spine wire that an output drives. The top's 667 ps carries
 the transport across the spine, up to about 200 um from a west slice to the
 release queues.
 
+The top's first placement on the committed RTL (run t02) measured the top
+side of every slice port group, as the worse of the placed and the
+global-route figure over the four slices, with ideal clocks. The table below
+gives them against the first budget.
+
+=============================  ==========  =========  =============
+Slice port group               Direction   Top side   First budget
+=============================  ==========  =========  =============
+``lkp_*``                      input       435 ps     667 ps
+``lkp_crd``                    output      123 ps     667 ps
+``res_*``                      output      205 ps     667 ps
+``inst_*``                     output      298 ps     667 ps
+``open_ok``                    output      248 ps     667 ps
+``fwb_pop``                    input       318 ps     667 ps
+``fwb_*``                      output      244 ps     667 ps
+``wb_pull``                    input       471 ps     667 ps
+``wb_valid``, ``wb_data``      output      545 ps     667 ps
+``fill_*``                     input       640 ps     667 ps
+``flush_start``                input       351 ps     667 ps
+``flush_done``                 output      248 ps     667 ps
+``idle``                       output      245 ps     667 ps
+``empty``                      output      348 ps     667 ps
+``rst_n``                      input       976 ps     667 ps
+=============================  ==========  =========  =============
+
+Every functional group but ``rst_n`` fits the first budget, so the slice
+keeps 667 ps on both sides for now. The reset reaches the slices from one
+synchronizer through a tree of about 15,000 sinks, and 976 ps leaves the
+slice's pin register no margin. A reset register for each slice at the top,
+next to its pins, will take the reset tree off the slice port path. These
+figures rest on an abstract of the placed slice and on ideal clocks, so they
+are estimates until the routed views exist.
+
 13. Sensor
 ==========
 

@@ -1,0 +1,32 @@
+.. ============================================================================
+.. index.rst : table of the runs of Delphinus-MDC
+.. ============================================================================
+
+==================
+Delphinus-MDC Runs
+==================
+
+Each row is one run that decided something, with the record that explains
+it. Slack is setup at the slow corner (SS, 5% derate, 30 ps uncertainty,
+ideal clocks before a tree exists). Hold, DRC and routed figures wait for the
+clock tree and routing of milestone 2. Area is standard cells.
+
+=====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
+Run    Level       Commit    Stage reached    WNS (ps)    TNS (ns)  Hold    Overflow    DRC       Area (um2)   Record
+=====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
+s00    mdc_slice   ec887b8   placement        +37.6       0         n/a     n/a         n/a       3,100        s02-slice-place-lb1.rst
+s01    mdc_slice   ef3498d   synthesis x 3    n/a         n/a       n/a     n/a         n/a       2,271        s01-slice-synth-line-buffers.rst
+s02    mdc_slice   03e495a   placement        +63.0       0         n/a     0 (trial)   n/a       2,455        s02-slice-place-lb1.rst
+t01    mdc_top     8399bcc+  global route     -494.6      -963      n/a     14,130      n/a       13,427       t01-top-first-place.rst
+t02/1  mdc_top     63681f8+  global route     -0.2        -0.0003   n/a     3,171       n/a       9,729        t02-top-place.rst
+t02/2  mdc_top     caa3ef2   global route     -0.7        -0.0007   n/a     1,779       n/a       10,265       t02-top-place.rst
+t02/4  mdc_top     0d408e7   global route     +1.5        0         n/a     0           n/a       9,600        t02-top-place.rst
+m01    models      c6f2d1e   make model       n/a         n/a       n/a     n/a         n/a       n/a          Delphinus-MDC Protocol Models, sec. 6
+=====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
+
+Notes on the table: the t runs' WNS is the placed figure after repair, and
+the global-route figures are in the record (-93.9 ps for run 4). A commit
+with ``+`` means the run took uncommitted RTL of that hour, which the
+following commit holds. The s01 area is the logic of the chosen
+``LINE_BUFFERS`` 1 without the macros; the t01 area is the placed standard
+cells.
