@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
-jobs=${CI_SIGNOFF_JOBS:-4}
+jobs=${CI_SIGNOFF_JOBS:-5}
 started=$(date +%s)
 
 # ---------------------------------------------------------------- steps
@@ -25,11 +25,11 @@ step() {
 }
 
 function_slice() {
-  signoff run signoff/mdc_slice.toml --only lock,design,bench -j "$jobs" --out "$out/function_slice"
+  signoff run signoff/mdc_slice.toml --only lock,design,bench,mutants -j "$jobs" --out "$out/function_slice"
 }
 
 function_top() {
-  signoff run signoff/mdc_top.toml --only lock,design,bench -j "$jobs" --out "$out/function_top"
+  signoff run signoff/mdc_top.toml --only lock,design,bench,mutants -j "$jobs" --out "$out/function_top"
 }
 
 slice_placement() {
@@ -63,7 +63,7 @@ top_synthesis() {
 }
 
 top_early() {
-  signoff run signoff/mdc_top.toml --early build/mdc_top/results/asap7/mdc_top/base/1_2_yosys.v -j "$jobs" --out "$out/early_top"
+  signoff run signoff/mdc_top.toml --early build/mdc_top/results/asap7/mdc_top/base/1_2_yosys.v -D slice=build/mdc_top/slice_abstract -j "$jobs" --out "$out/early_top"
 }
 
 # ---------------------------------------------------------------- run
