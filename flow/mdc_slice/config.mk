@@ -69,7 +69,8 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
-export POST_GLOBAL_PLACE_TCL  = $(SLICE_FLOW)/scan_stitch.tcl
+export SCAN_CHAIN_PLAN        = clk {0 1 2 3}
+export POST_GLOBAL_PLACE_TCL  = flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(SLICE_FLOW)/check_placement.tcl
 
 # ---------------------------------------------------------------- clock tree
@@ -92,6 +93,6 @@ SLICE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(SLICE_RESULTS)/2_1_floorplan.odb:       $(SLICE_FLOW)/check_constraints.tcl $(SLICE_FLOW)/scan_swap.tcl
 $(SLICE_RESULTS)/2_2_floorplan_macro.odb: $(SLICE_FLOW)/check_macros.tcl
 $(SLICE_RESULTS)/2_4_floorplan_pdn.odb:   $(SLICE_FLOW)/check_power.tcl
-$(SLICE_RESULTS)/3_3_place_gp.odb:        $(SLICE_FLOW)/scan_stitch.tcl
+$(SLICE_RESULTS)/3_3_place_gp.odb:        flow/common/scan_stitch.tcl
 $(SLICE_RESULTS)/3_5_place_dp.odb:        $(SLICE_FLOW)/check_placement.tcl
 $(SLICE_RESULTS)/4_1_cts.odb:             $(SLICE_FLOW)/clock_split.tcl $(SLICE_FLOW)/clock_join.tcl

@@ -76,6 +76,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_KEEP_OVERFLOW      = 0
 export PRE_GLOBAL_PLACE_TCL   = $(MDC_TOP_FLOW)/global_place_hold.tcl
+export SCAN_CHAIN_PLAN        = clk {16 17 18 19} sensor_clk {20}
 export POST_GLOBAL_PLACE_TCL  = $(MDC_TOP_FLOW)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(MDC_TOP_FLOW)/place_repair.tcl
 export TNS_END_PERCENT        = 30
@@ -96,5 +97,5 @@ export SKIP_REPORT_METRICS = 1
 MDC_TOP_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 
 $(MDC_TOP_RESULTS)/2_1_floorplan.odb: $(MDC_TOP_FLOW)/floorplan.tcl $(MDC_ROOT)/flow/mdc_slice/scan_swap.tcl
-$(MDC_TOP_RESULTS)/3_3_place_gp.odb:  $(MDC_TOP_FLOW)/global_place_hold.tcl $(MDC_TOP_FLOW)/global_place_post.tcl $(MDC_TOP_FLOW)/scan_stitch.tcl
+$(MDC_TOP_RESULTS)/3_3_place_gp.odb:  $(MDC_TOP_FLOW)/global_place_hold.tcl $(MDC_TOP_FLOW)/global_place_post.tcl $(MDC_ROOT)/flow/common/scan_stitch.tcl
 $(MDC_TOP_RESULTS)/3_5_place_dp.odb:  $(MDC_TOP_FLOW)/place_repair.tcl

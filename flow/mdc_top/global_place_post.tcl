@@ -9,4 +9,4 @@ foreach inst $::mdc_held_insts {
   $inst setDoNotTouch 0
 }
 
-source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]

@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_stitch.tcl : stitch the top's scan chains by location
+# scan_stitch.tcl : stitch scan chains by location and clock
 # ============================================================================
 
 set block  [ord::get_db_block]
@@ -7,9 +7,9 @@ set db     [ord::get_db]
 set band   [expr {10 * 0.27 * [$block getDbUnitsPerMicron]}]
 set buffer [$db findMaster BUFx2_ASAP7_75t_R]
 
-# Chains 16 to 19 run on clk and chain 20 on sensor_clk. Chains 0 to 15
-# belong to the slices and are wired in the RTL.
-set chain_ports {clk {16 17 18 19} sensor_clk {20}}
+# The level's configuration gives the chain plan: each clock port with the
+# indices of the scan ports whose chains it clocks.
+set chain_ports $::env(SCAN_CHAIN_PLAN)
 
 proc port_buffer {block buffer name location} {
   set inst [odb::dbInst_create $block $buffer $name]
