@@ -1202,6 +1202,158 @@ module mdc_tb;
     drain();
     config_write(REG_FLUSH, 64'd1);
     poll_flush();
+
+    dram_latency_min      = 0;
+    dram_latency_max      = 4;
+    dram_fill_latency_min = 0;
+    dram_fill_latency_max = 12;
+    case_state_by_set(20, 6000);
+  endtask
+
+  // ---------------------------------------------------------------- shadow of the replacement rule
+  // With one request per set in flight no pending line pins a way, so the
+  // victim follows from the rule alone: the first invalid way, else the
+  // pseudo-LRU way. The shadow gives the writebacks that each miss and each
+  // flush must send. The way itself is never compared.
+  typedef struct {
+    bit         valid [4];
+    bit         dirty [4];
+    line_addr_t line  [4];
+    bit   [2:0] tree;
+  } way_state_t;
+
+  way_state_t way_state [4][64];
+  int         writebacks_expected [line_addr_t];
+  int         writebacks_base     [line_addr_t];
+
+  function automatic void shadow_clear();
+    foreach (way_state[s, set]) begin
+      for (int k = 0; k < 4; k++) begin
+        way_state[s][set].valid[k] = 1'b0;
+        way_state[s][set].dirty[k] = 1'b0;
+      end
+      way_state[s][set].tree = '0;
+    end
+  endfunction
+
+  function automatic void shadow_touch(int slice, int set, int way);
+    way_state[slice][set].tree[0] = (way < 2);
+    if (way < 2) begin
+      way_state[slice][set].tree[1] = (way == 0);
+    end else begin
+      way_state[slice][set].tree[2] = (way == 2);
+    end
+  endfunction
+
+  function automatic void shadow_access(line_addr_t addr, bit update);
+    line_addr_t line;
+    int         slice;
+    int         set;
+    int         way;
+    line  = reference.meta_line(addr);
+    slice = int'(addr[9:8]);
+    set   = int'(addr[15:10]);
+    if (!writebacks_expected.exists(line)) begin
+      writebacks_expected[line] = 0;
+      writebacks_base[line]     = writebacks_seen.exists(line) ? writebacks_seen[line] : 0;
+    end
+    way = -1;
+    for (int k = 0; k < 4; k++) begin
+      if (way_state[slice][set].valid[k] && way_state[slice][set].line[k] == line) begin
+        way = k;
+      end
+    end
+    if (way < 0) begin
+      for (int k = 3; k >= 0; k--) begin
+        if (!way_state[slice][set].valid[k]) begin
+          way = k;
+        end
+      end
+      if (way < 0) begin
+        way = way_state[slice][set].tree[0] ? 2 + int'(way_state[slice][set].tree[2]) : int'(way_state[slice][set].tree[1]);
+        if (way_state[slice][set].dirty[way]) begin
+          writebacks_expected[way_state[slice][set].line[way]]++;
+        end
+      end
+      way_state[slice][set].valid[way] = 1'b1;
+      way_state[slice][set].dirty[way] = 1'b0;
+      way_state[slice][set].line[way]  = line;
+    end
+    shadow_touch(slice, set, way);
+    if (update) begin
+      way_state[slice][set].dirty[way] = 1'b1;
+    end
+  endfunction
+
+  function automatic void shadow_flush();
+    foreach (way_state[s, set]) begin
+      for (int k = 0; k < 4; k++) begin
+        if (way_state[s][set].valid[k] && way_state[s][set].dirty[k]) begin
+          writebacks_expected[way_state[s][set].line[k]]++;
+        end
+      end
+    end
+    shadow_clear();
+  endfunction
+
+  task automatic shadow_check();
+    int misses;
+    drain();
+    wait_cycles(60);
+    misses = 0;
+    foreach (writebacks_expected[line]) begin
+      int seen;
+      seen = (writebacks_seen.exists(line) ? writebacks_seen[line] : 0) - writebacks_base[line];
+      if (seen != writebacks_expected[line] && misses < 4) begin
+        fail($sformatf("metadata line 0x%0h was written back %0d times, the replacement rule gives %0d (%s)",
+                       line, seen, writebacks_expected[line], step));
+        misses++;
+      end
+    end
+  endtask
+
+  // Every set of every slice takes one request per round from a pool of eight
+  // lines, so dirty and clean lines share ways across sets and the victims
+  // of full sets are dirty or clean by turns. Every other round visits the
+  // sets in a random order.
+  task automatic case_state_by_set(int rounds, int first_tag);
+    step = "one request per set and round, victims and flush against the replacement rule";
+    shadow_clear();
+    for (int round = 0; round < rounds; round++) begin
+      int order [64];
+      foreach (order[i]) begin
+        order[i] = i;
+      end
+      if (round % 2 == 1) begin
+        for (int i = 63; i > 0; i--) begin
+          int j;
+          int held;
+          j        = int'(random_below(i + 1));
+          held     = order[i];
+          order[i] = order[j];
+          order[j] = held;
+        end
+      end
+      foreach (order[i]) begin
+        int set;
+        set = order[i];
+        for (int s = 0; s < 4; s++) begin
+          line_addr_t addr;
+          int         kind;
+          addr = host_line(s, set, first_tag + int'(random_below(round < 2 ? 2 : 8)), int'(random_below(256)));
+          kind = chance(50) ? 2 : int'(random_below(2));
+          shadow_access(addr, kind != 2);
+          touch(addr, kind, 2'(random32()));
+          wait_queue(12);
+        end
+      end
+      touched.delete();
+      shadow_check();
+    end
+    config_write(REG_FLUSH, 64'd1);
+    shadow_flush();
+    poll_flush();
+    shadow_check();
   endtask
 
   // ---------------------------------------------------------------- test: configuration, refusals, odd inputs
