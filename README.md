@@ -38,7 +38,7 @@ and nothing is signed off.
 | Hit latency west to east | at most 8 cycles | 7 | bench +test=workload, b9dd342 |
 | Response latency east to west | at most 5 cycles | 5 | bench +test=workload, b9dd342 |
 | Coverage | 90% lines and branches | 99.6% lines, 98.5% branches | signoff coverage, b9dd342 |
-| Mutants | 26 of 30, 14 of 20 control | top 22 and 14, slice 23 and 13 | signoff mutants, 0d408e7 |
+| Mutants | 26 of 30, 14 of 20 control | top 22 and 15, slice 24 and 20 | signoff mutants, bench 7d411df |
 | Hold, routing, DRC, LVS, IR, SLVT share | see limits | not run yet | milestone 2 |
 
 ## What is open
