@@ -22,6 +22,7 @@ t02/1  mdc_top     63681f8+  global route     -0.2        -0.0003   n/a     3,17
 t02/2  mdc_top     caa3ef2   global route     -0.7        -0.0007   n/a     1,779       n/a       10,265       t02-top-place.rst
 t02/4  mdc_top     0d408e7   global route     +1.5        0         n/a     0           n/a       9,600        t02-top-place.rst
 m01    models      c6f2d1e   make model       n/a         n/a       n/a     n/a         n/a       n/a          Delphinus-MDC Protocol Models, sec. 6
+c01    CI          2908ee2   make ci           n/a         n/a       n/a     n/a         n/a       n/a          c01-ci-fresh-clone.rst
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Notes on the table: the t runs' WNS is the placed figure after repair, and
