@@ -203,7 +203,7 @@ each slice has its own valid. The ports are these.
 Port                Dir    Width  Description
 ==================  =====  =====  ==================================================
 ``clk``             in     1      main clock
-``rst_n``           in     1      the top's synchronized reset, registered at the pin
+``rst_n``           in     1      the top's reset, from its own register, registered at the pin
 ``scan_en``         in     1      scan shift enable
 ``test_mode``       in     1      test mode, test enable of the clock gates
 ``scan_in``         in     4      chain inputs
@@ -754,11 +754,12 @@ values must not move.
 Each reset pin enters an ``mdc_reset_sync`` of two plain flip-flops on its own
 clock, which synchronize assertion and release alike. Its registered output is
 the only source of synchronous reset in its domain. The top's registers take
-it through buffers, each slice registers it once more at its ``rst_n`` pin,
-and the sensor interface takes the ``sensor_clk`` output. In test mode the
+it through buffers. Each slice takes it from a register of the top placed
+beside the slice and registers it once more at its ``rst_n`` pin, so that the
+top's reset tree stays outside the slice's port budget. The sensor interface takes the ``sensor_clk`` output. In test mode the
 synchronizer is bypassed, so scan controls the reset directly. The internal
 reset of a domain starts 2 or 3 cycles after its pin falls and ends 2 or 3
-cycles after its pin rises, one cycle later inside the slices. No register has
+cycles after its pin rises, two cycles later inside the slices. No register has
 an asynchronous reset, since the ASAP7 scan flip-flops have none.
 
 Every table is held in registers and clears in one reset cycle. No structure
@@ -784,7 +785,7 @@ minimum low time of ``rst_n``                               4
 ==========================================================  ==========
 
 The first item shortens the internal pulse to at least L - 1 cycles for a pin
-held low L cycles. The synchronizer and the slice register delay the pulse
+held low L cycles. The synchronizer and the slice registers delay the pulse
 but do not shorten it. ``rst_n`` must therefore stay low for at least 4 cycles
 of ``clk`` (4.44 ns).
 
@@ -802,7 +803,7 @@ cycles after its own internal reset ends, and counts credits from the first
 cycle after its internal reset ends. A partner's first credit is therefore
 counted if the two internal resets end at most 15 cycles apart, and that is
 the release skew permitted between neighbours. The 16-cycle delay also covers
-the slices, whose reset ends one cycle after the top's, since no lookup can
+the slices, whose reset ends two cycles after the top's, since no lookup can
 reach a slice before a host request has been accepted.
 
 7.4 Effect of each reset
@@ -1327,7 +1328,8 @@ Every functional group but ``rst_n`` fits the first budget, so the slice
 keeps 667 ps on both sides for now. The reset reaches the slices from one
 synchronizer through a tree of about 15,000 sinks, and 976 ps leaves the
 slice's pin register no margin. A reset register for each slice at the top,
-next to its pins, will take the reset tree off the slice port path. These
+next to its pins, now takes the reset tree off the slice port path
+(section 7.1). These
 figures rest on an abstract of the placed slice and on ideal clocks, so they
 are estimates until the routed views exist.
 

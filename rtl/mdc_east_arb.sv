@@ -224,14 +224,22 @@ module mdc_east_arb
     end
   end
 
+  // A candidate is loaded only while the adder is idle (adding and
+  // candidate_valid are never set together), so the sum is enabled by adding
+  // alone and stays off the grant's fanout.
   always_ff @(posedge clk) begin
-    if (candidate_load) begin
+    if (adding) begin
+      operand <= operand >> SEGMENT;
+      carry   <= partial[SEGMENT];
+    end else if (candidate_load) begin
       operand <= SUM_BITS'({capture_line[pick_slice], pick_slice});
       carry   <= 1'b0;
-    end else if (adding) begin
-      operand <= operand >> SEGMENT;
-      sum     <= {partial[SEGMENT-1:0], sum[SUM_BITS-1:SEGMENT]};
-      carry   <= partial[SEGMENT];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (adding) begin
+      sum <= {partial[SEGMENT-1:0], sum[SUM_BITS-1:SEGMENT]};
     end
   end
 

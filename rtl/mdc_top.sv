@@ -60,6 +60,18 @@ module mdc_top
     .rst_out_n (clk_rst_n)
   );
 
+  // Each slice takes its reset from a register of its own, placed near it,
+  // so that the reset tree of the top stays off the slice's port budget.
+  // The registers are kept apart because synthesis would merge them.
+  logic [SLICES-1:0] slice_rst_n;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slice_rst_n[s] <= clk_rst_n;
+    end
+  end
+
   mdc_reset_sync u_sensor_reset_sync (
     .clk       (sensor_clk),
     .rst_in_n  (sensor_rst_n),
@@ -273,7 +285,7 @@ module mdc_top
   // ---------------------------------------------------------------- slices
   mdc_slice u_slice0 (
     .clk         (clk),
-    .rst_n       (clk_rst_n),
+    .rst_n       (slice_rst_n[0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[3:0]),
@@ -322,7 +334,7 @@ module mdc_top
 
   mdc_slice u_slice1 (
     .clk         (clk),
-    .rst_n       (clk_rst_n),
+    .rst_n       (slice_rst_n[1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[7:4]),
@@ -371,7 +383,7 @@ module mdc_top
 
   mdc_slice u_slice2 (
     .clk         (clk),
-    .rst_n       (clk_rst_n),
+    .rst_n       (slice_rst_n[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[11:8]),
@@ -420,7 +432,7 @@ module mdc_top
 
   mdc_slice u_slice3 (
     .clk         (clk),
-    .rst_n       (clk_rst_n),
+    .rst_n       (slice_rst_n[3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[15:12]),

@@ -99,9 +99,21 @@ module mdc_write_queue
   end
 
   // ---------------------------------------------------------------- head
+  // The drop flag of the next head is registered, with a bypass for an entry
+  // written as it becomes the head, because the flag gates the east grant.
+  logic head_drop;
+
+  always_ff @(posedge clk) begin
+    if (wrq_push && tail[1:0] == head_next[1:0]) begin
+      head_drop <= wrq_drop;
+    end else begin
+      head_drop <= payload[head_next[1:0]][PAYLOAD_BITS-1];
+    end
+  end
+
   assign head_payload = payload[head[1:0]];
   assign write_valid  = head != tail && beats_ready;
-  assign write_drop   = head_payload[PAYLOAD_BITS-1];
+  assign write_drop   = head_drop;
   assign write_tag    = head_payload[ADDR_BITS +: HOST_TAG_BITS];
   assign write_addr   = head_payload[ADDR_BITS-1:0];
 
