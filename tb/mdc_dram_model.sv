@@ -59,6 +59,8 @@ module mdc_dram_model (
   response_t     committed [$];
   logic [255:0]  rbeats [$];
   int            unqueued_beats;
+  int            beat_wait;
+  bit            beat_second;
   bit            tags_open [logic [6:0]];
   bit            fills_open [line_addr_t];
   longint        last_ready [line_addr_t];
@@ -78,6 +80,9 @@ module mdc_dram_model (
       fail($sformatf("east request 0x%024h reuses open tag %0d", header, tag));
     end
     tags_open[tag] = 1'b1;
+    if (tags_open.num() > dram_open_most) begin
+      dram_open_most = tags_open.num();
+    end
     if (reference.in_region(request.addr)) begin
       request.kind = (header[1:0] == OP_MEM_WR) ? WRITEBACK : FILL;
       if (!reference.meta.exists(request.addr) && !reset_window) begin
@@ -135,6 +140,7 @@ module mdc_dram_model (
           end else begin
             int latency;
             latency = int'(cycle - forwards[request.addr].accepted);
+            east_latency[request.addr] = latency;
             if (window_open && latency > hit_latency_max) begin
               hit_latency_max = latency;
             end
@@ -218,6 +224,8 @@ module mdc_dram_model (
       req_owed       = dram_req_credits;
       wdata_owed     = dram_wdata_credits;
       unqueued_beats = 0;
+      beat_wait      = 0;
+      beat_second    = 1'b0;
       requests.delete();
       wbeats.delete();
       scheduled.delete();
@@ -379,6 +387,11 @@ module mdc_dram_model (
         end
         if (response.kind == FILL) begin
           fills_open.delete(response.addr);
+          if (fills_answered.exists(response.addr)) begin
+            fills_answered[response.addr]++;
+          end else begin
+            fills_answered[response.addr] = 1;
+          end
         end
         if (response.kind == WRITEBACK && meta_writes_open.exists(response.addr)) begin
           meta_writes_open[response.addr]--;
@@ -391,11 +404,19 @@ module mdc_dram_model (
       end
 
       // read data beat
+      // The second beat of a response can be held back for dram_beat_hold
+      // cycles, which leaves a fill buffer with one beat for that long.
       east_rdata_valid <= 1'b0;
-      if (rbeats.size() > 0 && rdata_credits > 0 && !dram_hold_responses) begin
+      if (beat_wait > 0) begin
+        beat_wait--;
+      end else if (rbeats.size() > 0 && rdata_credits > 0 && !dram_hold_responses) begin
         rdata_credits--;
         east_rdata_valid <= 1'b1;
         east_rdata_data  <= rbeats.pop_front();
+        if (!beat_second) begin
+          beat_wait = dram_beat_hold;
+        end
+        beat_second = !beat_second;
       end
 
       // credit returns, initial ones sixteen cycles after reset

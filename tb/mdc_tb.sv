@@ -11,6 +11,7 @@ module mdc_tb;
 
   localparam logic [63:0] META_BASE_VALUE = 64'h0002_0000_0000_0000;
   localparam logic [63:0] META_BASE_OTHER = 64'h0000_C000_0000_0000;
+  localparam logic [63:0] META_BASE_ODD   = 64'h0001_5A3C_9E27_1B40;
   localparam int          LONG_WAIT       = 40000;
 
   // ---------------------------------------------------------------- clocks
@@ -725,6 +726,7 @@ module mdc_tb;
     case_fence();
     case_write_once();
     case_flush_parked();
+    case_held_beat();
   endtask
 
   // ---------------------------------------------------------------- protocol model traces
@@ -872,6 +874,37 @@ module mdc_tb;
     end
   endtask
 
+  // Two misses of one slice fill one after the other while DRAM holds the
+  // second beat of each response back for 0, 8 or 16 cycles. Reads of both
+  // halves of both lines then show whether each install waited for its own
+  // two beats.
+  task automatic case_held_beat();
+    step = "fills whose second beat arrives late";
+    dram_fill_latency_min = 4;
+    dram_fill_latency_max = 4;
+    for (int hold = 0; hold < 3; hold++) begin
+      dram_beat_hold = 8 * hold;
+      for (int s = 0; s < 4; s++) begin
+        line_addr_t first;
+        line_addr_t second;
+        case_tag += 2;
+        first  = case_line(s, 27 + hold, 0, 5);
+        second = case_line(s, 27 + hold, 1, 200);
+        read(first, 1'b1, 2'(hold + 1));
+        write(second, 1'b1, 2'(s));
+        drain();
+        for (int f = 0; f < 4; f++) begin
+          read(case_line(s, 27 + hold, 0, 64 * f + 7 + hold));
+          read(case_line(s, 27 + hold, 1, 64 * f + 9 + s));
+        end
+        read(first);
+        read(second);
+        drain();
+      end
+    end
+    dram_beat_hold = 0;
+  endtask
+
   // retry order (RETRY_RULE 3 to 0)
   // U holds the fill buffer, and the spacing moves its install in between
   // W1 and W2, so that W1's retry replay leaves while W2 is still in the
@@ -991,6 +1024,243 @@ module mdc_tb;
     dram_fill_latency_max = 200;
     traffic(1500, 4'hF, 8, 700, 12, 8);
     drain();
+
+    dram_latency_min = 0;
+    dram_latency_max = 4;
+    case_hit_after_miss(7400);
+    case_pinned_way(7500);
+    case_install_before_replay(8200);
+  endtask
+
+  // ---------------------------------------------------------------- fill events seen by DRAM
+  function automatic bit fill_requested(line_addr_t addr);
+    return fills_seen.exists(reference.meta_line(addr));
+  endfunction
+
+  function automatic bit fill_returned(line_addr_t addr);
+    return fills_answered.exists(reference.meta_line(addr));
+  endfunction
+
+  task automatic wait_fill_request(line_addr_t addr);
+    int waited;
+    waited = 0;
+    while (!fill_requested(addr)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > LONG_WAIT) begin
+        fail($sformatf("no fill of host line 0x%0h after %0d cycles (%s)", addr, LONG_WAIT, step));
+        stop_run();
+      end
+    end
+  endtask
+
+  task automatic wait_fill_return(line_addr_t addr);
+    int waited;
+    waited = 0;
+    while (!fill_returned(addr)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > LONG_WAIT) begin
+        fail($sformatf("the fill of host line 0x%0h never returned (%s)", addr, step));
+        stop_run();
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------- replay blocker
+  // A miss with 109 writes parked behind it. Returns once its fill is back,
+  // so that its replays hold the replay engine for the next 250 cycles or
+  // so. The writes left east when they were parked, so the replays send
+  // nothing east. The fill latency is left at 0.
+  task automatic start_blocker(line_addr_t blocker);
+    dram_fill_latency_min = 150;
+    dram_fill_latency_max = 150;
+    read(blocker, 1'b1, 2'd1);
+    for (int f = 1; f < 110; f++) begin
+      write({blocker[45:8], 8'(f)}, 1'b1, 2'(f));
+    end
+    wait_fill_return(blocker);
+    wait_cycles(10);
+    dram_fill_latency_min = 0;
+    dram_fill_latency_max = 0;
+  endtask
+
+  // ---------------------------------------------------------------- install before replay
+  // Line A misses into a full set and installs while the blocker holds its
+  // replay back, and miss B to the same set follows at once. B's victim then
+  // follows from the pseudo-LRU bits that A's install left, and every line
+  // of the set is dirty, so the writebacks show it. A is set up to take way
+  // 2 or 3, in four sets of slice 0.
+  task automatic case_install_before_replay(int first_tag);
+    step = "a second install into a set before the replay of the first";
+    shadow_clear();
+    for (int variant = 0; variant < 4; variant++) begin
+      int         way;
+      int         set;
+      int         tag;
+      line_addr_t addr;
+      way = 2 + variant % 2;
+      set = (variant == 0) ? 47 : 36 + variant;
+      tag = first_tag + 16 * variant;
+      dram_fill_latency_min = 2;
+      dram_fill_latency_max = 2;
+      for (int k = 0; k < 4; k++) begin
+        addr = host_line(0, set, tag + k, k);
+        shadow_access(addr, 1'b1);
+        read(addr, 1'b1, 2'(k));
+        drain();
+      end
+      addr = host_line(0, set, tag + (way ^ 1), 40);
+      shadow_access(addr, 1'b0);
+      read(addr);
+      drain();
+      addr = host_line(0, set, tag + (way ^ 2), 41);
+      shadow_access(addr, 1'b0);
+      read(addr);
+      drain();
+      start_blocker(host_line(2, 50 + variant, tag + 8, 0));
+      addr = host_line(0, set, tag + 4, 50);
+      shadow_access(addr, 1'b1);
+      write(addr, 1'b1, 2'(way));
+      addr = host_line(0, set, tag + 5, 51);
+      shadow_access(addr, 1'b1);
+      read(addr, 1'b1, 2'd2);
+      drain();
+    end
+    shadow_check();
+  endtask
+
+  // Hits while other lines of their slice pend, and while the blocker's
+  // replays take dispatch every other cycle, may wait a cycle there and a
+  // cycle behind the hit ahead of them. Each is sent once the hazard table
+  // holds the line of the miss ahead of it, since a new request waits at
+  // dispatch until then.
+  task automatic check_hit_latency(line_addr_t hits [3], int slack);
+    foreach (hits[i]) begin
+      while (!east_latency.exists(hits[i]) && host_queue.size() + host_outstanding > 0) begin
+        @(posedge clk);
+      end
+      if (!east_latency.exists(hits[i])) begin
+        fail($sformatf("the hit to host line 0x%0h never left east (%s)", hits[i], step));
+      end else if (east_latency[hits[i]] > 8 + slack) begin
+        fail($sformatf("a hit to host line 0x%0h took %0d cycles west to east, the bound is 8 and %0d more here (%s)",
+                       hits[i], east_latency[hits[i]], slack, step));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------- pinned way
+  // Line C of another slice misses with a long list of requests parked
+  // behind it, and its replays hold the replay engine for about 250 cycles
+  // after it installs. The slice under test keeps one fill open, so lines
+  // of other sets and then line A miss and install one after another in
+  // that time, each pinned with its replay still to come, and A takes
+  // pending line 0, 1 or 2. Two hits then point the pseudo-LRU bits of A's
+  // set at A's way, and miss B to that set must choose another victim. A
+  // victim that took A would fill A twice. A third hit, to the way that
+  // neither A nor B replaces, follows B, and none of the hits may wait for
+  // the pending lines of its slice.
+  task automatic case_pinned_way(int first_tag);
+    step = "a miss to a set whose pseudo-LRU way holds an installed line not yet replayed";
+    for (int s = 0; s < 4; s++) begin
+      for (int variant = 0; variant < (s == 0 ? 9 : 3); variant++) begin
+        int         extra;
+        int         way;
+        int         set;
+        int         other;
+        int         tag;
+        line_addr_t blocker;
+        line_addr_t line_a;
+        line_addr_t line_b;
+        line_addr_t hits [3];
+        extra = variant % 3;
+        way   = (s == 0) ? 1 + variant / 3 : 1 + (s + variant) % 3;
+        set   = 12 + variant % 4 + 8 * (variant / 4);
+        other = (s + 1) % 4;
+        tag   = first_tag + 16 * (4 * variant + s);
+
+        // full set, way k holding line k, then the pseudo-LRU bits at the way
+        dram_fill_latency_min = 2;
+        dram_fill_latency_max = 2;
+        for (int k = 0; k < 4; k++) begin
+          read(host_line(s, set, tag + k, k), 1'b1, 2'(k + 1));
+          drain();
+        end
+        read(host_line(s, set, tag + (way ^ 1), 40));
+        drain();
+        read(host_line(s, set, tag + (way ^ 2), 41));
+        drain();
+
+        blocker = host_line(other, 40 + variant, tag + 8, 0);
+        start_blocker(blocker);
+
+        // lines of other sets, then A, while the blocker's replays run
+        dram_fill_latency_min = 0;
+        dram_fill_latency_max = 0;
+        for (int e = 0; e < extra; e++) begin
+          read(host_line(s, 48 + e, tag + 9 + e, 0), 1'b1, 2'(e));
+        end
+        line_a = host_line(s, set, tag + 4, 50);
+        write(line_a, 1'b1, 2'(way));
+        wait_fill_return(line_a);
+        wait_cycles(16);
+        hits[0] = host_line(s, set, tag + (way ^ 1), 42);
+        hits[1] = host_line(s, set, tag + (way ^ 2), 43);
+        hits[2] = host_line(s, set, tag + way % 3 + 1, 44);
+        read(hits[0]);
+        read(hits[1]);
+        line_b = host_line(s, set, tag + 5, 51);
+        read(line_b, 1'b1, 2'd3);
+        wait_fill_request(line_b);
+        wait_cycles(8);
+        read(hits[2]);
+        check_hit_latency(hits, 2);
+        single_fill.push_back(line_a);
+        single_fill.push_back(line_b);
+        single_fill.push_back(blocker);
+        check_single_fill();
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------- hit behind a miss
+  // A hit that follows one or two misses of other lines of its slice in the
+  // next cycles does not wait for their fills. The fill headers of those
+  // misses are the only other headers that can be ready for east_req, so the
+  // hit leaves within the bound for a hit plus one cycle for each.
+  task automatic case_hit_after_miss(int first_tag);
+    step = "a hit in the cycle after misses of other lines of the same slice";
+    dram_fill_latency_min = 0;
+    dram_fill_latency_max = 0;
+    for (int s = 0; s < 4; s++) begin
+      read(host_line(s, 30, first_tag, 0));
+    end
+    drain();
+    dram_fill_latency_min = 200;
+    dram_fill_latency_max = 200;
+    for (int round = 0; round < 4; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        line_addr_t hit;
+        int         misses;
+        misses = 1 + round % 2;
+        hit    = host_line(s, 30, first_tag, 1 + 4 * round + s);
+        wait_cycles(20);
+        for (int m = 0; m < misses; m++) begin
+          read(host_line(s, 31 + m, first_tag + 1 + round, s), round >= 2, 2'(s));
+        end
+        read(hit, round == 3, 2'(s));
+        while (!east_latency.exists(hit) && host_queue.size() + host_outstanding > 0) begin
+          @(posedge clk);
+        end
+        if (!east_latency.exists(hit)) begin
+          fail($sformatf("the hit to host line 0x%0h never left east (%s)", hit, step));
+        end else if (east_latency[hit] > 8 + misses) begin
+          fail($sformatf("a hit behind %0d misses of slice %0d took %0d cycles west to east, the bound is 8 and one more for each fill header",
+                         misses, s, east_latency[hit]));
+        end
+      end
+      drain();
+    end
   endtask
 
   // ---------------------------------------------------------------- test: writes under starved east credits, long miss
@@ -1060,6 +1330,64 @@ module mdc_tb;
       drain_hits(issued + 680);
     end
     read_back();
+
+    case_outstanding_full(7000);
+    case_read_queue_full(7010);
+  endtask
+
+  // DRAM answers host requests after 600 cycles, so hits and writes fill
+  // every entry of the outstanding table and the requests behind them wait
+  // at dispatch.
+  task automatic case_outstanding_full(int first_tag);
+    step = "more host requests east than the outstanding table holds";
+    dram_latency_min = 0;
+    dram_latency_max = 0;
+    for (int s = 0; s < 4; s++) begin
+      read(host_line(s, 62, first_tag, 0));
+    end
+    drain();
+    dram_latency_min = 600;
+    dram_latency_max = 600;
+    dram_open_most   = 0;
+    for (int k = 0; k < 200; k++) begin
+      int s;
+      s = k % 4;
+      if (k % 3 == 2) begin
+        write(host_line(s, 63, first_tag + 1, k / 4));
+      end else begin
+        read(host_line(s, 62, first_tag, 1 + k / 4), k % 3 == 1, 2'(k));
+      end
+    end
+    drain();
+    dram_latency_min = 1;
+    dram_latency_max = 12;
+    $display("outstanding table: %0d requests open east at most", dram_open_most);
+    if (dram_open_most < 128) begin
+      fail($sformatf("only %0d requests were open east at once, the case needs all 128 entries of the outstanding table", dram_open_most));
+    end
+  endtask
+
+  // East request credits are held back while reads that hit in slice 0 keep
+  // coming, so its read queue fills and dispatch waits. One more read before
+  // each round moves the queue's write position, so the queue is full at
+  // every position in turn.
+  task automatic case_read_queue_full(int first_tag);
+    step = "a full read queue while east request credits are held back";
+    dram_latency_min = 0;
+    dram_latency_max = 4;
+    read(host_line(0, 61, first_tag, 0));
+    drain();
+    for (int round = 0; round < 8; round++) begin
+      read(host_line(0, 61, first_tag, 1 + round));
+      drain();
+      dram_hold_req_credits = 1'b1;
+      for (int k = 0; k < 24; k++) begin
+        read(host_line(0, 61, first_tag, 16 + 24 * round + k), k % 4 == 3, 2'(k));
+      end
+      wait_cycles(150);
+      dram_hold_req_credits = 1'b0;
+      drain();
+    end
   endtask
 
   // Every request but the long miss must complete while its fill is open.
@@ -1477,6 +1805,32 @@ module mdc_tb;
       end
       sensor_code_change();
     end
+
+    // The region's bounds are compared in two parts, so the base's low part
+    // matters only when it is not zero.
+    step = "an unaligned META_BASE, with requests on both sides of each bound";
+    write_register(REG_CTRL, 64'd0);
+    config_write(REG_FLUSH, 64'd1);
+    poll_flush();
+    write_register(REG_META_BASE, META_BASE_ODD);
+    read_register(REG_META_BASE, value);
+    base = META_BASE_ODD[51:6];
+    for (int k = 0; k < 24; k++) begin
+      line_addr_t addr;
+      case (k)
+        0: addr = base - 1;
+        1: addr = base;
+        2: addr = base + 46'((64'h1 << 36) - 1);
+        3: addr = base + 46'(64'h1 << 36);
+        4: addr = {2'b00, base[43:36] - 8'd1, base[35:0]};
+        5: addr = {2'b00, base[43:36] + 8'd2, base[35:0] - 36'd1};
+        default: addr = {2'b00, 8'(random32()), base[35:0] - 36'(random_below(1 << 20)) - 36'd1};
+      endcase
+      read(addr);
+      write(addr ^ 46'h100);
+      wait_queue(8);
+    end
+    drain();
   endtask
 
   // ---------------------------------------------------------------- test: rst_n mid-traffic and link partners
@@ -1574,6 +1928,32 @@ module mdc_tb;
     if (value[31:16] == 0) begin
       fail("SENSOR shows no conversion 600 ns after rst_n");
     end
+
+    // In test mode each reset acts straight from its pin, so a sensor reset
+    // that starts and ends inside test mode still clears the sensor domain.
+    // Test mode is raised only while rst_n holds the block in reset.
+    step = "both resets, with test mode raised across the whole sensor reset";
+    for (int k = 0; k < 3; k++) begin
+      write_register(REG_CTRL, 64'd3);
+      repeat (100 + 10 * k) @(posedge sensor_clk);
+      read_register(REG_SENSOR, value);
+      fork
+        begin
+          wait_cycles(10);
+          test_mode <= 1'b1;
+          sensor_reset(4 + k, 1'b0);
+          repeat (4) @(posedge sensor_clk);
+          test_mode <= 1'b0;
+        end
+      join_none
+      reset_block(220, 0, 0, 1'b0);
+      start_block(1'b1, 1'b1, 1'b1);
+      for (int r = 0; r < 8; r++) begin
+        config_read(REG_SENSOR);
+        repeat (8) @(posedge sensor_clk);
+      end
+      drain();
+    end
   endtask
 
   // ---------------------------------------------------------------- test: sustained workload
@@ -1655,7 +2035,10 @@ module mdc_tb;
     memory    = new();
     reference = new(memory);
     cycle     = 0;
-    sensor_quiet_cycles = longint'(140.0 / period_ns);
+    // The first conversion after a sensor reset ends 36 sensor_clk cycles
+    // after the internal reset at the earliest. The window is counted from
+    // the pin, so the two or three synchronizer cycles cover the read's wait.
+    sensor_quiet_cycles = longint'(360.0 / period_ns);
     junk      = 1'b0;
     mdc_tsensor_stimulus::code = 10'h100;
     sensor_present(10'h100);

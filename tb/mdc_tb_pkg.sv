@@ -108,6 +108,8 @@ package mdc_tb_pkg;
   int           meta_writes_open [line_addr_t];
   int           writebacks_seen [line_addr_t];
   int           fills_seen [line_addr_t];
+  int           fills_answered [line_addr_t];
+  int           east_latency [line_addr_t];
   bit           reset_window = 0;
 
   // ---------------------------------------------------------------- DRAM side
@@ -123,10 +125,12 @@ package mdc_tb_pkg;
   int           dram_error_percent = 0;
   int           dram_reserved_percent = 0;
   int           dram_beats_early   = 1;
+  int           dram_beat_hold     = 0;
   int           dram_pending = 0;
   bit           dram_live = 0;
   int           dram_held_rsp = 0;
   int           dram_held_rdata = 0;
+  int           dram_open_most = 0;
 
   typedef struct {
     logic [1:0]  opcode;

@@ -24,12 +24,31 @@ step() {
   fi
 }
 
+# Coverage must meet its own bar. A run with --only exits 0 and a pending
+# row turns a miss into OPEN, so the status of the check is read from the report.
+coverage_passed() {
+  python3 - "$1" <<'EOF'
+import json
+import sys
+
+check = json.load(open(sys.argv[1]))["checks"].get("coverage")
+if check is None:
+    sys.exit("coverage: no result in " + sys.argv[1])
+for item in check["items"]:
+    print("coverage", item["name"], item["status"], item["text"])
+if check["status"] != "pass":
+    sys.exit("coverage: " + check["status"])
+EOF
+}
+
 function_slice() {
-  signoff run signoff/mdc_slice.toml --only lock,design,bench,mutants -j "$jobs" --out "$out/function_slice"
+  signoff run signoff/mdc_slice.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/function_slice" &&
+    coverage_passed "$out/function_slice/report.json"
 }
 
 function_top() {
-  signoff run signoff/mdc_top.toml --only lock,design,bench,mutants -j "$jobs" --out "$out/function_top"
+  signoff run signoff/mdc_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/function_top" &&
+    coverage_passed "$out/function_top/report.json"
 }
 
 slice_placement() {
