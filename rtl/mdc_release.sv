@@ -107,8 +107,8 @@ module mdc_release
       return {resolved && entry_hit, resolved && !entry_hit, !resolved && position != tail_next};
     endfunction
 
-    assign stay_flags = head_flags(head);
-    assign move_flags = head_flags(following);
+    always_comb stay_flags = head_flags(head);
+    always_comb move_flags = head_flags(following);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

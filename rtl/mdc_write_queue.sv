@@ -102,12 +102,15 @@ module mdc_write_queue
   // The drop flag of the next head is registered, with a bypass for an entry
   // written as it becomes the head, because the flag gates the east grant.
   logic head_drop;
+  logic [PAYLOAD_BITS-1:0] next_payload;
+
+  assign next_payload = payload[head_next[1:0]];
 
   always_ff @(posedge clk) begin
     if (wrq_push && tail[1:0] == head_next[1:0]) begin
       head_drop <= wrq_drop;
     end else begin
-      head_drop <= payload[head_next[1:0]][PAYLOAD_BITS-1];
+      head_drop <= next_payload[PAYLOAD_BITS-1];
     end
   end
 

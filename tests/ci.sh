@@ -85,7 +85,13 @@ top_early() {
   signoff run signoff/mdc_top.toml --early build/mdc_top/results/asap7/mdc_top/base/1_2_yosys.v -D slice=build/mdc_top/slice_abstract -j "$jobs" --out "$out/early_top"
 }
 
+# The four-state run on the RTL, and its fault case, which must miss.
+four_state() {
+  make four-state-rtl four-state-fault CHECKS_OUT="$out/checks"
+}
+
 # ---------------------------------------------------------------- run
+step four_state four_state &
 step function_slice function_slice &
 step function_top function_top &
 # The top reads the slice abstract, which is written from the slice placement.
@@ -109,7 +115,7 @@ wait
 # ---------------------------------------------------------------- summary
 passed=0
 failed=0
-for name in function_slice function_top slice_placement slice_floorplan_targets slice_floorplan_fault slice_early top_synthesis top_early; do
+for name in function_slice function_top four_state slice_placement slice_floorplan_targets slice_floorplan_fault slice_early top_synthesis top_early; do
   status=$(cat "$out/$name.status" 2>/dev/null || echo "not run")
   if [ "$status" = pass ]; then
     passed=$((passed + 1))
