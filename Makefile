@@ -9,7 +9,7 @@ export FLOW_HOME
 
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all bench ci early model clean
+.PHONY: all bench ci early model signoff clean
 
 all: bench
 
@@ -17,6 +17,9 @@ all: bench
 include flow/mdc_slice/slice.mk
 include flow/mdc_top/top.mk
 include model/model.mk
+include tests/checks.mk
+include tests/targets.mk
+include tests/flat.mk
 
 # ---------------------------------------------------------------- function
 bench:
@@ -26,6 +29,12 @@ bench:
 # ---------------------------------------------------------------- continuous integration
 ci:
 	tests/ci.sh
+
+# ---------------------------------------------------------------- sign-off
+# Both levels from their RTL to GDS, the sign-off command at each level and
+# the project's own checks. It takes hours and runs outside CI.
+signoff:
+	tests/signoff.sh
 
 clean:
 	rm -rf build/*
