@@ -46,6 +46,12 @@ name = "fakeram_256x128"
 name  = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
 
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "constant_output"
+names  = ["fwb_buf"]
+reason = "the slice is built with one line buffer (LINE_BUFFERS = 1), so the buffer index, two bits wide at the interface, is always 0"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 ports  = ["scan_in*", "scan_out*"]

@@ -49,8 +49,10 @@ for number, (name, _frame, _fill, _pattern) in enumerate(style):
 
 
 def add(kind, box):
-    top.shapes(index[kind]).insert(kdb.DBox(box.xMin() * scale, box.yMin() * scale,
-                                             box.xMax() * scale, box.yMax() * scale))
+    # Highlighted cells are drawn 1 um larger, or a path of small cells is lost at full width.
+    grow = 1.0 if kind == "highlight" else 0.0
+    top.shapes(index[kind]).insert(kdb.DBox(box.xMin() * scale - grow, box.yMin() * scale - grow,
+                                             box.xMax() * scale + grow, box.yMax() * scale + grow))
 
 
 # ---------------------------------------------------------------- shapes
@@ -74,7 +76,8 @@ for instance in block.getInsts():
         kind = "tap"
     elif name.startswith(("SDF", "DFF", "DHL", "DLL", "ASYNC")):
         kind = "flop"
-    elif name.startswith("ICG") or name.startswith("BUFx12f") or name.startswith("BUFx16f"):
+    elif any(term.isOutputSignal() and term.getNet() is not None and term.getNet().getSigType() == "CLOCK"
+             for term in instance.getITerms()):
         kind = "clock"
     else:
         kind = "logic"

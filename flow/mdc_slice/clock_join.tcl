@@ -4,6 +4,50 @@
 
 set block [ord::get_db_block]
 
+# ---------------------------------------------------------------- stray flops
+# The tree builder can leave a flop on a branch net above the leaves, where
+# it was clocked 34 ps before the mean at the slow corner. Such a flop moves
+# to the nearest leaf of that branch.
+proc clock_buffer_loads {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A"
+        && [[[$iterm getInst] getMaster] getName] eq $::env(CTS_BUF_LIST)} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  return $buffers
+}
+
+foreach name $::root_clock_loads {
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  set branch    [$clock_pin getNet]
+  set buffers   [clock_buffer_loads $branch]
+  if {![llength $buffers]} {
+    continue
+  }
+  lassign [[$block findInst $name] getLocation] x y
+  set nearest ""
+  set best    ""
+  foreach buffer $buffers {
+    set leaf [[$buffer findITerm Y] getNet]
+    if {[llength [clock_buffer_loads $leaf]]} {
+      continue
+    }
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best    $distance
+      set nearest $leaf
+    }
+  }
+  if {$nearest ne ""} {
+    $clock_pin disconnect
+    $clock_pin connect $nearest
+    utl::info FLW 961 "$name moved from [$branch getName] to [$nearest getName]"
+  }
+}
+
 # ---------------------------------------------------------------- leaf nets
 # A leaf is a net of the built tree that clocks ungated flops. A macro never
 # goes on a clock gate's branch, which would stop it while the gate is off.
@@ -13,80 +57,85 @@ foreach name $::root_clock_loads {
   dict set leaves [$net getName] $net
 }
 
-# Port budgets follow the built tree, so the constraints are read again.
-set ::clock_tree_built 1
-read_sdc $::env(SLICE_SDC)
-estimate_parasitics -placement
+# ---------------------------------------------------------------- macro clocks
+# The macros are clocked early, from the tree four levels above the leaf
+# nearest to each, through one driver at that branch and a buffer at each
+# clock pin. Hung on a leaf, with the long wire to its pin, a macro was
+# clocked up to 60 ps after the flops that write it, and its 50 ps input
+# hold then cost a chain of hold buffers on every write bit. The driver
+# keeps the wires to the macros off the trunk, whose registers they had
+# delayed by 45 ps at the slow corner. Clocked early, a macro gives up
+# some setup on its short write paths and gains it on the read paths.
+set macro_levels 4
 
-proc leaf_arrival {net} {
+proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {[llength $pin]} {
-        return [get_property $pin arrival_max_rise]
-      }
+      return [$iterm getInst]
     }
   }
   return ""
 }
 
-# Leaves of the flops that reach a macro input through at most three gates.
-proc launching_leaves {macro} {
-  set found {}
-  foreach iterm [$macro getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
+proc branch_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [[$driver getMaster] getType] ne "CORE"} {
+      break
     }
-    set frontier [list [$iterm getNet]]
-    for {set level 0} {$level < 4 && [llength $frontier]} {incr level} {
-      set next {}
-      foreach net $frontier {
-        foreach term [$net getITerms] {
-          if {![$term isOutputSignal]} {
-            continue
-          }
-          set driver [$term getInst]
-          if {[string match SDFH* [[$driver getMaster] getName]]} {
-            lappend found [[[$driver findITerm CLK] getNet] getName]
-            continue
-          }
-          foreach input [$driver getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-              lappend next [$input getNet]
-            }
-          }
-        }
-      }
-      set frontier $next
+    set input [[$driver findITerm A] getNet]
+    if {[llength [$input getBTerms]]} {
+      break
     }
+    set net $input
   }
-  return [lsort -unique $found]
+  return $net
 }
 
-# ---------------------------------------------------------------- macro clocks
-# Each macro is clocked from the earliest ungated leaf that launches into it,
-# because its 50 ps input hold grows with every picosecond that its clock
-# lags the write-data flops. The nearest leaf lagged them by up to 120 ps.
+set macro_buffer [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set drivers [dict create]
+set index 0
 foreach name $::macro_clock_pins {
   set macro     [$block findInst $name]
   set clock_pin [$macro findITerm clk]
-  set earliest  ""
-  set best      ""
-  foreach net_name [launching_leaves $macro] {
-    if {![dict exists $leaves $net_name]} {
-      continue
-    }
-    set arrival [leaf_arrival [dict get $leaves $net_name]]
-    if {$arrival ne "" && ($best eq "" || $arrival < $best)} {
-      set best     $arrival
-      set earliest [dict get $leaves $net_name]
+  lassign [$clock_pin getAvgXY] - pin_x pin_y
+  set nearest ""
+  set best    ""
+  dict for {net_name leaf} $leaves {
+    lassign [[driver_of $leaf] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best    $distance
+      set nearest $leaf
     }
   }
-  if {$earliest eq ""} {
-    utl::error FLW 972 "no ungated leaf launches into $name"
+  if {$nearest eq ""} {
+    utl::error FLW 962 "no register leaf for $name"
   }
-  $clock_pin connect $earliest
-  utl::info FLW 973 "$name clocked from [$earliest getName], [format %.0f $best] ps"
+
+  set branch [branch_above $nearest $macro_levels]
+  if {![dict exists $drivers [$branch getName]]} {
+    set count  [dict size $drivers]
+    set driver [odb::dbInst_create $block $macro_buffer "macro_clock_driver_$count"]
+    $driver setLocation {*}[[driver_of $branch] getLocation]
+    $driver setPlacementStatus PLACED
+    set driven [odb::dbNet_create $block "macro_clock_trunk_$count"]
+    $driven setSigType CLOCK
+    [$driver findITerm A] connect $branch
+    [$driver findITerm Y] connect $driven
+    dict set drivers [$branch getName] $driven
+  }
+
+  set buffer [odb::dbInst_create $block $macro_buffer "macro_clock_buffer_$index"]
+  $buffer setLocation [expr {$pin_x - [$macro_buffer getWidth]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  set macro_net [odb::dbNet_create $block "macro_clock_$index"]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect [dict get $drivers [$branch getName]]
+  [$buffer findITerm Y] connect $macro_net
+  $clock_pin connect $macro_net
+  utl::info FLW 963 "$name clocked from [$branch getName] through [$buffer getName]"
+  incr index
 }
 
 # ---------------------------------------------------------------- scan chains by leaf
@@ -151,7 +200,7 @@ foreach leaf $leaf_groups {
 for {set chain 0} {$chain < $chains} {incr chain} {
   set scan_in_net [$block findNet "scan_in_buffered_$chain"]
   if {$scan_in_net eq "NULL"} {
-    utl::error FLW 974 "scan_in_buffered_$chain is missing"
+    utl::error FLW 964 "scan_in_buffered_$chain is missing"
   }
 
   # The buffer that drives scan_out takes the new end of the chain.
@@ -165,7 +214,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
     }
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      utl::error FLW 975 "no buffer drives scan_out\[$chain\]"
+      utl::error FLW 965 "no buffer drives scan_out\[$chain\]"
     }
     set input_net [[$driver findITerm A] getNet]
     foreach iterm [$input_net getITerms] {
@@ -191,13 +240,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       incr length
     }
   }
+  if {[regexp {sync[^.]*\.meta(\[\d+\])?$} [$inst getName]]} {
+    utl::error FLW 966 "chain $chain ends on the synchronizer stage [$inst getName]"
+  }
   $end_pin disconnect
   $end_pin connect $previous
-  utl::info FLW 976 "chain $chain: $length flops on [llength [lindex $chain_leaves $chain]] leaves"
+  utl::info FLW 967 "chain $chain: $length flops on [llength [lindex $chain_leaves $chain]] leaves"
 }
 
 # ---------------------------------------------------------------- repair
+# Port budgets follow the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC)
+
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+
+# The platform bars the HB delay cells with every other *xp* cell. They are
+# freed for hold repair alone, which needs delay rather than drive.
+unset_dont_use [get_lib_cells HB*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells HB*]
 detailed_placement
 check_placement -verbose

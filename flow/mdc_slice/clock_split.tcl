@@ -25,4 +25,4 @@ foreach iterm [$root_net getITerms] {
     lappend ::root_clock_loads [[$iterm getInst] getName]
   }
 }
-utl::info FLW 971 "[llength $::macro_clock_pins] macro clock pins set aside, [llength $::root_clock_loads] ungated flops on the root"
+utl::info FLW 960 "[llength $::macro_clock_pins] macro clock pins set aside, [llength $::root_clock_loads] ungated flops on the root"

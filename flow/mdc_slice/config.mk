@@ -20,12 +20,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
 
 # ---------------------------------------------------------------- corners
-# Every stage times the slow and the fast corner. The SRAM views are
-# typical only and serve both.
+# Every stage times the slow and the fast corner. The typical corner serves
+# only the views for the top. The SRAM views are typical only and serve all.
 export CORNER                = WC
 export CORNERS               = slow fast
 export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES         = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ASAP7_USE_VT          = LVT RVT SLVT
 export LAYER_PARASITICS_FILE = $(SLICE_FLOW)/parasitics.tcl
 
@@ -64,6 +65,13 @@ export MACRO_ROWS_HALO_Y    = 0.54
 export PDN_TCL              = $(SLICE_FLOW)/pdn.tcl
 export POST_PDN_TCL         = $(SLICE_FLOW)/check_power.tcl
 
+# ---------------------------------------------------------------- repair
+# Detailed routing cost the scan enable tree 16 ps and pushed 19 pins past
+# the 320 ps slew limit at the slow corner, so the repairs keep margins. The
+# global-route stage raises them (route_margins.tcl).
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN        = 20
+
 # ---------------------------------------------------------------- placement
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
@@ -76,23 +84,36 @@ export POST_DETAIL_PLACE_TCL  = $(SLICE_FLOW)/check_placement.tcl
 # ---------------------------------------------------------------- clock tree
 # Port budgets follow the built tree, so timing is repaired in the hook
 # after the constraints are read again.
+# The tree is built of BUFx12 alone and priced on M5 (parasitics.tcl). Seen
+# as obstructions, the data macros pushed the branch buffers of the west
+# column to their east edge, and its flops lagged the mean by 40 ps at the
+# fast corner. Without them every register stays within 30 ps of the mean
+# at both corners. The hold margin covers the few picoseconds that flat
+# timing at the top reads worse than the slice alone.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list $(CTS_BUF_LIST) -no_obstruction_aware
+export HOLD_SLACK_MARGIN      = 10
 export PRE_CTS_TCL            = $(SLICE_FLOW)/clock_split.tcl
 export POST_CTS_TCL           = $(SLICE_FLOW)/clock_join.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_SDC              = $(SDC_FILE)
 
 # ---------------------------------------------------------------- routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export PRE_GLOBAL_ROUTE_TCL  = $(SLICE_FLOW)/route_margins.tcl
 
 # ---------------------------------------------------------------- stage inputs
 # A stage is rebuilt, with every stage after it, when one of its own hook
 # scripts changes.
 SLICE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 
-$(SLICE_RESULTS)/2_1_floorplan.odb:       $(SLICE_FLOW)/check_constraints.tcl $(SLICE_FLOW)/scan_swap.tcl
+$(SLICE_RESULTS)/2_1_floorplan.odb:       $(SLICE_FLOW)/check_constraints.tcl $(SLICE_FLOW)/scan_swap.tcl \
+                                          $(SLICE_FLOW)/floorplan.tcl
 $(SLICE_RESULTS)/2_2_floorplan_macro.odb: $(SLICE_FLOW)/check_macros.tcl
-$(SLICE_RESULTS)/2_4_floorplan_pdn.odb:   $(SLICE_FLOW)/check_power.tcl
+$(SLICE_RESULTS)/2_4_floorplan_pdn.odb:   $(SLICE_FLOW)/check_power.tcl $(SLICE_FLOW)/pdn.tcl
 $(SLICE_RESULTS)/3_3_place_gp.odb:        flow/common/scan_stitch.tcl
 $(SLICE_RESULTS)/3_5_place_dp.odb:        $(SLICE_FLOW)/check_placement.tcl
 $(SLICE_RESULTS)/4_1_cts.odb:             $(SLICE_FLOW)/clock_split.tcl $(SLICE_FLOW)/clock_join.tcl
+$(SLICE_RESULTS)/5_1_grt.odb:             $(SLICE_FLOW)/route_margins.tcl

@@ -61,11 +61,15 @@ place_macro -macro_name [lindex $data_macros 3] -location [list $data_3_x $data_
 
 # ---------------------------------------------------------------- tag macros
 # Stacked against the west core edge, centred on the core, pins facing east.
+# The lowest pin of a tag macro lies 48 nm above its edge, and the M4
+# obstruction of the macro below needs 72 nm, so the stack keeps one M4
+# pitch between macros. Abutted, each pair left a spacing marker.
 set tag_height 6.0
-set tag_y [expr {round((($core_ly + $core_uy) / 2 - 2 * $tag_height) / $m4_pitch) * $m4_pitch}]
+set tag_pitch  [expr {$tag_height + $m4_pitch}]
+set tag_y [expr {round((($core_ly + $core_uy) / 2 - 2 * $tag_pitch) / $m4_pitch) * $m4_pitch}]
 foreach name $tag_macros {
   place_macro -macro_name $name -location [list $core_lx $tag_y] -orientation MY
-  set tag_y [expr {$tag_y + $tag_height}]
+  set tag_y [expr {$tag_y + $tag_pitch}]
 }
 
 foreach name [concat $data_macros $tag_macros] {

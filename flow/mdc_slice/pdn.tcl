@@ -25,5 +25,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The SRAM supply pins are M4 rails across the macro. The M5 straps of the
 # core grid pass over them and drop vias at every crossing.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeram7_64x28} -halo {0.5 0.5 0.5 0.5}
+  -cells fakeram_256x128 -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# A tag macro is 14.6 um wide, so the core grid crossed it with three M5
+# straps only, and sign-off took its whole current in at one point. The drop
+# there was 1.34% against 0.67% anywhere else. M5 straps at a quarter of the
+# core pitch tie its rails to the M6 straps above.
+define_pdn_grid -name tag -voltage_domains CORE -macro \
+  -cells fakeram7_64x28 -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe  -grid tag -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_connect -grid tag -layers {M4 M5}
+add_pdn_connect -grid tag -layers {M5 M6}

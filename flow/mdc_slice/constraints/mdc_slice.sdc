@@ -7,6 +7,17 @@ create_clock -name clk -period 1111 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
+# ---------------------------------------------------------------- mode
+# Sign-off's functional mode holds scan off. The flow reads this file
+# without SIGNOFF_MODE and leaves both ports free, so that its repairs also
+# cover the shift paths.
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "func"} {
+  # Scan enable is low in functional operation.
+  set_case_analysis 0 [get_ports scan_en]
+  # Test mode is low in functional operation.
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 # ---------------------------------------------------------------- derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay

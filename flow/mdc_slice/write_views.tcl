@@ -1,0 +1,49 @@
+# ============================================================================
+# write_views.tcl : abstract and timing view of the slice
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set source_stage $::env(VIEW_SOURCE)
+set corner       $::env(CORNERS)
+if {[llength $corner] != 1} {
+  utl::error FLW 968 "views are written one corner a session, not for '$corner'"
+}
+
+# ---------------------------------------------------------------- constraints
+# write_timing_model counts the driving cell of the clock port into every
+# arc, so the views are timed from a copy of the constraints without it,
+# read in place of the stage's own.
+set sdc_file [open $::env(SLICE_SDC)]
+set text     [read $sdc_file]
+close $sdc_file
+set driving_cells [regsub -all -line {^set_driving_cell .*$} $text "" text]
+if {$driving_cells != 1} {
+  utl::error FLW 969 "expected one set_driving_cell in $::env(SLICE_SDC), found $driving_cells"
+}
+set view_sdc $::env(RESULTS_DIR)/mdc_slice_views_$corner.sdc
+set sdc_file [open $view_sdc w]
+puts $sdc_file $text
+close $sdc_file
+
+set ::clock_tree_built 1
+load_design $source_stage.odb [file tail $view_sdc]
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------- parasitics
+set spef $::env(RESULTS_DIR)/$source_stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+
+# ---------------------------------------------------------------- views
+# The model holds the latency of the slice's own tree, not the source's.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name mdc_slice_$corner -cell_name mdc_slice \
+  $::env(RESULTS_DIR)/mdc_slice_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/mdc_slice.lef
+}
