@@ -60,12 +60,6 @@ modes  = ["func"]
 reason = "asserted asynchronously at the pin, taken through the two-stage reset synchronizer of the sensor_clk domain"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "sensor_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses both reset synchronizers and the tester drives the resets synchronously to their clocks"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_frontend.u_config.sensor_enable"]
 reason = "CTRL.SENSOR_EN is a static level, taken into sensor_clk through a two-stage synchronizer"
@@ -91,3 +85,34 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after synthesis; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------- tied and unread ports
+[[allow]]
+what   = "constant_output"
+names  = ["east_req_hdr[1]", "east_req_hdr[2]", "east_req_hdr[3]", "east_req_hdr[4]", "east_req_hdr[5]"]
+reason = "east requests are memory reads and writes with meta_field 3 and meta_value 0 (Interface Specification, section 3.1)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["east_req_hdr[13]", "east_req_hdr[14]", "east_req_hdr[15]", "east_req_hdr[16]", "east_req_hdr[17]", "east_req_hdr[18]", "east_req_hdr[19]", "east_req_hdr[20]", "east_req_hdr[21]"]
+reason = "tag[15:7] of an east request is zero, since the tag carries the outstanding-table index in tag[6:0] (Interface Specification, section 3.1)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["east_req_hdr[68]", "east_req_hdr[69]", "east_req_hdr[70]", "east_req_hdr[71]", "east_req_hdr[72]", "east_req_hdr[73]", "east_req_hdr[74]", "east_req_hdr[75]", "east_req_hdr[76]", "east_req_hdr[77]", "east_req_hdr[78]", "east_req_hdr[79]", "east_req_hdr[80]", "east_req_hdr[81]", "east_req_hdr[82]", "east_req_hdr[83]", "east_req_hdr[84]", "east_req_hdr[85]", "east_req_hdr[86]", "east_req_hdr[87]", "east_req_hdr[88]", "east_req_hdr[89]", "east_req_hdr[90]", "east_req_hdr[91]", "east_req_hdr[92]", "east_req_hdr[93]", "east_req_hdr[94]", "east_req_hdr[95]"]
+reason = "bits 95:68 of a request header are reserved and written as 0 (Interface Specification, section 3.1)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["west_rsp_hdr[1]", "west_rsp_hdr[22]", "west_rsp_hdr[23]", "west_rsp_hdr[24]", "west_rsp_hdr[25]", "west_rsp_hdr[26]", "west_rsp_hdr[27]", "west_rsp_hdr[28]", "west_rsp_hdr[29]", "west_rsp_hdr[30]", "west_rsp_hdr[31]"]
+reason = "responses are data or completions, so opcode bit 1 is 0, and bits 31:22 are reserved and written as 0 (Interface Specification, section 3.2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["east_rsp_hdr[2]", "east_rsp_hdr[3]", "east_rsp_hdr[22]", "east_rsp_hdr[23]", "east_rsp_hdr[24]", "east_rsp_hdr[25]", "east_rsp_hdr[26]", "east_rsp_hdr[27]", "east_rsp_hdr[28]", "east_rsp_hdr[29]", "east_rsp_hdr[30]", "east_rsp_hdr[31]"]
+reason = "the cache keeps the metadata itself and ignores meta_value from DRAM, and bits 31:22 are reserved and ignored on input (Interface Specification, section 3.2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["west_req_hdr[84]", "west_req_hdr[85]", "west_req_hdr[86]", "west_req_hdr[87]", "west_req_hdr[88]", "west_req_hdr[89]", "west_req_hdr[90]", "west_req_hdr[91]", "west_req_hdr[92]", "west_req_hdr[93]", "west_req_hdr[94]", "west_req_hdr[95]"]
+reason = "bits 95:84 carry wdata[63:52] of a configuration write, above every register's widest field (bits 51:6 of META_BASE), and are reserved in memory requests (Interface Specification, sections 3.1 and 5)"

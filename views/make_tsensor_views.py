@@ -36,7 +36,7 @@ PIN_WIDTH = 0.024
 PIN_DEPTH = 0.480
 PIN_STEP_TRACKS = 20            # 0.96 um between pins
 FIRST_PIN_TRACK = 130           # centres the row of pins on the south edge
-STRIP_CLEARANCE = 0.048         # M5 opening each side of a pin
+STRIP_CLEARANCE = 0.072         # M5 opening each side of a pin, the spacing to a wide shape
 
 # ---------------------------------------------------------------- supply pins
 # Horizontal M8 bars, crossed by the top's M9 straps, which drop onto them

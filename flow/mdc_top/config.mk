@@ -21,18 +21,30 @@ export MDC_TOP_SDC        = $(SDC_FILE)
 export SYNTH_HDL_FRONTEND = slang
 
 # ---------------------------------------------------------------- macros
-# The slice is a hardened block. Its abstract comes from the slice's own
-# placement (make_slice_abstract.tcl) and is written into the build folder.
-MDC_SLICE_VIEWS ?= $(MDC_TOP_BUILD)/slice_abstract
-RF_NAME          = fakeregfile_128x64
+# The slice is a hardened block. Once its own run has written its LEF and
+# its three Liberty views, the top reads those. Until then an abstract of
+# the slice's placement (make_slice_abstract.tcl) stands in, from the build
+# folder. The top is rebuilt from its first stage when the views change.
+MDC_SLICE_RESULTS ?= $(MDC_ROOT)/build/mdc_slice/results/asap7/mdc_slice/base
+MDC_SLICE_OWN      = $(addprefix $(MDC_SLICE_RESULTS)/,mdc_slice.lef mdc_slice_slow.lib mdc_slice_typ.lib mdc_slice_fast.lib)
+export MDC_SLICE_VIEWS ?= $(if $(filter 4,$(words $(wildcard $(MDC_SLICE_OWN)))),$(MDC_SLICE_RESULTS),$(MDC_TOP_BUILD)/slice_abstract)
+RF_NAME            = fakeregfile_128x64
+
+MDC_TSENSOR_LEF ?= $(MDC_ROOT)/views/mdc_tsensor.lef
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(RF_NAME).lef \
-                         $(MDC_ROOT)/views/mdc_tsensor.lef \
+                         $(MDC_TSENSOR_LEF) \
                          $(MDC_SLICE_VIEWS)/mdc_slice.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(RF_NAME).lib \
                          $(MDC_ROOT)/views/mdc_tsensor_ss.lib \
                          $(MDC_SLICE_VIEWS)/mdc_slice_slow.lib
-export GDS_ALLOW_EMPTY = fake.* mdc_tsensor mdc_slice
+
+# The register files and the sensor have no layout. The slice's GDS is
+# merged once its routed run has written one, and until then its cell is
+# allowed to stay empty.
+MDC_SLICE_GDS         ?= $(wildcard $(MDC_SLICE_RESULTS)/6_final.gds)
+export ADDITIONAL_GDS  = $(MDC_SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*|mdc_tsensor$(if $(MDC_SLICE_GDS),,|mdc_slice)
 
 # ---------------------------------------------------------------- corners
 export CORNER         = WC
@@ -42,6 +54,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
                         $(PLATFORM_DIR)/lib/NLDM/$(RF_NAME).lib \
                         $(MDC_ROOT)/views/mdc_tsensor_ff.lib \
                         $(MDC_SLICE_VIEWS)/mdc_slice_fast.lib
+
+# Clock wires are estimated on M5, where the tree is routed.
+export LAYER_PARASITICS_FILE = $(MDC_TOP_FLOW)/parasitics.tcl
 
 # ---------------------------------------------------------------- synthesis
 export ASAP7_USE_VT     = LVT RVT
@@ -82,14 +97,34 @@ export POST_DETAIL_PLACE_TCL  = $(MDC_TOP_FLOW)/place_repair.tcl
 export TNS_END_PERCENT        = 30
 
 # ---------------------------------------------------------------- clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
+# The slices and register files leave the tree builder and are joined to
+# the tree afterwards. Port budgets follow the built tree, so timing is
+# repaired in the hook after the constraints are read again. The tree's
+# nets get no double-width rule: the 128 gated nets of the outstanding
+# table cross one band of the spine, where the rule overflowed the global
+# router by 190 tracks.
+export PRE_CTS_TCL            = $(MDC_TOP_FLOW)/clock_split.tcl
 export POST_CTS_TCL           = $(MDC_TOP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 20
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold is repaired once, after the tree, with a 15 ps margin (post_cts.tcl).
+# At global route the repair took a minute for every 35 of 3,061 endpoints,
+# so the stage repairs setup alone: a margin far below zero leaves hold.
+export HOLD_SLACK_MARGIN = -1000
 
 # ---------------------------------------------------------------- routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+export PRE_GLOBAL_ROUTE_TCL = $(MDC_TOP_FLOW)/global_route.tcl
+
+# Rows are filled after routing with plain fillers only, because decap
+# cells placed then can break spacing to the routed M1 and M2 wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 export SKIP_REPORT_METRICS = 1
+
+# ---------------------------------------------------------------- final report
+export PRE_FINAL_REPORT_TCL = $(MDC_TOP_FLOW)/final_report.tcl
 
 # ---------------------------------------------------------------- stage inputs
 # A stage is rebuilt, with every stage after it, when one of its own hook
@@ -99,3 +134,4 @@ MDC_TOP_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(MDC_TOP_RESULTS)/2_1_floorplan.odb: $(MDC_TOP_FLOW)/floorplan.tcl $(MDC_ROOT)/flow/mdc_slice/scan_swap.tcl
 $(MDC_TOP_RESULTS)/3_3_place_gp.odb:  $(MDC_TOP_FLOW)/global_place_hold.tcl $(MDC_TOP_FLOW)/global_place_post.tcl $(MDC_ROOT)/flow/common/scan_stitch.tcl
 $(MDC_TOP_RESULTS)/3_5_place_dp.odb:  $(MDC_TOP_FLOW)/place_repair.tcl
+$(MDC_TOP_RESULTS)/4_1_cts.odb:      $(MDC_TOP_FLOW)/clock_split.tcl $(MDC_TOP_FLOW)/clock_join.tcl $(MDC_TOP_FLOW)/post_cts.tcl

@@ -21,7 +21,10 @@ read_db $::env(MDC_SLICE_ODB)
 
 # The views are written without the SDC's input drivers, since
 # write_timing_model would otherwise count a driving cell into every arc.
-set sdc_in  [file rootname $::env(MDC_SLICE_ODB)].sdc
+set sdc_in [file rootname $::env(MDC_SLICE_ODB)].sdc
+if {[info exists ::env(MDC_SLICE_SDC)]} {
+  set sdc_in $::env(MDC_SLICE_SDC)
+}
 set sdc_out $views/mdc_slice_no_driver.sdc
 set source  [open $sdc_in]
 set target  [open $sdc_out w]
@@ -35,7 +38,15 @@ close $target
 read_sdc $sdc_out
 
 source $kit/setRC.tcl
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# A database with a built tree gives the slice's own insertion delay, which
+# the top's tree builder reads from the clock-tree-path arcs.
+if {[regexp {^([4-6])_} [file tail $::env(MDC_SLICE_ODB)] - stage]} {
+  set_propagated_clock [all_clocks]
+  set_clock_latency -source 0 [all_clocks]
+}
 
 # ---------------------------------------------------------------- views
 set suffix [dict get {SS slow TT typ FF fast} $corner]

@@ -13,8 +13,15 @@ proc report_setup {label} {
 estimate_parasitics -placement
 report_setup "before repair"
 
+# The functional constraints hold scan_en and test_mode by case analysis,
+# so the floorplan's buffer_ports skipped both and repair_design left scan_en
+# on the port with 14,845 loads. Both are released, given input buffers and
+# repaired, then held again.
 set_dont_use $::env(DONT_USE_CELLS)
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_setup "after repair_design"
 
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp

@@ -1,0 +1,512 @@
+# ============================================================================
+# clock_join.tcl : join register files and scan chains to the tree
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- leaf nets
+# A leaf is a net of the built tree that clocks ungated flops. A register
+# file never goes on a clock gate's branch, which would stop it while the
+# gate is off.
+set leaves {}
+foreach name $::root_clock_loads {
+  set net [[[$block findInst $name] findITerm CLK] getNet]
+  dict set leaves [$net getName] $net
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(MDC_TOP_SDC)
+estimate_parasitics -placement
+
+proc leaf_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin]} {
+        return [get_property $pin arrival_max_rise]
+      }
+    }
+  }
+  return ""
+}
+
+# ---------------------------------------------------------------- clock gates
+# The tree builder aligns each clock gate's own clock pin with the ungated
+# flops, so that the flops behind a gate arrive late by the gate and its
+# subtree, about 125 ps. Each gate is moved up its chain of delay buffers
+# by that excess, and the buffers left without a load are removed.
+proc pin_arrival {inst_name pin_name {property arrival_max_rise}} {
+  set pin [get_pins -quiet "$inst_name/$pin_name"]
+  if {![llength $pin]} {
+    return ""
+  }
+  set arrival [get_property $pin $property]
+  return [expr {[string is double -strict $arrival] ? $arrival : ""}]
+}
+
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend sinks $inst
+    } elseif {[regexp {^(BUF|INV)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      set sinks [concat $sinks [clock_sinks [[$inst findITerm Y] getNet]]]
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {insts {property arrival_max_rise}} {
+  set sum 0.0
+  set count 0
+  foreach inst $insts {
+    set arrival [pin_arrival [$inst getName] CLK $property]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+set ungated {}
+foreach name $::root_clock_loads {
+  lappend ungated [$block findInst $name]
+}
+set target [mean_arrival $ungated]
+
+set moved 0
+set freed {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    continue
+  }
+  set gated [mean_arrival [clock_sinks $gated_net]]
+  set own [pin_arrival [$inst getName] CLK]
+  if {$gated eq "" || $own eq "" || $gated - $target < 15.0} {
+    continue
+  }
+  set wanted [expr {$own - ($gated - $target)}]
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set best $net
+  set best_error [expr {$gated - $target}]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set upstream [$net getFirstOutput]
+    if {$upstream eq "NULL"} {
+      break
+    }
+    set arrival [pin_arrival [[$upstream getInst] getName] [[$upstream getMTerm] getName]]
+    if {$arrival eq "" || $arrival < $wanted - 15.0} {
+      break
+    }
+    if {abs($arrival - $wanted) < $best_error} {
+      set best $net
+      set best_error [expr {abs($arrival - $wanted)}]
+    }
+  }
+  if {$best ne [$clock_pin getNet]} {
+    lappend freed [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr moved
+  }
+}
+
+set removed 0
+while {[llength $freed]} {
+  set next {}
+  foreach net [lsort -unique $freed] {
+    if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    if {[[$driver findITerm A] getNet] ne "NULL"} {
+      lappend next [[$driver findITerm A] getNet]
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  set freed $next
+}
+estimate_parasitics -placement
+utl::info FLW 979 "[format %.0f $target] ps mean ungated arrival: $moved clock gates moved up their delay chains, $removed buffers removed"
+
+# ---------------------------------------------------------------- slices
+# Each slice gets a buffer of its own beside its clock pin, fed from the
+# ungated net of the built tree whose arrival brings the slice's registers
+# to the mean arrival of the top's ungated flops. The slice's insertion
+# delay is its Liberty's clock-tree path at the slow corner, rise and fall
+# averaged as the tree builder counts it. Three rounds correct the wire
+# estimate by the arrival measured at the pin.
+proc slice_insertion {lib_file} {
+  set handle [open $lib_file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text - rise fall]} {
+    utl::error FLW 980 "$lib_file has no max_clock_tree_path on clk"
+  }
+  return [expr {($rise + $fall) / 2.0}]
+}
+
+proc ungated_clock_net {net} {
+  global ungated_of
+  if {[info exists ungated_of($net)]} {
+    return $ungated_of($net)
+  }
+  set result 0
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} {
+        set result 1
+      }
+    }
+  } elseif {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {$input ne "NULL"} {
+      set result [ungated_clock_net $input]
+    }
+  }
+  set ungated_of($net) $result
+  return $result
+}
+
+set insertion [slice_insertion $::env(MDC_SLICE_VIEWS)/mdc_slice_slow.lib]
+set slice_target [expr {$target - $insertion}]
+set candidates {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![ungated_clock_net $net]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set arrival [leaf_arrival $net]
+  if {$arrival eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] - x y
+  lappend candidates [list $net $arrival $x $y]
+}
+
+set units [$block getDbUnitsPerMicron]
+set slice_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set feeds {}
+foreach name $::slice_clocks {
+  set slice [$block findInst $name]
+  set clock_pin [$slice findITerm clk]
+  lassign [$clock_pin getAvgXY] - pin_x pin_y
+  set box [$slice getBBox]
+  set offset [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2 ? -2 * $units : $units}]
+  set buffer [odb::dbInst_create $block $slice_buffer "clkbuf_slice_$name"]
+  $buffer setLocation $pin_x [expr {$pin_y + $offset}]
+  $buffer setPlacementStatus PLACED
+  set feed [odb::dbNet_create $block "clknet_slice_$name"]
+  $feed setSigType CLOCK
+  [$buffer findITerm Y] connect $feed
+  $clock_pin connect $feed
+  dict set feeds $name [list $buffer $pin_x [expr {$pin_y + $offset}] $slice_target]
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  dict for {name feed} $feeds {
+    lassign $feed buffer x y wanted
+    set best ""
+    set best_error ""
+    foreach candidate $candidates {
+      lassign $candidate net arrival net_x net_y
+      set estimate [expr {$arrival + 30.0 + 0.3 * (abs($net_x - $x) + abs($net_y - $y)) / double($units)}]
+      if {$best eq "" || abs($estimate - $wanted) < $best_error} {
+        set best $net
+        set best_error [expr {abs($estimate - $wanted)}]
+      }
+    }
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne $best} {
+      $input disconnect
+      $input connect $best
+    }
+  }
+  estimate_parasitics -placement
+  dict for {name feed} $feeds {
+    lassign $feed buffer x y wanted
+    set arrival [pin_arrival $name clk]
+    set error [expr {abs($arrival - $slice_target)}]
+    if {![info exists closest($name)] || $error < [lindex $closest($name) 1]} {
+      set closest($name) [list [[$buffer findITerm A] getNet] $error]
+    }
+    dict set feeds $name [list $buffer $x $y [expr {$wanted - ($arrival - $slice_target)}]]
+  }
+}
+
+# The round that came closest is kept.
+dict for {name feed} $feeds {
+  set input [[lindex $feed 0] findITerm A]
+  $input disconnect
+  $input connect [lindex $closest($name) 0]
+}
+estimate_parasitics -placement
+foreach name $::slice_clocks {
+  utl::info FLW 981 [format "%s clock pin at %.0f ps for %.0f (insertion %.0f ps), fed from %s" \
+    $name [pin_arrival $name clk] $slice_target $insertion [[lindex $closest($name) 0] getName]]
+}
+
+# ---------------------------------------------------------------- register files
+# Each register file is clocked from the ungated leaf that reaches its clock
+# pins first, because its 50 ps input hold grows with every picosecond that
+# its clock lags the write-data flops. The wire to the pins is counted at
+# 1 ps/um, which is about what the two 25 fF pins cost on M5.
+set macros [lsort -unique [lmap entry $::register_file_clocks {lindex $entry 0}]]
+foreach name $macros {
+  set macro     [$block findInst $name]
+  lassign [[$macro findITerm wclk] getAvgXY] - pin_x pin_y
+  set earliest  ""
+  set best      ""
+  dict for {net_name net} $leaves {
+    set driver [$net getFirstOutput]
+    set arrival [leaf_arrival $net]
+    if {$driver eq "NULL" || $arrival eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] - x y
+    set score [expr {$arrival + (abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
+    if {$best eq "" || $score < $best} {
+      set best     $score
+      set earliest $net
+    }
+  }
+  if {$earliest eq ""} {
+    utl::error FLW 972 "no ungated leaf for $name"
+  }
+  foreach pin_name {wclk rclk} {
+    [$macro findITerm $pin_name] connect $earliest
+  }
+  utl::info FLW 973 "$name clocked from [$earliest getName], [format %.0f $best] ps with its wire"
+}
+
+# ---------------------------------------------------------------- scan chains by leaf
+# The chains on clk were stitched by location before the tree existed, so
+# many hops joined flops of different leaves and needed hold buffers. They
+# are stitched again leaf by leaf, and the leaves of a chain are taken from
+# the latest clock arrival to the earliest in 25 ps steps, so that a hop
+# between leaves of different steps never needs a hold buffer. Steps are
+# cut at the fast corner, whose skew sets the hold repair. The
+# sensor_clk chain has one leaf and stays as it is.
+proc clock_port {net} {
+  global clock_port_of
+  if {[info exists clock_port_of($net)]} {
+    return $clock_port_of($net)
+  }
+  set port ""
+  set bterms [$net getBTerms]
+  if {[llength $bterms]} {
+    set port [[lindex $bterms 0] getName]
+  } else {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+      set input_term [$driver findITerm $input]
+      if {$input_term ne "NULL" && [$input_term getNet] ne "NULL"} {
+        set port [clock_port [$input_term getNet]]
+      }
+    }
+  }
+  set clock_port_of($net) $port
+  return $port
+}
+
+proc nearest_first {items x y} {
+  set ordered {}
+  while {[llength $items]} {
+    set best_index 0
+    set best ""
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+      if {$best eq "" || $distance < $best} {
+        set best       $distance
+        set best_index $index
+      }
+      incr index
+    }
+    set item [lindex $items $best_index]
+    lappend ordered $item
+    set items [lreplace $items $best_index $best_index]
+    lassign $item - x y
+  }
+  return $ordered
+}
+
+set chain_ports [dict get $::env(SCAN_CHAIN_PLAN) clk]
+set flops_by_leaf [dict create]
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {[clock_port $clock_net] ne "clk"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend flops_by_leaf [$clock_net getName] [list $inst $x $y]
+  incr scan_flops
+}
+
+set leaf_groups {}
+dict for {net_name members} $flops_by_leaf {
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    set sum_x [expr {$sum_x + [lindex $member 1]}]
+    set sum_y [expr {$sum_y + [lindex $member 2]}]
+  }
+  set count [llength $members]
+  set step [expr {int([mean_arrival [lmap member $members {lindex $member 0}] arrival_min_rise] / 25.0)}]
+  lappend leaf_groups [list $net_name [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count $step]
+}
+set leaf_groups [lsort -real -index 1 $leaf_groups]
+
+# Leaves are dealt west to east into chains of about equal length.
+set chains       [llength $chain_ports]
+set chain_leaves [lrepeat $chains {}]
+set taken        0
+foreach leaf $leaf_groups {
+  set chain [expr {min($chains - 1, int($chains * ($taken + [lindex $leaf 3] / 2.0) / $scan_flops))}]
+  lset chain_leaves $chain [concat [lindex $chain_leaves $chain] [list $leaf]]
+  incr taken [lindex $leaf 3]
+}
+
+set stale_nets {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port_index  [lindex $chain_ports $chain]
+  set scan_in_net [$block findNet "scan_in_buffered_$port_index"]
+  if {$scan_in_net eq "NULL"} {
+    utl::error FLW 974 "scan_in_buffered_$port_index is missing"
+  }
+
+  # The buffer that drives scan_out takes the new end of the chain.
+  set end_pin ""
+  set net [[$block findBTerm "scan_out\[$port_index\]"] getNet]
+  while {$end_pin eq ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      utl::error FLW 975 "no buffer drives scan_out\[$port_index\]"
+    }
+    set input_net [[$driver findITerm A] getNet]
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        set end_pin [$driver findITerm A]
+      }
+    }
+    set net $input_net
+  }
+
+  set members {}
+  set pin_box [[lindex [[$block findBTerm "scan_in\[$port_index\]"] getBPins] 0] getBBox]
+  set x [$pin_box xMin]
+  set y [$pin_box yMin]
+  set steps [lsort -integer -decreasing -unique [lmap leaf [lindex $chain_leaves $chain] {lindex $leaf 4}]]
+  foreach step $steps {
+    set step_leaves {}
+    foreach leaf [lindex $chain_leaves $chain] {
+      if {[lindex $leaf 4] == $step} {
+        lappend step_leaves $leaf
+      }
+    }
+    foreach leaf [nearest_first $step_leaves $x $y] {
+      foreach member [nearest_first [dict get $flops_by_leaf [lindex $leaf 0]] $x $y] {
+        lappend members [lindex $member 0]
+        lassign $member - x y
+      }
+    }
+  }
+
+  # A chain must not end on the first stage of a synchronizer, so such a
+  # flop found last changes place with the one before it.
+  set last [expr {[llength $members] - 1}]
+  while {$last > 0 && [regexp {sync[^.]*\.meta(\[\d+\])?$} [[lindex $members $last] getName]]} {
+    set members [lreplace $members [expr {$last - 1}] $last [lindex $members $last] [lindex $members [expr {$last - 1}]]]
+    incr last -1
+  }
+
+  set previous $scan_in_net
+  foreach inst $members {
+    set scan_pin [$inst findITerm SI]
+    if {[$scan_pin getNet] ne "NULL"} {
+      lappend stale_nets [$scan_pin getNet]
+    }
+    $scan_pin disconnect
+    $scan_pin connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  lappend stale_nets [$end_pin getNet]
+  $end_pin disconnect
+  $end_pin connect $previous
+  utl::info FLW 976 "chain $port_index: [llength $members] flops on [llength [lindex $chain_leaves $chain]] leaves, last [[lindex $members end] getName]"
+}
+
+# ---------------------------------------------------------------- stale hop buffers
+# Buffers that the placement repair put on old hops now drive nothing.
+set removed 0
+set pending $stale_nets
+while {[llength $pending]} {
+  set next {}
+  foreach net [lsort -unique $pending] {
+    if {[llength [$net getBTerms]]} {
+      continue
+    }
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input_net ne "NULL"} {
+      lappend next $input_net
+    }
+  }
+  set pending $next
+}
+utl::info FLW 978 "$removed stale scan hop buffers removed"
