@@ -918,69 +918,66 @@ buses and the outstanding table. No other clock gating is inferred.
 10. Floorplan
 =============
 
-The slice outline is derived from the slice's measured area (section 10.2,
-run s02). The top's outline follows from it, and the figures of sections
-10.1, 10.3 and 10.5 are first placement figures, fixed at RTL freeze.
+The outline is fixed at RTL freeze (commit given in the README). The slice's
+outline follows from the routed slice's measured area at 52% utilization
+(section 10.2, run s03), and the top's from two slices, the channel and the
+spine (section 10.3). The layout runs of milestone 2 (s03, t03) were built on
+the earlier outline, with 200.664 um slices in a 432 x 240 um die.
 
 10.1 Die
 --------
 
-The die is a 417.3 x 240 um rectangle (1.74 to 1) with the long side west to
-east. Two rows of two slices lie north and south of a spine that runs the full
-width and holds all top logic. The regions are placed as follows, in um from
-the die's lower-left corner.
+The die is a 436 x 240 um rectangle (1.82 to 1) with the long side west to
+east. Two rows of two slices lie north and south of a spine that runs the
+full width and holds all top logic. The regions are placed as follows, in um
+from the die's lower-left corner.
 
 =========================  ================  ==============  ============
 Region                     x                 y               Orientation
 =========================  ================  ==============  ============
-``u_slice0``, north-west   2.0 to 202.7      151.6 to 238.0  R0
-``u_slice1``, north-east   214.7 to 415.3    151.6 to 238.0  R0
-``u_slice2``, south-west   2.0 to 202.7      2.0 to 88.4     MX
-``u_slice3``, south-east   214.7 to 415.3    2.0 to 88.4     MX
-spine                      2.0 to 415.3      88.4 to 151.6
-central channels           202.7 to 214.7    2.0 to 88.4,
+``u_slice0``, north-west   2.38 to 212.01    151.6 to 238.0  R0
+``u_slice1``, north-east   223.99 to 433.62  151.6 to 238.0  R0
+``u_slice2``, south-west   2.38 to 212.01    2.0 to 88.4     MX
+``u_slice3``, south-east   223.99 to 433.62  2.0 to 88.4     MX
+spine                      2.0 to 434.0      88.4 to 151.6
+central channels           212.01 to 223.99  2.0 to 88.4,
                                              151.6 to 238.0
-``u_tsensor``              196.7 to 220.7    108.0 to 132.0  R0
-sensor halo                191.7 to 225.7    103.0 to 137.0
-stall-buffer macros        64.8 to 81.52     103.2 to 136.8  R0 (west),
-                                                             MY (east)
+``u_tsensor``              206.0 to 230.0    108.0 to 132.0  R0
+sensor halo                201.0 to 235.0    103.0 to 137.0
 =========================  ================  ==============  ============
 
-Slice origins sit on the 0.048 um track grid, so the figures are rounded
-here.
-
-The north slices are placed R0 and the south slices MX, so every slice has
-its pin edge on the spine and the west-to-east order of its pins is the same
-in all four places. The width is 2 + 200.664 + 12 + 200.664 + 2 = 417.328 um,
-with 2 um margins and a 12 um channel. The height of 240 um holds two 86.4 um
-slices and 2 um margins, which leaves 63.2 um for the spine. The sensor's
-center is the die's center (208.7, 120), inside the 20 um allowed, where the
-arrays run hottest.
+The width is 2 x 209.628 um of slice, an 11.976 um channel (at most 12 um)
+and margins of 2.38 um at each side, 436 um in all. The height of 240 um
+holds two 86.4 um slices, 2 um margins and the 63.2 um spine. The sensor's
+centre is the die's centre (218, 120). The north slices are placed R0 and
+the south slices MX, so every slice has its pin edge on the spine and the
+west-to-east order of its pins is the same in all four places. Slice origins
+sit on the 0.048 um track grid, so the figures are rounded here.
 
 10.2 Slice size
 ---------------
 
-The slice's area follows from 52% utilization, counting cells and macros over
-the core. Scan flip-flops are counted at their scan area, because the swap
-happens before placement. The area at ``LINE_BUFFERS`` = 1 (run s02) is
-this.
+The slice's area follows from 52% utilization, counting standard cells, taps
+and macros over the core, and leaving out fill. The routed slice of run s03
+measured the figures below (tests/check_targets.py).
 
 ============================================  =============
 Item                                          Area (um2)
 ============================================  =============
 4 data macros, ``fakeram_256x128``            5,618
 4 tag macros, ``fakeram7_64x28``              351
-3,223 scan flip-flops                         1,175
-16,113 other cells                            1,515
-2,297 end caps and taps                       67
-total                                         8,726
-core at 52%                                   16,781
+21,775 standard cells with taps               3,117
+total                                         9,086
+core at 52%                                   17,473
 ============================================  =============
 
-The core is 312 rows of 0.27 um (84.24 um), which the 84.0 um data macros
-span, so it is 16,781 / 84.24 = 199.2 um wide. It is made 198.504 x 84.24 um
-on the site grid. Margins of 1.08 um bring the slice to 200.664 x 86.4 um
-(2.32 to 1). Placed utilization is 52.1% (run s02).
+The standard cells and taps grew from 2,757 um2 in the estimate of run s02
+(scan flip-flops at their scan area) to 3,117 um2,
+mostly by the tree, 650 delay cells and 474 buffers of hold repair, so the
+run s03 core of 16,722 um2 came out at 54.3%. The core is 312 rows of
+0.27 um (84.24 um), which the 84.0 um data macros span, so it is
+17,473 / 84.24 = 207.4 um wide, or 3,842 sites of 0.054 um (207.468 um).
+Margins of 1.08 um bring the slice to 209.628 x 86.4 um (2.43 to 1).
 
 10.3 Spine height
 -----------------
@@ -1020,6 +1017,17 @@ each split in halves above and below the sensor, so each band carries about
 437 wires, 1.9% over 60%. M2 is left to the cells and is the reserve. The
 count is taken again from the netlist at RTL freeze, and the die grows by
 1 um if it still exceeds the tracks.
+
+At RTL freeze the spine was judged from the global route of run t03, on the
+frozen RTL and the 63.2 um spine. Global routing ended with no overflow, M4
+and M6 at 41% of their capacity over the die, and detailed routing with no
+marker. Tiles whose demand on the fullest layer exceeds 90% lie in two places
+only: the outstanding table's band south-east of the sensor (102% on
+average, 150% at most), where 128 gated registers are packed, and the
+sensor's north and west halo (103 to 113%), where routes that may not cross
+the sensor turn. Both are local, and spreading the table's cells relieves
+them, since the east half of the spine is half empty. The spine therefore
+stays 63.2 um high, and the die 240 um.
 
 10.4 Slice floorplan
 --------------------
@@ -1062,7 +1070,10 @@ halo.
 --------------------
 
 The spine is the top's own placement region, not a channel between slices. It
-holds the top units from west to east in the order below.
+holds the top units from west to east in the order below. The x ranges are
+those of the first plan's 417.3 um die. In the 436 um die of section 10.1,
+ranges from the sensor eastwards move east by 9.3 um, with the sensor at its
+centre.
 
 ================  =================================================================
 x (um)            Holds
@@ -1100,20 +1111,11 @@ tracks of the central channel.
 10.6 Measured size of the top
 -----------------------------
 
-The first synthesis of ``mdc_top``, with the slices, macros and sensor as
-black boxes, gave the figures below.
-
-=================================================  ==========
-Figure                                             Value
-=================================================  ==========
-cells                                              53,320
-logic cells, buffers and ties aside                49,471
-flip-flops                                         15,161
-limit on logic cells, 1.5 x 32,000                 48,000
-=================================================  ==========
-
-The top is 1,471 logic cells (3%) over its limit. Work to reduce the count
-is open, and the limit is not relaxed.
+The first synthesis of ``mdc_top`` (run t01) gave 53,320 cells, of them
+49,471 logic cells, over the limit of 48,000 logic cells (1.5 x 32,000).
+The frozen RTL (run t03) synthesizes to 45,750 cells, within the limit, and
+places 56,944 cells with its clock tree, hold buffers and repair. The figures
+rest on abstracts of the slices.
 
 11. Power Grid
 ==============

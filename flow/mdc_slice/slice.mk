@@ -9,7 +9,12 @@ SLICE_CONFIG  = flow/mdc_slice/config.mk
 # command line. DFFHQx4 has no scan twin and would stay out of the chains.
 SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-SLICE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# A stage reruns when the content of an input changes, not its date.
+SLICE_INPUTS = $(wildcard rtl/*.sv flow/mdc_slice/*.tcl flow/mdc_slice/*.mk \
+                 flow/mdc_slice/constraints/*.sdc flow/common/*.tcl)
+
+SLICE_MAKE = python3 flow/common/restamp.py $(SLICE_WORK)/stamps.json $(SLICE_INPUTS) && \
+             $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(SLICE_CONFIG) \
              WORK_HOME=$(SLICE_WORK) \
              NUM_CORES=6 \

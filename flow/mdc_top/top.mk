@@ -10,7 +10,13 @@ MDC_SLICE_ODB ?= $(wildcard $(MDC_ROOT)/build/mdc_slice/results/asap7/mdc_slice/
 MDC_TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Four threads a run, because the machine is shared.
-MDC_TOP_MAKE = $(MAKE) -C $(FLOW_HOME) \
+# A stage reruns when the content of an input changes, not its date.
+MDC_TOP_INPUTS = $(wildcard $(MDC_ROOT)/rtl/*.sv $(MDC_ROOT)/flow/mdc_top/*.tcl \
+                   $(MDC_ROOT)/flow/mdc_top/*.mk $(MDC_ROOT)/flow/mdc_top/constraints/*.sdc \
+                   $(MDC_ROOT)/flow/common/*.tcl $(MDC_ROOT)/views/*.lef $(MDC_ROOT)/views/*.lib)
+
+MDC_TOP_MAKE = python3 $(MDC_ROOT)/flow/common/restamp.py $(MDC_TOP_BUILD)/stamps.json $(MDC_TOP_INPUTS) && \
+               $(MAKE) -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(MDC_ROOT)/flow/mdc_top/config.mk \
                WORK_HOME=$(MDC_TOP_BUILD) \
                MDC_ROOT=$(MDC_ROOT) MDC_TOP_BUILD=$(MDC_TOP_BUILD) \

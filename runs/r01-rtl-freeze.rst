@@ -1,0 +1,70 @@
+.. ============================================================================
+.. r01-rtl-freeze.rst : RTL freeze and the derived outline
+.. ============================================================================
+
+==========================================
+r01 RTL freeze
+==========================================
+
+1. Freeze
+=========
+
+The RTL of Delphinus-MDC is frozen at commit 22a97e6. From here on an RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded with it.
+
+2. Changes of milestone 2
+=========================
+
+Each RTL change of this milestone came from a run or a failing test.
+
+=======  ============================================  =================================
+Commit   Change                                        Reason
+=======  ============================================  =================================
+c16eb53  a register of the top for each slice's        the slice's ``rst_n`` arrived
+         reset, kept apart in synthesis                976 ps after the clock on the top
+                                                       side against the 667 ps budget
+                                                       (run t02/4)
+c16eb53  write queue's drop flag registered, with a    -93.9 ps at global route from the
+         bypass; address sum enabled by ``adding``     queue head through the east grant
+         alone                                         into the sum's enables (t02/4)
+22a97e6  an indexed payload word read through a        the four-state run could not
+         wire; two function calls in ``always_comb``   compile, then read
+                                                       ``east_req_valid`` as unknown
+=======  ============================================  =================================
+
+At global route of run t03 the -93.9 ps path is gone. The worst path there
+was -71.2 ps before the stage's repair and -13.9 ps after it, on other
+paths (run t03). The changes of 22a97e6 leave the logic unchanged, so the
+layout of run t03, synthesized from c16eb53, stands for the frozen RTL; the
+sign-off equivalence check compares the frozen RTL with that netlist.
+
+3. Derived outline
+==================
+
+The slice outline is derived from the routed slice of run s03 at 52%
+utilization, and the die from two slices in a row, the channel and the spine
+(Design Specification, sections 10.1 to 10.3).
+
+==============================  =========================  ==================
+Figure                          Value                      Source
+==============================  =========================  ==================
+slice cells and taps            3,117 um2                  s03, routed
+slice macros                    5,969 um2                  LEFs
+slice core at 52%               17,473 um2                 derived
+slice core                      207.468 x 84.24 um         3,842 sites, 312 rows
+slice die                       209.628 x 86.4 um          1.08 um margins
+channel                         11.976 um                  at most 12 um
+spine                           63.2 um                    t03 global route
+die                             436 x 240 um (1.82 to 1)   derived
+==============================  =========================  ==================
+
+The spine keeps its height because the global route of run t03 had no
+overflow and M4 and M6 at 41% of their capacity. Its tiles over 90% lie at
+the outstanding table and along the sensor's north and west halo, both local
+and answered by spreading the table's cells.
+
+Runs s03 and t03 were built on the earlier outline (200.664 x 86.4 um slices
+in a 432 x 240 um die), so the slice reads 54.3% utilization. The next
+layout run takes the derived outline, and the outline joins the locked
+limits.
