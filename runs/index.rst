@@ -8,8 +8,8 @@ Delphinus-MDC Runs
 
 Each row is one run that decided something, with the record that explains
 it. Slack is setup at the slow corner (SS, 5% derate, 30 ps uncertainty,
-ideal clocks before a tree exists). Hold, DRC and routed figures wait for the
-clock tree and routing of milestone 2. Area is standard cells.
+ideal clocks before a tree exists) and hold at the fast corner (FF, 8 ps
+uncertainty). Area is standard cells.
 
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 Run    Level       Commit    Stage reached    WNS (ps)    TNS (ns)  Hold    Overflow    DRC       Area (um2)   Record
@@ -23,6 +23,11 @@ t02/2  mdc_top     caa3ef2   global route     -0.7        -0.0007   n/a     1,77
 t02/4  mdc_top     0d408e7   global route     +1.5        0         n/a     0           n/a       9,600        t02-top-place.rst
 m01    models      c6f2d1e   make model       n/a         n/a       n/a     n/a         n/a       n/a          Delphinus-MDC Protocol Models, sec. 6
 c01    CI          2908ee2   make ci           n/a         n/a       n/a     n/a         n/a       n/a          c01-ci-fresh-clone.rst
+s03    mdc_slice   3620029   GDS, sign-off    +39.7       0         +12.2   0           0         3,050        s03-slice-route.rst
+t03    mdc_top     19b6b5d   GDS              -13.9 (GR)  n/a       -72.2   0           0 (DRT)   10,855       t03-top-route.rst
+f01    both        19b6b5d   flat timing      -112.0      -1.204    -58.0   n/a         n/a       n/a          f01-flat-timing.rst
+k01    both        19b6b5d   own checks       n/a         n/a       n/a     n/a         n/a       n/a          k01-own-checks.rst
+r01    RTL         22a97e6   RTL freeze       n/a         n/a       n/a     n/a         n/a       n/a          r01-rtl-freeze.rst
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Notes on the table: the t runs' WNS is the placed figure after repair, and
@@ -31,3 +36,10 @@ with ``+`` means the run took uncommitted RTL of that hour, which the
 following commit holds. The s01 area is the logic of the chosen
 ``LINE_BUFFERS`` 1 without the macros; the t01 area is the placed standard
 cells.
+
+For s03 the slack is sign-off's (functional mode, scan held off) and the
+DRC column sign-off's drc check. For t03 setup is the flow's at global
+route after repair, hold the global-route figure at FF before any routed
+repair, and DRC the router's markers; the top's sign-off run is in the
+README. f01 is flat timing of both routed levels at SS (setup) and FF
+(hold).

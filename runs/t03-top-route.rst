@@ -137,6 +137,6 @@ was still running at this record's commit. Hold was not repaired after the
 tree: at global route the FF corner read 751 endpoints below zero (-72.2 ps,
 slice outputs into the east arbiter's capture registers), for
 ``make mdc_top-eco``, whose repair half was tried on the global-routed
-database only. The sensor view in the repository still has the 48 nm
-strips. The 128 gated nets of the outstanding table keep that band near its
+database only. The sensor view with 72 nm strips, which the run used, is
+now the repository's (commit 19b6b5d). The 128 gated nets of the outstanding table keep that band near its
 capacity.
