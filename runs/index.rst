@@ -27,6 +27,7 @@ s03    mdc_slice   3620029   GDS, sign-off    +39.7       0         +12.2   0   
 t03    mdc_top     19b6b5d   GDS              -13.9 (GR)  n/a       -72.2   0           0 (DRT)   10,855       t03-top-route.rst
 f01    both        19b6b5d   flat timing      -112.0      -1.204    -58.0   n/a         n/a       n/a          f01-flat-timing.rst
 k01    both        19b6b5d   own checks       n/a         n/a       n/a     n/a         n/a       n/a          k01-own-checks.rst
+c02    CI          36c5f74   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
 r01    RTL         22a97e6   RTL freeze       n/a         n/a       n/a     n/a         n/a       n/a          r01-rtl-freeze.rst
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
@@ -43,3 +44,9 @@ route after repair, hold the global-route figure at FF before any routed
 repair, and DRC the router's markers; the top's sign-off run is in the
 README. f01 is flat timing of both routed levels at SS (setup) and FF
 (hold).
+
+Run c02 is ``.ci/run`` on a fresh clone of 36c5f74 with an empty home
+folder: 9 of 9 steps passed in 2,005 s (33 min), on a machine that was
+running both levels' sign-off at the same time. Coverage and the four-state
+run joined CI with it. The time is over the 20-minute aim; the mutant runs of
+the two levels take most of it.
