@@ -22,7 +22,8 @@ The table lists each check, the command and its result.
 Check                      Command                         Result
 =========================  ==============================  =================================================
 scan shift, slice          ``make scan-shift-slice``       pass, 4 chains, 3,223 flip-flops, 50 s
-scan shift, top            ``make scan-shift-top``         still running when this record was written
+scan shift, top            ``make scan-shift-top``         cannot run: timed out after 3,600 s (the
+                                                           globally routed top passed in 2,960 s)
 scan shift faults          ``make scan-shift-fault``       3 damaged netlists miss as expected (before
                                                            routing ended, on the routed slice)
 four-state, RTL            ``make four-state-rtl``         pass, 3 s (also in CI)

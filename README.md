@@ -29,13 +29,14 @@ both modes; what fails stands in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slice, SS, sign-off | WNS >= 0 | met (functional mode with scan held off) | s03, 3620029 |
+| Setup, slice, SS, sign-off | WNS >= 0 | +39.7 ps (functional mode with scan held off) | s03, 3620029 |
 | Hold, slice, FF, sign-off | WNS >= 0 | +12.2 ps | s03, 3620029 |
 | Slew, slice | 320 ps at SS | one pin at 449 ps | s03, 3620029 |
-| Setup and hold, top, sign-off | WNS >= 0 | see `signoff/pending` | t03, 19b6b5d |
+| Setup and hold, top, sign-off | WNS >= 0 | setup -110.6 ps at SS, hold -58.4 ps at FF | t03, 19b6b5d |
+| Slew, top | 320 ps at SS | 507 pins over on the test_mode tree, worst 547 ps | t03, 19b6b5d |
 | Flat timing, both levels, SS func | WNS >= 0 | setup -112.0 ps, hold -42.4 ps | f01, 19b6b5d |
 | Flat timing, both levels, FF func | WNS >= 0 | setup +183.6 ps, hold -58.0 ps | f01, 19b6b5d |
-| Routing | no overflow, no marker | slice 0 and 0, top 0 and 0 | s03, t03 |
+| Routing, LVS | no overflow, no marker, LVS clean | slice 0, 0, pass; top 0, 0, pass | s03, t03 |
 | Slice cells | nearest 20,000 | 21,775 routed (19,336 at synthesis) | s03 |
 | Top size check | at most 48,000 logic cells | 45,750 cells at synthesis | t03 |
 | Slice utilization | 52% | 54.3% (derived outline for 52% in Design Specification, section 10.2) | s03 |
@@ -49,7 +50,7 @@ both modes; what fails stands in `signoff/pending` with its figure.
 | Response latency east to west | at most 5 cycles | 5 | bench +test=workload, 1025a19 |
 | Coverage | 90% lines and branches | slice 100% and 99.1%, top 99.9% and 98.8% | signoff coverage, 1025a19 |
 | Mutants | 26 of 30, 14 of 20 control | slice 30 and 20, top 27 and 19 | signoff mutants, 1025a19 |
-| Scan shift, every chain | no miss | slice 4 chains pass; top see `signoff/pending` | 22a97e6 scripts on s03, t03 |
+| Scan shift, every chain | no miss | slice 4 chains pass; routed top timed out after 3,600 s (globally routed top passed) | 22a97e6 scripts on s03, t03 |
 | Four-state run after reset | no unknown control output | RTL and netlists pass | 22a97e6 scripts on s03, t03 |
 
 Figures that rest on the SRAMs' typical-only views, or on the slices'
@@ -66,10 +67,19 @@ earlier 432 x 240 um with 200.664 um slices. The record is
 
 ## What is open
 
-- Hold at the top after routing, and the slices' clock arrival at the top:
-  flat timing shows `u_slice0` clocked 134 ps before the top's registers at
-  SS, and hold misses at FF between slices and top. The routed-hold ECO
+- Timing at the top: setup -110.6 ps at SS on one path family (hold
+  buffers on the east queue's empty flag into the response registers), and
+  hold -58.4 ps at FF, mostly from `u_slice0`, which flat timing shows
+  clocked 134 ps before the top's registers. The routed-hold ECO
   (`make mdc_top-eco`) has not run.
+- The test_mode tree of the top's clock gates breaks the slew limit
+  (507 pins at SS).
+- `make signoff` has not yet run from a clean checkout. The top's sign-off
+  was run in parts (`--only`, each with its own output folder), and its
+  bench, gate-level and mutant checks and DRC had not reported at landing.
+- The two levels' clock-join scripts share code with each other and with the
+  scan stitch script; folding it into `flow/common` waits for the next
+  layout run, since it changes stage inputs.
 - One slew pin in the slice, and the slice utilization of 54.3%, which the
   derived outline answers in the next layout run.
 - The rows of `signoff/pending` list each miss with its figure.
