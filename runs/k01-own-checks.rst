@@ -38,7 +38,7 @@ sensor routing and supply  ``make targets-top``            no shape below M7 ove
                                                            from M9 through via arrays, no riser
 SLVT share, whole design   ``make targets-top``            7.8% of 147,426 cells, top 0%
 clock-pin slew             ``make targets-clock-slew``     not applicable, no SDC sets a clock-path limit
-sensor IR                  ``make targets-sensor-ir``      waits for the top's IR results
+sensor IR                  ``make targets-sensor-ir``      pass, VDD 0.16% and VSS 0.61% of 0.7 V
 target faults              ``make -k targets-faults``      12 of 12 miss as expected (on the top after its
                                                            tree and the routed slice)
 flat timing                ``make flat-timing``            miss, run f01

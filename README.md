@@ -44,7 +44,8 @@ both modes; what fails stands in `signoff/pending` with its figure.
 | Sensor centre | within 20 um of the die centre | 0.0 um | t03 |
 | Outline | about 2:1 | 432 x 240 um built (1.8:1); 436 x 240 um derived at RTL freeze | t03 |
 | SLVT share | at most 28% of cells | slice 13.2%, whole design 7.2% (top after the tree) | s03, t03 |
-| Static IR drop | slice 1%, top 2%, sensor pins 1% | slice 0.81%; top see `signoff/pending` | s03, t03 |
+| Static IR drop | slice 1%, top 2%, sensor pins 1% | slice 0.81%; top VDD 4.82%, VSS 5.17% at the slices; sensor pins 0.16% and 0.61% | s03, t03 |
+| Port skew, top | 5% or 30 ps of the mean | 76.4 ps at SS on gated port registers | t03 |
 | Header and beat rates | at least 1000 per kcycle, each way | 1000, 1000, 1000, 1000 | bench +test=workload, 1025a19 |
 | Hit latency west to east | at most 8 cycles | 7 | bench +test=workload, 1025a19 |
 | Response latency east to west | at most 5 cycles | 5 | bench +test=workload, 1025a19 |
@@ -75,8 +76,11 @@ earlier 432 x 240 um with 200.664 um slices. The record is
 - The test_mode tree of the top's clock gates breaks the slew limit
   (507 pins at SS).
 - `make signoff` has not yet run from a clean checkout. The top's sign-off
-  was run in parts (`--only`, each with its own output folder), and its
-  bench, gate-level and mutant checks and DRC had not reported at landing.
+  was run in parts (`--only`, each with its own output folder): timing,
+  layout and IR have reported, and its bench, gate-level, mutant and DRC
+  checks had not reported at landing.
+- The top's supply drop at the slices (4.8% and 5.2% against 2%) and the
+  port-register skew of its gated registers (76 ps).
 - The two levels' clock-join scripts share code with each other and with the
   scan stitch script; folding it into `flow/common` waits for the next
   layout run, since it changes stage inputs.
