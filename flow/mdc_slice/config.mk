@@ -36,20 +36,13 @@ export SYNTH_ARGS         = -noabc
 export ADDER_MAP_FILE     =
 
 # ---------------------------------------------------------------- floorplan
-# Die and core of one slice, the same in all four placements at the top.
-# The core is sized for 52% of cells, taps and macros, with each flip-flop
-# counted at its scan twin, which the floorplan puts in its place.
-#   4 data macros, 16.72 x 84.0 um                5,618 um2
-#   4 tag macros, 14.63 x 6.0 um                    351 um2
-#   3,223 scan flip-flops at 0.3645 um2           1,175 um2
-#   16,113 other cells                            1,515 um2
-#   1,872 endcaps and 425 taps at 0.029 um2          67 um2
-#   total                                         8,726 um2
-# At 52% that is 16,781 um2, or 199.2 um over the 84.24 um of rows that the
-# data macros span. The core is 198.504 x 84.24 um (3,676 sites, 16,722 um2,
-# 52.2%), and margins of 1.08 um make the die 200.664 x 86.4 um.
-export DIE_AREA             = 0 0 200.664 86.4
-export CORE_AREA            = 1.08 1.08 199.584 85.32
+# Die and core of one slice, the same in all four placements at the top,
+# derived at RTL freeze from the routed slice of run s03 (Design
+# Specification, section 10.2): 9,086 um2 of macros, cells and taps at 52%
+# is 17,473 um2, or 207.468 um (3,842 sites) over the 84.24 um of rows that
+# the data macros span. Margins of 1.08 um make the die 209.628 x 86.4 um.
+export DIE_AREA             = 0 0 209.628 86.4
+export CORE_AREA            = 1.08 1.08 208.548 85.32
 
 export PRE_FLOORPLAN_TCL    = $(SLICE_FLOW)/check_constraints.tcl
 export FOOTPRINT_TCL        = $(SLICE_FLOW)/floorplan.tcl
@@ -104,6 +97,13 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export PRE_GLOBAL_ROUTE_TCL  = $(SLICE_FLOW)/route_margins.tcl
 
+# Once routed, the slice is extracted and repaired again (eco_route.tcl):
+# run s03 left one net at 449 ps of slew after the router's detour.
+export POST_DETAIL_ROUTE_TCL = flow/common/eco_route.tcl
+export ECO_SLEW_MARGIN       = 10
+export ECO_SETUP_MARGIN      = 10
+export ECO_HOLD_MARGIN       = 10
+
 # ---------------------------------------------------------------- stage inputs
 # A stage is rebuilt, with every stage after it, when one of its own hook
 # scripts changes.
@@ -117,3 +117,4 @@ $(SLICE_RESULTS)/3_3_place_gp.odb:        flow/common/scan_stitch.tcl
 $(SLICE_RESULTS)/3_5_place_dp.odb:        $(SLICE_FLOW)/check_placement.tcl
 $(SLICE_RESULTS)/4_1_cts.odb:             $(SLICE_FLOW)/clock_split.tcl $(SLICE_FLOW)/clock_join.tcl
 $(SLICE_RESULTS)/5_1_grt.odb:             $(SLICE_FLOW)/route_margins.tcl
+$(SLICE_RESULTS)/5_2_route.odb:           flow/common/eco_route.tcl
