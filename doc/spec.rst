@@ -1125,8 +1125,7 @@ rest on abstracts of the slices.
 
 Slices route on M1 to M6 and carry their supply pins on M6. The top routes
 signals on M1 to M7. Its grid adds M7 straps onto the slices' M6 pins, and M8
-and M9 carry power only. The layers are used as follows, and the widths and
-pitches are first values for the IR analysis to confirm.
+and M9 carry power only. The layers are used as follows.
 
 =======  ==============  ==========  ==============================================
 Level    Layer           Direction   Use
@@ -1140,34 +1139,45 @@ top      M1, M2          horizontal  rails on every row of the spine
 top      M5, M6          as above    0.12 um every 2.16 um and 0.288 um every
                                      4.32 um, kept off the sensor
 top      M7              vertical    0.544 um straps every 10 um onto the slice
-                                     pins, via cut pitch 0.078 um to M6
-top      M8              horizontal  1.6 um straps every 16 um
-top      M9              vertical    1.6 um straps every 8 um, via cut pitch
+                                     pins, and one pair on each slice's centre
+                                     line, via cut pitch 0.078 um to M6
+top      M8              horizontal  1.7 um straps every 5.4 um, over the slices
+                                     in line with their supply pins
+top      M9              vertical    2.0 um straps every 6.25 um, via cut pitch
                                      0.114 um to M8
 =======  ==============  ==========  ==============================================
 
-Each pitch is that of one VDD and VSS pair.
+Each pitch is that of one VDD and VSS pair. M8 and M9 are as wide as the
+design rules allow at their pitch (2.0 um at most on M9, 1.0 um spacing
+beside straps over 1 um wide).
+
+Sign-off's static analysis takes a slice as one load of its whole power (50
+mW) and feeds it into the slice's M6 pins on its centre line. The M7 pair on
+that line and the M8 straps above every slice pin pair carry this current
+straight up to M9. Without them the top's grid of the earlier layout dropped
+4.8% (VDD) and 5.2% (VSS), mostly along the slice pins between the M7 straps.
 
 11.2 Bump model and sensor supply
 ---------------------------------
 
 Each rail is fed at bump sites 50 um apart, entered as the points of the M9
-straps under each 16 um bump pad. With the sensor center at (cx, cy) = (208.7,
-120), the two arrays are aligned so that a VDD and a VSS site lie over the
-sensor.
+straps of that rail that lie wholly under each 16 um bump pad. The arrays are
+aligned so that a VDD and a VSS site lie over the sensor, whose body spans
+(206, 108) to (230, 132).
 
 ==========================  ====================  ====================
 Item                        VDD                   VSS
 ==========================  ====================  ====================
-bump sites                  (cx - 8 + 50i,        (cx + 8 + 50i,
-                            cy - 8 + 50j)         cy + 8 + 50j)
-site over the sensor        (200.7, 112)          (216.7, 128)
+bump sites                  (209.08 + 50i,        (225.08 + 50i,
+                            112 + 50j)            128 + 50j)
+site over the sensor        (209.08, 112)         (225.08, 128)
+sites on the die            45                    45
 ==========================  ====================  ====================
 
 Sites whose pad would cross the die edge are left out. The two pads over the
-sensor meet only at the sensor's center. The sensor's supply pins are two M8
-stripes for each net across its body, and the M9 straps above them feed them
-by vias, straight under the two sites.
+sensor meet at (217.08, 120), next to the sensor's center. The sensor's
+supply pins are two M8 stripes for each net across its body, and the M9
+straps above them feed them by vias, straight under the two sites.
 
 11.3 IR budget and power
 ------------------------

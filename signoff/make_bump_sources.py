@@ -11,19 +11,19 @@ The arrays are aligned so that a VDD and a VSS site lie over the sensor.
 
 import os
 
-DIE_WIDTH = 432.0
+DIE_WIDTH = 436.0
 DIE_HEIGHT = 240.0
 SITE_PITCH = 50.0
 PAD_SIZE = 16.0
 
-# M9 straps of flow/mdc_top/pdn.tcl: 1.6 um wide, every 6.25 um for each rail.
+# M9 straps of flow/mdc_top/pdn.tcl: 2.0 um wide, every 6.25 um for each rail.
 # pdngen counts a strap's offset to its centre from the core's west edge.
 CORE_WEST = 1.08
 
 # Centres of the sites over the sensor, whose body spans (204, 108) to (228, 132).
 # Each is centred on a strap of its rail, so that three straps lie under it.
 FIRST_SITE = {"VDD": (208.0 + CORE_WEST, 112.0), "VSS": (224.0 + CORE_WEST, 128.0)}
-STRAP_WIDTH = 1.6
+STRAP_WIDTH = 2.0
 STRAP_PITCH = 6.25
 STRAP_FIRST = {"VDD": CORE_WEST + 1.75, "VSS": CORE_WEST + 4.875}
 

@@ -34,8 +34,13 @@ $(CHECK_TOP_NETLIST): $(CHECK_TOP_ODB) tests/scan_shift/write_netlist.tcl
 scan-shift-slice: $(CHECK_SLICE_NETLIST)
 	python3 tests/scan_shift/scan_shift.py slice $< --out $(CHECKS_OUT)/scan_shift_slice
 
+# The routed top and four slices are about 185,000 cells for 7,450 shift
+# cycles. Icarus took 2,960 s on an idle machine (run k01) and timed out at
+# 3,600 s on a loaded one, so the top gets three hours.
+SCAN_SHIFT_TOP_TIMEOUT ?= 10800
+
 scan-shift-top: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
-	python3 tests/scan_shift/scan_shift.py top $^ --out $(CHECKS_OUT)/scan_shift_top
+	python3 tests/scan_shift/scan_shift.py top $^ --out $(CHECKS_OUT)/scan_shift_top --timeout $(SCAN_SHIFT_TOP_TIMEOUT)
 
 # Each damaged slice netlist must end in exit 1 with its own miss.
 scan-shift-fault: $(CHECK_SLICE_NETLIST)

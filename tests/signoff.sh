@@ -25,22 +25,32 @@ step() {
 
 # ---------------------------------------------------------------- layout
 # The top reads the routed slice's views and GDS, so the slice goes first.
+# The slice's sign-off runs beside the top's layout, and the top's sign-off
+# waits for it, since its levels check reads the slice's whole run.
 step slice_layout make slice-final
-step top_layout make mdc_top-final
+step top_layout make mdc_top-final &
+top_layout=$!
+step signoff_slice signoff run signoff/mdc_slice.toml -j 4 --record --out build/signoff/mdc_slice
+wait $top_layout
 
 # ---------------------------------------------------------------- sign-off command
-# Both levels in every mode. A miss that stands in signoff/pending ends the
-# run in SIGNOFF OPEN, which exits 0.
-step signoff_slice signoff run signoff/mdc_slice.toml -j "$jobs" --out build/signoff/mdc_slice
-step signoff_top signoff run signoff/mdc_top.toml -j "$jobs" --out build/signoff/mdc_top
+# A miss that stands in signoff/pending ends the run in SIGNOFF OPEN, which
+# exits 0. The own checks run beside it, the long scan shift first.
+step scan_shift make scan-shift &
+scan_shift=$!
+step signoff_top signoff run signoff/mdc_top.toml -j "$jobs" --record --out build/signoff/mdc_top &
+signoff_top=$!
 
 # ---------------------------------------------------------------- own checks
-step scan_shift make scan-shift
+# The layout targets read the sign-off run's supply voltages, so they wait
+# for it.
 step four_state make four-state
-step targets make -k targets
-step target_faults make -k targets-faults
 step flat_timing make flat-timing
 step flat_timing_fault make flat-timing-fault
+wait $signoff_top
+step targets make -k targets
+step target_faults make -k targets-faults
+wait $scan_shift
 
 # ---------------------------------------------------------------- summary
 passed=0

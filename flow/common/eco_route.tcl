@@ -11,6 +11,7 @@
 #
 # Margins (ps and percent) come from the block's config:
 #   ECO_SLEW_MARGIN, ECO_SETUP_MARGIN, ECO_HOLD_MARGIN
+# Hold repair may use the HB delay cells, which the platform bars.
 # ECO_FREE_PORTS names ports that the flow's SDC holds constant; the hold is
 # lifted while slew is repaired, so that their trees are repaired too.
 # The hook runs in a procedure of the flow, so its own procedures and the
@@ -77,7 +78,9 @@ if {[llength $::eco_free_ports]} {
   set_case_analysis 0 $::eco_free_ports
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+set_dont_use [get_lib_cells HB*]
 detailed_placement
 check_placement -verbose
 

@@ -154,20 +154,21 @@ estimate_parasitics -placement
 utl::info FLW 979 "[format %.0f $target] ps mean ungated arrival: $moved clock gates moved up their delay chains, $removed buffers removed"
 
 # ---------------------------------------------------------------- slices
-# Each slice gets a buffer of its own beside its clock pin, fed from the
-# ungated net of the built tree whose arrival brings the slice's registers
-# to the mean arrival of the top's ungated flops. The slice's insertion
-# delay is its Liberty's clock-tree path at the slow corner, rise and fall
-# averaged as the tree builder counts it. Three rounds correct the wire
-# estimate by the arrival measured at the pin.
+# Each slice is fed from an ungated net of the built tree through a chain
+# of buffers, one every 50 um and the last beside its clock pin, so that
+# its registers reach the mean arrival of the top's ungated flops. The
+# slice's insertion delay is the rising max_clock_tree_path of its slow
+# Liberty view, since sign-off times the slice by that view on rising
+# edges. Run t03 fed the slices over single wires of up to 300 um, whose
+# routed delay came out 35 ps off the placement estimate.
 proc slice_insertion {lib_file} {
   set handle [open $lib_file]
   set text [read $handle]
   close $handle
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text - rise fall]} {
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\);} $text - rise]} {
     utl::error FLW 980 "$lib_file has no max_clock_tree_path on clk"
   }
-  return [expr {($rise + $fall) / 2.0}]
+  return $rise
 }
 
 proc ungated_clock_net {net} {
@@ -214,7 +215,49 @@ foreach net [$block getNets] {
 
 set units [$block getDbUnitsPerMicron]
 set slice_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set feeds {}
+set ::slice_hop_length [expr {50.0 * $units}]
+set hop_delay 35.0
+
+# The chain runs straight from the source net's driver to the buffer
+# beside the pin. Its buffers are placed on that line and legalized later.
+proc hops_between {x0 y0 x1 y1} {
+  return [expr {max(0, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $::slice_hop_length)) - 1)}]
+}
+
+proc build_feed {name source_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  lassign [dict get $::slice_feeds $name] buffer x y
+  if {[dict exists $::slice_chains $name]} {
+    foreach inst [dict get $::slice_chains $name] {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  lassign [[$source_net getFirstOutput] getAvgXY] - x0 y0
+  set hops [hops_between $x0 $y0 $x $y]
+  set chain {}
+  set net $source_net
+  for {set hop 1} {$hop <= $hops} {incr hop} {
+    set inst [odb::dbInst_create $block $master "clkbuf_slice_${name}_$hop"]
+    set share [expr {double($hop) / ($hops + 1)}]
+    $inst setLocation [expr {int($x0 + ($x - $x0) * $share)}] [expr {int($y0 + ($y - $y0) * $share)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block "clknet_slice_${name}_$hop"]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    lappend chain $inst
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  dict set ::slice_chains $name $chain
+}
+
+set ::slice_feeds  [dict create]
+set ::slice_chains [dict create]
 foreach name $::slice_clocks {
   set slice [$block findInst $name]
   set clock_pin [$slice findITerm clk]
@@ -228,50 +271,51 @@ foreach name $::slice_clocks {
   $feed setSigType CLOCK
   [$buffer findITerm Y] connect $feed
   $clock_pin connect $feed
-  dict set feeds $name [list $buffer $pin_x [expr {$pin_y + $offset}] $slice_target]
+  dict set ::slice_feeds $name [list $buffer $pin_x [expr {$pin_y + $offset}] $slice_target]
 }
 
-for {set round 0} {$round < 3} {incr round} {
-  dict for {name feed} $feeds {
+# Each round picks, for every slice, the source whose estimate is nearest
+# its wanted arrival, measures the result and corrects the wanted arrival
+# by the error.
+for {set round 0} {$round < 4} {incr round} {
+  dict for {name feed} $::slice_feeds {
     lassign $feed buffer x y wanted
     set best ""
     set best_error ""
     foreach candidate $candidates {
       lassign $candidate net arrival net_x net_y
-      set estimate [expr {$arrival + 30.0 + 0.3 * (abs($net_x - $x) + abs($net_y - $y)) / double($units)}]
+      set estimate [expr {$arrival + $hop_delay * ([hops_between $net_x $net_y $x $y] + 1)}]
       if {$best eq "" || abs($estimate - $wanted) < $best_error} {
         set best $net
         set best_error [expr {abs($estimate - $wanted)}]
       }
     }
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne $best} {
-      $input disconnect
-      $input connect $best
-    }
+    build_feed $name $best
   }
   estimate_parasitics -placement
-  dict for {name feed} $feeds {
+  dict for {name feed} $::slice_feeds {
     lassign $feed buffer x y wanted
     set arrival [pin_arrival $name clk]
     set error [expr {abs($arrival - $slice_target)}]
+    set source [[[lindex [concat [dict get $::slice_chains $name] [list $buffer]] 0] findITerm A] getNet]
     if {![info exists closest($name)] || $error < [lindex $closest($name) 1]} {
-      set closest($name) [list [[$buffer findITerm A] getNet] $error]
+      set closest($name) [list $source $error]
     }
-    dict set feeds $name [list $buffer $x $y [expr {$wanted - ($arrival - $slice_target)}]]
+    utl::info FLW 982 [format "round %d: %s at %.0f ps for %.0f, from %s over %d hops" \
+      $round $name $arrival $slice_target [$source getName] [llength [dict get $::slice_chains $name]]]
+    dict set ::slice_feeds $name [list $buffer $x $y [expr {$wanted - ($arrival - $slice_target)}]]
   }
 }
 
 # The round that came closest is kept.
-dict for {name feed} $feeds {
-  set input [[lindex $feed 0] findITerm A]
-  $input disconnect
-  $input connect [lindex $closest($name) 0]
+dict for {name feed} $::slice_feeds {
+  build_feed $name [lindex $closest($name) 0]
 }
 estimate_parasitics -placement
 foreach name $::slice_clocks {
-  utl::info FLW 981 [format "%s clock pin at %.0f ps for %.0f (insertion %.0f ps), fed from %s" \
-    $name [pin_arrival $name clk] $slice_target $insertion [[lindex $closest($name) 0] getName]]
+  utl::info FLW 981 [format "%s clock pin at %.0f ps for %.0f (insertion %.0f ps), fed from %s over %d hops" \
+    $name [pin_arrival $name clk] $slice_target $insertion [[lindex $closest($name) 0] getName] \
+    [llength [dict get $::slice_chains $name]]]
 }
 
 # ---------------------------------------------------------------- register files

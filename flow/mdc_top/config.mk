@@ -64,13 +64,14 @@ export ADDER_MAP_FILE  :=
 export ABC_AREA         = 0
 
 # ---------------------------------------------------------------- floorplan
-# Two 200.664 um slices with an 11.976 um channel between them take
-# 413.3 um of the width, centred, which leaves 9.36 and 9.336 um at the
+# Two 209.628 um slices with an 11.976 um channel between them take
+# 431.232 um of the width, centred, which leaves 2.4 and 2.368 um at the
 # west and east edges. Two 86.4 um slices and 2 um margins leave a 63.2 um
-# spine up the die. The core stays 1.08 um inside the die, so that the
-# snapped ends of the M9 straps do too.
-export DIE_AREA            = 0 0 432 240
-export CORE_AREA           = 1.08 1.08 430.92 238.92
+# spine up the die (Design Specification, sections 10.1 to 10.3). The core
+# stays 1.08 um inside the die, so that the snapped ends of the M9 straps
+# do too.
+export DIE_AREA            = 0 0 436 240
+export CORE_AREA           = 1.08 1.08 434.92 238.92
 export POST_FLOORPLAN_TCL  = $(MDC_TOP_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS      = $(MDC_TOP_FLOW)/io.tcl
 export IO_PLACER_H         = M4 M6
@@ -96,6 +97,11 @@ export POST_GLOBAL_PLACE_TCL  = $(MDC_TOP_FLOW)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(MDC_TOP_FLOW)/place_repair.tcl
 export TNS_END_PERCENT        = 30
 
+# Detailed routing of run t03 took up to 110 ps of setup and pushed the
+# slew of long control nets to the limit, so repair keeps margins.
+export SETUP_SLACK_MARGIN     = 20
+export SLEW_MARGIN            = 20
+
 # ---------------------------------------------------------------- clock tree
 # The slices and register files leave the tree builder and are joined to
 # the tree afterwards. Port budgets follow the built tree, so timing is
@@ -105,7 +111,8 @@ export TNS_END_PERCENT        = 30
 # router by 190 tracks.
 export PRE_CTS_TCL            = $(MDC_TOP_FLOW)/clock_split.tcl
 export POST_CTS_TCL           = $(MDC_TOP_FLOW)/post_cts.tcl
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_max_diameter 40 \
+                                -repair_clock_nets -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Hold is repaired once, after the tree, with a 15 ps margin (post_cts.tcl).
@@ -117,6 +124,15 @@ export HOLD_SLACK_MARGIN = -1000
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export PRE_GLOBAL_ROUTE_TCL = $(MDC_TOP_FLOW)/global_route.tcl
+
+# Once routed, the top is extracted and repaired again (eco_route.tcl). The
+# flow holds scan_en and test_mode at 0, which hides their trees from the
+# slew repair, so the ECO lifts that while it repairs slew.
+export POST_DETAIL_ROUTE_TCL = $(MDC_ROOT)/flow/common/eco_route.tcl
+export ECO_FREE_PORTS        = scan_en test_mode
+export ECO_SLEW_MARGIN       = 10
+export ECO_SETUP_MARGIN      = 5
+export ECO_HOLD_MARGIN       = 5
 
 # Rows are filled after routing with plain fillers only, because decap
 # cells placed then can break spacing to the routed M1 and M2 wires.
@@ -135,3 +151,4 @@ $(MDC_TOP_RESULTS)/2_1_floorplan.odb: $(MDC_TOP_FLOW)/floorplan.tcl $(MDC_ROOT)/
 $(MDC_TOP_RESULTS)/3_3_place_gp.odb:  $(MDC_TOP_FLOW)/global_place_hold.tcl $(MDC_TOP_FLOW)/global_place_post.tcl $(MDC_ROOT)/flow/common/scan_stitch.tcl
 $(MDC_TOP_RESULTS)/3_5_place_dp.odb:  $(MDC_TOP_FLOW)/place_repair.tcl
 $(MDC_TOP_RESULTS)/4_1_cts.odb:      $(MDC_TOP_FLOW)/clock_split.tcl $(MDC_TOP_FLOW)/clock_join.tcl $(MDC_TOP_FLOW)/post_cts.tcl
+$(MDC_TOP_RESULTS)/5_2_route.odb:    $(MDC_ROOT)/flow/common/eco_route.tcl

@@ -6,7 +6,22 @@
 source [file join [file dirname [info script]] clock_join.tcl]
 
 estimate_parasitics -placement
-repair_timing_helper -hold_margin 15
+
+# The clock gates moved to their flops after the placement had buffered
+# test_mode, and run t03 left 507 SE pins of the outstanding table's gates
+# at up to 547 ps. The SDC's hold on the test ports is lifted for the slew
+# repair, so that their trees are rebuilt to the new places.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -verbose
+
+# The platform bars the HB delay cells with every other *xp* cell. They are
+# freed for hold repair alone, which needs delay rather than drive.
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -setup_margin 0 -hold_margin 15 -verbose
+set_dont_use [get_lib_cells HB*]
 detailed_placement
 check_placement -verbose
 
