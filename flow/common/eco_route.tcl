@@ -80,6 +80,10 @@ if {[llength $::eco_free_ports]} {
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+source [file join [file dirname [info script]] mend_hold.tcl]
+if {[catch {::mend_hold HB4xp67_ASAP7_75t_R 15.0} message]} {
+  utl::warn FLW 985 "eco_route: mend_hold stopped: $message"
+}
 set_dont_use [get_lib_cells HB*]
 detailed_placement
 check_placement -verbose

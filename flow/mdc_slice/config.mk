@@ -117,4 +117,4 @@ $(SLICE_RESULTS)/3_3_place_gp.odb:        flow/common/scan_stitch.tcl
 $(SLICE_RESULTS)/3_5_place_dp.odb:        $(SLICE_FLOW)/check_placement.tcl
 $(SLICE_RESULTS)/4_1_cts.odb:             $(SLICE_FLOW)/clock_split.tcl $(SLICE_FLOW)/clock_join.tcl
 $(SLICE_RESULTS)/5_1_grt.odb:             $(SLICE_FLOW)/route_margins.tcl
-$(SLICE_RESULTS)/5_2_route.odb:           flow/common/eco_route.tcl
+$(SLICE_RESULTS)/5_2_route.odb:           flow/common/eco_route.tcl flow/common/mend_hold.tcl

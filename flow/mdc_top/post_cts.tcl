@@ -21,6 +21,8 @@ repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -verbos
 # freed for hold repair alone, which needs delay rather than drive.
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -setup_margin 0 -hold_margin 15 -verbose
+source [file join [file dirname [info script]] .. common mend_hold.tcl]
+::mend_hold HB4xp67_ASAP7_75t_R 15.0
 set_dont_use [get_lib_cells HB*]
 detailed_placement
 check_placement -verbose

@@ -24,7 +24,7 @@ MDC_TOP_MAKE = python3 $(MDC_ROOT)/flow/common/restamp.py $(MDC_TOP_BUILD)/stamp
                NUM_CORES=8
 
 .PHONY: mdc_top-views mdc_top-abstract mdc_top-synth mdc_top-floorplan mdc_top-place mdc_top-cts \
-        mdc_top-grt mdc_top-route mdc_top-eco mdc_top-final mdc_top-clean
+        mdc_top-grt mdc_top-route mdc_top-final mdc_top-clean
 
 # ---------------------------------------------------------------- views
 mdc_top-views:
@@ -65,19 +65,6 @@ mdc_top-route: mdc_top-abstract
 # slice's own GDS merged in once its run has written one.
 mdc_top-final: mdc_top-abstract
 	$(MDC_TOP_MAKE) finish
-
-# Hold repair on the routed top with extracted parasitics, then the final
-# stage again. It runs in the flow's environment, written out by 'vars',
-# whose paths count from the flow's own folder.
-MDC_TOP_OBJECTS = $(MDC_TOP_BUILD)/objects/asap7/mdc_top/base
-
-mdc_top-eco:
-	$(MDC_TOP_MAKE) vars
-	cp -p $(MDC_TOP_BUILD)/results/asap7/mdc_top/base/5_route.odb $(MDC_TOP_BUILD)/results/asap7/mdc_top/base/5_route_pre_eco.odb
-	cd $(FLOW_HOME) && set -a && . $(MDC_TOP_OBJECTS)/vars.sh && set +a && \
-	  openroad -exit -no_init -threads 4 $(MDC_ROOT)/flow/mdc_top/eco_hold.tcl \
-	  > $(MDC_TOP_BUILD)/logs/asap7/mdc_top/base/5_4_eco_hold.log 2>&1
-	$(MDC_TOP_MAKE) do-finish do-gds
 
 mdc_top-clean:
 	rm -rf $(MDC_TOP_BUILD)
