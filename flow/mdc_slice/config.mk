@@ -104,6 +104,11 @@ export ECO_SLEW_MARGIN       = 10
 export ECO_SETUP_MARGIN      = 10
 export ECO_HOLD_MARGIN       = 10
 
+# ---------------------------------------------------------------- final
+# KLayout streams a run of wire points as one path and drops a few
+# nanometres where a tail has no extension (def_extensions.py).
+export POST_FINAL_REPORT_TCL = flow/common/def_extensions.tcl
+
 # ---------------------------------------------------------------- stage inputs
 # A stage is rebuilt, with every stage after it, when one of its own hook
 # scripts changes.
@@ -118,3 +123,4 @@ $(SLICE_RESULTS)/3_5_place_dp.odb:        $(SLICE_FLOW)/check_placement.tcl
 $(SLICE_RESULTS)/4_1_cts.odb:             $(SLICE_FLOW)/clock_split.tcl $(SLICE_FLOW)/clock_join.tcl
 $(SLICE_RESULTS)/5_1_grt.odb:             $(SLICE_FLOW)/route_margins.tcl
 $(SLICE_RESULTS)/5_2_route.odb:           flow/common/eco_route.tcl flow/common/mend_hold.tcl
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: flow/common/def_extensions.tcl flow/common/def_extensions.py

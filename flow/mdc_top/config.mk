@@ -140,7 +140,8 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 export SKIP_REPORT_METRICS = 1
 
 # ---------------------------------------------------------------- final report
-export PRE_FINAL_REPORT_TCL = $(MDC_TOP_FLOW)/final_report.tcl
+export PRE_FINAL_REPORT_TCL  = $(MDC_TOP_FLOW)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(MDC_ROOT)/flow/common/def_extensions.tcl
 
 # ---------------------------------------------------------------- stage inputs
 # A stage is rebuilt, with every stage after it, when one of its own hook
@@ -152,3 +153,5 @@ $(MDC_TOP_RESULTS)/3_3_place_gp.odb:  $(MDC_TOP_FLOW)/global_place_hold.tcl $(MD
 $(MDC_TOP_RESULTS)/3_5_place_dp.odb:  $(MDC_TOP_FLOW)/place_repair.tcl
 $(MDC_TOP_RESULTS)/4_1_cts.odb:      $(MDC_TOP_FLOW)/clock_split.tcl $(MDC_TOP_FLOW)/clock_join.tcl $(MDC_TOP_FLOW)/post_cts.tcl $(MDC_ROOT)/flow/common/mend_hold.tcl
 $(MDC_TOP_RESULTS)/5_2_route.odb:    $(MDC_ROOT)/flow/common/eco_route.tcl $(MDC_ROOT)/flow/common/mend_hold.tcl
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(MDC_ROOT)/flow/common/def_extensions.tcl \
+                                     $(MDC_ROOT)/flow/common/def_extensions.py

@@ -13,7 +13,7 @@ MDC_TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # A stage reruns when the content of an input changes, not its date.
 MDC_TOP_INPUTS = $(wildcard $(MDC_ROOT)/rtl/*.sv $(MDC_ROOT)/flow/mdc_top/*.tcl \
                    $(MDC_ROOT)/flow/mdc_top/*.mk $(MDC_ROOT)/flow/mdc_top/constraints/*.sdc \
-                   $(MDC_ROOT)/flow/common/*.tcl $(MDC_ROOT)/views/*.lef $(MDC_ROOT)/views/*.lib)
+                   $(MDC_ROOT)/flow/common/*.tcl $(MDC_ROOT)/flow/common/*.py $(MDC_ROOT)/views/*.lef $(MDC_ROOT)/views/*.lib)
 
 MDC_TOP_MAKE = python3 $(MDC_ROOT)/flow/common/restamp.py $(MDC_TOP_BUILD)/stamps.json $(MDC_TOP_INPUTS) && \
                $(MAKE) -C $(FLOW_HOME) \
