@@ -727,6 +727,7 @@ module mdc_tb;
     case_write_once();
     case_flush_parked();
     case_held_beat();
+    case_result_contention(8800);
   endtask
 
   // ---------------------------------------------------------------- protocol model traces
@@ -1030,6 +1031,7 @@ module mdc_tb;
     case_hit_after_miss(7400);
     case_pinned_way(7500);
     case_install_before_replay(8200);
+    case_held_at_last_replay(8400);
   endtask
 
   // ---------------------------------------------------------------- fill events seen by DRAM
@@ -1068,15 +1070,16 @@ module mdc_tb;
   endtask
 
   // ---------------------------------------------------------------- replay blocker
-  // A miss with 109 writes parked behind it. Returns once its fill is back,
-  // so that its replays hold the replay engine for the next 250 cycles or
-  // so. The writes left east when they were parked, so the replays send
-  // nothing east. The fill latency is left at 0.
-  task automatic start_blocker(line_addr_t blocker);
+  // A miss with 109 writes parked behind it, or writes - 1 when given.
+  // Returns once its fill is back, so that its replays hold the replay
+  // engine for the next 250 cycles or so. The writes left east when they
+  // were parked, so the replays send nothing east. The fill latency is left
+  // at 0.
+  task automatic start_blocker(line_addr_t blocker, int writes = 110);
     dram_fill_latency_min = 150;
     dram_fill_latency_max = 150;
     read(blocker, 1'b1, 2'd1);
-    for (int f = 1; f < 110; f++) begin
+    for (int f = 1; f < writes; f++) begin
       write({blocker[45:8], 8'(f)}, 1'b1, 2'(f));
     end
     wait_fill_return(blocker);
@@ -1128,6 +1131,44 @@ module mdc_tb;
       drain();
     end
     shadow_check();
+  endtask
+
+  // ---------------------------------------------------------------- HELD answer at the last held replay
+  // Line Q of slice 2 and three more requests to it hold the lowest four
+  // stall entries, so the requests that follow take entries 4 to 7. Lines X
+  // and Y of slice 3 then install and stay pending while the blocker of
+  // slice 0 holds the replay engine, so line B takes pending line 2. Y and
+  // the first requests to B are retried while X fills, and B's first
+  // request opens its fill from the retry list. The request retried behind
+  // it is replayed once B has installed, is answered HELD and joins B's
+  // held list. Q's replays take the engine ahead of B's, and Q's fill
+  // latency moves Q's install from about 18 cycles before B's install to 5
+  // after it, so that in some rounds the HELD answer comes in the cycle in
+  // which B's held list pops its only entry.
+  task automatic case_held_at_last_replay(int first_tag);
+    step = "a request answered HELD in the cycle of the last held replay of its line";
+    for (int round = 0; round < 24; round++) begin
+      int         tag;
+      line_addr_t line_q;
+      tag    = first_tag + 8 * round;
+      line_q = host_line(2, 55, tag + 4, 0);
+      dram_fill_latency_min = 250 + round;
+      dram_fill_latency_max = 250 + round;
+      touch(line_q, 0, 2'(round));
+      for (int k = 1; k < 4; k++) begin
+        touch(host_line(2, 55, tag + 4, 40 * k), k % 2, 2'(k));
+      end
+      wait_fill_request(line_q);
+      start_blocker(host_line(0, 56, tag, 0), 40);
+      wait_cycles(20);
+      touch(host_line(3, 57, tag + 1, 0), 0, 2'(round));
+      touch(host_line(3, 58, tag + 2, 0), 1, 2'(round + 1));
+      for (int k = 0; k < 4; k++) begin
+        touch(host_line(3, 59, tag + 3, 16 * k + round), k % 2, 2'(k + round));
+      end
+      drain();
+    end
+    read_back();
   endtask
 
   // Hits while other lines of their slice pend, and while the blocker's
@@ -1261,6 +1302,36 @@ module mdc_tb;
       end
       drain();
     end
+  endtask
+
+  // ---------------------------------------------------------------- result queue under contention
+  // Slice 2 installs a fill while misses of its own wait in its input
+  // queue, and misses of slices 3, 0 and 1 follow them. The results of all
+  // four slices that are not HIT then reach dispatch together and take the
+  // single list write port in turn, so the result queue of slice 2 holds
+  // more than one result when the next arrives. The delay moves the install
+  // across the burst.
+  task automatic case_result_contention(int first_tag);
+    int others [3] = '{3, 0, 1};
+    step = "results of four slices that are not HIT in the same cycles behind an install";
+    dram_latency_min      = 0;
+    dram_latency_max      = 0;
+    dram_fill_latency_min = 0;
+    dram_fill_latency_max = 0;
+    for (int delay = 0; delay < 24; delay++) begin
+      int tag;
+      tag = first_tag + 16 * delay;
+      touch(host_line(2, 40, tag, 0), 0, 2'(delay));
+      send_after(delay);
+      for (int k = 0; k < 3; k++) begin
+        touch(host_line(2, 41 + k, tag + 1 + k, k), k % 2, 2'(k + delay));
+      end
+      for (int k = 0; k < 6; k++) begin
+        touch(host_line(others[k % 3], 44 + k / 3, tag + 4 + k, k), (k + 1) % 2, 2'(k + delay));
+      end
+      drain();
+    end
+    read_back();
   endtask
 
   // ---------------------------------------------------------------- test: writes under starved east credits, long miss
