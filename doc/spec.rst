@@ -932,27 +932,28 @@ east. Two rows of two slices lie north and south of a spine that runs the
 full width and holds all top logic. The regions are placed as follows, in um
 from the die's lower-left corner.
 
-=========================  ================  ==============  ============
-Region                     x                 y               Orientation
-=========================  ================  ==============  ============
-``u_slice0``, north-west   2.38 to 212.01    151.6 to 238.0  R0
-``u_slice1``, north-east   223.99 to 433.62  151.6 to 238.0  R0
-``u_slice2``, south-west   2.38 to 212.01    2.0 to 88.4     MX
-``u_slice3``, south-east   223.99 to 433.62  2.0 to 88.4     MX
-spine                      2.0 to 434.0      88.4 to 151.6
-central channels           212.01 to 223.99  2.0 to 88.4,
-                                             151.6 to 238.0
-``u_tsensor``              206.0 to 230.0    108.0 to 132.0  R0
-sensor halo                201.0 to 235.0    103.0 to 137.0
-=========================  ================  ==============  ============
+=========================  ==================  ==============  ============
+Region                     x                   y               Orientation
+=========================  ==================  ==============  ============
+``u_slice0``, north-west   2.352 to 211.98     151.6 to 238.0  R0
+``u_slice1``, north-east   223.968 to 433.596  151.6 to 238.0  R0
+``u_slice2``, south-west   2.352 to 211.98     2.0 to 88.4     MX
+``u_slice3``, south-east   223.968 to 433.596  2.0 to 88.4     MX
+spine                      2.0 to 434.0        88.4 to 151.6
+central channels           211.98 to 223.968   2.0 to 88.4,
+                                               151.6 to 238.0
+``u_tsensor``              206.016 to 230.016  108.0 to 132.0  R0
+sensor halo                201.016 to 235.016  103.0 to 137.0
+=========================  ==================  ==============  ============
 
-The width is 2 x 209.628 um of slice, an 11.976 um channel (at most 12 um)
-and margins of 2.38 um at each side, 436 um in all. The height of 240 um
-holds two 86.4 um slices, 2 um margins and the 63.2 um spine. The sensor's
-centre is the die's centre (218, 120). The north slices are placed R0 and
-the south slices MX, so every slice has its pin edge on the spine and the
-west-to-east order of its pins is the same in all four places. Slice origins
-sit on the 0.048 um track grid, so the figures are rounded here.
+The width is 2 x 209.628 um of slice, a channel of 11.988 um (at most 12 um)
+and margins of 2.352 and 2.4 um at the west and east sides, 436 um in all.
+Slice origins sit on the 0.048 um track grid, which sets the channel and the
+margins. The height of 240 um holds two 86.4 um slices, 2 um margins and the
+63.2 um spine. The sensor's centre is within 0.02 um of the die's centre
+(218, 120). The north slices are placed R0 and the south slices MX, so every
+slice has its pin edge on the spine and the west-to-east order of its pins
+is the same in all four places.
 
 10.2 Slice size
 ---------------

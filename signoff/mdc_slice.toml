@@ -5,10 +5,13 @@
 include = "signoff/mdc_slice.limits.toml"
 design  = "designs/mdc_slice.json"
 
+[vars]
+slice = "build/mdc_slice/results/asap7/mdc_slice/base"
+
 [files]
-synth = "build/mdc_slice/results/asap7/mdc_slice/base/1_2_yosys.v"
-odb   = "build/mdc_slice/results/asap7/mdc_slice/base/6_final.odb"
-gds   = "build/mdc_slice/results/asap7/mdc_slice/base/6_final.gds"
+synth = "$slice/1_2_yosys.v"
+odb   = "$slice/6_final.odb"
+gds   = "$slice/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

@@ -82,10 +82,12 @@ export POST_DETAIL_PLACE_TCL  = $(SLICE_FLOW)/check_placement.tcl
 # column to their east edge, and its flops lagged the mean by 40 ps at the
 # fast corner. Without them every register stays within 30 ps of the mean
 # at both corners. The hold margin covers the few picoseconds that flat
-# timing at the top reads worse than the slice alone.
+# timing at the top reads worse than the slice alone. Sinks cluster within
+# 40 um: in run s04 one leaf of the writeback's gated clock spanned 56 um
+# and five of its pins reached 123 ps of slew at TT, against 60 ps.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -buf_list $(CTS_BUF_LIST) -no_obstruction_aware
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_max_diameter 40 \
+                                -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_obstruction_aware
 export HOLD_SLACK_MARGIN      = 10
 export PRE_CTS_TCL            = $(SLICE_FLOW)/clock_split.tcl
 export POST_CTS_TCL           = $(SLICE_FLOW)/clock_join.tcl
