@@ -1,13 +1,17 @@
 # ============================================================================
 # eco_route.tcl : repair of the routed block with extracted parasitics
 # ============================================================================
-# Sourced as POST_DETAIL_ROUTE_TCL, inside the route stage, once detailed
-# routing has ended. The estimates of the global-route stage lack coupling
-# and the router's detours: on the slice of run s03 one AO21x1 net reached
-# 449 ps of slew against 320 ps, and on the top of run t03 hold was missed
-# by 58 ps once routed. Here the routed wires are extracted, slew,
-# capacitance, setup and hold are repaired on them, the new and moved cells
-# are legalized, and only the nets whose pins changed are routed again.
+# Sourced as PRE_FILLCELL_TCL, in a session of its own on the routed
+# database. The estimates of the global-route stage lack coupling and the
+# router's detours: on the slice of run s03 one AO21x1 net reached 449 ps of
+# slew against 320 ps, and on the top of run t03 hold was missed by 58 ps
+# once routed. Here the routed wires are extracted, slew, capacitance, setup
+# and hold are repaired on them, the new and moved cells are legalized, and
+# only the nets whose pins changed are routed again. Run s04 ran this at
+# the end of the detailed-route session, and that second detailed_route in
+# one session left the database without the router's patch wires (7,477
+# M2 minimum-area markers at sign-off), so it now runs in the fill stage's
+# session and does nothing when sourced anywhere else.
 #
 # Margins (ps and percent) come from the block's config:
 #   ECO_SLEW_MARGIN, ECO_SETUP_MARGIN, ECO_HOLD_MARGIN
@@ -16,6 +20,11 @@
 # lifted while slew is repaired, so that their trees are repaired too.
 # The hook runs in a procedure of the flow, so its own procedures and the
 # values they share live in the global namespace.
+if {![info exists ::env(PRE_FILLCELL_TCL)] || [file tail $::env(PRE_FILLCELL_TCL)] ne [file tail [info script]]} {
+  utl::info FLW 986 "eco_route: runs as the fill stage's hook only"
+  return
+}
+set_propagated_clock [all_clocks]
 
 proc ::eco_report {label} {
   puts "eco_route: $label"
@@ -65,6 +74,8 @@ define_process_corner -ext_model_index 0 X
 ::eco_report "routed, before repair"
 
 # ---------------------------------------------------------------- repair
+# The fill stage's session has no routing layers set.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 set ::eco_before [::eco_net_signatures]
 
