@@ -99,13 +99,9 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export PRE_GLOBAL_ROUTE_TCL  = $(SLICE_FLOW)/route_margins.tcl
 
-# Once routed, the slice is extracted and repaired again (eco_route.tcl,
-# in the fill stage's session):
-# run s03 left one net at 449 ps of slew after the router's detour.
-export PRE_FILLCELL_TCL      = flow/common/eco_route.tcl
-export ECO_SLEW_MARGIN       = 10
-export ECO_SETUP_MARGIN      = 10
-export ECO_HOLD_MARGIN       = 10
+# No repair runs after detailed routing: the routed database is not
+# routed again here (runs/s04-slice-outline.rst, section 3), so the margins
+# of the global-route stage must hold.
 
 # ---------------------------------------------------------------- final
 # KLayout streams a run of wire points as one path and drops a few
@@ -125,5 +121,4 @@ $(SLICE_RESULTS)/3_3_place_gp.odb:        flow/common/scan_stitch.tcl
 $(SLICE_RESULTS)/3_5_place_dp.odb:        $(SLICE_FLOW)/check_placement.tcl
 $(SLICE_RESULTS)/4_1_cts.odb:             $(SLICE_FLOW)/clock_split.tcl $(SLICE_FLOW)/clock_join.tcl
 $(SLICE_RESULTS)/5_1_grt.odb:             $(SLICE_FLOW)/route_margins.tcl
-$(SLICE_RESULTS)/5_3_fillcell.odb:        flow/common/eco_route.tcl flow/common/mend_hold.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: flow/common/def_extensions.tcl flow/common/def_extensions.py

@@ -125,15 +125,8 @@ export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export PRE_GLOBAL_ROUTE_TCL = $(MDC_TOP_FLOW)/global_route.tcl
 
-# Once routed, the top is extracted and repaired again (eco_route.tcl, in
-# the fill stage's session). The
-# flow holds scan_en and test_mode at 0, which hides their trees from the
-# slew repair, so the ECO lifts that while it repairs slew.
-export PRE_FILLCELL_TCL      = $(MDC_ROOT)/flow/common/eco_route.tcl
-export ECO_FREE_PORTS        = scan_en test_mode
-export ECO_SLEW_MARGIN       = 10
-export ECO_SETUP_MARGIN      = 5
-export ECO_HOLD_MARGIN       = 5
+# No repair runs after detailed routing: the routed database is not
+# routed again here (runs/s04-slice-outline.rst, section 3).
 
 # Rows are filled after routing with plain fillers only, because decap
 # cells placed then can break spacing to the routed M1 and M2 wires.
@@ -153,6 +146,5 @@ $(MDC_TOP_RESULTS)/2_1_floorplan.odb: $(MDC_TOP_FLOW)/floorplan.tcl $(MDC_ROOT)/
 $(MDC_TOP_RESULTS)/3_3_place_gp.odb:  $(MDC_TOP_FLOW)/global_place_hold.tcl $(MDC_TOP_FLOW)/global_place_post.tcl $(MDC_ROOT)/flow/common/scan_stitch.tcl
 $(MDC_TOP_RESULTS)/3_5_place_dp.odb:  $(MDC_TOP_FLOW)/place_repair.tcl
 $(MDC_TOP_RESULTS)/4_1_cts.odb:      $(MDC_TOP_FLOW)/clock_split.tcl $(MDC_TOP_FLOW)/clock_join.tcl $(MDC_TOP_FLOW)/post_cts.tcl $(MDC_ROOT)/flow/common/mend_hold.tcl
-$(MDC_TOP_RESULTS)/5_3_fillcell.odb: $(MDC_ROOT)/flow/common/eco_route.tcl $(MDC_ROOT)/flow/common/mend_hold.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(MDC_ROOT)/flow/common/def_extensions.tcl \
                                      $(MDC_ROOT)/flow/common/def_extensions.py
