@@ -29,6 +29,12 @@ f01    both        19b6b5d   flat timing      -112.0      -1.204    -58.0   n/a 
 k01    both        19b6b5d   own checks       n/a         n/a       n/a     n/a         n/a       n/a          k01-own-checks.rst
 c02    CI          36c5f74   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
 r01    RTL         22a97e6   RTL freeze       n/a         n/a       n/a     n/a         n/a       n/a          r01-rtl-freeze.rst
+s04    mdc_slice   e340190   GDS, sign-off    pass        0         pass    0           n/a       3,320        s04-slice-outline.rst
+s05    mdc_slice   fa12b9a   GDS, sign-off    +44.1       0         +6.7    0           0         3,056        s05-slice-route.rst
+t04    mdc_top     20921a7   GDS, sign-off    -113.6      -0.975    -86.0   0           0         10,388       t04-top-outline.rst
+f02    both        144582c   flat timing      -113.6      -1.068    -86.0   n/a         n/a       n/a          f02-flat-timing.rst
+k02    both        144582c   own checks       n/a         n/a       n/a     n/a         n/a       n/a          t04-top-outline.rst, section 5
+c03    CI          144582c   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Notes on the table: the t runs' WNS is the placed figure after repair, and
@@ -50,3 +56,13 @@ folder: 9 of 9 steps passed in 2,005 s (33 min), on a machine that was
 running both levels' sign-off at the same time. Coverage and the four-state
 run joined CI with it. The time is over the 20-minute aim; the mutant runs of
 the two levels take most of it.
+
+For s04 the slack columns are sign-off's, which passed before the routing
+check ruled the database out (no DRC ran). For s05 and t04 they are
+sign-off's worst over corners and modes, and DRC is sign-off's drc check.
+t04 was signed off with the slice of s05 in place. f02 is flat timing of
+t04 with s05: setup at SS, hold at FF.
+
+Run c03 is ``.ci/run`` on a fresh clone of 144582c with an empty home
+folder: 9 of 9 steps passed in 1,328 s (22 min), beside the top's
+sign-off runs.

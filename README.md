@@ -13,79 +13,86 @@ built in ASAP7 at 900 MHz as two levels: the hardened slice `mdc_slice`,
 placed four times, and the top `mdc_top` with the stall buffer and the sensor
 black box `mdc_tsensor`.
 
-![mdc_top globally routed, run t03](runs/t03-top-grt.png)
+![mdc_top routed, run t04](runs/t04-top-routed.png)
 
-The picture is the top of run t03 at global route: the four slices (blue,
-north R0 and south MX), the spine with the stall-buffer macros at its west
-end and the sensor with its halo at the centre. Magenta marks tiles whose
+The picture is the routed top of run t04: the four slices (blue, north R0
+and south MX), the spine with the stall-buffer macros at its west end and
+the sensor with its halo at the centre. Magenta marks tiles whose global
 routing demand exceeds 90% of a layer's capacity, and red the cells of the
-three worst paths.
+worst setup and hold paths.
 
 ## Targets and results
 
-Status at milestone 2: both levels are routed to GDS on the frozen RTL, and
-neither is signed off. Every check of `signoff run` has run at both levels in
-both modes; what fails stands in `signoff/pending` with its figure.
+Status: both levels are routed to GDS on the derived outline and the frozen
+RTL, and neither is signed off. The slice of run s05 misses only the clock
+slew limit at TT; the top of run t04 misses timing, slew and the port
+skew. What fails stands in `signoff/pending` with its figure. The figures
+below come from `signoff run` with `--record` unless the row says
+otherwise.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slice, SS, sign-off | WNS >= 0 | +39.7 ps (functional mode with scan held off) | s03, 3620029 |
-| Hold, slice, FF, sign-off | WNS >= 0 | +12.2 ps | s03, 3620029 |
-| Slew, slice | 320 ps at SS | one pin at 449 ps | s03, 3620029 |
-| Setup and hold, top, sign-off | WNS >= 0 | setup -110.6 ps at SS, hold -58.4 ps at FF | t03, 19b6b5d |
-| Slew, top | 320 ps at SS | 507 pins over on the test_mode tree, worst 547 ps | t03, 19b6b5d |
-| Flat timing, both levels, SS func | WNS >= 0 | setup -112.0 ps, hold -42.4 ps | f01, 19b6b5d |
-| Flat timing, both levels, FF func | WNS >= 0 | setup +183.6 ps, hold -58.0 ps | f01, 19b6b5d |
-| Routing, LVS | no overflow, no marker, LVS clean | slice 0, 0, pass; top 0, 0, pass | s03, t03 |
-| Slice cells | nearest 20,000 | 21,775 routed (19,336 at synthesis) | s03 |
-| Top size check | at most 48,000 logic cells | 45,750 cells at synthesis | t03 |
-| Slice utilization | 52% | 54.3% (derived outline for 52% in Design Specification, section 10.2) | s03 |
-| Channel between slices | at most 12 um | 11.976 um | t03 |
-| Sensor centre | within 20 um of the die centre | 0.0 um | t03 |
-| Outline | about 2:1 | 432 x 240 um built (1.8:1); 436 x 240 um derived at RTL freeze | t03 |
-| SLVT share | at most 28% of cells | slice 13.2%, whole design 7.2% (top after the tree) | s03, t03 |
-| Static IR drop | slice 1%, top 2%, sensor pins 1% | slice 0.81%; top VDD 4.82%, VSS 5.17% at the slices; sensor pins 0.16% and 0.61% | s03, t03 |
-| Port skew, top | 5% or 30 ps of the mean | 76.4 ps at SS on gated port registers | t03 |
-| Header and beat rates | at least 1000 per kcycle, each way | 1000, 1000, 1000, 1000 | bench +test=workload, 1025a19 |
-| Hit latency west to east | at most 8 cycles | 7 | bench +test=workload, 1025a19 |
-| Response latency east to west | at most 5 cycles | 5 | bench +test=workload, 1025a19 |
-| Coverage | 90% lines and branches | slice 100% and 99.1%, top 99.9% and 98.8% | signoff coverage, 1025a19 |
-| Mutants | 26 of 30, 14 of 20 control | slice 30 and 20, top 27 and 19 | signoff mutants, 1025a19 |
-| Scan shift, every chain | no miss | slice 4 chains pass; routed top timed out after 3,600 s (globally routed top passed) | 22a97e6 scripts on s03, t03 |
-| Four-state run after reset | no unknown control output | RTL and netlists pass | 22a97e6 scripts on s03, t03 |
+| Setup, slice, all corners and modes | WNS >= 0 | pass (36 of 36 slack items) | s05, fa12b9a |
+| Hold, slice | WNS >= 0 | pass | s05, fa12b9a |
+| Slew and capacitance, slice | 320 ps, Liberty's | pass | s05, fa12b9a |
+| Clock slew, slice | 60 ps at TT | 115.6 ps, 41 of 3,223 clock pins over (one writeback leaf of 138 um) | s05, fa12b9a |
+| Setup, top, SS | WNS >= 0 | -113.6 ps, 35 endpoints | t04, 20921a7 |
+| Hold, top | WNS >= 0 | -29.5 ps SS, -60.7 ps TT, -86.0 ps FF (372 endpoints) | t04, 20921a7 |
+| Slew, top | 320 ps | 49 pins at SS, 24 at TT, 53 at FF; the outstanding table's gate clock pins up to 369 ps | t04, 20921a7 |
+| Port skew, top | 55.6 ps from the mean | 118.7 ps at SS, 85 of 5,566 port registers | t04, 20921a7 |
+| Static IR drop, top | 2% | VDD 1.76%, VSS 1.58% at the slices (12.3 mV); sensor pins 0.15% and 0.19% (own check) | t04, 20921a7 (`--only` after the slice's run) |
+| Static IR drop, slice | 1% | 0.81% | s05, fa12b9a |
+| Routing, LVS | no marker, LVS clean | slice pass, top pass | s05, t04 |
+| DRC | no marker outside the stock rules | 0 at both levels (13,903 and 305,009 markers in rules that stock blocks break) | s05, t04 |
+| Slice utilization | 52 +/- 2% | 52.05% (own check) | s05 |
+| Channel between slices | at most 12 um | 11.988 um | t04 |
+| Sensor centre | within 20 um of the die centre | 0.02 um | t04 |
+| Outline | about 2:1 | 436 x 240 um (1.82:1) | t04 |
+| SLVT share | at most 28% of cells | slice 12.9%, whole design 7.8% | s05, t04 |
+| Header and beat rates | at least 1000 per kcycle, each way | 1000, 1000, 1000, 1000 | bench +test=workload, 7a6e6fd |
+| Hit latency west to east | at most 8 cycles | 7 | bench +test=workload, 7a6e6fd |
+| Response latency east to west | at most 5 cycles | 5 | bench +test=workload, 7a6e6fd |
+| Coverage | 90% lines and branches | pass at both levels | s05, t04 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | slice 30 and 20, top 28 and 20 | s05, t04 sign-off |
+| Flat timing, both levels | WNS >= 0 | SS setup -113.6 ps, hold -55.5 ps; FF setup +211.9 ps, hold -86.0 ps | f02 |
+| Scan shift, every chain | no miss | slice 4 chains pass (s04 netlist); top 21 chains and 27,733 flip-flops pass (t04 with s05, 2,741 s) | k02 |
 
 Figures that rest on the SRAMs' typical-only views, or on the slices'
-abstracts, are estimates.
+views at the top, are estimates. The top of run t04 was built against the
+views of run s04 and signed off with the slice of run s05 in its place, whose
+LEF is the same and whose clock insertion is 27 ps shorter
+(runs/t04-top-outline.rst).
 
 ## RTL freeze
 
 The RTL was frozen at commit 22a97e6. Every later RTL change needs a reason
 from a report, a review or a failing test. The die outline derived at the
 freeze (Design Specification, sections 10.1 to 10.3) is 436 x 240 um with
-209.628 x 86.4 um slices, and the runs of milestone 2 were built on the
-earlier 432 x 240 um with 200.664 um slices. The record is
-`runs/r01-rtl-freeze.rst`.
+209.628 x 86.4 um slices, and runs s04, s05 and t04 are built on it. The
+record is `runs/r01-rtl-freeze.rst`.
 
 ## What is open
 
-- Timing at the top: setup -110.6 ps at SS on one path family (hold
-  buffers on the east queue's empty flag into the response registers), and
-  hold -58.4 ps at FF, mostly from `u_slice0`, which flat timing shows
-  clocked 134 ps before the top's registers. The routed-hold ECO
-  (`make mdc_top-eco`) has not run.
-- The test_mode tree of the top's clock gates breaks the slew limit
-  (507 pins at SS).
-- `make signoff` has not yet run from a clean checkout. The top's sign-off
-  was run in parts (`--only`, each with its own output folder): timing,
-  layout and IR have reported, and its bench, gate-level, mutant and DRC
-  checks had not reported at landing.
-- The top's supply drop at the slices (4.8% and 5.2% against 2%) and the
-  port-register skew of its gated registers (76 ps).
-- The two levels' clock-join scripts share code with each other and with the
-  scan stitch script; folding it into `flow/common` waits for the next
-  layout run, since it changes stage inputs.
-- One slew pin in the slice, and the slice utilization of 54.3%, which the
-  derived outline answers in the next layout run.
+- Top hold: the tree stage's hold repair stopped after 21 buffers
+  (RSZ-0064), and hold misses by up to 86 ps at FF, mostly on scan hops
+  and writes inside the outstanding table. The next tree stage adds
+  delay cells where the repair stops (`flow/common/mend_hold.tcl`).
+- Top clock gates: 60 of the outstanding table's gates were moved up onto
+  one clock net, whose pins reach 369 ps of slew; the same gates set the
+  port skew of 118.7 ps.
+- Top setup: one path family from the east queue's empty flag into the
+  response registers, -113.6 ps.
+- Slice clock slew at TT: one writeback leaf spans 138 um.
+- No repair runs after detailed routing: both placements of a route ECO
+  broke the routed database (runs/s04-slice-outline.rst, section 3).
+- `make signoff` has not run from a clean checkout to its end. A run of
+  commit 20921a7 was started and stopped after the slice's routing to free
+  the machine for runs s05 and t04.
+- Two top mutants survive that no port sequence can reveal: a slice
+  beat-1 gate enable stuck at 1, whose extra loads rewrite the same beat,
+  and a clock gate's test pin tied low, which only scan capture could see.
+- The two levels' clock-join scripts share code with each other and with
+  the scan stitch script.
 - The rows of `signoff/pending` list each miss with its figure.
 
 The runs and their records are in `runs/index.rst`.
