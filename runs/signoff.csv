@@ -31,7 +31,7 @@ mdc_top,exceptions,18
 mdc_top,hold_slack_ns,-0.086044
 mdc_top,max_delays_ns,11.111
 mdc_top,period_ns,1.111
-mdc_top,power_mw,44.3076
+mdc_top,power_mw,242.53
 mdc_top,setup_slack_ns,-0.1136
 mdc_top,synth_cells,45786
 mdc_top,timed_endpoints,63772

@@ -75,7 +75,11 @@ t03), and the drop read 0.96%. ``signoff run --only
 ir,electrical,clocks,slack,levels`` after the slice's run gave
 a drop of 1.76% on VDD and 1.58% on VSS
 (12.3 and 11.1 mV, at u_slice1 and u_slice2), within the 2% limit, with each
-slice at the 49.6 mW of its own run.
+slice at the 49.6 mW of its own run. ``signoff run --only power,ir
+--record`` then renewed the recorded power (242.5 mW) and passed the drop
+again (``runs/excerpts/t04_signoff_top_power_ir.txt``); the rows that
+``--only ir,electrical,clocks,slack,levels`` left open match
+``signoff/pending`` (``runs/excerpts/t04_signoff_top_pending.txt``).
 
 Flat timing of t04 with s05 (run f02, ``runs/excerpts/f02_flat_summary.txt``)
 reads setup -113.6 ps and hold -55.5 ps at SS in functional mode, and hold
