@@ -48,6 +48,14 @@ foreach name $::root_clock_loads {
   }
 }
 
+# ---------------------------------------------------------------- wide nets
+# Leaves whose sinks spread over more than 50 um are cut into groups
+# (clock_net_split.tcl). In run s05 the two leaves over the 60 ps clock
+# slew limit at TT spanned 146 and 65 um, and one of 63 um came within
+# 5 ps of it.
+source flow/common/clock_net_split.tcl
+utl::info FLW 968 "[clock_net_split::run 50 [list $::env(CTS_BUF_LIST)]] clock buffers added to wide nets"
+
 # ---------------------------------------------------------------- leaf nets
 # A leaf is a net of the built tree that clocks ungated flops. A macro never
 # goes on a clock gate's branch, which would stop it while the gate is off.

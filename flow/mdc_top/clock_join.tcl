@@ -153,6 +153,22 @@ while {[llength $freed]} {
 estimate_parasitics -placement
 utl::info FLW 979 "[format %.0f $target] ps mean ungated arrival: $moved clock gates moved up their delay chains, $removed buffers removed"
 
+# ---------------------------------------------------------------- wide nets
+# Gates moved up a chain can meet on one net: in run t04, 60 gates of the
+# outstanding table shared one chain net of 120.7 fF, whose clock pins
+# reached 369 ps of slew at FF and 168 ps at TT, and whose registers
+# lagged the mean by up to 119 ps. Those 60 gates lay within 27 x 18 um,
+# so the wire's resistance to the far pins, not the spread, set the slew.
+# Leaves whose registers and gates spread over more than 50 um, or that
+# clock more than 16 gates, are cut into groups, each with its own copy
+# of the driving buffer (clock_net_split.tcl). Nets that also drive
+# buffers of the tree stay whole: cut in trial t05c, they moved those
+# buffers and stretched nets of the tree's fourth level from at most
+# 97 um to up to 166 um.
+source [file join [file dirname [info script]] .. common clock_net_split.tcl]
+utl::info FLW 985 "[clock_net_split::run 50 {BUFx24_ASAP7_75t_L BUFx12_ASAP7_75t_L} 16 0] clock buffers added to wide nets"
+estimate_parasitics -placement
+
 # ---------------------------------------------------------------- slices
 # Each slice is fed from an ungated net of the built tree through a chain
 # of buffers, one every 50 um and the last beside its clock pin, so that
@@ -324,6 +340,7 @@ foreach name $::slice_clocks {
 # its clock lags the write-data flops. The wire to the pins is counted at
 # 1 ps/um, which is about what the two 25 fF pins cost on M5.
 set macros [lsort -unique [lmap entry $::register_file_clocks {lindex $entry 0}]]
+set ::rf_clock_buffers [dict create]
 foreach name $macros {
   set macro     [$block findInst $name]
   lassign [[$macro findITerm wclk] getAvgXY] - pin_x pin_y
@@ -345,10 +362,21 @@ foreach name $macros {
   if {$earliest eq ""} {
     utl::error FLW 972 "no ungated leaf for $name"
   }
+  # A buffer beside the pins drives both of them, since the leaf's own
+  # wire to the pins reached 91 ps of slew at TT in trial t05c, against
+  # the 60 ps limit.
+  set buffer [odb::dbInst_create $block $slice_buffer "clkbuf_rf_[dict size $::rf_clock_buffers]"]
+  $buffer setLocation [expr {$pin_x - [$slice_buffer getWidth]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  set rf_net [odb::dbNet_create $block "clknet_rf_[dict size $::rf_clock_buffers]"]
+  $rf_net setSigType CLOCK
+  [$buffer findITerm A] connect $earliest
+  [$buffer findITerm Y] connect $rf_net
+  dict set ::rf_clock_buffers $name $buffer
   foreach pin_name {wclk rclk} {
-    [$macro findITerm $pin_name] connect $earliest
+    [$macro findITerm $pin_name] connect $rf_net
   }
-  utl::info FLW 973 "$name clocked from [$earliest getName], [format %.0f $best] ps with its wire"
+  utl::info FLW 973 "$name clocked from [$earliest getName] through [$buffer getName], [format %.0f $best] ps with its wire"
 }
 
 # ---------------------------------------------------------------- scan chains by leaf

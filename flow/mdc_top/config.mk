@@ -95,12 +95,17 @@ export PRE_GLOBAL_PLACE_TCL   = $(MDC_TOP_FLOW)/global_place_hold.tcl
 export SCAN_CHAIN_PLAN        = clk {16 17 18 19} sensor_clk {20}
 export POST_GLOBAL_PLACE_TCL  = $(MDC_TOP_FLOW)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(MDC_TOP_FLOW)/place_repair.tcl
-export TNS_END_PERCENT        = 30
+# Every violating endpoint is repaired: run t04 repaired 30% at each
+# stage and left 599 endpoints short at global route, and detailed
+# routing then took 35 of them below zero by up to 113.6 ps at SS.
+export TNS_END_PERCENT        = 100
 
 # Detailed routing of run t03 took up to 110 ps of setup and pushed the
-# slew of long control nets to the limit, so repair keeps margins.
+# slew of long control nets to the limit, so repair keeps margins. Run
+# t04, repaired with a slew margin of 20%, ended with 49 pins up to 20%
+# over the 320 ps limit at SS, on scan and port wires of up to 180 um.
 export SETUP_SLACK_MARGIN     = 20
-export SLEW_MARGIN            = 20
+export SLEW_MARGIN            = 40
 
 # ---------------------------------------------------------------- clock tree
 # The slices and register files leave the tree builder and are joined to
@@ -145,6 +150,6 @@ MDC_TOP_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(MDC_TOP_RESULTS)/2_1_floorplan.odb: $(MDC_TOP_FLOW)/floorplan.tcl $(MDC_ROOT)/flow/mdc_slice/scan_swap.tcl
 $(MDC_TOP_RESULTS)/3_3_place_gp.odb:  $(MDC_TOP_FLOW)/global_place_hold.tcl $(MDC_TOP_FLOW)/global_place_post.tcl $(MDC_ROOT)/flow/common/scan_stitch.tcl
 $(MDC_TOP_RESULTS)/3_5_place_dp.odb:  $(MDC_TOP_FLOW)/place_repair.tcl
-$(MDC_TOP_RESULTS)/4_1_cts.odb:      $(MDC_TOP_FLOW)/clock_split.tcl $(MDC_TOP_FLOW)/clock_join.tcl $(MDC_TOP_FLOW)/post_cts.tcl $(MDC_ROOT)/flow/common/mend_hold.tcl
+$(MDC_TOP_RESULTS)/4_1_cts.odb:      $(MDC_TOP_FLOW)/clock_split.tcl $(MDC_TOP_FLOW)/clock_join.tcl $(MDC_TOP_FLOW)/post_cts.tcl $(MDC_ROOT)/flow/common/mend_hold.tcl $(MDC_ROOT)/flow/common/clock_net_split.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(MDC_ROOT)/flow/common/def_extensions.tcl \
                                      $(MDC_ROOT)/flow/common/def_extensions.py

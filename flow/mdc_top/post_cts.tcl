@@ -5,6 +5,12 @@
 # SDC again once the tree exists.
 source [file join [file dirname [info script]] clock_join.tcl]
 
+# The clock buffers that clock_join.tcl adds stand at their wanted places,
+# over other cells. They are legalized before any repair, which would
+# otherwise time a tree that the last legalization moves: in trial t05b,
+# hold at FF read 34 ps worse on the legalized tree than the repair had
+# left it.
+detailed_placement
 estimate_parasitics -placement
 
 # The clock gates moved to their flops after the placement had buffered
@@ -12,7 +18,7 @@ estimate_parasitics -placement
 # at up to 547 ps. The SDC's hold on the test ports is lifted for the slew
 # repair, so that their trees are rebuilt to the new places.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -verbose

@@ -1,0 +1,161 @@
+# ============================================================================
+# clock_net_split.tcl : split clock nets whose sinks spread too far
+# ============================================================================
+
+# The tree builder's sink clustering keeps most clusters within the diameter
+# that it is given, but it can close with one cluster of what is left over:
+# in run s05 a leaf of the writeback's gated clock held 30 flops over
+# 138 um, and 41 clock pins reached 115.6 ps of slew at TT, against 60 ps.
+# Such a net is cut here into groups that each span at most the limit, by
+# halving its sinks along the longer side of their bounding box. The first
+# group keeps the net and its buffer, which moves to the group's centre;
+# every other group gets a copy of the buffer, at its centre and driven
+# from the same net, so that all groups stay at the same depth of the tree.
+# Cells are placed at their centres and legalized by the next
+# detailed_placement.
+
+namespace eval clock_net_split {}
+
+# Half perimeter, in database units, of the box around the items
+# {inst x y}.
+proc clock_net_split::span {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Clock gates among the items {iterm x y}.
+proc clock_net_split::gates {items} {
+  set count 0
+  foreach item $items {
+    if {[string match ICG* [[[[lindex $item 0] getInst] getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Groups of items, each of a span within the limit and with at most
+# gate_limit clock gates.
+proc clock_net_split::halve {items limit gate_limit} {
+  if {[llength $items] < 2 || ([span $items] <= $limit && [gates $items] <= $gate_limit)} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis   [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [halve [lrange $sorted 0 [expr {$half - 1}]] $limit $gate_limit] \
+                 [halve [lrange $sorted $half end] $limit $gate_limit]]
+}
+
+proc clock_net_split::centre {items} {
+  set count [llength $items]
+  set sum_x 0
+  set sum_y 0
+  foreach item $items {
+    incr sum_x [lindex $item 1]
+    incr sum_y [lindex $item 2]
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Splits every clock net that a buffer of one of the given masters drives,
+# that clocks at least one register or gate, and whose sinks span more than
+# limit_um (half perimeter) or hold more than gate_limit clock gates. With
+# mixed 0, a net that also drives buffers of the tree is left alone: its
+# buffers would move with the groups and stretch the net above them.
+# Returns the number of buffers added.
+proc clock_net_split::run {limit_um masters {gate_limit 1000000} {mixed 1}} {
+  set block [ord::get_db_block]
+  set limit [expr {int($limit_um * [$block getDbUnitsPerMicron])}]
+  set added 0
+  # A split adds loads to the net above, which the next pass may split.
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set wide {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set buffer [$driver getInst]
+      if {[lsearch -exact $masters [[$buffer getMaster] getName]] < 0} {
+        continue
+      }
+      set input [[$buffer findITerm A] getNet]
+      if {$input eq "NULL"} {
+        continue
+      }
+      set sinks {}
+      set registers 0
+      set buffers 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] - x y
+          lappend sinks [list $iterm $x $y]
+          if {[lsearch -exact $masters [[[$iterm getInst] getMaster] getName]] < 0} {
+            incr registers
+          } else {
+            incr buffers
+          }
+        }
+      }
+      # Nets that drive only buffers of the tree are its trunk, which the
+      # tree builder laid out by its own rule.
+      if {$registers && ($mixed || !$buffers) && [llength $sinks] > 1
+          && ([span $sinks] > $limit || [gates $sinks] > $gate_limit)} {
+        lappend wide [list $net $buffer $input $sinks]
+      }
+    }
+    if {![llength $wide]} {
+      break
+    }
+    foreach entry $wide {
+      lassign $entry net buffer input sinks
+      set groups [halve $sinks $limit $gate_limit]
+      set master [$buffer getMaster]
+      set half_width  [expr {[$master getWidth] / 2}]
+      set half_height [expr {[$master getHeight] / 2}]
+      lassign [centre [lindex $groups 0]] x y
+      $buffer setLocation [expr {$x - $half_width}] [expr {$y - $half_height}]
+      $buffer setPlacementStatus PLACED
+      set index 0
+      foreach group [lrange $groups 1 end] {
+        incr index
+        set name "[$net getName]_split_$index"
+        while {[$block findNet $name] ne "NULL"} {
+          incr index
+          set name "[$net getName]_split_$index"
+        }
+        set copy [odb::dbInst_create $block $master "clksplit_[string map {. _} $name]"]
+        if {$copy eq "NULL"} {
+          utl::error FLW 991 "clock buffer for $name could not be made"
+        }
+        lassign [centre $group] x y
+        $copy setLocation [expr {$x - $half_width}] [expr {$y - $half_height}]
+        $copy setPlacementStatus PLACED
+        set part [odb::dbNet_create $block $name]
+        $part setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm Y] connect $part
+        foreach item $group {
+          set iterm [lindex $item 0]
+          $iterm disconnect
+          $iterm connect $part
+        }
+        incr added
+      }
+      utl::info FLW 990 [format "%s: %d sinks over %.1f um cut into %d groups" \
+        [$net getName] [llength $sinks] \
+        [expr {[span $sinks] / double([$block getDbUnitsPerMicron])}] [llength $groups]]
+    }
+  }
+  return $added
+}
