@@ -52,9 +52,11 @@ foreach name $::root_clock_loads {
 # Leaves whose sinks spread over more than 50 um are cut into groups
 # (clock_net_split.tcl). In run s05 the two leaves over the 60 ps clock
 # slew limit at TT spanned 146 and 65 um, and one of 63 um came within
-# 5 ps of it.
+# 5 ps of it. Nets that also drive buffers of the tree stay whole: cut in
+# run s06, one moved its buffer 135 um from a group of the leaf below,
+# whose 16 flops were then clocked 415 ps late at SS, 150 ps after the rest.
 source flow/common/clock_net_split.tcl
-utl::info FLW 968 "[clock_net_split::run 50 [list $::env(CTS_BUF_LIST)]] clock buffers added to wide nets"
+utl::info FLW 968 "[clock_net_split::run 50 [list $::env(CTS_BUF_LIST)] 1000000 0] clock buffers added to wide nets"
 
 # ---------------------------------------------------------------- leaf nets
 # A leaf is a net of the built tree that clocks ungated flops. A macro never
