@@ -18,33 +18,7 @@ proc port_buffer {block buffer name location} {
   return $inst
 }
 
-# The clock of a flop is the port found by walking back from its clock pin
-# through clock gates, buffers and inverters.
-proc clock_port {net} {
-  global clock_port_of
-  if {[info exists clock_port_of($net)]} {
-    return $clock_port_of($net)
-  }
-  set port ""
-  set bterms [$net getBTerms]
-  if {[llength $bterms]} {
-    set port [[lindex $bterms 0] getName]
-  } else {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set driver [$iterm getInst]
-      set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-      set input_term [$driver findITerm $input]
-      if {$input_term ne "NULL" && [$input_term getNet] ne "NULL"} {
-        set port [clock_port [$input_term getNet]]
-      }
-    }
-  }
-  set clock_port_of($net) $port
-  return $port
-}
+source [file join [file dirname [info script]] netlist_walk.tcl]
 
 # ---------------------------------------------------------------- chain members
 set flops_of [dict create]

@@ -152,27 +152,7 @@ foreach name $::macro_clock_pins {
 # The chains were stitched by location before the tree existed, so many hops
 # joined flops of different leaves and needed hold buffers. They are stitched
 # again leaf by leaf, so that only the hops between two leaves see skew.
-proc nearest_first {items x y} {
-  set ordered {}
-  while {[llength $items]} {
-    set best_index 0
-    set best ""
-    set index 0
-    foreach item $items {
-      set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
-      if {$best eq "" || $distance < $best} {
-        set best       $distance
-        set best_index $index
-      }
-      incr index
-    }
-    set item [lindex $items $best_index]
-    lappend ordered $item
-    set items [lreplace $items $best_index $best_index]
-    lassign $item - x y
-  }
-  return $ordered
-}
+source [file join [file dirname [info script]] .. common netlist_walk.tcl]
 
 set flops_by_leaf [dict create]
 set scan_flops 0
