@@ -1,0 +1,92 @@
+.. ============================================================================
+.. t05-top-tree-trials.rst : trials of the top's tree stage, slices s06 and s07
+.. ============================================================================
+
+=========================================================
+t05 trials of the top's tree, and slices s06 and s07
+=========================================================
+
+1. Why
+======
+
+Run t04 missed sign-off on the clock tree and on hold (runs/t04-top-outline.rst,
+section 3): 108 clock pins over the 60 ps slew limit at TT, 85 port
+registers beyond 55.5 ps of the mean at SS, hold at -86.0 ps at FF, and
+the outstanding table's clock gates at up to 369 ps of slew. Run s05 missed
+only the slice's clock slew: 41 pins at up to 115.6 ps at TT.
+
+Three causes were read from the databases of t04 and s05:
+
+- The tree builder's sink clustering can end with one cluster of what is
+  left: s05's leaf ``clknet_leaf_0_u_writeback.buffer_clock`` held 30 flops
+  over 138 x 7.6 um, and ``clknet_leaf_13_clk_regs`` 30 over 65 um; their
+  pins were the 41 over the limit. The top's leaves reached 192 um.
+- The gate move of ``flow/mdc_top/clock_join.tcl`` put 60 of the
+  outstanding table's clock gates on one net of the delay chain
+  (``delaynet_6_clk``, 60 ICG pins within 27 x 18 um; 22.9 fF of wire in
+  sign-off's FF extraction, 6.1 kOhm over its 190 segments) and 28 on the
+  net before it.
+- t04's tree-stage hold repair stopped after 21 buffers at -49.3 ps
+  (RSZ-0064), and the stage's own report matched that.
+
+2. Trials on t04's placement
+============================
+
+Each trial ran the tree stage (``do-4_1_cts``, 4 threads) on t04's placed
+database with the slice views of s05, and ``flow/common/stage_timing.tcl``
+timed the result one corner at a time with placement parasitics
+(``runs/excerpts/t05_tree_trials_stage_timing.txt``). These are estimates
+before routing, not sign-off figures.
+
+=====  ============================================  ===========  =========  ==========  ===========
+Trial  Change (cumulative)                           Clock bufs   Hold bufs  Hold FF     Clock pins
+                                                     added                   (ps)        > 60 ps TT
+=====  ============================================  ===========  =========  ==========  ===========
+t04    none (the run's own tree stage)               0            21         -49.4 (28)  21
+t05a   split nets whose sinks span over 50 um        159          609        -24.4 (60)  n/a
+t05b   and nets with more than 16 clock gates        163          623        -19.2 (59)  n/a
+t05c   legalize before repair, TNS 100%, slew 40%    163          619        +14.7       2
+t05d   a buffer at each register file's clock pins   163          616        n/a         n/a
+t05e   split leaves only, not nets with tree bufs    138          52         +14.9       0
+=====  ============================================  ===========  =========  ==========  ===========
+
+In t05b the flow's hold repair ended at +15.0 ps, and the legalized
+database read -19.2 ps at FF: the last ``detailed_placement`` had moved
+cells up to 33.8 um, clock buffers among them. From t05c the clock buffers
+are legalized before any repair, and the repair's figure and the legalized
+database agree (+15.0 and +14.7 ps). The two pins over 60 ps in t05c were
+a register file's ``rclk`` and ``wclk`` (90.8 ps), on the leaf's own wire;
+t05d buffers them. t05c also showed that cutting nets which drive both
+registers and tree buffers moves those buffers: nets of the tree's fourth
+level grew from at most 97 um to up to 166 um. t05e cuts leaves only and
+needs 52 hold buffers instead of about 610.
+
+t05e against t04 at the tree stage, one corner at a time:
+
+==================================  ===================  ===================
+Figure                              t04                  t05e
+==================================  ===================  ===================
+setup at SS                         -11.8 ps (4)         -12.6 ps (8)
+hold at SS / TT / FF                -30.0 / -40.1 /      +25.0 / +19.1 /
+                                    -49.4 ps             +14.9 ps
+clock pins over 60 ps at TT         21 (110.8 ps)        0 (37.3 ps)
+clk flops beyond 55.5 ps at SS      391 (+70.4 ps)       0 (-53.2 to +49.8)
+==================================  ===================  ===================
+
+Commit 0b1b5ec holds t05e's flow (``flow/common/clock_net_split.tcl``,
+``flow/mdc_top/clock_join.tcl``, ``flow/mdc_top/post_cts.tcl``, and
+``TNS_END_PERCENT`` 100 and ``SLEW_MARGIN`` 40 in the top's config).
+
+3. Slices s06 and s07
+=====================
+
+Run s06 (the slice of commit 0b1b5ec, 6 threads, from s05's placement)
+cut every clock net over 50 um that clocks a register, 29 buffers in all,
+nets that drive tree buffers included. It was routed to GDS and views and
+not signed off: one cut moved the branch buffer
+``clkbuf_1_0_0_u_writeback.buffer_clock`` 135 um away from a group of the
+leaf below it, and those 16 flops were clocked at 415 ps at SS against 251
+to 300 ps for the rest. The slow view's ``max_clock_tree_path`` rose from
+271 to 364 ps, which the top's feeds would have been built for. Commit
+f2f5245 gives the slice the top's rule (leaves only), and run s07 is that
+slice.
