@@ -90,3 +90,28 @@ to 300 ps for the rest. The slow view's ``max_clock_tree_path`` rose from
 271 to 364 ps, which the top's feeds would have been built for. Commit
 f2f5245 gives the slice the top's rule (leaves only), and run s07 is that
 slice.
+
+Run s07 is the slice of commit f2f5245 (``make slice-final``, 6 threads,
+from s05's placement; about 35 minutes to views on a loaded machine). The
+tree stage cut 16 leaves and inserted 1,008 hold buffers (s05: 996). The
+slow view's ``max_clock_tree_path`` is 295.0 ps and its
+``min_clock_tree_path`` 192.2 ps (s05: 271.2 and 201.3 ps).
+
+``signoff run signoff/mdc_slice.toml -j 4 --record`` on s07 ended in
+SIGNOFF PASS, with 26 checks passed
+(``runs/excerpts/s07_signoff_slice.txt``): clock slew 40.8 ps at TT (0 of
+3,223 pins over 60 ps), port skew 26.3, 28.7 and 30.4 ps at SS, TT and FF
+(limit 55.6), setup +48.2 ps and hold +8.8 ps, IR drop 0.76% on VDD and
+0.81% on VSS, DRC and LVS clean, mutants 30 of 30 and 20 of 20, coverage
+100% of lines and 99.1% of branches. The lock check had no lock folder
+beside that checkout and was not applicable there; ``signoff lock`` in the
+project's checkout passed. The own checks on s07
+(``runs/excerpts/k03_slice_own_checks.txt``): scan shift through the 4
+chains and 3,223 flip-flops passes, utilization 51.94%, SLVT 13.3%.
+
+.. image:: s07-slice-routed.png
+
+The picture is s07 routed: the four data SRAMs in two columns, the tag
+SRAMs stacked at the west edge, flip-flops orange, logic green, clock
+buffers blue and the pins red on the south edge. The east third holds
+little logic, since the core is sized for 52% over the data SRAMs' height.
