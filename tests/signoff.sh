@@ -45,7 +45,7 @@ signoff_top=$!
 # The layout targets read the sign-off run's supply voltages, so they wait
 # for it.
 step four_state make four-state
-step flat_timing make flat-timing
+step flat_timing make -k flat-timing
 step flat_timing_fault make flat-timing-fault
 wait $signoff_top
 step targets make -k targets
