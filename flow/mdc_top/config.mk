@@ -128,7 +128,7 @@ export HOLD_SLACK_MARGIN = -1000
 # ---------------------------------------------------------------- routing
 # The global-route stage repairs nothing. In run t05 its setup repair at
 # 100% inserted 142 and resized 569 cells, and the global router's
-# incremental pass after it ran for 55 minutes without an end (t04, at
+# incremental pass after it ran for over 50 minutes without an end (t04, at
 # 30%: 18 s). The tree stage's repair of every endpoint stands alone.
 export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER    = M2

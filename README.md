@@ -32,16 +32,17 @@ otherwise.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slice, all corners and modes | WNS >= 0 | pass (36 of 36 slack items) | s05, fa12b9a |
-| Hold, slice | WNS >= 0 | pass | s05, fa12b9a |
-| Slew and capacitance, slice | 320 ps, Liberty's | pass | s05, fa12b9a |
-| Clock slew, slice | 60 ps at TT | 115.6 ps, 41 of 3,223 clock pins over (one writeback leaf of 138 um) | s05, fa12b9a |
+| Setup, slice, all corners and modes | WNS >= 0 | +48.2 ps at SS (36 of 36 slack items pass) | s07, f2f5245 |
+| Hold, slice | WNS >= 0 | +8.8 ps | s07, f2f5245 |
+| Slew and capacitance, slice | 320 ps, Liberty's | pass | s07, f2f5245 |
+| Clock slew, slice | 60 ps at TT | 40.8 ps, 0 of 3,223 clock pins over (s05: 115.6 ps) | s07, f2f5245 |
+| Port skew, slice | 55.6 ps from the mean | 26.3 ps at SS, 28.7 ps at TT, 30.4 ps at FF | s07, f2f5245 |
 | Setup, top, SS | WNS >= 0 | -113.6 ps, 35 endpoints | t04, 20921a7 |
 | Hold, top | WNS >= 0 | -29.5 ps SS, -60.7 ps TT, -86.0 ps FF (372 endpoints) | t04, 20921a7 |
 | Slew, top | 320 ps | 49 pins at SS, 24 at TT, 53 at FF; the outstanding table's gate clock pins up to 369 ps | t04, 20921a7 |
 | Port skew, top | 55.6 ps from the mean | 118.7 ps at SS, 85 of 5,566 port registers | t04, 20921a7 |
 | Static IR drop, top | 2% | VDD 1.76%, VSS 1.58% at the slices (12.3 mV); sensor pins 0.15% and 0.19% (own check) | t04, 20921a7 (`--only` after the slice's run) |
-| Static IR drop, slice | 1% | 0.81% | s05, fa12b9a |
+| Static IR drop, slice | 1% | VDD 0.76%, VSS 0.81% | s07, f2f5245 |
 | Routing, LVS | no marker, LVS clean | slice pass, top pass | s05, t04 |
 | DRC | no marker outside the stock rules | 0 at both levels (13,903 and 305,009 markers in rules that stock blocks break) | s05, t04 |
 | Slice utilization | 52 +/- 2% | 52.05% (own check) | s05 |
