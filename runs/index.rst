@@ -35,6 +35,10 @@ t04    mdc_top     20921a7   GDS, sign-off    -113.6      -0.975    -86.0   0   
 f02    both        144582c   flat timing      -113.6      -1.068    -86.0   n/a         n/a       n/a          f02-flat-timing.rst
 k02    both        144582c   own checks       n/a         n/a       n/a     n/a         n/a       n/a          t04-top-outline.rst, section 5
 c03    CI          144582c   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
+a01    both        1d4d135   make signoff     -87.6       -1.007    -79.9   0           0         10,339       a01-clean-signoff.rst
+t05e   mdc_top     0b1b5ec   tree, 5 trials   -12.6       -0.048    +14.9   n/a         n/a       n/a          t05-top-tree-trials.rst
+s06    mdc_slice   0b1b5ec   GDS, views       n/a         n/a       n/a     0           n/a       n/a          t05-top-tree-trials.rst, section 3
+s07    mdc_slice   f2f5245   GDS, sign-off    +48.2       0         +8.8    0           0         3,037        t05-top-tree-trials.rst, section 3
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Notes on the table: the t runs' WNS is the placed figure after repair, and
@@ -66,3 +70,11 @@ t04 with s05: setup at SS, hold at FF.
 Run c03 is ``.ci/run`` on a fresh clone of 144582c with an empty home
 folder: 9 of 9 steps passed in 1,328 s (22 min), beside the top's
 sign-off runs.
+
+Run a01 is ``make signoff`` on a fresh clone of 1d4d135 with an empty home
+folder (3 h 4 min): its slack, hold, DRC and area columns are the top's
+sign-off; its slice reproduced s05 exactly. t05e is the last of five
+trials of the top's tree stage on t04's placement, timed one corner at a
+time with placement parasitics (``flow/common/stage_timing.tcl``): setup at
+SS, hold at FF. s06 was routed and not signed off; s07's columns are its
+sign-off, which passed.
