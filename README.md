@@ -23,11 +23,12 @@ worst setup and hold paths.
 
 ## Targets and results
 
-Status: both levels are routed to GDS on the derived outline and the frozen
-RTL, and neither is signed off. The slice of run s05 misses only the clock
-slew limit at TT; the top of run t04 misses timing, slew and the port
-skew. What fails stands in `signoff/pending` with its figure. The figures
-below come from `signoff run` with `--record` unless the row says
+Status: the slice is signed off: run s07 ends in SIGNOFF PASS. The top is
+routed to GDS and not signed off; it misses setup, hold, slew, clock slew
+and port skew, each standing in `signoff/pending` with its figure.
+`make signoff` ran once from a clean checkout to its end (run a01, commit
+1d4d135, 3 h 4 min), with both levels SIGNOFF OPEN at that commit. The
+figures below come from `signoff run` with `--record` unless the row says
 otherwise.
 
 | Target | Limit | Measured | Run, commit |
@@ -37,32 +38,33 @@ otherwise.
 | Slew and capacitance, slice | 320 ps, Liberty's | pass | s07, f2f5245 |
 | Clock slew, slice | 60 ps at TT | 40.8 ps, 0 of 3,223 clock pins over (s05: 115.6 ps) | s07, f2f5245 |
 | Port skew, slice | 55.6 ps from the mean | 26.3 ps at SS, 28.7 ps at TT, 30.4 ps at FF | s07, f2f5245 |
-| Setup, top, SS | WNS >= 0 | -113.6 ps, 35 endpoints | t04, 20921a7 |
-| Hold, top | WNS >= 0 | -29.5 ps SS, -60.7 ps TT, -86.0 ps FF (372 endpoints) | t04, 20921a7 |
-| Slew, top | 320 ps | 49 pins at SS, 24 at TT, 53 at FF; the outstanding table's gate clock pins up to 369 ps | t04, 20921a7 |
-| Port skew, top | 55.6 ps from the mean | 118.7 ps at SS, 85 of 5,566 port registers | t04, 20921a7 |
-| Static IR drop, top | 2% | VDD 1.76%, VSS 1.58% at the slices (12.3 mV); sensor pins 0.15% and 0.19% (own check) | t04, 20921a7 (`--only` after the slice's run) |
+| Setup, top, SS | WNS >= 0 | -87.6 ps, 36 endpoints | a01, 1d4d135 |
+| Hold, top | WNS >= 0 | -34.8 ps SS, -60.8 ps TT, -79.9 ps FF (981 endpoints) | a01, 1d4d135 |
+| Slew, top | 320 ps | 138 pins at SS, 114 at TT and FF; the outstanding table's gate SE pins up to 631 ps | a01, 1d4d135 |
+| Clock slew, top | 60 ps at TT | 161.8 ps, 100 of 14,841 clock pins | a01, 1d4d135 |
+| Port skew, top | 55.6 ps from the mean | 116.9 ps at SS, 1 of 5,562 port registers | a01, 1d4d135 |
+| Static IR drop, top | 2% | VDD 1.76%, VSS 1.58% at the slices (12.3 mV) | a01, 1d4d135 |
+| Sensor supply drop | 1% | 0.15% and 0.19% (own check) | k02 (t04) |
 | Static IR drop, slice | 1% | VDD 0.76%, VSS 0.81% | s07, f2f5245 |
-| Routing, LVS | no marker, LVS clean | slice pass, top pass | s05, t04 |
-| DRC | no marker outside the stock rules | 0 at both levels (13,903 and 305,009 markers in rules that stock blocks break) | s05, t04 |
-| Slice utilization | 52 +/- 2% | 52.05% (own check) | s05 |
+| Routing, LVS | no marker, LVS clean | slice pass, top pass | s07, a01 |
+| DRC | no marker outside the stock rules | 0 at both levels (13,908 and 305,102 markers in rules that stock blocks break) | s07, a01 |
+| Slice utilization | 52 +/- 2% | 51.94% (own check) | s07 |
 | Channel between slices | at most 12 um | 11.988 um | t04 |
 | Sensor centre | within 20 um of the die centre | 0.02 um | t04 |
 | Outline | about 2:1 | 436 x 240 um (1.82:1) | t04 |
-| SLVT share | at most 28% of cells | slice 12.9%, whole design 7.8% | s05, t04 |
+| SLVT share | at most 28% of cells | slice 13.3% (s07); whole design 7.8% (t04) | k03, k02 |
 | Header and beat rates | at least 1000 per kcycle, each way | 1000, 1000, 1000, 1000 | bench +test=workload, 7a6e6fd |
 | Hit latency west to east | at most 8 cycles | 7 | bench +test=workload, 7a6e6fd |
 | Response latency east to west | at most 5 cycles | 5 | bench +test=workload, 7a6e6fd |
-| Coverage | 90% lines and branches | pass at both levels | s05, t04 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | slice 30 and 20, top 28 and 20 | s05, t04 sign-off |
-| Flat timing, both levels | WNS >= 0 | SS setup -113.6 ps, hold -55.5 ps; FF setup +211.9 ps, hold -86.0 ps | f02 |
-| Scan shift, every chain | no miss | slice 4 chains pass (s04 netlist); top 21 chains and 27,733 flip-flops pass (t04 with s05, 2,741 s) | k02 |
+| Coverage | 90% lines and branches | slice 100% and 99.1%, top 99.9% and 98.8% | s07, a01 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | slice 30 and 20, top 28 and 20 | s07, a01 sign-off |
+| Flat timing, both levels | WNS >= 0 | SS setup -87.6 ps, hold -48.3 ps, shift hold -61.7 ps; FF not run | a01 |
+| Scan shift, every chain | no miss | slice 4 chains and 3,223 flip-flops pass (s07); both levels pass (a01) | k03, a01 |
 
 Figures that rest on the SRAMs' typical-only views, or on the slices'
-views at the top, are estimates. The top of run t04 was built against the
-views of run s04 and signed off with the slice of run s05 in its place, whose
-LEF is the same and whose clock insertion is 27 ps shorter
-(runs/t04-top-outline.rst).
+views at the top, are estimates. Run a01's top was built against its own
+slice, which is identical to run s05's; the slice of run s07 has not yet
+been in a signed-off top (runs/t05-top-tree-trials.rst).
 
 ## RTL freeze
 
