@@ -37,7 +37,8 @@ OPEN, so those two steps pass while neither level is signed off. The
 flat-timing step is an own check and fails because timing misses
 (``flat-timing`` in ``signoff/pending``). In this run it stopped after the
 SS corner failed, and the FF corner did not run; commit 0f0252b runs the
-step with ``make -k``.
+step with ``make -k``. ``make flat-timing-ff`` was then run in the same
+clone on the same results.
 
 2. Reproduction
 ===============
@@ -71,7 +72,8 @@ levels                  the slice's own run is OPEN
 ======================  ========================================================
 
 Flat timing at SS (func): setup -87.6 ps (39 endpoints), hold -48.3 ps (86);
-shift mode: hold -61.7 ps (311). The slices' registers have mean clock
+shift mode: hold -61.7 ps (311). At FF (func): setup +221.8 ps, hold
+-87.1 ps (1,464 endpoints); shift mode: hold -99.5 ps (2,115). The slices' registers have mean clock
 arrivals of 586.3, 529.5, 572.8 and 525.9 ps against 587.0 ps for the
 top's: u_slice1 and u_slice3 are about 57 ps early. The tree stage had
 estimated their clock pins at 325, 301, 321 and 298 ps against 310 ps; the

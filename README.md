@@ -58,7 +58,7 @@ otherwise.
 | Response latency east to west | at most 5 cycles | 5 | bench +test=workload, 7a6e6fd |
 | Coverage | 90% lines and branches | slice 100% and 99.1%, top 99.9% and 98.8% | s07, a01 sign-off |
 | Mutants | 26 of 30, 14 of 20 control | slice 30 and 20, top 28 and 20 | s07, a01 sign-off |
-| Flat timing, both levels | WNS >= 0 | SS setup -87.6 ps, hold -48.3 ps, shift hold -61.7 ps; FF not run | a01 |
+| Flat timing, both levels | WNS >= 0 | SS setup -87.6 ps, hold -48.3 ps, shift hold -61.7 ps; FF setup +221.8 ps, hold -87.1 ps | a01 |
 | Scan shift, every chain | no miss | slice 4 chains and 3,223 flip-flops pass (s07); both levels pass (a01) | k03, a01 |
 
 Figures that rest on the SRAMs' typical-only views, or on the slices'
