@@ -39,6 +39,7 @@ a01    both        1d4d135   make signoff     -87.6       -1.007    -79.9   0   
 t05e   mdc_top     0b1b5ec   tree, 5 trials   -12.6       -0.048    +14.9   n/a         n/a       n/a          t05-top-tree-trials.rst
 s06    mdc_slice   0b1b5ec   GDS, views       n/a         n/a       n/a     0           n/a       n/a          t05-top-tree-trials.rst, section 3
 s07    mdc_slice   f2f5245   GDS, sign-off    +48.2       0         +8.8    0           0         3,037        t05-top-tree-trials.rst, section 3
+c04    CI          25dca58   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Notes on the table: the t runs' WNS is the placed figure after repair, and
@@ -78,3 +79,7 @@ trials of the top's tree stage on t04's placement, timed one corner at a
 time with placement parasitics (``flow/common/stage_timing.tcl``): setup at
 SS, hold at FF. s06 was routed and not signed off; s07's columns are its
 sign-off, which passed.
+
+Run c04 is ``.ci/run`` on a fresh clone of 25dca58 with an empty home
+folder: 9 of 9 steps passed in 1,281 s (21 min), beside the top's detailed
+routing of run t05.
