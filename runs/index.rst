@@ -40,6 +40,7 @@ t05e   mdc_top     0b1b5ec   tree, 5 trials   -12.6       -0.048    +14.9   n/a 
 s06    mdc_slice   0b1b5ec   GDS, views       n/a         n/a       n/a     0           n/a       n/a          t05-top-tree-trials.rst, section 3
 s07    mdc_slice   f2f5245   GDS, sign-off    +48.2       0         +8.8    0           0         3,037        t05-top-tree-trials.rst, section 3
 c04    CI          25dca58   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
+t05    mdc_top     bc02458   GDS, sign-off    -286.1      -29.01    -41.1   0           0         10,678       t05-top-tree-trials.rst, section 4
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Notes on the table: the t runs' WNS is the placed figure after repair, and
@@ -83,3 +84,7 @@ sign-off, which passed.
 Run c04 is ``.ci/run`` on a fresh clone of 25dca58 with an empty home
 folder: 9 of 9 steps passed in 1,281 s (21 min), beside the top's detailed
 routing of run t05.
+
+Run t05 is the top against the views of s07, built to the tree stage with
+the flow of f2f5245 and from global route on with bc02458; its columns are
+its sign-off with s07 in place.

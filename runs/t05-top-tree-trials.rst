@@ -115,3 +115,86 @@ The picture is s07 routed: the four data SRAMs in two columns, the tag
 SRAMs stacked at the west edge, flip-flops orange, logic green, clock
 buffers blue and the pins red on the south edge. The east third holds
 little logic, since the core is sized for 52% over the data SRAMs' height.
+
+4. Run t05
+==========
+
+Run t05 is the top built against the views of s07: synthesis to the tree
+stage with the flow of commit f2f5245 (``make mdc_top-final``, 8 threads),
+and global route on with commit bc02458, which skips the global-route
+stage's repair. The first global route, with that repair, was stopped
+after its incremental route had run 53 minutes without an end (t04:
+18 s); its repair had inserted 142 and resized 569 cells. Commit 8112d9f,
+between the two, moves shared procedures into one file and changes no
+result (its record gives the checksums); the stage dates were kept so
+that the placement was not rerun.
+
+The tree stage cut 135 wide leaves, put the slices' clock pins at 297,
+283, 284 and 276 ps against 286 ps (insertion 295 ps), inserted 8 hold
+buffers before the repair stopped (RSZ-0064, -31.9 ps on the west input
+queue's request store) and mended 14 endpoints with 42 delay cells. One
+corner at a time on that database (``flow/common/stage_timing.tcl``, end
+of ``runs/excerpts/t05_tree_trials_stage_timing.txt``), hold was +6.8 ps
+at FF and +22.8 ps at TT, no clock pin was over 38.1 ps of slew, and the
+latest flops lagged the mean by 69 ps (207 of 14,799 beyond 55.5 ps at
+FF). Global route ended with no overflow (usage 39.9%
+on M2, 44.3% on M4, 43.7% on M6, 4.2% on M7) and detailed routing with
+no marker after 48:41 on 8 threads.
+
+.. image:: t05-top-routed.png
+
+The picture is t05 routed: the four slices (blue), the spine between
+them with the register files at its west end and the sensor with its halo
+at the centre, flip-flops orange, logic green, clock buffers blue. Magenta
+marks the 242 tiles of 4.32 um whose global-route demand exceeds 90% of a
+layer's capacity (t04: 220), from the guides
+(``flow/mdc_top/guide_usage.py``). Red marks the cells of the worst setup
+path at SS, from the east queue's empty flag into the response's e2
+payload. The densest tiles (up to 146%) form one block south-east of the
+sensor, around x 280 to 320 um and y 90 to 105 um, over the outstanding
+table and the response registers, while the spine east of x 330 um holds
+little logic.
+
+5. Sign-off of t05
+==================
+
+``signoff run signoff/mdc_top.toml -j 8 --record`` on t05, with the slice
+of s07 in each place and the levels row taken out of ``signoff/pending``,
+ended in SIGNOFF OPEN with 25 checks passed
+(``runs/excerpts/t05_signoff_top.txt``): levels, DRC (0 markers outside the
+19 rules that stock blocks break, 310,611 inside them), LVS, routing, IR
+drop (1.77% on VDD and 1.58% on VSS, 12.4 mV at u_slice1), power 244.1 mW
+at TT, coverage, mutants 28 of 30 and 20 of 20, and the rest. The misses,
+each under a row of ``signoff/pending``:
+
+======================  ===================================  ===================
+Check                   t05                                  a01
+======================  ===================================  ===================
+slack, setup SS         -286.1 ps, 606 endpoints             -87.6 ps, 36
+slack, hold             -17.8 SS, -21.5 TT, -41.1 ps FF      -34.8, -60.8,
+                        (432 endpoints at FF)                -79.9 ps (981)
+electrical, slew        262 pins SS, 130 TT, 131 FF;         138, 114, 114;
+                        gate SE pins up to 735.6 ps          594.8 to 631 ps
+clocks, slew TT         254.1 ps, 45 pins                    161.8 ps, 100 pins
+clocks, port skew       59.7 ps SS (29), 55.8 ps TT (4)      116.9 ps SS (1)
+levels                  pass                                 open
+======================  ===================================  ===================
+
+What the run shows:
+
+- The tree stage's figures did not survive routing. Its hold of +6.8 ps
+  at FF came out at -41.1 ps, and its clock slew of at most 38 ps at
+  254.1 ps, on leaves of the outstanding table. The leaf of
+  ``u_ort.g_entry[5]`` (10 flops within 33 x 13 um, driven by a BUFx24 at
+  296.6, 95.6 um) holds 37.5 fF and 6.6 kOhm of wire in the flow's
+  extraction (``6_final.spef``): it sits in the block of tiles at up to
+  146% of capacity shown in the picture.
+- Without the global-route repair, the setup family from
+  ``u_east_in.header_empty`` to ``u_response.e2_payload`` went from
+  -87.6 ps (a01) to -286.1 ps, and 606 endpoints miss.
+- The gates' SE pins are driven by the test-mode tree, which only the
+  repair after the tree stage sees (with the case analysis lifted); it is
+  priced there on placement estimates and then routed through the same
+  congestion.
+- Hold improved against a01 (432 endpoints at FF instead of 981), and the
+  port skew fell from 116.9 to 59.7 ps.

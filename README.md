@@ -13,19 +13,21 @@ built in ASAP7 at 900 MHz as two levels: the hardened slice `mdc_slice`,
 placed four times, and the top `mdc_top` with the stall buffer and the sensor
 black box `mdc_tsensor`.
 
-![mdc_top routed, run t04](runs/t04-top-routed.png)
+![mdc_top routed, run t05](runs/t05-top-routed.png)
 
-The picture is the routed top of run t04: the four slices (blue, north R0
-and south MX), the spine with the stall-buffer macros at its west end and
-the sensor with its halo at the centre. Magenta marks tiles whose global
+The picture is the routed top of run t05: the four slices (blue, north R0
+and south MX), the spine with the register files at its west end and the
+sensor with its halo at the centre. Magenta marks tiles whose global
 routing demand exceeds 90% of a layer's capacity, and red the cells of the
-worst setup and hold paths.
+worst setup path.
 
 ## Targets and results
 
-Status: the slice is signed off: run s07 ends in SIGNOFF PASS. The top is
-routed to GDS and not signed off; it misses setup, hold, slew, clock slew
-and port skew, each standing in `signoff/pending` with its figure.
+Status: the slice is signed off: run s07 ends in SIGNOFF PASS. The top of
+run t05, with four s07 slices in place, is routed to GDS and ends in
+SIGNOFF OPEN with 25 checks passed (levels among them); it misses setup,
+hold, slew, clock slew and port skew, each standing in `signoff/pending`
+with its figure.
 `make signoff` ran once from a clean checkout to its end (run a01, commit
 1d4d135, 3 h 4 min), with both levels SIGNOFF OPEN at that commit. The
 figures below come from `signoff run` with `--record` unless the row says
@@ -38,16 +40,17 @@ otherwise.
 | Slew and capacitance, slice | 320 ps, Liberty's | pass | s07, f2f5245 |
 | Clock slew, slice | 60 ps at TT | 40.8 ps, 0 of 3,223 clock pins over (s05: 115.6 ps) | s07, f2f5245 |
 | Port skew, slice | 55.6 ps from the mean | 26.3 ps at SS, 28.7 ps at TT, 30.4 ps at FF | s07, f2f5245 |
-| Setup, top, SS | WNS >= 0 | -87.6 ps, 36 endpoints | a01, 1d4d135 |
-| Hold, top | WNS >= 0 | -34.8 ps SS, -60.8 ps TT, -79.9 ps FF (981 endpoints) | a01, 1d4d135 |
-| Slew, top | 320 ps | 138 pins at SS, 114 at TT and FF; the outstanding table's gate SE pins up to 631 ps | a01, 1d4d135 |
-| Clock slew, top | 60 ps at TT | 161.8 ps, 100 of 14,841 clock pins | a01, 1d4d135 |
-| Port skew, top | 55.6 ps from the mean | 116.9 ps at SS, 1 of 5,562 port registers | a01, 1d4d135 |
-| Static IR drop, top | 2% | VDD 1.76%, VSS 1.58% at the slices (12.3 mV) | a01, 1d4d135 |
+| Setup, top, SS | WNS >= 0 | -286.1 ps, 606 endpoints (a01: -87.6 ps, 36) | t05, bc02458 |
+| Hold, top | WNS >= 0 | -17.8 ps SS, -21.5 ps TT, -41.1 ps FF (432 endpoints; a01: -79.9 ps, 981) | t05, bc02458 |
+| Slew, top | 320 ps | 262 pins at SS, 130 at TT, 131 at FF; the outstanding table's gate SE pins up to 735.6 ps (a01: 138 pins, 631 ps) | t05, bc02458 |
+| Clock slew, top | 60 ps at TT | 254.1 ps, 45 of 14,841 clock pins (a01: 161.8 ps, 100) | t05, bc02458 |
+| Port skew, top | 55.6 ps from the mean | 59.7 ps at SS, 29 of 5,564 port registers (a01: 116.9 ps, 1) | t05, bc02458 |
+| Levels, top | the slice in place signed off | pass (slices of s07) | t05, bc02458 |
+| Static IR drop, top | 2% | VDD 1.77%, VSS 1.58% at the slices (12.4 mV); power 244.1 mW at TT | t05, bc02458 |
 | Sensor supply drop | 1% | 0.15% and 0.19% (own check) | k02 (t04) |
 | Static IR drop, slice | 1% | VDD 0.76%, VSS 0.81% | s07, f2f5245 |
-| Routing, LVS | no marker, LVS clean | slice pass, top pass | s07, a01 |
-| DRC | no marker outside the stock rules | 0 at both levels (13,908 and 305,102 markers in rules that stock blocks break) | s07, a01 |
+| Routing, LVS | no marker, LVS clean | slice pass, top pass | s07, t05 |
+| DRC | no marker outside the stock rules | 0 at both levels (13,908 and 310,611 markers in rules that stock blocks break) | s07, t05 |
 | Slice utilization | 52 +/- 2% | 51.94% (own check) | s07 |
 | Channel between slices | at most 12 um | 11.988 um | t04 |
 | Sensor centre | within 20 um of the die centre | 0.02 um | t04 |
@@ -56,15 +59,16 @@ otherwise.
 | Header and beat rates | at least 1000 per kcycle, each way | 1000, 1000, 1000, 1000 | bench +test=workload, 7a6e6fd |
 | Hit latency west to east | at most 8 cycles | 7 | bench +test=workload, 7a6e6fd |
 | Response latency east to west | at most 5 cycles | 5 | bench +test=workload, 7a6e6fd |
-| Coverage | 90% lines and branches | slice 100% and 99.1%, top 99.9% and 98.8% | s07, a01 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | slice 30 and 20, top 28 and 20 | s07, a01 sign-off |
+| Coverage | 90% lines and branches | slice 100% and 99.1%, top 99.9% and 98.8% | s07, t05 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | slice 30 and 20, top 28 and 20 | s07, t05 sign-off |
 | Flat timing, both levels | WNS >= 0 | SS setup -87.6 ps, hold -48.3 ps, shift hold -61.7 ps; FF setup +221.8 ps, hold -87.1 ps | a01 |
 | Scan shift, every chain | no miss | slice 4 chains and 3,223 flip-flops pass (s07); both levels pass (a01) | k03, a01 |
 
 Figures that rest on the SRAMs' typical-only views, or on the slices'
-views at the top, are estimates. Run a01's top was built against its own
-slice, which is identical to run s05's; the slice of run s07 has not yet
-been in a signed-off top (runs/t05-top-tree-trials.rst).
+views at the top, are estimates. Run t05's top was built against the
+views of s07 and signed off with s07 in place; run a01's top against its
+own slice, identical to s05 (runs/t05-top-tree-trials.rst,
+runs/a01-clean-signoff.rst).
 
 ## RTL freeze
 
@@ -76,26 +80,35 @@ record is `runs/r01-rtl-freeze.rst`.
 
 ## What is open
 
-- Top hold: the tree stage's hold repair stopped after 21 buffers
-  (RSZ-0064), and hold misses by up to 86 ps at FF, mostly on scan hops
-  and writes inside the outstanding table. The next tree stage adds
-  delay cells where the repair stops (`flow/common/mend_hold.tcl`).
-- Top clock gates: 60 of the outstanding table's gates were moved up onto
-  one clock net, whose pins reach 369 ps of slew; the same gates set the
-  port skew of 118.7 ps.
-- Top setup: one path family from the east queue's empty flag into the
-  response registers, -113.6 ps.
-- Slice clock slew at TT: one writeback leaf spans 138 um.
-- No repair runs after detailed routing: both placements of a route ECO
-  broke the routed database (runs/s04-slice-outline.rst, section 3).
-- `make signoff` has not run from a clean checkout to its end. A run of
-  commit 20921a7 was started and stopped after the slice's routing to free
-  the machine for runs s05 and t04.
+- The top is not signed off. Run t05 (the slice of s07 in place) misses
+  setup by 286.1 ps at SS on one path family, from the east queue's empty
+  flag through about 20 cells into the response's e2 payload registers
+  (-87.6 ps in a01, whose global-route stage still repaired).
+- Routing congestion south-east of the sensor: one block of tiles over 90%
+  of capacity (up to 146%) over the outstanding table and the response
+  registers, while the spine east of it is nearly empty. Clock leaves there
+  route through it: in t05 a leaf of 10 flops within 33 x 13 um has
+  6.6 kOhm of wire in the flow's extraction, and sign-off reads 254.1 ps
+  of clock slew at TT on its pins, where the tree stage's estimate was
+  38 ps.
+- The outstanding table's clock-gate SE pins reach 691 to 736 ps of slew
+  after routing (t05; 595 to 631 ps in a01): the test-mode tree is repaired
+  after the tree stage on placement estimates only, since later repairs see
+  the pin held by case analysis.
+- No repair runs at global route (the incremental route after it did not
+  end in t05) or after detailed routing (both placements of a route ECO
+  broke the routed database, runs/s04-slice-outline.rst, section 3).
+- The slices' clock pins at the top: in a01, flat timing put two slices'
+  registers 57 ps before the other two, against a tree-stage estimate
+  within 27 ps.
+- `make signoff` last ran from a clean checkout at 1d4d135 (a01); the flow
+  has changed since, and the slice of s07 and the top of t05 were built in
+  a working checkout from their commits.
 - Two top mutants survive that no port sequence can reveal: a slice
   beat-1 gate enable stuck at 1, whose extra loads rewrite the same beat,
   and a clock gate's test pin tied low, which only scan capture could see.
-- The two levels' clock-join scripts share code with each other and with
-  the scan stitch script.
+- The two levels' clock-join scripts still share the search for the
+  chain's end buffer.
 - The rows of `signoff/pending` list each miss with its figure.
 
 The runs and their records are in `runs/index.rst`.
