@@ -106,7 +106,7 @@ SIGNOFF PASS, with 26 checks passed
 100% of lines and 99.1% of branches. The lock check had no lock folder
 beside that checkout and was not applicable there; ``signoff lock`` in the
 project's checkout passed. The own checks on s07
-(``runs/excerpts/k03_slice_own_checks.txt``): scan shift through the 4
+(``runs/excerpts/k03_own_checks.txt``): scan shift through the 4
 chains and 3,223 flip-flops passes, utilization 51.94%, SLVT 13.3%.
 
 .. image:: s07-slice-routed.png
@@ -198,3 +198,10 @@ What the run shows:
   congestion.
 - Hold improved against a01 (432 endpoints at FF instead of 981), and the
   port skew fell from 116.9 to 59.7 ps.
+
+The layout targets on t05 with s07 in place (``make -k targets``, end of
+``runs/excerpts/k03_own_checks.txt``) all hold: outline 436 x 240 um
+(1.817:1), both channels 11.988 um, sensor centre 0.02 um from the die
+centre, its halo free and no wire below M7 over it, its supply pins fed
+from M9, SLVT 7.9% of the whole design, sensor supply drop 0.154% and
+0.196%.

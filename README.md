@@ -47,15 +47,15 @@ otherwise.
 | Port skew, top | 55.6 ps from the mean | 59.7 ps at SS, 29 of 5,564 port registers (a01: 116.9 ps, 1) | t05, bc02458 |
 | Levels, top | the slice in place signed off | pass (slices of s07) | t05, bc02458 |
 | Static IR drop, top | 2% | VDD 1.77%, VSS 1.58% at the slices (12.4 mV); power 244.1 mW at TT | t05, bc02458 |
-| Sensor supply drop | 1% | 0.15% and 0.19% (own check) | k02 (t04) |
+| Sensor supply drop | 1% | 0.154% and 0.196% (own check) | k03 (t05) |
 | Static IR drop, slice | 1% | VDD 0.76%, VSS 0.81% | s07, f2f5245 |
 | Routing, LVS | no marker, LVS clean | slice pass, top pass | s07, t05 |
 | DRC | no marker outside the stock rules | 0 at both levels (13,908 and 310,611 markers in rules that stock blocks break) | s07, t05 |
 | Slice utilization | 52 +/- 2% | 51.94% (own check) | s07 |
-| Channel between slices | at most 12 um | 11.988 um | t04 |
-| Sensor centre | within 20 um of the die centre | 0.02 um | t04 |
-| Outline | about 2:1 | 436 x 240 um (1.82:1) | t04 |
-| SLVT share | at most 28% of cells | slice 13.3% (s07); whole design 7.8% (t04) | k03, k02 |
+| Channel between slices | at most 12 um | 11.988 um | k03 (t05) |
+| Sensor centre | within 20 um of the die centre | 0.02 um | k03 (t05) |
+| Outline | about 2:1 | 436 x 240 um (1.82:1) | k03 (t05) |
+| SLVT share | at most 28% of cells | slice 13.3% (s07); whole design 7.9% (t05) | k03 |
 | Header and beat rates | at least 1000 per kcycle, each way | 1000, 1000, 1000, 1000 | bench +test=workload, 7a6e6fd |
 | Hit latency west to east | at most 8 cycles | 7 | bench +test=workload, 7a6e6fd |
 | Response latency east to west | at most 5 cycles | 5 | bench +test=workload, 7a6e6fd |
