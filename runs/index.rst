@@ -41,6 +41,7 @@ s06    mdc_slice   0b1b5ec   GDS, views       n/a         n/a       n/a     0   
 s07    mdc_slice   f2f5245   GDS, sign-off    +48.2       0         +8.8    0           0         3,037        t05-top-tree-trials.rst, section 3
 c04    CI          25dca58   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
 t05    mdc_top     bc02458   GDS, sign-off    -286.1      -29.01    -41.1   0           0         10,678       t05-top-tree-trials.rst, section 4
+k03    both        bc02458   own checks       n/a         n/a       n/a     n/a         n/a       n/a          t05-top-tree-trials.rst, sections 3, 5
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Notes on the table: the t runs' WNS is the placed figure after repair, and
