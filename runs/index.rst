@@ -42,6 +42,7 @@ s07    mdc_slice   f2f5245   GDS, sign-off    +48.2       0         +8.8    0   
 c04    CI          25dca58   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
 t05    mdc_top     bc02458   GDS, sign-off    -286.1      -29.01    -41.1   0           0         10,678       t05-top-tree-trials.rst, section 4
 k03    both        bc02458   own checks       n/a         n/a       n/a     n/a         n/a       n/a          t05-top-tree-trials.rst, sections 3, 5
+f03    both        bc02458   flat timing      -286.1      -29.359   -43.1   n/a         n/a       n/a          t05-top-tree-trials.rst, section 6
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Notes on the table: the t runs' WNS is the placed figure after repair, and

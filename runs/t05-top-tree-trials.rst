@@ -205,3 +205,27 @@ The layout targets on t05 with s07 in place (``make -k targets``, end of
 centre, its halo free and no wire below M7 over it, its supply pins fed
 from M9, SLVT 7.9% of the whole design, sensor supply drop 0.154% and
 0.196%.
+
+6. Flat timing f03
+==================
+
+``make -k flat-timing`` on t05 with s07 in each place (both final
+netlists, sign-off's SPEF of each level, one corner a session;
+``runs/excerpts/f03_flat_timing.txt``):
+
+======  ==========================  ===========================
+Corner  func                        shift
+======  ==========================  ===========================
+SS      setup -286.1 ps (607),      hold -65.1 ps (149)
+        hold -50.0 ps (30)
+FF      setup +176.6 ps,            hold -53.8 ps (1,972)
+        hold -43.1 ps (1,259)
+======  ==========================  ===========================
+
+The slices' registers have mean clock arrivals of 501.7, 490.6, 502.1 and
+484.7 ps at SS against 568.1 ps for the top's, 66 to 83 ps early. The top
+feeds each slice so that its pin plus the slow view's
+``max_clock_tree_path`` meets the top's mean. s07's maximum (295.0 ps) lies
+well above its registers' mean, so every slice comes out early by about
+that difference. Balancing to the slice registers' mean arrival instead is
+open.

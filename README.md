@@ -61,7 +61,7 @@ otherwise.
 | Response latency east to west | at most 5 cycles | 5 | bench +test=workload, 7a6e6fd |
 | Coverage | 90% lines and branches | slice 100% and 99.1%, top 99.9% and 98.8% | s07, t05 sign-off |
 | Mutants | 26 of 30, 14 of 20 control | slice 30 and 20, top 28 and 20 | s07, t05 sign-off |
-| Flat timing, both levels | WNS >= 0 | SS setup -87.6 ps, hold -48.3 ps, shift hold -61.7 ps; FF setup +221.8 ps, hold -87.1 ps | a01 |
+| Flat timing, both levels | WNS >= 0 | SS setup -286.1 ps, hold -50.0 ps, shift hold -65.1 ps; FF setup +176.6 ps, hold -43.1 ps, shift hold -53.8 ps | f03 (t05 with s07) |
 | Scan shift, every chain | no miss | slice 4 chains and 3,223 flip-flops pass (s07); both levels pass (a01) | k03, a01 |
 
 Figures that rest on the SRAMs' typical-only views, or on the slices'
@@ -98,9 +98,10 @@ record is `runs/r01-rtl-freeze.rst`.
 - No repair runs at global route (the incremental route after it did not
   end in t05) or after detailed routing (both placements of a route ECO
   broke the routed database, runs/s04-slice-outline.rst, section 3).
-- The slices' clock pins at the top: in a01, flat timing put two slices'
-  registers 57 ps before the other two, against a tree-stage estimate
-  within 27 ps.
+- The slices' clock feeds at the top balance the slow view's
+  `max_clock_tree_path` against the top's mean, not the slice registers'
+  mean: in f03 the slices' registers arrive 66 to 83 ps before the top's
+  (in a01, two slices 57 ps before the other two).
 - `make signoff` last ran from a clean checkout at 1d4d135 (a01); the flow
   has changed since, and the slice of s07 and the top of t05 were built in
   a working checkout from their commits.
