@@ -109,6 +109,7 @@ module mdc_backend
 
   logic                                 header_valid;
   logic [19:0]                          header;
+  logic [ORT_BITS-1:0]                  header_index;
   logic                                 header_take;
   logic                                 beat_valid;
   logic [BEAT_BITS-1:0]                 beat_data;
@@ -248,6 +249,7 @@ module mdc_backend
     .east_rdata_crd   (east_rdata_crd),
     .header_valid     (header_valid),
     .header           (header),
+    .header_index     (header_index),
     .header_take      (header_take),
     .beat_valid       (beat_valid),
     .beat_data        (beat_data),
@@ -260,6 +262,7 @@ module mdc_backend
     .test_mode        (test_mode),
     .header_valid     (header_valid),
     .header           (header),
+    .header_index     (header_index),
     .header_take      (header_take),
     .beat_valid       (beat_valid),
     .beat_data        (beat_data),

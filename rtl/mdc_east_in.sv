@@ -22,6 +22,7 @@ module mdc_east_in
   // heads toward the response path
   output logic                    header_valid,
   output logic [19:0]             header,
+  output logic [ORT_BITS-1:0]     header_index,
   input  logic                    header_take,
   output logic                    beat_valid,
   output logic [BEAT_BITS-1:0]    beat_data,
@@ -52,9 +53,11 @@ module mdc_east_in
   end
 
   // ---------------------------------------------------------------- header queue
-  // Entry 0 is always the oldest, so the table index of the next header comes
-  // straight from a register. With the queue empty the input register feeds
-  // the response path directly.
+  // Entry 0 is always the oldest. With the queue empty the input register
+  // feeds the response path directly. The table index of the head has a
+  // register of its own (header_index below), so that the outstanding
+  // table's 128:1 read starts at a register and not behind the empty-queue
+  // mux.
   logic [HEADER_DEPTH-1:0][HEADER_BITS-1:0]  header_queue;
   logic [3:0]                                header_count;
   logic [3:0]                                count_taken;
@@ -74,14 +77,40 @@ module mdc_east_in
   assign count_taken = header_count + 4'(input_header_valid && !header_empty) - 4'(!header_empty);
   assign count_kept  = header_count + 4'(input_header_valid);
 
+  logic                                      empty_next;
+  logic [HEADER_BITS-1:0]                    input_next;
+  logic [HEADER_BITS-1:0]                    head_next;
+
+  assign empty_next = !rst_n || (header_take ? count_taken == '0 : count_kept == '0);
+  assign input_next = {east_rsp_hdr[21:20], east_rsp_hdr[19:4], east_rsp_hdr[1:0]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_count <= '0;
       header_empty <= 1'b1;
     end else begin
       header_count <= header_take ? count_taken : count_kept;
-      header_empty <= header_take ? count_taken == '0 : count_kept == '0;
+      header_empty <= empty_next;
     end
+  end
+
+  // Entry 0 of the next cycle, by the same rule as the queue's update below
+  always_comb begin
+    if (header_push && header_slot == 4'd0) begin
+      head_next = input_header;
+    end else if (header_pop) begin
+      head_next = header_queue[1];
+    end else begin
+      head_next = header_queue[0];
+    end
+  end
+
+  // header_index always equals header[ORT_BITS+1:2]: it takes the next
+  // cycle's head by the same select as header, one cycle earlier. Like the
+  // input register and the queue, it has no reset; in reset it follows the
+  // input register, as header does.
+  always_ff @(posedge clk) begin
+    header_index <= empty_next ? input_next[ORT_BITS+1:2] : head_next[ORT_BITS+1:2];
   end
 
   always_ff @(posedge clk) begin

@@ -12,6 +12,7 @@ module mdc_response
   // east heads
   input  logic                    header_valid,
   input  logic [19:0]             header,
+  input  logic [ORT_BITS-1:0]     header_index,
   output logic                    header_take,
   input  logic                    beat_valid,
   input  logic [BEAT_BITS-1:0]    beat_data,
@@ -78,7 +79,10 @@ module mdc_response
   logic [ORT_BITS-1:0]     e2_index;
   logic                    e2_launch;
 
-  assign lookup_index = header[ORT_BITS+1:2];
+  // The index comes from its own register in the east input, equal to
+  // header[ORT_BITS+1:2] in every cycle, so that the table read starts at a
+  // register.
+  assign lookup_index = header_index;
   assign header_take  = header_valid && (!e2_valid || e2_launch);
 
   always_ff @(posedge clk) begin

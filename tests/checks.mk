@@ -76,3 +76,10 @@ four-state-fault:
 	  echo "four-state-fault: exit $$status without the expected miss"; \
 	  exit 1; \
 	fi
+
+# ---------------------------------------------------------------- proofs
+# Properties of the RTL proved by k-induction, each with its fault case
+# (tests/formal/run.sh).
+.PHONY: formal
+formal:
+	tests/formal/run.sh $(CHECKS_OUT)/formal

@@ -90,8 +90,14 @@ four_state() {
   make four-state-rtl four-state-fault CHECKS_OUT="$out/checks"
 }
 
+# The RTL's proofs, each with its fault case.
+formal() {
+  make formal CHECKS_OUT="$out/checks"
+}
+
 # ---------------------------------------------------------------- run
 step four_state four_state &
+step formal formal &
 step function_slice function_slice &
 step function_top function_top &
 # The top reads the slice abstract, which is written from the slice placement.
@@ -115,7 +121,7 @@ wait
 # ---------------------------------------------------------------- summary
 passed=0
 failed=0
-for name in function_slice function_top four_state slice_placement slice_floorplan_targets slice_floorplan_fault slice_early top_synthesis top_early; do
+for name in function_slice function_top four_state formal slice_placement slice_floorplan_targets slice_floorplan_fault slice_early top_synthesis top_early; do
   status=$(cat "$out/$name.status" 2>/dev/null || echo "not run")
   if [ "$status" = pass ]; then
     passed=$((passed + 1))
