@@ -226,12 +226,14 @@ module mdc_east_arb
 
   // A candidate is loaded only while the adder is idle (adding and
   // candidate_valid are never set together), so the sum is enabled by adding
-  // alone and stays off the grant's fanout.
+  // alone and stays off the grant's fanout. The operand is read only while
+  // adding, so it follows the picked capture on every idle cycle and takes
+  // the load condition and the grant off its enable too.
   always_ff @(posedge clk) begin
     if (adding) begin
       operand <= operand >> SEGMENT;
       carry   <= partial[SEGMENT];
-    end else if (candidate_load) begin
+    end else begin
       operand <= SUM_BITS'({capture_line[pick_slice], pick_slice});
       carry   <= 1'b0;
     end

@@ -3,36 +3,52 @@
 # run.sh : proofs of tests/formal, each with its fault case
 # ============================================================================
 # Usage: tests/formal/run.sh OUT_DIR
-# east_in_index.sby must prove PASS on the RTL, and must FAIL on a copy of
-# mdc_east_in.sv whose next-head select forgets the pop (fault case). Any
-# other status, a crash or a time-out fails the run.
+# Each proof must end in PASS on the RTL and in FAIL on a damaged copy of
+# it. Any other status, a crash or a time-out fails the run.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$(realpath -m "${1:?usage: run.sh OUT_DIR}")
 rm -rf "$out" && mkdir -p "$out"
 
-prove() {   # name rtl_dir expected
-  local name=$1 rtl=$2 expected=$3 work="$out/$1"
+# The east arbiter is compared with its RTL at the freeze.
+freeze=22a97e6
+
+check() {   # name proof rtl_dir expected
+  local name=$1 proof=$2 rtl=$3 expected=$4 work="$out/$1"
   mkdir -p "$work"
-  sed "s|^\.\./\.\./rtl/|$rtl/|; s|^east_in_index.sv|$root/tests/formal/east_in_index.sv|" \
-    "$root/tests/formal/east_in_index.sby" > "$work/east_in_index.sby"
+  sed -e "s|^\.\./\.\./rtl/|$rtl/|" -e "s|^\([a-z_]*\.sv\)$|$root/tests/formal/\1|" \
+      -e "s|^$root/tests/formal/mdc_east_arb_frozen.sv$|$out/mdc_east_arb_frozen.sv|" \
+    "$root/tests/formal/$proof.sby" > "$work/$proof.sby"
   local status
-  status=$(cd "$work" && timeout 900 sby -f east_in_index.sby > sby.log 2>&1; \
+  status=$(cd "$work" && timeout 1800 sby -f "$proof.sby" > sby.log 2>&1; \
            sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' sby.log | tail -1)
   echo "formal: $name: ${status:-NO STATUS} (expected $expected)"
   [[ "$status" == "$expected" ]]
 }
 
-prove east_in_index "$root/rtl" PASS
+damage() {  # name file sed_expression
+  local dir="$out/$1_rtl"
+  mkdir -p "$dir"
+  cp "$root"/rtl/*.sv "$dir/"
+  sed "$3" "$root/rtl/$2" > "$dir/$2"
+  if cmp -s "$root/rtl/$2" "$dir/$2"; then
+    echo "formal: the fault case $1 changed nothing in $2" >&2
+    exit 1
+  fi
+}
 
-# Fault case: the next head ignores a pop.
-fault="$out/fault_rtl"
-mkdir -p "$fault"
-cp "$root/rtl/mdc_pkg.sv" "$root/rtl/mdc_clock_gate.sv" "$fault/"
-sed 's/head_next = header_queue\[1\];/head_next = header_queue[0];/' "$root/rtl/mdc_east_in.sv" > "$fault/mdc_east_in.sv"
-if cmp -s "$root/rtl/mdc_east_in.sv" "$fault/mdc_east_in.sv"; then
-  echo "formal: the fault case changed nothing in mdc_east_in.sv" >&2
-  exit 1
-fi
-prove east_in_index_fault "$fault" FAIL
+git -C "$root" show "$freeze:rtl/mdc_east_arb.sv" |
+  sed 's/^module mdc_east_arb$/module mdc_east_arb_frozen/' > "$out/mdc_east_arb_frozen.sv"
+grep -q '^module mdc_east_arb_frozen$' "$out/mdc_east_arb_frozen.sv"
+
+# ---------------------------------------------------------------- proofs
+check east_in_index east_in_index "$root/rtl" PASS
+check east_arb_operand east_arb_operand "$root/rtl" PASS
+
+# ---------------------------------------------------------------- fault cases
+damage index_pop mdc_east_in.sv 's/head_next = header_queue\[1\];/head_next = header_queue[0];/'
+check east_in_index_fault east_in_index "$out/index_pop_rtl" FAIL
+
+damage operand_pick mdc_east_arb.sv 's/operand <= SUM_BITS.({capture_line\[pick_slice\], pick_slice});/operand <= SUM_BITS'"'"'({capture_line[0], pick_slice});/'
+check east_arb_operand_fault east_arb_operand "$out/operand_pick_rtl" FAIL
 echo "formal: PASS"
