@@ -13,10 +13,11 @@ The RTL of Delphinus-MDC is frozen at commit 22a97e6. From here on an RTL
 change needs a reason from a report, a review or a failing test, and is
 recorded with it.
 
-2. Changes of milestone 2
-=========================
+2. Changes before the freeze
+============================
 
-Each RTL change of this milestone came from a run or a failing test.
+Each RTL change between the first layout runs and the freeze came from a
+run or a failing test.
 
 =======  ============================================  =================================
 Commit   Change                                        Reason
@@ -68,3 +69,36 @@ Runs s03 and t03 were built on the earlier outline (200.664 x 86.4 um slices
 in a 432 x 240 um die), so the slice reads 54.3% utilization. The next
 layout run takes the derived outline, and the outline joins the locked
 limits.
+
+4. Changes after the freeze
+===========================
+
+Each change below has a report as its reason. The bench, coverage, mutants
+and the sign-off equivalence check are run again on it, and each carries a
+check of its own in tests/formal (``make formal``).
+
+=======  ============================================  =================================
+Commit   Change                                        Reason
+=======  ============================================  =================================
+7dfc08d  the east input keeps the index of its head    setup -286.1 ps at SS on 606
+         header in a register of its own               endpoints from
+         (``header_index``), which the outstanding     ``u_east_in.header_empty`` through
+         table's read takes in place of the            the empty-queue mux and the 128:1
+         empty-queue mux                               read into ``e2_payload`` (t05)
+db31de0  the east arbiter's address operand follows    setup -95.5 ps at the tree stage
+         the picked capture on every idle cycle,       (SS, placement parasitics) from
+         without the load condition and the grant      ``u_east_arb.adding`` through the
+         on its enable                                 candidate load into ``operand``
+                                                       (t06 trial A)
+=======  ============================================  =================================
+
+``header_index`` equals the index bits of ``header`` in every cycle, proved
+unboundedly by k-induction (``east_in_index``). The east arbiter's outputs
+equal those of its frozen RTL in every cycle of the first 24 after a common
+reset (``east_arb_operand``, bounded; an unbounded proof would need an
+invariant that ties every register of both copies, and was not written).
+Each check fails on its damaged copy of the RTL. Bench, coverage and
+mutants on F1 alone: 11 of 11 bench runs, 99.9% of lines, 98.8% of
+branches, mutants 28 of 30 and 20 of 20 (signoff run --only, build folder
+fn_top). Neither change moves a latency: the bench's hit latency stays at
+7 cycles and the response latency at 5.
