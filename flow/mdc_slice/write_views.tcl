@@ -47,3 +47,11 @@ write_timing_model -library_name mdc_slice_$corner -cell_name mdc_slice \
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/mdc_slice.lef
 }
+
+# ---------------------------------------------------------------- register latency
+# The top feeds each slice so that these registers, not the longest clock
+# tree path of the model, meet the top's own mean arrival. They are
+# timed after the model is written, which a timing update before it would
+# change (run s07's arcs moved by 28 ps).
+source [file join [file dirname [info script]] .. common register_latency.tcl]
+write_register_latency $::env(RESULTS_DIR)/mdc_slice_$corner.latency clk

@@ -173,18 +173,23 @@ estimate_parasitics -placement
 # Each slice is fed from an ungated net of the built tree through a chain
 # of buffers, one every 50 um and the last beside its clock pin, so that
 # its registers reach the mean arrival of the top's ungated flops. The
-# slice's insertion delay is the rising max_clock_tree_path of its slow
-# Liberty view, since sign-off times the slice by that view on rising
-# edges. Run t03 fed the slices over single wires of up to 300 um, whose
-# routed delay came out 35 ps off the placement estimate.
-proc slice_insertion {lib_file} {
-  set handle [open $lib_file]
+# slice's insertion delay is the mean arrival at its own registers in its
+# slow view's session (mdc_slice_slow.latency). Balanced to the model's
+# longest clock tree path instead (295 ps for s07), the slices' registers
+# came 66 to 83 ps before the top's in flat timing (f03). Run t03 fed the
+# slices over single wires of up to 300 um, whose routed delay came out
+# 35 ps off the placement estimate.
+proc slice_insertion {latency_file} {
+  if {![file readable $latency_file]} {
+    utl::error FLW 980 "no register latency of the slice: $latency_file"
+  }
+  set handle [open $latency_file]
   set text [read $handle]
   close $handle
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\);} $text - rise]} {
-    utl::error FLW 980 "$lib_file has no max_clock_tree_path on clk"
+  if {![regexp {mean_ps ([0-9.]+)} $text - mean] || $mean <= 0} {
+    utl::error FLW 979 "$latency_file gives no mean register arrival"
   }
-  return $rise
+  return $mean
 }
 
 proc ungated_clock_net {net} {
@@ -210,7 +215,7 @@ proc ungated_clock_net {net} {
   return $result
 }
 
-set insertion [slice_insertion $::env(MDC_SLICE_VIEWS)/mdc_slice_slow.lib]
+set insertion [slice_insertion $::env(MDC_SLICE_VIEWS)/mdc_slice_slow.latency]
 set slice_target [expr {$target - $insertion}]
 set candidates {}
 foreach net [$block getNets] {

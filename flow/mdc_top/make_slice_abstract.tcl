@@ -50,6 +50,8 @@ if {[regexp {^([4-6])_} [file tail $::env(MDC_SLICE_ODB)] - stage]} {
 
 # ---------------------------------------------------------------- views
 set suffix [dict get {SS slow TT typ FF fast} $corner]
+source [file join [file dirname [info script]] .. common register_latency.tcl]
+write_register_latency $views/mdc_slice_$suffix.latency clk
 write_timing_model -library_name mdc_slice_$suffix -cell_name mdc_slice $views/mdc_slice_$suffix.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/mdc_slice.lef
