@@ -921,7 +921,7 @@ buses and the outstanding table. No other clock gating is inferred.
 The outline is fixed at RTL freeze (commit given in the README). The slice's
 outline follows from the routed slice's measured area at 52% utilization
 (section 10.2, run s03), and the top's from two slices, the channel and the
-spine (section 10.3). The layout runs of milestone 2 (s03, t03) were built on
+spine (section 10.3). The first routed runs (s03, t03) were built on
 the earlier outline, with 200.664 um slices in a 432 x 240 um die.
 
 10.1 Die

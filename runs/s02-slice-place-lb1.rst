@@ -75,4 +75,5 @@ passing.
 The fast corner at placement, and the shift mode outside the early run.
 A clock tree was tried in a scratch folder only: hold repair then needs
 4,240 buffers, 894 of them behind input ports with a -min budget of 0 and
-about 3,800 on the macro write-data cones. Both are milestone 2 work.
+about 3,800 on the macro write-data cones. Both were left to the clock
+tree stage of the routed runs (s03 onward).

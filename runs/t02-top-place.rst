@@ -71,6 +71,6 @@ global-route overflow above 90% in magenta round the sensor,
 
 The placed slack reads about 95 ps worse at global route, so repair at
 placement needs that much setup margin, or a repair after global route. The
-arbiter's head-pointer fanout and the address adder are RTL work for
-milestone 2. The clock tree, hold repair, routing, the fast corner and IR
+arbiter's head-pointer fanout and the address adder were left as RTL
+work for the routed runs. The clock tree, hold repair, routing, the fast corner and IR
 drop were not run.
