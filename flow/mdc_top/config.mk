@@ -126,14 +126,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = -1000
 
 # ---------------------------------------------------------------- routing
-# The global-route stage repairs nothing. In run t05 its setup repair at
+# The global-route stage repairs no timing. In run t05 its setup repair at
 # 100% inserted 142 and resized 569 cells, and the global router's
 # incremental pass after it ran for over 50 minutes without an end (t04, at
-# 30%: 18 s). The tree stage's repair of every endpoint stands alone.
+# 30%: 18 s). The tree stage's repair of every endpoint stands alone. Only
+# the test trees are checked again on global-route parasitics, and nets
+# over the slew target are split and routed incrementally (test_tree.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
-export MIN_ROUTING_LAYER    = M2
-export MAX_ROUTING_LAYER    = M7
-export PRE_GLOBAL_ROUTE_TCL = $(MDC_TOP_FLOW)/global_route.tcl
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(MDC_TOP_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(MDC_TOP_FLOW)/test_tree.tcl
 
 # No repair runs after detailed routing: the routed database is not
 # routed again here (runs/s04-slice-outline.rst, section 3).
@@ -156,6 +159,7 @@ $(MDC_TOP_RESULTS)/2_1_floorplan.odb: $(MDC_TOP_FLOW)/floorplan.tcl $(MDC_ROOT)/
 $(MDC_TOP_RESULTS)/3_3_place_gp.odb:  $(MDC_TOP_FLOW)/global_place_hold.tcl $(MDC_TOP_FLOW)/global_place_post.tcl $(MDC_ROOT)/flow/common/scan_stitch.tcl $(MDC_ROOT)/flow/common/netlist_walk.tcl
 $(MDC_TOP_RESULTS)/3_5_place_dp.odb:  $(MDC_TOP_FLOW)/place_repair.tcl
 $(MDC_TOP_RESULTS)/4_1_cts.odb:      $(MDC_TOP_FLOW)/clock_split.tcl $(MDC_TOP_FLOW)/clock_join.tcl $(MDC_TOP_FLOW)/post_cts.tcl $(MDC_ROOT)/flow/common/mend_hold.tcl $(MDC_ROOT)/flow/common/clock_net_split.tcl \
-                                      $(MDC_ROOT)/flow/common/netlist_walk.tcl
+                                      $(MDC_ROOT)/flow/common/netlist_walk.tcl $(MDC_TOP_FLOW)/test_tree.tcl
+$(MDC_TOP_RESULTS)/5_1_grt.odb:      $(MDC_TOP_FLOW)/test_tree.tcl $(MDC_TOP_FLOW)/global_route.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(MDC_ROOT)/flow/common/def_extensions.tcl \
                                      $(MDC_ROOT)/flow/common/def_extensions.py

@@ -13,10 +13,11 @@ source [file join [file dirname [info script]] clock_join.tcl]
 detailed_placement
 estimate_parasitics -placement
 
-# The clock gates moved to their flops after the placement had buffered
-# test_mode, and run t03 left 507 SE pins of the outstanding table's gates
-# at up to 547 ps. The SDC's hold on the test ports is lifted for the slew
-# repair, so that their trees are rebuilt to the new places.
+# ---------------------------------------------------------------- test trees
+source [file join [file dirname [info script]] test_tree.tcl]
+
+# The case analysis on the test ports is lifted for the slew repair too,
+# so that it buffers long branch nets of the new trees.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
