@@ -22,9 +22,17 @@ ADJUSTMENT = 0.25
 parser = argparse.ArgumentParser()
 parser.add_argument("guide")
 parser.add_argument("grid")
-parser.add_argument("--tile", type=float, default=4.32)
+parser.add_argument("--tile", type=float, default=4.56)
+parser.add_argument("--gcell", type=float, default=0.57)
 parser.add_argument("--dbu", type=float, default=1000.0)
 arguments = parser.parse_args()
+
+# Tiles are whole numbers of the router's cells, on its grid from the die's
+# origin. A guide one cell wide that straddles a tile edge counts as a
+# crossing otherwise: on tiles of 4.32 um and cells of 0.57 um, run t05
+# read up to 145.6% where aligned tiles read 94.0%.
+cells = max(1, round(arguments.tile / arguments.gcell))
+arguments.tile = cells * arguments.gcell
 
 # ---------------------------------------------------------------- demand
 # As in the global router, demand is counted on tile edges: a net whose
