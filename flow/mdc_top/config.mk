@@ -87,7 +87,14 @@ export RTLMP_ARGS          = -halo_width 1 -halo_height 1
 # some 5,000 buffers at an overflow of 0.19, and the placement diverged.
 # Scan chains are stitched once the cells have places, and the placement is
 # repaired for slew and setup after legalization.
-export PLACE_DENSITY          = 0.65
+# The spine holds its cells at about 36% of its rows. At a density of 0.65
+# the outstanding table packed into one band south-east of the sensor, and
+# the global router needed more than 24 extra iterations there after the
+# tree stage (trial A); at 0.50 it routed in 10 with no overflow (trial D).
+# Regions for the table, the east input and the E4 stage broke the global
+# placer (a region's free area is taken net of every fixed cell of the core,
+# so small regions read negative utilization) and hung the detailed placer.
+export PLACE_DENSITY          = 0.50
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_KEEP_OVERFLOW      = 0
