@@ -98,7 +98,10 @@ equal those of its frozen RTL in every cycle of the first 24 after a common
 reset (``east_arb_operand``, bounded; an unbounded proof would need an
 invariant that ties every register of both copies, and was not written).
 Each check fails on its damaged copy of the RTL. Bench, coverage and
-mutants on F1 alone: 11 of 11 bench runs, 99.9% of lines, 98.8% of
-branches, mutants 28 of 30 and 20 of 20 (signoff run --only, build folder
-fn_top). Neither change moves a latency: the bench's hit latency stays at
+mutants (``signoff run --only``) on 7dfc08d alone: 11 of 11 bench runs,
+99.9% of lines, 98.8% of branches, mutants 28 of 30 and 20 of 20. On
+db31de0, with both changes: 11 of 11 bench runs, 99.9% of lines (1,627 of
+1,629), 98.8% of branches (676 of 684), mutants 28 of 30 and 20 of 20. The
+sign-off equivalence check of the netlist against this RTL runs with the
+top's sign-off (run t06). Neither change moves a latency: the bench's hit latency stays at
 7 cycles and the response latency at 5.
