@@ -310,6 +310,17 @@ This read-modify-write loop cannot be pipelined away. The path from the data
 macro output through way select, the bypass mux and the merge to the S6
 register must close in one cycle at the slow corner.
 
+The loop is kept short by the slice's layout. The skewed word layout
+(section 2.3) puts the four ways of the requested word in four different
+macros. Way select is then a single 4:1 multiplexer driven by the tag
+compare, and it stands with the bypass and the merge in the fill column
+between the two macro pairs (section 10.4). Run s07 meets setup at SS on all
+paths of the slice with at least +48.2 ps, this loop among them. The margin
+rests on the SRAMs' typical views with 10% derates and is an estimate. The
+bench run ``hazards`` sends four updates to one word in consecutive cycles,
+and the pipeline model fails without the S7 copy (``BYPASS_RULE 1``,
+section 14).
+
 4.3 Lookup results
 ------------------
 
@@ -531,6 +542,20 @@ waits until no beat of an earlier DRAM data response is still owed on
 ``west_rdata``. After 15 cycles of waiting it becomes urgent and stops new
 DRAM data responses from starting until it has gone.
 
+The 288-bit crossing is given whole cycles. E3 and E4 are transport
+registers, E3 also driving the fill beats to the slices, and E5 at the west
+edge adds only the merge with local responses. The 288 bits therefore take
+three register-to-register cycles from E2 to E5, in the bands above and
+below the sensor (section 10.3). Run t05 routed the path with no
+global-route overflow and no detailed-routing marker, and the sustained
+bench run (``+test=workload``) measures a response latency of 5 cycles. The
+worst setup path of runs a01 and t05 lies at the east end of the path rather
+than in the crossing. It runs from the east queue's empty flag through the
+outstanding table's 128:1 read into E2, and misses by 286.1 ps at SS in t05.
+Commit 7dfc08d gives the table index of the head header a register of its
+own. Run t06, which has it, reads -8.4 ps at SS over the whole top at its
+tree stage, and the path stays open until a routed run signs it off.
+
 4.10 East arbitration
 ---------------------
 
@@ -550,6 +575,26 @@ onto the west-to-east write-data bus west of the center, and those of the
 east slices join it east of the center, so exactly one 256-bit bus crosses
 the center each way. The slice drives ``wb_data`` from a register, so the
 top keeps no writeback register of its own.
+
+Each slice's fills and writebacks reach the east edge through the top. Both
+are registered at the slice pins and again in the top, and neither has a
+latency bound. The east arbiter takes a queue head into a register
+(``fwb_pop``) and sums its address over four cycles (section 4.4), fill
+beats leave the response bus at E3, and writeback beats join the write-data
+bus. The wire between a slice pin and the top's register therefore has the
+top's whole share of the slice port budget, 667 ps (section 12.5). At the
+placement of run t02 the top side was 640 ps for ``fill_*`` and 545 ps for
+``wb_valid`` and ``wb_data``, the tightest groups after the reset, which
+has since been registered beside each slice. The order of a writeback and a
+later fill of its line rests on one queue per slice (rule 7), which the
+message model checks and the bench run ``credits`` drives with a dirty
+victim missed again while east write-data credits are held. In flat timing
+f03 of run t05, ``u_slice1`` and ``u_slice3`` keep the slice's +48.2 ps at
+SS, while paths from the top into the west slices ``u_slice0`` and
+``u_slice2`` miss by 114.0 and 88.2 ps. All four slices' registers were
+clocked 66 to 83 ps before the top's in that run. Run t06 feeds each slice
+to its registers' mean arrival, and a routed flat run is still to show the
+margin.
 
 4.11 Queues and flow control
 ----------------------------
@@ -618,6 +663,20 @@ leaves dispatch, so dispatch pauses for two cycles behind it and decodes the
 waiting request again. Requests are otherwise decoded and checked for a
 refused address as they are captured, so that the hazard compare is the only
 new work in stage 2.
+
+Every request meets the hazard check in its dispatch cycle, and whether it
+is sent, parked or kept waiting must be known before the next request is
+taken. The check therefore cannot be split over two stages, and the compare
+itself is cut short instead. Each slice's four entries are compared with a
+registered copy of the request's 34-bit line {tag, set}, one copy for each
+slice, loaded only for the slice that the request addresses. The other terms
+of the decision come from registers, and the decision is made ahead for both
+outcomes of the compare, which then only selects. In run t02/2 the check was
+among the worst paths, with 12 gates and about 800 ps of logic, and no later
+run has recorded it among its worst paths. The pipeline model follows stage
+2 cycle by cycle with the table as built (section 14), and the bench run
+``hazards`` sends two to four requests to one uncached line in consecutive
+cycles.
 
 5. Ordering Rules
 =================

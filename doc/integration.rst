@@ -1,0 +1,524 @@
+.. ============================================================================
+.. integration.rst : integration notes of mdc_top for the chip
+.. ============================================================================
+
+===============================
+Delphinus-MDC Integration Notes
+===============================
+
+1. Design
+=========
+
+Delphinus-MDC (``mdc_top``) is the per-line metadata cache of the CXL Type-3
+memory expander. It sits inline between the host-side CXL controller on its
+west edge and the DRAM controllers on its east edge, and the expander carries
+two copies of it, one per x8 host port. Each copy is a hard block in ASAP7
+that holds four hardened cache slices (``mdc_slice``), the top logic, a stall
+buffer of two register files and the thermal sensor ``mdc_tsensor``. What is
+seen at its ports is given in the Delphinus-MDC Interface Specification, and
+its plan in the Delphinus-MDC Design Specification.
+
+The slice is signed off in run s07. The top is not signed off, and section 10
+lists what is open. Unless a table names another run, the figures here are
+those of the routed top of run t05 with the slices of run s07 in place, and
+they are replaced by the figures of the run that signs the top off.
+
+The main figures of the block are these.
+
+==================  ============================================  ==========
+Item                Value                                         Run
+==================  ============================================  ==========
+outline             436 x 240 um, long side west to east          k03 (t05)
+routing layers      M1 to M7 for signals, M8 and M9 for power
+clocks              ``clk`` 900 MHz, ``sensor_clk`` 100 MHz,
+                    asynchronous to each other
+supplies            ``VDD`` and ``VSS``, one domain
+pins                648 west, 648 east, 48 south
+macros              32 SRAMs in the slices, 2 register files,
+                    the sensor
+cells               146,950 placed, 59,742 of them in the top     k03 (t05)
+power               244.1 mW at TT on the sustained workload      t05
+==================  ============================================  ==========
+
+2. Pins
+=======
+
+2.1 Placement
+-------------
+
+The link channels face their partners on the west and east edges. The
+clocks, resets and test pins enter on the south edge in the central channel
+between the two south slices, below the sensor. Places are in um from the
+die's lower-left corner, and the LEF gives each pin's exact position.
+
+=====  ============================================  ================  ======  =====
+Edge   Pins                                          Place (um)        Layers  Count
+=====  ============================================  ================  ======  =====
+west   ``west_*``                                    y 89.4 to 150.6   M4, M6  648
+east   ``east_*``                                    y 89.4 to 150.6   M4, M6  648
+south  ``clk``, ``sensor_clk``, ``rst_n``,           x 213.0 to 223.0  M5      48
+       ``sensor_rst_n``, ``scan_en``,
+       ``test_mode``, ``scan_in[20:0]``,
+       ``scan_out[20:0]``
+=====  ============================================  ================  ======  =====
+
+No chip wiring may pass over the block, which uses all layers from M1 to M9
+over its whole outline.
+
+2.2 Groups and budgets
+----------------------
+
+Each port is registered at the block's edge. Port delays count from the mean
+clock arrival at the top's registers (section 3.2). A link partner whose
+register is clocked at that arrival has the delay below for its
+clock-to-output, wire and setup. The minimum delay is 0 on all ports, and
+each input is taken as driven by a ``BUFx4_ASAP7_75t_R``. The west partner
+is abutted and the east partners lie across a channel, which sets the two
+budgets. The groups of the functional mode are these.
+
+====================  =====  ==============  ===========  ============  =====
+Group                 Pins   Clock           Input delay  Output delay  Load
+====================  =====  ==============  ===========  ============  =====
+``west_req_*``        98     ``clk``         400 ps       400 ps        4 fF
+``west_wdata_*``      258    ``clk``         400 ps       400 ps        4 fF
+``west_rsp_*``        34     ``clk``         400 ps       400 ps        4 fF
+``west_rdata_*``      258    ``clk``         400 ps       400 ps        4 fF
+``east_req_*``        98     ``clk``         550 ps       550 ps        8 fF
+``east_wdata_*``      258    ``clk``         550 ps       550 ps        8 fF
+``east_rsp_*``        34     ``clk``         550 ps       550 ps        8 fF
+``east_rdata_*``      258    ``clk``         550 ps       550 ps        8 fF
+``scan_*[19:0]``      40     ``clk``         400 ps       400 ps        4 fF
+``scan_*[20]``        2      ``sensor_clk``  400 ps       400 ps        4 fF
+====================  =====  ==============  ===========  ============  =====
+
+The other pins are not timed against a budget. ``rst_n`` and
+``sensor_rst_n`` are asynchronous, and each is bounded to 1,111 ps from the
+pin to its synchronizer, with no hold check. ``scan_en`` and ``test_mode``
+are 0 in functional mode.
+
+The port timing of the routed top is given below. The limit on port skew is
+5% of the period from the mean arrival.
+
+===============================  ==========  ======================================  ========
+Figure                           Limit       Measured                                Run
+===============================  ==========  ======================================  ========
+port registers from the mean     55.6 ps     59.7 ps at SS (29 of 5,564 over),       t05
+                                             55.8 ps at TT (4 over)
+worst port hold                  0 ps        -17.8 ps at SS, ``east_rsp_hdr[10]``    t05
+                                             into the east input register
+slack of each port group         0 ps        not recorded
+===============================  ==========  ======================================  ========
+
+3. Clocks
+=========
+
+3.1 Clock pins
+--------------
+
+The two clocks are asynchronous, and the block needs no phase or frequency
+relation between them. ``sensor_clk`` comes from a chip pin at 100 MHz in
+both modes and reaches the sensor and its interface through a tree of its
+own. Paths between the clocks are bounded inside the block to one period of
+``clk``. The constraints give both clocks 30 ps of setup and 8 ps of hold
+uncertainty in both modes. The clocks are these.
+
+================  ==========  ==========  ===================================================
+Clock             func        shift       Reaches
+================  ==========  ==========  ===================================================
+``clk``           1.111 ns    10 ns       top and slice registers, SRAMs and register files
+``sensor_clk``    10 ns       10 ns       the sensor and the sensor side of its interface
+================  ==========  ==========  ===================================================
+
+3.2 Insertion delays
+--------------------
+
+Insertion delay is the clock arrival at the register clock pins, measured
+from the block's clock pin with extracted parasitics. The port budgets of
+section 2.2 count from the mean of the top's registers. The chip's tree must
+therefore clock the link partners' registers at that mean arrival, or take
+the difference out of the budgets. The flow feeds each slice's clock pin so
+that the slice's registers meet the top's mean, which the top of run t05 did
+not yet do (section 10). The slice's insertion from its clock pin is written
+per corner beside its views. The figures are these, in ps.
+
+===========================  ======  ==============  ============  ============  ===========
+Clock, registers             Corner  Mean            Min           Max           Run
+===========================  ======  ==============  ============  ============  ===========
+``clk``, top (14,801)        SS      568.1           512.5         673.4         f03
+``clk``, top                 TT      438.7           not measured  not measured  t05
+``clk``, top                 FF      366.9           326.0         450.8         f03
+``clk``, slices in place     SS      484.7 to 502.1  446.1         557.2         f03
+``clk``, slices in place     FF      305.3 to 317.0  288.5         363.6         f03
+``clk``, slice from its pin  SS      250.6           230.2         309.8         s07
+``clk``, slice from its pin  TT      189.9           171.7         243.6         s07
+``clk``, slice from its pin  FF      155.2           138.3         205.2         s07
+``sensor_clk`` (43)          SS      228.5           172.6         231.5         f03
+``sensor_clk``               TT      not measured    not measured  not measured
+``sensor_clk``               FF      156.1           102.6         158.8         f03
+===========================  ======  ==============  ============  ============  ===========
+
+The TT mean of the top is the mean that sign-off's port-skew check uses. The
+slices in place are given as the range of the four slices' means.
+
+4. Resets and Link Start
+========================
+
+4.1 Reset pins
+--------------
+
+Each reset pin may be asserted and released asynchronously to its clock. It
+is synchronized by two flip-flops for assertion and release alike, and the
+other registers of its domain reset synchronously from there. Both clocks
+must run during reset. The two resets may be asserted together, in any order and with any
+overlap, and each pin must then meet its minimum. The Delphinus-MDC
+Design Specification, section 7.2, derives the minimum lengths.
+
+================  ==============  ==========================  ============================
+Pin               Clock           Minimum low                 Internal reset
+================  ==============  ==========================  ============================
+``rst_n``         ``clk``         4 cycles (4.44 ns)          starts 2 or 3 cycles after
+                                                              the pin falls and ends 2 or
+                                                              3 cycles after it rises, 2
+                                                              cycles later in the slices
+``sensor_rst_n``  ``sensor_clk``  4 cycles (40 ns)            starts 2 or 3 cycles after
+                                                              the pin falls and ends 2 or
+                                                              3 cycles after it rises
+================  ==============  ==========================  ============================
+
+While the internal reset of ``clk`` is in force, the block returns no credit,
+sends nothing and ignores ``_valid`` on every channel.
+
+4.2 Reset of one domain alone
+-----------------------------
+
+A reset of one domain leaves the other running. The effects are listed
+below, and the Delphinus-MDC Design Specification, section 7.4, gives them
+for each queue and table. The bench run ``reset`` asserts each reset alone
+during traffic or a conversion, and both together at their minimum length
+from a random state.
+
+================  ==========================================================
+Reset alone       Effect
+================  ==========================================================
+``rst_n``         Every cache line, queue, table, credit count and
+                  configuration register is cleared, and dirty metadata is
+                  lost. Software flushes the cache first when it must keep
+                  the metadata. The sensor domain runs on. ``SENSOR`` reads
+                  a count of 0, or the last reading again, until the next
+                  conversion ends, and no new conversion starts because
+                  ``CTRL.SENSOR_EN`` is 0.
+``sensor_rst_n``  The ``clk`` domain and its links run on. The current
+                  conversion stops, and its code and count are cleared.
+                  ``SENSOR`` reads a count of 0 from no later than 50 ns
+                  after the pin falls until the first conversion after the
+                  reset ends, at least 36 cycles of ``sensor_clk`` after the
+                  internal reset ends.
+================  ==========================================================
+
+4.3 Link partners and credits
+-----------------------------
+
+The host controller and the DRAM controllers must be reset with ``rst_n``,
+each through a synchronizer of its own. After its internal reset ends, each
+side of a link counts credits from the next cycle and returns its initial
+credits one per cycle, starting 16 cycles after that end. The
+partners must follow the same rule. Two neighbours' internal resets may then
+end up to 15 cycles apart without a credit being lost. The block's credits
+are these.
+
+===================  ===================  ==========================================
+Channel              Direction            Credits
+===================  ===================  ==========================================
+``west_req``         host to block        8, returned by the block
+``west_wdata``       host to block        8, returned by the block
+``east_rsp``         DRAM to block        8, returned by the block
+``east_rdata``       DRAM to block        8, returned by the block
+``west_rsp``         block to host        up to 63 accepted from the host
+``west_rdata``       block to host        up to 63 accepted from the host
+``east_req``         block to DRAM        up to 63 accepted from DRAM
+``east_wdata``       block to DRAM        up to 63 accepted from DRAM
+===================  ===================  ==========================================
+
+The host must return response and read-data credits without waiting for any
+request. The DRAM controllers must keep the order of requests to one address
+and apply a write's data before a later read of the same address.
+
+5. Power
+========
+
+5.1 Grid and connection points
+------------------------------
+
+The block has one supply domain with the rails ``VDD`` and ``VSS``. The
+slices carry their supply pins on M6, and the top's grid rises from them and
+from the spine's rows through M7 to M8 and M9, which carry power only. The
+block's supply pins are its M9 straps, which run south to north over the
+whole die. The upper grid is as follows, with x and y in um from the die's
+lower-left corner.
+
+=====  ==========  ==========  ==========  =====================================
+Layer  Direction   Width       Pair pitch  Place
+=====  ==========  ==========  ==========  =====================================
+M9     vertical    2.0 um      6.25 um     ``VDD`` centres at x = 2.83 + 6.25k,
+                                           ``VSS`` at x = 5.955 + 6.25k
+M8     horizontal  1.7 um      5.4 um      over the slices in line with their
+                                           M6 supply pins, and over the spine
+M7     vertical    0.544 um    10 um       onto the slices' M6 pins, with one
+                                           pair on each slice's centre line
+=====  ==========  ==========  ==========  =====================================
+
+Static IR drop was analyzed with each rail fed at bump sites 50 um apart,
+each a 16 um pad over three M9 straps of its rail, with i from 0 to 8 and j
+from 0 to 4 below. A chip that feeds the straps otherwise must analyze the
+drop again.
+
+=================  ==============================  ==============================
+Item               ``VDD``                         ``VSS``
+=================  ==============================  ==============================
+pad centres (um)   (9.08 + 50i, 12 + 50j)          (25.08 + 50i, 28 + 50j)
+pads on the die    45                              45
+feed points        135 M9 strap points             135 M9 strap points
+pad over sensor    (209.08, 112)                   (225.08, 128)
+=================  ==============================  ==============================
+
+5.2 IR drop
+-----------
+
+The 3% static limit on each rail is shared between the levels, because
+their drops add. The drop is analyzed at TT on the power of the sustained
+workload, and the percentages are of 0.70 V.
+
+=============================================  =====  =======  =======  =========
+Path                                           Limit  ``VDD``  ``VSS``  Run
+=============================================  =====  =======  =======  =========
+slice, M6 pins to cells and macros             1%     0.76%    0.81%    s07
+top, bumps to slice pins, cells and macros     2%     1.77%    1.58%    t05
+sensor supply pins, from the bumps             1%     0.154%   0.196%   k03 (t05)
+=============================================  =====  =======  =======  =========
+
+The top's worst drop is 12.4 mV, at ``u_slice1``. The worst drops of the two
+levels add up to 2.53% on ``VDD`` and 2.39% on ``VSS``, within 3%.
+
+5.3 Power at the workload
+-------------------------
+
+Power is taken on the sustained bench run (``+test=workload``), all-hit
+traffic at one header and one beat per cycle each way, at TT. Each slice
+counts with the power of the slice's run, and the SRAMs, register files and
+the sensor with the fixed figures below. Power and drop are therefore
+estimates.
+
+===============================  ==========================  =========
+Item                             Power                       Run
+===============================  ==========================  =========
+whole block, slices included     244.1 mW                    t05
+each slice                       49.6 mW                     s07
+``fakeram_256x128``, 16          5 mW each, fixed
+``fakeram7_64x28``, 16           1 mW each, fixed
+``fakeregfile_128x64``, 2        2.5 mW each, fixed
+``mdc_tsensor``                  0.4 mW, fixed
+power at SS and FF, leakage      not measured
+===============================  ==========================  =========
+
+6. Sensor
+=========
+
+6.1 Placement and keep-outs
+---------------------------
+
+The sensor ``u_tsensor`` is a 24 x 24 um black box at the centre of the die,
+where the arrays run hottest. Its place and keep-outs are fixed by the
+block's floorplan and were checked on the routed top.
+
+==============================  ==========================================  =========
+Item                            Value                                       Run
+==============================  ==========================================  =========
+body                            (206.016, 108.0) to (230.016, 132.0), R0
+centre                          0.02 um from the die's centre (limit 20)    k03 (t05)
+halo                            5 um, (201.016, 103.0) to (235.016,         k03 (t05)
+                                137.0), free of cells, fill and taps
+routing over the body           none below M7                               k03 (t05)
+signal pins                     south edge on M5, x 212.256 to 223.8 at
+                                y 108.0
+==============================  ==========================================  =========
+
+6.2 Supply
+----------
+
+The sensor shares ``VDD`` and ``VSS`` with the block. Its supply pins are two
+M8 bars for each net across its body, 22 x 1.6 um each, fed by via arrays
+from the M9 straps above them, straight under the two pads over the sensor
+(section 5.1). Its drop is given in section 5.2.
+
+======  =========================================  =========================
+Net     Bars (lower-left corner, um)               Pad above
+======  =========================================  =========================
+VDD     (207.016, 116.0), (207.016, 128.4)         (209.08, 112)
+VSS     (207.016, 110.0), (207.016, 122.4)         (225.08, 128)
+======  =========================================  =========================
+
+6.3 Clock and views
+-------------------
+
+The sensor is clocked by ``sensor_clk`` from its chip pin (section 3), and its
+interface is timed in both modes. Its LEF and Liberty are the project's,
+written from the analog team's figures (250 ps clock to output, 100 ps setup
+and 40 ps hold on ``start``) and from assumptions of the project, which the
+Delphinus-MDC Design Specification, section 13, lists. They are replaced
+when the analog team delivers its views. The block's GDS holds an empty
+``mdc_tsensor`` cell, which the analog team's layout fills at the chip.
+
+7. Scan and Test
+================
+
+7.1 Modes
+---------
+
+The block has two timed modes. Scan capture is not a timed mode. In test mode
+the clock gates are open through their test enable and the reset
+synchronizers are bypassed, and the tester drives both resets directly.
+
+=======  ===========  =============  ===========  ================
+Mode     ``scan_en``  ``test_mode``  ``clk``      ``sensor_clk``
+=======  ===========  =============  ===========  ================
+func     0            0              1.111 ns     10 ns
+shift    1            1              10 ns        10 ns
+=======  ===========  =============  ===========  ================
+
+7.2 Chains
+----------
+
+The block has 21 chains on ``scan_in[20:0]`` and ``scan_out[20:0]``. Each
+chain stays in one clock domain and needs no lockup latch, and the tester
+must drive ``clk`` and ``sensor_clk`` from separate pins. The SRAMs, register
+files and the sensor are not in the chains. The lengths are these.
+
+============  ==================================  ================================  =========
+Chains        Level                               Flip-flops                        Run
+============  ==================================  ================================  =========
+0 to 15       slice n owns 4n to 4n+3, ``clk``    811, 804, 814 and 794 in each     s07
+                                                  slice
+16 to 19      top, ``clk``                        3,699, 3,699, 3,699 and 3,697     t02/4
+20            top, ``sensor_clk``                 42                                t02/4
+all           both levels                         27,733, shifted in 7,476 cycles   t04
+============  ==================================  ================================  =========
+
+The top's chains were counted at the placement of run t02/4 and stitched
+again by clock leaf from run t03 on. Their lengths on the routed top are not
+recorded. The scan shift simulation passes through all chains of both levels
+in run a01.
+
+7.3 Shift constraints
+---------------------
+
+In shift mode both clocks run at 10 ns. All ports have 2.0 ns of input and
+output delay from the mean clock arrival, and a minimum of 0, with the same
+drivers, loads and uncertainty as in functional mode. ``rst_n`` is timed as
+data on ``clk``, and ``sensor_rst_n`` and chain 20 on ``sensor_clk``. Paths
+between the clocks are bounded to one shift period. Shift hold is open at
+the top (section 10).
+
+8. Address Ranges of the Two Blocks
+===================================
+
+The two blocks of the expander cache separate metadata, and neither can see
+the other. A metadata line holds the MetaValues of 16 KB of device memory
+(256 lines of 64 bytes), so no metadata line may be reachable through both
+host ports. The address ranges that the chip routes to the two ports must
+therefore be disjoint on 16 KB boundaries, each aligned 16 KB of device
+memory going to one port only. The block cannot check this rule, and the
+chip's integration must.
+
+Each block refuses all requests below 2**42 until software has written its
+``META_BASE``, which is 0 after reset (Delphinus-MDC Interface Specification,
+section 4.2).
+
+9. Hand-off Views
+=================
+
+The hand-off is built by ``make handoff`` into ``build/handoff/`` from the
+routed databases of both levels. The views and their use are listed below.
+Corners are SS (slow), TT (typical) and FF (fast).
+
+==================  ===============================  ============================================
+View                Levels, corners                  Use
+==================  ===============================  ============================================
+GDS                 ``mdc_top`` with the slices'     chip assembly and DRC. The SRAM, register-
+                    layout merged                    file and sensor cells are empty and are
+                                                     filled with their layouts at the chip.
+LEF                 ``mdc_top``, ``mdc_slice``       chip floorplan and routing, pins by edge and
+                                                     layer as in section 2.1
+Liberty             ``mdc_top``, ``mdc_slice``,      block-level timing at the chip. Each view is
+                    slow, typical, fast              written in a session of one corner from
+                                                     constraints without a driving cell on the
+                                                     clock pin, because the timing model would
+                                                     otherwise count that cell into every arc.
+netlist             both levels, with scan           gate-level simulation, test patterns, flat
+                                                     timing and LVS at the chip
+SPEF                both levels, SS, TT, FF          flat timing with the netlists
+SDC                 ``mdc_top``, func and shift      the constraints of section 2.2 and 7.3, with
+                                                     the reference to the mean clock arrival
+                                                     resolved to a number for each corner,
+                                                     which any timer can read
+sensor views        LEF, Liberty SS, TT, FF          the sensor's abstract and timing (section 6)
+slice views         register latency per corner      mean, min and max register arrival from the
+                                                     slice's clock pin (section 3.2)
+slice budgets       ``mdc_slice``                    one set for all four placements (section 9.1)
+reports             sign-off of both levels, flat    setup and hold per mode and corner, slew,
+                    timing                           clocks, IR drop and power
+manifest            all files above                  the list of the hand-off's files
+==================  ===============================  ============================================
+
+9.1 Slice port budgets
+----------------------
+
+Each slice port is registered at both ends. The budgets count from the mean
+arrival at the slice's registers, and one set holds for all four placements.
+Run s07 meets them inside the slice. The top's side of each port group,
+measured only at the placement of run t02, is given in the Delphinus-MDC
+Design Specification, section 12.5.
+
+======  ===========  ============  =====================  =====
+Mode    Input delay  Output delay  Driver                 Load
+======  ===========  ============  =====================  =====
+func    0 to 667 ps  0 to 667 ps   ``BUFx4_ASAP7_75t_R``  10 fF
+shift   0 to 2.0 ns  0 to 2.0 ns   ``BUFx4_ASAP7_75t_R``  10 fF
+======  ===========  ============  =====================  =====
+
+10. Open Items
+==============
+
+The top is not signed off. The misses below are those of run t05, and each
+stands in the pending list with its figure. The slice of run s07 meets all
+checks. Run t05 is built from the frozen RTL, and the two timing changes made
+to the RTL since are not in it.
+
+==================================  ==========  ================================================  =========
+Check                               Limit       Figure                                            Run
+==================================  ==========  ================================================  =========
+setup, top, SS                      0 ps        -286.1 ps on 606 of 31,271 endpoints, from the    t05
+                                                east queue's empty flag into the response's E2
+                                                register
+hold, top, func and shift           0 ps        -41.1 ps at FF (432 endpoints), -21.5 ps at TT    t05
+                                                (65), -17.8 ps at SS (1)
+slew, top                           320 ps      262 pins over at SS, 130 at TT, 131 at FF, worst  t05
+                                                735.6 ps at FF on the outstanding table's clock
+                                                gates' test enables
+clock slew, top, TT                 60 ps       254.1 ps, 45 of 14,841 clock pins                 t05
+port skew, top                      55.6 ps     59.7 ps at SS (29 registers), 55.8 ps at TT (4)   t05
+flat timing, both levels, SS        0 ps        func setup -286.1 ps, hold -50.0 ps, shift hold   f03
+                                                -65.1 ps
+flat timing, both levels, FF        0 ps        func hold -43.1 ps (1,259 endpoints), shift       f03
+                                                hold -53.8 ps
+==================================  ==========  ================================================  =========
+
+In the flat run the slices' registers arrive 66 to 83 ps before the top's at
+SS, because the top fed each slice pin against the slice view's longest
+clock path rather than its registers' mean.
+
+The following figures are estimates. The SRAMs and register files have
+typical views only and carry 10% derates at all corners. The sensor views
+rest on the project's assumptions (section 6.3). The power of the SRAMs,
+register files and sensor is fixed, not simulated (section 5.3). The top's
+side of the slice port budgets was measured at placement with ideal clocks
+only (section 9.1).
