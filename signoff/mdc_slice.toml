@@ -71,3 +71,49 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 [[macro]]
 name  = "mdc_tsensor"
 model = ["tb/mdc_tsensor_stimulus.sv", "rtl/models/mdc_tsensor.sv"]
+
+# ---------------------------------------------------------------- faults
+# Each command must also pass on a clean copy, where no build has run, so
+# every build writes its damaged file under build/faults and then moves it
+# over the input that the command reads.
+
+# scan_shift.py: chain 2 enable tied low
+# The flow's own netlist is read, since build/checks holds one only after
+# make scan-shift has run.
+[[fault]]
+name    = "scan_enable_tied_low"
+build   = """
+mkdir -p build/faults && \
+python3 tests/faults/break_scan_chain.py build/mdc_slice/results/asap7/mdc_slice/base/6_final.v build/faults/mdc_slice.v enable && \
+mv build/faults/mdc_slice.v build/mdc_slice/results/asap7/mdc_slice/base/6_final.v"""
+command = "python3 tests/scan_shift/scan_shift.py slice build/mdc_slice/results/asap7/mdc_slice/base/6_final.v --out build/faults/scan_shift"
+says    = "MISS chain 2:"
+release = true
+needs   = ["build/mdc_slice/results/asap7/mdc_slice/base/6_final.v"]
+
+# check_clock_slew.py: clock-path limit of 1 ps
+[[fault]]
+name    = "clock_slew_limit"
+build   = """
+mkdir -p build/faults && \
+{ cat flow/mdc_slice/constraints/mdc_slice.sdc; echo 'set_max_transition 1 -clock_path [all_clocks]'; } > build/faults/mdc_slice.sdc && \
+mv build/faults/mdc_slice.sdc flow/mdc_slice/constraints/mdc_slice.sdc"""
+command = "python3 tests/check_clock_slew.py signoff/mdc_slice.toml build/signoff/mdc_slice --work build/faults/clock_slew"
+says    = "MISS  SS func:"
+release = true
+needs   = ["build/mdc_slice/results/asap7/mdc_slice/base/6_final.odb",
+           "build/signoff/mdc_slice/parasitics/SS.spef",
+           "build/signoff/mdc_slice/parasitics/TT.spef",
+           "build/signoff/mdc_slice/parasitics/FF.spef"]
+
+# check_targets.py: slice core a tenth lower
+[[fault]]
+name    = "slice_utilization"
+build   = """
+mkdir -p build/faults && \
+openroad -python -no_init tests/faults/damage_targets.py utilization build/mdc_slice/results/asap7/mdc_slice/base/6_final.odb build/faults/6_final.odb && \
+mv build/faults/6_final.odb build/mdc_slice/results/asap7/mdc_slice/base/6_final.odb"""
+command = "openroad -python -no_init tests/check_targets.py slice build/mdc_slice/results/asap7/mdc_slice/base/6_final.odb"
+says    = "MISS  slice utilization"
+release = true
+needs   = ["build/mdc_slice/results/asap7/mdc_slice/base/6_final.odb"]

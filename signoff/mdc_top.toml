@@ -116,3 +116,56 @@ reason = "the cache keeps the metadata itself and ignores meta_value from DRAM, 
 what   = "unread_input"
 names  = ["west_req_hdr[84]", "west_req_hdr[85]", "west_req_hdr[86]", "west_req_hdr[87]", "west_req_hdr[88]", "west_req_hdr[89]", "west_req_hdr[90]", "west_req_hdr[91]", "west_req_hdr[92]", "west_req_hdr[93]", "west_req_hdr[94]", "west_req_hdr[95]"]
 reason = "bits 95:84 carry wdata[63:52] of a configuration write, above every register's widest field (bits 51:6 of META_BASE), and are reserved in memory requests (Interface Specification, sections 3.1 and 5)"
+
+# ---------------------------------------------------------------- faults
+# Each command must also pass on a clean copy, where no build has run, so
+# every build writes its damaged file under build/faults and then moves it
+# over the input that the command reads.
+
+# four_state.py: credit start-up counter without reset
+[[fault]]
+name    = "credit_startup_reset"
+build   = """
+python3 tests/faults/drop_register_reset.py rtl build/faults/rtl mdc_west_in.sv startup && \
+mv build/faults/rtl/mdc_west_in.sv rtl/mdc_west_in.sv"""
+command = "python3 tests/four_state/four_state.py rtl --out build/faults/four_state"
+says    = "MISS west_req_crd: unknown"
+release = true
+
+# run_flat.sh: slice parasitics cut to one net
+# Negative slack stands in signoff/pending under flat-timing, so the command
+# fails only on a session that cannot time the design (exit status 2).
+[[fault]]
+name    = "slice_parasitics_cut"
+build   = """
+mkdir -p build/faults && \
+awk '{ print } /^\\*END/ { exit }' build/mdc_slice/results/asap7/mdc_slice/base/6_final.spef > build/faults/6_final.spef && \
+mv build/faults/6_final.spef build/mdc_slice/results/asap7/mdc_slice/base/6_final.spef"""
+command = """
+FLAT_TOP_NETLIST=build/mdc_top/results/asap7/mdc_top/base/6_final.v \
+FLAT_TOP_SPEF=build/mdc_top/results/asap7/mdc_top/base/6_final.spef \
+FLAT_SLICE_NETLIST=build/mdc_slice/results/asap7/mdc_slice/base/6_final.v \
+FLAT_SLICE_SPEF=build/mdc_slice/results/asap7/mdc_slice/base/6_final.spef \
+FLAT_PARASITICS="flow extraction" \
+tests/flat_timing/run_flat.sh SS build/faults/flat_timing func || status=$?; \
+grep '^ERROR' build/faults/flat_timing/SS/summary.txt || true; \
+test ${status:-0} -le 1"""
+says    = "loaded nets lack parasitics"
+release = true
+needs   = ["build/mdc_top/results/asap7/mdc_top/base/6_final.v",
+           "build/mdc_top/results/asap7/mdc_top/base/6_final.spef",
+           "build/mdc_slice/results/asap7/mdc_slice/base/6_final.v",
+           "build/mdc_slice/results/asap7/mdc_slice/base/6_final.spef"]
+
+# check_targets.py: tap cell in the sensor halo
+[[fault]]
+name    = "sensor_halo"
+build   = """
+mkdir -p build/faults && \
+openroad -python -no_init tests/faults/damage_targets.py sensor_halo build/mdc_top/results/asap7/mdc_top/base/6_final.odb build/faults/6_final.odb && \
+mv build/faults/6_final.odb build/mdc_top/results/asap7/mdc_top/base/6_final.odb"""
+command = "openroad -python -no_init tests/check_targets.py top build/mdc_top/results/asap7/mdc_top/base/6_final.odb build/mdc_slice/results/asap7/mdc_slice/base/6_final.odb"
+says    = "MISS    damage_halo_tap"
+release = true
+needs   = ["build/mdc_top/results/asap7/mdc_top/base/6_final.odb",
+           "build/mdc_slice/results/asap7/mdc_slice/base/6_final.odb"]
