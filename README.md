@@ -140,11 +140,13 @@ project's own checks need Icarus Verilog and OpenSTA (`sta`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants) at both levels, the four-state run and its fault case, the slice flow through global placement, the floorplan and scan target check and its fault case, the top's synthesis, and `signoff run --early` at both levels |
+| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants) at both levels, the four-state run and its fault case, the RTL's proofs and their fault cases, the slice flow through global placement, the floorplan and scan target check and its fault case, the top's synthesis, and `signoff run --early` at both levels |
 | `make bench` | lock, design and bench checks of both levels |
 | `make slice-final`, `make mdc_top-final` | each level to GDS (the slice with its LEF and three Liberty views), a database per stage |
 | `make signoff` | both levels from RTL to GDS, `signoff run` at each level, and every own check (hours, outside CI) |
 | `make scan-shift`, `make four-state`, `make targets`, `make flat-timing` | the own checks one by one; each has a fault target (`scan-shift-fault`, `four-state-fault`, `targets-faults`, `flat-timing-fault`) |
 | `make model` | the Murphi models (several minutes, outside CI) |
+| `make handoff` | the hand-off views of both levels and the sensor from the final databases and sign-off runs into `build/handoff/`, with a manifest of checksums; fails on any missing or empty view (fault target `handoff-fault`) |
+| `make formal` | the RTL's proofs and bounded checks, each with its fault case (in CI) |
 
 `build/` holds every result and is rebuilt from the committed files.
