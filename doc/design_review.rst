@@ -184,3 +184,46 @@ M4    W1 misses while W2 is in the input    Two lists per hazard entry, the held
       arrival order R is replayed before
       W2.
 ====  ====================================  ====================================  ========================
+
+3. Findings of the Layout Review
+================================
+
+The routed top of run t05 was read against its sign-off report, its
+picture, the pending list, the east input and response RTL and the
+constraints. F1 to F7 are the findings of that reading. Runs are named as in
+the run table (runs/index.rst).
+
+====  ====================================  ========  ====================================  ========================
+ID    Failing case                          Severity  Fix                                   Covered by
+====  ====================================  ========  ====================================  ========================
+F1    The outstanding table's 128:1 read    serious   The head's table index has its own    bench, ``make formal``
+      starts behind the east input's                  register (``header_index``), proved   (``east_in_index``),
+      empty-queue mux: -286.1 ps at SS on             equal to the index bits of            run t06 (path gone)
+      606 endpoints (t05).                            ``header`` in every cycle.
+F2    The spine's logic packs south-east    serious   Placement density 0.50 over a spine   trials A to E, run t06
+      of the sensor, over the table, while            at 36% of its rows. Regions, padding
+      its east end is nearly empty.                   and partial blockages were tried and
+                                                      failed in the placer (t06 record,
+                                                      section 3).
+F3    Clock slew 254.1 ps at TT on 45       serious   The spread placement keeps the        run t06: port skew
+      pins and port skew 59.7 ps at SS:               table's leaves short after routing.   passes, clock slew
+      the table's leaves route long                   Not closed: 20 pins at up to 100.3    100.3 ps (open)
+      through the densest tiles.                      ps remain, outside the table.
+F4    The table's gate SE pins reach 691    serious   ``test_tree.tcl`` builds the          run t06 (0 test-tree
+      to 736 ps: one buffer drives 124 of             test_mode tree from its pins at the   pins over), trial on
+      them, priced at 141 ps before                   tree stage and splits nets over the   t05
+      routing, and every SDC holds the                target on global-route parasitics.
+      test ports by case analysis.
+F5    Hold -41.1 ps at FF on 432 scan       serious   Chains are stitched by placement and  run t06: -31.2 ps on
+      hops inside the table, and no repair            hold is repaired at the tree stage    202 endpoints (open);
+      after detailed routing.                         with 15 ps of margin at both          ECO stage not yet
+                                                      corners. The scripted ECO stage on    complete
+                                                      the routed database does not yet
+                                                      route clean (DRT-1231).
+F6    The slices' registers arrive 66 to    serious   Each slice is fed so that its         f04: 9 to 42 ps early
+      83 ps before the top's (f03): the               registers' mean arrival (written per  (open)
+      top balances each slice pin against             corner beside its views) meets the
+      the view's longest clock path.                  top's mean.
+F7    Documents and records name            minor     They say what was built instead.      43fd1af
+      milestones.
+====  ====================================  ========  ====================================  ========================

@@ -43,6 +43,11 @@ c04    CI          25dca58   make ci           n/a         n/a       n/a     n/a
 t05    mdc_top     bc02458   GDS, sign-off    -286.1      -29.01    -41.1   0           0         10,678       t05-top-tree-trials.rst, section 4
 k03    both        bc02458   own checks       n/a         n/a       n/a     n/a         n/a       n/a          t05-top-tree-trials.rst, sections 3, 5
 f03    both        bc02458   flat timing      -286.1      -29.359   -43.1   n/a         n/a       n/a          t05-top-tree-trials.rst, section 6
+t06A   mdc_top     7dfc08d   global route     -95.5 (CTS) n/a       +14.6   >24 iter.   n/a       n/a          t06-top-closure.rst, section 3
+t06D   mdc_top     7dfc08d   global route     -6.5 (CTS)  n/a       n/a     0           n/a       n/a          t06-top-closure.rst, section 3
+t06    mdc_top     825ae03   GDS, sign-off    -169.4      -13.22    -39.2   0           0         10,906       t06-top-closure.rst, sections 4, 5
+s07b   mdc_slice   3e18389   sign-off         +48.2       0         +8.8    0           0         3,037        t06-top-closure.rst, section 5
+f04    both        825ae03   flat timing      -169.4      -13.336   -52.2   n/a         n/a       n/a          t06-top-closure.rst, section 6
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Notes on the table: the t runs' WNS is the placed figure after repair, and
@@ -90,3 +95,12 @@ routing of run t05.
 Run t05 is the top against the views of s07, built to the tree stage with
 the flow of f2f5245 and from global route on with bc02458; its columns are
 its sign-off with s07 in place.
+
+Trials t06A (placement density 0.65) and t06D (0.50) ran from the floorplan
+of 7dfc08d; their WNS is the tree stage's at SS with placement parasitics
+and their hold the tree stage's at FF, and t06A's global route was stopped
+after 24 extra iterations. Run t06 is the top of 825ae03 with the slice of
+s07 in place; its columns are its sign-off (setup at SS, hold the worst
+over corners and modes, shift FF). s07b is the database of s07 signed off
+again in the project's checkout, with the die-area goal. f04 is flat timing
+of t06 with s07 on sign-off's extraction: setup at SS, hold at FF in shift.

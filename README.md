@@ -13,24 +13,26 @@ built in ASAP7 at 900 MHz as two levels: the hardened slice `mdc_slice`,
 placed four times, and the top `mdc_top` with the stall buffer and the sensor
 black box `mdc_tsensor`.
 
-![mdc_top routed, run t05](runs/t05-top-routed.png)
+![mdc_top routed, run t06](runs/t06-top-routed.png)
 
-The picture is the routed top of run t05: the four slices (blue, north R0
+The picture is the routed top of run t06: the four slices (blue, north R0
 and south MX), the spine with the register files at its west end and the
 sensor with its halo at the centre. Magenta marks tiles whose global
-routing demand exceeds 90% of a layer's capacity, and red the cells of the
-worst setup path.
+routing demand exceeds 90% of a layer's capacity (tiles of eight router
+cells), and red the cells of the worst setup path.
 
 ## Targets and results
 
-Status: the slice is signed off: run s07 ends in SIGNOFF PASS. The top of
-run t05, with four s07 slices in place, is routed to GDS and ends in
-SIGNOFF OPEN with 25 checks passed (levels among them); it misses setup,
-hold, slew, clock slew and port skew, each standing in `signoff/pending`
-with its figure.
-`make signoff` ran once from a clean checkout to its end (run a01, commit
-1d4d135, 3 h 4 min), with both levels SIGNOFF OPEN at that commit. The
-figures below come from `signoff run` with `--record` unless the row says
+Status: the slice is signed off: its database of run s07 ends in SIGNOFF
+PASS, signed off again in this checkout with the locked die-area goal (run
+s07b, commit 3e18389). The top is not signed off. Run t06 (commit 825ae03),
+with four s07 slices in place, is routed to GDS; its sign-off passes 26
+checks (levels, power and IR in a run of their own after the slice's) and
+misses setup, hold, slew and clock slew, each standing in `signoff/pending`
+with its figure. Port skew now passes. `make signoff` last ran from a clean
+checkout at 1d4d135 (run a01, 3 h 4 min), with both levels SIGNOFF OPEN at
+that commit, and has not been run since the changes of run t06. The figures
+below come from `signoff run` with `--record` unless the row says
 otherwise.
 
 | Target | Limit | Measured | Run, commit |
@@ -40,35 +42,36 @@ otherwise.
 | Slew and capacitance, slice | 320 ps, Liberty's | pass | s07, f2f5245 |
 | Clock slew, slice | 60 ps at TT | 40.8 ps, 0 of 3,223 clock pins over (s05: 115.6 ps) | s07, f2f5245 |
 | Port skew, slice | 55.6 ps from the mean | 26.3 ps at SS, 28.7 ps at TT, 30.4 ps at FF | s07, f2f5245 |
-| Setup, top, SS | WNS >= 0 | -286.1 ps, 606 endpoints (a01: -87.6 ps, 36) | t05, bc02458 |
-| Hold, top | WNS >= 0 | -17.8 ps SS, -21.5 ps TT, -41.1 ps FF (432 endpoints; a01: -79.9 ps, 981) | t05, bc02458 |
-| Slew, top | 320 ps | 262 pins at SS, 130 at TT, 131 at FF; the outstanding table's gate SE pins up to 735.6 ps (a01: 138 pins, 631 ps) | t05, bc02458 |
-| Clock slew, top | 60 ps at TT | 254.1 ps, 45 of 14,841 clock pins (a01: 161.8 ps, 100) | t05, bc02458 |
-| Port skew, top | 55.6 ps from the mean | 59.7 ps at SS, 29 of 5,564 port registers (a01: 116.9 ps, 1) | t05, bc02458 |
-| Levels, top | the slice in place signed off | pass (slices of s07) | t05, bc02458 |
-| Static IR drop, top | 2% | VDD 1.77%, VSS 1.58% at the slices (12.4 mV); power 244.1 mW at TT | t05, bc02458 |
+| Setup, top, SS | WNS >= 0 | -169.4 ps, 263 endpoints (t05: -286.1 ps, 606) | t06, 825ae03 |
+| Hold, top | WNS >= 0 | -11.1 ps SS, -12.2 ps TT, -31.2 ps FF (202 endpoints), shift FF -39.2 ps (t05: FF -41.1 ps, 432) | t06, 825ae03 |
+| Slew, top | 320 ps | 23 pins at SS (491.6 ps), 1 at TT and FF (342.3 ps); test-mode tree clean (t05: 262 pins at SS, 735.6 ps) | t06, 825ae03 |
+| Clock slew, top | 60 ps at TT | 100.3 ps, 20 of 14,848 clock pins (t05: 254.1 ps, 45) | t06, 825ae03 |
+| Port skew, top | 55.6 ps from the mean | pass at SS, TT and FF (t05: 59.7 ps at SS) | t06, 825ae03 |
+| Levels, top | the slice in place signed off | pass (slices of s07, run s07b) | t06, 825ae03 |
+| Static IR drop, top | 2% | VDD 1.77%, VSS 1.58% at the slices (12.4 mV); power 245.3 mW at TT | t06, 825ae03 |
 | Sensor supply drop | 1% | 0.154% and 0.196% (own check) | k03 (t05) |
 | Static IR drop, slice | 1% | VDD 0.76%, VSS 0.81% | s07, f2f5245 |
-| Routing, LVS | no marker, LVS clean | slice pass, top pass | s07, t05 |
-| DRC | no marker outside the stock rules | 0 at both levels (13,908 and 310,611 markers in rules that stock blocks break) | s07, t05 |
+| Routing, LVS, equivalence | no marker, LVS clean, netlist equals RTL | slice pass, top pass | s07b, t06 |
+| DRC | no marker outside the stock rules | 0 at both levels (13,908 markers in the slice in rules that stock blocks break) | s07b, t06 |
 | Slice utilization | 52 +/- 2% | 51.94% (own check) | s07 |
 | Channel between slices | at most 12 um | 11.988 um | k03 (t05) |
 | Sensor centre | within 20 um of the die centre | 0.02 um | k03 (t05) |
 | Outline | about 2:1 | 436 x 240 um (1.82:1) | k03 (t05) |
+| Die area | at most 104,640 um2 top, 18,112 um2 slice | 104,640 um2 and 18,111.9 um2 | t06, s07b |
 | SLVT share | at most 28% of cells | slice 13.3% (s07); whole design 7.9% (t05) | k03 |
 | Header and beat rates | at least 1000 per kcycle, each way | 1000, 1000, 1000, 1000 | bench +test=workload, 7a6e6fd |
 | Hit latency west to east | at most 8 cycles | 7 | bench +test=workload, 7a6e6fd |
 | Response latency east to west | at most 5 cycles | 5 | bench +test=workload, 7a6e6fd |
-| Coverage | 90% lines and branches | slice 100% and 99.1%, top 99.9% and 98.8% | s07, t05 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | slice 30 and 20, top 28 and 20 | s07, t05 sign-off |
-| Flat timing, both levels | WNS >= 0 | SS setup -286.1 ps, hold -50.0 ps, shift hold -65.1 ps; FF setup +176.6 ps, hold -43.1 ps, shift hold -53.8 ps | f03 (t05 with s07) |
+| Coverage | 90% lines and branches | slice 100% and 99.1%, top 99.9% and 98.8% | s07b, t06 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | slice 30 and 20, top 28 and 20 | s07b, t06 sign-off |
+| Flat timing, both levels | WNS >= 0 | SS setup -169.4 ps, hold -18.8 ps, shift hold -33.5 ps; FF setup +194.1 ps, hold -38.5 ps, shift hold -52.2 ps | f04 (t06 with s07) |
 | Scan shift, every chain | no miss | slice 4 chains and 3,223 flip-flops pass (s07); both levels pass (a01) | k03, a01 |
 
 Figures that rest on the SRAMs' typical-only views, or on the slices'
-views at the top, are estimates. Run t05's top was built against the
-views of s07 and signed off with s07 in place; run a01's top against its
-own slice, identical to s05 (runs/t05-top-tree-trials.rst,
-runs/a01-clean-signoff.rst).
+views at the top, are estimates. Run t06's top was built against the
+views of s07 and signed off with s07 in place (runs/t06-top-closure.rst);
+run a01's top against its own slice, identical to s05
+(runs/a01-clean-signoff.rst).
 
 ## RTL freeze
 
@@ -80,31 +83,30 @@ record is `runs/r01-rtl-freeze.rst`.
 
 ## What is open
 
-- The top is not signed off. Run t05 (the slice of s07 in place) misses
-  setup by 286.1 ps at SS on one path family, from the east queue's empty
-  flag through about 20 cells into the response's e2 payload registers
-  (-87.6 ps in a01, whose global-route stage still repaired).
-- Routing congestion south-east of the sensor: one block of tiles over 90%
-  of capacity (up to 146%) over the outstanding table and the response
-  registers, while the spine east of it is nearly empty. Clock leaves there
-  route through it: in t05 a leaf of 10 flops within 33 x 13 um has
-  6.6 kOhm of wire in the flow's extraction, and sign-off reads 254.1 ps
-  of clock slew at TT on its pins, where the tree stage's estimate was
-  38 ps.
-- The outstanding table's clock-gate SE pins reach 691 to 736 ps of slew
-  after routing (t05; 595 to 631 ps in a01): the test-mode tree is repaired
-  after the tree stage on placement estimates only, since later repairs see
-  the pin held by case analysis.
-- No repair runs at global route (the incremental route after it did not
-  end in t05) or after detailed routing (both placements of a route ECO
-  broke the routed database, runs/s04-slice-outline.rst, section 3).
-- The slices' clock feeds at the top balance the slow view's
-  `max_clock_tree_path` against the top's mean, not the slice registers'
-  mean: in f03 the slices' registers arrive 66 to 83 ps before the top's
-  (in a01, two slices 57 ps before the other two).
-- `make signoff` last ran from a clean checkout at 1d4d135 (a01); the flow
-  has changed since, and the slice of s07 and the top of t05 were built in
-  a working checkout from their commits.
+- The top is not signed off. Run t06 misses setup by 169.4 ps at SS on one
+  path family: the select of the west writeback-beat merge
+  (`u_east_out.wb_pull`) sits at the east end and crosses about 230 um
+  through 13 buffers to the merge stage west of the sensor. A copy of the
+  select register beside the merge is the fix at its cause, and is RTL
+  work for the next run.
+- Hold misses by 31.2 ps at FF (202 endpoints) on input ports, the west
+  slices' writeback beats into the merge stage and, in shift mode, `rst_n`
+  into the reset synchronizer; 23 pins break the slew limit at SS and 20
+  clock pins the clock-slew limit at TT (100.3 ps).
+- The scripted ECO stage on the routed database (`flow/mdc_top/eco.tcl`)
+  repairs setup, hold, slew and clock-pin slew by estimate, but its
+  detailed route stops on pins without an access point (DRT-1231) on
+  nets it did not touch, so it is not yet part of `make signoff`.
+- Flat timing (f04) fails on the same setup path and on hold; the slices'
+  registers arrive 9 to 42 ps before the top's at SS (f03: 66 to 83 ps),
+  since a slice pin was fed up to 18 ps early at the tree stage and the
+  routed tree moved the rest.
+- A timing update before `write_timing_model` moved the slice model's arcs
+  by 28 ps in a trial, so the slice's register latency is written after
+  the model; which of the two models is the truer was not settled.
+- `make signoff` last ran from a clean checkout at 1d4d135 (a01); run t06
+  was built in the project's checkout and the slice of s07 in a working
+  checkout of its commit.
 - Two top mutants survive that no port sequence can reveal: a slice
   beat-1 gate enable stuck at 1, whose extra loads rewrite the same beat,
   and a clock gate's test pin tied low, which only scan capture could see.
