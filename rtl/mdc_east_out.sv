@@ -142,10 +142,15 @@ module mdc_east_out
   // The merge register and the output register hold their beats inverted.
   // The library's flip-flops have a QN output only, and this way neither
   // the output mux nor the port needs an inverter on each bit.
+  // The merge sits west of the sensor and the pull registers at the east
+  // end, so the merge takes its selects from copies of them that the
+  // placer can put beside it. Both sets are kept, or synthesis merges them.
+  logic [2:0] merge_select;
+
   always_ff @(posedge west_clk) begin
-    west_beat_inverted <= ~(({BEAT_BITS{wdq_pop}} & wdq_data)
-                          | ({BEAT_BITS{wb_pull[0]}} & wb_data[0])
-                          | ({BEAT_BITS{wb_pull[2]}} & wb_data[2]));
+    west_beat_inverted <= ~(({BEAT_BITS{merge_select[0]}} & wdq_data)
+                          | ({BEAT_BITS{merge_select[1]}} & wb_data[0])
+                          | ({BEAT_BITS{merge_select[2]}} & wb_data[2]));
   end
 
   assign west_beat = ~west_beat_inverted;
@@ -237,6 +242,7 @@ module mdc_east_out
                               : occupancy != '0 || push_west;
   assign pull_next      = target_present && (!pull_active || (pull_west && target_west));
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wdq_pop <= 1'b0;
@@ -246,6 +252,18 @@ module mdc_east_out
       for (int s = 0; s < SLICES; s++) begin
         wb_pull[s] <= pull_next && !target_west && target_slice == 2'(s);
       end
+    end
+  end
+
+  // merge selects: wdq_pop, wb_pull[0] and wb_pull[2] again
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_select <= '0;
+    end else begin
+      merge_select <= {pull_next && !target_west && target_slice == 2'd2,
+                       pull_next && !target_west && target_slice == 2'd0,
+                       pull_next && target_west};
     end
   end
 

@@ -90,6 +90,11 @@ db31de0  the east arbiter's address operand follows    setup -95.5 ps at the tre
          without the load condition and the grant      ``u_east_arb.adding`` through the
          on its enable                                 candidate load into ``operand``
                                                        (t06 trial A)
+NEXT     the east output's merge of the west            setup -169.4 ps at SS on 263
+         writeback beats takes its selects from kept    endpoints from
+         copies of ``wdq_pop`` and ``wb_pull[0]``,      ``u_east_out.wb_pull[2]``, 230 um
+         ``wb_pull[2]`` (``merge_select``), which the   and 13 buffers from the merge
+         placer can put beside the merge                west of the sensor (t06)
 =======  ============================================  =================================
 
 ``header_index`` equals the index bits of ``header`` in every cycle, proved
@@ -103,5 +108,9 @@ mutants (``signoff run --only``) on 7dfc08d alone: 11 of 11 bench runs,
 db31de0, with both changes: 11 of 11 bench runs, 99.9% of lines (1,627 of
 1,629), 98.8% of branches (676 of 684), mutants 28 of 30 and 20 of 20. The
 sign-off equivalence check of the netlist against this RTL runs with the
-top's sign-off (run t06). Neither change moves a latency: the bench's hit latency stays at
+top's sign-off (run t06). ``merge_select`` equals the pull registers it copies in every cycle after
+a reset, proved unboundedly by k-induction (``east_out_select``); the
+damaged copy fails. On it: 11 of 11 bench runs and coverage pass
+(``signoff run --only``); its mutant run and a layout run are still to
+come. None of the changes moves a latency: the bench's hit latency stays at
 7 cycles and the response latency at 5.

@@ -44,6 +44,7 @@ grep -q '^module mdc_east_arb_frozen$' "$out/mdc_east_arb_frozen.sv"
 # ---------------------------------------------------------------- proofs
 check east_in_index east_in_index "$root/rtl" PASS
 check east_arb_operand east_arb_operand "$root/rtl" PASS
+check east_out_select east_out_select "$root/rtl" PASS
 
 # ---------------------------------------------------------------- fault cases
 damage index_pop mdc_east_in.sv 's/head_next = header_queue\[1\];/head_next = header_queue[0];/'
@@ -51,4 +52,6 @@ check east_in_index_fault east_in_index "$out/index_pop_rtl" FAIL
 
 damage operand_pick mdc_east_arb.sv 's/operand <= SUM_BITS.({capture_line\[pick_slice\], pick_slice});/operand <= SUM_BITS'"'"'({capture_line[0], pick_slice});/'
 check east_arb_operand_fault east_arb_operand "$out/operand_pick_rtl" FAIL
+damage select_slice mdc_east_out.sv "s/pull_next \&\& !target_west \&\& target_slice == 2'd0,/pull_next \&\& !target_west \&\& target_slice == 2'd1,/"
+check east_out_select_fault east_out_select "$out/select_slice_rtl" FAIL
 echo "formal: PASS"
