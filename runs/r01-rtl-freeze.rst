@@ -90,7 +90,7 @@ db31de0  the east arbiter's address operand follows    setup -95.5 ps at the tre
          without the load condition and the grant      ``u_east_arb.adding`` through the
          on its enable                                 candidate load into ``operand``
                                                        (t06 trial A)
-NEXT     the east output's merge of the west            setup -169.4 ps at SS on 263
+445d7aa  the east output's merge of the west            setup -169.4 ps at SS on 263
          writeback beats takes its selects from kept    endpoints from
          copies of ``wdq_pop`` and ``wb_pull[0]``,      ``u_east_out.wb_pull[2]``, 230 um
          ``wb_pull[2]`` (``merge_select``), which the   and 13 buffers from the merge
