@@ -178,9 +178,9 @@ buffers (640 ps), and the multiplexer output needs four more wire buffers
   -0.1694   slack (VIOLATED)
 
 The tree stage priced this path at -8.4 ps with placement parasitics. The
-fix at its cause is a copy of the select register beside the west merge
-(kept apart from the original in synthesis), which is RTL work for the next
-run. The hold misses are on input ports (``east_rdata_data`` into the
+fix at its cause is a copy of the select registers beside the west merge,
+kept apart from the originals in synthesis: commit 445d7aa, with its proof
+and bench run, not yet through a layout run. The hold misses are on input ports (``east_rdata_data`` into the
 east input's beat queue), on the west slices' writeback beats into the same
 merge stage, and in shift mode on ``rst_n`` into the reset synchronizer.
 The 23 slew pins at SS are on a port's input buffer (``input793``, 491.6

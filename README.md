@@ -86,9 +86,10 @@ record is `runs/r01-rtl-freeze.rst`.
 - The top is not signed off. Run t06 misses setup by 169.4 ps at SS on one
   path family: the select of the west writeback-beat merge
   (`u_east_out.wb_pull`) sits at the east end and crosses about 230 um
-  through 13 buffers to the merge stage west of the sensor. A copy of the
-  select register beside the merge is the fix at its cause, and is RTL
-  work for the next run.
+  through 13 buffers to the merge stage west of the sensor. Commit 445d7aa
+  gives the merge kept copies of the select registers, which the placer
+  can put beside it; the bench and the proof pass on it, and it has not
+  yet been through a layout run.
 - Hold misses by 31.2 ps at FF (202 endpoints) on input ports, the west
   slices' writeback beats into the merge stage and, in shift mode, `rst_n`
   into the reset synchronizer; 23 pins break the slew limit at SS and 20
