@@ -110,7 +110,7 @@ db31de0, with both changes: 11 of 11 bench runs, 99.9% of lines (1,627 of
 sign-off equivalence check of the netlist against this RTL runs with the
 top's sign-off (run t06). ``merge_select`` equals the pull registers it copies in every cycle after
 a reset, proved unboundedly by k-induction (``east_out_select``); the
-damaged copy fails. On it: 11 of 11 bench runs and coverage pass
-(``signoff run --only``); its mutant run and a layout run are still to
-come. None of the changes moves a latency: the bench's hit latency stays at
+damaged copy fails. On 445d7aa (``signoff run --only``): 11 of 11 bench
+runs, 99.9% of lines and 98.8% of branches, mutants 28 of 30 and 20 of 20.
+It has not yet been through a layout run. None of the changes moves a latency: the bench's hit latency stays at
 7 cycles and the response latency at 5.
