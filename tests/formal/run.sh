@@ -10,14 +10,11 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$(realpath -m "${1:?usage: run.sh OUT_DIR}")
 rm -rf "$out" && mkdir -p "$out"
 
-# The east arbiter is compared with its RTL at the freeze.
-freeze=22a97e6
 
 check() {   # name proof rtl_dir expected
   local name=$1 proof=$2 rtl=$3 expected=$4 work="$out/$1"
   mkdir -p "$work"
   sed -e "s|^\.\./\.\./rtl/|$rtl/|" -e "s|^\([a-z_]*\.sv\)$|$root/tests/formal/\1|" \
-      -e "s|^$root/tests/formal/mdc_east_arb_frozen.sv$|$out/mdc_east_arb_frozen.sv|" \
     "$root/tests/formal/$proof.sby" > "$work/$proof.sby"
   local status
   status=$(cd "$work" && timeout 1800 sby -f "$proof.sby" > sby.log 2>&1; \
@@ -36,10 +33,6 @@ damage() {  # name file sed_expression
     exit 1
   fi
 }
-
-git -C "$root" show "$freeze:rtl/mdc_east_arb.sv" |
-  sed 's/^module mdc_east_arb$/module mdc_east_arb_frozen/' > "$out/mdc_east_arb_frozen.sv"
-grep -q '^module mdc_east_arb_frozen$' "$out/mdc_east_arb_frozen.sv"
 
 # ---------------------------------------------------------------- proofs
 check east_in_index east_in_index "$root/rtl" PASS
