@@ -48,6 +48,7 @@ t06D   mdc_top     7dfc08d   global route     -6.5 (CTS)  n/a       n/a     0   
 t06    mdc_top     825ae03   GDS, sign-off    -169.4      -13.22    -39.2   0           0         10,906       t06-top-closure.rst, sections 4, 5
 s07b   mdc_slice   3e18389   sign-off         +48.2       0         +8.8    0           0         3,037        t06-top-closure.rst, section 5
 f04    both        825ae03   flat timing      -169.4      -13.336   -52.2   n/a         n/a       n/a          t06-top-closure.rst, section 6
+k04    both        825ae03   own checks       n/a         n/a       n/a     n/a         n/a       n/a          t06-top-closure.rst, section 7
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Notes on the table: the t runs' WNS is the placed figure after repair, and

@@ -232,3 +232,21 @@ Inside the slices hold stays at +9.8 ps at FF and setup at +48.2 ps at SS;
 u_slice0 reads -79.9 ps of setup on paths from the top into it. The tree
 stage fed u_slice0's pin 18 ps before its target (273 ps for 291), and the
 routed tree added the rest.
+
+7. Own checks k04
+=================
+
+The own checks ran on t06 with s07 in place (``make -k targets
+targets-faults``, ``make -k scan-shift four-state``; excerpt
+runs/excerpts/k04_own_checks.txt). Every layout target holds: outline
+1.817:1, both channels 11.988 um, sensor 0.02 um from the die centre with
+its halo free and no wire below M7 over it, its supply pins fed by via
+stacks, SLVT 7.8% of the whole design and 13.3% of the slice, slice
+utilization 51.94%. The sensor's supply drop is 0.151% on VDD and 0.189% on
+VSS, read from the run of levels, power and IR. Scan shift passes through
+the slice's 4 chains and the top's 21 chains (27,740 flip-flops, 7,464
+shift cycles, 2,546 s of simulation), and the four-state run passes on the
+RTL and on both netlists. Each fault case failed as it must (12 layout,
+3 scan shift, 1 four-state). The clock-slew script found no clock-path
+slew limit in either level's constraints to measure and reported itself
+not applicable; sign-off's own clock-slew check stands for it.
