@@ -43,8 +43,8 @@ c04    CI          25dca58   make ci           n/a         n/a       n/a     n/a
 t05    mdc_top     bc02458   GDS, sign-off    -286.1      -29.01    -41.1   0           0         10,678       t05-top-tree-trials.rst, section 4
 k03    both        bc02458   own checks       n/a         n/a       n/a     n/a         n/a       n/a          t05-top-tree-trials.rst, sections 3, 5
 f03    both        bc02458   flat timing      -286.1      -29.359   -43.1   n/a         n/a       n/a          t05-top-tree-trials.rst, section 6
-t06A   mdc_top     7dfc08d   global route     -95.5 (CTS) n/a       +14.6   >24 iter.   n/a       n/a          t06-top-closure.rst, section 3
-t06D   mdc_top     7dfc08d   global route     -6.5 (CTS)  n/a       n/a     0           n/a       n/a          t06-top-closure.rst, section 3
+t06A   mdc_top     7dfc08d   global route     -95.5       n/a       +14.6   >24 iter.   n/a       n/a          t06-top-closure.rst, section 3
+t06D   mdc_top     7dfc08d   global route     -6.5        n/a       n/a     0           n/a       n/a          t06-top-closure.rst, section 3
 t06    mdc_top     825ae03   GDS, sign-off    -169.4      -13.22    -39.2   0           0         10,906       t06-top-closure.rst, sections 4, 5
 s07b   mdc_slice   3e18389   sign-off         +48.2       0         +8.8    0           0         3,037        t06-top-closure.rst, section 5
 f04    both        825ae03   flat timing      -169.4      -13.336   -52.2   n/a         n/a       n/a          t06-top-closure.rst, section 6
