@@ -49,6 +49,7 @@ t06    mdc_top     825ae03   GDS, sign-off    -169.4      -13.22    -39.2   0   
 s07b   mdc_slice   3e18389   sign-off         +48.2       0         +8.8    0           0         3,037        t06-top-closure.rst, section 5
 f04    both        825ae03   flat timing      -169.4      -13.336   -52.2   n/a         n/a       n/a          t06-top-closure.rst, section 6
 k04    both        825ae03   own checks       n/a         n/a       n/a     n/a         n/a       n/a          t06-top-closure.rst, section 7
+t06e   mdc_top     825ae03+  ECO, timing      -89.3       -1.486    -40.5   0           0 (DRT)   n/a          t06-top-closure.rst, section 8
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Notes on the table: the t runs' WNS is the placed figure after repair, and
@@ -105,3 +106,8 @@ s07 in place; its columns are its sign-off (setup at SS, hold the worst
 over corners and modes, shift FF). s07b is the database of s07 signed off
 again in the project's checkout, with the die-area goal. f04 is flat timing
 of t06 with s07 on sign-off's extraction: setup at SS, hold at FF in shift.
+
+Run t06e is the ECO stage's scripts, committed after it (hence the ``+``),
+on a copy of t06's routed database in a work folder of its own, judged by
+sign-off's timing, electrical and clocks checks alone; DRC is the router's
+markers.

@@ -250,3 +250,50 @@ RTL and on both netlists. Each fault case failed as it must (12 layout,
 3 scan shift, 1 four-state). The clock-slew script found no clock-path
 slew limit in either level's constraints to measure and reported itself
 not applicable; sign-off's own clock-slew check stands for it.
+
+8. ECO stage, run t06e
+======================
+
+``flow/mdc_top/eco.tcl`` and ``eco.mk`` make the flow variant ``eco`` from
+the routed base (``make mdc_top-eco``, 4 threads). The routed database is
+extracted in a session of its own (``eco_extract.tcl``): extracted in the
+repair session, every wire was reordered and the router then read the
+routed top as 1.29 million markers, which explains the earlier failure of a
+route ECO. The repair session reads that extraction, lifts the case
+analysis on the test ports for a slew repair, splits clock leaves with a
+pin over 60 ps, repairs setup on the worst endpoints and hold with the
+delay cells freed, legalizes new and resized cells only, and ends the
+incremental global route.
+
+Detailed routing is the hard part. With the wires of unchanged nets kept,
+the router stopped within its first iteration on pins without an access
+point (DRT-1231), on nets that the ECO had not touched, and a test that
+re-routed one untouched two-pin net stopped on the same pin. Three
+attempts, each in a fresh session with the wires of the named cells and
+their neighbours removed, stopped on new pins each time. With every signal
+wire removed and the guides kept, the whole top routed clean: 31,528
+markers in iteration 0, 0 in iteration 9, 69 min on 4 threads. Wire
+length moved from 857,892 to 857,641 um. A measure step then refuses a
+result that reads worse than the base.
+
+The figures below are the stage's own measures on extracted wires, and
+sign-off's timing, electrical and clocks checks on the ECO database
+(``--only``, own folder; excerpt runs/excerpts/t06e_eco.txt).
+
+==========================================  ==================  ==================
+Item                                        t06                 t06e (ECO)
+==========================================  ==================  ==================
+setup, func SS                              -169.4 ps (263)     -89.3 ps (59)
+hold, func FF                               -31.2 ps (202)      -5.9 ps (2)
+hold, func TT / SS                          -12.2 / -11.1 ps    -1.1 ps / pass
+hold, shift FF (``rst_n`` to reset sync)    -39.2 ps            -40.5 ps
+slew pins over 320 ps, SS / TT / FF         23 / 1 / 1          3 / 1 / 1
+clocks (slew at TT, port skew)              20 pins over        pass
+==========================================  ==================  ==================
+
+The stage measures and repairs the functional constraints only, so the
+shift-mode hold from ``rst_n`` into the reset synchronizer is not reached.
+The ECO database has not been through a whole sign-off run (DRC, LVS,
+equivalence, IR and the rest), and ``make signoff`` now runs the stage
+between the top's route and its sign-off (``tests/signoff.sh``); that
+chain has not been run end to end.

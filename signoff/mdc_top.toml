@@ -5,7 +5,7 @@ include = ["signoff/mdc_top.limits.toml", "signoff/mdc_top.bumps.toml"]
 design  = "designs/mdc_top.json"
 
 [vars]
-top   = "build/mdc_top/results/asap7/mdc_top/base"
+top   = "build/mdc_top/results/asap7/mdc_top/eco"
 slice = "build/mdc_slice/results/asap7/mdc_slice/base"
 
 [files]
@@ -142,8 +142,8 @@ mkdir -p build/faults && \
 awk '{ print } /^\\*END/ { exit }' build/mdc_slice/results/asap7/mdc_slice/base/6_final.spef > build/faults/6_final.spef && \
 mv build/faults/6_final.spef build/mdc_slice/results/asap7/mdc_slice/base/6_final.spef"""
 command = """
-FLAT_TOP_NETLIST=build/mdc_top/results/asap7/mdc_top/base/6_final.v \
-FLAT_TOP_SPEF=build/mdc_top/results/asap7/mdc_top/base/6_final.spef \
+FLAT_TOP_NETLIST=build/mdc_top/results/asap7/mdc_top/eco/6_final.v \
+FLAT_TOP_SPEF=build/mdc_top/results/asap7/mdc_top/eco/6_final.spef \
 FLAT_SLICE_NETLIST=build/mdc_slice/results/asap7/mdc_slice/base/6_final.v \
 FLAT_SLICE_SPEF=build/mdc_slice/results/asap7/mdc_slice/base/6_final.spef \
 FLAT_PARASITICS="flow extraction" \
@@ -152,8 +152,8 @@ grep '^ERROR' build/faults/flat_timing/SS/summary.txt || true; \
 test ${status:-0} -le 1"""
 says    = "loaded nets lack parasitics"
 release = true
-needs   = ["build/mdc_top/results/asap7/mdc_top/base/6_final.v",
-           "build/mdc_top/results/asap7/mdc_top/base/6_final.spef",
+needs   = ["build/mdc_top/results/asap7/mdc_top/eco/6_final.v",
+           "build/mdc_top/results/asap7/mdc_top/eco/6_final.spef",
            "build/mdc_slice/results/asap7/mdc_slice/base/6_final.v",
            "build/mdc_slice/results/asap7/mdc_slice/base/6_final.spef"]
 
@@ -162,10 +162,10 @@ needs   = ["build/mdc_top/results/asap7/mdc_top/base/6_final.v",
 name    = "sensor_halo"
 build   = """
 mkdir -p build/faults && \
-openroad -python -no_init tests/faults/damage_targets.py sensor_halo build/mdc_top/results/asap7/mdc_top/base/6_final.odb build/faults/6_final.odb && \
-mv build/faults/6_final.odb build/mdc_top/results/asap7/mdc_top/base/6_final.odb"""
-command = "openroad -python -no_init tests/check_targets.py top build/mdc_top/results/asap7/mdc_top/base/6_final.odb build/mdc_slice/results/asap7/mdc_slice/base/6_final.odb"
+openroad -python -no_init tests/faults/damage_targets.py sensor_halo build/mdc_top/results/asap7/mdc_top/eco/6_final.odb build/faults/6_final.odb && \
+mv build/faults/6_final.odb build/mdc_top/results/asap7/mdc_top/eco/6_final.odb"""
+command = "openroad -python -no_init tests/check_targets.py top build/mdc_top/results/asap7/mdc_top/eco/6_final.odb build/mdc_slice/results/asap7/mdc_slice/base/6_final.odb"
 says    = "MISS    damage_halo_tap"
 release = true
-needs   = ["build/mdc_top/results/asap7/mdc_top/base/6_final.odb",
+needs   = ["build/mdc_top/results/asap7/mdc_top/eco/6_final.odb",
            "build/mdc_slice/results/asap7/mdc_slice/base/6_final.odb"]

@@ -4,7 +4,7 @@
 
 CHECKS_OUT      ?= build/checks
 CHECK_SLICE_ODB ?= build/mdc_slice/results/asap7/mdc_slice/base/6_final.odb
-CHECK_TOP_ODB   ?= build/mdc_top/results/asap7/mdc_top/base/6_final.odb
+CHECK_TOP_ODB   ?= build/mdc_top/results/asap7/mdc_top/eco/6_final.odb
 
 # Netlists carry the stage in their name, so that a run on another stage
 # never reads a stale one. Each is written under a temporary name first, to

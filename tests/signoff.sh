@@ -28,7 +28,7 @@ step() {
 # The slice's sign-off runs beside the top's layout, and the top's sign-off
 # waits for it, since its levels check reads the slice's whole run.
 step slice_layout make slice-final
-step top_layout make mdc_top-final &
+step top_layout make mdc_top-final mdc_top-eco &
 top_layout=$!
 step signoff_slice signoff run signoff/mdc_slice.toml -j 4 --record --out build/signoff/mdc_slice
 wait $top_layout

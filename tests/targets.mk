@@ -4,7 +4,7 @@
 
 TARGETS_OUT           ?= build/targets
 TARGETS_SLICE_ODB     ?= build/mdc_slice/results/asap7/mdc_slice/base/6_final.odb
-TARGETS_TOP_ODB       ?= build/mdc_top/results/asap7/mdc_top/base/6_final.odb
+TARGETS_TOP_ODB       ?= build/mdc_top/results/asap7/mdc_top/eco/6_final.odb
 TARGETS_SLICE_SIGNOFF ?= build/signoff/mdc_slice
 TARGETS_TOP_SIGNOFF   ?= build/signoff/mdc_top
 TARGETS_ODB_PYTHON     = openroad -python -no_init

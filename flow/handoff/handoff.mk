@@ -4,7 +4,7 @@
 HANDOFF_OUT           ?= build/handoff
 HANDOFF_LOGS          ?= build/handoff_logs
 HANDOFF_SLICE_RESULTS ?= build/mdc_slice/results/asap7/mdc_slice/base
-HANDOFF_TOP_RESULTS   ?= build/mdc_top/results/asap7/mdc_top/base
+HANDOFF_TOP_RESULTS   ?= build/mdc_top/results/asap7/mdc_top/eco
 HANDOFF_SLICE_SIGNOFF ?= build/signoff/mdc_slice
 HANDOFF_TOP_SIGNOFF   ?= build/signoff/mdc_top
 

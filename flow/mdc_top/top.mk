@@ -68,3 +68,4 @@ mdc_top-final: mdc_top-abstract
 
 mdc_top-clean:
 	rm -rf $(MDC_TOP_BUILD)
+include $(MDC_ROOT)/flow/mdc_top/eco.mk

@@ -1,0 +1,396 @@
+# ============================================================================
+# eco.tcl : repair, routing and measures of the routed top's ECO
+# ============================================================================
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(MDC_TOP_ECO_DB)
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+set step $::env(MDC_TOP_ECO_STEP)
+
+# ---------------------------------------------------------------- measures
+# Every figure is read on the extracted wires, setup at the slow corner and
+# hold at both. Clock pins are held to 60 ps at every corner loaded, which
+# at the slow corner is stricter than the typical corner that sign-off
+# judges. A session with the typical corner alone gives sign-off's figure.
+set clock_slew_limit 60.0
+set ::eco_clock 0
+
+proc ::eco_step {label} {
+  set now [clock seconds]
+  if {$::eco_clock} {
+    utl::info FLW 990 "eco: $label, [expr {$now - $::eco_clock}] s"
+  }
+  set ::eco_clock $now
+}
+
+# A path object is freed by the next search, so its slack is read at once.
+proc ::eco_worst {delay corner} {
+  set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+  set slack [get_property $path slack]
+  set failing [find_timing_paths -path_delay $delay -scenes $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+  return [list $slack [llength $failing]]
+}
+
+proc ::eco_slow_clock_pins {limit} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > $limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc ::eco_measure {label} {
+  set figures {}
+  set text ""
+  if {"slow" in $::env(CORNERS) && "fast" in $::env(CORNERS)} {
+    foreach {name delay corner} {setup_slow max slow hold_slow min slow hold_fast min fast} {
+      lassign [::eco_worst $delay $corner] slack count
+      dict set figures $name $slack
+      dict set figures ${name}_endpoints $count
+    }
+    foreach corner {slow fast} {
+      set report $::env(REPORTS_DIR)/6_0_eco_electrical_$corner.rpt
+      report_check_types -max_slew -max_capacitance -violators -scenes $corner > $report
+      set handle [open $report]
+      dict set figures electrical_$corner [regexp -all {VIOLATED} [read $handle]]
+      close $handle
+    }
+    append text [format "setup SS %7.1f ps (%d), hold SS %6.1f ps (%d), hold FF %6.1f ps (%d), electrical SS %d FF %d, " \
+      [dict get $figures setup_slow] [dict get $figures setup_slow_endpoints] \
+      [dict get $figures hold_slow] [dict get $figures hold_slow_endpoints] \
+      [dict get $figures hold_fast] [dict get $figures hold_fast_endpoints] \
+      [dict get $figures electrical_slow] [dict get $figures electrical_fast]]
+  }
+  dict set figures clock_pins [llength [::eco_slow_clock_pins $::clock_slew_limit]]
+  append text "clock pins over $::clock_slew_limit ps at $::env(CORNERS): [dict get $figures clock_pins]"
+  utl::info FLW 991 [format "eco: %-22s %s" $label $text]
+  return $figures
+}
+
+proc ::eco_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# A net is routed again when one of its pins joins or leaves it, or when a
+# cell on it changes layout, place or orientation. Cells that differ only in
+# threshold voltage share one layout.
+proc ::eco_layout {master} {
+  return [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] ""]
+}
+
+proc ::eco_net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [::eco_layout [$inst getMaster]] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+# ---------------------------------------------------------------- repair
+# Extraction rewrites every wire of the database it runs on (see
+# eco_extract.tcl), so the routed wires were extracted in a session of
+# their own. Nets that the repairs change get placement estimates, while
+# every other net keeps its extracted wire: the estimates are made first,
+# so that the resizer has a source for the changed nets, and the SPEF then
+# replaces them on every net it names.
+if {$step eq "repair"} {
+  ::eco_step start
+  estimate_parasitics -placement
+  ::eco_parasitics $::env(MDC_TOP_ECO_SPEF)
+
+  # The SDC's port delays follow the built tree.
+  set ::clock_tree_built 1
+  read_sdc $::env(MDC_TOP_SDC)
+  ::eco_step "extracted and constrained"
+  set handle [open $::env(RESULTS_DIR)/6_0_eco_routed.figures w]
+  puts $handle [::eco_measure routed]
+  close $handle
+  ::eco_step measured
+
+  # incremental routing
+  remove_fillers
+  source [file join [file dirname [info script]] global_route.tcl]
+  global_route -start_incremental -allow_congestion
+  set pins_before [::eco_net_pins]
+  set layouts_before {}
+  foreach inst [$block getInsts] {
+    dict set layouts_before [$inst getName] [::eco_layout [$inst getMaster]]
+  }
+  ::eco_step "fillers removed"
+
+  # slew repair
+  # The SDC holds the test ports at 0, which hides their trees from the slew
+  # repair. The case analysis is lifted while slew is repaired, so that the
+  # test_mode tree to the clock gates' SE pins is buffered too.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  ::eco_step "slew repaired"
+  ::eco_measure "slew repaired"
+
+  # clock pin slew
+  # The gated leaves of the outstanding table were routed round the crowded
+  # spine, up to 37 fF of wire for a 30 um cluster, and a BUFx24 driver then
+  # still gives 255 ps at the far flops. Each such leaf gives its loads
+  # beyond the median distance from the driver to a new buffer placed at
+  # their centre, so that the slow part of the wire is driven again.
+  set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set split 0
+  set leaves {}
+  foreach pin [::eco_slow_clock_pins $clock_slew_limit] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[lsearch -exact $leaves $net] < 0} {
+      lappend leaves $net
+    }
+  }
+  foreach net $leaves {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 2} {
+      utl::warn FLW 992 "eco: clock net [$net getName] has no driver or a single load, left as routed"
+      continue
+    }
+    set box [[$driver getInst] getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set ranked {}
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      set sum_x [expr {$sum_x + [lindex $entry 2]}]
+      set sum_y [expr {$sum_y + [lindex $entry 3]}]
+    }
+    set name clock_split_$split
+    set buffer [odb::dbInst_create $block $clock_buffer $name]
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    foreach entry $far {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+  utl::info FLW 993 "eco: $split clock leaves split"
+  ::eco_step "clock leaves split"
+  ::eco_measure "clock leaves split"
+
+  # setup
+  # Setup is repaired on the worst endpoint only. A miss wider than one path
+  # belongs to the RTL or the placement, and every changed net here costs
+  # detailed routing. No buffer is removed: the incremental global router
+  # then joins the two nets' routes, finds none on a routed net and stops
+  # (GRT-0703).
+  repair_timing -setup -setup_margin 0 -repair_tns 0 -skip_last_gasp -skip_buffer_removal -verbose
+  ::eco_step "setup repaired"
+  ::eco_measure "setup repaired"
+
+  # hold
+  # The platform bars the HB delay cells with every other *xp* cell. They are
+  # freed for hold repair alone, which needs delay rather than drive.
+  unset_dont_use [get_lib_cells HB*]
+  repair_timing -hold -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose
+  source [file join [file dirname [info script]] .. common mend_hold.tcl]
+  ::mend_hold HB4xp67_ASAP7_75t_R 15.0
+  set_dont_use [get_lib_cells HB*]
+  ::eco_step "hold repaired"
+  ::eco_measure "hold repaired"
+
+  # legalization
+  # Cells that kept their layout are locked, so that only new and resized
+  # cells move. Those keep one site clear on each side, so that the access
+  # patterns that the router found for the locked cells' pins stay valid.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[dict exists $layouts_before $name] && [dict get $layouts_before $name] eq [::eco_layout [$inst getMaster]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } else {
+      dpl::set_padding_inst $inst 1 1
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  ::eco_step "legalized"
+
+  # changed nets
+  set rerouted 0
+  dict for {name terms} [::eco_net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  utl::info FLW 994 "eco: [llength $locked] cells locked, $rerouted changed nets to route again"
+  global_route -end_incremental -allow_congestion
+  ::eco_step "routed globally"
+
+  # The router runs in a session of its own from this database, so that a
+  # stop on one pin is retried from the same start.
+  write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
+}
+
+# ---------------------------------------------------------------- routing
+# Routed again from its own database, the top stops the router on pins of
+# nets that kept their wires, touched by the ECO or not (DRT-1231): the
+# access points found again for such a pin lie outside the tile in which
+# its old wire meets it. In the mode full every signal net therefore loses
+# its wire and keeps its guide. In the mode incremental each stop lists the
+# pin's cell in 6_0_eco_stops.txt, and the next attempt removes the wires
+# of that cell and of its neighbours.
+if {$step eq "route"} {
+  ::eco_step start
+  source [file join [file dirname [info script]] global_route.tcl]
+  set stops_file $::env(RESULTS_DIR)/6_0_eco_stops.txt
+  set stops {}
+  if {[file exists $stops_file]} {
+    set handle [open $stops_file]
+    set stops [split [string trim [read $handle]] "\n"]
+    close $handle
+  }
+
+  # wires to remove
+  set cleared {}
+  if {$::env(MDC_TOP_ECO_ROUTE) eq "full"} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        lappend cleared $net
+      }
+    }
+  } else {
+    set margin [ord::microns_to_dbu 1.0]
+    foreach name $stops {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: no cell $name, named by an earlier stop"
+      }
+      set box [$inst getBBox]
+      set x_min [expr {[$box xMin] - $margin}]
+      set y_min [expr {[$box yMin] - $margin}]
+      set x_max [expr {[$box xMax] + $margin}]
+      set y_max [expr {[$box yMax] + $margin}]
+      foreach inst [$block getInsts] {
+        set other [$inst getBBox]
+        if {[$other xMax] < $x_min || [$other xMin] > $x_max || [$other yMax] < $y_min || [$other yMin] > $y_max} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && [lsearch -exact $cleared $net] < 0} {
+            lappend cleared $net
+          }
+        }
+      }
+    }
+  }
+  foreach net $cleared {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 994 "eco: route $::env(MDC_TOP_ECO_ROUTE), [llength $stops] cells named by earlier stops, [llength $cleared] nets lose their wires"
+
+  # detailed routing
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+    -droute_end_iter 64 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {[llength $pins]} {
+      set handle [open $stops_file a]
+      foreach {line pin} $pins {
+        puts $handle [file dirname $pin]
+      }
+      close $handle
+    }
+    error "eco: detailed routing stopped: $message"
+  }
+  ::eco_step "routed in detail"
+  set markers [drt::detailed_route_num_drvs]
+  if {$markers > 0} {
+    error "eco: detailed routing left $markers violations"
+  }
+  if {![design_is_routed]} {
+    error "eco: detailed routing left unrouted nets"
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+  # fill
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  write_db $::env(RESULTS_DIR)/6_0_eco_filled.odb
+  ::eco_step filled
+}
+
+# ---------------------------------------------------------------- result
+# Figures of a routed database on its own extracted wires. Given the
+# figures of the routed base, the ECO's must be no worse in any of them
+# before its database becomes the variant's 6_1_fill.odb. The router moves
+# neighbours' wires too, so slack may drift by a few ps.
+if {$step eq "measure"} {
+  ::eco_parasitics $::env(MDC_TOP_ECO_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(MDC_TOP_SDC)
+  set figures [::eco_measure [file rootname [file tail $::env(MDC_TOP_ECO_DB)]]]
+  set handle [open $::env(MDC_TOP_ECO_FIGURES) w]
+  puts $handle $figures
+  close $handle
+
+  if {[env_var_exists_and_non_empty MDC_TOP_ECO_BEFORE]} {
+    set handle [open $::env(MDC_TOP_ECO_BEFORE)]
+    set before [read $handle]
+    close $handle
+    foreach {name worse} {setup_slow less hold_slow less hold_fast less electrical_slow more electrical_fast more clock_pins more} {
+      set old [dict get $before $name]
+      set new [dict get $figures $name]
+      if {($worse eq "less" && $new < $old - 10.0) || ($worse eq "more" && $new > $old)} {
+        error "eco: $name went from $old to $new"
+      }
+    }
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+    file copy -force $::env(MDC_TOP_ECO_DB) $::env(RESULTS_DIR)/6_1_fill.odb
+  }
+}

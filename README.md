@@ -94,10 +94,13 @@ record is `runs/r01-rtl-freeze.rst`.
   slices' writeback beats into the merge stage and, in shift mode, `rst_n`
   into the reset synchronizer; 23 pins break the slew limit at SS and 20
   clock pins the clock-slew limit at TT (100.3 ps).
-- The scripted ECO stage on the routed database (`flow/mdc_top/eco.tcl`)
-  repairs setup, hold, slew and clock-pin slew by estimate, but its
-  detailed route stops on pins without an access point (DRT-1231) on
-  nets it did not touch, so it is not yet part of `make signoff`.
+- The scripted ECO stage on the routed database (`flow/mdc_top/eco.tcl`,
+  `make mdc_top-eco`) is part of `make signoff`, and sign-off reads its
+  database. On a copy of t06 (run t06e) it took setup at SS to -89.3 ps
+  (59 endpoints), hold at FF to -5.9 ps (2), slew to 3 pins at SS and the
+  clocks check to a pass, but detailed routing clean needed every signal
+  wire removed (69 min on 4 threads), shift-mode hold from `rst_n` stays
+  at -40.5 ps, and the ECO database has had no whole sign-off run.
 - Flat timing (f04) fails on the same setup path and on hold; the slices'
   registers arrive 9 to 42 ps before the top's at SS (f03: 66 to 83 ps),
   since a slice pin was fed up to 18 ps early at the tree stage and the
