@@ -47,12 +47,3 @@ module east_in_index
   end
 endmodule
 
-// The library's clock gate, as a black box: only the beat queue hangs on it.
-(* blackbox *)
-module ICGx1_ASAP7_75t_R (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-endmodule

@@ -46,12 +46,3 @@ module east_out_select
   end
 endmodule
 
-// The library's clock gate, as a black box: the selects do not pass it.
-(* blackbox *)
-module ICGx1_ASAP7_75t_R (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-endmodule
