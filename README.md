@@ -115,7 +115,14 @@ record is `runs/r01-rtl-freeze.rst`.
   beat-1 gate enable stuck at 1, whose extra loads rewrite the same beat,
   and a clock gate's test pin tied low, which only scan capture could see.
 - The two levels' clock-join scripts still share the search for the
-  chain's end buffer.
+  chain's end buffer, and `flow/handoff/load.tcl` repeats the run-time
+  Liberty copies of `flow/common/stage_timing.tcl`.
+- The release fault of flat timing counts only the script's exit 2 (a
+  design it cannot time) as a catch, since the clean design still misses
+  with exit 1.
+- `make handoff` (run once on s07 and t05: 95 files) and the release
+  faults (each caught with `signoff run --only faults`) have not yet run
+  on a release build, and `signoff run --release` has not been run.
 - The rows of `signoff/pending` list each miss with its figure.
 
 The runs and their records are in `runs/index.rst`.
