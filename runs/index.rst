@@ -50,6 +50,7 @@ s07b   mdc_slice   3e18389   sign-off         +48.2       0         +8.8    0   
 f04    both        825ae03   flat timing      -169.4      -13.336   -52.2   n/a         n/a       n/a          t06-top-closure.rst, section 6
 k04    both        825ae03   own checks       n/a         n/a       n/a     n/a         n/a       n/a          t06-top-closure.rst, section 7
 t06e   mdc_top     825ae03+  ECO, timing      -89.3       -1.486    -40.5   0           0 (DRT)   n/a          t06-top-closure.rst, section 8
+c05    CI          0a75779   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Notes on the table: the t runs' WNS is the placed figure after repair, and
@@ -111,3 +112,7 @@ Run t06e is the ECO stage's scripts, committed after it (hence the ``+``),
 on a copy of t06's routed database in a work folder of its own, judged by
 sign-off's timing, electrical and clocks checks alone; DRC is the router's
 markers.
+
+Run c05 is ``.ci/run`` on a fresh clone of 0a75779 with an empty home
+folder: 10 of 10 steps passed in 1,179 s (20 min), the RTL's proofs among
+them.
