@@ -42,12 +42,13 @@ step signoff_top signoff run signoff/mdc_top.toml -j "$jobs" --record --out buil
 signoff_top=$!
 
 # ---------------------------------------------------------------- own checks
-# The layout targets read the sign-off run's supply voltages, so they wait
-# for it.
+# The layout targets read the sign-off run's supply voltages, and flat
+# timing its extraction of the top, so both wait for it: a sign-off run
+# empties its folder as it starts.
 step four_state make four-state
+wait $signoff_top
 step flat_timing make -k flat-timing
 step flat_timing_fault make flat-timing-fault
-wait $signoff_top
 step targets make -k targets
 step target_faults make -k targets-faults
 wait $scan_shift

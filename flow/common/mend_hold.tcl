@@ -36,21 +36,28 @@ proc ::mend_hold {cell_name cell_delay} {
   set added 0
   foreach endpoint $endpoints {
     lassign $endpoint iterm cells
-    set inst [$iterm getInst]
-    set net [$iterm getNet]
-    $iterm disconnect
-    for {set index 0} {$index < $cells} {incr index} {
-      set name "hold_mend_$added"
-      set cell [odb::dbInst_create $block $master $name]
-      [$cell findITerm A] connect $net
-      set net [odb::dbNet_create $block "${name}_net"]
-      [$cell findITerm Y] connect $net
-      $cell setLocation {*}[$inst getLocation]
-      $cell setPlacementStatus PLACED
-      incr added
-    }
-    $iterm connect $net
+    incr added [::delay_chain $iterm $cells $master hold_mend_ $added]
   }
   utl::info FLW 983 "mend_hold: $added delay cells on [llength $endpoints] hold endpoints"
   return $added
+}
+
+# A chain of cells of the given master ahead of one input pin, named from
+# prefix and first on, placed on the pin's cell and legalized later.
+proc ::delay_chain {iterm cells master prefix first} {
+  set block [ord::get_db_block]
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  $iterm disconnect
+  for {set index 0} {$index < $cells} {incr index} {
+    set name "$prefix[expr {$first + $index}]"
+    set cell [odb::dbInst_create $block $master $name]
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$cell findITerm Y] connect $net
+    $cell setLocation {*}[$inst getLocation]
+    $cell setPlacementStatus PLACED
+  }
+  $iterm connect $net
+  return $cells
 }

@@ -11,7 +11,9 @@ MDC_TOP_ECO  = $(MDC_TOP_BUILD)/results/asap7/mdc_top/eco
 # the slice's sign-off has ended by the time the ECO starts, so it takes 8.
 MDC_TOP_ECO_THREADS = 8
 MDC_TOP_ECO_RUN     = $(MDC_TOP_MAKE) FLOW_VARIANT=eco NUM_CORES=$(MDC_TOP_ECO_THREADS) \
-                      RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/eco.tcl
+                      RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/eco.tcl \
+                      MDC_TOP_SHIFT_SDC=$(MDC_ROOT)/flow/mdc_top/constraints/mdc_top_shift.sdc \
+                      MDC_TOP_ECO_SHIFT=$(MDC_TOP_ECO)/6_0_eco_shift.txt
 MDC_TOP_ECO_EXTRACT = $(MDC_TOP_MAKE) FLOW_VARIANT=eco NUM_CORES=$(MDC_TOP_ECO_THREADS) \
                       RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/eco_extract.tcl
 
@@ -36,8 +38,17 @@ $(MDC_TOP_ECO)/6_0_eco_routed.spef: $(MDC_TOP_BASE)/5_route.odb \
 	$(MDC_TOP_ECO_EXTRACT) MDC_TOP_ECO_DB=$< MDC_TOP_ECO_SPEF=$@ \
 	  RUN_LOG_NAME_STEM=6_0_eco_extract run
 
+# ---------------------------------------------------------------- shift-mode hold
+# The routed top under the shift constraints alone: the endpoints within the
+# hold margin there, for the repair step.
+$(MDC_TOP_ECO)/6_0_eco_shift.txt: $(MDC_TOP_BASE)/5_route.odb $(MDC_TOP_ECO_INPUTS) \
+                                  $(MDC_ROOT)/flow/mdc_top/constraints/mdc_top_shift.sdc
+	$(MDC_TOP_ECO_RUN) MDC_TOP_ECO_STEP=shift MDC_TOP_ECO_DB=$< \
+	  MDC_TOP_ECO_SPEF=$(MDC_TOP_ECO)/6_0_eco_routed.spef \
+	  RUN_LOG_NAME_STEM=6_0_eco_shift run
+
 # ---------------------------------------------------------------- repair
-$(MDC_TOP_ECO)/6_0_eco_grt.odb: $(MDC_TOP_BASE)/5_route.odb $(MDC_TOP_ECO_INPUTS)
+$(MDC_TOP_ECO)/6_0_eco_grt.odb: $(MDC_TOP_BASE)/5_route.odb $(MDC_TOP_ECO_INPUTS) $(MDC_TOP_ECO)/6_0_eco_shift.txt
 	$(MDC_TOP_ECO_RUN) MDC_TOP_ECO_STEP=repair MDC_TOP_ECO_DB=$< \
 	  MDC_TOP_ECO_SPEF=$(MDC_TOP_ECO)/6_0_eco_routed.spef \
 	  RUN_LOG_NAME_STEM=6_0_eco_repair run

@@ -7,6 +7,7 @@ read_db $::env(MDC_TOP_ECO_DB)
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set step $::env(MDC_TOP_ECO_STEP)
+source [file join [file dirname [info script]] .. common mend_hold.tcl]
 
 # ---------------------------------------------------------------- measures
 # Every figure is read on the extracted wires, setup at the slow corner and
@@ -15,6 +16,15 @@ set step $::env(MDC_TOP_ECO_STEP)
 # judges. A session with the typical corner alone gives sign-off's figure.
 set clock_slew_limit 60.0
 set ::eco_clock 0
+
+# Margins of the repairs. The full reroute moved hold by up to 16 ps and
+# setup by up to 17 ps against the placement estimates of the repaired nets
+# (run t06e: hold FF +10.1 ps estimated, -5.9 ps routed; setup -72.6 ps
+# estimated, -89.3 ps routed), so each repair aims 20 ps past its limit.
+set ::eco_setup_margin 20.0
+set ::eco_hold_margin  20.0
+set ::eco_hold_cell    HB4xp67_ASAP7_75t_R
+set ::eco_hold_cell_ps 15.0
 
 proc ::eco_step {label} {
   set now [clock seconds]
@@ -99,6 +109,56 @@ proc ::eco_net_pins {} {
   return $pins
 }
 
+# ---------------------------------------------------------------- shift-mode hold
+# The functional constraints take rst_n and sensor_rst_n as asynchronous and
+# time no hold from them; in scan shift the tester drives them synchronously
+# and sign-off times them as data (run t06e: rst_n to u_reset_sync.meta at
+# -40.5 ps at FF in shift). OpenSTA here holds one mode a session, so this
+# step reads the routed top under the shift constraints alone and lists each
+# endpoint that misses hold by the margin there, at its worst corner. The
+# repair step gives delay cells to those that the functional constraints
+# leave without a hold check, and checks their functional setup slack.
+if {$step eq "shift"} {
+  ::eco_parasitics $::env(MDC_TOP_ECO_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(MDC_TOP_SHIFT_SDC)
+  set worst {}
+  foreach corner $::env(CORNERS) {
+    set found {}
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $::eco_hold_margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      lappend found [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    foreach entry $found {
+      lassign $entry pin slack
+      if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+        dict set worst $pin $slack
+      }
+    }
+  }
+  set handle [open $::env(MDC_TOP_ECO_SHIFT) w]
+  dict for {pin slack} $worst {
+    puts $handle [list $pin $slack]
+  }
+  close $handle
+  utl::info FLW 995 "eco: [dict size $worst] endpoints within $::eco_hold_margin ps of a shift-mode hold miss"
+}
+
+# Delay cells ahead of one input pin (see mend_hold.tcl).
+proc ::eco_delay_pin {iterm cells} {
+  set master [[ord::get_db] findMaster $::eco_hold_cell]
+  incr ::eco_hold_cells [::delay_chain $iterm $cells $master eco_hold_ $::eco_hold_cells]
+}
+
+# The SDC holds the test ports at 0, which hides their trees from the slew
+# repair. The case analysis is lifted while slew is repaired, so that the
+# test_mode tree to the clock gates' SE pins is buffered too.
+proc ::eco_repair_slew {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
 # ---------------------------------------------------------------- repair
 # Extraction rewrites every wire of the database it runs on (see
 # eco_extract.tcl), so the routed wires were extracted in a session of
@@ -132,14 +192,62 @@ if {$step eq "repair"} {
   ::eco_step "fillers removed"
 
   # slew repair
-  # The SDC holds the test ports at 0, which hides their trees from the slew
-  # repair. The case analysis is lifted while slew is repaired, so that the
-  # test_mode tree to the clock gates' SE pins is buffered too.
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin 20 -cap_margin 20
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  ::eco_repair_slew
   ::eco_step "slew repaired"
   ::eco_measure "slew repaired"
+
+  # slice outputs without arcs
+  # Outputs that a slice holds constant (fwb_buf with one line buffer) have
+  # no arc in its timing model, and repair_design leaves the nets that they
+  # drive as they are. Routed 176 um from slice 1 to the east arbiter,
+  # fwb_buf[2] reached 342 ps at its flop against the cells' 320 ps (runs
+  # t06 and t06e). Each such net whose loads come within 20% of that limit
+  # gets a buffer at the slice's pin, placed there and legalized later.
+  set slice_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+  set buffered 0
+  set outputs {}
+  foreach cell [get_cells *] {
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend outputs $pin
+      }
+    }
+  }
+  foreach pin $outputs {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set worst 0.0
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    if {$worst < 256.0} {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} {
+        lappend loads $load
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
+    set name "eco_slice_out_$buffered"
+    set buffer [odb::dbInst_create $block $slice_buffer $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    foreach load $loads {
+      $load disconnect
+      $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 998 "eco: [$net getName] from [get_full_name $pin] reached [format %.1f $worst] ps, buffered at its pin"
+    incr buffered
+  }
+  ::eco_step "slice outputs buffered"
 
   # clock pin slew
   # The gated leaves of the outstanding table were routed round the crowded
@@ -208,12 +316,12 @@ if {$step eq "repair"} {
   ::eco_measure "clock leaves split"
 
   # setup
-  # Setup is repaired on the worst endpoint only. A miss wider than one path
-  # belongs to the RTL or the placement, and every changed net here costs
-  # detailed routing. No buffer is removed: the incremental global router
-  # then joins the two nets' routes, finds none on a routed net and stops
-  # (GRT-0703).
-  repair_timing -setup -setup_margin 0 -repair_tns 0 -skip_last_gasp -skip_buffer_removal -verbose
+  # Every failing endpoint is repaired: the router takes every signal net
+  # again from its guide anyway (see the routing step), so a changed net
+  # costs no more routing than an unchanged one. No buffer is removed: the
+  # incremental global router then joins the two nets' routes, finds none
+  # on a routed net and stops (GRT-0703).
+  repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
   ::eco_step "setup repaired"
   ::eco_measure "setup repaired"
 
@@ -221,12 +329,87 @@ if {$step eq "repair"} {
   # The platform bars the HB delay cells with every other *xp* cell. They are
   # freed for hold repair alone, which needs delay rather than drive.
   unset_dont_use [get_lib_cells HB*]
-  repair_timing -hold -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose
-  source [file join [file dirname [info script]] .. common mend_hold.tcl]
-  ::mend_hold HB4xp67_ASAP7_75t_R 15.0
+  repair_timing -hold -setup_margin 0 -hold_margin $::eco_hold_margin -repair_tns 100 -verbose
+  ::mend_hold $::eco_hold_cell $::eco_hold_cell_ps
   set_dont_use [get_lib_cells HB*]
   ::eco_step "hold repaired"
   ::eco_measure "hold repaired"
+
+  # hold margin
+  # repair_timing stops short of the margin (RSZ-0064) where a path has no
+  # setup slack to give at its own margin. Endpoints still inside the margin
+  # that have over 100 ps of setup slack get delay cells for the rest, four
+  # at most.
+  set ::eco_hold_cells 0
+  set short {}
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $::eco_hold_margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      set slack [get_property $path slack]
+      set name [get_full_name $pin]
+      if {![dict exists $short $name] || $slack < [lindex [dict get $short $name] 1]} {
+        dict set short $name [list $pin $slack]
+      }
+    }
+  }
+  set mended 0
+  dict for {name entry} $short {
+    lassign $entry pin slack
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set setup_slack [get_property $pin slack_max]
+    if {[string is double -strict $setup_slack] && $setup_slack < 100.0} {
+      continue
+    }
+    set cells [expr {min(4, int(ceil(($::eco_hold_margin - $slack) / $::eco_hold_cell_ps)))}]
+    ::eco_delay_pin [sta::sta_to_db_pin $pin] $cells
+    incr mended
+  }
+  utl::info FLW 989 "eco: $::eco_hold_cells delay cells on $mended of [dict size $short] endpoints inside the hold margin"
+  ::eco_step "hold margin mended"
+  ::eco_measure "hold margin mended"
+
+  # shift-mode hold
+  # Endpoints from the shift step that the functional constraints time for
+  # hold were repaired above with the functional margin. The others get
+  # enough delay cells for the margin, while their functional setup slack
+  # stays over 100 ps.
+  set first_cell $::eco_hold_cells
+  set handle [open $::env(MDC_TOP_ECO_SHIFT)]
+  set shift_list [split [string trim [read $handle]] "\n"]
+  close $handle
+  set mended 0
+  foreach entry $shift_list {
+    lassign $entry name shift_slack
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco: no pin $name, named by the shift step"
+    }
+    set hold_slack [get_property $pin slack_min]
+    set setup_slack [get_property $pin slack_max]
+    if {[string is double -strict $hold_slack] && $hold_slack < 1.0e6} {
+      continue
+    }
+    if {[string is double -strict $setup_slack] && $setup_slack < 100.0} {
+      utl::warn FLW 996 "eco: $name misses shift-mode hold by [expr {-$shift_slack}] ps but has $setup_slack ps of functional setup slack, left"
+      continue
+    }
+    set cells [expr {int(ceil(($::eco_hold_margin - $shift_slack) / $::eco_hold_cell_ps))}]
+    ::eco_delay_pin [sta::sta_to_db_pin $pin] $cells
+    incr mended
+  }
+  utl::info FLW 997 "eco: [expr {$::eco_hold_cells - $first_cell}] delay cells on $mended shift-mode hold endpoints of [llength $shift_list] listed"
+  ::eco_step "shift-mode hold repaired"
+
+  # slew again
+  # Delay cells on long nets break the slew limit (run t06e: hold34957/Y at
+  # 372 ps, driving 57 um to a port's input buffer), so slew is repaired
+  # once more after hold.
+  ::eco_repair_slew
+  ::eco_step "slew repaired after hold"
+  ::eco_measure "slew repaired after hold"
 
   # legalization
   # Cells that kept their layout are locked, so that only new and resized

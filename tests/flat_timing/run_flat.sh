@@ -25,6 +25,10 @@ pick_level() {
   local level=$1
   local signoff_dir=$2
   local flow_dir=build/$level/results/asap7/$level/base
+  # The top's ECO variant, where it was made, is the layout that sign-off reads.
+  if [ -f "build/$level/results/asap7/$level/eco/6_final.v" ]; then
+    flow_dir=build/$level/results/asap7/$level/eco
+  fi
   if [ -f "$signoff_dir/layout/final.v" ] && [ -f "$signoff_dir/parasitics/$corner.spef" ]; then
     echo "$signoff_dir/layout/final.v $signoff_dir/parasitics/$corner.spef sign-off"
   elif [ -f "$flow_dir/6_final.v" ] && [ -f "$flow_dir/6_final.spef" ]; then
