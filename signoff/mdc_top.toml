@@ -79,6 +79,17 @@ scheme = "qualified"
 from   = ["u_sensor_if.held_code", "u_sensor_if.held_count"]
 reason = "held stable from the request toggle until the acknowledge returns; captured only when the synchronized request differs from the acknowledge"
 
+# ---------------------------------------------------------------- sensor views
+# views/make_tsensor_views.py writes them; make mdc_top-views-built writes
+# them again under build/ for this comparison.
+[[rebuilt]]
+committed = "views/mdc_tsensor*.lib"
+built     = "build/tsensor_views/mdc_tsensor*.lib"
+
+[[rebuilt]]
+committed = "views/mdc_tsensor.lef"
+built     = "build/tsensor_views/mdc_tsensor.lef"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }

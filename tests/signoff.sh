@@ -38,6 +38,7 @@ wait $top_layout
 # exits 0. The own checks run beside it, the long scan shift first.
 step scan_shift make scan-shift &
 scan_shift=$!
+step sensor_views make mdc_top-views-built
 step signoff_top signoff run signoff/mdc_top.toml -j "$jobs" --record --out build/signoff/mdc_top &
 signoff_top=$!
 

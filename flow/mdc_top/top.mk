@@ -23,13 +23,19 @@ MDC_TOP_MAKE = python3 $(MDC_ROOT)/flow/common/restamp.py $(MDC_TOP_BUILD)/stamp
                DONT_USE_CELLS="$(MDC_TOP_DONT_USE)" \
                NUM_CORES=8
 
-.PHONY: mdc_top-views mdc_top-abstract mdc_top-synth mdc_top-floorplan mdc_top-place mdc_top-cts \
+.PHONY: mdc_top-views mdc_top-views-built mdc_top-abstract mdc_top-synth mdc_top-floorplan mdc_top-place mdc_top-cts \
         mdc_top-grt mdc_top-route mdc_top-final mdc_top-clean
 
 # ---------------------------------------------------------------- views
 mdc_top-views:
 	python3 views/make_tsensor_views.py
 	python3 views/check_tsensor_views.py
+
+# The sensor's views built afresh under build/, which the top's sign-off
+# compares with the committed ones ([[rebuilt]] in signoff/mdc_top.toml).
+mdc_top-views-built:
+	mkdir -p build/tsensor_views
+	python3 views/make_tsensor_views.py --out build/tsensor_views
 
 mdc_top-abstract: $(MDC_TOP_BUILD)/slice_abstract/mdc_slice.lef
 
