@@ -51,6 +51,7 @@ f04    both        825ae03   flat timing      -169.4      -13.336   -52.2   n/a 
 k04    both        825ae03   own checks       n/a         n/a       n/a     n/a         n/a       n/a          t06-top-closure.rst, section 7
 t06e   mdc_top     825ae03+  ECO, timing      -89.3       -1.486    -40.5   0           0 (DRT)   n/a          t06-top-closure.rst, section 8
 c05    CI          0a75779   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
+t06e2  mdc_top     c4a1b76   ECO, measures    -79.0       n/a       +10.6   0           0 (DRT)   n/a          t06-top-closure.rst, section 9
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Notes on the table: the t runs' WNS is the placed figure after repair, and

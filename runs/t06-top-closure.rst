@@ -297,3 +297,58 @@ The ECO database has not been through a whole sign-off run (DRC, LVS,
 equivalence, IR and the rest), and ``make signoff`` now runs the stage
 between the top's route and its sign-off (``tests/signoff.sh``); that
 chain has not been run end to end.
+
+9. ECO stage revised, runs t06e2 and t06f
+=========================================
+
+Commit c4a1b76 changed the ECO's repair step after t06e: every failing
+setup endpoint is repaired with a 20 ps margin (t06e: the worst only, no
+margin), hold with a 20 ps margin and delay cells for endpoints that
+``repair_timing`` leaves inside it, a second slew repair after hold, and a
+buffer at each slice output pin that has no arc in the slice's timing
+model and whose loads come within 20% of the 320 ps limit (``fwb_buf[2]``
+reached 342 ps over 176 um of wire from slice 1: ``repair_design`` leaves
+such nets alone). OpenSTA here holds one set of constraints a session, so
+a new step reads the routed top under the shift constraints alone and
+lists each endpoint within the hold margin; the repair step gives delay
+cells to those that the functional constraints leave without a hold check
+(``rst_n`` and ``sensor_rst_n`` into their synchronizers), provided their
+functional setup slack is over 100 ps. A trial of ``read_sdc -mode`` with a
+second set of scenes in one session failed: the shift file's
+``set_input_delay`` on a port that already had one with a reference pin
+stopped it, and afterwards the session timed no path.
+
+Run t06e2 is that stage on the routed base of t06 (variant ``eco3``, 3
+threads, the scripts of c4a1b76 before their commit). Its own measures,
+setup at SS and hold at SS and FF:
+
+=====================================  ==================  ==================
+Measure                                placement estimate  routed, extracted
+=====================================  ==================  ==================
+setup SS                               +4.8 ps             -79.0 ps (94)
+hold SS / FF                           +33.1 / +20.0 ps    +18.2 / +10.6 ps
+slew pins over the limit, SS / FF      0 / 0               21 / 0
+clock pins over 60 ps, SS and FF       0                   0
+=====================================  ==================  ==================
+
+The full reroute took 5,814 s on 3 threads with other runs beside it. The
+worst routed path is the t06 family (``wb_pull[2]`` through 13 buffers to
+the merge stage), 84 ps worse than its placement estimate: the repaired
+nets are judged on placement estimates while the router then takes every
+net again. Hold lost 9 ps against the estimate, within the new margin.
+
+Run t06f is a trial of a second repair round on global-route parasitics
+(``estimate_parasitics -global_routing`` after the incremental global
+route), on the routed base of run a04. After round one it read setup -79.6
+ps (35) but hold -72.4 ps at SS (236) and -64.0 ps at FF (474), where the
+routed t06e2 read +18.2 and +10.6 ps: global-route estimates of the clock
+nets move the arrivals. The trial was stopped before its second round and
+not committed.
+
+A whole sign-off run of the t06e database (``signoff run`` with the top
+variable set to it, 3 threads, own folder) passed equivalence, LVS, grid,
+crossings, placement, power, IR, routing, bench, coverage, gatesim,
+macros, RTL, constraints and exceptions; slack and electrical stood open
+under their rows, and clocks failed only on its pending row, which nothing
+failed any more. It was stopped before DRC, mutants, levels and goals, to
+free its cores.
