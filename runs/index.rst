@@ -52,6 +52,7 @@ k04    both        825ae03   own checks       n/a         n/a       n/a     n/a 
 t06e   mdc_top     825ae03+  ECO, timing      -89.3       -1.486    -40.5   0           0 (DRT)   n/a          t06-top-closure.rst, section 8
 c05    CI          0a75779   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
 t06e2  mdc_top     c4a1b76   ECO, measures    -79.0       n/a       +10.6   0           0 (DRT)   n/a          t06-top-closure.rst, section 9
+a04    both        e4ea9a3   make signoff     -51.5       -0.641    -8.0    0           0         11,820       a04-clean-signoff.rst
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Notes on the table: the t runs' WNS is the placed figure after repair, and
