@@ -205,25 +205,26 @@ F2    The spine's logic packs south-east    serious   Placement density 0.50 ove
       its east end is nearly empty.                   and partial blockages were tried and
                                                       failed in the placer (t06 record,
                                                       section 3).
-F3    Clock slew 254.1 ps at TT on 45       serious   The spread placement keeps the        run t06: port skew
-      pins and port skew 59.7 ps at SS:               table's leaves short after routing.   passes, clock slew
-      the table's leaves route long                   Not closed: 20 pins at up to 100.3    100.3 ps (open)
-      through the densest tiles.                      ps remain, outside the table.
+F3    Clock slew 254.1 ps at TT on 45       serious   The spread placement keeps the        run a04: clock slew
+      pins and port skew 59.7 ps at SS:               table's leaves short after routing,   54.1 ps (pass); port
+      the table's leaves route long                   and the ECO stage splits each clock   skew 86.3 ps at SS
+      through the densest tiles.                      leaf with a pin over 60 ps.           (open, another leaf)
 F4    The table's gate SE pins reach 691    serious   ``test_tree.tcl`` builds the          run t06 (0 test-tree
       to 736 ps: one buffer drives 124 of             test_mode tree from its pins at the   pins over), trial on
       them, priced at 141 ps before                   tree stage and splits nets over the   t05
       routing, and every SDC holds the                target on global-route parasitics.
       test ports by case analysis.
-F5    Hold -41.1 ps at FF on 432 scan       serious   Chains are stitched by placement and  run t06: -31.2 ps on
-      hops inside the table, and no repair            hold is repaired at the tree stage    202 endpoints (open);
-      after detailed routing.                         with 15 ps of margin at both          ECO stage not yet
-                                                      corners. The scripted ECO stage on    complete
-                                                      the routed database does not yet
-                                                      route clean (DRT-1231).
-F6    The slices' registers arrive 66 to    serious   Each slice is fed so that its         f04: 9 to 42 ps early
-      83 ps before the top's (f03): the               registers' mean arrival (written per  (open)
-      top balances each slice pin against             corner beside its views) meets the
-      the view's longest clock path.                  top's mean.
+F5    Hold -41.1 ps at FF on 432 scan       serious   Chains are stitched by placement and  run a04: -8.0 ps on 4
+      hops inside the table, and no repair            hold is repaired at the tree stage    endpoints (open);
+      after detailed routing.                         with 15 ps of margin at both          shift hold from
+                                                      corners. The scripted ECO stage       ``rst_n`` passes
+                                                      repairs the routed top with 20 ps
+                                                      of margin, in shift mode too, and
+                                                      routes it again from its guides.
+F6    The slices' registers arrive 66 to    serious   Each slice is fed so that its         run a04: within 26 ps
+      83 ps before the top's (f03): the               registers' mean arrival (written per  of the top's mean;
+      top balances each slice pin against             corner beside its views) meets the    flat hold equals the
+      the view's longest clock path.                  top's mean.                           top's
 F7    Documents and records name            minor     They say what was built instead.      43fd1af
       milestones.
 ====  ====================================  ========  ====================================  ========================

@@ -18,10 +18,11 @@ buffer of two register files and the thermal sensor ``mdc_tsensor``. What is
 seen at its ports is given in the Delphinus-MDC Interface Specification, and
 its plan in the Delphinus-MDC Design Specification.
 
-The slice is signed off in run s07. The top is not signed off, and section 10
-lists what is open. Unless a table names another run, the figures here are
-those of the routed top of run t05 with the slices of run s07 in place, and
-they are replaced by the figures of the run that signs the top off.
+The slice is signed off in runs s07 and a04. The top is not signed off, and
+section 10 lists what is open, with the figures of run a04. Unless a table
+names another run, the other figures here are those of the routed top of
+run t05 with the slices of run s07 in place, and they are replaced by the
+figures of the run that signs the top off.
 
 The main figures of the block are these.
 
@@ -488,33 +489,32 @@ shift   0 to 2.0 ns  0 to 2.0 ns   ``BUFx4_ASAP7_75t_R``  10 fF
 10. Open Items
 ==============
 
-The top is not signed off. The misses below are those of run t05, and each
-stands in the pending list with its figure. The slice of run s07 meets all
-checks. Run t05 is built from the frozen RTL, and the two timing changes made
-to the RTL since are not in it.
+The top is not signed off. The misses below are those of run a04, ``make
+signoff`` from a clean checkout, and each stands in the pending list with
+its figure. The slice of that run meets all checks.
 
 ==================================  ==========  ================================================  =========
 Check                               Limit       Figure                                            Run
 ==================================  ==========  ================================================  =========
-setup, top, SS                      0 ps        -286.1 ps on 606 of 31,271 endpoints, from the    t05
-                                                east queue's empty flag into the response's E2
-                                                register
-hold, top, func and shift           0 ps        -41.1 ps at FF (432 endpoints), -21.5 ps at TT    t05
-                                                (65), -17.8 ps at SS (1)
-slew, top                           320 ps      262 pins over at SS, 130 at TT, 131 at FF, worst  t05
-                                                735.6 ps at FF on the outstanding table's clock
-                                                gates' test enables
-clock slew, top, TT                 60 ps       254.1 ps, 45 of 14,841 clock pins                 t05
-port skew, top                      55.6 ps     59.7 ps at SS (29 registers), 55.8 ps at TT (4)   t05
-flat timing, both levels, SS        0 ps        func setup -286.1 ps, hold -50.0 ps, shift hold   f03
-                                                -65.1 ps
-flat timing, both levels, FF        0 ps        func hold -43.1 ps (1,259 endpoints), shift       f03
-                                                hold -53.8 ps
+setup, top, SS                      0 ps        -51.5 ps on 45 of 31,291 endpoints, from the      a04
+                                                east input's table index through an OR tree
+                                                into the response's E2 register
+hold, top, func and shift           0 ps        -8.0 ps at FF (4 endpoints), scan inputs          a04
+                                                between outstanding-table entries; TT and SS
+                                                pass
+port skew, top                      55.6 ps     86.3 ps at SS (6 of 5,571 port registers),        a04
+                                                77.6 ps at TT (121), 73.1 ps at FF (141)
+flat timing, both levels, SS        0 ps        func setup -51.5 ps, and -34.1 ps inside          a04
+                                                ``u_slice0`` on ``scan_in[0]``; hold and shift
+                                                pass
+flat timing, both levels, FF        0 ps        func and shift hold -8.0 ps (4 endpoints)         a04
 ==================================  ==========  ================================================  =========
 
-In the flat run the slices' registers arrive 66 to 83 ps before the top's at
-SS, because the top fed each slice pin against the slice view's longest
-clock path rather than its registers' mean.
+In the flat run the slices' registers arrive within 26 ps of the top's mean
+at SS, since each slice is fed at its registers' mean arrival. The top
+drives the slice pin ``scan_in[0]`` at 412 ps of slew: the slice's model
+sets no transition limit on its input pins, and an integrator who drives
+the slice from other logic must keep its inputs within 320 ps.
 
 The following figures are estimates. The SRAMs and register files have
 typical views only and carry 10% derates at all corners. The sensor views
