@@ -65,13 +65,21 @@ if report.get("top") != level:
 # Reports and parasitics go out only beside the files that the run judged,
 # which its record names by checksum: the level's own database and, at the
 # top, the slice's views and GDS.
+# A results folder is known by its last three parts (asap7/LEVEL/VARIANT),
+# so that a copy elsewhere stands for it. The first is the level's own (the
+# top's is its ECO variant), and each file that the run judged in any of
+# them must match.
+def tail(folder):
+    return "/".join(os.path.normpath(folder).split(os.sep)[-3:])
+
+
 inputs = report.get("inputs", {})
-if not any(path.endswith(f"asap7/{level}/base/6_final.odb") for path in inputs):
-    cannot_run(f"{report_path} records no final database of {level}")
+if not any(os.path.basename(path) == "6_final.odb" and tail(os.path.dirname(path)) == tail(results[0])
+           for path in inputs):
+    cannot_run(f"{report_path} records no final database of {level} in {tail(results[0])}")
 for folder in results:
-    name = os.path.basename(os.path.dirname(os.path.normpath(folder)))
     for path, value in inputs.items():
-        if os.path.dirname(path).endswith(f"asap7/{name}/base"):
+        if tail(os.path.dirname(path)) == tail(folder):
             handed = os.path.join(folder, os.path.basename(path))
             if not os.path.isfile(handed):
                 cannot_run(f"no {handed}")
