@@ -52,6 +52,27 @@ proc ::eco_slow_clock_pins {limit} {
   return $pins
 }
 
+# Data input pins of the hardened blocks whose slew passes the limit, which
+# their timing models do not state.
+proc ::eco_slow_block_inputs {limit} {
+  set found {}
+  foreach cell [get_cells *] {
+    if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_clock]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $limit} {
+        lappend found [list $pin $slew]
+      }
+    }
+  }
+  return $found
+}
+
 proc ::eco_measure {label} {
   set figures {}
   set text ""
@@ -75,7 +96,9 @@ proc ::eco_measure {label} {
       [dict get $figures electrical_slow] [dict get $figures electrical_fast]]
   }
   dict set figures clock_pins [llength [::eco_slow_clock_pins $::clock_slew_limit]]
-  append text "clock pins over $::clock_slew_limit ps at $::env(CORNERS): [dict get $figures clock_pins]"
+  dict set figures slice_inputs [llength [::eco_slow_block_inputs 320.0]]
+  append text "clock pins over $::clock_slew_limit ps at $::env(CORNERS): [dict get $figures clock_pins], "
+  append text "slice input pins over 320 ps: [dict get $figures slice_inputs]"
   utl::info FLW 991 [format "eco: %-22s %s" $label $text]
   return $figures
 }
@@ -190,6 +213,44 @@ if {$step eq "repair"} {
     dict set layouts_before [$inst getName] [::eco_layout [$inst getMaster]]
   }
   ::eco_step "fillers removed"
+
+  # slice inputs
+  # A slice's timing model sets no transition limit on its input pins, so
+  # repair_design leaves a long wire into one as it is. The top drove
+  # scan_in[0] of u_slice0 at 412 ps over 42 fF, and flat timing then read
+  # -34.1 ps inside the slice (run a04). Each slice input pin that its net
+  # reaches at over 80% of the cells' 320 ps gets a buffer at the pin, whose
+  # own input the slew repair below then holds to the limit.
+  set input_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+  set buffered_inputs 0
+  foreach entry [::eco_slow_block_inputs 256.0] {
+    lassign $entry pin slew
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set name "eco_slice_in_$buffered_inputs"
+    set buffer [odb::dbInst_create $block $input_buffer $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 988 "eco: [get_full_name $pin] reached [format %.1f $slew] ps, buffered at the pin"
+    incr buffered_inputs
+  }
+  # New nets ahead of the first repair leave the parasitics inconsistent
+  # (EST-0104 in repair_design), so the estimates and the extraction are
+  # read again as at the start.
+  if {$buffered_inputs > 0} {
+    estimate_parasitics -placement
+    ::eco_parasitics $::env(MDC_TOP_ECO_SPEF)
+  }
+  ::eco_step "slice inputs buffered"
 
   # slew repair
   ::eco_repair_slew
@@ -566,7 +627,7 @@ if {$step eq "measure"} {
     set handle [open $::env(MDC_TOP_ECO_BEFORE)]
     set before [read $handle]
     close $handle
-    foreach {name worse} {setup_slow less hold_slow less hold_fast less electrical_slow more electrical_fast more clock_pins more} {
+    foreach {name worse} {setup_slow less hold_slow less hold_fast less electrical_slow more electrical_fast more clock_pins more slice_inputs more} {
       set old [dict get $before $name]
       set new [dict get $figures $name]
       if {($worse eq "less" && $new < $old - 10.0) || ($worse eq "more" && $new > $old)} {
