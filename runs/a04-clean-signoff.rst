@@ -158,3 +158,33 @@ the recorded figures into ``runs/signoff.csv``.
 * A second ECO round on a04's ECO result (the stage's scripts on
   ``6_1_fill.odb``, own folder) stopped in its first ``repair_design`` with
   EST-0104 (inconsistent parasitics state) and was not pursued.
+
+7. Release runs, hand-off and follow-ups
+========================================
+
+These ran on the build of a04 from a second clone (``build/`` linked to
+a04's), at the commits named; the layouts are a04's.
+
+* Slice, ``signoff run --release`` at d1c61e9, 3 workers, 08:31 to 09:28
+  UTC: SIGNOFF PASS, 29 checks passed, the three release faults of the
+  slice (scan shift, clock slew, utilization) each caught. Lock is not
+  applicable in a clone without the locked limits beside it, and levels
+  has no hardened block at this level. The first release run of the
+  slice, at e4ea9a3 beside the chain, had failed on the clock-slew fault:
+  a release run's copies hold only ``report.json`` of each sign-off
+  folder, so the fault's check found no extraction and exited 2. Commit
+  d1c61e9 has it read the flow's extraction.
+* Top, ``signoff run`` at f775492 (the a04 pending rows), 4 workers:
+  TOP_OPEN
+* Top, ``signoff run --release`` at f775492, 4 workers: TOP_RELEASE
+* ``make handoff`` at 9aa6342: 95 files, 850.4 MB (45 of the slice, 45 of
+  the top, 5 of the sensor), in 490 s; ``make handoff-fault`` names every
+  damaged view (10 s). At e4ea9a3 the target had stopped on the top: its
+  reports looked for the level's database in ``base``, and the top's is
+  the ECO variant. Excerpts of the timing and IR reports:
+  ``runs/excerpts/a04_handoff.txt``.
+* The ECO stage then got a buffer at each slice input pin that its net
+  reaches at over 256 ps, since the slices' models set no input limit.
+  Its repair step on the a04 base (placement estimates, not routed) took
+  the slice input pins over 320 ps from 11 to 0, with setup -25.0 ps and
+  hold +20.0 ps at FF as before (be31d93). It has not been routed.

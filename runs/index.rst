@@ -53,6 +53,10 @@ t06e   mdc_top     825ae03+  ECO, timing      -89.3       -1.486    -40.5   0   
 c05    CI          0a75779   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
 t06e2  mdc_top     c4a1b76   ECO, measures    -79.0       n/a       +10.6   0           0 (DRT)   n/a          t06-top-closure.rst, section 9
 a04    both        e4ea9a3   make signoff     -51.5       -0.641    -8.0    0           0         11,820       a04-clean-signoff.rst
+a04s   mdc_slice   d1c61e9   release run      +48.2       0         +8.8    0           0         3,037        a04-clean-signoff.rst, section 7
+a04t   mdc_top     f775492   sign-off         -51.5       -0.641    -8.0    0           0         11,820       a04-clean-signoff.rst, section 7
+h01    both        9aa6342   make handoff     n/a         n/a       n/a     n/a         n/a       n/a          a04-clean-signoff.rst, section 7
+c06    CI          be31d93   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Notes on the table: the t runs' WNS is the placed figure after repair, and
@@ -118,3 +122,7 @@ markers.
 Run c05 is ``.ci/run`` on a fresh clone of 0a75779 with an empty home
 folder: 10 of 10 steps passed in 1,179 s (20 min), the RTL's proofs among
 them.
+
+Run c06 is ``.ci/run`` on a fresh clone of be31d93 with an empty home
+folder: 10 of 10 steps passed in 1,257 s, beside the top's two sign-off
+runs of section 7 of the a04 record.

@@ -115,7 +115,11 @@ record is `runs/r01-rtl-freeze.rst`.
 - The release fault of flat timing counts only the script's exit 2 (a
   design it cannot time) as a catch, since the clean design still misses
   with exit 1.
-- Release 1.0 is not declared: the top is not signed off.
+- Release 1.0 is not declared: the top is not signed off. On a04's build
+  the slice's `signoff run --release` ends in SIGNOFF PASS with its three
+  release faults caught (run a04s), `make handoff` writes 95 views (850.4
+  MB, run h01) and `make handoff-fault` names each damaged one; the top's
+  release run is in runs/a04-clean-signoff.rst, section 7.
 - The rows of `signoff/pending` list each miss with its figure.
 
 The runs and their records are in `runs/index.rst`.
