@@ -175,8 +175,18 @@ a04's), at the commits named; the layouts are a04's.
   folder, so the fault's check found no extraction and exited 2. Commit
   d1c61e9 has it read the flow's extraction.
 * Top, ``signoff run`` at f775492 (the a04 pending rows), 4 workers:
-  TOP_OPEN
-* Top, ``signoff run --release`` at f775492, 4 workers: TOP_RELEASE
+  slack and clocks OPEN, each
+  under its a04 row, electrical and every other check reported by 10:16
+  UTC passing (24 checks). DRC,
+  levels, goals and record had not reported when this record was written,
+  and their result is not recorded here.
+* Top, ``signoff run --release`` at f775492, 4 workers: slack and clocks FAIL, as a
+  release allows nothing open; 23 other checks reported by 10:16 UTC
+  pass. DRC, mutants, levels, goals, the three release faults and record
+  had not reported when this record was written. The top's release faults
+  (four-state, flat timing, layout targets) were each caught in a copy of
+  a04's build with ``--only faults`` and release turned off in a scratch
+  configuration (3 of 3, 195 s).
 * ``make handoff`` at 9aa6342: 95 files, 850.4 MB (45 of the slice, 45 of
   the top, 5 of the sensor), in 490 s; ``make handoff-fault`` names every
   damaged view (10 s). At e4ea9a3 the target had stopped on the top: its
