@@ -109,7 +109,8 @@ record is `runs/r01-rtl-freeze.rst`.
 - Two top mutants survive that no port sequence can reveal: a slice
   beat-1 gate enable stuck at 1, whose extra loads rewrite the same beat,
   and a clock gate's test pin tied low, which only scan capture could see.
-- The two levels' clock-join scripts still share the search for the
+- The ECO stage's buffer insertions at slice outputs and slice inputs
+  repeat one shape of code. The two levels' clock-join scripts still share the search for the
   chain's end buffer, and `flow/handoff/load.tcl` repeats the run-time
   Liberty copies of `flow/common/stage_timing.tcl`.
 - The release fault of flat timing counts only the script's exit 2 (a
