@@ -165,8 +165,16 @@ utl::info FLW 979 "[format %.0f $target] ps mean ungated arrival: $moved clock g
 # buffers of the tree stay whole: cut in trial t05c, they moved those
 # buffers and stretched nets of the tree's fourth level from at most
 # 97 um to up to 166 um.
+# Their sinks first join nearby leaves where those have room
+# (clock_rehang.tcl).
+source [file join [file dirname [info script]] clock_rehang.tcl]
+clock_rehang::merge {BUFx24_ASAP7_75t_L BUFx12_ASAP7_75t_L} 50
+estimate_parasitics -placement
 source [file join [file dirname [info script]] .. common clock_net_split.tcl]
 utl::info FLW 985 "[clock_net_split::run 50 {BUFx24_ASAP7_75t_L BUFx12_ASAP7_75t_L} 16 0] clock buffers added to wide nets"
+estimate_parasitics -placement
+# The copies then hang on the nearest trunk net of their arrival.
+clock_rehang::run {BUFx24_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- slices

@@ -15,6 +15,13 @@ source [file join [file dirname [info script]] .. common mend_hold.tcl]
 # at the slow corner is stricter than the typical corner that sign-off
 # judges. A session with the typical corner alone gives sign-off's figure.
 set clock_slew_limit 60.0
+# The tree's own buffers are held to 120 ps at their inputs: in a04 the
+# buffers below three trunk nets saw 226 to 290 ps at SS, and their port
+# registers came 68 to 92 ps after the port registers' mean; one long net
+# of the ungated tree (below wire31466) brought the west input's data gate
+# 167 ps of slew, and its 250 write-data registers came 56 to 67 ps late
+# at TT and FF, against sign-off's 55.6 ps.
+set ::eco_trunk_slew_limit 120.0
 set ::eco_clock 0
 
 # Margins of the repairs. The full reroute moved hold by up to 16 ps and
@@ -25,6 +32,12 @@ set ::eco_setup_margin 20.0
 set ::eco_hold_margin  20.0
 set ::eco_hold_cell    HB4xp67_ASAP7_75t_R
 set ::eco_hold_cell_ps 15.0
+# Clock buffers of the capture skew step, about 15 ps a stage at SS, six
+# at most. The step aims 45 ps past the limit on the routed wires.
+set ::eco_skew_cell    BUFx2_ASAP7_75t_L
+set ::eco_skew_cell_ps 15.0
+set ::eco_skew_margin  45.0
+set ::eco_skew_stages  6
 
 proc ::eco_step {label} {
   set now [clock seconds]
@@ -50,6 +63,37 @@ proc ::eco_slow_clock_pins {limit} {
     }
   }
   return $pins
+}
+
+# Input pins of the tree's buffers whose slew passes the limit: a slow
+# edge there makes every register below the buffer late.
+proc ::eco_slow_clock_buffers {limit} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] && [get_property $pin slew_max] > $limit} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc ::eco_drives_clock_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Data input pins of the hardened blocks whose slew passes the limit, which
@@ -165,6 +209,19 @@ if {$step eq "shift"} {
   }
   close $handle
   utl::info FLW 995 "eco: [dict size $worst] endpoints within $::eco_hold_margin ps of a shift-mode hold miss"
+}
+
+# Hold repair at every corner loaded, with delay cells where repair_timing
+# stops (mend_hold.tcl). The platform bars the HB delay cells with every
+# other *xp* cell; they are freed for hold repair alone, which needs delay
+# rather than drive.
+proc ::eco_repair_hold {label} {
+  unset_dont_use [get_lib_cells HB*]
+  repair_timing -hold -setup_margin 0 -hold_margin $::eco_hold_margin -repair_tns 100 -verbose
+  ::mend_hold $::eco_hold_cell $::eco_hold_cell_ps
+  set_dont_use [get_lib_cells HB*]
+  ::eco_step $label
+  ::eco_measure $label
 }
 
 # Delay cells ahead of one input pin (see mend_hold.tcl).
@@ -314,12 +371,20 @@ if {$step eq "repair"} {
   # The gated leaves of the outstanding table were routed round the crowded
   # spine, up to 37 fF of wire for a 30 um cluster, and a BUFx24 driver then
   # still gives 255 ps at the far flops. Each such leaf gives its loads
-  # beyond the median distance from the driver to a new buffer placed at
-  # their centre, so that the slow part of the wire is driven again.
+  # beyond the median distance from the driver to a copy of the driver,
+  # placed at their centre and driven from the driver's own input net, so
+  # that the slow part of the wire is driven again at the same depth of the
+  # tree. A buffer driven from the leaf itself (runs t06e to a04) put its
+  # loads one stage late: in a04 the clock gate of u_ort.g_entry[107] came
+  # 31 ps later behind it, and its scan input then missed hold by 8.0 ps at
+  # FF. A leaf that a clock gate drives has no such input net; its far
+  # loads get a buffer below the gate as before. Trunk nets whose buffers
+  # see over ::eco_trunk_slew_limit at their inputs are split the same way.
   set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   set split 0
+  set copies 0
   set leaves {}
-  foreach pin [::eco_slow_clock_pins $clock_slew_limit] {
+  foreach pin [concat [::eco_slow_clock_pins $clock_slew_limit] [::eco_slow_clock_buffers $::eco_trunk_slew_limit]] {
     set net [[sta::sta_to_db_pin $pin] getNet]
     if {[lsearch -exact $leaves $net] < 0} {
       lappend leaves $net
@@ -357,11 +422,26 @@ if {$step eq "repair"} {
       set sum_x [expr {$sum_x + [lindex $entry 2]}]
       set sum_y [expr {$sum_y + [lindex $entry 3]}]
     }
+    set driver_inst [$driver getInst]
+    set driver_input [$driver_inst findITerm A]
+    set source "NULL"
+    if {$driver_input ne "NULL" && [string match BUF* [[$driver_inst getMaster] getName]]} {
+      set source [$driver_input getNet]
+    }
     set name clock_split_$split
-    set buffer [odb::dbInst_create $block $clock_buffer $name]
+    if {$source ne "NULL"} {
+      set buffer [odb::dbInst_create $block [$driver_inst getMaster] $name]
+      [$buffer findITerm A] connect $source
+      incr copies
+    } elseif {[::eco_drives_clock_buffers $net]} {
+      utl::warn FLW 982 "eco: clock net [$net getName] drives buffers of the tree and has no buffer to copy, left as routed"
+      continue
+    } else {
+      set buffer [odb::dbInst_create $block $clock_buffer $name]
+      [$buffer findITerm A] connect $net
+    }
     set leaf [odb::dbNet_create $block ${name}_net]
     $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $leaf
     foreach entry $far {
       set iterm [lindex $entry 1]
@@ -372,9 +452,108 @@ if {$step eq "repair"} {
     $buffer setPlacementStatus PLACED
     incr split
   }
-  utl::info FLW 993 "eco: $split clock leaves split"
+  utl::info FLW 993 "eco: $split clock leaves split, $copies of them by a copy of their driver"
+
   ::eco_step "clock leaves split"
   ::eco_measure "clock leaves split"
+
+  # capture skew
+  # Estimates do not hold for the outstanding table's read: in a04 the
+  # setup repair left every path into u_response.e2_payload at or over its
+  # 20 ps margin on placement estimates of the nets it changed, and the
+  # routed paths came out at -51.5 ps, their launch register
+  # u_east_in.header_index on a leaf 105 ps later than the capture's at SS.
+  # So before any repair, on the routed wires, each register that misses
+  # setup gets buffers ahead of its own clock pin, up to ::eco_skew_margin
+  # and ::eco_skew_stages at most, each counted at ::eco_skew_cell_ps, as
+  # long as the paths that it launches keep the setup margin plus 30 ps.
+  # Registers of one leaf that want the same delay share a chain, four to
+  # a chain. Clock gates and the slices are left to the repair. The
+  # setup repair then has less to do, and the hold repair sees the later
+  # captures.
+  set skew_master [[ord::get_db] findMaster $::eco_skew_cell]
+  set short {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0.0 \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    lappend short [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  set groups {}
+  set skewed_cells {}
+  foreach entry $short {
+    lassign $entry name slack
+    set pin [get_pins $name]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [dict exists $skewed_cells [$inst getName]]} {
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict set skewed_cells [$inst getName] 1
+    set launched ""
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      set out_slack [get_property $output slack_max]
+      if {[string is double -strict $out_slack] && ($launched eq "" || $out_slack < $launched)} {
+        set launched $out_slack
+      }
+    }
+    set wanted [expr {int(ceil(($::eco_skew_margin - $slack) / $::eco_skew_cell_ps))}]
+    set room [expr {$launched eq "" ? $::eco_skew_stages : int(floor(($launched - $::eco_setup_margin - 30.0) / $::eco_skew_cell_ps))}]
+    set count [expr {min($::eco_skew_stages, $wanted, $room)}]
+    if {$count < 1} {
+      utl::info FLW 984 [format "eco: %s at %.1f ps left to the repair: launched paths at %s ps" $name $slack $launched]
+      continue
+    }
+    dict lappend groups "[[$clock_iterm getNet] getName] $count" $clock_iterm
+    utl::info FLW 984 [format "eco: %s at %.1f ps: %d clock buffers, launched paths at %s ps" $name $slack $count $launched]
+  }
+  set skew_buffers 0
+  set chains 0
+  dict for {key iterms} $groups {
+    set count [lindex $key end]
+    for {set first 0} {$first < [llength $iterms]} {incr first 4} {
+      set members [lrange $iterms $first [expr {$first + 3}]]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $members {
+        lassign [$iterm getAvgXY] - x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set x [expr {$sum_x / [llength $members]}]
+      set y [expr {$sum_y / [llength $members]}]
+      set source [[lindex $members 0] getNet]
+      for {set stage 0} {$stage < $count} {incr stage} {
+        set buffer_name "eco_skew_$skew_buffers"
+        set buffer [odb::dbInst_create $block $skew_master $buffer_name]
+        set net [odb::dbNet_create $block "${buffer_name}_net"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set source $net
+        incr skew_buffers
+      }
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $source
+      }
+      incr chains
+    }
+  }
+  if {$skew_buffers > 0} {
+    estimate_parasitics -placement
+    ::eco_parasitics $::env(MDC_TOP_ECO_SPEF)
+  }
+  utl::info FLW 983 "eco: $skew_buffers clock buffers in $chains chains ahead of [dict size $skewed_cells] registers short of setup"
+  ::eco_step "capture skewed"
+  ::eco_measure "capture skewed"
 
   # setup
   # Every failing endpoint is repaired: the router takes every signal net
@@ -387,14 +566,7 @@ if {$step eq "repair"} {
   ::eco_measure "setup repaired"
 
   # hold
-  # The platform bars the HB delay cells with every other *xp* cell. They are
-  # freed for hold repair alone, which needs delay rather than drive.
-  unset_dont_use [get_lib_cells HB*]
-  repair_timing -hold -setup_margin 0 -hold_margin $::eco_hold_margin -repair_tns 100 -verbose
-  ::mend_hold $::eco_hold_cell $::eco_hold_cell_ps
-  set_dont_use [get_lib_cells HB*]
-  ::eco_step "hold repaired"
-  ::eco_measure "hold repaired"
+  ::eco_repair_hold "hold repaired"
 
   # hold margin
   # repair_timing stops short of the margin (RSZ-0064) where a path has no
@@ -471,6 +643,12 @@ if {$step eq "repair"} {
   ::eco_repair_slew
   ::eco_step "slew repaired after hold"
   ::eco_measure "slew repaired after hold"
+
+  # hold again
+  # That slew repair resizes and buffers nets of hold paths too: on a04's
+  # base with the capture skew step it took hold at FF from 20.0 ps to
+  # 3.9 ps. Hold is therefore repaired once more, with the same margin.
+  ::eco_repair_hold "hold repaired again"
 
   # legalization
   # Cells that kept their layout are locked, so that only new and resized
