@@ -87,6 +87,37 @@ proc ::eco_slow_clock_buffers {limit} {
   return $pins
 }
 
+# Registers on a path from an input port or to an output port, by name.
+proc ::eco_port_registers {} {
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend sources [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $sources} {
+      lappend inputs $port
+    }
+  }
+  set registers {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+                  -endpoint_path_count 64 -unique_paths_to_endpoint] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  return $registers
+}
+
 proc ::eco_drives_clock_buffers {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -468,10 +499,14 @@ if {$step eq "repair"} {
   # and ::eco_skew_stages at most, each counted at ::eco_skew_cell_ps, as
   # long as the paths that it launches keep the setup margin plus 30 ps.
   # Registers of one leaf that want the same delay share a chain, four to
-  # a chain. Clock gates and the slices are left to the repair. The
+  # a chain. Port registers, whose clock sign-off holds within 55.6 ps of
+  # their mean (trial d01 skewed 100 of them, and their input ports then
+  # missed hold by up to 70 ps at FF), clock gates and the slices are
+  # left to the repair. The
   # setup repair then has less to do, and the hold repair sees the later
   # captures.
   set skew_master [[ord::get_db] findMaster $::eco_skew_cell]
+  set port_registers [::eco_port_registers]
   set short {}
   foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0.0 \
                   -group_path_count 100000 -endpoint_path_count 1] {
@@ -488,6 +523,10 @@ if {$step eq "repair"} {
     set cell [get_cells -of_objects $pin]
     set inst [sta::sta_to_db_inst $cell]
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [dict exists $skewed_cells [$inst getName]]} {
+      continue
+    }
+    if {[dict exists $port_registers [$inst getName]]} {
+      utl::info FLW 984 [format "eco: %s at %.1f ps left to the repair: a port register" $name $slack]
       continue
     }
     set clock_iterm [$inst findITerm CLK]
