@@ -32,6 +32,7 @@ set ::eco_setup_margin 20.0
 set ::eco_hold_margin  20.0
 set ::eco_hold_cell    HB4xp67_ASAP7_75t_R
 set ::eco_hold_cell_ps 15.0
+set ::eco_hold_cell_ss_ps 60.0
 # Clock buffers of the capture skew step, about 15 ps a stage at SS, six
 # at most. The step aims 45 ps past the limit on the routed wires.
 set ::eco_skew_cell    BUFx2_ASAP7_75t_L
@@ -253,6 +254,18 @@ proc ::eco_repair_hold {label} {
   set_dont_use [get_lib_cells HB*]
   ::eco_step $label
   ::eco_measure $label
+}
+
+# Whether a pin's setup slack covers the given number of delay cells at
+# SS and the setup margin. The check stood at 100 ps of setup slack for up
+# to four cells, and on a05's base the mend then took setup from -0.7 to
+# -99.4 ps.
+proc ::eco_setup_room {pin cells} {
+  set setup_slack [get_property $pin slack_max]
+  if {![string is double -strict $setup_slack] || $setup_slack > 1.0e6} {
+    return 1
+  }
+  return [expr {$setup_slack >= $::eco_setup_margin + $cells * $::eco_hold_cell_ss_ps}]
 }
 
 # Delay cells ahead of one input pin (see mend_hold.tcl).
@@ -497,14 +510,16 @@ if {$step eq "repair"} {
   # So before any repair, on the routed wires, each register that misses
   # setup gets buffers ahead of its own clock pin, up to ::eco_skew_margin
   # and ::eco_skew_stages at most, each counted at ::eco_skew_cell_ps, as
-  # long as the paths that it launches keep the setup margin plus 30 ps.
+  # long as the paths that it launches keep the setup margin plus 30 ps
+  # and the hold slack at the same pin keeps the hold margin: a pin that
+  # short paths reach too cannot be repaired for hold without losing the
+  # setup that the skew won (RSZ-0064 on a05's base, 29 endpoints at FF).
   # Registers of one leaf that want the same delay share a chain, four to
   # a chain. Port registers, whose clock sign-off holds within 55.6 ps of
   # their mean (trial d01 skewed 100 of them, and their input ports then
   # missed hold by up to 70 ps at FF), clock gates and the slices are
-  # left to the repair. The
-  # setup repair then has less to do, and the hold repair sees the later
-  # captures.
+  # left to the repair. The setup repair then has less to do, and the hold
+  # repair sees the later captures.
   set skew_master [[ord::get_db] findMaster $::eco_skew_cell]
   set port_registers [::eco_port_registers]
   set short {}
@@ -543,7 +558,10 @@ if {$step eq "repair"} {
     }
     set wanted [expr {int(ceil(($::eco_skew_margin - $slack) / $::eco_skew_cell_ps))}]
     set room [expr {$launched eq "" ? $::eco_skew_stages : int(floor(($launched - $::eco_setup_margin - 30.0) / $::eco_skew_cell_ps))}]
-    set count [expr {min($::eco_skew_stages, $wanted, $room)}]
+    set hold_slack [get_property $pin slack_min]
+    set hold_room [expr {[string is double -strict $hold_slack] && $hold_slack < 1.0e6
+                         ? int(floor(($hold_slack - $::eco_hold_margin) / $::eco_skew_cell_ps)) : $::eco_skew_stages}]
+    set count [expr {min($::eco_skew_stages, $wanted, $room, $hold_room)}]
     if {$count < 1} {
       utl::info FLW 984 [format "eco: %s at %.1f ps left to the repair: launched paths at %s ps" $name $slack $launched]
       continue
@@ -610,8 +628,8 @@ if {$step eq "repair"} {
   # hold margin
   # repair_timing stops short of the margin (RSZ-0064) where a path has no
   # setup slack to give at its own margin. Endpoints still inside the margin
-  # that have over 100 ps of setup slack get delay cells for the rest, four
-  # at most.
+  # get delay cells for the rest, four at most, where their setup slack
+  # covers the cells at SS (::eco_setup_room).
   set ::eco_hold_cells 0
   set short {}
   foreach corner $::env(CORNERS) {
@@ -631,11 +649,10 @@ if {$step eq "repair"} {
     if {[get_property $pin is_port]} {
       continue
     }
-    set setup_slack [get_property $pin slack_max]
-    if {[string is double -strict $setup_slack] && $setup_slack < 100.0} {
+    set cells [expr {min(4, int(ceil(($::eco_hold_margin - $slack) / $::eco_hold_cell_ps)))}]
+    if {![::eco_setup_room $pin $cells]} {
       continue
     }
-    set cells [expr {min(4, int(ceil(($::eco_hold_margin - $slack) / $::eco_hold_cell_ps)))}]
     ::eco_delay_pin [sta::sta_to_db_pin $pin] $cells
     incr mended
   }
@@ -646,8 +663,8 @@ if {$step eq "repair"} {
   # shift-mode hold
   # Endpoints from the shift step that the functional constraints time for
   # hold were repaired above with the functional margin. The others get
-  # enough delay cells for the margin, while their functional setup slack
-  # stays over 100 ps.
+  # enough delay cells for the margin, where their functional setup slack
+  # covers the cells at SS.
   set first_cell $::eco_hold_cells
   set handle [open $::env(MDC_TOP_ECO_SHIFT)]
   set shift_list [split [string trim [read $handle]] "\n"]
@@ -664,11 +681,11 @@ if {$step eq "repair"} {
     if {[string is double -strict $hold_slack] && $hold_slack < 1.0e6} {
       continue
     }
-    if {[string is double -strict $setup_slack] && $setup_slack < 100.0} {
+    set cells [expr {int(ceil(($::eco_hold_margin - $shift_slack) / $::eco_hold_cell_ps))}]
+    if {![::eco_setup_room $pin $cells]} {
       utl::warn FLW 996 "eco: $name misses shift-mode hold by [expr {-$shift_slack}] ps but has $setup_slack ps of functional setup slack, left"
       continue
     }
-    set cells [expr {int(ceil(($::eco_hold_margin - $shift_slack) / $::eco_hold_cell_ps))}]
     ::eco_delay_pin [sta::sta_to_db_pin $pin] $cells
     incr mended
   }
