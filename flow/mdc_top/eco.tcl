@@ -32,7 +32,10 @@ set ::eco_setup_margin 20.0
 set ::eco_hold_margin  20.0
 set ::eco_hold_cell    HB4xp67_ASAP7_75t_R
 set ::eco_hold_cell_ps 15.0
-set ::eco_hold_cell_ss_ps 60.0
+# An HB4xp67 on a routed hold path took 106.5 and 123.9 ps at SS in run
+# a05e, where 60 ps had been allowed and the endpoint then missed setup by
+# 55.9 ps.
+set ::eco_hold_cell_ss_ps 125.0
 # Clock buffers of the capture skew step, about 15 ps a stage at SS, six
 # at most. The step aims 45 ps past the limit on the routed wires.
 set ::eco_skew_cell    BUFx2_ASAP7_75t_L
@@ -117,6 +120,21 @@ proc ::eco_port_registers {} {
     }
   }
   return $registers
+}
+
+# A point 2 um outside a block's outline, across its edge nearest to
+# (x, y). A buffer placed on the pin itself lies inside the block, and the
+# last legalization moved such buffers away from their pins after the slew
+# repair had judged their input nets: in run a05e two of them reached 628
+# and 616 ps at their inputs.
+proc ::eco_outside_block {inst x y} {
+  set box [$inst getBBox]
+  set step [ord::microns_to_dbu 2.0]
+  set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+                  [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+                  [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+                  [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+  return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
 }
 
 proc ::eco_drives_clock_buffers {net} {
@@ -339,7 +357,7 @@ if {$step eq "repair"} {
     $iterm connect $output
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
-    $buffer setLocation $x $y
+    $buffer setLocation {*}[::eco_outside_block [$iterm getInst] $x $y]
     $buffer setPlacementStatus PLACED
     utl::info FLW 988 "eco: [get_full_name $pin] reached [format %.1f $slew] ps, buffered at the pin"
     incr buffered_inputs
@@ -492,7 +510,17 @@ if {$step eq "repair"} {
       $iterm disconnect
       $iterm connect $leaf
     }
-    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    # A copy stands beside the driver it copies, so that the net above
+    # gains no wire and the copy drives the far loads' wire itself. Placed
+    # at the far loads' centre on a05's base, the copy of wire31466 drew
+    # its input over the trunk and took 123.7 ps at FF (run a05e), which
+    # put the west input's data gate late. A buffer below a gate stands at
+    # the far loads' centre.
+    if {$source ne "NULL"} {
+      $buffer setLocation {*}[$driver_inst getLocation]
+    } else {
+      $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    }
     $buffer setPlacementStatus PLACED
     incr split
   }
