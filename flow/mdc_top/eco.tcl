@@ -542,8 +542,9 @@ if {$step eq "repair"} {
   # and the hold slack at the same pin keeps the hold margin: a pin that
   # short paths reach too cannot be repaired for hold without losing the
   # setup that the skew won (RSZ-0064 on a05's base, 29 endpoints at FF).
-  # Registers of one leaf that want the same delay share a chain, four to
-  # a chain. Port registers, whose clock sign-off holds within 55.6 ps of
+  # Registers of one leaf that want the same delay share a chain, two to
+  # a chain: a BUFx2 with four flip-flops gave 63.8 ps of clock slew at TT
+  # in run a05e, against 60 ps. Port registers, whose clock sign-off holds within 55.6 ps of
   # their mean (trial d01 skewed 100 of them, and their input ports then
   # missed hold by up to 70 ps at FF), clock gates and the slices are
   # left to the repair. The setup repair then has less to do, and the hold
@@ -601,8 +602,8 @@ if {$step eq "repair"} {
   set chains 0
   dict for {key iterms} $groups {
     set count [lindex $key end]
-    for {set first 0} {$first < [llength $iterms]} {incr first 4} {
-      set members [lrange $iterms $first [expr {$first + 3}]]
+    for {set first 0} {$first < [llength $iterms]} {incr first 2} {
+      set members [lrange $iterms $first [expr {$first + 1}]]
       set sum_x 0
       set sum_y 0
       foreach iterm $members {

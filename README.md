@@ -23,25 +23,25 @@ channel to the table read east of the sensor.
 
 ## Targets and results
 
-Status: the slice is signed off and the top is not. `make signoff` ran
-from a clean checkout of commit e4ea9a3 with an empty home folder (run
-a04, runs/a04-clean-signoff.rst). The slice ends in SIGNOFF PASS, with the
-figures of run s07 reproduced. The top is routed to GDS, repaired by the
-scripted ECO stage and signed off with 28 checks passing; it misses setup
-by 51.5 ps at SS (45 endpoints), hold by 8.0 ps at FF (4 endpoints) and
-port skew at every corner, each standing in `signoff/pending` with its
-figure. Its sign-off verdict at e4ea9a3 was SIGNOFF FAIL, since the
-pending rows of that commit still named the slew and clock-slew misses of
-run t06, which a04 no longer has, and not the port skew. The figures below
-come from that run unless the row says otherwise.
+Status: the slice is signed off and the top is not. The last `make
+signoff` to reach its end ran from a clean checkout of commit e4ea9a3 with
+an empty home folder (run a04, runs/a04-clean-signoff.rst); the figures
+below come from it unless the row says otherwise. The slice ends in
+SIGNOFF PASS there, and again in run a05 (d77c248), a clean run that was
+stopped at the top's ECO stage. The top of a04 misses setup by 51.5 ps at
+SS, hold by 8.0 ps at FF and port skew at every corner. The tree-stage
+and ECO changes since (runs/t07-top-clock-eco.rst) have not yet been
+through a whole clean run: on a05's routed base the ECO of 93cdabb ends
+at setup -55.9 ps and hold -41.4 ps at FF on its own extraction, and its
+own guard refuses that database (run a05e, same record, section 6).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slice, all corners and modes | WNS >= 0 | +48.2 ps at SS (36 of 36 slack items pass) | s07, f2f5245; a04 the same |
-| Hold, slice | WNS >= 0 | +8.8 ps | s07, f2f5245; a04 the same |
-| Slew and capacitance, slice | 320 ps, Liberty's | pass | s07, f2f5245; a04 the same |
-| Clock slew, slice | 60 ps at TT | 40.8 ps, 0 of 3,223 clock pins over (s05: 115.6 ps) | s07, f2f5245; a04 the same |
-| Port skew, slice | 55.6 ps from the mean | 26.3 ps at SS, 28.7 ps at TT, 30.4 ps at FF | s07, f2f5245; a04 the same |
+| Setup, slice, all corners and modes | WNS >= 0 | +48.2 ps at SS (36 of 36 slack items pass) | s07, f2f5245; a04 and a05 the same |
+| Hold, slice | WNS >= 0 | +8.8 ps | s07, f2f5245; a04 and a05 the same |
+| Slew and capacitance, slice | 320 ps, Liberty's | pass | s07, f2f5245; a04 and a05 the same |
+| Clock slew, slice | 60 ps at TT | 40.8 ps, 0 of 3,223 clock pins over (s05: 115.6 ps) | s07, f2f5245; a04 and a05 the same |
+| Port skew, slice | 55.6 ps from the mean | 26.3 ps at SS, 28.7 ps at TT, 30.4 ps at FF | s07, f2f5245; a04 and a05 the same |
 | Setup, top, SS | WNS >= 0 | -51.5 ps, 45 endpoints, the table read (t06: -169.4 ps, 263) | a04, e4ea9a3 |
 | Hold, top | WNS >= 0 | +35.2 ps SS, +10.0 ps TT, -8.0 ps FF (4 endpoints, func and shift); `rst_n` in shift passes (t06: FF -31.2 ps, 202) | a04, e4ea9a3 |
 | Slew, top | 320 ps | pass at SS, TT and FF (t06: 23 pins at SS) | a04, e4ea9a3 |
@@ -50,7 +50,7 @@ come from that run unless the row says otherwise.
 | Levels, top | the slice in place signed off | failed in a04 on a side run's folder (see the record); the slice's own run of a04 passes | a04, e4ea9a3 |
 | Static IR drop, top | 2% | VDD 1.77% (12.4 mV at u_slice1), VSS 1.58%; power 245.5 mW at TT | a04, e4ea9a3 |
 | Sensor supply drop | 1% | 0.154% and 0.196% (own check) | k03 (t05) |
-| Static IR drop, slice | 1% | VDD 0.76%, VSS 0.81% | s07, f2f5245; a04 the same |
+| Static IR drop, slice | 1% | VDD 0.76%, VSS 0.81% | s07, f2f5245; a04 and a05 the same |
 | Routing, LVS, equivalence | no marker, LVS clean, netlist equals RTL | slice pass, top pass | a04, e4ea9a3 |
 | DRC | no marker outside the stock rules | 0 at both levels | a04, e4ea9a3 |
 | Slice utilization | 52 +/- 2% | 51.94% (own check) | s07 |
