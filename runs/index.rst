@@ -57,6 +57,12 @@ a04s   mdc_slice   d1c61e9   release run      +48.2       0         +8.8    0   
 a04t   mdc_top     f775492   sign-off         -51.5       -0.641    -8.0    0           0         11,820       a04-clean-signoff.rst, section 7
 h01    both        9aa6342   make handoff     n/a         n/a       n/a     n/a         n/a       n/a          a04-clean-signoff.rst, section 7
 c06    CI          be31d93   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
+d01    mdc_top     d77c248+  routed base      -118.0      n/a       -35.7   0           0 (DRT)   n/a          t07-top-clock-eco.rst, section 3
+d02    mdc_top     d77c248+  tree, trial      n/a         n/a       n/a     n/a         n/a       n/a          t07-top-clock-eco.rst, section 3
+t07e   mdc_top     d77c248+  ECO repair x 2   -25.0 est   n/a       +20.0   n/a         n/a       n/a          t07-top-clock-eco.rst, section 3
+t07d   mdc_top     d77c248   ECO, measures    -65.5       n/a       -70.5   0           0 (DRT)   n/a          t07-top-clock-eco.rst, section 4
+a05    both        d77c248   make signoff     n/a         n/a       n/a     0           n/a       n/a          t07-top-clock-eco.rst, section 5
+a05e   mdc_top     93cdabb   ECO, sign-off    -55.9       -0.342    -42.2   0           0         n/a          t07-top-clock-eco.rst, section 6
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Notes on the table: the t runs' WNS is the placed figure after repair, and

@@ -81,28 +81,34 @@ record is `runs/r01-rtl-freeze.rst`.
 
 ## What is open
 
-- The top is not signed off. Run a04 misses setup by 51.5 ps at SS on 45
-  endpoints, mostly the table read from `u_east_in.header_index` through
-  an OR tree spread along the spine into `u_response.e2_payload`; hold by
-  8.0 ps at FF on four scan inputs of the outstanding table; and port
-  skew at every corner (86.3 ps at SS against 55.6 ps), led by
-  `u_east_arb.capture_line[48]` on a leaf that the flow's post-route
-  clock-net split made. Each stands in `signoff/pending`.
-- The ECO stage (`flow/mdc_top/eco.tcl`, part of `make signoff`) repairs
-  on placement estimates and then routes every signal net again from its
-  guides, clock nets included. On a04 it took setup from -140.9 to -51.5 ps
-  and hold at FF from -40.5 to -8.0 ps, but the reroute gave back 26 to
-  28 ps of the repairs' 20 ps margin. A second round on global-route
-  parasitics read the clock arrivals wrongly (trial t06f), and a second
-  round on the ECO's own result stopped with EST-0104.
+- The top is not signed off. The last clean run (a04, e4ea9a3) misses
+  setup by 51.5 ps at SS on 45 endpoints, mostly the table read from
+  `u_east_in.header_index` into `u_response.e2_payload`; hold by 8.0 ps
+  at FF on four scan inputs of the outstanding table; and port skew at
+  every corner (86.3 ps at SS against 55.6 ps). Each stands in
+  `signoff/pending`, with the figures of run a05e beside them.
+- The tree stage now merges the sinks of wide leaves into their
+  neighbours and hangs split copies on the nearest trunk of their arrival,
+  and the ECO stage splits slow leaves and trunks by copies at the same
+  depth and delays the clocks of registers that the routed wires leave
+  short of setup (runs/t07-top-clock-eco.rst). On a05's base the ECO of
+  93cdabb brought the table read to -5.2 ps, but its database ended at
+  setup -55.9 ps, hold -42.2 ps at FF, port skew 135.0 ps and clock slew
+  63.8 ps at TT, and its own guard refused it (run a05e). Commits e96e484
+  and ba13fbf answer the four causes read from that sign-off and have not
+  been run; trial a05f routes them on a05's base.
+- The ECO repairs on placement estimates and then routes every signal net
+  again from its guides, clock nets included. Paths whose nets it changed
+  moved by up to 71 ps in the reroute (a04's table read), and hold paths
+  behind new clock buffers by up to 90 ps (trial t07d). No second round
+  on routed parasitics has worked yet (t06f, and EST-0104 on the ECO's
+  own result).
+- `make signoff` has not reached its end since a04: run a05 (d77c248)
+  signed off the slice again and was stopped at the top's ECO, which
+  trial t07d had shown to skew port registers.
 - Flat timing fails with the top's misses and one of its own: the top
   drives the slice's `scan_in[0]` pin at 412 ps of slew, which neither
   level limits (the slice's model has no transition limit on its inputs).
-- `make signoff` at e4ea9a3 ended in SIGNOFF FAIL for the top, not OPEN,
-  because its pending rows still named t06's slew and clock-slew misses
-  and not the port skew, and because its levels check read a slice
-  release run started beside it in the same build. Commit f775492 has the
-  a04 rows.
 - A timing update before `write_timing_model` moved the slice model's arcs
   by 28 ps in a trial, so the slice's register latency is written after
   the model; which of the two models is the truer was not settled.
