@@ -243,7 +243,16 @@ Sign-off of a05e (``runs/excerpts/a05e_signoff_top.txt``):
   record not applicable. The sign-off took 3,193 s for its longest check
   (drc).
 - Own checks on it: scan shift passes at both levels (21 top chains with
-  27,743 flip-flops, 2,522 s of simulation; the slice's 4 chains).
+  27,743 flip-flops, 2,522 s of simulation; the slice's 4 chains). Flat
+  timing (``make -k flat-timing``, both levels flat on sign-off's
+  extractions) fails: SS func setup -55.9 ps (17 endpoints, the top's),
+  hold +4.9 ps; SS shift passes; FF func setup +234.8 ps, hold -49.9 ps
+  (778); FF shift hold -59.8 ps (1,234). Inside the slices setup is
+  +19.2 ps (u_slice0) and +48.2 ps at SS and hold +9.8 ps at FF: the
+  slice-input buffers of be31d93 removed a04's -34.1 ps on ``scan_in[0]``
+  of u_slice0. The flat run's reference register, and so its port
+  budgets, differ from sign-off's, which makes its hold at FF worse than
+  sign-off's -42.2 ps.
 
 Each of the four causes has a change, none yet run: e96e484 places a
 driver's copy beside its driver, puts slice-input buffers 2 um outside
