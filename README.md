@@ -106,9 +106,11 @@ record is `runs/r01-rtl-freeze.rst`.
 - `make signoff` has not reached its end since a04: run a05 (d77c248)
   signed off the slice again and was stopped at the top's ECO, which
   trial t07d had shown to skew port registers.
-- Flat timing fails with the top's misses and one of its own: the top
-  drives the slice's `scan_in[0]` pin at 412 ps of slew, which neither
-  level limits (the slice's model has no transition limit on its inputs).
+- Flat timing fails with the top's misses. In a04 it had one of its own:
+  the top drove the slice's `scan_in[0]` pin at 412 ps of slew, which
+  neither level limits (the slice's model has no transition limit on its
+  inputs); with the ECO's slice-input buffers (a05e) the slices time at
+  +19.2 ps and better at SS, and the top's own misses remain.
 - A timing update before `write_timing_model` moved the slice model's arcs
   by 28 ps in a trial, so the slice's register latency is written after
   the model; which of the two models is the truer was not settled.
