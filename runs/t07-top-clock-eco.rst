@@ -258,3 +258,19 @@ Each of the four causes has a change, none yet run: e96e484 places a
 driver's copy beside its driver, puts slice-input buffers 2 um outside
 the slice's nearest edge and counts an HB4xp67 at 125 ps at SS; ba13fbf
 gives each capture-skew chain two registers.
+
+7. The ECO of e96e484 on a05's base (trial a05f)
+================================================
+
+``make mdc_top-eco`` with the ECO of e96e484 (copies beside their drivers,
+slice-input buffers 2 um outside the slice, HB4xp67 counted at 125 ps at
+SS; chains still of four) on another copy of a05's base, 6 threads, beside
+a05e's sign-off and CI run c07; the reroute took about 50 minutes. On its
+own extraction: setup -79.6 ps at SS (23), hold -10.3 ps at SS (1) and
+-30.4 ps at FF (57), 6 slew pins at SS and 5 at FF, 9 clock pins over
+60 ps at SS or FF. Against a05e the hold at FF went from -41.4 ps (373)
+to -30.4 ps (57), and setup from -55.9 ps to -79.6 ps. The measure step
+refused it ("electrical_fast went from 0 to 5"): the five pins over are
+the inputs of slice-input buffers, now outside the slice but still at
+329 to 562 ps at FF, so their placement was not the whole cause. This
+database was not signed off; the setup paths were not read.
