@@ -63,6 +63,8 @@ t07e   mdc_top     d77c248+  ECO repair x 2   -25.0 est   n/a       +20.0   n/a 
 t07d   mdc_top     d77c248   ECO, measures    -65.5       n/a       -70.5   0           0 (DRT)   n/a          t07-top-clock-eco.rst, section 4
 a05    both        d77c248   make signoff     n/a         n/a       n/a     0           n/a       n/a          t07-top-clock-eco.rst, section 5
 a05e   mdc_top     93cdabb   ECO, sign-off    -55.9       -0.342    -42.2   0           0         n/a          t07-top-clock-eco.rst, section 6
+a05f   mdc_top     e96e484   ECO, measures    -79.6       n/a       -30.4   0           0 (DRT)   n/a          t07-top-clock-eco.rst, section 7
+c07    CI          79b6aea   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Notes on the table: the t runs' WNS is the placed figure after repair, and
@@ -132,3 +134,6 @@ them.
 Run c06 is ``.ci/run`` on a fresh clone of be31d93 with an empty home
 folder: 10 of 10 steps passed in 1,257 s, beside the top's two sign-off
 runs of section 7 of the a04 record.
+
+Run c07 is ``.ci/run`` on a fresh clone of 79b6aea with an empty home
+folder: 10 of 10 steps passed in 1,279 s, beside trial a05f.

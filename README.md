@@ -95,8 +95,10 @@ record is `runs/r01-rtl-freeze.rst`.
   93cdabb brought the table read to -5.2 ps, but its database ended at
   setup -55.9 ps, hold -42.2 ps at FF, port skew 135.0 ps and clock slew
   63.8 ps at TT, and its own guard refused it (run a05e). Commits e96e484
-  and ba13fbf answer the four causes read from that sign-off and have not
-  been run; trial a05f routes them on a05's base.
+  and ba13fbf answer the four causes read from that sign-off. Trial a05f
+  ran e96e484 on a05's base: hold at FF -30.4 ps (57 endpoints, against
+  373), setup -79.6 ps, and five slice-input buffers still over the slew
+  limit, so its guard refused it too; ba13fbf has not run.
 - The ECO repairs on placement estimates and then routes every signal net
   again from its guides, clock nets included. Paths whose nets it changed
   moved by up to 71 ps in the reroute (a04's table read), and hold paths
