@@ -7,6 +7,7 @@ read_db $::env(MDC_TOP_ECO_DB)
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set step $::env(MDC_TOP_ECO_STEP)
+set ::eco_dir [file dirname [file normalize [info script]]]
 source [file join [file dirname [info script]] .. common mend_hold.tcl]
 
 # ---------------------------------------------------------------- measures
@@ -203,6 +204,33 @@ proc ::eco_parasitics {spef} {
   }
 }
 
+# Parasitics of an edited database: placement estimates for every net, and
+# the routed wires' SPEF over them, less the nets whose pins or cells have
+# changed since ::eco_pins_before was taken. Read whole, the SPEF gave a
+# changed net its old wire and old loads: on a05's base a split trunk net
+# kept the cap of all its former loads, the ECO saw its registers' clocks
+# late, and hold at FF moved from +20.0 ps in the ECO to -30.4 ps routed
+# (trial a05f).
+proc ::eco_reread {} {
+  set changed {}
+  set now [::eco_net_pins]
+  dict for {name terms} $::eco_pins_before {
+    if {![dict exists $now $name] || [dict get $now $name] ne $terms} {
+      lappend changed $name
+    }
+  }
+  set list $::env(RESULTS_DIR)/6_0_eco_changed_nets.txt
+  set partial $::env(RESULTS_DIR)/6_0_eco_partial.spef
+  set handle [open $list w]
+  puts $handle [join $changed "\n"]
+  close $handle
+  set filter [file join $::eco_dir .. common spef_filter.py]
+  utl::info FLW 981 "eco: [exec python3 $filter $::env(MDC_TOP_ECO_SPEF) $list $partial]"
+  estimate_parasitics -placement
+  ::eco_parasitics $partial
+  file delete $partial
+}
+
 # A net is routed again when one of its pins joins or leaves it, or when a
 # cell on it changes layout, place or orientation. Cells that differ only in
 # threshold voltage share one layout.
@@ -327,6 +355,7 @@ if {$step eq "repair"} {
   source [file join [file dirname [info script]] global_route.tcl]
   global_route -start_incremental -allow_congestion
   set pins_before [::eco_net_pins]
+  set ::eco_pins_before $pins_before
   set layouts_before {}
   foreach inst [$block getInsts] {
     dict set layouts_before [$inst getName] [::eco_layout [$inst getMaster]]
@@ -363,11 +392,10 @@ if {$step eq "repair"} {
     incr buffered_inputs
   }
   # New nets ahead of the first repair leave the parasitics inconsistent
-  # (EST-0104 in repair_design), so the estimates and the extraction are
-  # read again as at the start.
+  # (EST-0104 in repair_design), so the estimates and the extraction of
+  # the unchanged nets are read again.
   if {$buffered_inputs > 0} {
-    estimate_parasitics -placement
-    ::eco_parasitics $::env(MDC_TOP_ECO_SPEF)
+    ::eco_reread
   }
   ::eco_step "slice inputs buffered"
 
@@ -526,6 +554,9 @@ if {$step eq "repair"} {
   }
   utl::info FLW 993 "eco: $split clock leaves split, $copies of them by a copy of their driver"
 
+  # The slice outputs' buffers and the split leaves are new nets, and
+  # their former nets lost loads.
+  ::eco_reread
   ::eco_step "clock leaves split"
   ::eco_measure "clock leaves split"
 
@@ -634,8 +665,7 @@ if {$step eq "repair"} {
     }
   }
   if {$skew_buffers > 0} {
-    estimate_parasitics -placement
-    ::eco_parasitics $::env(MDC_TOP_ECO_SPEF)
+    ::eco_reread
   }
   utl::info FLW 983 "eco: $skew_buffers clock buffers in $chains chains ahead of [dict size $skewed_cells] registers short of setup"
   ::eco_step "capture skewed"
@@ -758,6 +788,9 @@ if {$step eq "repair"} {
   }
   check_placement -verbose
   ::eco_step "legalized"
+  # The figures on legal places, for comparison with the routed ones.
+  ::eco_reread
+  ::eco_measure "legalized"
 
   # changed nets
   set rerouted 0
