@@ -1,29 +1,32 @@
 #!/usr/bin/env python3
 # ============================================================================
-# spef_filter.py : a SPEF without the nets that an ECO has changed
+# spef_filter.py : a SPEF with some of its nets
 # ============================================================================
-"""Copy a SPEF, leaving out the *D_NET sections of the nets named in a list
-(one name a line). Names are compared without the SPEF's escapes. An ECO reads the routed wires' SPEF over the placement
-estimates of a database that it has already edited: a net whose pins have
-changed must keep its estimate, since the routed section still describes
-the old wire and the old loads.
+"""Copy a SPEF with only some of its *D_NET sections: with --drop, every net
+but those named in a list (one name a line); with --keep, only those. Names
+are compared without the SPEF's escapes, and a section names its net either
+through the name map or directly.
 
-usage: spef_filter.py IN.spef DROP.txt OUT.spef
+usage: spef_filter.py --drop|--keep IN.spef NETS.txt OUT.spef
 
-Every line is parsed: a section whose net index the name map does not hold,
-or a line outside the header, name map, ports and net sections, stops the
-copy with exit status 2."""
+An ECO reads the routed wires' SPEF less the nets that it has changed, and
+the placement estimates of those nets from a SPEF of their own
+(flow/mdc_top/eco.tcl, ::eco_reread).
+
+A header line that is not a SPEF keyword, a section whose net index the
+name map does not hold, or a file without net sections stops the copy with
+exit status 2."""
 
 import sys
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("usage: spef_filter.py IN.spef DROP.txt OUT.spef", file=sys.stderr)
+    if len(sys.argv) != 5 or sys.argv[1] not in ("--drop", "--keep"):
+        print("usage: spef_filter.py --drop|--keep IN.spef NETS.txt OUT.spef", file=sys.stderr)
         return 2
-    source, drop_path, target = sys.argv[1:]
-    with open(drop_path) as handle:
-        drop = {line.strip().replace("\\", "") for line in handle if line.strip()}
+    mode, source, list_path, target = sys.argv[1:]
+    with open(list_path) as handle:
+        listed = {line.strip().replace("\\", "") for line in handle if line.strip()}
 
     names = {}
     kept = dropped = 0
@@ -50,11 +53,15 @@ def main():
                     continue
             if word == "*D_NET":
                 index = line.split()[1]
-                if index not in names:
-                    print(f"spef_filter: {source}:{number}: net {index} is not in the name map",
-                          file=sys.stderr)
-                    return 2
-                skipping = names[index] in drop
+                if index.startswith("*"):
+                    if index not in names:
+                        print(f"spef_filter: {source}:{number}: net {index} is not in the name map",
+                              file=sys.stderr)
+                        return 2
+                    name = names[index]
+                else:
+                    name = index.replace("\\", "")
+                skipping = (name in listed) == (mode == "--drop")
                 if skipping:
                     dropped += 1
                 else:
@@ -66,7 +73,7 @@ def main():
     if section != "nets":
         print(f"spef_filter: {source} has no net section", file=sys.stderr)
         return 2
-    print(f"spef_filter: {kept} nets kept, {dropped} left out of {len(drop)} named")
+    print(f"spef_filter: {kept} nets kept, {dropped} left out, {len(listed)} named ({mode[2:]})")
     return 0
 
 

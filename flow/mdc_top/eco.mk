@@ -12,8 +12,7 @@ MDC_TOP_ECO  = $(MDC_TOP_BUILD)/results/asap7/mdc_top/eco
 MDC_TOP_ECO_THREADS = 8
 MDC_TOP_ECO_RUN     = $(MDC_TOP_MAKE) FLOW_VARIANT=eco NUM_CORES=$(MDC_TOP_ECO_THREADS) \
                       RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/eco.tcl \
-                      MDC_TOP_SHIFT_SDC=$(MDC_ROOT)/flow/mdc_top/constraints/mdc_top_shift.sdc \
-                      MDC_TOP_ECO_SHIFT=$(MDC_TOP_ECO)/6_0_eco_shift.txt
+                      MDC_TOP_SHIFT_SDC=$(MDC_ROOT)/flow/mdc_top/constraints/mdc_top_shift.sdc
 MDC_TOP_ECO_EXTRACT = $(MDC_TOP_MAKE) FLOW_VARIANT=eco NUM_CORES=$(MDC_TOP_ECO_THREADS) \
                       RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/eco_extract.tcl
 
@@ -39,53 +38,73 @@ $(MDC_TOP_ECO)/6_0_eco_routed.spef: $(MDC_TOP_BASE)/5_route.odb \
 	$(MDC_TOP_ECO_EXTRACT) MDC_TOP_ECO_DB=$< MDC_TOP_ECO_SPEF=$@ \
 	  RUN_LOG_NAME_STEM=6_0_eco_extract run
 
-# ---------------------------------------------------------------- shift-mode hold
-# The routed top under the shift constraints alone: the endpoints within the
-# hold margin there, for the repair step.
-$(MDC_TOP_ECO)/6_0_eco_shift.txt: $(MDC_TOP_BASE)/5_route.odb $(MDC_TOP_ECO_INPUTS) \
-                                  $(MDC_ROOT)/flow/mdc_top/constraints/mdc_top_shift.sdc
-	$(MDC_TOP_ECO_RUN) MDC_TOP_ECO_STEP=shift MDC_TOP_ECO_DB=$< \
-	  MDC_TOP_ECO_SPEF=$(MDC_TOP_ECO)/6_0_eco_routed.spef \
-	  RUN_LOG_NAME_STEM=6_0_eco_shift run
+# ---------------------------------------------------------------- rounds
+# A round reads a routed database and its extraction, repairs it, routes
+# it and extracts it again. The first reads the base; each later round
+# reads the round before, whose repairs were judged on placement estimates
+# of the nets they changed and are judged again on the routed wires. In
+# trial a05f one round left hold at FF at -30.4 ps where it had repaired to
+# +20.0 ps.
+MDC_TOP_ECO_ROUNDS ?= 2
+MDC_TOP_ECO_TAGS    = $(wordlist 1,$(MDC_TOP_ECO_ROUNDS),eco eco2 eco3 eco4)
+MDC_TOP_ECO_LAST    = $(lastword $(MDC_TOP_ECO_TAGS))
 
-# ---------------------------------------------------------------- repair
-$(MDC_TOP_ECO)/6_0_eco_grt.odb: $(MDC_TOP_BASE)/5_route.odb $(MDC_TOP_ECO_INPUTS) $(MDC_TOP_ECO)/6_0_eco_shift.txt
-	$(MDC_TOP_ECO_RUN) MDC_TOP_ECO_STEP=repair MDC_TOP_ECO_DB=$< \
-	  MDC_TOP_ECO_SPEF=$(MDC_TOP_ECO)/6_0_eco_routed.spef \
-	  RUN_LOG_NAME_STEM=6_0_eco_repair run
-
-# ---------------------------------------------------------------- routing
-# Each attempt is a session of its own from the repaired database. The
-# mode incremental keeps the wires of unchanged nets, and an attempt that
-# the router stops on a pin without access point (DRT-1231) adds the pin's
-# cell to 6_0_eco_stops.txt for the next. On this top every such attempt
-# stopped on new pins, so every signal net is routed again from its guide.
-# The list holds while the repaired database stays the same.
+# Each routing attempt is a session of its own from the repaired database.
+# The mode incremental keeps the wires of unchanged nets, and an attempt
+# that the router stops on a pin without access point (DRT-1231) adds the
+# pin's cell to the round's stops list for the next. On this top every
+# such attempt stopped on new pins, so every signal net is routed again
+# from its guide. The list holds while the repaired database stays the same.
 MDC_TOP_ECO_ROUTE    ?= full
 MDC_TOP_ECO_ATTEMPTS ?= $(if $(filter full,$(MDC_TOP_ECO_ROUTE)),1,3)
 
-$(MDC_TOP_ECO)/6_0_eco_filled.odb: $(MDC_TOP_ECO)/6_0_eco_grt.odb $(MDC_ROOT)/flow/mdc_top/eco.tcl
-	rm -f $@
-	test $(MDC_TOP_ECO)/6_0_eco_stops.txt -nt $< || : > $(MDC_TOP_ECO)/6_0_eco_stops.txt
-	for attempt in $$(seq $(MDC_TOP_ECO_ATTEMPTS)); do \
-	  cp $(MDC_TOP_ECO)/6_0_eco_stops.txt $(MDC_TOP_ECO)/6_0_eco_stops.before; \
-	  $(MDC_TOP_ECO_RUN) MDC_TOP_ECO_STEP=route MDC_TOP_ECO_DB=$< MDC_TOP_ECO_ROUTE=$(MDC_TOP_ECO_ROUTE) \
-	    RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt run && exit 0; \
-	  cmp -s $(MDC_TOP_ECO)/6_0_eco_stops.txt $(MDC_TOP_ECO)/6_0_eco_stops.before && exit 1; \
-	  echo "eco.mk: attempt $$attempt stopped on DRT-1231, routing again"; \
+# $(1): the round's tag, $(2): the routed database it reads, $(3): that
+# database's extraction.
+define MDC_TOP_ECO_ROUND
+# The routed top under the shift constraints alone: the endpoints within the
+# hold margin there, for the repair step.
+$(MDC_TOP_ECO)/6_0_$(1)_shift.txt: $(2) $(3) $(MDC_TOP_ECO_INPUTS) \
+                                   $(MDC_ROOT)/flow/mdc_top/constraints/mdc_top_shift.sdc
+	$(MDC_TOP_ECO_RUN) MDC_TOP_ECO_TAG=$(1) MDC_TOP_ECO_STEP=shift MDC_TOP_ECO_DB=$(2) \
+	  MDC_TOP_ECO_SPEF=$(3) MDC_TOP_ECO_SHIFT=$$@ RUN_LOG_NAME_STEM=6_0_$(1)_shift run
+
+$(MDC_TOP_ECO)/6_0_$(1)_grt.odb: $(2) $(3) $(MDC_TOP_ECO_INPUTS) $(MDC_TOP_ECO)/6_0_$(1)_shift.txt
+	$(MDC_TOP_ECO_RUN) MDC_TOP_ECO_TAG=$(1) MDC_TOP_ECO_STEP=repair MDC_TOP_ECO_DB=$(2) \
+	  MDC_TOP_ECO_SPEF=$(3) MDC_TOP_ECO_SHIFT=$(MDC_TOP_ECO)/6_0_$(1)_shift.txt \
+	  RUN_LOG_NAME_STEM=6_0_$(1)_repair run
+
+$(MDC_TOP_ECO)/6_0_$(1)_filled.odb: $(MDC_TOP_ECO)/6_0_$(1)_grt.odb $(MDC_ROOT)/flow/mdc_top/eco.tcl
+	rm -f $$@
+	test $(MDC_TOP_ECO)/6_0_$(1)_stops.txt -nt $$< || : > $(MDC_TOP_ECO)/6_0_$(1)_stops.txt
+	for attempt in $$$$(seq $(MDC_TOP_ECO_ATTEMPTS)); do \
+	  cp $(MDC_TOP_ECO)/6_0_$(1)_stops.txt $(MDC_TOP_ECO)/6_0_$(1)_stops.before; \
+	  $(MDC_TOP_ECO_RUN) MDC_TOP_ECO_TAG=$(1) MDC_TOP_ECO_STEP=route MDC_TOP_ECO_DB=$$< \
+	    MDC_TOP_ECO_ROUTE=$(MDC_TOP_ECO_ROUTE) RUN_LOG_NAME_STEM=6_0_$(1)_route_$$$$attempt run && exit 0; \
+	  cmp -s $(MDC_TOP_ECO)/6_0_$(1)_stops.txt $(MDC_TOP_ECO)/6_0_$(1)_stops.before && exit 1; \
+	  echo "eco.mk: $(1) attempt $$$$attempt stopped on DRT-1231, routing again"; \
 	done; \
-	echo "eco.mk: detailed routing stopped in $(MDC_TOP_ECO_ATTEMPTS) attempts" >&2; exit 1
+	echo "eco.mk: $(1): detailed routing stopped in $(MDC_TOP_ECO_ATTEMPTS) attempts" >&2; exit 1
+
+$(MDC_TOP_ECO)/6_0_$(1)_filled.spef: $(MDC_TOP_ECO)/6_0_$(1)_filled.odb \
+                                     $(MDC_ROOT)/flow/mdc_top/eco_extract.tcl \
+                                     $(MDC_ROOT)/flow/mdc_top/parasitics.tcl
+	$(MDC_TOP_ECO_EXTRACT) MDC_TOP_ECO_DB=$$< MDC_TOP_ECO_SPEF=$$@ \
+	  RUN_LOG_NAME_STEM=6_0_$(1)_filled_extract run
+endef
+
+$(eval $(call MDC_TOP_ECO_ROUND,eco,$(MDC_TOP_BASE)/5_route.odb,$(MDC_TOP_ECO)/6_0_eco_routed.spef))
+$(eval $(call MDC_TOP_ECO_ROUND,eco2,$(MDC_TOP_ECO)/6_0_eco_filled.odb,$(MDC_TOP_ECO)/6_0_eco_filled.spef))
+$(eval $(call MDC_TOP_ECO_ROUND,eco3,$(MDC_TOP_ECO)/6_0_eco2_filled.odb,$(MDC_TOP_ECO)/6_0_eco2_filled.spef))
+$(eval $(call MDC_TOP_ECO_ROUND,eco4,$(MDC_TOP_ECO)/6_0_eco3_filled.odb,$(MDC_TOP_ECO)/6_0_eco3_filled.spef))
 
 # ---------------------------------------------------------------- measures
-$(MDC_TOP_ECO)/6_0_eco_filled.spef: $(MDC_TOP_ECO)/6_0_eco_filled.odb \
-                                    $(MDC_ROOT)/flow/mdc_top/eco_extract.tcl
-	$(MDC_TOP_ECO_EXTRACT) MDC_TOP_ECO_DB=$< MDC_TOP_ECO_SPEF=$@ \
-	  RUN_LOG_NAME_STEM=6_0_eco_filled_extract run
-
-$(MDC_TOP_ECO)/6_1_fill.odb: $(MDC_TOP_ECO)/6_0_eco_filled.odb $(MDC_TOP_ECO)/6_0_eco_filled.spef
-	$(MDC_TOP_ECO_RUN) MDC_TOP_ECO_STEP=measure MDC_TOP_ECO_DB=$< \
-	  MDC_TOP_ECO_SPEF=$(MDC_TOP_ECO)/6_0_eco_filled.spef \
-	  MDC_TOP_ECO_FIGURES=$(MDC_TOP_ECO)/6_0_eco_filled.figures \
+# The last round's database on its own extraction, against the figures of
+# the routed base that the first round measured.
+$(MDC_TOP_ECO)/6_1_fill.odb: $(MDC_TOP_ECO)/6_0_$(MDC_TOP_ECO_LAST)_filled.odb \
+                             $(MDC_TOP_ECO)/6_0_$(MDC_TOP_ECO_LAST)_filled.spef
+	$(MDC_TOP_ECO_RUN) MDC_TOP_ECO_TAG=$(MDC_TOP_ECO_LAST) MDC_TOP_ECO_STEP=measure MDC_TOP_ECO_DB=$< \
+	  MDC_TOP_ECO_SPEF=$(MDC_TOP_ECO)/6_0_$(MDC_TOP_ECO_LAST)_filled.spef \
+	  MDC_TOP_ECO_FIGURES=$(MDC_TOP_ECO)/6_0_$(MDC_TOP_ECO_LAST)_filled.figures \
 	  MDC_TOP_ECO_BEFORE=$(MDC_TOP_ECO)/6_0_eco_routed.figures \
 	  RUN_LOG_NAME_STEM=6_0_eco_measure run
 

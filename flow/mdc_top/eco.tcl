@@ -8,6 +8,11 @@ source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set step $::env(MDC_TOP_ECO_STEP)
 set ::eco_dir [file dirname [file normalize [info script]]]
+# The round of the ECO names its files and the cells and nets that it adds
+# (eco for the first, eco2 for the second), so that a later round's names
+# never meet an earlier round's.
+set ::eco_tag $::env(MDC_TOP_ECO_TAG)
+set ::eco_hold_cells 0
 source [file join [file dirname [info script]] .. common mend_hold.tcl]
 
 # ---------------------------------------------------------------- measures
@@ -178,7 +183,7 @@ proc ::eco_measure {label} {
       dict set figures ${name}_endpoints $count
     }
     foreach corner {slow fast} {
-      set report $::env(REPORTS_DIR)/6_0_eco_electrical_$corner.rpt
+      set report $::env(REPORTS_DIR)/6_0_${::eco_tag}_electrical_$corner.rpt
       report_check_types -max_slew -max_capacitance -violators -scenes $corner > $report
       set handle [open $report]
       dict set figures electrical_$corner [regexp -all {VIOLATED} [read $handle]]
@@ -204,13 +209,17 @@ proc ::eco_parasitics {spef} {
   }
 }
 
-# Parasitics of an edited database: placement estimates for every net, and
-# the routed wires' SPEF over them, less the nets whose pins or cells have
-# changed since ::eco_pins_before was taken. Read whole, the SPEF gave a
-# changed net its old wire and old loads: on a05's base a split trunk net
-# kept the cap of all its former loads, the ECO saw its registers' clocks
-# late, and hold at FF moved from +20.0 ps in the ECO to -30.4 ps routed
-# (trial a05f).
+# Parasitics of an edited database: the routed wires' SPEF for every net
+# whose pins and cells are as they were when ::eco_pins_before was taken,
+# and the placement estimate for every other net. A SPEF replaces the
+# estimates of all nets, so the estimates of the changed nets are written
+# to a SPEF of their own (estimate_parasitics -spef_file) and read after
+# the routed one. Read whole, the routed SPEF gave a changed net its old
+# wire and loads (a split trunk kept the cap of all its former loads, and
+# hold at FF, repaired to +20.0 ps in the ECO, routed at -30.4 ps in trial
+# a05f); read without the changed nets, it left them with no wire at all
+# (trial a07: an input port's net at 0.00 fF of wire for 8.89 estimated,
+# and the legalized figures showed hold at FF at -46.1 ps).
 proc ::eco_reread {} {
   set changed {}
   set now [::eco_net_pins]
@@ -219,16 +228,42 @@ proc ::eco_reread {} {
       lappend changed $name
     }
   }
-  set list $::env(RESULTS_DIR)/6_0_eco_changed_nets.txt
-  set partial $::env(RESULTS_DIR)/6_0_eco_partial.spef
+  dict for {name terms} $now {
+    if {![dict exists $::eco_pins_before $name]} {
+      lappend changed $name
+    }
+  }
+  set stem $::env(RESULTS_DIR)/6_0_${::eco_tag}
+  set list ${stem}_changed_nets.txt
   set handle [open $list w]
   puts $handle [join $changed "\n"]
   close $handle
   set filter [file join $::eco_dir .. common spef_filter.py]
-  utl::info FLW 981 "eco: [exec python3 $filter $::env(MDC_TOP_ECO_SPEF) $list $partial]"
-  estimate_parasitics -placement
-  ::eco_parasitics $partial
-  file delete $partial
+
+  # The estimate writes one file for each corner when several are loaded.
+  foreach old [glob -nocomplain ${stem}_estimate*.spef] {
+    file delete $old
+  }
+  estimate_parasitics -placement -spef_file ${stem}_estimate.spef
+  set written [lsort [glob -nocomplain ${stem}_estimate*.spef]]
+  utl::info FLW 981 "eco: [llength $changed] changed nets; estimates written to [join [lmap f $written {file tail $f}] {, }]"
+  utl::info FLW 981 "eco: [exec python3 $filter --drop $::env(MDC_TOP_ECO_SPEF) $list ${stem}_routed_part.spef]"
+  foreach corner $::env(CORNERS) {
+    if {[llength $written] == 1} {
+      set estimate [lindex $written 0]
+    } else {
+      set estimate [lsearch -inline -glob $written "*_$corner.spef"]
+      if {$estimate eq ""} {
+        error "eco: no estimate for the corner $corner among [join $written {, }]"
+      }
+    }
+    set part ${stem}_estimate_part_$corner.spef
+    utl::info FLW 981 "eco: [exec python3 $filter --keep $estimate $list $part]"
+    read_spef -corner $corner ${stem}_routed_part.spef
+    read_spef -corner $corner $part
+    file delete $part
+  }
+  file delete ${stem}_routed_part.spef {*}$written
 }
 
 # A net is routed again when one of its pins joins or leaves it, or when a
@@ -289,15 +324,43 @@ if {$step eq "shift"} {
   utl::info FLW 995 "eco: [dict size $worst] endpoints within $::eco_hold_margin ps of a shift-mode hold miss"
 }
 
-# Hold repair at every corner loaded, with delay cells where repair_timing
-# stops (mend_hold.tcl). The platform bars the HB delay cells with every
-# other *xp* cell; they are freed for hold repair alone, which needs delay
-# rather than drive.
+# Hold repair at every corner loaded. The platform bars the HB delay cells
+# with every other *xp* cell; they are freed for hold repair alone, which
+# needs delay rather than drive. repair_timing stops short of the margin
+# (RSZ-0064) where a path has no setup slack to give at its own margin.
+# Endpoints still inside the margin get delay cells for the rest, four at
+# most, where their setup slack covers the cells at SS (::eco_setup_room).
 proc ::eco_repair_hold {label} {
   unset_dont_use [get_lib_cells HB*]
   repair_timing -hold -setup_margin 0 -hold_margin $::eco_hold_margin -repair_tns 100 -verbose
-  ::mend_hold $::eco_hold_cell $::eco_hold_cell_ps
   set_dont_use [get_lib_cells HB*]
+  set first_cell $::eco_hold_cells
+  set short {}
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $::eco_hold_margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      set slack [get_property $path slack]
+      set name [get_full_name $pin]
+      if {![dict exists $short $name] || $slack < [lindex [dict get $short $name] 1]} {
+        dict set short $name [list $pin $slack]
+      }
+    }
+  }
+  set mended 0
+  dict for {name entry} $short {
+    lassign $entry pin slack
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cells [expr {min(4, int(ceil(($::eco_hold_margin - $slack) / $::eco_hold_cell_ps)))}]
+    if {![::eco_setup_room $pin $cells]} {
+      continue
+    }
+    ::eco_delay_pin [sta::sta_to_db_pin $pin] $cells
+    incr mended
+  }
+  utl::info FLW 989 "eco: [expr {$::eco_hold_cells - $first_cell}] delay cells on $mended of [dict size $short] endpoints inside the hold margin"
   ::eco_step $label
   ::eco_measure $label
 }
@@ -314,10 +377,10 @@ proc ::eco_setup_room {pin cells} {
   return [expr {$setup_slack >= $::eco_setup_margin + $cells * $::eco_hold_cell_ss_ps}]
 }
 
-# Delay cells ahead of one input pin (see mend_hold.tcl).
+# Delay cells ahead of one input pin (::delay_chain of mend_hold.tcl).
 proc ::eco_delay_pin {iterm cells} {
   set master [[ord::get_db] findMaster $::eco_hold_cell]
-  incr ::eco_hold_cells [::delay_chain $iterm $cells $master eco_hold_ $::eco_hold_cells]
+  incr ::eco_hold_cells [::delay_chain $iterm $cells $master ${::eco_tag}_hold_ $::eco_hold_cells]
 }
 
 # The SDC holds the test ports at 0, which hides their trees from the slew
@@ -345,7 +408,7 @@ if {$step eq "repair"} {
   set ::clock_tree_built 1
   read_sdc $::env(MDC_TOP_SDC)
   ::eco_step "extracted and constrained"
-  set handle [open $::env(RESULTS_DIR)/6_0_eco_routed.figures w]
+  set handle [open $::env(RESULTS_DIR)/6_0_${::eco_tag}_routed.figures w]
   puts $handle [::eco_measure routed]
   close $handle
   ::eco_step measured
@@ -379,7 +442,7 @@ if {$step eq "repair"} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
-    set name "eco_slice_in_$buffered_inputs"
+    set name "${::eco_tag}_slice_in_$buffered_inputs"
     set buffer [odb::dbInst_create $block $input_buffer $name]
     set output [odb::dbNet_create $block "${name}_net"]
     $iterm disconnect
@@ -441,7 +504,7 @@ if {$step eq "repair"} {
       }
     }
     lassign [$iterm getAvgXY] found x y
-    set name "eco_slice_out_$buffered"
+    set name "${::eco_tag}_slice_out_$buffered"
     set buffer [odb::dbInst_create $block $slice_buffer $name]
     set output [odb::dbNet_create $block "${name}_net"]
     foreach load $loads {
@@ -518,7 +581,7 @@ if {$step eq "repair"} {
     if {$driver_input ne "NULL" && [string match BUF* [[$driver_inst getMaster] getName]]} {
       set source [$driver_input getNet]
     }
-    set name clock_split_$split
+    set name ${::eco_tag}_clock_split_$split
     if {$source ne "NULL"} {
       set buffer [odb::dbInst_create $block [$driver_inst getMaster] $name]
       [$buffer findITerm A] connect $source
@@ -608,6 +671,12 @@ if {$step eq "repair"} {
     if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
       continue
     }
+    # A register behind an earlier round's chain keeps that chain: the
+    # stages of two rounds would pass ::eco_skew_stages.
+    if {[string match *_skew_*_net [[$clock_iterm getNet] getName]]} {
+      utl::info FLW 984 [format "eco: %s at %.1f ps left to the repair: skewed in an earlier round" $name $slack]
+      continue
+    }
     dict set skewed_cells [$inst getName] 1
     set launched ""
     foreach output [get_pins -of_objects $cell -filter "direction == output"] {
@@ -646,7 +715,7 @@ if {$step eq "repair"} {
       set y [expr {$sum_y / [llength $members]}]
       set source [[lindex $members 0] getNet]
       for {set stage 0} {$stage < $count} {incr stage} {
-        set buffer_name "eco_skew_$skew_buffers"
+        set buffer_name "${::eco_tag}_skew_$skew_buffers"
         set buffer [odb::dbInst_create $block $skew_master $buffer_name]
         set net [odb::dbNet_create $block "${buffer_name}_net"]
         $net setSigType CLOCK
@@ -684,40 +753,6 @@ if {$step eq "repair"} {
   # hold
   ::eco_repair_hold "hold repaired"
 
-  # hold margin
-  # repair_timing stops short of the margin (RSZ-0064) where a path has no
-  # setup slack to give at its own margin. Endpoints still inside the margin
-  # get delay cells for the rest, four at most, where their setup slack
-  # covers the cells at SS (::eco_setup_room).
-  set ::eco_hold_cells 0
-  set short {}
-  foreach corner $::env(CORNERS) {
-    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $::eco_hold_margin \
-                    -group_path_count 100000 -endpoint_path_count 1] {
-      set pin [get_property $path endpoint]
-      set slack [get_property $path slack]
-      set name [get_full_name $pin]
-      if {![dict exists $short $name] || $slack < [lindex [dict get $short $name] 1]} {
-        dict set short $name [list $pin $slack]
-      }
-    }
-  }
-  set mended 0
-  dict for {name entry} $short {
-    lassign $entry pin slack
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    set cells [expr {min(4, int(ceil(($::eco_hold_margin - $slack) / $::eco_hold_cell_ps)))}]
-    if {![::eco_setup_room $pin $cells]} {
-      continue
-    }
-    ::eco_delay_pin [sta::sta_to_db_pin $pin] $cells
-    incr mended
-  }
-  utl::info FLW 989 "eco: $::eco_hold_cells delay cells on $mended of [dict size $short] endpoints inside the hold margin"
-  ::eco_step "hold margin mended"
-  ::eco_measure "hold margin mended"
 
   # shift-mode hold
   # Endpoints from the shift step that the functional constraints time for
@@ -810,7 +845,7 @@ if {$step eq "repair"} {
 
   # The router runs in a session of its own from this database, so that a
   # stop on one pin is retried from the same start.
-  write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
+  write_db $::env(RESULTS_DIR)/6_0_${::eco_tag}_grt.odb
 }
 
 # ---------------------------------------------------------------- routing
@@ -819,12 +854,12 @@ if {$step eq "repair"} {
 # access points found again for such a pin lie outside the tile in which
 # its old wire meets it. In the mode full every signal net therefore loses
 # its wire and keeps its guide. In the mode incremental each stop lists the
-# pin's cell in 6_0_eco_stops.txt, and the next attempt removes the wires
+# pin's cell in 6_0_<round>_stops.txt, and the next attempt removes the wires
 # of that cell and of its neighbours.
 if {$step eq "route"} {
   ::eco_step start
   source [file join [file dirname [info script]] global_route.tcl]
-  set stops_file $::env(RESULTS_DIR)/6_0_eco_stops.txt
+  set stops_file $::env(RESULTS_DIR)/6_0_${::eco_tag}_stops.txt
   set stops {}
   if {[file exists $stops_file]} {
     set handle [open $stops_file]
@@ -873,7 +908,7 @@ if {$step eq "route"} {
 
   # detailed routing
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_${::eco_tag}_drc.rpt \
     -droute_end_iter 64 -verbose 1} message]
   set output [utl::teeStringEnd]
   if {$failed} {
@@ -895,13 +930,13 @@ if {$step eq "route"} {
   if {![design_is_routed]} {
     error "eco: detailed routing left unrouted nets"
   }
-  check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+  check_antennas -report_file $::env(REPORTS_DIR)/6_0_${::eco_tag}_antennas.log
 
   # fill
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
-  write_db $::env(RESULTS_DIR)/6_0_eco_filled.odb
+  write_db $::env(RESULTS_DIR)/6_0_${::eco_tag}_filled.odb
   ::eco_step filled
 }
 
