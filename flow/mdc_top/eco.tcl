@@ -211,15 +211,15 @@ proc ::eco_parasitics {spef} {
 
 # Parasitics of an edited database: the routed wires' SPEF for every net
 # whose pins and cells are as they were when ::eco_pins_before was taken,
-# and the placement estimate for every other net. A SPEF replaces the
-# estimates of all nets, so the estimates of the changed nets are written
-# to a SPEF of their own (estimate_parasitics -spef_file) and read after
-# the routed one. Read whole, the routed SPEF gave a changed net its old
-# wire and loads (a split trunk kept the cap of all its former loads, and
-# hold at FF, repaired to +20.0 ps in the ECO, routed at -30.4 ps in trial
-# a05f); read without the changed nets, it left them with no wire at all
-# (trial a07: an input port's net at 0.00 fF of wire for 8.89 estimated,
-# and the legalized figures showed hold at FF at -46.1 ps).
+# and the placement estimate for every other net. OpenSTA replaces all of
+# a corner's parasitics, estimates too, at each read_spef, so both kinds go
+# into one file (spef_merge.py) from the routed SPEF and a SPEF of the
+# estimates (estimate_parasitics -spef_file). Read whole, the routed SPEF
+# gave a changed net its old wire and loads (a split trunk kept the cap of
+# all its former loads, and hold at FF, repaired to +20.0 ps in the ECO,
+# routed at -30.4 ps in trial a05f); read without the changed nets, it left
+# them with no wire at all (trial a07: an input port's net at 0.00 fF of
+# wire for 8.89 fF estimated).
 proc ::eco_reread {} {
   set changed {}
   set now [::eco_net_pins]
@@ -238,7 +238,7 @@ proc ::eco_reread {} {
   set handle [open $list w]
   puts $handle [join $changed "\n"]
   close $handle
-  set filter [file join $::eco_dir .. common spef_filter.py]
+  set merge [file join $::eco_dir .. common spef_merge.py]
 
   # The estimate writes one file for each corner when several are loaded.
   foreach old [glob -nocomplain ${stem}_estimate*.spef] {
@@ -246,8 +246,7 @@ proc ::eco_reread {} {
   }
   estimate_parasitics -placement -spef_file ${stem}_estimate.spef
   set written [lsort [glob -nocomplain ${stem}_estimate*.spef]]
-  utl::info FLW 981 "eco: [llength $changed] changed nets; estimates written to [join [lmap f $written {file tail $f}] {, }]"
-  utl::info FLW 981 "eco: [exec python3 $filter --drop $::env(MDC_TOP_ECO_SPEF) $list ${stem}_routed_part.spef]"
+  utl::info FLW 981 "eco: [llength $changed] changed nets; estimates in [join [lmap f $written {file tail $f}] {, }]"
   foreach corner $::env(CORNERS) {
     if {[llength $written] == 1} {
       set estimate [lindex $written 0]
@@ -257,13 +256,12 @@ proc ::eco_reread {} {
         error "eco: no estimate for the corner $corner among [join $written {, }]"
       }
     }
-    set part ${stem}_estimate_part_$corner.spef
-    utl::info FLW 981 "eco: [exec python3 $filter --keep $estimate $list $part]"
-    read_spef -corner $corner ${stem}_routed_part.spef
-    read_spef -corner $corner $part
-    file delete $part
+    set merged ${stem}_merged_$corner.spef
+    utl::info FLW 981 "eco: $corner: [exec python3 $merge $::env(MDC_TOP_ECO_SPEF) $estimate $list $merged]"
+    read_spef -corner $corner $merged
+    file delete $merged
   }
-  file delete ${stem}_routed_part.spef {*}$written
+  file delete {*}$written
 }
 
 # A net is routed again when one of its pins joins or leaves it, or when a
@@ -328,8 +326,11 @@ if {$step eq "shift"} {
 # with every other *xp* cell; they are freed for hold repair alone, which
 # needs delay rather than drive. repair_timing stops short of the margin
 # (RSZ-0064) where a path has no setup slack to give at its own margin.
-# Endpoints still inside the margin get delay cells for the rest, four at
-# most, where their setup slack covers the cells at SS (::eco_setup_room).
+# Endpoints still 5 ps or more inside the margin get delay cells for the
+# rest, four at most, where their setup slack covers the cells at SS
+# (::eco_setup_room). Endpoints that repair_timing leaves a fraction of a
+# ps short are not mended: counted from the margin itself, 2,221 of them
+# took a delay cell each in a trial on a05's base.
 proc ::eco_repair_hold {label} {
   unset_dont_use [get_lib_cells HB*]
   repair_timing -hold -setup_margin 0 -hold_margin $::eco_hold_margin -repair_tns 100 -verbose
@@ -337,7 +338,7 @@ proc ::eco_repair_hold {label} {
   set first_cell $::eco_hold_cells
   set short {}
   foreach corner $::env(CORNERS) {
-    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $::eco_hold_margin \
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max [expr {$::eco_hold_margin - 5.0}] \
                     -group_path_count 100000 -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
       set slack [get_property $path slack]
