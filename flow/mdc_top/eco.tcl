@@ -457,10 +457,11 @@ if {$step eq "repair"} {
   }
   # New nets ahead of the first repair leave the parasitics inconsistent
   # (EST-0104 in repair_design), so the estimates and the extraction of
-  # the unchanged nets are read again.
-  if {$buffered_inputs > 0} {
-    ::eco_reread
-  }
+  # the unchanged nets are read again. The incremental global route that
+  # began above leaves them inconsistent too: in a third round, with no
+  # slice input to buffer and so no read, repair_design stopped on
+  # EST-0104 (trial a11).
+  ::eco_reread
   ::eco_step "slice inputs buffered"
 
   # slew repair

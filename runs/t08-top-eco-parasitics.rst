@@ -1,0 +1,120 @@
+.. ============================================================================
+.. t08-top-eco-parasitics.rst : the top ECO's parasitics, and the ECO in rounds
+.. ============================================================================
+
+==============================================================
+t08 the top ECO's parasitics, and the ECO in rounds
+==============================================================
+
+1. Why
+======
+
+Every top ECO since run t06e repaired on one view and routed into
+another: trial a05f repaired hold at FF to +20.0 ps and setup to
+-25.2 ps at SS, and its routed database read -30.4 ps (57 endpoints) and
+-79.6 ps (23). The t07 record put that down to the full reroute moving
+the repaired nets. Probe sessions on a05f's and a07's databases found the
+cause in the ECO's own parasitics instead.
+
+The ECO reads the routed base's SPEF over placement estimates. After its
+own edits (slice-input buffers, split clock leaves, capture-skew chains)
+it read the SPEF again, so that the resizer had parasitics for every net.
+
+- Read whole (up to b31f3d2), the SPEF gave each changed net its old
+  wire and its old loads. In a05f the trunk of the west beat gate,
+  ``clknet_0_u_backend.u_east_out.u_west_gate.gated_clk``, lost half its
+  loads to a copy of its driver but kept the cap of all of them, so the
+  ECO saw the registers behind it late. Routed, the copy's leaf took
+  109.3 ps at FF and ``west_beat_inverted[196]`` missed hold by 30.4 ps.
+- Read without the changed nets (b31f3d2, trial a07), the SPEF left those
+  nets with no wire at all: OpenSTA replaces all of a corner's
+  parasitics, the estimates too, at each ``read_spef``. A probe read
+  ``east_rdata_data[65]`` at 0.00 fF of wire after the filtered SPEF and
+  at 8.89 fF estimated; a second ``read_spef`` of the estimates then took
+  the routed wire of ``clknet_leaf_11_clk`` from 6.50 fF to 0.00 fF. The
+  first trial of 3fe6595, which read the two files so, saw setup at
+  +13.6 ps at SS once the clocks were split, and was stopped. Measured once more after
+  legalization with the estimates in place, a07's in-session hold at FF
+  of +20.0 ps read -46.1 ps (245 endpoints).
+
+The probes ran in OpenROAD sessions of their own on the trials'
+databases, one corner each; they rank causes, and sign-off's figures stay
+the measure.
+
+2. Changes
+==========
+
+Commits b31f3d2, 3fe6595 and d45382b.
+
+- ``flow/common/spef_merge.py`` writes one SPEF from two: the routed
+  sections of every net whose pins, cells and places are unchanged, and
+  the placement estimates (``estimate_parasitics -spef_file``) of every
+  other net, scaled to the routed file's units. ``::eco_reread`` in
+  ``flow/mdc_top/eco.tcl`` reads it for each corner after the
+  slice-input buffers, after the clock splits, after capture skew, and
+  after legalization, where the ECO now measures its figures once more.
+  The script fails (exit 2) on an unknown header line, a net index
+  missing from the name map, a line outside a net section, or unreadable
+  units; each of the three was tried on a bad file.
+- ``flow/mdc_top/eco.mk`` runs the ECO in rounds (``MDC_TOP_ECO_ROUNDS``,
+  2): each later round repairs the routed and extracted database of the
+  one before, so that what the first round repaired on estimates is
+  judged again on routed wires. Files, cells and nets of a round carry
+  its tag (``eco``, ``eco2``). The guard compares the last round with the
+  routed base.
+- The delay cells where ``repair_timing -hold`` stops now come from the
+  ECO's own mend, with its setup-room test, after both hold repairs, and
+  only for endpoints 5 ps or more inside the margin. A register behind an
+  earlier round's skew chain keeps it.
+
+3. Trials on a05's routed base
+==============================
+
+Each trial is a copy of run a05's build (the slice of d77c248 signed off,
+the top's base routed) with the ECO of the commit named, 8 threads unless
+stated. The figures are the ECO's own measures on its merged view
+(``legalized``) and on the extraction of its routed result (``routed``):
+setup at SS, hold at SS and FF, Liberty slew and capacitance misses at
+SS and FF, and clock pins over 60 ps at SS or FF.
+
+=======  ==========================  ============  ============  ============  ===========  ===========
+Trial    Database                    Setup SS      Hold SS       Hold FF       Electrical   Clock pins
+=======  ==========================  ============  ============  ============  ===========  ===========
+base     a05's routed base           -119.0 (121)  -12.4 (3)     -31.2 (266)   21 / 0       25
+a05f     e96e484, routed             -79.6 (23)    -10.3 (1)     -30.4 (57)    6 / 5        9
+a07      b31f3d2, legalized          -20.6 (9)     -45.6 (240)   -46.1 (245)   0 / 0        0
+a09/1    d45382b round 1, legalized  -33.6 (12)    +46.6         +18.3         0 / 0        6
+a09/1    d45382b round 1, routed     -43.5 (21)    +21.9         -3.5 (3)      6 / 1        13
+a09/2    d45382b round 2, legalized  +3.7          +46.9         +19.1         0 / 0        0
+a09/2    d45382b round 2, routed     -26.4 (5)     +46.2         +10.9         0 / 0        0
+a10/2    round 2 routed incremental  -34.5 (16)    +44.6         +2.5          0 / 0        0
+=======  ==========================  ============  ============  ============  ===========  ===========
+
+a07 (6 threads) was stopped in its detailed route once its legalized
+figures had shown the view without wires; the 3fe6595 trial before a09
+was stopped in its repair for the same reason.
+
+- Round 1 of a09 split 9 clock leaves, put 234 clock buffers in 72 chains
+  ahead of 125 registers short of setup, and rerouted 17,440 changed nets
+  of 60,771 locked cells (37 min of detailed routing). From legalized to
+  routed it moved by 9.9 ps of setup and 21.8 ps of hold at FF, against
+  about 55 ps and 50 ps in a05f.
+- Round 2 read round 1's routed database: 3 slice inputs buffered, 5
+  clock leaves split, 12 clock buffers in 5 chains, 945 changed nets
+  (36 min of detailed routing, every signal net from its guide). Its
+  routed result misses only setup, by 26.4 ps on five registers of
+  ``u_east_in.g_beat[*].data[58]`` from the input port
+  ``east_rdata_data[58]``.
+- a10 is round 2 again from a copy of a09's round 1, routed in the mode
+  incremental (6 threads): its first attempt stopped on DRT-1231 at two
+  cells, its second routed in 20 min; the result read 8 ps worse in setup
+  and 8 ps worse in hold at FF than the full reroute, so the full reroute
+  stays the default.
+
+The one path left: ``east_rdata_data[58]`` enters at x = 435.9 um; the
+base flow's hold repair put ``hold33314`` (HB4xp67) at x = 388.2 um, 48 um
+in, and it drove the 47 um to the port's input buffer ``input457`` at
+x = 340.8 um, which fans out to eight beat registers. Round 1 added a
+second delay cell at the port (``hold43598``) and the resizer changed
+``hold33314`` to HB1xp67; routed, they reach 178.5 and 252.6 ps of slew
+and take 159.9 and 169.3 ps at SS.
