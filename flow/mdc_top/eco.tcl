@@ -97,7 +97,11 @@ proc ::eco_slow_clock_buffers {limit} {
   return $pins
 }
 
-# Registers on a path from an input port or to an output port, by name.
+# Registers on a path from an input port or to an output port, by their
+# names in the database, which keep the escapes of bus indices: keyed by
+# the timing names, registers such as u_east_in.g_beat[4].data[66] were
+# not found, took capture-skew chains, and missed port skew by 82.3 ps at
+# SS (trial a09).
 proc ::eco_port_registers {} {
   set sources {}
   foreach clock [all_clocks] {
@@ -115,14 +119,14 @@ proc ::eco_port_registers {} {
   foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     if {![get_property $pin is_port]} {
-      dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+      dict set registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
     }
   }
   foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
                   -endpoint_path_count 64 -unique_paths_to_endpoint] {
     set pin [get_property $path startpoint]
     if {![get_property $pin is_port]} {
-      dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+      dict set registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
     }
   }
   return $registers
@@ -647,6 +651,52 @@ if {$step eq "repair"} {
   # repair sees the later captures.
   set skew_master [[ord::get_db] findMaster $::eco_skew_cell]
   set port_registers [::eco_port_registers]
+
+  # port registers behind a skew chain
+  # A port register that an earlier round put behind a capture-skew chain
+  # goes back to the chain's source net, and chain buffers left without
+  # loads are removed.
+  set unskewed 0
+  set removed 0
+  foreach name [dict keys $port_registers] {
+    set inst [$block findInst $name]
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$clock_iterm getNet]
+    if {![string match *_skew_*_net [$net getName]]} {
+      continue
+    }
+    set source $net
+    while {[string match *_skew_*_net [$source getName]]} {
+      set driver ""
+      foreach iterm [$source getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        error "eco: skew net [$source getName] has no driver"
+      }
+      set source [[[$driver getInst] findITerm A] getNet]
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $source
+    incr unskewed
+    while {[string match *_skew_*_net [$net getName]] && [llength [$net getITerms]] == 1} {
+      set buffer [[lindex [$net getITerms] 0] getInst]
+      set above [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr removed
+      set net $above
+    }
+  }
+  if {$unskewed > 0} {
+    ::eco_reread
+  }
+  utl::info FLW 980 "eco: $unskewed port registers taken off skew chains, $removed chain buffers removed"
   set short {}
   foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0.0 \
                   -group_path_count 100000 -endpoint_path_count 1] {
