@@ -118,3 +118,31 @@ x = 340.8 um, which fans out to eight beat registers. Round 1 added a
 second delay cell at the port (``hold43598``) and the resizer changed
 ``hold33314`` to HB1xp67; routed, they reach 178.5 and 252.6 ps of slew
 and take 159.9 and 169.3 ps at SS.
+
+4. Sign-off of a09 (two rounds)
+===============================
+
+a09's database (round 2 promoted by the ECO's guard, final report and
+GDS by the flow) was signed off in its build with ``signoff run
+signoff/mdc_top.toml -j 6``, the slice of run a05 in place (excerpt:
+``runs/excerpts/a09_signoff_top.txt``). SIGNOFF FAIL, 26 checks passed,
+among them drc (3,828 s), lvs, equiv, levels, goals, ir (VDD 1.77%, VSS
+1.58%) and power (245.4 mW at TT). The four that failed:
+
+- slack: setup -26.6 ps at SS on the five registers of section 3; setup
+  passes at TT (+153.8 ps) and FF, and hold passes at every corner and in
+  both modes for the first time at the top: +46.2 ps at SS, +28.2 ps at
+  TT, +10.9 ps at FF (``u_ort.g_entry[42].data[4]`` into
+  ``u_response.e2_payload[4]``). The pending hold row is stale.
+- clocks: port skew 137.9 ps at SS (7 of 5,570 port registers), 99.3 ps
+  at TT (6) and 76.4 ps at FF (3), against 55.6 ps; the worst register,
+  ``u_east_in.g_beat[4].data[66]``, sits behind six capture-skew buffers
+  that round 1 gave it (``eco_skew_130`` to ``eco_skew_135``). The ECO's
+  list of port registers was keyed by timing names, which lack the
+  escapes that the database keeps in bus indices, so no register with a
+  bus index was found and kept off the chains (fixed in aa71c3e). Clock
+  slew passes at 52.3 ps at TT; the pending clock-slew row is stale.
+- electrical: every pin passes (worst ``input495/A`` 299.1 ps at SS);
+  the pending row is stale.
+- record: the setup figure differs from the one recorded in
+  ``runs/signoff.csv`` (a04's -51.5 ps); the run was not recorded.

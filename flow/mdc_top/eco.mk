@@ -42,10 +42,13 @@ $(MDC_TOP_ECO)/6_0_eco_routed.spef: $(MDC_TOP_BASE)/5_route.odb \
 # A round reads a routed database and its extraction, repairs it, routes
 # it and extracts it again. The first reads the base; each later round
 # reads the round before, whose repairs were judged on placement estimates
-# of the nets they changed and are judged again on the routed wires. In
-# trial a05f one round left hold at FF at -30.4 ps where it had repaired to
-# +20.0 ps.
-MDC_TOP_ECO_ROUNDS ?= 2
+# of the nets they changed and are judged again on the routed wires. On
+# a05's base, trial a09's first round routed at setup -43.5 ps and hold
+# -3.5 ps at FF, its second at setup -26.4 ps on one input port's
+# registers, and trial a11's third on that database reached the figures in
+# runs/t08-top-eco-parasitics.rst. A round whose routed database misses
+# nothing passes it on without repair or routing.
+MDC_TOP_ECO_ROUNDS ?= 3
 MDC_TOP_ECO_TAGS    = $(wordlist 1,$(MDC_TOP_ECO_ROUNDS),eco eco2 eco3 eco4)
 MDC_TOP_ECO_LAST    = $(lastword $(MDC_TOP_ECO_TAGS))
 

@@ -413,10 +413,37 @@ if {$step eq "repair"} {
   set ::clock_tree_built 1
   read_sdc $::env(MDC_TOP_SDC)
   ::eco_step "extracted and constrained"
+  set routed [::eco_measure routed]
   set handle [open $::env(RESULTS_DIR)/6_0_${::eco_tag}_routed.figures w]
-  puts $handle [::eco_measure routed]
+  puts $handle $routed
   close $handle
   ::eco_step measured
+
+  # A round whose routed database misses nothing that the ECO measures,
+  # and has no port register behind a skew chain, has nothing to repair:
+  # it passes the database on as it read it, and its routing step too.
+  set clean [expr {[dict get $routed setup_slow] >= 0.0 && [dict get $routed hold_slow] >= 0.0
+                   && [dict get $routed hold_fast] >= 0.0 && [dict get $routed electrical_slow] == 0
+                   && [dict get $routed electrical_fast] == 0 && [dict get $routed clock_pins] == 0
+                   && [dict get $routed slice_inputs] == 0}]
+  if {$clean} {
+    foreach name [dict keys [::eco_port_registers]] {
+      set clock_iterm [[$block findInst $name] findITerm CLK]
+      if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"
+          && [string match *_skew_*_net [[$clock_iterm getNet] getName]]} {
+        set clean 0
+        break
+      }
+    }
+  }
+  set handle [open $::env(RESULTS_DIR)/6_0_${::eco_tag}_repair.txt w]
+  puts $handle [expr {$clean ? "clean" : "repaired"}]
+  close $handle
+  if {$clean} {
+    file copy -force $::env(MDC_TOP_ECO_DB) $::env(RESULTS_DIR)/6_0_${::eco_tag}_grt.odb
+    utl::info FLW 979 "eco: $::eco_tag: the routed database misses nothing; passed on unchanged"
+    return
+  }
 
   # incremental routing
   remove_fillers
@@ -908,6 +935,17 @@ if {$step eq "repair"} {
 # its wire and keeps its guide. In the mode incremental each stop lists the
 # pin's cell in 6_0_<round>_stops.txt, and the next attempt removes the wires
 # of that cell and of its neighbours.
+set repair_file $::env(RESULTS_DIR)/6_0_${::eco_tag}_repair.txt
+if {$step eq "route" && [file exists $repair_file]} {
+  set handle [open $repair_file]
+  set outcome [string trim [read $handle]]
+  close $handle
+  if {$outcome eq "clean"} {
+    file copy -force $::env(MDC_TOP_ECO_DB) $::env(RESULTS_DIR)/6_0_${::eco_tag}_filled.odb
+    utl::info FLW 979 "eco: $::eco_tag: nothing repaired, the routed database passed on"
+    return
+  }
+}
 if {$step eq "route"} {
   ::eco_step start
   source [file join [file dirname [info script]] global_route.tcl]
