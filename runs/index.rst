@@ -65,7 +65,18 @@ a05    both        d77c248   make signoff     n/a         n/a       n/a     0   
 a05e   mdc_top     93cdabb   ECO, sign-off    -55.9       -0.342    -42.2   0           0         n/a          t07-top-clock-eco.rst, section 6
 a05f   mdc_top     e96e484   ECO, measures    -79.6       n/a       -30.4   0           0 (DRT)   n/a          t07-top-clock-eco.rst, section 7
 c07    CI          79b6aea   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
+a07    mdc_top     b31f3d2   ECO repair       -20.6 est   n/a       -46.1   n/a         n/a       n/a          t08-top-eco-parasitics.rst, section 3
+a09    mdc_top     d45382b   ECO x 2, sign-o  -26.6       -0.062    +10.9   0           0         n/a          t08-top-eco-parasitics.rst, sections 3, 4
+a10    mdc_top     d45382b   ECO round 2      -34.5       n/a       +2.5    0           0 (DRT)   n/a          t08-top-eco-parasitics.rst, section 3
+a11    mdc_top     aa71c3e   ECO x 3, sign-o  -4.2        -0.007    +15.2   0           0         n/a          t08-top-eco-parasitics.rst, section 5
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
+
+Trials a07 to a11 ran the top's ECO on copies of run a05's build (the
+slice of d77c248 signed off, the top's base routed). a07's figures are
+its ECO's own after legalization (it was stopped in detailed routing);
+a10's are its ECO's own on its routed result. a09 and a11 were signed
+off in their builds ("sign-o" is sign-off): their slack, hold (FF) and DRC
+columns are sign-off's.
 
 Notes on the table: the t runs' WNS is the placed figure after repair, and
 the global-route figures are in the record (-93.9 ps for run 4). A commit

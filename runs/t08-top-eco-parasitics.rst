@@ -146,3 +146,53 @@ among them drc (3,828 s), lvs, equiv, levels, goals, ir (VDD 1.77%, VSS
   the pending row is stale.
 - record: the setup figure differs from the one recorded in
   ``runs/signoff.csv`` (a04's -51.5 ps); the run was not recorded.
+
+5. A third round (trial a11) and its sign-off
+=============================================
+
+Trial a11 is round 3 of aa71c3e on a09's routed round 2, in a copy of
+a09's build, 8 threads. It took the 10 port registers that round 1 had
+put behind skew chains back to their sources (27 chain buffers removed),
+split one slow trunk, added no skew chain, and rerouted 326 changed nets
+(37 min of detailed routing). Its ECO measures:
+
+==============  ============  ============  ============  ===========  ===========
+a11, round 3    Setup SS      Hold SS       Hold FF       Electrical   Clock pins
+==============  ============  ============  ============  ===========  ===========
+routed input    -26.4 (5)     +46.2         +10.9         0 / 0        0
+legalized       +7.4          +46.4         +19.5         0 / 0        0
+routed          -4.2 (3)      +45.8         +15.2         0 / 0        0
+==============  ============  ============  ============  ===========  ===========
+
+Its database was signed off in its build with ``signoff run
+signoff/mdc_top.toml -j 9`` (excerpt: ``runs/excerpts/a11_signoff_top.txt``;
+picture: ``runs/a11-top-routed.png``, the ECO's own cells of the three
+rounds in red: slice-input and slice-output buffers, clock copies and
+skew chains, delay cells). SIGNOFF FAIL, 26 checks passed, among them
+drc (2,834 s), lvs, equiv, gatesim, levels, goals, ir (VDD 1.77%, VSS
+1.58%) and power (245.4 mW at TT); failed: slack, clocks, electrical
+(its stale pending row only) and record.
+
+- Setup misses by 4.2 ps at SS on three registers (7.3 ps in all), from
+  ``u_west_in.request_read[6]`` to ``u_dispatch.head_refuse``; TT
+  +154.0 ps, FF +234.2 ps.
+- Hold passes in both modes: +45.8 ps at SS, +28.8 ps at TT, +15.2 ps at
+  FF (``u_west_in.g_data_store[0].beat[79]`` into ``wdq_data[79]``).
+- Slew passes (worst 272.7 ps at SS against 320 ps), and clock slew too
+  (52.6 ps at TT, none of 14,851 clock pins over 60 ps).
+- Port skew passes at TT (45.0 ps) and FF (44.7 ps) and misses at SS by
+  3.6 ps on one of 5,570 port registers,
+  ``u_east_out.west_beat_inverted[148]``, clocked 59.2 ps before the mean;
+  at TT it is the latest of the ports at 45.0 ps before it. Its cause has
+  not been read.
+- record: hold and setup differ from the figures recorded in
+  ``runs/signoff.csv`` (a04's); the run was not recorded.
+
+The pending rows of hold, slew and clock slew were stale in both
+sign-offs and are removed; the setup and port-skew rows carry a11's
+figures.
+
+Trial a12 is a fourth round on a11's routed database (a3a5267, 6
+threads): on its merged view it repaired setup to +7.5 ps and held hold
+at FF at +20.0 ps, splitting one more trunk and rerouting 200 changed
+nets.

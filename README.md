@@ -13,27 +13,27 @@ built in ASAP7 at 900 MHz as two levels: the hardened slice `mdc_slice`,
 placed four times, and the top `mdc_top` with the stall buffer and the sensor
 black box `mdc_tsensor`.
 
-![mdc_top routed, run a04](runs/a04-top-routed.png)
+![mdc_top routed, trial a11](runs/a11-top-routed.png)
 
-The picture is the routed top of run a04 after its ECO stage: the four
-slices (blue, north R0 and south MX), the spine with the register files at
-its west end and the sensor with its halo at the centre. Red marks the
-cells of the worst setup path, from the clock's delay buffers in the south
-channel to the table read east of the sensor.
+The picture is the routed top of trial a11, after three ECO rounds on the
+routed base of run a05: the four slices (blue, north R0 and south MX), the
+spine with the register files at its west end and the sensor with its halo
+at the centre. Red marks the cells that the ECO rounds added themselves:
+slice-input and slice-output buffers, copies of clock drivers, capture-skew
+chains and delay cells (runs/t08-top-eco-parasitics.rst).
 
 ## Targets and results
 
 Status: the slice is signed off and the top is not. The last `make
 signoff` to reach its end ran from a clean checkout of commit e4ea9a3 with
-an empty home folder (run a04, runs/a04-clean-signoff.rst); the figures
-below come from it unless the row says otherwise. The slice ends in
-SIGNOFF PASS there, and again in run a05 (d77c248), a clean run that was
-stopped at the top's ECO stage. The top of a04 misses setup by 51.5 ps at
-SS, hold by 8.0 ps at FF and port skew at every corner. The tree-stage
-and ECO changes since (runs/t07-top-clock-eco.rst) have not yet been
-through a whole clean run: on a05's routed base the ECO of 93cdabb ends
-at setup -55.9 ps and hold -41.4 ps at FF on its own extraction, and its
-own guard refuses that database (run a05e, same record, section 6).
+an empty home folder (run a04, runs/a04-clean-signoff.rst). The slice ends
+in SIGNOFF PASS there, and again in run a05 (d77c248), a clean run that
+was stopped at the top's ECO stage. The top's rows below come from trial
+a11: the ECO of aa71c3e in three rounds on a copy of a05's build, signed
+off in that build (runs/t08-top-eco-parasitics.rst, section 5). It misses
+setup by 4.2 ps at SS on three registers and port skew at SS by 3.6 ps on
+one register; hold, slew and clock slew pass at every corner. No clean
+run has built the ECO in rounds yet; a04's figures stand beside a11's.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -42,11 +42,11 @@ own guard refuses that database (run a05e, same record, section 6).
 | Slew and capacitance, slice | 320 ps, Liberty's | pass | s07, f2f5245; a04 and a05 the same |
 | Clock slew, slice | 60 ps at TT | 40.8 ps, 0 of 3,223 clock pins over (s05: 115.6 ps) | s07, f2f5245; a04 and a05 the same |
 | Port skew, slice | 55.6 ps from the mean | 26.3 ps at SS, 28.7 ps at TT, 30.4 ps at FF | s07, f2f5245; a04 and a05 the same |
-| Setup, top, SS | WNS >= 0 | -51.5 ps, 45 endpoints, the table read (t06: -169.4 ps, 263) | a04, e4ea9a3 |
-| Hold, top | WNS >= 0 | +35.2 ps SS, +10.0 ps TT, -8.0 ps FF (4 endpoints, func and shift); `rst_n` in shift passes (t06: FF -31.2 ps, 202) | a04, e4ea9a3 |
-| Slew, top | 320 ps | pass at SS, TT and FF (t06: 23 pins at SS) | a04, e4ea9a3 |
-| Clock slew, top | 60 ps at TT | 54.1 ps, pass (t06: 100.3 ps, 20 pins) | a04, e4ea9a3 |
-| Port skew, top | 55.6 ps from the mean | 86.3 ps at SS (6 of 5,571 port registers), 77.6 ps at TT (121), 73.1 ps at FF (141) (t06: pass) | a04, e4ea9a3 |
+| Setup, top, SS | WNS >= 0 | -4.2 ps, 3 endpoints, `u_west_in.request_read[6]` to `u_dispatch.head_refuse` (a04: -51.5 ps, 45, the table read) | a11, aa71c3e (trial); a04, e4ea9a3 |
+| Hold, top | WNS >= 0 | +45.8 ps SS, +28.8 ps TT, +15.2 ps FF, func and shift (a04: -8.0 ps at FF, 4 endpoints) | a11, aa71c3e (trial); a04, e4ea9a3 |
+| Slew, top | 320 ps | pass at SS, TT and FF (worst 272.7 ps at SS) | a11, aa71c3e (trial); a04 passed |
+| Clock slew, top | 60 ps at TT | 52.6 ps, 0 of 14,851 clock pins over, pass (a04: 54.1 ps) | a11, aa71c3e (trial) |
+| Port skew, top | 55.6 ps from the mean | 59.2 ps at SS (1 of 5,570 port registers, clocked early), 45.0 ps at TT and 44.7 ps at FF, pass (a04: 86.3 ps at SS, 77.6 ps at TT, 73.1 ps at FF) | a11, aa71c3e (trial); a04, e4ea9a3 |
 | Levels, top | the slice in place signed off | failed in a04 on a side run's folder (see the record); the slice's own run of a04 passes | a04, e4ea9a3 |
 | Static IR drop, top | 2% | VDD 1.77% (12.4 mV at u_slice1), VSS 1.58%; power 245.5 mW at TT | a04, e4ea9a3 |
 | Sensor supply drop | 1% | 0.154% and 0.196% (own check) | k03 (t05) |
@@ -81,38 +81,35 @@ record is `runs/r01-rtl-freeze.rst`.
 
 ## What is open
 
-- The top is not signed off. The last clean run (a04, e4ea9a3) misses
-  setup by 51.5 ps at SS on 45 endpoints, mostly the table read from
-  `u_east_in.header_index` into `u_response.e2_payload`; hold by 8.0 ps
-  at FF on four scan inputs of the outstanding table; and port skew at
-  every corner (86.3 ps at SS against 55.6 ps). Each stands in
-  `signoff/pending`, with the figures of run a05e beside them.
-- The tree stage now merges the sinks of wide leaves into their
-  neighbours and hangs split copies on the nearest trunk of their arrival,
-  and the ECO stage splits slow leaves and trunks by copies at the same
-  depth and delays the clocks of registers that the routed wires leave
-  short of setup (runs/t07-top-clock-eco.rst). On a05's base the ECO of
-  93cdabb brought the table read to -5.2 ps, but its database ended at
-  setup -55.9 ps, hold -42.2 ps at FF, port skew 135.0 ps and clock slew
-  63.8 ps at TT, and its own guard refused it (run a05e). Commits e96e484
-  and ba13fbf answer the four causes read from that sign-off. Trial a05f
-  ran e96e484 on a05's base: hold at FF -30.4 ps (57 endpoints, against
-  373), setup -79.6 ps, and five slice-input buffers still over the slew
-  limit, so its guard refused it too; ba13fbf has not run.
-- The ECO repairs on placement estimates and then routes every signal net
-  again from its guides, clock nets included. Paths whose nets it changed
-  moved by up to 71 ps in the reroute (a04's table read), and hold paths
-  behind new clock buffers by up to 90 ps (trial t07d). No second round
-  on routed parasitics has worked yet (t06f, and EST-0104 on the ECO's
-  own result).
+- The top is not signed off. Trial a11 (three ECO rounds of aa71c3e on a
+  copy of run a05's build) misses setup by 4.2 ps at SS on three
+  registers and port skew at SS by 3.6 ps on one; the last clean run
+  (a04, e4ea9a3) missed setup by 51.5 ps, hold by 8.0 ps at FF and port
+  skew at every corner. Each miss stands in `signoff/pending`.
+- Up to commit e96e484 the ECO repaired on a wrong view of its own
+  parasitics: after its edits it read the routed SPEF again, which gave
+  changed nets their old wires, or (b31f3d2) no wire at all. That, not the
+  reroute, moved its results by about 50 ps between repair and route
+  (runs/t08-top-eco-parasitics.rst, section 1). The ECO now reads one
+  merged SPEF (`flow/common/spef_merge.py`) and runs in rounds, each on the
+  routed and extracted result of the one before; a round still moves by
+  10 to 38 ps of setup between its repair and its routed result, since the
+  nets it changes are judged on placement estimates.
+- The ECO stage now takes up to three rounds of about 50 minutes each
+  (37 minutes of detailed routing a round, every signal net from its
+  guide), so a clean `make signoff` would take about six hours, an
+  estimate from the stage times of a05, a09 and a11; it has not run with
+  the rounds. Trial a12 runs a fourth round on a11's result.
+- Each round so far split one more slow clock trunk (`::eco_trunk_slew_limit`),
+  which moves the registers below it; whether that converges is not shown.
 - `make signoff` has not reached its end since a04: run a05 (d77c248)
-  signed off the slice again and was stopped at the top's ECO, which
-  trial t07d had shown to skew port registers.
+  signed off the slice again and was stopped at the top's ECO.
 - Flat timing fails with the top's misses. In a04 it had one of its own:
   the top drove the slice's `scan_in[0]` pin at 412 ps of slew, which
   neither level limits (the slice's model has no transition limit on its
   inputs); with the ECO's slice-input buffers (a05e) the slices time at
-  +19.2 ps and better at SS, and the top's own misses remain.
+  +19.2 ps and better at SS, and the top's own misses remain. Flat timing
+  has not run on the databases of a09 or a11.
 - A timing update before `write_timing_model` moved the slice model's arcs
   by 28 ps in a trial, so the slice's register latency is written after
   the model; which of the two models is the truer was not settled.
