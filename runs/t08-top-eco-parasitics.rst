@@ -193,6 +193,31 @@ sign-offs and are removed; the setup and port-skew rows carry a11's
 figures.
 
 Trial a12 is a fourth round on a11's routed database (a3a5267, 6
-threads): on its merged view it repaired setup to +7.5 ps and held hold
-at FF at +20.0 ps, splitting one more trunk and rerouting 200 changed
-nets.
+threads). It split one more trunk, added no skew chain and rerouted 200
+changed nets (48 min of detailed routing at 6 threads). Its ECO measures:
+
+==============  ============  ============  ============  ===========  ===========
+a12, round 4    Setup SS      Hold SS       Hold FF       Electrical   Clock pins
+==============  ============  ============  ============  ===========  ===========
+routed input    -4.2 (3)      +45.8         +15.2         0 / 0        0
+legalized       +7.5          +46.1         +20.0         0 / 0        0
+routed          +8.4          +39.0         +11.7         0 / 0        0
+==============  ============  ============  ============  ===========  ===========
+
+Every figure that the ECO measures passes in a12; on a09 and a11 its
+routed setup and hold figures equalled sign-off's to 0.2 ps and 0.1 ps.
+The ECO does not measure port skew, which missed at SS in a11 by 3.6 ps,
+and a12 has not been signed off: its sign-off (about an hour) would have
+ended after this session's landing.
+
+6. What follows
+===============
+
+- A clean ``make signoff`` with the rounds (three by default, set by
+  ``MDC_TOP_ECO_ROUNDS``; a12 shows a fourth still gaining), from an
+  empty build, is the next run; about six hours by the stage times above.
+- The one port-skew miss of a11 (``u_east_out.west_beat_inverted[148]``,
+  59.2 ps early at SS) has not been read. The ECO does not measure port
+  skew, so a round can neither see nor guard it.
+- Each round split one more slow clock trunk; the registers below a split
+  move, and it is not shown that the splits stop.

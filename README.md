@@ -99,7 +99,10 @@ record is `runs/r01-rtl-freeze.rst`.
   (37 minutes of detailed routing a round, every signal net from its
   guide), so a clean `make signoff` would take about six hours, an
   estimate from the stage times of a05, a09 and a11; it has not run with
-  the rounds. Trial a12 runs a fourth round on a11's result.
+  the rounds. Trial a12, a fourth round on a11's result, routed with
+  every figure that the ECO measures passing (setup +8.4 ps at SS, hold
+  +11.7 ps at FF); it has not been signed off, and the ECO does not
+  measure port skew.
 - Each round so far split one more slow clock trunk (`::eco_trunk_slew_limit`),
   which moves the registers below it; whether that converges is not shown.
 - `make signoff` has not reached its end since a04: run a05 (d77c248)
