@@ -213,9 +213,9 @@ ended after this session's landing.
 6. What follows
 ===============
 
-- A clean ``make signoff`` with the rounds (three by default, set by
-  ``MDC_TOP_ECO_ROUNDS``; a12 shows a fourth still gaining), from an
-  empty build, is the next run; about six hours by the stage times above.
+- A clean ``make signoff`` with the rounds (four at most, set by ``MDC_TOP_ECO_ROUNDS``; a round without misses passes
+  its database on), from an empty build, is the next run: about six hours
+  by the stage times above, more if all four rounds route.
 - The one port-skew miss of a11 (``u_east_out.west_beat_inverted[148]``,
   59.2 ps early at SS) has not been read. The ECO does not measure port
   skew, so a round can neither see nor guard it.

@@ -45,10 +45,12 @@ $(MDC_TOP_ECO)/6_0_eco_routed.spef: $(MDC_TOP_BASE)/5_route.odb \
 # of the nets they changed and are judged again on the routed wires. On
 # a05's base, trial a09's first round routed at setup -43.5 ps and hold
 # -3.5 ps at FF, its second at setup -26.4 ps on one input port's
-# registers, and trial a11's third on that database reached the figures in
-# runs/t08-top-eco-parasitics.rst. A round whose routed database misses
-# nothing passes it on without repair or routing.
-MDC_TOP_ECO_ROUNDS ?= 3
+# registers, trial a11's third on that database setup -4.2 ps, and trial
+# a12's fourth passed every figure that the ECO measures
+# (runs/t08-top-eco-parasitics.rst). A round whose routed database misses
+# nothing passes it on without repair or routing, so the fourth costs
+# nothing where the third has closed.
+MDC_TOP_ECO_ROUNDS ?= 4
 MDC_TOP_ECO_TAGS    = $(wordlist 1,$(MDC_TOP_ECO_ROUNDS),eco eco2 eco3 eco4)
 MDC_TOP_ECO_LAST    = $(lastword $(MDC_TOP_ECO_TAGS))
 

@@ -95,9 +95,10 @@ record is `runs/r01-rtl-freeze.rst`.
   routed and extracted result of the one before; a round still moves by
   10 to 38 ps of setup between its repair and its routed result, since the
   nets it changes are judged on placement estimates.
-- The ECO stage now takes up to three rounds of about 50 minutes each
+- The ECO stage now takes up to four rounds of about 50 minutes each
   (37 minutes of detailed routing a round, every signal net from its
-  guide), so a clean `make signoff` would take about six hours, an
+  guide; a round without misses passes its database on), so a clean
+  `make signoff` would take about six hours with three routed rounds, an
   estimate from the stage times of a05, a09 and a11; it has not run with
   the rounds. Trial a12, a fourth round on a11's result, routed with
   every figure that the ECO measures passing (setup +8.4 ps at SS, hold
