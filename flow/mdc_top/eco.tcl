@@ -440,9 +440,12 @@ if {$step eq "repair"} {
   puts $handle [expr {$clean ? "clean" : "repaired"}]
   close $handle
   if {$clean} {
+    # A copy keeps its source's date; make judges the new file by today's.
     file copy -force $::env(MDC_TOP_ECO_DB) $::env(RESULTS_DIR)/6_0_${::eco_tag}_grt.odb
+    file mtime $::env(RESULTS_DIR)/6_0_${::eco_tag}_grt.odb [clock seconds]
     utl::info FLW 979 "eco: $::eco_tag: the routed database misses nothing; passed on unchanged"
-    return
+    # The flow runs this file at the top level, where return is refused.
+    exit 0
   }
 
   # incremental routing
@@ -942,8 +945,9 @@ if {$step eq "route" && [file exists $repair_file]} {
   close $handle
   if {$outcome eq "clean"} {
     file copy -force $::env(MDC_TOP_ECO_DB) $::env(RESULTS_DIR)/6_0_${::eco_tag}_filled.odb
+    file mtime $::env(RESULTS_DIR)/6_0_${::eco_tag}_filled.odb [clock seconds]
     utl::info FLW 979 "eco: $::eco_tag: nothing repaired, the routed database passed on"
-    return
+    exit 0
   }
 }
 if {$step eq "route"} {
