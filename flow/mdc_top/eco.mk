@@ -8,8 +8,9 @@ MDC_TOP_BASE = $(MDC_TOP_BUILD)/results/asap7/mdc_top/base
 MDC_TOP_ECO  = $(MDC_TOP_BUILD)/results/asap7/mdc_top/eco
 
 # A fixed thread count keeps the router's result the same from run to run;
-# the slice's sign-off has ended by the time the ECO starts, so it takes 8.
-MDC_TOP_ECO_THREADS = 8
+# the slice's sign-off has ended by the time the ECO starts, so it takes
+# the top's twelve.
+MDC_TOP_ECO_THREADS = 12
 MDC_TOP_ECO_RUN     = $(MDC_TOP_MAKE) FLOW_VARIANT=eco NUM_CORES=$(MDC_TOP_ECO_THREADS) \
                       RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/eco.tcl \
                       MDC_TOP_SHIFT_SDC=$(MDC_ROOT)/flow/mdc_top/constraints/mdc_top_shift.sdc

@@ -9,7 +9,8 @@ MDC_SLICE_ODB ?= $(wildcard $(MDC_ROOT)/build/mdc_slice/results/asap7/mdc_slice/
 # on the command line because the platform's settings overwrite it.
 MDC_TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# Eight threads a run: detailed routing is most of the top's time.
+# Twelve threads a run: detailed routing is most of the top's time, and
+# the count is fixed since the router's result depends on it.
 # A stage reruns when the content of an input changes, not its date.
 MDC_TOP_INPUTS = $(wildcard $(MDC_ROOT)/rtl/*.sv $(MDC_ROOT)/flow/mdc_top/*.tcl \
                    $(MDC_ROOT)/flow/mdc_top/*.mk $(MDC_ROOT)/flow/mdc_top/constraints/*.sdc \
@@ -21,7 +22,7 @@ MDC_TOP_MAKE = python3 $(MDC_ROOT)/flow/common/restamp.py $(MDC_TOP_BUILD)/stamp
                WORK_HOME=$(MDC_TOP_BUILD) \
                MDC_ROOT=$(MDC_ROOT) MDC_TOP_BUILD=$(MDC_TOP_BUILD) \
                DONT_USE_CELLS="$(MDC_TOP_DONT_USE)" \
-               NUM_CORES=8
+               NUM_CORES=12
 
 .PHONY: mdc_top-views mdc_top-views-built mdc_top-abstract mdc_top-synth mdc_top-floorplan mdc_top-place mdc_top-cts \
         mdc_top-grt mdc_top-route mdc_top-final mdc_top-clean

@@ -85,7 +85,9 @@ record is `runs/r01-rtl-freeze.rst`.
   copy of run a05's build) misses setup by 4.2 ps at SS on three
   registers and port skew at SS by 3.6 ps on one; the last clean run
   (a04, e4ea9a3) missed setup by 51.5 ps, hold by 8.0 ps at FF and port
-  skew at every corner. Each miss stands in `signoff/pending`.
+  skew at every corner. Trial a12 (a fourth round on a11's result)
+  routed at +8.4 ps of setup by the ECO's own measure, so the setup row
+  is out of `signoff/pending` and the port-skew row stays.
 - Up to commit e96e484 the ECO repaired on a wrong view of its own
   parasitics: after its edits it read the routed SPEF again, which gave
   changed nets their old wires, or (b31f3d2) no wire at all. That, not the
@@ -98,9 +100,10 @@ record is `runs/r01-rtl-freeze.rst`.
 - The ECO stage now takes up to four rounds of about 50 minutes each
   (37 minutes of detailed routing a round, every signal net from its
   guide; a round without misses passes its database on), so a clean
-  `make signoff` would take about six hours with three routed rounds, an
-  estimate from the stage times of a05, a09 and a11; it has not run with
-  the rounds. Trial a12, a fourth round on a11's result, routed with
+  `make signoff` would take about six hours with three routed rounds on
+  eight threads, an estimate from the stage times of a05, a09 and a11;
+  the top's layout and ECO now take twelve threads to shorten it. It has
+  not run with the rounds. Trial a12, a fourth round on a11's result, routed with
   every figure that the ECO measures passing (setup +8.4 ps at SS, hold
   +11.7 ps at FF); it has not been signed off, and the ECO does not
   measure port skew.
