@@ -48,6 +48,9 @@ set ::eco_skew_cell    BUFx2_ASAP7_75t_L
 set ::eco_skew_cell_ps 15.0
 set ::eco_skew_margin  45.0
 set ::eco_skew_stages  6
+# Port clock buffers, three at most: a fourth would hold a port register
+# 60 ps later, past the port-skew aim from the other side.
+set ::eco_port_clock_stages 3
 
 proc ::eco_step {label} {
   set now [clock seconds]
@@ -177,6 +180,78 @@ proc ::eco_slow_block_inputs {limit} {
   return $found
 }
 
+# Port skew: sign-off holds the clock of each register on a path from or
+# to a port within 5% of the period of its clock's mean arrival at the
+# top's registers (55.6 ps at 900 MHz). Arrivals are the latest of the
+# corners loaded, that is the slow corner's. On trial a11's routed result
+# this measure read u_east_out.west_beat_inverted[148] 62.6 ps before the
+# mean where sign-off read 59.2 ps (59.0 against 56.2 ps on a12's), so it
+# aims ::eco_port_skew_margin inside the limit. Returns the worst distance from the mean, the number of
+# port registers beyond the limit less the margin (the aim), those that are
+# early and late by more, each as its database name, the ps by which it
+# passes the aim, and its timing cell, and the least room left to the limit.
+set ::eco_port_skew_share  0.05
+set ::eco_port_skew_margin 8.0
+proc ::eco_port_skew {} {
+  if {![info exists ::eco_port_names]} {
+    set ::eco_port_names [::eco_port_registers]
+  }
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ *DF*"] -filter "direction == input"] {
+    if {![get_property $pin is_clock]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[llength $clocks] != 1 || ![string is double -strict $arrival]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    dict lappend arrivals [get_full_name $clocks] [list [[sta::sta_to_db_inst $cell] getName] $arrival $cell]
+  }
+  set worst 0.0
+  set room 1.0e6
+  set over 0
+  set early {}
+  set late {}
+  dict for {clock entries} $arrivals {
+    set sum 0.0
+    foreach entry $entries {
+      set sum [expr {$sum + [lindex $entry 1]}]
+    }
+    set mean [expr {$sum / [llength $entries]}]
+    set limit [expr {$::eco_port_skew_share * [get_property [get_clocks $clock] period]}]
+    set aim [expr {$limit - $::eco_port_skew_margin}]
+    foreach entry $entries {
+      lassign $entry name arrival cell
+      if {![dict exists $::eco_port_names $name]} {
+        continue
+      }
+      set distance [expr {$arrival - $mean}]
+      set worst [expr {max($worst, abs($distance))}]
+      set room [expr {min($room, $limit - abs($distance))}]
+      if {abs($distance) > $aim} {
+        incr over
+        if {$distance < 0} {
+          lappend early [list $name [expr {-$distance - $aim}] $cell]
+        } else {
+          lappend late [list $name [expr {$distance - $aim}] $cell]
+        }
+      }
+    }
+  }
+  return [list $worst $over $early $late $room]
+}
+
+# The port registers furthest past the port-skew aim, early and late.
+proc ::eco_port_skew_report {early late} {
+  foreach side {early late} {
+    foreach entry [lrange [lsort -real -decreasing -index 1 [set $side]] 0 4] {
+      utl::info FLW 957 [format "eco: port register %s %.1f ps %s past the aim" [lindex $entry 0] [lindex $entry 1] $side]
+    }
+  }
+}
+
 proc ::eco_measure {label} {
   set figures {}
   set text ""
@@ -201,7 +276,12 @@ proc ::eco_measure {label} {
   }
   dict set figures clock_pins [llength [::eco_slow_clock_pins $::clock_slew_limit]]
   dict set figures slice_inputs [llength [::eco_slow_block_inputs 320.0]]
+  lassign [::eco_port_skew] port_worst port_over - - port_room
+  dict set figures port_skew $port_worst
+  dict set figures port_skew_registers $port_over
+  dict set figures port_skew_room $port_room
   append text "clock pins over $::clock_slew_limit ps at $::env(CORNERS): [dict get $figures clock_pins], "
+  append text [format "port skew %.1f ps (%d past %.0f ps inside the limit), " $port_worst $port_over $::eco_port_skew_margin]
   append text "slice input pins over 320 ps: [dict get $figures slice_inputs]"
   utl::info FLW 991 [format "eco: %-22s %s" $label $text]
   return $figures
@@ -397,6 +477,51 @@ proc ::eco_repair_slew {} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
+# Chains of clock buffers ahead of registers' clock pins. groups maps
+# "NET COUNT" to the clock pins of one leaf that want COUNT stages; they
+# share chains two to a chain, each chain at its members' centre, its
+# cells and nets named PREFIX_N. Returns the buffers and chains made.
+proc ::eco_clock_chains {groups prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::eco_skew_cell]
+  set buffers 0
+  set chains 0
+  dict for {key iterms} $groups {
+    set count [lindex $key end]
+    for {set first 0} {$first < [llength $iterms]} {incr first 2} {
+      set members [lrange $iterms $first [expr {$first + 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $members {
+        lassign [$iterm getAvgXY] - x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set x [expr {$sum_x / [llength $members]}]
+      set y [expr {$sum_y / [llength $members]}]
+      set source [[lindex $members 0] getNet]
+      for {set stage 0} {$stage < $count} {incr stage} {
+        set buffer_name "${prefix}_$buffers"
+        set buffer [odb::dbInst_create $block $master $buffer_name]
+        set net [odb::dbNet_create $block "${buffer_name}_net"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set source $net
+        incr buffers
+      }
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $source
+      }
+      incr chains
+    }
+  }
+  return [list $buffers $chains]
+}
+
 # ---------------------------------------------------------------- repair
 # Extraction rewrites every wire of the database it runs on (see
 # eco_extract.tcl), so the routed wires were extracted in a session of
@@ -420,12 +545,18 @@ if {$step eq "repair"} {
   ::eco_step measured
 
   # A round whose routed database misses nothing that the ECO measures,
-  # and has no port register behind a skew chain, has nothing to repair:
-  # it passes the database on as it read it, and its routing step too.
+  # keeps half the port-skew margin, and has no port register behind a
+  # skew chain, has nothing to repair. The port clock step leaves port
+  # registers a few ps past its aim, since taking loads off a leaf makes
+  # the leaf's other registers earlier (48 of them by up to 2.4 ps in
+  # trial a14, a fifth round on a12's result), so a round is clean with
+  # half the margin left. It passes the database on as it read it, and its
+  # routing step too.
   set clean [expr {[dict get $routed setup_slow] >= 0.0 && [dict get $routed hold_slow] >= 0.0
                    && [dict get $routed hold_fast] >= 0.0 && [dict get $routed electrical_slow] == 0
                    && [dict get $routed electrical_fast] == 0 && [dict get $routed clock_pins] == 0
-                   && [dict get $routed slice_inputs] == 0}]
+                   && [dict get $routed slice_inputs] == 0
+                   && [dict get $routed port_skew_room] >= $::eco_port_skew_margin / 2.0}]
   if {$clean} {
     foreach name [dict keys [::eco_port_registers]] {
       set clock_iterm [[$block findInst $name] findITerm CLK]
@@ -679,8 +810,10 @@ if {$step eq "repair"} {
   # missed hold by up to 70 ps at FF), clock gates and the slices are
   # left to the repair. The setup repair then has less to do, and the hold
   # repair sees the later captures.
-  set skew_master [[ord::get_db] findMaster $::eco_skew_cell]
-  set port_registers [::eco_port_registers]
+  if {![info exists ::eco_port_names]} {
+    set ::eco_port_names [::eco_port_registers]
+  }
+  set port_registers $::eco_port_names
 
   # port registers behind a skew chain
   # A port register that an earlier round put behind a capture-skew chain
@@ -780,47 +913,65 @@ if {$step eq "repair"} {
     dict lappend groups "[[$clock_iterm getNet] getName] $count" $clock_iterm
     utl::info FLW 984 [format "eco: %s at %.1f ps: %d clock buffers, launched paths at %s ps" $name $slack $count $launched]
   }
-  set skew_buffers 0
-  set chains 0
-  dict for {key iterms} $groups {
-    set count [lindex $key end]
-    for {set first 0} {$first < [llength $iterms]} {incr first 2} {
-      set members [lrange $iterms $first [expr {$first + 1}]]
-      set sum_x 0
-      set sum_y 0
-      foreach iterm $members {
-        lassign [$iterm getAvgXY] - x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      set x [expr {$sum_x / [llength $members]}]
-      set y [expr {$sum_y / [llength $members]}]
-      set source [[lindex $members 0] getNet]
-      for {set stage 0} {$stage < $count} {incr stage} {
-        set buffer_name "${::eco_tag}_skew_$skew_buffers"
-        set buffer [odb::dbInst_create $block $skew_master $buffer_name]
-        set net [odb::dbNet_create $block "${buffer_name}_net"]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $source
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set source $net
-        incr skew_buffers
-      }
-      foreach iterm $members {
-        $iterm disconnect
-        $iterm connect $source
-      }
-      incr chains
-    }
-  }
+  lassign [::eco_clock_chains $groups ${::eco_tag}_skew] skew_buffers chains
   if {$skew_buffers > 0} {
     ::eco_reread
   }
   utl::info FLW 983 "eco: $skew_buffers clock buffers in $chains chains ahead of [dict size $skewed_cells] registers short of setup"
   ::eco_step "capture skewed"
   ::eco_measure "capture skewed"
+
+  # port clocks
+  # Port registers whose clock comes earlier than the mean by more than the
+  # port-skew aim get buffers ahead of their own clock pins, each counted
+  # at ::eco_skew_cell_ps, up to ::eco_port_clock_stages, where the paths
+  # that they launch keep the setup margin plus 30 ps as in the capture
+  # skew step. The hold repair below then sees the later captures of their
+  # input paths. Sign-off found u_east_out.west_beat_inverted[148] early
+  # by 59.2 ps at SS in trial a11 and by 56.2 ps in a12, against 55.6 ps;
+  # in trial a14 this step gave 57 early port registers 31 buffers and
+  # the routed result read 49.3 ps here. The chains are named portclk,
+  # so that the step that takes port registers off capture-skew chains
+  # leaves them. A port register that comes late is reported and left: it
+  # would need an earlier leaf.
+  lassign [::eco_port_skew] port_worst port_over early late
+  ::eco_port_skew_report $early $late
+  set groups {}
+  set delayed 0
+  foreach entry $early {
+    lassign $entry name short cell
+    set inst [$block findInst $name]
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+      continue
+    }
+    set launched ""
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      set out_slack [get_property $output slack_max]
+      if {[string is double -strict $out_slack] && ($launched eq "" || $out_slack < $launched)} {
+        set launched $out_slack
+      }
+    }
+    set wanted [expr {int(ceil($short / $::eco_skew_cell_ps))}]
+    set room [expr {$launched eq "" ? $::eco_port_clock_stages : int(floor(($launched - $::eco_setup_margin - 30.0) / $::eco_skew_cell_ps))}]
+    set count [expr {min($::eco_port_clock_stages, $wanted, $room)}]
+    if {$count < 1} {
+      utl::warn FLW 958 [format "eco: port register %s %.1f ps early past the aim, left: launched paths at %s ps" $name $short $launched]
+      continue
+    }
+    dict lappend groups "[[$clock_iterm getNet] getName] $count" $clock_iterm
+    incr delayed
+  }
+  lassign [::eco_clock_chains $groups ${::eco_tag}_portclk] port_buffers port_chains
+  if {$port_buffers > 0} {
+    ::eco_reread
+  }
+  utl::info FLW 959 [format "eco: port skew %.1f ps, %d port registers past the aim; %d clock buffers in %d chains ahead of %d early ones" \
+    $port_worst $port_over $port_buffers $port_chains $delayed]
+  lassign [::eco_port_skew] - - early late
+  ::eco_port_skew_report $early $late
+  ::eco_step "port clocks delayed"
+  ::eco_measure "port clocks delayed"
 
   # setup
   # Every failing endpoint is repaired: the router takes every signal net
