@@ -144,8 +144,8 @@ says    = "MISS west_req_crd: unknown"
 release = true
 
 # run_flat.sh: slice parasitics cut to one net
-# Negative slack stands in signoff/pending under flat-timing, so the command
-# fails only on a session that cannot time the design (exit status 2).
+# The fault counts only a session that cannot time the design (exit status
+# 2): when it was written, flat timing missed on the clean design too (a04).
 [[fault]]
 name    = "slice_parasitics_cut"
 build   = """

@@ -81,13 +81,17 @@ record is `runs/r01-rtl-freeze.rst`.
 
 ## What is open
 
-- The top is not signed off. Trial a11 (three ECO rounds of aa71c3e on a
-  copy of run a05's build) misses setup by 4.2 ps at SS on three
-  registers and port skew at SS by 3.6 ps on one; the last clean run
-  (a04, e4ea9a3) missed setup by 51.5 ps, hold by 8.0 ps at FF and port
-  skew at every corner. Trial a12 (a fourth round on a11's result)
-  routed at +8.4 ps of setup by the ECO's own measure, so the setup row
-  is out of `signoff/pending` and the port-skew row stays.
+- The top is not signed off by a clean run. Trial a12 (four ECO rounds
+  on a copy of run a05's build) signed off with one miss: port skew at
+  SS, 56.2 ps against 55.6 ps on one register
+  (u_east_out.west_beat_inverted[148], clocked early); setup +8.2 ps at
+  SS, hold +11.7 ps at FF, and the 27 other checks that ran pass
+  (runs/excerpts/a12_signoff_top.txt). The ECO now measures port skew
+  and gives early port registers clock buffers (dbe440d); trial a14, that
+  step as a fifth round on a12's result, routed at 49.3 ps by the ECO's
+  measure (runs/t09-top-port-skew.rst). With that, `signoff/pending`
+  holds no row: every miss that a run at this commit can be expected to
+  show was met in a12 or a14.
 - Up to commit e96e484 the ECO repaired on a wrong view of its own
   parasitics: after its edits it read the routed SPEF again, which gave
   changed nets their old wires, or (b31f3d2) no wire at all. That, not the
@@ -97,26 +101,21 @@ record is `runs/r01-rtl-freeze.rst`.
   routed and extracted result of the one before; a round still moves by
   10 to 38 ps of setup between its repair and its routed result, since the
   nets it changes are judged on placement estimates.
-- The ECO stage now takes up to four rounds of about 50 minutes each
-  (37 minutes of detailed routing a round, every signal net from its
-  guide; a round without misses passes its database on), so a clean
-  `make signoff` would take about six hours with three routed rounds on
-  eight threads, an estimate from the stage times of a05, a09 and a11;
-  the top's layout and ECO now take twelve threads to shorten it. It has
-  not run with the rounds. Trial a12, a fourth round on a11's result, routed with
-  every figure that the ECO measures passing (setup +8.4 ps at SS, hold
-  +11.7 ps at FF); it has not been signed off, and the ECO does not
-  measure port skew.
+- The ECO stage takes up to four rounds of about 55 minutes each on
+  twelve threads (about 40 minutes of detailed routing a round, every
+  signal net from its guide; a round without misses passes its database
+  on), so a clean `make signoff` takes about six and a half hours, by
+  the stage times of run a13 (be174d3, started at the head of its
+  session); see runs/index.rst for how far it and its successor came.
 - Each round so far split one more slow clock trunk (`::eco_trunk_slew_limit`),
   which moves the registers below it; whether that converges is not shown.
 - `make signoff` has not reached its end since a04: run a05 (d77c248)
   signed off the slice again and was stopped at the top's ECO.
-- Flat timing fails with the top's misses. In a04 it had one of its own:
-  the top drove the slice's `scan_in[0]` pin at 412 ps of slew, which
-  neither level limits (the slice's model has no transition limit on its
-  inputs); with the ECO's slice-input buffers (a05e) the slices time at
-  +19.2 ps and better at SS, and the top's own misses remain. Flat timing
-  has not run on the databases of a09 or a11.
+- Flat timing passes on trial a12's database with the slice of a05 (own
+  script, both modes at SS and FF on sign-off's extraction): SS func
+  setup +9.5 ps, SS hold +31.9 ps, FF hold +9.8 ps in func and +9.3 ps in
+  shift. It has not run on a clean run's database since a04, which
+  failed it with the top's misses.
 - A timing update before `write_timing_model` moved the slice model's arcs
   by 28 ps in a trial, so the slice's register latency is written after
   the model; which of the two models is the truer was not settled.
