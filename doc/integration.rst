@@ -510,6 +510,16 @@ flat timing, both levels, SS        0 ps        func setup -51.5 ps, and -34.1 p
 flat timing, both levels, FF        0 ps        func and shift hold -8.0 ps (4 endpoints)         a04
 ==================================  ==========  ================================================  =========
 
+Trials of the ECO in rounds on a copy of run a05's build (the slice of
+d77c248 signed off, the top's base routed) close these misses but are not
+a clean run. Trial a12 (four rounds) signs off with one miss, port skew
+at SS, 56.2 ps against 55.6 ps on one port register; setup +8.2 ps at SS
+and hold +11.7 ps at FF. Trial a14 (a fifth round with the port clock
+step) passes every timing check: setup +10.2 ps at SS, hold +18.9 ps at
+FF, port skew 47.2 ps at SS, 40.2 ps at TT and 45.0 ps at FF. Flat timing
+passes on a12: setup +9.5 ps at SS, hold +9.3 ps at FF in shift as the
+least. The Delphinus-MDC runs table (a12, a14) holds their records.
+
 In the flat run the slices' registers arrive within 26 ps of the top's mean
 at SS, since each slice is fed at its registers' mean arrival. The top
 drives the slice pin ``scan_in[0]`` at 412 ps of slew: the slice's model

@@ -111,6 +111,12 @@ copy of a12's build, and was signed off there:
 - The whole sign-off with no pending row and ``--record`` (in the copy's
   own tree) is in section 5.
 
+Clock splits by round, from the repair logs of a09, a11, a12 and a14
+(FLW-0993): 9 leaves or trunks split in round 1, 5 in round 2, 1 in
+round 3, 1 in round 4 and none in a14's fifth round; capture-skew
+buffers 234, 12, 0, 0 and 0. The splits of ``::eco_trunk_slew_limit``
+thus die out on this base by the fifth round.
+
 4. Flat timing on a12
 =====================
 

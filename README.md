@@ -107,8 +107,9 @@ record is `runs/r01-rtl-freeze.rst`.
   on), so a clean `make signoff` takes about six and a half hours, by
   the stage times of run a13 (be174d3, started at the head of its
   session); see runs/index.rst for how far it and its successor came.
-- Each round so far split one more slow clock trunk (`::eco_trunk_slew_limit`),
-  which moves the registers below it; whether that converges is not shown.
+- On a05's base the rounds split 9, 5, 1, 1 and 0 clock leaves or trunks
+  (a09, a11, a12, a14; runs/t09-top-port-skew.rst, section 3): the splits
+  die out there; on another base it is not shown.
 - `make signoff` has not reached its end since a04: run a05 (d77c248)
   signed off the slice again and was stopped at the top's ECO.
 - Flat timing passes on trial a12's database with the slice of a05 (own
