@@ -71,7 +71,7 @@ a10    mdc_top     d45382b   ECO round 2      -34.5       n/a       +2.5    0   
 a11    mdc_top     aa71c3e   ECO x 3, sign-o  -4.2        -0.007    +15.2   0           0         n/a          t08-top-eco-parasitics.rst, section 5
 a12    mdc_top     a3a5267   ECO x 4, sign-o  +8.2        0         +11.7   0           0         n/a          t09-top-port-skew.rst, section 1
 a13    both        be174d3   make signoff     n/a         n/a       n/a     0           n/a       n/a          t09-top-port-skew.rst, section 5
-a14    mdc_top     be174d3+  ECO round 5      +10.2       0         +18.9   0           0 (DRT)   n/a          t09-top-port-skew.rst, section 3
+a14    mdc_top     be174d3+  ECO x 5, sign-o  +10.2       0         +18.9   0           0         n/a          t09-top-port-skew.rst, section 3
 a15    both        0cca701   make signoff     n/a         n/a       n/a     n/a         n/a       n/a          t09-top-port-skew.rst, section 5
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
@@ -81,8 +81,8 @@ its ECO's own after legalization (it was stopped in detailed routing);
 a10's are its ECO's own on the routed result. a09, a11 and a12 were
 signed off in their builds ("sign-o" is sign-off): their slack, hold (FF)
 and DRC columns are sign-off's. a14 is a fifth round of the ECO that
-dbe440d commits, on a12's result in a work folder of its own; its slack and hold
-are sign-off's timing checks, its DRC the router's markers. a13 and a15
+dbe440d commits, on a12's result in a work folder of its own, signed off
+there (SIGNOFF PASS in that copy; not a clean run). a13 and a15
 are clean runs; a13 was stopped in its top's ECO, and a15's state is in
 its record.
 

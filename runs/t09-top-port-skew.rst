@@ -108,8 +108,14 @@ copy of a12's build, and was signed off there:
   45.0 ps at FF (``u_west_in.wdq_data[158]``, late); clock slew 55.8 ps
   at TT; slew 285.8 ps at SS against 320 ps. The clocks check failed only
   on the now stale port-skew row.
-- The whole sign-off with no pending row and ``--record`` (in the copy's
-  own tree) is in section 5.
+- ``signoff run signoff/mdc_top.toml --record -j 3`` with no pending row
+  (excerpt: ``runs/excerpts/a14_signoff_top.txt``): SIGNOFF PASS, 29
+  checks passed, lock, frozen, antenna, faults and record not applicable
+  (``--record`` wrote the figures to the copy's own ``runs/signoff.csv``,
+  not the project's). Among them drc (8,424 s beside run a15), lvs,
+  equiv, gatesim, mutants, levels (the slice of a05 in place), goals, ir
+  (VDD 1.77%, VSS 1.58%) and power (245.47 mW). This is a trial on a
+  copy of a05's build with rounds of three commits, not a clean run.
 
 Clock splits by round, from the repair logs of a09, a11, a12 and a14
 (FLW-0993): 9 leaves or trunks split in round 1, 5 in round 2, 1 in
@@ -160,4 +166,30 @@ session's landing.
 
 Run a15 is ``make signoff`` on a fresh clone of 0cca701 (dbe440d's port
 clock step, no pending row) with an empty home folder and an empty
-``build/``, started at 01:02 UTC on 2026-12-27. How far it came is below.
+``build/``, started at 01:02 UTC on 2026-12-27, beside trial a14's
+sign-off and a CI run:
+
+- slice layout 2,616 s; the slice's sign-off SIGNOFF PASS, 27 checks,
+  3,941 s, beside the top's layout;
+- top base: global route done at 02:11, routed at about 02:42; the ECO's
+  first measure: setup -120.9 ps (133) at SS, hold -9.2 ps at SS and
+  -29.8 ps (234) at FF, 22 slew misses at SS, 29 clock pins over 60 ps,
+  port skew 72.7 ps, 17 slice inputs over 320 ps;
+- round 1: 12 clock leaves split, 227 capture-skew buffers in 73 chains
+  ahead of 118 registers, one early port register given two clock
+  buffers (port skew 70.4 to 46.0 ps by the ECO's measure); legalized at
+  setup -30.1 ps (9), hold +18.4 ps at FF, port skew 46.1 ps; routed
+  from 03:02;
+- round 1 routed: setup -63.5 ps (39), hold +37.0 ps at SS and -1.6 ps
+  (1) at FF, port skew 48.7 ps, 14 clock pins over 60 ps, 4 slew misses;
+- round 2: 4 clock leaves split, 9 capture-skew buffers, 3 port clock
+  buffers; legalized at setup +2.9 ps, hold +20.0 ps at FF, port skew
+  49.0 ps, no clock pin or slew miss; routing from 03:44.
+
+a15 was stopped at the landing of its session, in round 2's detailed
+routing (4 h 0 min after its start). Its build keeps every finished
+stage: ``make signoff`` again in the same build goes on from round 2's
+routing, since each stage is redone only when its inputs' content
+changes. ``tests/signoff.sh`` runs the slice's sign-off again beside the top's
+layout. At the stage times above, the rest (rounds 2 to 4, the top's
+sign-off and the own checks) takes about three and a half hours.

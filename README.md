@@ -13,27 +13,28 @@ built in ASAP7 at 900 MHz as two levels: the hardened slice `mdc_slice`,
 placed four times, and the top `mdc_top` with the stall buffer and the sensor
 black box `mdc_tsensor`.
 
-![mdc_top routed, trial a11](runs/a11-top-routed.png)
+![mdc_top routed, trial a14](runs/a14-top-routed.png)
 
-The picture is the routed top of trial a11, after three ECO rounds on the
+The picture is the routed top of trial a14, after five ECO rounds on the
 routed base of run a05: the four slices (blue, north R0 and south MX), the
 spine with the register files at its west end and the sensor with its halo
 at the centre. Red marks the cells that the ECO rounds added themselves:
 slice-input and slice-output buffers, copies of clock drivers, capture-skew
-chains and delay cells (runs/t08-top-eco-parasitics.rst).
+and port clock chains and delay cells (runs/t09-top-port-skew.rst).
 
 ## Targets and results
 
 Status: the slice is signed off and the top is not. The last `make
 signoff` to reach its end ran from a clean checkout of commit e4ea9a3 with
 an empty home folder (run a04, runs/a04-clean-signoff.rst). The slice ends
-in SIGNOFF PASS there, and again in run a05 (d77c248), a clean run that
-was stopped at the top's ECO stage. The top's rows below come from trial
-a11: the ECO of aa71c3e in three rounds on a copy of a05's build, signed
-off in that build (runs/t08-top-eco-parasitics.rst, section 5). It misses
-setup by 4.2 ps at SS on three registers and port skew at SS by 3.6 ps on
-one register; hold, slew and clock slew pass at every corner. No clean
-run has built the ECO in rounds yet; a04's figures stand beside a11's.
+in SIGNOFF PASS there, and again in runs a05 (d77c248) and a13 (be174d3),
+clean runs stopped in the top's ECO stage. The top's rows below come from
+trial a14: the ECO in rounds on a copy of a05's build, four rounds of
+a3a5267 and earlier and a fifth with the port clock step of dbe440d,
+signed off in that copy (runs/t09-top-port-skew.rst, section 3).
+Every timing check passes there; a trial is not a clean run, and a04's
+figures stand beside a14's. Run a15, `make signoff` from a clean checkout
+of 0cca701, was stopped in the top's ECO (see What is open).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -42,11 +43,11 @@ run has built the ECO in rounds yet; a04's figures stand beside a11's.
 | Slew and capacitance, slice | 320 ps, Liberty's | pass | s07, f2f5245; a04 and a05 the same |
 | Clock slew, slice | 60 ps at TT | 40.8 ps, 0 of 3,223 clock pins over (s05: 115.6 ps) | s07, f2f5245; a04 and a05 the same |
 | Port skew, slice | 55.6 ps from the mean | 26.3 ps at SS, 28.7 ps at TT, 30.4 ps at FF | s07, f2f5245; a04 and a05 the same |
-| Setup, top, SS | WNS >= 0 | -4.2 ps, 3 endpoints, `u_west_in.request_read[6]` to `u_dispatch.head_refuse` (a04: -51.5 ps, 45, the table read) | a11, aa71c3e (trial); a04, e4ea9a3 |
-| Hold, top | WNS >= 0 | +45.8 ps SS, +28.8 ps TT, +15.2 ps FF, func and shift (a04: -8.0 ps at FF, 4 endpoints) | a11, aa71c3e (trial); a04, e4ea9a3 |
-| Slew, top | 320 ps | pass at SS, TT and FF (worst 272.7 ps at SS) | a11, aa71c3e (trial); a04 passed |
-| Clock slew, top | 60 ps at TT | 52.6 ps, 0 of 14,851 clock pins over, pass (a04: 54.1 ps) | a11, aa71c3e (trial) |
-| Port skew, top | 55.6 ps from the mean | 59.2 ps at SS (1 of 5,570 port registers, clocked early), 45.0 ps at TT and 44.7 ps at FF, pass (a04: 86.3 ps at SS, 77.6 ps at TT, 73.1 ps at FF) | a11, aa71c3e (trial); a04, e4ea9a3 |
+| Setup, top, SS | WNS >= 0 | +10.2 ps (`east_rdata_valid` to the clock gate of `u_east_in.g_beat[3]`); TT +154.9 ps, FF +231.6 ps (a04: -51.5 ps, 45, the table read) | a14, be174d3+ (trial); a04, e4ea9a3 |
+| Hold, top | WNS >= 0 | +45.7 ps SS, +29.8 ps TT, +18.9 ps FF, func and shift (a04: -8.0 ps at FF, 4 endpoints) | a14, be174d3+ (trial); a04, e4ea9a3 |
+| Slew, top | 320 ps | pass at SS, TT and FF (worst 285.8 ps at SS) | a14, be174d3+ (trial); a04 passed |
+| Clock slew, top | 60 ps at TT | 55.8 ps, 0 of 14,851 clock pins over, pass (a04: 54.1 ps) | a14, be174d3+ (trial) |
+| Port skew, top | 55.6 ps from the mean | 47.2 ps at SS, 40.2 ps at TT, 45.0 ps at FF, 0 of 5,570 port registers over (a12: 56.2 ps at SS; a04: 86.3 ps at SS) | a14, be174d3+ (trial); a04, e4ea9a3 |
 | Levels, top | the slice in place signed off | failed in a04 on a side run's folder (see the record); the slice's own run of a04 passes | a04, e4ea9a3 |
 | Static IR drop, top | 2% | VDD 1.77% (12.4 mV at u_slice1), VSS 1.58%; power 245.5 mW at TT | a04, e4ea9a3 |
 | Sensor supply drop | 1% | 0.154% and 0.196% (own check) | k03 (t05) |
@@ -64,7 +65,7 @@ run has built the ECO in rounds yet; a04's figures stand beside a11's.
 | Response latency east to west | at most 5 cycles | 5 | bench +test=workload, 7a6e6fd |
 | Coverage | 90% lines and branches | slice 100% and 99.1%, top 99.9% and 98.8% | a04, e4ea9a3 |
 | Mutants | 26 of 30, 14 of 20 control | slice 30 and 20, top 28 and 20 | a04, e4ea9a3 |
-| Flat timing, both levels | WNS >= 0 | SS setup -51.5 ps (u_slice0: -34.1 ps on `scan_in[0]`), hold +31.9 ps, shift pass; FF setup +218.5 ps, hold -8.0 ps in func and shift | a04, e4ea9a3 |
+| Flat timing, both levels | WNS >= 0 | a12: SS setup +9.5 ps, hold +31.9 ps; FF setup +239.7 ps, hold +9.8 ps func and +9.3 ps shift, pass (a04: SS setup -51.5 ps, FF hold -8.0 ps) | a12, a3a5267 (trial); a04, e4ea9a3 |
 | Scan shift, every chain | no miss | top 21 chains and 27,743 flip-flops, slice 4 chains and 3,223, pass | a04, e4ea9a3 |
 
 Figures that rest on the SRAMs' typical-only views, or on the slices'
@@ -81,17 +82,20 @@ record is `runs/r01-rtl-freeze.rst`.
 
 ## What is open
 
-- The top is not signed off by a clean run. Trial a12 (four ECO rounds
-  on a copy of run a05's build) signed off with one miss: port skew at
-  SS, 56.2 ps against 55.6 ps on one register
-  (u_east_out.west_beat_inverted[148], clocked early); setup +8.2 ps at
-  SS, hold +11.7 ps at FF, and the 27 other checks that ran pass
-  (runs/excerpts/a12_signoff_top.txt). The ECO now measures port skew
-  and gives early port registers clock buffers (dbe440d); trial a14, that
-  step as a fifth round on a12's result, routed at 49.3 ps by the ECO's
-  measure (runs/t09-top-port-skew.rst). With that, `signoff/pending`
-  holds no row: every miss that a run at this commit can be expected to
-  show was met in a12 or a14.
+- The top is not signed off by a clean run. Trial a14 (four ECO rounds
+  and a fifth with the port clock step, on a copy of run a05's build)
+  ends in SIGNOFF PASS in that copy, 29 checks
+  (runs/excerpts/a14_signoff_top.txt); trial a12 before the step missed
+  port skew at SS only, 56.2 ps against 55.6 ps. `signoff/pending` holds
+  no row.
+- Run a15, `make signoff` from a clean checkout of 0cca701, signed off the
+  slice again (SIGNOFF PASS) and was stopped at this session's landing
+  in round 2 of the top's ECO, 4 h after its start: round 1 routed at
+  setup -63.5 ps, hold -1.6 ps at FF and port skew 48.7 ps by the ECO's
+  measure, round 2 legalized at +2.9 ps, +20.0 ps and 49.0 ps
+  (runs/t09-top-port-skew.rst, section 5). `make signoff` in its build
+  goes on from there; no clean run has yet reached the top's sign-off
+  with the ECO in rounds.
 - Up to commit e96e484 the ECO repaired on a wrong view of its own
   parasitics: after its edits it read the routed SPEF again, which gave
   changed nets their old wires, or (b31f3d2) no wire at all. That, not the
@@ -101,17 +105,20 @@ record is `runs/r01-rtl-freeze.rst`.
   routed and extracted result of the one before; a round still moves by
   10 to 38 ps of setup between its repair and its routed result, since the
   nets it changes are judged on placement estimates.
-- The ECO stage takes up to four rounds of about 55 minutes each on
-  twelve threads (about 40 minutes of detailed routing a round, every
-  signal net from its guide; a round without misses passes its database
-  on), so a clean `make signoff` takes about six and a half hours, by
-  the stage times of run a13 (be174d3, started at the head of its
-  session); see runs/index.rst for how far it and its successor came.
+- `make signoff` takes about six and a half hours with four ECO rounds
+  of about 55 minutes each on twelve threads (about 40 minutes of
+  detailed routing a round, every signal net from its guide), by the
+  stage times of runs a13 and a15; a round without misses passes its
+  database on. That is longer than one working session here, so a clean
+  run is resumed in its build across sessions. The first round's
+  legalization costs about 30 ps of setup (a15: +1.2 ps repaired,
+  -30.1 ps legalized; a09: -33.6 ps legalized), a cause not yet read.
 - On a05's base the rounds split 9, 5, 1, 1 and 0 clock leaves or trunks
   (a09, a11, a12, a14; runs/t09-top-port-skew.rst, section 3): the splits
   die out there; on another base it is not shown.
-- `make signoff` has not reached its end since a04: run a05 (d77c248)
-  signed off the slice again and was stopped at the top's ECO.
+- `make signoff` has not reached its end since a04: runs a05 (d77c248),
+  a13 (be174d3) and a15 (0cca701) signed off the slice again and were
+  stopped in the top's ECO.
 - Flat timing passes on trial a12's database with the slice of a05 (own
   script, both modes at SS and FF on sign-off's extraction): SS func
   setup +9.5 ps, SS hold +31.9 ps, FF hold +9.8 ps in func and +9.3 ps in
