@@ -209,9 +209,11 @@ F3    Clock slew 254.1 ps at TT on 45       serious   The spread placement keeps
       pins and port skew 59.7 ps at SS:               table's leaves short after routing,   54.1 ps (pass); port
       the table's leaves route long                   and the ECO stage splits each clock   skew 86.3 ps at SS
       through the densest tiles.                      leaf with a pin over 60 ps.           (open, another leaf)
-                                                                                            a05e: 135.0 ps at SS,
-                                                                                            clock slew 63.8 ps
-                                                                                            (open, t07 record)
+                                                                                            trial a14: port skew
+                                                                                            47.2 ps at SS, clock
+                                                                                            slew 55.8 ps (pass,
+                                                                                            port clock step, t09
+                                                                                            record)
 F4    The table's gate SE pins reach 691    serious   ``test_tree.tcl`` builds the          run t06 (0 test-tree
       to 736 ps: one buffer drives 124 of             test_mode tree from its pins at the   pins over), trial on
       them, priced at 141 ps before                   tree stage and splits nets over the   t05
@@ -224,12 +226,14 @@ F5    Hold -41.1 ps at FF on 432 scan       serious   Chains are stitched by pla
                                                       repairs the routed top with 20 ps
                                                       of margin, in shift mode too, and
                                                       routes it again from its guides.
-                                                                                            a05e: -42.2 ps at FF
-                                                                                            (open, t07 record)
+                                                                                            trial a14: +18.9 ps at
+                                                                                            FF (pass, t09 record)
 F6    The slices' registers arrive 66 to    serious   Each slice is fed so that its         run a04: within 26 ps
       83 ps before the top's (f03): the               registers' mean arrival (written per  of the top's mean;
       top balances each slice pin against             corner beside its views) meets the    flat hold equals the
       the view's longest clock path.                  top's mean.                           top's
+                                                                                            trial a12: flat timing
+                                                                                            passes (t09 record)
 F7    Documents and records name            minor     They say what was built instead.      43fd1af
       milestones.
 ====  ====================================  ========  ====================================  ========================
