@@ -187,7 +187,7 @@ sign-off and a CI run:
   49.0 ps, no clock pin or slew miss; routing from 03:44.
 
 a15 was stopped at the landing of its session, in round 2's detailed
-routing (4 h 0 min after its start). Its build keeps every finished
+routing, at 04:11 (3 h 9 min after its start). Its build keeps every finished
 stage: ``make signoff`` again in the same build goes on from round 2's
 routing, since each stage is redone only when its inputs' content
 changes. ``tests/signoff.sh`` runs the slice's sign-off again beside the top's

@@ -90,7 +90,7 @@ record is `runs/r01-rtl-freeze.rst`.
   no row.
 - Run a15, `make signoff` from a clean checkout of 0cca701, signed off the
   slice again (SIGNOFF PASS) and was stopped at this session's landing
-  in round 2 of the top's ECO, 4 h after its start: round 1 routed at
+  in round 2 of the top's ECO, 3 h 9 min after its start: round 1 routed at
   setup -63.5 ps, hold -1.6 ps at FF and port skew 48.7 ps by the ECO's
   measure, round 2 legalized at +2.9 ps, +20.0 ps and 49.0 ps
   (runs/t09-top-port-skew.rst, section 5). `make signoff` in its build
