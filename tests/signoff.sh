@@ -6,7 +6,11 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 out=build/signoff_run
-rm -rf "$out"
+# A run that goes on in its build keeps the steps of the part before.
+rm -rf "$out.before"
+if [ -d "$out" ]; then
+  mv "$out" "$out.before"
+fi
 mkdir -p "$out"
 jobs=${SIGNOFF_JOBS:-8}
 started=$(date +%s)

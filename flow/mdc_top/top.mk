@@ -11,10 +11,15 @@ MDC_TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Twelve threads a run: detailed routing is most of the top's time, and
 # the count is fixed since the router's result depends on it.
-# A stage reruns when the content of an input changes, not its date.
+# A stage reruns when the content of an input changes, not its date. The
+# slice's views are inputs too: `make slice-final` writes them again on
+# every call, and the flow's synthesis would otherwise start the top anew
+# whenever `make signoff` goes on in a build (run a15).
 MDC_TOP_INPUTS = $(wildcard $(MDC_ROOT)/rtl/*.sv $(MDC_ROOT)/flow/mdc_top/*.tcl \
                    $(MDC_ROOT)/flow/mdc_top/*.mk $(MDC_ROOT)/flow/mdc_top/constraints/*.sdc \
-                   $(MDC_ROOT)/flow/common/*.tcl $(MDC_ROOT)/flow/common/*.py $(MDC_ROOT)/views/*.lef $(MDC_ROOT)/views/*.lib)
+                   $(MDC_ROOT)/flow/common/*.tcl $(MDC_ROOT)/flow/common/*.py $(MDC_ROOT)/views/*.lef $(MDC_ROOT)/views/*.lib \
+                   $(MDC_ROOT)/build/mdc_slice/results/asap7/mdc_slice/base/mdc_slice*.lib \
+                   $(MDC_ROOT)/build/mdc_slice/results/asap7/mdc_slice/base/mdc_slice.lef)
 
 MDC_TOP_MAKE = python3 $(MDC_ROOT)/flow/common/restamp.py $(MDC_TOP_BUILD)/stamps.json $(MDC_TOP_INPUTS) && \
                $(MAKE) -C $(FLOW_HOME) \
