@@ -11,8 +11,11 @@ FLAT_TOP_ODB      ?= $(lastword $(wildcard $(FLAT_TOP_STAGES)))
 FLAT_SLICE_RC     ?= flow/mdc_slice/parasitics.tcl
 FLAT_TOP_RC       ?= $(firstword $(wildcard flow/mdc_top/parasitics.tcl) $(FLOW_HOME)/platforms/asap7/setRC.tcl)
 FLAT_RUN           = tests/flat_timing/run_flat.sh
+FLAT_RISK         ?= $(FLAT_OUT)/risk_paths
+FLAT_RISK_RUN      = tests/flat_timing/run_risk.sh
 
 .PHONY: flat-timing flat-timing-ss flat-timing-ff flat-timing-estimate flat-timing-dry flat-timing-fault
+.PHONY: risk-paths risk-paths-ss risk-paths-ff risk-paths-fault
 
 # ---------------------------------------------------------------- routed levels
 # One session for each mode and corner. The slow corner pairs with the
@@ -67,3 +70,27 @@ flat-timing-fault: flat-timing-estimate
 	  FLAT_SDC_FUNC=$(FLAT_DRY)/renamed_pin.sdc \
 	  $(FLAT_RUN) SS $(FLAT_DRY)/fault_sdc func || status=$$?; test "$${status:-0}" -eq 2
 	grep -q "ERROR SDC: Warning" $(FLAT_DRY)/fault_sdc/SS/func/summary.txt
+
+# ---------------------------------------------------------------- known risks
+# Slack of the response crossing, the fill and writeback paths, the
+# read-modify-write loop and the hazard check, in functional mode on the
+# routed levels. The report exits 0 whatever the slack.
+risk-paths: risk-paths-ss risk-paths-ff
+
+risk-paths-ss:
+	$(FLAT_RISK_RUN) SS $(FLAT_RISK)
+
+risk-paths-ff:
+	$(FLAT_RISK_RUN) FF $(FLAT_RISK)
+
+# The first run gives the S6 register a name that the netlist does not
+# have, as after a rename in the RTL. The second names E5 for E4, so that
+# the leg from E4 to E5 has cells at both ends but no path between them.
+# Each must stop with exit 2.
+risk-paths-fault:
+	FLAT_RISK_RENAME="u_update.s6_data u_update.s6_merged" \
+	  $(FLAT_RISK_RUN) FF $(FLAT_RISK)/fault_renamed || status=$$?; test "$${status:-0}" -eq 2
+	grep -q "ERROR pattern u_slice\*/u_update.s6_merged\* matches no cell" $(FLAT_RISK)/fault_renamed/FF.txt
+	FLAT_RISK_RENAME="u_response.e4_ u_response.e5_" \
+	  $(FLAT_RISK_RUN) FF $(FLAT_RISK)/fault_no_path || status=$$?; test "$${status:-0}" -eq 2
+	grep -q "ERROR response, E4 to E5: no timed path" $(FLAT_RISK)/fault_no_path/FF.txt

@@ -177,6 +177,7 @@ project's own checks need Icarus Verilog and OpenSTA (`sta`).
 | `make slice-final`, `make mdc_top-final` | each level to GDS (the slice with its LEF and three Liberty views), a database per stage |
 | `make signoff` | both levels from RTL to GDS, `signoff run` at each level, and every own check (hours, outside CI) |
 | `make scan-shift`, `make four-state`, `make targets`, `make flat-timing` | the own checks one by one; each has a fault target (`scan-shift-fault`, `four-state-fault`, `targets-faults`, `flat-timing-fault`) |
+| `make risk-paths` | flat slack at SS and FF of the four known timing risks (response crossing, fill and writeback, read-modify-write loop, hazard check), one table per corner in `build/flat_timing/risk_paths/`; a report that fails only when a group finds no cell or path (fault target `risk-paths-fault`) |
 | `make model` | the Murphi models (several minutes, outside CI) |
 | `make handoff` | the hand-off views of both levels and the sensor from the final databases and sign-off runs into `build/handoff/`, with a manifest of checksums; fails on any missing or empty view (fault target `handoff-fault`) |
 | `make formal` | the RTL's proofs and bounded checks, each with its fault case (in CI) |
