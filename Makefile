@@ -20,6 +20,7 @@ include model/model.mk
 include tests/checks.mk
 include tests/targets.mk
 include tests/flat.mk
+include tests/budgets.mk
 include flow/handoff/handoff.mk
 
 # ---------------------------------------------------------------- function
