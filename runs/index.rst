@@ -72,7 +72,12 @@ a11    mdc_top     aa71c3e   ECO x 3, sign-o  -4.2        -0.007    +15.2   0   
 a12    mdc_top     a3a5267   ECO x 4, sign-o  +8.2        0         +11.7   0           0         n/a          t09-top-port-skew.rst, section 1
 a13    both        be174d3   make signoff     n/a         n/a       n/a     0           n/a       n/a          t09-top-port-skew.rst, section 5
 a14    mdc_top     be174d3+  ECO x 5, sign-o  +10.2       0         +18.9   0           0         n/a          t09-top-port-skew.rst, section 3
-a15    both        0cca701   make signoff     n/a         n/a       n/a     n/a         n/a       n/a          t09-top-port-skew.rst, section 5
+a15    both        0cca701   make signoff     +0.9        0         +18.2   0           0         11,836       a15-clean-signoff.rst
+f05    both        dabdfd6   risk paths       +0.9        0         +12.9   n/a         n/a       n/a          a15-clean-signoff.rst, section 4
+b01    mdc_slice   8013a35   slice budgets    +14.3       0         n/a     n/a         n/a       n/a          a15-clean-signoff.rst, section 5
+h02    both        0cca701   make handoff     n/a         n/a       n/a     n/a         n/a       n/a          a15-clean-signoff.rst, section 5
+a15s   mdc_slice   0cca701   release run      +48.2       0         +8.8    0           0         3,037        a15-clean-signoff.rst, section 7
+a15t   mdc_top     13b9d61   release run      +0.9        0         +18.2   0           0         11,836       a15-clean-signoff.rst, section 7
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Trials a07 to a11 ran the top's ECO on copies of run a05's build (the
@@ -156,3 +161,14 @@ runs of section 7 of the a04 record.
 
 Run c07 is ``.ci/run`` on a fresh clone of 79b6aea with an empty home
 folder: 10 of 10 steps passed in 1,279 s, beside trial a05f.
+
+Run a15 is ``make signoff`` on a fresh clone of 0cca701 with an empty home
+folder, stopped once at the end of a session and gone on in its build
+(6 h 19 min of run time); its columns are the top's sign-off, and its
+area the top's own cells. Its slice signs off with the figures of s07.
+f05 is ``make risk-paths`` on a15's levels (setup at SS, hold at FF), b01
+is ``make slice-budgets`` on a15's slice (the least setup slack of a port
+group at the top side that the hand-off measured), h02
+is ``make handoff`` in a15's build, and a15s and a15t are the two levels'
+``signoff run --release`` on copies of a15's build. Release 1.0 is commit
+13b9d61.

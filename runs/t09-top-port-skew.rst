@@ -193,3 +193,7 @@ routing, since each stage is redone only when its inputs' content
 changes. ``tests/signoff.sh`` runs the slice's sign-off again beside the top's
 layout. At the stage times above, the rest (rounds 2 to 4, the top's
 sign-off and the own checks) takes about three and a half hours.
+
+Run a15 went on in its build in the next session and ended in SIGNOFF
+PASS at both levels, with every own check passing
+(``runs/a15-clean-signoff.rst``).
