@@ -200,6 +200,8 @@ F1    The outstanding table's 128:1 read    serious   The head's table index has
       starts behind the east input's                  register (``header_index``), proved   (``east_in_index``),
       empty-queue mux: -286.1 ps at SS on             equal to the index bits of            run t06 (path gone)
       606 endpoints (t05).                            ``header`` in every cycle.
+                                                                                            run a15: the read into
+                                                                                            E2 at +0.9 ps (f05)
 F2    The spine's logic packs south-east    serious   Placement density 0.50 over a spine   trials A to E, run t06
       of the sensor, over the table, while            at 36% of its rows. Regions, padding
       its east end is nearly empty.                   and partial blockages were tried and
@@ -214,6 +216,9 @@ F3    Clock slew 254.1 ps at TT on 45       serious   The spread placement keeps
                                                                                             slew 55.8 ps (pass,
                                                                                             port clock step, t09
                                                                                             record)
+                                                                                            run a15: port skew
+                                                                                            54.8 ps at FF, clock
+                                                                                            slew 51.6 ps (pass)
 F4    The table's gate SE pins reach 691    serious   ``test_tree.tcl`` builds the          run t06 (0 test-tree
       to 736 ps: one buffer drives 124 of             test_mode tree from its pins at the   pins over), trial on
       them, priced at 141 ps before                   tree stage and splits nets over the   t05
@@ -228,12 +233,17 @@ F5    Hold -41.1 ps at FF on 432 scan       serious   Chains are stitched by pla
                                                       routes it again from its guides.
                                                                                             trial a14: +18.9 ps at
                                                                                             FF (pass, t09 record)
+                                                                                            run a15: +18.2 ps at
+                                                                                            FF (pass)
 F6    The slices' registers arrive 66 to    serious   Each slice is fed so that its         run a04: within 26 ps
       83 ps before the top's (f03): the               registers' mean arrival (written per  of the top's mean;
       top balances each slice pin against             corner beside its views) meets the    flat hold equals the
       the view's longest clock path.                  top's mean.                           top's
                                                                                             trial a12: flat timing
                                                                                             passes (t09 record)
+                                                                                            run a15: flat timing
+                                                                                            passes, slices within
+                                                                                            24 ps of the top's mean
 F7    Documents and records name            minor     They say what was built instead.      43fd1af
       milestones.
 ====  ====================================  ========  ====================================  ========================

@@ -18,18 +18,16 @@ buffer of two register files and the thermal sensor ``mdc_tsensor``. What is
 seen at its ports is given in the Delphinus-MDC Interface Specification, and
 its plan in the Delphinus-MDC Design Specification.
 
-The slice is signed off in runs s07 and a04. The top is not signed off, and
-section 10 lists what is open, with the figures of run a04. Unless a table
-names another run, the other figures here are those of the routed top of
-run t05 with the slices of run s07 in place, and they are replaced by the
-figures of the run that signs the top off.
+Both levels are signed off in run a15, ``make signoff`` from a clean
+checkout of commit 0cca701, and the figures here are that run's unless a
+table names another. Section 10 lists what rests on estimates.
 
 The main figures of the block are these.
 
 ==================  ============================================  ==========
 Item                Value                                         Run
 ==================  ============================================  ==========
-outline             436 x 240 um, long side west to east          k03 (t05)
+outline             436 x 240 um, long side west to east          a15
 routing layers      M1 to M7 for signals, M8 and M9 for power
 clocks              ``clk`` 900 MHz, ``sensor_clk`` 100 MHz,
                     asynchronous to each other
@@ -37,8 +35,8 @@ supplies            ``VDD`` and ``VSS``, one domain
 pins                648 west, 648 east, 48 south
 macros              32 SRAMs in the slices, 2 register files,
                     the sensor
-cells               146,950 placed, 59,742 of them in the top     k03 (t05)
-power               244.1 mW at TT on the sustained workload      t05
+cells               157,432 placed, 70,224 of them in the top     a15
+power               245.5 mW at TT on the sustained workload      a15
 ==================  ============================================  ==========
 
 2. Pins
@@ -103,12 +101,15 @@ The port timing of the routed top is given below. The limit on port skew is
 ===============================  ==========  ======================================  ========
 Figure                           Limit       Measured                                Run
 ===============================  ==========  ======================================  ========
-port registers from the mean     55.6 ps     59.7 ps at SS (29 of 5,564 over),       t05
-                                             55.8 ps at TT (4 over)
-worst port hold                  0 ps        -17.8 ps at SS, ``east_rsp_hdr[10]``    t05
-                                             into the east input register
+port registers from the mean     55.6 ps     45.3 ps at SS, 50.6 ps at TT, 54.8 ps   a15
+                                             at FF, 0 of 5,570 over
+worst output setup               0 ps        +91.9 ps at SS, ``east_req_hdr[65]``    a15
+worst output hold                0 ps        +31.7 ps at FF, ``east_wdata_data``     a15
 slack of each port group         0 ps        not recorded
 ===============================  ==========  ======================================  ========
+
+The register furthest from the mean at FF is ``u_west_in.wdq_data[158]``,
+clocked 54.8 ps after it, 0.8 ps inside the limit.
 
 3. Clocks
 =========
@@ -138,28 +139,30 @@ from the block's clock pin with extracted parasitics. The port budgets of
 section 2.2 count from the mean of the top's registers. The chip's tree must
 therefore clock the link partners' registers at that mean arrival, or take
 the difference out of the budgets. The flow feeds each slice's clock pin so
-that the slice's registers meet the top's mean, which the top of run t05 did
-not yet do (section 10). The slice's insertion from its clock pin is written
-per corner beside its views. The figures are these, in ps.
+that the slice's registers meet the top's mean, and in run a15 each slice's
+mean lies within 17 ps of the top's at SS and within 24 ps at FF. The
+slice's insertion from its clock pin is written per corner beside its views.
+The figures are these, in ps.
 
 ===========================  ======  ==============  ============  ============  ===========
 Clock, registers             Corner  Mean            Min           Max           Run
 ===========================  ======  ==============  ============  ============  ===========
-``clk``, top (14,801)        SS      568.1           512.5         673.4         f03
-``clk``, top                 TT      438.7           not measured  not measured  t05
-``clk``, top                 FF      366.9           326.0         450.8         f03
-``clk``, slices in place     SS      484.7 to 502.1  446.1         557.2         f03
-``clk``, slices in place     FF      305.3 to 317.0  288.5         363.6         f03
-``clk``, slice from its pin  SS      250.6           230.2         309.8         s07
-``clk``, slice from its pin  TT      189.9           171.7         243.6         s07
-``clk``, slice from its pin  FF      155.2           138.3         205.2         s07
-``sensor_clk`` (43)          SS      228.5           172.6         231.5         f03
-``sensor_clk``               TT      not measured    not measured  not measured
-``sensor_clk``               FF      156.1           102.6         158.8         f03
+``clk``, top (14,811)        SS      531.9           485.1         621.5         a15 (flat)
+``clk``, top                 TT      409.3           not measured  not measured  a15
+``clk``, top                 FF      341.2           308.8         396.0         a15 (flat)
+``clk``, slices in place     SS      515.3 to 530.6  476.7         585.8         a15 (flat)
+``clk``, slices in place     FF      317.7 to 333.6  300.8         380.2         a15 (flat)
+``clk``, slice from its pin  SS      250.6           230.2         309.8         a15
+``clk``, slice from its pin  TT      189.9           171.7         243.6         a15
+``clk``, slice from its pin  FF      155.2           138.3         205.2         a15
+``sensor_clk`` (43)          SS      201.7           184.7         203.7         a15 (flat)
+``sensor_clk``               TT      155.3           not measured  not measured  a15
+``sensor_clk``               FF      130.1           107.8         132.6         a15 (flat)
 ===========================  ======  ==============  ============  ============  ===========
 
-The TT mean of the top is the mean that sign-off's port-skew check uses. The
-slices in place are given as the range of the four slices' means.
+The flat figures come from flat timing of both levels with sign-off's
+extraction, the TT means from the top's sign-off, and the slice's own
+figures from its routed views.
 
 4. Resets and Link Start
 ========================
@@ -292,9 +295,9 @@ workload, and the percentages are of 0.70 V.
 =============================================  =====  =======  =======  =========
 Path                                           Limit  ``VDD``  ``VSS``  Run
 =============================================  =====  =======  =======  =========
-slice, M6 pins to cells and macros             1%     0.76%    0.81%    s07
-top, bumps to slice pins, cells and macros     2%     1.77%    1.58%    t05
-sensor supply pins, from the bumps             1%     0.154%   0.196%   k03 (t05)
+slice, M6 pins to cells and macros             1%     0.76%    0.81%    a15
+top, bumps to slice pins, cells and macros     2%     1.77%    1.58%    a15
+sensor supply pins, from the bumps             1%     0.147%   0.186%   a15
 =============================================  =====  =======  =======  =========
 
 The top's worst drop is 12.4 mV, at ``u_slice1``. The worst drops of the two
@@ -312,8 +315,8 @@ estimates.
 ===============================  ==========================  =========
 Item                             Power                       Run
 ===============================  ==========================  =========
-whole block, slices included     244.1 mW                    t05
-each slice                       49.6 mW                     s07
+whole block, slices included     245.5 mW                    a15
+each slice                       49.6 mW                     a15
 ``fakeram_256x128``, 16          5 mW each, fixed
 ``fakeram7_64x28``, 16           1 mW each, fixed
 ``fakeregfile_128x64``, 2        2.5 mW each, fixed
@@ -335,10 +338,10 @@ block's floorplan and were checked on the routed top.
 Item                            Value                                       Run
 ==============================  ==========================================  =========
 body                            (206.016, 108.0) to (230.016, 132.0), R0
-centre                          0.02 um from the die's centre (limit 20)    k03 (t05)
-halo                            5 um, (201.016, 103.0) to (235.016,         k03 (t05)
+centre                          0.02 um from the die's centre (limit 20)    a15
+halo                            5 um, (201.016, 103.0) to (235.016,         a15
                                 137.0), free of cells, fill and taps
-routing over the body           none below M7                               k03 (t05)
+routing over the body           none below M7                               a15
 signal pins                     south edge on M5, x 212.256 to 223.8 at
                                 y 108.0
 ==============================  ==========================================  =========
@@ -397,17 +400,16 @@ files and the sensor are not in the chains. The lengths are these.
 ============  ==================================  ================================  =========
 Chains        Level                               Flip-flops                        Run
 ============  ==================================  ================================  =========
-0 to 15       slice n owns 4n to 4n+3, ``clk``    811, 804, 814 and 794 in each     s07
+0 to 15       slice n owns 4n to 4n+3, ``clk``    811, 804, 814 and 794 in each     a15
                                                   slice
-16 to 19      top, ``clk``                        3,699, 3,699, 3,699 and 3,697     t02/4
-20            top, ``sensor_clk``                 42                                t02/4
-all           both levels                         27,733, shifted in 7,476 cycles   t04
+16 to 19      top, ``clk``                        3,703, 3,701, 3,705 and 3,700     a15
+20            top, ``sensor_clk``                 42                                a15
+all           both levels                         27,743, shifted in 7,442 cycles   a15
 ============  ==================================  ================================  =========
 
-The top's chains were counted at the placement of run t02/4 and stitched
-again by clock leaf from run t03 on. Their lengths on the routed top are not
-recorded. The scan shift simulation passes through all chains of both levels
-in run a01.
+The figures are those of the routed netlists, which the scan shift
+simulation of run a15 traced and shifted through every chain of both
+levels without a wrong or unknown bit.
 
 7.3 Shift constraints
 ---------------------
@@ -416,8 +418,8 @@ In shift mode both clocks run at 10 ns. All ports have 2.0 ns of input and
 output delay from the mean clock arrival, and a minimum of 0, with the same
 drivers, loads and uncertainty as in functional mode. ``rst_n`` is timed as
 data on ``clk``, and ``sensor_rst_n`` and chain 20 on ``sensor_clk``. Paths
-between the clocks are bounded to one shift period. Shift hold is open at
-the top (section 10).
+between the clocks are bounded to one shift period. Shift hold is met at
+every corner in run a15, +18.2 ps at FF as the least.
 
 8. Address Ranges of the Two Blocks
 ===================================
@@ -474,10 +476,9 @@ manifest            all files above                  the list of the hand-off's 
 ----------------------
 
 Each slice port is registered at both ends. The budgets count from the mean
-arrival at the slice's registers, and one set holds for all four placements.
-Run s07 meets them inside the slice. The top's side of each port group,
-measured only at the placement of run t02, is given in the Delphinus-MDC
-Design Specification, section 12.5.
+arrival at the slice's registers, and one set is meant to hold for all four
+placements. The slice's own sign-off in run a15 meets them inside the slice.
+The set is this.
 
 ======  ===========  ============  =====================  =====
 Mode    Input delay  Output delay  Driver                 Load
@@ -486,49 +487,75 @@ func    0 to 667 ps  0 to 667 ps   ``BUFx4_ASAP7_75t_R``  10 fF
 shift   0 to 2.0 ns  0 to 2.0 ns   ``BUFx4_ASAP7_75t_R``  10 fF
 ======  ===========  ============  =====================  =====
 
+The hand-off measures the top's side of each group on the routed top at SS
+with extracted parasitics, as the worst over the four slices, from the mean
+clock arrival at the top's registers (531.9 ps in run a15): an input as its
+arrival at the slice pin, an output as the time from the pin to the
+capturing register, setup included. The check ``make slice-budgets`` times
+the routed slice alone at SS with each group's delay set to that figure and
+gives the largest delay that the slice meets (run b01 on a15's slice). Both
+are listed below.
+
+=============================  ==========  =========  ==============  ========
+Slice port group               Direction   Top side   Slice meets     Budget
+=============================  ==========  =========  ==============  ========
+``lkp_*``                      input       792.2 ps   831.4 ps        667 ps
+``scan_in``                    input       780.7 ps   795.0 ps        667 ps
+``fill_*``                     input       756.7 ps   771.1 ps        667 ps
+``flush_start``                input       489.3 ps   847.6 ps        667 ps
+``wb_pull``                    input       483.0 ps   814.9 ps        667 ps
+``fwb_pop``                    input       342.3 ps   863.6 ps        667 ps
+``rst_n``                      input       207.6 ps   863.2 ps        667 ps
+``wb_valid``, ``wb_data``      output      760.5 ps   815.5 ps        667 ps
+``scan_out``                   output      654.9 ps   774.8 ps        667 ps
+``inst_*``                     output      364.8 ps   776.2 ps        667 ps
+``empty``                      output      338.4 ps   863.6 ps        667 ps
+``flush_done``                 output      299.2 ps   841.7 ps        667 ps
+``res_*``                      output      272.4 ps   771.9 ps        667 ps
+``idle``                       output      265.5 ps   864.1 ps        667 ps
+``open_ok``                    output      255.8 ps   854.0 ps        667 ps
+``fwb_*``                      output      248.1 ps   825.4 ps        667 ps
+``lkp_crd``                    output      153.3 ps   863.4 ps        667 ps
+=============================  ==========  =========  ==============  ========
+
+Four groups exceed the budget on the routed top: the lookup, scan and fill
+inputs and the writeback outputs, by up to 125 ps. The budget set
+therefore does not hold as written, but the slice meets every group at
+the delay that the top delivers, since each slice port is registered at
+its pin. The scan and fill inputs keep only 14.3 and 14.4 ps, less than
+the 16.6 ps by which the earliest slice's registers arrive before the
+top's mean, so for those two groups only flat timing, which passes in run
+a15 (section 10), settles the margin. A budget for each group between
+the two columns, such as 800 ps on the lookup inputs and writeback
+outputs, 790 ps on the scan inputs and 765 ps on the fill inputs, would
+hold on both sides at these figures; the slice has not been signed off
+against such a set.
+
 10. Open Items
 ==============
 
-The top is not signed off. The misses below are those of run a04, ``make
-signoff`` from a clean checkout, and each stands in the pending list with
-its figure. The slice of that run meets all checks.
+Both levels are signed off in run a15, and flat timing of both levels
+passes there. The figures below are the least margins of that run and the
+items that rest on estimates.
 
 ==================================  ==========  ================================================  =========
-Check                               Limit       Figure                                            Run
+Item                                Limit       Figure                                            Run
 ==================================  ==========  ================================================  =========
-setup, top, SS                      0 ps        -51.5 ps on 45 of 31,291 endpoints, from the      a04
-                                                east input's table index through an OR tree
-                                                into the response's E2 register
-hold, top, func and shift           0 ps        -8.0 ps at FF (4 endpoints), scan inputs          a04
-                                                between outstanding-table entries; TT and SS
-                                                pass
-port skew, top                      55.6 ps     86.3 ps at SS (6 of 5,571 port registers),        a04
-                                                77.6 ps at TT (121), 73.1 ps at FF (141)
-flat timing, both levels, SS        0 ps        func setup -51.5 ps, and -34.1 ps inside          a04
-                                                ``u_slice0`` on ``scan_in[0]``; hold and shift
-                                                pass
-flat timing, both levels, FF        0 ps        func and shift hold -8.0 ps (4 endpoints)         a04
+setup, top, SS                      0 ps        +0.9 ps, the outstanding table's read into E2     a15
+port skew, top, FF                  55.6 ps     54.8 ps, ``u_west_in.wdq_data[158]`` clocked      a15
+                                                late
+flat hold, FF                       0 ps        +9.8 ps inside the slices, +12.9 ps at the top    a15
+slice port budgets                  667 ps      four groups over on the routed top, up to         a15, b01
+                                                792.2 ps; the slice meets each (section 9.1)
 ==================================  ==========  ================================================  =========
-
-Trials of the ECO in rounds on a copy of run a05's build (the slice of
-d77c248 signed off, the top's base routed) close these misses but are not
-a clean run. Trial a12 (four rounds) signs off with one miss, port skew
-at SS, 56.2 ps against 55.6 ps on one port register; setup +8.2 ps at SS
-and hold +11.7 ps at FF. Trial a14 (a fifth round with the port clock
-step) passes every timing check: setup +10.2 ps at SS, hold +18.9 ps at
-FF, port skew 47.2 ps at SS, 40.2 ps at TT and 45.0 ps at FF. Flat timing
-passes on a12: setup +9.5 ps at SS, hold +9.3 ps at FF in shift as the
-least. The Delphinus-MDC runs table (a12, a14) holds their records.
-
-In the flat run the slices' registers arrive within 26 ps of the top's mean
-at SS, since each slice is fed at its registers' mean arrival. The top
-drives the slice pin ``scan_in[0]`` at 412 ps of slew: the slice's model
-sets no transition limit on its input pins, and an integrator who drives
-the slice from other logic must keep its inputs within 320 ps.
 
 The following figures are estimates. The SRAMs and register files have
 typical views only and carry 10% derates at all corners. The sensor views
 rest on the project's assumptions (section 6.3). The power of the SRAMs,
-register files and sensor is fixed, not simulated (section 5.3). The top's
-side of the slice port budgets was measured at placement with ideal clocks
-only (section 9.1).
+register files and sensor is fixed, not simulated (section 5.3). The
+slices drive the top through their Liberty models in the top's own
+sign-off, and only flat timing times them with their own extraction.
+
+The slice's model sets no transition limit on its input pins. The top's
+ECO keeps every slice input within 320 ps (none over in run a15), and
+logic that drives a slice otherwise must do the same.

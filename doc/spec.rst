@@ -1405,6 +1405,15 @@ next to its pins, now takes the reset tree off the slice port path
 figures rest on an abstract of the placed slice and on ideal clocks, so they
 are estimates until the routed views exist.
 
+On the routed top of run a15, the hand-off measured the top side of each
+group again, with extracted parasitics and the built clock tree, from the
+mean clock arrival (Delphinus-MDC Integration Notes, section 9.1). The
+lookup, scan and fill inputs reach 756.7 to 792.2 ps there, and the
+writeback outputs 760.5 ps, beyond the first budget. Timed alone at
+those delays, the routed slice meets every group (run b01), the scan and
+fill inputs with the least room, 14.3 and 14.4 ps, and flat timing of both
+levels passes in run a15. The budget set has not been re-derived.
+
 13. Sensor
 ==========
 
@@ -1562,3 +1571,79 @@ Figure                      Meaning                                       Bound
 The workload is all-hit traffic spread over the slices in turn, with equal
 reads and writes and half of the reads updating metadata. Each slice then sees
 one request every four cycles.
+
+16. Known Risks
+===============
+
+The block was planned against four known timing risks. Each is met by the
+structure described in the sections named below. The report ``make
+risk-paths`` times the paths of each risk flat, over both levels with
+sign-off's extraction, in functional mode at SS and FF, and lists every
+risk's endpoints, worst setup and hold slack and worst path. The figures
+below are those of run f05, the report of commit dabdfd6 on the routed
+levels of run a15.
+
+The worst slack of each risk, over the endpoints that its paths reach, is
+given below in ps. Setup is read at SS and hold at FF, the corners where
+each is least.
+
+=======================  =========  ==========  =========
+Risk                     Endpoints  Setup, SS   Hold, FF
+=======================  =========  ==========  =========
+response path            876        +0.9        +18.6
+fill and writeback       1,718      +50.6       +12.9
+read-modify-write loop   512        +244.2      +53.2
+hazard check             44         +57.4       +24.2
+=======================  =========  ==========  =========
+
+16.1 Response path round the sensor
+-----------------------------------
+
+The 288-bit response crosses the full width of the die past the four
+slices, and the sensor's keep-out sits where a spine would run. The path is
+given whole cycles (section 4.9): E2 at the east end reads the outstanding
+table, and the transport registers E3 and E4 carry the header and beats in
+the bands above and below the sensor to E5 at the west edge. The table is
+read from a registered head index, so the 128:1 read starts at a register.
+The crossing itself has margin in run f05:
+E2 to E3 meets setup at SS with +35.9 ps, E3 to E4 with +109.5 ps and E4
+to E5 with +182.2 ps. The table read into E2 is the worst path of the whole
+top, at +0.9 ps (``u_east_in.header_index[3]`` to ``u_response.e2_payload[11]``),
+and the top's sign-off in run a15 reads the same figure.
+
+16.2 Fill and writeback through the top
+---------------------------------------
+
+Each slice's fill and writeback paths reach the east edge through the top.
+Every slice port is registered at both ends (section 12.5), the slice drives
+``wb_data`` and its fill and writeback queue from registers, and the east
+arbiter sums the metadata address over four cycles (section 4.4), so no
+path crosses the slice boundary and the spine in one cycle with logic on
+both sides. In run f05 the slices' outputs reach the top's
+registers with +50.6 ps of setup at SS, the worst being the writeback valid
+of ``u_slice3`` into the east output's data clock gate, and the fill beats
+reach the slices with +94.1 ps. The least hold of the group, +12.9 ps at FF,
+is a writeback data bit into the east output's register.
+
+16.3 Read-modify-write loop
+---------------------------
+
+The same-line read-modify-write is a loop from the data macros' output
+through way select, the bypass and the merge into the S6 register, which
+pipelining cannot remove (section 4.2). The skewed word layout makes way
+select a single 4:1 multiplexer, and the loop stands in the fill column
+between the macro pairs. Run f05 times the loop at +244.2 ps of setup at SS, through the tag
+macros and the compare, and at +461.1 ps from the data macros' output.
+The bypass from S7 into S6 holds by +53.2 ps at FF. The bench run
+``hazards`` sends four updates to one word in consecutive cycles.
+
+16.4 Hazard check
+-----------------
+
+The hazard check that gates every request is a single stage (section 4.11).
+Its compare starts from a registered copy of the request's line for each
+slice, and the decision is made ahead for both outcomes, so that the
+compare only selects. In run f05 the check meets setup at SS with +57.4 ps, from
+the hazard table's valid bits into the west input's request clock gate, and
+hold at FF with +24.2 ps. The bench run ``hazards`` sends two to four
+requests to one uncached line in consecutive cycles.

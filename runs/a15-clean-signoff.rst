@@ -15,9 +15,9 @@ a15 make signoff from a clean checkout
 ECO, at the end of a working session, with every finished stage kept in its
 build. It went on in the same build from 04:45 and ended at 07:55, so the
 two parts took 22,765 s of run time (6 h 19 min; 11,340 s and 11,425 s),
-6 h 53 min from start to end. The
-slice's layout ran on 6 threads, the top's layout and ECO on 12, the
-slice's sign-off with 4 workers beside them and the top's sign-off with 8.
+6 h 53 min from start to end. The slice's layout ran on 6 threads, the top's
+layout and ECO on 12, the slice's sign-off with 4 workers beside them and
+the top's sign-off with 8.
 
 The script could not simply be started again in the same build, and the
 second part ran its remaining steps by hand, with the script's own commands
@@ -30,7 +30,6 @@ again and written the slice's views again with the same content (the same
 checksums as run a13's), and their dates were set back. Commit 0117a5b,
 after this run's commit, makes the slice's views content-stamped inputs of
 the top's stages.
-
 
 2. Top: layout and ECO
 ======================

@@ -1,0 +1,91 @@
+.. ============================================================================
+.. release_notes.rst : release notes of Delphinus-MDC
+.. ============================================================================
+
+===========================
+Delphinus-MDC Release Notes
+===========================
+
+1. Release 1.0
+==============
+
+Release 1.0 of Delphinus-MDC (``mdc_top`` with four ``mdc_slice`` blocks and
+the sensor black box ``mdc_tsensor``) is commit 13b9d61, tagged ``v1.0``.
+Its design, flow and sign-off files are those of commit 0cca701, and it
+adds the top's figures of run a15 to ``runs/signoff.csv``, which a release
+run compares. Run a15 is ``make signoff`` from a fresh clone of 0cca701
+with an empty ``build/`` and an empty home folder. It was stopped once at
+the end of a working session and went on in its build, and took 6 h 19 min
+of run time. ``make handoff`` then ran in the same build. The run is
+recorded in ``runs/a15-clean-signoff.rst``.
+
+2. Sign-off Status
+==================
+
+Each level was signed off by the machine's ``signoff`` command in run a15,
+and again with ``--release`` on a copy of a15's build. The verdicts are
+these.
+
+=============  ==============================  ==============================  =================
+Level          ``make signoff`` (a15)          ``signoff run --release``       Own checks (a15)
+=============  ==============================  ==============================  =================
+``mdc_slice``  SIGNOFF PASS, 27 checks         SIGNOFF PASS, 29 checks, three  scan shift, clock
+                                               release faults caught (a15s,    slew, layout
+                                               0cca701)                        targets pass
+``mdc_top``    SIGNOFF PASS, 29 checks         SIGNOFF PASS, 31 checks, three  scan shift,
+                                               release faults caught (a15t,    four-state, flat
+                                               13b9d61)                        timing, layout
+                                                                               targets pass
+=============  ==============================  ==============================  =================
+
+The main figures of the top are setup +0.9 ps at SS, hold +18.2 ps at FF,
+port skew 54.8 ps at FF against 55.6 ps, clock slew 51.6 ps at TT, IR drop
+1.77% on VDD and 1.58% on VSS, and 245.5 mW at TT on the sustained
+workload. The README's table gives every target with its figure.
+
+3. Hand-off
+===========
+
+``make handoff`` writes the views below into ``build/handoff/``, with a
+manifest that names each file, its source run, its commit and its SHA-256
+checksum. Their use is given in the Delphinus-MDC Integration Notes,
+section 9.
+
+================  ======================================================================
+Level             Views
+================  ======================================================================
+``mdc_top``       GDS with the slices merged, LEF, Liberty at SS, TT and FF, netlist
+                  with scan, SPEF at SS, TT and FF, SDC for func and shift at each
+                  corner, timing, IR and power reports
+``mdc_slice``     the same views, and the port budgets with the top side measured on
+                  the routed top
+``mdc_tsensor``   LEF, Liberty at SS, TT and FF, behavioural model
+================  ======================================================================
+
+Run a15's hand-off holds 95 files of 852.5 MB, and ``make handoff-fault``
+shows the target failing on each damaged view.
+
+4. Pending Rows and Known Weaknesses
+====================================
+
+``signoff/pending`` holds no row. The known weaknesses are these.
+
+* The top's setup margin at SS is +0.9 ps, on the outstanding table's read
+  into E2, the first of the design's known risks.
+* Port skew at FF is 54.8 ps against 55.6 ps. The ECO measures port skew
+  at SS only.
+* Four slice port groups exceed the 667 ps budget on the routed top, up to
+  792.2 ps (Integration Notes, section 9.1). The slice meets each group at the delay that the
+  top delivers (run b01), the scan and fill inputs by 14.3 and 14.4 ps,
+  and flat timing passes; the budget set itself has not been re-derived.
+* The least flat hold is +9.8 ps at FF, inside the slices.
+* The SRAMs and register files have typical views only, with 10% derates,
+  and their power is fixed, so timing, power and drop are estimates. The
+  sensor views rest on the project's assumptions.
+* Two top mutants survive that no port sequence can reveal (a slice
+  beat-1 gate enable stuck at 1, and a clock gate's test pin tied low).
+* At this commit a ``make signoff`` that goes on in an earlier build
+  rewrites the slice's views and restarts the top from synthesis. Commit
+  0117a5b, after the release, fixes it.
+* The release fault of flat timing counts only the script's exit 2 as a
+  catch.
