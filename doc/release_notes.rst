@@ -23,8 +23,9 @@ recorded in ``runs/a15-clean-signoff.rst``.
 ==================
 
 Each level was signed off by the machine's ``signoff`` command in run a15,
-and again with ``--release`` on a copy of a15's build. The verdicts are
-these.
+and again with ``--release`` on a copy of a15's build. The slice's release
+run ran at 0cca701, which differs from 13b9d61 only in the top's rows of
+``runs/signoff.csv``. The verdicts are these.
 
 =============  ==============================  ==============================  =================
 Level          ``make signoff`` (a15)          ``signoff run --release``       Own checks (a15)
@@ -38,7 +39,7 @@ Level          ``make signoff`` (a15)          ``signoff run --release``       O
                                                                                targets pass
 =============  ==============================  ==============================  =================
 
-The main figures of the top are setup +0.9 ps at SS, hold +18.2 ps at FF,
+In run a15 the top's main figures are setup +0.9 ps at SS, hold +18.2 ps at FF,
 port skew 54.8 ps at FF against 55.6 ps, clock slew 51.6 ps at TT, IR drop
 1.77% on VDD and 1.58% on VSS, and 245.5 mW at TT on the sustained
 workload. The README's table gives every target with its figure.
@@ -74,11 +75,12 @@ shows the target failing on each damaged view.
   into E2, the first of the design's known risks.
 * Port skew at FF is 54.8 ps against 55.6 ps. The ECO measures port skew
   at SS only.
-* Four slice port groups exceed the 667 ps budget on the routed top, up to
-  792.2 ps (Integration Notes, section 9.1). The slice meets each group at the delay that the
-  top delivers (run b01), the scan and fill inputs by 14.3 and 14.4 ps,
-  and flat timing passes; the budget set itself has not been re-derived.
-* The least flat hold is +9.8 ps at FF, inside the slices.
+* Four slice port groups exceed the 667 ps budget on the routed top of
+  run a15, up to 792.2 ps (Integration Notes, section 9.1). The slice
+  meets each group at the delay that the top delivers (run b01), the scan
+  and fill inputs by 14.3 and 14.4 ps, and flat timing passes. The budget
+  set itself has not been re-derived.
+* The least flat hold in run a15 is +9.8 ps at FF, inside the slices.
 * The SRAMs and register files have typical views only, with 10% derates,
   and their power is fixed, so timing, power and drop are estimates. The
   sensor views rest on the project's assumptions.
@@ -86,6 +88,6 @@ shows the target failing on each damaged view.
   beat-1 gate enable stuck at 1, and a clock gate's test pin tied low).
 * At this commit a ``make signoff`` that goes on in an earlier build
   rewrites the slice's views and restarts the top from synthesis. Commit
-  0117a5b, after the release, fixes it.
+  0117a5b on the main line, which is not part of the release, fixes it.
 * The release fault of flat timing counts only the script's exit 2 as a
   catch.

@@ -554,7 +554,8 @@ than in the crossing. It runs from the east queue's empty flag through the
 outstanding table's 128:1 read into E2, and misses by 286.1 ps at SS in t05.
 Commit 7dfc08d gives the table index of the head header a register of its
 own. Run t06, which has it, reads -8.4 ps at SS over the whole top at its
-tree stage, and the path stays open until a routed run signs it off.
+tree stage. The routed top of run a15 signs the path off at +0.9 ps, still
+the top's worst path (section 16).
 
 4.10 East arbitration
 ---------------------

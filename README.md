@@ -68,6 +68,7 @@ figure below is a15's unless the row names another run.
 | Mutants | 26 of 30, 14 of 20 control | slice 30 and 20, top 28 and 20 | a15, 0cca701 |
 | Flat timing, both levels | WNS >= 0 | SS func setup +0.9 ps, hold +31.9 ps; FF func setup +238.7 ps, hold +9.8 ps inside the slices and +12.9 ps at the top; FF shift hold +9.8 ps; pass | a15, 0cca701 |
 | Scan shift, every chain | no miss | top 21 chains and 27,743 flip-flops in 7,442 shift cycles, slice 4 chains and 3,223, pass | a15, 0cca701 |
+| Slice port budgets | one set that holds in all four placements | 667 ps each way; on the routed top four groups take more (up to 792.2 ps, lookup inputs), and the slice meets each at that delay (least 14.3 ps, scan inputs): not met as written | a15 (hand-off h02), b01 |
 
 Figures that rest on the SRAMs' typical-only views, or on the slices'
 views at the top, are estimates. The four known timing risks of the
