@@ -156,6 +156,14 @@ read-modify-write loop   512        +244.2      +53.2
 hazard check             44         +57.4       +24.2
 =======================  =========  ==========  =========
 
+The flat session's libraries and setup moved into ``session.tcl`` and
+``libraries.tcl`` for these two reports after a15's commit. At 8013a35,
+on a15's levels, ``make flat-timing-fault`` (181 s), ``make
+risk-paths-fault`` (245 s) and ``make slice-budgets-fault`` (37 s) each
+pass. Flat timing at FF in functional mode gave the same reports, byte
+for byte apart from the run time, before and after each move (on trial
+a14's levels for the first, on a15's for the second).
+
 5. Hand-off
 ===========
 
