@@ -172,3 +172,6 @@ group at the top side that the hand-off measured), h02
 is ``make handoff`` in a15's build, and a15s and a15t are the two levels'
 ``signoff run --release`` on copies of a15's build. Release 1.0 is commit
 13b9d61.
+
+Run c09 is ``.ci/run`` on a fresh clone of 3ba14ce (release 1.0 declared)
+with an empty home folder: 10 of 10 steps passed in 1,479 s.
