@@ -64,6 +64,22 @@ round 1, 30 in round 2 after the resumption, and 33 in round 3. As in
 a13 and a09, round 1 lost about 30 ps of setup in legalization (from
 +1.2 ps repaired to -30.1 ps).
 
+Diagnostic p01 reran round 1's repair step on a15's routed base with a
+scratch copy of 0cca701's ``eco.tcl`` (not committed) that reports the
+worst setup paths and every cell's place before and after legalization,
+and stops after its measure. It reproduced a15's figures step by step.
+Hold repair found 9,305 endpoints within its 20 ps margin and inserted
+6,536 hold buffers; it runs with ``-setup_margin 0``, so setup ends at
++1.2 ps before legalization. Legalization then moved 8,878 cells, 8,510 of
+them hold buffers (HB4xp67), by 0.53 um on average and 14.1 um at most,
+and their nets were estimated again. Nine endpoints fell below zero, all
+but one in the west input's write-data queue and dispatch. The worst,
+``u_west_in.wdq_data[216]`` at -30.1 ps, is reached from
+``u_west_in.data_read[1]`` through a 16-buffer fanout tree, one of whose
+buffers now drives 15.3 fF at 71.6 ps of slew, and through two hold
+buffers of 107 and 108 ps in series. A setup margin in the hold repair, or
+a setup repair after legalization, has not been tried.
+
 3. Sign-off
 ===========
 
@@ -249,6 +265,8 @@ release 1.0.
 
 * ``make signoff`` did not run as one command: the second part was run by
   hand as in section 6.
+* Diagnostic p01 used a scratch copy of ``eco.tcl`` outside the
+  repository; only its findings are recorded here.
 * The ECO measures port skew at SS only; sign-off read 54.8 ps at FF,
   0.8 ps inside the limit, against 45.3 ps at SS.
 * The slice's release run ran at 0cca701 and the top's at 13b9d61, which
