@@ -74,7 +74,7 @@ a13    both        be174d3   make signoff     n/a         n/a       n/a     0   
 a14    mdc_top     be174d3+  ECO x 5, sign-o  +10.2       0         +18.9   0           0         n/a          t09-top-port-skew.rst, section 3
 a15    both        0cca701   make signoff     +0.9        0         +18.2   0           0         11,836       a15-clean-signoff.rst
 f05    both        dabdfd6   risk paths       +0.9        0         +12.9   n/a         n/a       n/a          a15-clean-signoff.rst, section 4
-p01    mdc_top     0cca701+  ECO round 1     -30.1       n/a       +18.4   n/a         n/a       n/a          a15-clean-signoff.rst, section 2
+p01    mdc_top     0cca701+  ECO round 1      -30.1       n/a       +18.4   n/a         n/a       n/a          a15-clean-signoff.rst, section 2
 b01    mdc_slice   8013a35   slice budgets    +14.3       0         n/a     n/a         n/a       n/a          a15-clean-signoff.rst, section 5
 h02    both        0cca701   make handoff     n/a         n/a       n/a     n/a         n/a       n/a          a15-clean-signoff.rst, section 5
 a15s   mdc_slice   0cca701   release run      +48.2       0         +8.8    0           0         3,037        a15-clean-signoff.rst, section 7
