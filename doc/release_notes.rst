@@ -81,9 +81,10 @@ shows the target failing on each damaged view.
   and fill inputs by 14.3 and 14.4 ps, and flat timing passes. The budget
   set itself has not been re-derived.
 * The least flat hold in run a15 is +9.8 ps at FF, inside the slices.
-* The ECO's first round loses about 30 ps of setup in legalization: its
-  hold repair inserts 6,536 hold buffers with no setup margin, and
-  legalizing them perturbs the west input's fanout trees (diagnostic p01).
+* The ECO's first round loses about 30 ps of setup in legalization.
+  Part of it comes from hold buffers inserted with no setup margin
+  (diagnostic p01); the rest is a change of the parasitic view of a net
+  that legalization leaves untouched (p03), whose source was not found.
   Later rounds recover it, at a cost of routing time.
 * The SRAMs and register files have typical views only, with 10% derates,
   and their power is fixed, so timing, power and drop are estimates. The

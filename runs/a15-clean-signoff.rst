@@ -64,21 +64,32 @@ round 1, 30 in round 2 after the resumption, and 33 in round 3. As in
 a13 and a09, round 1 lost about 30 ps of setup in legalization (from
 +1.2 ps repaired to -30.1 ps).
 
-Diagnostic p01 reran round 1's repair step on a15's routed base with a
-scratch copy of 0cca701's ``eco.tcl`` (not committed) that reports the
-worst setup paths and every cell's place before and after legalization,
-and stops after its measure. It reproduced a15's figures step by step.
-Hold repair found 9,305 endpoints within its 20 ps margin and inserted
-6,536 hold buffers; it runs with ``-setup_margin 0``, so setup ends at
-+1.2 ps before legalization. Legalization then moved 8,878 cells, 8,510 of
-them hold buffers (HB4xp67), by 0.53 um on average and 14.1 um at most,
-and their nets were estimated again. Nine endpoints fell below zero, all
-but one in the west input's write-data queue and dispatch. The worst,
+Diagnostics p01 to p03 reran round 1's repair step on a15's routed base
+with a scratch copy of 0cca701's ``eco.tcl`` (not committed) that reports
+the worst setup paths and every cell's place before and after
+legalization, and stops after its measure. p01 reproduced a15's figures
+step by step. Its hold repair found 9,305 endpoints within the 20 ps margin
+and inserted 6,536 hold buffers; it runs with ``-setup_margin 0``, so
+setup ends at +1.2 ps before legalization. Legalization moved 8,878 cells,
+8,510 of them hold buffers (HB4xp67), by 0.53 um on average and 14.1 um
+at most, and nine endpoints fell below zero. The worst,
 ``u_west_in.wdq_data[216]`` at -30.1 ps, is reached from
-``u_west_in.data_read[1]`` through a 16-buffer fanout tree, one of whose
-buffers now drives 15.3 fF at 71.6 ps of slew, and through two hold
-buffers of 107 and 108 ps in series. A setup margin in the hold repair, or
-a setup repair after legalization, has not been tried.
+``u_west_in.data_read[1]`` through a 16-buffer fanout tree and two hold
+buffers of 107 and 108 ps in series.
+
+p02 gave the hold repair a setup margin of 20 ps. It inserted 160 hold
+buffers, kept setup at +14.1 ps and still ended hold at +20.0 ps at FF,
+and the write-data endpoints stayed clean after legalization. Setup fell
+to -30.0 ps all the same, on five endpoints, the worst being the enable of
+the dispatch decode gate (``u_dispatch.u_decode_gate``). p03 reported that
+path and its last net on both sides of legalization. No cell of the path
+moved, and the net ``u_dispatch.decode_load`` kept its two pins at the
+same places, yet its wire capacitance reads 15.5 fF after legalization
+against 4.3 fF before, which takes the enable's slew from 62 ps to 205 ps
+and the gate's setup time to 93 ps. Where this change of the parasitic
+view of an untouched net comes from was not found. A setup margin in the
+hold repair removes one of the two sources of the loss, and has not been
+tried in a routed round.
 
 3. Sign-off
 ===========
@@ -265,8 +276,8 @@ release 1.0.
 
 * ``make signoff`` did not run as one command: the second part was run by
   hand as in section 6.
-* Diagnostic p01 used a scratch copy of ``eco.tcl`` outside the
-  repository; only its findings are recorded here.
+* Diagnostics p01 to p03 used a scratch copy of ``eco.tcl`` outside the
+  repository; only their findings are recorded here.
 * The ECO measures port skew at SS only; sign-off read 54.8 ps at FF,
   0.8 ps inside the limit, against 45.3 ps at SS.
 * The slice's release run ran at 0cca701 and the top's at 13b9d61, which

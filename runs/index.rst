@@ -75,6 +75,8 @@ a14    mdc_top     be174d3+  ECO x 5, sign-o  +10.2       0         +18.9   0   
 a15    both        0cca701   make signoff     +0.9        0         +18.2   0           0         11,836       a15-clean-signoff.rst
 f05    both        dabdfd6   risk paths       +0.9        0         +12.9   n/a         n/a       n/a          a15-clean-signoff.rst, section 4
 p01    mdc_top     0cca701+  ECO round 1      -30.1       n/a       +18.4   n/a         n/a       n/a          a15-clean-signoff.rst, section 2
+p02    mdc_top     0cca701+  ECO round 1      -30.0       n/a       +18.4   n/a         n/a       n/a          a15-clean-signoff.rst, section 2
+p03    mdc_top     0cca701+  ECO round 1      -30.0       n/a       +18.4   n/a         n/a       n/a          a15-clean-signoff.rst, section 2
 b01    mdc_slice   8013a35   slice budgets    +14.3       0         n/a     n/a         n/a       n/a          a15-clean-signoff.rst, section 5
 h02    both        0cca701   make handoff     n/a         n/a       n/a     n/a         n/a       n/a          a15-clean-signoff.rst, section 5
 a15s   mdc_slice   0cca701   release run      +48.2       0         +8.8    0           0         3,037        a15-clean-signoff.rst, section 7
@@ -174,9 +176,10 @@ is ``make handoff`` in a15's build, and a15s and a15t are the two levels'
 ``signoff run --release`` on copies of a15's build. Release 1.0 is commit
 13b9d61.
 
-Run p01 is a diagnostic of a15's first ECO round up to legalization, with
-reports added to a scratch copy of 0cca701's ``eco.tcl`` (hence the
-``+``); its columns are the ECO's measure after legalization.
+Runs p01 to p03 are diagnostics of a15's first ECO round up to
+legalization, with reports added to a scratch copy of 0cca701's
+``eco.tcl`` (hence the ``+``), p02 and p03 with a 20 ps setup margin in
+its hold repair; their columns are the ECO's measure after legalization.
 
 Run c09 is ``.ci/run`` on a fresh clone of 3ba14ce (release 1.0 declared)
 with an empty home folder: 10 of 10 steps passed in 1,479 s.

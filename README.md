@@ -108,15 +108,18 @@ record is `runs/r01-rtl-freeze.rst`.
   the views content-stamped inputs of the top, and the part before a
   resumption keeps its step log (runs/a15-clean-signoff.rst, section 1).
 - The first ECO round's legalization costs about 30 ps of setup (a15:
-  +1.2 ps repaired, -30.1 ps legalized; a09: -33.6 ps). A diagnostic run
-  of a15's round 1 (p01, runs/a15-clean-signoff.rst, section 2) shows the
-  cause: hold repair finds 9,305 endpoints within its 20 ps margin on the
-  routed base, inserts 6,536 hold buffers with no setup margin
-  (`-setup_margin 0`), so that setup ends at +1.2 ps, and legalizing them
-  moves 8,878 cells (0.5 um on average, 14 um at most) and re-estimates
-  their nets; the worst path then runs through two hold buffers of about
-  107 ps each. A setup margin in the hold repair has not been tried. The
-  rounds split 12, 4, 2 and 0 clock leaves in a15.
+  +1.2 ps repaired, -30.1 ps legalized; a09: -33.6 ps). Diagnostics p01
+  to p03 reran a15's round 1 on its base up to legalization
+  (runs/a15-clean-signoff.rst, section 2). As committed, hold repair
+  inserts 6,536 hold buffers with no setup margin, and the west input's
+  write-data paths fall to -30.1 ps through two hold buffers of about
+  107 ps. With a 20 ps setup margin it inserts 160, those paths stay
+  clean, and hold still ends at +20.0 ps at FF, but the dispatch decode
+  gate's enable falls to -30.0 ps all the same: no cell of that path
+  moves and its enable net keeps its pins, yet its wire reads 15.5 fF
+  after legalization against 4.3 fF before. Where that change of the
+  parasitic view comes from was not found. The rounds split 12, 4, 2 and
+  0 clock leaves in a15.
 - The ECO does not guard port skew while it repairs; only its decision
   that a round is clean reads it. Late port registers are reported, not
   mended.
