@@ -2,7 +2,9 @@
 # mdc_slice.toml : sign-off configuration of the cache slice
 # ============================================================================
 
-include = "signoff/mdc_slice.limits.toml"
+# The port budget set is a file of its own, since the slice's SDC and the
+# top's budget check read it too.
+include = ["signoff/mdc_slice.limits.toml", "signoff/mdc_slice.budgets.toml"]
 design  = "designs/mdc_slice.json"
 
 [vars]
@@ -21,25 +23,6 @@ sdc  = ["flow/mdc_slice/constraints/mdc_slice.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["flow/mdc_slice/constraints/mdc_slice_shift.sdc"]
-
-# ---------------------------------------------------------------- port budgets
-# One set for all four placements: the top takes 60% of the period outside
-# every port in functional mode.
-[[timing.port]]
-name      = "*"
-modes     = ["func"]
-input_ns  = [0.0, 0.667]
-output_ns = [0.0, 0.667]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
 
 # ---------------------------------------------------------------- macros
 [[macro]]

@@ -113,6 +113,9 @@ export POST_FINAL_REPORT_TCL = flow/common/def_extensions.tcl
 # scripts changes.
 SLICE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 
+# The flow reads the SDC once and keeps a copy with the budgets as numbers,
+# so a change of the budget set starts the slice again from that copy.
+$(SLICE_RESULTS)/1_synth.odb:             signoff/mdc_slice.budgets.toml $(SLICE_FLOW)/constraints/budgets.tcl
 $(SLICE_RESULTS)/2_1_floorplan.odb:       $(SLICE_FLOW)/check_constraints.tcl $(SLICE_FLOW)/scan_swap.tcl \
                                           $(SLICE_FLOW)/floorplan.tcl
 $(SLICE_RESULTS)/2_2_floorplan_macro.odb: $(SLICE_FLOW)/check_macros.tcl

@@ -11,7 +11,8 @@ SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # A stage reruns when the content of an input changes, not its date.
 SLICE_INPUTS = $(wildcard rtl/*.sv flow/mdc_slice/*.tcl flow/mdc_slice/*.mk \
-                 flow/mdc_slice/constraints/*.sdc flow/common/*.tcl flow/common/*.py)
+                 flow/mdc_slice/constraints/*.sdc flow/mdc_slice/constraints/*.tcl \
+                 signoff/mdc_slice.budgets.toml flow/common/*.tcl flow/common/*.py)
 
 SLICE_MAKE = python3 flow/common/restamp.py $(SLICE_WORK)/stamps.json $(SLICE_INPUTS) && \
              $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -31,53 +31,22 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x28]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x28]
 
 # ---------------------------------------------------------------- boundary
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+# Every port is registered at the pins. The budgets are one set for all
+# four placements, counted from the mean clock arrival at the slice's
+# registers, and are read from the set that sign-off and the top's budget
+# check read too. The flow reads a copy of this file, so the set is found
+# from the project's root: MDC_ROOT where a flow gives it, else the folder
+# it runs in.
+set project_root [expr {[info exists ::env(MDC_ROOT)] ? $::env(MDC_ROOT) : [pwd]}]
+source $project_root/flow/mdc_slice/constraints/budgets.tcl
+set budgets [port_budgets $project_root/signoff/mdc_slice.budgets.toml func]
+set default [lindex $budgets 0]
 
-# Every port is registered at the pins. The budget leaves the top 60% of the
-# period and is one set for all four placements.
-source /opt/signoff/sdc.tcl
-set outside       [at_mean_arrival clk]
-set input_budget  667
-set output_budget 667
+set_driving_cell -lib_cell [dict get $default driver] -pin Y [all_inputs]
+set_load [dict get $default load_ff] [all_outputs]
 
-# ---------------------------------------------------------------- lookup channel
-set lookup_inputs [get_ports -filter "direction == input" lkp_*]
-set_input_delay  {*}$outside -max $input_budget  $lookup_inputs
-set_input_delay  {*}$outside -min 0              $lookup_inputs
-set_output_delay {*}$outside -max $output_budget [get_ports lkp_crd]
-set_output_delay {*}$outside -min 0              [get_ports lkp_crd]
-
-# ---------------------------------------------------------------- results and pending lines
-set result_outputs [get_ports {res_* inst_* open_ok}]
-set_output_delay {*}$outside -max $output_budget $result_outputs
-set_output_delay {*}$outside -min 0              $result_outputs
-
-# ---------------------------------------------------------------- fill and writeback queue
-set queue_outputs [get_ports {fwb_valid fwb_write fwb_buf* fwb_line* wb_valid wb_data*}]
-set queue_inputs  [get_ports {fwb_pop wb_pull}]
-set_output_delay {*}$outside -max $output_budget $queue_outputs
-set_output_delay {*}$outside -min 0              $queue_outputs
-set_input_delay  {*}$outside -max $input_budget  $queue_inputs
-set_input_delay  {*}$outside -min 0              $queue_inputs
-
-# ---------------------------------------------------------------- fill beats
-set fill_inputs [get_ports fill_*]
-set_input_delay  {*}$outside -max $input_budget  $fill_inputs
-set_input_delay  {*}$outside -min 0              $fill_inputs
-
-# ---------------------------------------------------------------- flush and status
-set_input_delay  {*}$outside -max $input_budget  [get_ports flush_start]
-set_input_delay  {*}$outside -min 0              [get_ports flush_start]
-set status_outputs [get_ports {flush_done empty idle}]
-set_output_delay {*}$outside -max $output_budget $status_outputs
-set_output_delay {*}$outside -min 0              $status_outputs
-
-# ---------------------------------------------------------------- reset and test
+# ---------------------------------------------------------------- port budgets
 # Scan enable and test mode stay free here, so that the flow also times and
 # repairs the scan paths, which the shift mode holds by case analysis.
-set control_inputs [get_ports {rst_n scan_en test_mode scan_in*}]
-set_input_delay  {*}$outside -max $input_budget  $control_inputs
-set_input_delay  {*}$outside -min 0              $control_inputs
-set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0              [get_ports scan_out*]
+source /opt/signoff/sdc.tcl
+apply_port_budgets $budgets [at_mean_arrival clk]

@@ -26,16 +26,16 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x28]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x28]
 
 # ---------------------------------------------------------------- boundary
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+# The shift set of the slice's port budgets, read as in the functional
+# constraints.
+set project_root [expr {[info exists ::env(MDC_ROOT)] ? $::env(MDC_ROOT) : [pwd]}]
+source $project_root/flow/mdc_slice/constraints/budgets.tcl
+set budgets [port_budgets $project_root/signoff/mdc_slice.budgets.toml shift]
+set default [lindex $budgets 0]
 
+set_driving_cell -lib_cell [dict get $default driver] -pin Y [all_inputs]
+set_load [dict get $default load_ff] [all_outputs]
+
+# ---------------------------------------------------------------- port budgets
 source /opt/signoff/sdc.tcl
-set outside      [at_mean_arrival clk]
-set shift_budget 2000
-
-# ---------------------------------------------------------------- all ports
-set timed_inputs [all_inputs -no_clocks]
-set_input_delay  {*}$outside -max $shift_budget $timed_inputs
-set_input_delay  {*}$outside -min 0             $timed_inputs
-set_output_delay {*}$outside -max $shift_budget [all_outputs]
-set_output_delay {*}$outside -min 0             [all_outputs]
+apply_port_budgets $budgets [at_mean_arrival clk]

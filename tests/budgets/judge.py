@@ -1,0 +1,222 @@
+#!/usr/bin/env python3
+# ============================================================================
+# judge.py : both sides of every slice port group against the set
+# ============================================================================
+"""Reads the path reports of tests/budgets/side.tcl and the budget set.
+
+Exit 0 when every group of every placement keeps the margin on both sides,
+1 when one does not, and 2 when a report is missing or cannot be read.
+"""
+import argparse
+import json
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+MARGIN_PS = 10.0
+PLACES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
+# Maximum side at SS; minimum side at SS and FF.
+SIDES = [("max", "SS"), ("min", "SS"), ("min", "FF")]
+
+
+class Unreadable(Exception):
+    pass
+
+
+def groups_of(budget_set, mode):
+    entries = [entry for entry in budget_set.get("timing", {}).get("port", [])
+               if mode in entry.get("modes", [])]
+    if not entries or entries[0].get("name") != "*":
+        raise Unreadable(f"the first entry of mode {mode} is not the default \"*\"")
+    groups = []
+    for index, entry in enumerate(entries[1:], start=1):
+        key = "input_ns" if "input_ns" in entry else "output_ns"
+        names = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
+        low, high = (value * 1000.0 for value in entry[key])
+        groups.append({"index": index, "direction": key.split("_")[0], "names": names,
+                       "min": low, "max": high})
+    return groups
+
+
+def summary_of(folder):
+    path = folder / "summary.txt"
+    if not path.is_file():
+        raise Unreadable(f"no summary in {folder}")
+    text = path.read_text()
+    if not re.search(r"^result DONE$", text, re.M):
+        raise Unreadable(f"{folder} did not finish: {text.strip().splitlines()[-1] if text.strip() else 'empty'}")
+    return text
+
+
+def number(text, pattern, folder):
+    found = re.search(pattern, text, re.M)
+    if not found:
+        raise Unreadable(f"{folder}/summary.txt has no line matching '{pattern}'")
+    return float(found.group(1))
+
+
+def checks(path):
+    if not path.is_file():
+        raise Unreadable(f"missing report {path}")
+    text = path.read_text()
+    # The timer may warn ahead of the report, of clocks without a common
+    # period for instance; any other line there is not understood.
+    start = text.find('{"checks"')
+    if start < 0:
+        raise Unreadable(f"no path report in {path}")
+    for line in text[:start].splitlines():
+        if line.strip() and not line.startswith("Warning"):
+            raise Unreadable(f"unparsed line in {path}: {line}")
+    text = text[start:]
+    # The timer's JSON leaves a comma before each closing bracket.
+    text = re.sub(r",(\s*[}\]])", r"\1", text)
+    try:
+        found = json.loads(text)["checks"]
+    except (ValueError, KeyError) as error:
+        raise Unreadable(f"unparsed report {path}: {error}")
+    if not found:
+        raise Unreadable(f"no path in {path}")
+    for check in found:
+        for key in ("slack", "data_arrival_time", "crpr", "source_path"):
+            if key not in check:
+                raise Unreadable(f"a path in {path} has no {key}")
+    return found
+
+
+def ps(seconds):
+    return seconds * 1e12
+
+
+def clock_pin_arrival(points, place, path):
+    last = points[-1]
+    if last["pin"] != f"{place}/clk":
+        raise Unreadable(f"a clock path in {path} ends at {last['pin']}, not {place}/clk")
+    return ps(last["arrival"])
+
+
+def top_side(check, group, side, latency, place, path):
+    """The top's part of the path, from the slice's mean register clock.
+
+    An input counts its arrival at the slice pin. An output counts from the
+    pin to the top's capturing register, whose setup or hold time is
+    included. Clock uncertainty stays with the slice's side, so that the
+    two sides add up to the flat path once.
+    """
+    if group["direction"] == "input":
+        reference = clock_pin_arrival(check["target_clock_path"], place, path) + ps(check["crpr"])
+        return ps(check["data_arrival_time"]) - reference - latency
+    first = check["source_path"][0]
+    if not first["pin"].startswith(place + "/"):
+        raise Unreadable(f"a path in {path} starts at {first['pin']}, not at {place}")
+    if not check.get("target_clock_path"):
+        raise Unreadable(f"a path in {path} has no capture clock")
+    launch = clock_pin_arrival(check["source_clock_path"], place, path) + latency
+    capture = ps(check["target_clock_path"][-1]["arrival"]) + ps(check["crpr"])
+    through = ps(check["data_arrival_time"]) - ps(first["arrival"])
+    if side == "max":
+        return launch + through + ps(check["margin"]) - capture
+    return capture + ps(check["margin"]) - through - launch
+
+
+def top_margin(group, side, figure):
+    if side == "max":
+        return group["max"] - figure
+    if group["direction"] == "input":
+        return figure - group["min"]
+    return -group["min"] - figure
+
+
+def judge(folder, budget_set, modes):
+    rows = []
+    for mode in modes:
+        groups = groups_of(budget_set, mode)
+        latency = {}
+        for corner in ("SS", "FF"):
+            slice_folder = folder / f"slice_{mode}_{corner}"
+            text = summary_of(slice_folder)
+            latency[corner] = number(text, r"^mean clk latency of the slice's registers (-?[0-9.]+) ps$", slice_folder)
+            if number(text, r"^groups ([0-9]+)$", slice_folder) != len(groups):
+                raise Unreadable(f"{slice_folder} timed another number of groups than the set holds")
+            top_folder = folder / f"top_{mode}_{corner}"
+            top_text = summary_of(top_folder)
+            if number(top_text, r"^groups ([0-9]+)$", top_folder) != len(groups):
+                raise Unreadable(f"{top_folder} timed another number of groups than the set holds")
+        for corner in ("SS", "FF"):
+            text = summary_of(folder / f"slice_{mode}_{corner}")
+            for group in groups:
+                found = re.search(rf"^group {group['index']} budget (\S+) (\S+)$", text, re.M)
+                if not found or abs(float(found.group(1)) - group["min"]) > 0.05 \
+                        or abs(float(found.group(2)) - group["max"]) > 0.05:
+                    raise Unreadable(f"slice_{mode}_{corner} was timed with another budget for group {group['index']}")
+        for group in groups:
+            for side, corner in SIDES:
+                report = folder / f"slice_{mode}_{corner}" / f"group{group['index']}_slice_{side}.json"
+                found = checks(report)
+                worst = min(found, key=lambda check: check["slack"])
+                slice_margin = ps(worst["slack"])
+                budget = group[side]
+                slice_room = budget + slice_margin if side == "max" else budget - slice_margin
+                top_worst = None
+                for place in PLACES:
+                    report = folder / f"top_{mode}_{corner}" / f"group{group['index']}_{place}_{side}.json"
+                    for check in checks(report):
+                        figure = top_side(check, group, side, latency[corner], place, report)
+                        margin = top_margin(group, side, figure)
+                        if top_worst is None or margin < top_worst[0]:
+                            top_worst = (margin, figure, place, check["startpoint"], check["endpoint"])
+                rows.append({
+                    "mode": mode, "group": group, "side": side, "corner": corner, "budget": budget,
+                    "top_figure": top_worst[1], "top_margin": top_worst[0], "top_place": top_worst[2],
+                    "top_path": f"{top_worst[3]} -> {top_worst[4]}",
+                    "slice_margin": slice_margin, "slice_room": slice_room,
+                    "slice_path": f"{worst['startpoint']} -> {worst['endpoint']}",
+                })
+    return rows
+
+
+def label(group):
+    names = group["names"]
+    text = " ".join(names) if len(names) <= 3 else f"{names[0]} ... ({len(names)} names)"
+    return f"{text} {group['direction']}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder", type=Path)
+    parser.add_argument("budget_set", type=Path)
+    parser.add_argument("--modes", default="func,shift")
+    arguments = parser.parse_args()
+    out = arguments.folder / "budgets.txt"
+    try:
+        budget_set = tomllib.loads(arguments.budget_set.read_text())
+        rows = judge(arguments.folder, budget_set, arguments.modes.split(","))
+    except (Unreadable, OSError, tomllib.TOMLDecodeError, KeyError) as error:
+        arguments.folder.mkdir(parents=True, exist_ok=True)
+        out.write_text(f"ERROR {error}\nresult ERROR\n")
+        print(f"budgets: ERROR {error}", file=sys.stderr)
+        return 2
+
+    lines = [f"budget set {arguments.budget_set}, margin {MARGIN_PS:.0f} ps on each side",
+             "top: ps from the slice's mean register clock, worst of the four placements",
+             "",
+             f"{'mode':<6}{'side':<5}{'corner':<7}{'budget':>8}{'top':>9}{'top m':>8}{'slice m':>9}"
+             f"{'room':>9}  {'state':<5} group; worst top path; worst slice path"]
+    failed = False
+    for row in rows:
+        state = "met"
+        if row["top_margin"] < MARGIN_PS or row["slice_margin"] < MARGIN_PS:
+            state = "MISS"
+            failed = True
+        lines.append(f"{row['mode']:<6}{row['side']:<5}{row['corner']:<7}{row['budget']:>8.1f}"
+                     f"{row['top_figure']:>9.1f}{row['top_margin']:>8.1f}{row['slice_margin']:>9.1f}"
+                     f"{row['slice_room']:>9.1f}  {state:<5} {label(row['group'])}; "
+                     f"{row['top_place']} {row['top_path']}; {row['slice_path']}")
+    lines += ["", "result FAIL" if failed else "result PASS"]
+    out.write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
