@@ -30,14 +30,20 @@ run ran at 0cca701, which differs from 13b9d61 only in the top's rows of
 =============  ==============================  ==============================  =================
 Level          ``make signoff`` (a15)          ``signoff run --release``       Own checks (a15)
 =============  ==============================  ==============================  =================
-``mdc_slice``  SIGNOFF PASS, 27 checks         SIGNOFF PASS, 29 checks, three  scan shift, clock
-                                               release faults caught (a15s,    slew, layout
-                                               0cca701)                        targets pass
+``mdc_slice``  SIGNOFF PASS, 27 checks         SIGNOFF PASS, 29 checks, three  scan shift and
+                                               release faults caught (a15s,    layout targets
+                                               0cca701)                        pass
 ``mdc_top``    SIGNOFF PASS, 29 checks         SIGNOFF PASS, 31 checks, three  scan shift,
                                                release faults caught (a15t,    four-state, flat
                                                13b9d61)                        timing, layout
                                                                                targets pass
 =============  ==============================  ==============================  =================
+
+The own checks of release 1.0 also held a clock-slew script. In run a15
+it printed "not applicable" at both levels and measured nothing, since no
+SDC of the project sets a clock-path slew limit, so it was removed after
+the release with its make targets and the slice's release fault for it.
+The clock slew of both levels is sign-off's measure against 60 ps at TT.
 
 In run a15 the top's main figures are setup +0.9 ps at SS, hold +18.2 ps at FF,
 port skew 54.8 ps at FF against 55.6 ps, clock slew 51.6 ps at TT, IR drop

@@ -152,6 +152,13 @@ targets             pass    27         layout targets, sensor supply drop and
 target_faults       pass    257        each target check fails on its bad input
 ==================  ======  =========  ==========================================
 
+The clock-slew part of the targets step printed "not applicable, no
+clock-path slew limit to measure" at both levels and measured nothing,
+since no SDC of the project sets ``set_max_transition -clock_path``. The
+check, its make targets, its fault target and its release fault were
+removed later, in the change "Own clock-slew check removed". Sign-off's
+clock-pin slew (section 3) is the clock-slew figure.
+
 Flat timing of both levels on sign-off's extraction passes in both modes:
 
 ==========  ===================  =============================================
@@ -256,7 +263,8 @@ mdc_top-views-built``.
 * Slice, ``signoff run --release -j 4`` at 0cca701, 05:50 to 07:13 UTC
   (4,960 s, beside the top's ECO and sign-off): SIGNOFF PASS, 29 checks.
   Its three release faults (slice utilization, clock slew, scan enable
-  tied low) were each caught, and record matched all 20 figures.
+  tied low) were each caught, and record matched all 20 figures. The
+  clock-slew fault was removed later with its check (section 4).
 * Top: a release run compares the recorded figures, and ``runs/signoff.csv``
   at 0cca701 held a04's setup and hold (-51.5 ps and -8.0 ps). ``signoff
   run --only slack,size --record`` on a copy of a15's routed top (534 s)

@@ -74,24 +74,6 @@ says    = "MISS chain 2:"
 release = true
 needs   = ["build/mdc_slice/results/asap7/mdc_slice/base/6_final.v"]
 
-# check_clock_slew.py: clock-path limit of 1 ps
-[[fault]]
-name    = "clock_slew_limit"
-# The copies of a release run hold only report.json of each sign-off
-# folder, so the check reads the flow's own extraction, which uses the one
-# set of RC rules that serves every corner, as SS and FF.
-build   = """
-mkdir -p build/faults/clock_slew_run/parasitics && \
-cp build/mdc_slice/results/asap7/mdc_slice/base/6_final.spef build/faults/clock_slew_run/parasitics/SS.spef && \
-cp build/mdc_slice/results/asap7/mdc_slice/base/6_final.spef build/faults/clock_slew_run/parasitics/FF.spef && \
-{ cat flow/mdc_slice/constraints/mdc_slice.sdc; echo 'set_max_transition 1 -clock_path [all_clocks]'; } > build/faults/mdc_slice.sdc && \
-mv build/faults/mdc_slice.sdc flow/mdc_slice/constraints/mdc_slice.sdc"""
-command = "python3 tests/check_clock_slew.py signoff/mdc_slice.toml build/faults/clock_slew_run --work build/faults/clock_slew"
-says    = "MISS  SS func:"
-release = true
-needs   = ["build/mdc_slice/results/asap7/mdc_slice/base/6_final.odb",
-           "build/mdc_slice/results/asap7/mdc_slice/base/6_final.spef"]
-
 # check_targets.py: slice core a tenth lower
 [[fault]]
 name    = "slice_utilization"

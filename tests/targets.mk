@@ -9,10 +9,10 @@ TARGETS_SLICE_SIGNOFF ?= build/signoff/mdc_slice
 TARGETS_TOP_SIGNOFF   ?= build/signoff/mdc_top
 TARGETS_ODB_PYTHON     = openroad -python -no_init
 
-.PHONY: targets targets-slice targets-top targets-sensor-ir targets-clock-slew targets-faults
+.PHONY: targets targets-slice targets-top targets-sensor-ir targets-faults
 
 # ---------------------------------------------------------------- checks
-targets: targets-slice targets-top targets-sensor-ir targets-clock-slew
+targets: targets-slice targets-top targets-sensor-ir
 
 targets-slice:
 	$(TARGETS_ODB_PYTHON) tests/check_targets.py slice $(TARGETS_SLICE_ODB)
@@ -23,16 +23,12 @@ targets-top:
 targets-sensor-ir:
 	$(TARGETS_ODB_PYTHON) tests/check_sensor_ir.py $(TARGETS_TOP_ODB) $(TARGETS_TOP_SIGNOFF)
 
-targets-clock-slew:
-	python3 tests/check_clock_slew.py signoff/mdc_slice.toml $(TARGETS_SLICE_SIGNOFF) --work $(TARGETS_OUT)/clock_slew_slice
-	python3 tests/check_clock_slew.py signoff/mdc_top.toml $(TARGETS_TOP_SIGNOFF) --work $(TARGETS_OUT)/clock_slew_top
-
 # ---------------------------------------------------------------- faults
 # Each fault target damages a copy of a final database, or hands a check a
 # bad input, and passes only when the check reports that exact miss with
 # exit status 1, or, for a bad argument, exit status 2.
 TARGETS_FAULTS = utilization slvt whole-slvt outline channel sensor-centre sensor-halo \
-                 sensor-routing sensor-supply sensor-ir clock-slew bad-argument
+                 sensor-routing sensor-supply sensor-ir bad-argument
 
 targets-faults: $(addprefix targets-fault-,$(TARGETS_FAULTS))
 
@@ -78,15 +74,6 @@ targets-fault-sensor-ir:
 	$(TARGETS_ODB_PYTHON) tests/faults/damage_voltages.py $(TARGETS_TOP_SIGNOFF) $(TARGETS_TOP_ODB) $(TARGETS_OUT)/sensor-ir
 	$(TARGETS_EXPECT) 1 $(TARGETS_OUT)/sensor-ir.txt "sensor VDD" \
 	  $(TARGETS_ODB_PYTHON) tests/check_sensor_ir.py $(TARGETS_TOP_ODB) $(TARGETS_OUT)/sensor-ir
-
-# A copy of the slice's functional SDC limits clock-path slew to 1 ps.
-targets-fault-clock-slew:
-	@mkdir -p $(TARGETS_OUT)
-	{ cat flow/mdc_slice/constraints/mdc_slice.sdc; echo 'set_max_transition 1 -clock_path [all_clocks]'; } \
-	  > $(TARGETS_OUT)/clock_slew_limit.sdc
-	$(TARGETS_EXPECT) 1 $(TARGETS_OUT)/clock-slew.txt "SS func: .* pins over" \
-	  python3 tests/check_clock_slew.py signoff/mdc_slice.toml $(TARGETS_SLICE_SIGNOFF) \
-	  --mode-sdc func=$(TARGETS_OUT)/clock_slew_limit.sdc --work $(TARGETS_OUT)/clock_slew_fault
 
 # A top database handed over as the slice cannot be judged.
 targets-fault-bad-argument:

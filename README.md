@@ -70,10 +70,13 @@ figure below is a15's unless the row names another run.
 | Scan shift, every chain | no miss | top 21 chains and 27,743 flip-flops in 7,442 shift cycles, slice 4 chains and 3,223, pass | a15, 0cca701 |
 | Slice port budgets | one set that holds in all four placements | 667 ps each way; on the routed top four groups take more (up to 792.2 ps, lookup inputs), and the slice meets each at that delay (least 14.3 ps, scan inputs): not met as written | a15 (hand-off h02), b01 |
 
-Figures that rest on the SRAMs' typical-only views, or on the slices'
-views at the top, are estimates. The four known timing risks of the
-design are timed flat in the Delphinus-MDC Design Specification, section
-16 (run f05); the response's table read into E2 is the top's worst path.
+The clock-slew rows are sign-off's clock-pin slew at TT. No SDC of the
+project sets a clock-path slew limit (`set_max_transition -clock_path`),
+so the project keeps no clock-slew check of its own. Figures that rest on
+the SRAMs' typical-only views, or on the slices' views at the top, are
+estimates. The four known timing risks of the design are timed flat in
+the Delphinus-MDC Design Specification, section 16 (run f05); the
+response's table read into E2 is the top's worst path.
 
 ## RTL freeze
 
