@@ -101,4 +101,7 @@ shows the target failing on each damaged view.
   rewrites the slice's views and restarts the top from synthesis. Commit
   0117a5b on the main line, which is not part of the release, fixes it.
 * The release fault of flat timing counts only the script's exit 2 as a
-  catch.
+  catch. After the release it was replaced by a fault that makes the
+  top's net into ``u_slice2``'s ``fill_valid`` 10,000 times more
+  resistive, so that flat timing completes and misses setup at that
+  slice's fill beat clock gate by 1,213.3 ps at SS (run k23).

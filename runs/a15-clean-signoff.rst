@@ -279,6 +279,34 @@ mdc_top-views-built``.
 The excerpt is ``runs/excerpts/a15_release.txt``. Commit 13b9d61 is
 release 1.0.
 
+The top's flat-timing fault of release 1.0 passed only when the session
+stopped with exit 2, since flat timing missed on the clean design of run
+a04 when the fault was written. It was replaced later by
+``slice_input_net_slowed``, which multiplies every resistor of the top's
+net into ``u_slice2/fill_valid`` by 10,000 (150.1 ohm to 1.50 Mohm) in a
+copy of the flow's SPEF of the top. Run k23 ran its build and command by
+hand in a scratch clone whose ``build/`` linked to a15's files, with a
+copy of the top's SPEF, at SS in functional mode (2 threads, about 140 s
+each). The command passes on the clean copy and misses on the damaged
+one:
+
+==============================  ==============  ==============================
+Item                            clean copy      damaged copy
+==============================  ==============  ==============================
+exit status, result             0, PASS         1, FAIL
+setup WNS, ``u_slice2``         +48.2 ps        -1,213.3 ps
+setup WNS, other levels         +0.9 to +48.2   unchanged
+failing endpoints               0               2
+==============================  ==============  ==============================
+
+The damaged wire adds 1,163 ps at the slice's first input buffer, and the
+command prints::
+
+   run_flat: SS func FAIL (exit 1)
+   run_flat: SS func violation setup u_slice2 at u_slice2/u_fill.u_beat_gate.u_icg/ENA, -1213.3 ps
+
+The fault has not run in a ``signoff run --release``.
+
 8. What was not run or not checked
 ==================================
 

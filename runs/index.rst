@@ -81,6 +81,7 @@ b01    mdc_slice   8013a35   slice budgets    +14.3       0         n/a     n/a 
 h02    both        0cca701   make handoff     n/a         n/a       n/a     n/a         n/a       n/a          a15-clean-signoff.rst, section 5
 a15s   mdc_slice   0cca701   release run      +48.2       0         +8.8    0           0         3,037        a15-clean-signoff.rst, section 7
 a15t   mdc_top     13b9d61   release run      +0.9        0         +18.2   0           0         11,836       a15-clean-signoff.rst, section 7
+k23    both        cdb6f19+  flat fault       -1,213.3    -2.303    +31.9   n/a         n/a       n/a          a15-clean-signoff.rst, section 7
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Trials a07 to a11 ran the top's ECO on copies of run a05's build (the
@@ -180,6 +181,11 @@ Runs p01 to p03 are diagnostics of a15's first ECO round up to
 legalization, with reports added to a scratch copy of 0cca701's
 ``eco.tcl`` (hence the ``+``), p02 and p03 with a 20 ps setup margin in
 its hold repair; their columns are the ECO's measure after legalization.
+
+Run k23 is the top's flat-timing release fault, its build and command run
+by hand on copies of a15's files with the fault of the following commit
+(hence the ``+``): its columns are flat timing of the damaged copy at SS,
+and the clean copy passes with +0.9 ps.
 
 Run c09 is ``.ci/run`` on a fresh clone of 3ba14ce (release 1.0 declared)
 with an empty home folder: 10 of 10 steps passed in 1,479 s.

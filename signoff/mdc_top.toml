@@ -143,25 +143,25 @@ command = "python3 tests/four_state/four_state.py rtl --out build/faults/four_st
 says    = "MISS west_req_crd: unknown"
 release = true
 
-# run_flat.sh: slice parasitics cut to one net
-# The fault counts only a session that cannot time the design (exit status
-# 2): when it was written, flat timing missed on the clean design too (a04).
+# run_flat.sh: u_slice2's fill_valid net slowed
+# Every resistor of the top's net into u_slice2/fill_valid is scaled by
+# 10,000, so that flat timing completes and misses setup at the slice's
+# fill beat clock gate behind that port. A session that cannot time the
+# design fails too, but prints no violation line.
 [[fault]]
-name    = "slice_parasitics_cut"
+name    = "slice_input_net_slowed"
 build   = """
 mkdir -p build/faults && \
-awk '{ print } /^\\*END/ { exit }' build/mdc_slice/results/asap7/mdc_slice/base/6_final.spef > build/faults/6_final.spef && \
-mv build/faults/6_final.spef build/mdc_slice/results/asap7/mdc_slice/base/6_final.spef"""
+python3 tests/faults/scale_spef_net.py build/mdc_top/results/asap7/mdc_top/eco/6_final.spef build/faults/6_final.spef u_slice2/fill_valid 10000 && \
+mv build/faults/6_final.spef build/mdc_top/results/asap7/mdc_top/eco/6_final.spef"""
 command = """
 FLAT_TOP_NETLIST=build/mdc_top/results/asap7/mdc_top/eco/6_final.v \
 FLAT_TOP_SPEF=build/mdc_top/results/asap7/mdc_top/eco/6_final.spef \
 FLAT_SLICE_NETLIST=build/mdc_slice/results/asap7/mdc_slice/base/6_final.v \
 FLAT_SLICE_SPEF=build/mdc_slice/results/asap7/mdc_slice/base/6_final.spef \
 FLAT_PARASITICS="flow extraction" \
-tests/flat_timing/run_flat.sh SS build/faults/flat_timing func || status=$?; \
-grep '^ERROR' build/faults/flat_timing/SS/summary.txt || true; \
-test ${status:-0} -le 1"""
-says    = "loaded nets lack parasitics"
+tests/flat_timing/run_flat.sh SS build/faults/flat_timing func"""
+says    = "violation setup u_slice2 at u_slice2/u_fill.u_beat_gate.u_icg/ENA"
 release = true
 needs   = ["build/mdc_top/results/asap7/mdc_top/eco/6_final.v",
            "build/mdc_top/results/asap7/mdc_top/eco/6_final.spef",

@@ -165,6 +165,16 @@ foreach level [lsort [dict keys $worst_by_level]] {
   note $line
 }
 
+# Worst failing endpoint of each level
+dict for {level sides} $worst_pin {
+  dict for {side pin} $sides {
+    set slack [sta::time_sta_ui [dict get $worst_by_level $level $side]]
+    if {$slack < 0} {
+      note [format "violation %s %s at %s, %.1f ps" [dict get {max setup min hold} $side] $level [get_full_name $pin] $slack]
+    }
+  }
+}
+
 # ---------------------------------------------------------------- worst paths
 set fields {slew capacitance fanout input_pin}
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields $fields -digits 1 > $out/setup_paths.txt

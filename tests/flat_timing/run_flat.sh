@@ -51,6 +51,7 @@ for mode in "${modes[@]}"; do
        code=2 ;;
   esac
   echo "run_flat: $corner $mode ${result:-ERROR} (exit $code)"
+  sed -n "s/^violation /run_flat: $corner $mode violation /p" "$folder/summary.txt" 2>/dev/null
   [ "$code" -gt "$status" ] && status=$code
 done
 

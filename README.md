@@ -137,9 +137,13 @@ record is `runs/r01-rtl-freeze.rst`.
   share the search for the chain's end buffer, and
   `flow/handoff/load.tcl` repeats the run-time Liberty copies of
   `flow/common/stage_timing.tcl`.
-- The release fault of flat timing counts only the script's exit 2 (a
-  design it cannot time) as a catch, since a clean design that misses
-  also exits 1.
+- The top's release fault of flat timing scales the resistance of the
+  top's net into `u_slice2`'s `fill_valid` by 10,000 in its SPEF, so that
+  flat timing completes and misses setup at that slice's fill beat clock
+  gate (-1,213.3 ps at SS, exit 1), while the clean copy passes (run k23,
+  by hand on copies of a15's files). Release 1.0's fault counted only a
+  session that could not time the design (exit 2). The new fault has not
+  run in a `signoff run --release` yet.
 - The risk report (`make risk-paths`) groups paths by instance names: its
   response group counts every register of the response unit and the east
   input as an E2 start, its read-modify-write group leaves out the write
