@@ -1580,9 +1580,9 @@ The block was planned against four known timing risks. Each is met by the
 structure described in the sections named below. The report ``make
 risk-paths`` times the paths of each risk flat, over both levels with
 sign-off's extraction, in functional mode at SS and FF, and lists every
-risk's endpoints, worst setup and hold slack and worst path. The figures
-below are those of run f05, the report of commit dabdfd6 on the routed
-levels of run a15.
+risk's endpoints, worst setup and hold slack and worst path. It times the
+paths from the top's input ports as a fifth group. The figures below are
+those of run k22 on the routed levels of run a15.
 
 The worst slack of each risk, over the endpoints that its paths reach, is
 given below in ps. Setup is read at SS and hold at FF, the corners where
@@ -1591,10 +1591,11 @@ each is least.
 =======================  =========  ==========  =========
 Risk                     Endpoints  Setup, SS   Hold, FF
 =======================  =========  ==========  =========
-response path            876        +0.9        +18.6
+response path            883        +0.9        +18.6
 fill and writeback       1,718      +50.6       +12.9
-read-modify-write loop   512        +244.2      +53.2
+read-modify-write loop   2,736      +244.2      +18.8
 hazard check             44         +57.4       +24.2
+top input ports          5,003      +13.1       +14.8
 =======================  =========  ==========  =========
 
 16.1 Response path round the sensor
@@ -1606,7 +1607,7 @@ given whole cycles (section 4.9): E2 at the east end reads the outstanding
 table, and the transport registers E3 and E4 carry the header and beats in
 the bands above and below the sensor to E5 at the west edge. The table is
 read from a registered head index, so the 128:1 read starts at a register.
-The crossing itself has margin in run f05:
+The crossing itself has margin in run k22:
 E2 to E3 meets setup at SS with +35.9 ps, E3 to E4 with +109.5 ps and E4
 to E5 with +182.2 ps. The table read into E2 is the worst path of the whole
 top, at +0.9 ps (``u_east_in.header_index[3]`` to ``u_response.e2_payload[11]``),
@@ -1620,7 +1621,7 @@ Every slice port is registered at both ends (section 12.5), the slice drives
 ``wb_data`` and its fill and writeback queue from registers, and the east
 arbiter sums the metadata address over four cycles (section 4.4), so no
 path crosses the slice boundary and the spine in one cycle with logic on
-both sides. In run f05 the slices' outputs reach the top's
+both sides. In run k22 the slices' outputs reach the top's
 registers with +50.6 ps of setup at SS, the worst being the writeback valid
 of ``u_slice3`` into the east output's data clock gate, and the fill beats
 reach the slices with +94.1 ps. The least hold of the group, +12.9 ps at FF,
@@ -1633,10 +1634,14 @@ The same-line read-modify-write is a loop from the data macros' output
 through way select, the bypass and the merge into the S6 register, which
 pipelining cannot remove (section 4.2). The skewed word layout makes way
 select a single 4:1 multiplexer, and the loop stands in the fill column
-between the macro pairs. Run f05 times the loop at +244.2 ps of setup at SS, through the tag
-macros and the compare, and at +461.1 ps from the data macros' output.
-The bypass from S7 into S6 holds by +53.2 ps at FF. The bench run
-``hazards`` sends four updates to one word in consecutive cycles.
+between the macro pairs. Run k22 times the loop at +244.2 ps of setup at
+SS, through the tag macros and the compare, and at +461.1 ps from the data
+macros' output. The write from S6 into the macros (the data macros, and
+the tag macros' enable through the lookup's stall on a write conflict)
+meets setup with +357.9 ps at SS and holds by +18.8 ps at FF (``s6_data``
+into a data macro's write data), the least hold of the loop. The bypass from S7 into
+S6 holds by +53.2 ps at FF. The bench run ``hazards`` sends four updates
+to one word in consecutive cycles.
 
 16.4 Hazard check
 -----------------
@@ -1644,7 +1649,18 @@ The bypass from S7 into S6 holds by +53.2 ps at FF. The bench run
 The hazard check that gates every request is a single stage (section 4.11).
 Its compare starts from a registered copy of the request's line for each
 slice, and the decision is made ahead for both outcomes, so that the
-compare only selects. In run f05 the check meets setup at SS with +57.4 ps, from
+compare only selects. In run k22 the check meets setup at SS with +57.4 ps, from
 the hazard table's valid bits into the west input's request clock gate, and
 hold at FF with +24.2 ps. The bench run ``hazards`` sends two to four
 requests to one uncached line in consecutive cycles.
+
+16.5 Input ports
+----------------
+
+The paths from the top's input ports are not one of the four risks and are
+reported beside them. In run k22 the worst is ``east_rdata_valid`` into the
+clock gate of beat 3 of the east input, with +13.1 ps at SS. The 550 ps
+east input delay leaves 561 ps, and the gate's clock pin sits high in the
+tree, 208 ps ahead of the clock arrival that the input delay counts from.
+The least hold, +14.8 ps at FF, is ``west_req_hdr[64]`` into the west
+input's request store.

@@ -174,10 +174,10 @@ to 530.6 ps against 531.9 ps) and within 24 ps at FF.
 
 Run f05 is ``make risk-paths`` of commit dabdfd6 on a15's levels (a clone
 whose ``build/`` links to a15's, 2 threads, 177 s for each corner, the
-two side by side): the four known timing
-risks timed flat in functional mode. Its table is in the Delphinus-MDC
-Design Specification, section 16. The response's table read into E2 is the
-top's worst path (+0.9 ps at SS, as sign-off), and the other risks keep
+two side by side): the four known timing risks timed flat in functional
+mode. Its table stood in the Delphinus-MDC Design Specification, section
+16, until run k22 below. The response's table read into E2 is the top's
+worst path (+0.9 ps at SS, as sign-off), and the other risks keep
 50 ps or more of setup at SS; the least hold at FF is +12.9 ps, a
 writeback data bit into the east output.
 
@@ -197,6 +197,42 @@ risk-paths-fault`` (245 s) and ``make slice-budgets-fault`` (37 s) each
 pass. Flat timing at FF in functional mode gave the same reports, byte
 for byte apart from the run time, before and after each move (on trial
 a14's levels for the first, on a15's for the second).
+
+Run k22 is ``make risk-paths`` on a15's levels after the report's groups
+were changed (a clone whose ``build/`` links to a15's files, 2 threads,
+133 s at SS and 162 s at FF, one after the other). f05 started E2 and E3
+from every register of the response unit, the east input and the table.
+k22 starts them from the registers of each stage's fan-in, found in the
+RTL and checked against the fan-in of a15's netlist with scan pins left
+out, and E2's endpoints take in ``e2_index``, which the netlist names
+``release_index``. The read-modify-write group gains the write from S6
+into the macros (the data macros' address, write data, write and enable
+pins, and the tag macros' enable through the lookup's stall on a write
+conflict), and a fifth group times every path from the top's input
+ports.
+
+=======================  =========  ==========  =========
+Risk                     Endpoints  Setup, SS   Hold, FF
+=======================  =========  ==========  =========
+response path            883        +0.9        +18.6
+fill and writeback       1,718      +50.6       +12.9
+read-modify-write loop   2,736      +244.2      +18.8
+hazard check             44         +57.4       +24.2
+top input ports          5,003      +13.1       +14.8
+=======================  =========  ==========  =========
+
+The legs that f05 also timed give its figures again: the table read into
+E2 +0.9 ps and E2 to E3 +35.9 ps at SS. E3 keeps its 289 endpoints, and
+E2 has 33, the seven bits of ``release_index`` more than f05. The
+new leg into the macros meets setup with +357.9 ps at SS and holds by
++18.8 ps at FF, from ``s6_data[122]`` of ``u_slice0`` into the write data
+of ``g_data[2]``, which is now the least hold of the loop (f05: +53.2 ps,
+the bypass). The top's worst input path is ``east_rdata_valid`` into the
+clock gate of beat 3 of the east input (+13.1 ps at SS), and the least
+input hold ``west_req_hdr[64]`` into the west input's request store
+(+14.8 ps at FF). ``make risk-paths-fault`` then passed on the same
+levels (run k24, 235 s): the renamed S6 register and the E4 to E5 leg
+without a path each stop the report with exit 2 and their own error.
 
 5. Hand-off
 ===========

@@ -81,6 +81,7 @@ b01    mdc_slice   8013a35   slice budgets    +14.3       0         n/a     n/a 
 h02    both        0cca701   make handoff     n/a         n/a       n/a     n/a         n/a       n/a          a15-clean-signoff.rst, section 5
 a15s   mdc_slice   0cca701   release run      +48.2       0         +8.8    0           0         3,037        a15-clean-signoff.rst, section 7
 a15t   mdc_top     13b9d61   release run      +0.9        0         +18.2   0           0         11,836       a15-clean-signoff.rst, section 7
+k22    both        cdb6f19+  risk paths       +0.9        0         +12.9   n/a         n/a       n/a          a15-clean-signoff.rst, section 4
 k23    both        cdb6f19+  flat fault       -1,213.3    -2.303    +31.9   n/a         n/a       n/a          a15-clean-signoff.rst, section 7
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
@@ -181,6 +182,9 @@ Runs p01 to p03 are diagnostics of a15's first ECO round up to
 legalization, with reports added to a scratch copy of 0cca701's
 ``eco.tcl`` (hence the ``+``), p02 and p03 with a 20 ps setup margin in
 its hold repair; their columns are the ECO's measure after legalization.
+
+Run k22 is ``make risk-paths`` on a15's levels with the report's groups
+of the commit after it (hence the ``+``): setup at SS, hold at FF, as f05.
 
 Run k23 is the top's flat-timing release fault, its build and command run
 by hand on copies of a15's files with the fault of the following commit

@@ -73,8 +73,9 @@ flat-timing-fault: flat-timing-estimate
 
 # ---------------------------------------------------------------- known risks
 # Slack of the response crossing, the fill and writeback paths, the
-# read-modify-write loop and the hazard check, in functional mode on the
-# routed levels. The report exits 0 whatever the slack.
+# read-modify-write loop, the hazard check and the top's input ports, in
+# functional mode on the routed levels. The report exits 0 whatever the
+# slack.
 risk-paths: risk-paths-ss risk-paths-ff
 
 risk-paths-ss:

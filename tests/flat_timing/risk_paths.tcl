@@ -1,5 +1,5 @@
 # ============================================================================
-# risk_paths.tcl : flat slack of the four known timing risks
+# risk_paths.tcl : flat slack of the known timing risks
 # ============================================================================
 # Exits 0 with the report, and 2 when a pattern matches no cell, a leg has
 # no timed path or the session cannot time the design.
@@ -35,8 +35,9 @@ set endpoint_counts [dict create]
 set endpoint_names [open $out/endpoints.txt w]
 
 proc leg {group name from to} {
-  set options [list -path_delay min_max -to $to -group_path_count $::path_limit -endpoint_path_count 1]
+  set options [list -path_delay min_max -group_path_count $::path_limit -endpoint_path_count 1]
   if {$from ne ""} { lappend options -from $from }
+  if {$to ne ""} { lappend options -to $to }
   set found [find_timing_paths {*}$options]
   if {[llength $found] >= $::path_limit} { give_up "$group, $name: $::path_limit paths, the limit" }
 
@@ -45,7 +46,7 @@ proc leg {group name from to} {
   set endpoints [dict create]
   foreach path_end $found {
     set end [get_property $path_end endpoint]
-    if {[get_property $end lib_pin_name] in {SI SE}} continue
+    if {![get_property $end is_port] && [get_property $end lib_pin_name] in {SI SE}} continue
     set side [dict get {max setup min hold} [$path_end min_max]]
     set slack [sta::time_sta_ui [$path_end slack]]
     set start [get_property $path_end startpoint]
@@ -78,14 +79,26 @@ proc leg {group name from to} {
 }
 
 # ---------------------------------------------------------------- response path
-# The response unit's queues and credits steer E3 from the E2 stage, so every
-# register of the unit and of the east input is a start point into E3.
-set e2 [cells u_backend.u_response.e2_*]
+# The starts are the registers in each stage's fan-in, scan chain aside.
+# E2 reads the east input's header head and index and the table, and its
+# launch reads the credits, the ticket count, the local slot and the reset.
+# E3 adds the tickets and the east input's beat queue. Synthesis keeps
+# reserved as e3_loc_first, which has the same input.
+set e2 [cells u_backend.u_response.e2_* u_backend.u_response.release_index*]
 set e3 [cells u_backend.u_response.e3_* u_backend.u_response.fill_* u_backend.u_response.u_e3_gate.*]
 set e4 [cells u_backend.u_response.e4_* u_backend.u_response.u_e4_gate.*]
 set e5 [cells u_backend.u_response.e5_* u_backend.u_response.west_r* u_backend.u_response.u_e5_gate.*]
-leg response "ORT read to E2" [cells u_backend.u_ort.* u_backend.u_east_in.*] $e2
-leg response "E2 to E3" [cells u_backend.u_response.* u_backend.u_east_in.*] $e3
+set launch [cells u_backend.u_response.rsp_any* u_backend.u_response.rdata_pair* u_backend.u_response.ticket_count* \
+  u_backend.u_response.waited* u_backend.u_response.cooldown* u_backend.u_response.loc_request* \
+  u_backend.u_response.e3_loc_first* u_reset_sync.sync*]
+set east_header [cells u_backend.u_east_in.header_index* u_backend.u_east_in.header_queue* \
+  u_backend.u_east_in.header_empty* u_backend.u_east_in.input_header*]
+set table [cells u_backend.u_ort.g_entry* u_backend.u_ort.occupied*]
+set east_beat [cells u_backend.u_east_in.beat_head* u_backend.u_east_in.beat_tail* u_backend.u_east_in.g_beat*]
+set beat_launch [cells u_backend.u_response.rdata_any* u_backend.u_response.ticket_beat* \
+  u_backend.u_response.ticket_head* u_backend.u_response.tickets*]
+leg response "table read to E2" [concat $east_header $table $e2 $launch] $e2
+leg response "E2 to E3" [concat $e2 $launch $beat_launch $east_beat] $e3
 leg response "E3 to E4" [cells u_backend.u_response.e3_*] $e4
 leg response "E4 to E5" [cells u_backend.u_response.e4_*] $e5
 
@@ -103,6 +116,13 @@ leg "read-modify-write" "data macros to S6" [cells u_slice*/u_array.g_data*.u_ra
 leg "read-modify-write" "tag compare to S6" [cells u_slice*/u_array.g_tag*.u_ram] $s6
 leg "read-modify-write" "bypass to S6" [cells u_slice*/u_update.*] $s6
 
+# The S6 write reaches the data macros, and the tag macros' enable through
+# the lookup's stall on a write conflict. Synthesis keeps s6_set as the
+# state unit's touch_update_set, which has the same input.
+leg "read-modify-write" "S6 write to the macros" \
+  [cells u_slice*/u_update.s6_* u_slice*/u_state.touch_update_set*] \
+  [cells u_slice*/u_array.g_data*.u_ram u_slice*/u_array.g_tag*.u_ram]
+
 # ---------------------------------------------------------------- hazard check
 # The decision registers are those that the compare reaches, the west input's
 # pop among them. The second leg takes every path into them from a register
@@ -110,6 +130,10 @@ leg "read-modify-write" "bypass to S6" [cells u_slice*/u_update.*] $s6
 set compare [cells u_frontend.u_hazard.line* u_frontend.u_hazard.valid* u_frontend.u_dispatch.g_probe*.line*]
 set decision [leg "hazard check" "compare to decision" $compare [cells u_frontend.u_dispatch.* u_frontend.u_west_in.*]]
 leg "hazard check" "every term to decision" [cells u_frontend.* u_backend.*] $decision
+
+# ---------------------------------------------------------------- top inputs
+leg "top inputs" "input ports to the top" [all_inputs -no_clocks] ""
+
 close $endpoint_names
 
 # ---------------------------------------------------------------- report

@@ -74,9 +74,10 @@ The clock-slew rows are sign-off's clock-pin slew at TT. No SDC of the
 project sets a clock-path slew limit (`set_max_transition -clock_path`),
 so the project keeps no clock-slew check of its own. Figures that rest on
 the SRAMs' typical-only views, or on the slices' views at the top, are
-estimates. The four known timing risks of the design are timed flat in
-the Delphinus-MDC Design Specification, section 16 (run f05); the
-response's table read into E2 is the top's worst path.
+estimates. The four known timing risks of the design, and the paths from
+the top's input ports, are timed flat in the Delphinus-MDC Design
+Specification, section 16 (run k22); the response's table read into E2 is
+the top's worst path.
 
 ## RTL freeze
 
@@ -102,7 +103,9 @@ record is `runs/r01-rtl-freeze.rst`.
 - The top's setup margin at SS is +0.9 ps, on the outstanding table's
   read into E2 (the first of the known risks); the ECO's rounds ended
   there with setup +0.9 ps by their own measure too. Every other risk
-  has 50 ps or more at SS (Design Specification, section 16).
+  has 50 ps or more at SS, and the top's worst input path
+  (`east_rdata_valid` into a beat clock gate of the east input) has
+  +13.1 ps (run k22, Design Specification, section 16).
 - `make signoff` took 6 h 19 min of run time in run a15, more than one
   working session here, so it is resumed in its build across sessions.
   At 0cca701 the script's first step writes the slice's views again and
@@ -144,11 +147,15 @@ record is `runs/r01-rtl-freeze.rst`.
   by hand on copies of a15's files). Release 1.0's fault counted only a
   session that could not time the design (exit 2). The new fault has not
   run in a `signoff run --release` yet.
-- The risk report (`make risk-paths`) groups paths by instance names: its
-  response group counts every register of the response unit and the east
-  input as an E2 start, its read-modify-write group leaves out the write
-  from S6 into the macros, and its groups are register to register, so
-  the top's worst input path is in none of them.
+- The risk report (`make risk-paths`) lists its start registers by name.
+  The starts into E2 and E3 are the registers of each stage's fan-in in
+  a15's netlist, two of them under the names of registers that synthesis
+  merged (`reserved` is kept as `e3_loc_first`, `s6_set` as the state
+  unit's `touch_update_set`). A name that disappears stops the report,
+  but a register that a later change adds to a fan-in is left out until
+  the lists are updated. In run k22 the write from S6 into the data
+  macros holds by +18.8 ps at FF, the least hold of the read-modify-write
+  loop, which run f05 did not time.
 - `signoff/pending` holds no row.
 
 The runs and their records are in `runs/index.rst`.
@@ -184,7 +191,7 @@ project's own checks need Icarus Verilog and OpenSTA (`sta`).
 | `make slice-final`, `make mdc_top-final` | each level to GDS (the slice with its LEF and three Liberty views), a database per stage |
 | `make signoff` | both levels from RTL to GDS, `signoff run` at each level, and every own check (hours, outside CI) |
 | `make scan-shift`, `make four-state`, `make targets`, `make flat-timing` | the own checks one by one; each has a fault target (`scan-shift-fault`, `four-state-fault`, `targets-faults`, `flat-timing-fault`) |
-| `make risk-paths` | flat slack at SS and FF of the four known timing risks (response crossing, fill and writeback, read-modify-write loop, hazard check), one table per corner in `build/flat_timing/risk_paths/`; a report that fails only when a group finds no cell or path (fault target `risk-paths-fault`) |
+| `make risk-paths` | flat slack at SS and FF of the four known timing risks (response crossing, fill and writeback, read-modify-write loop, hazard check) and of the top's input ports, one table per corner in `build/flat_timing/risk_paths/`; a report that fails only when a group finds no cell or path (fault target `risk-paths-fault`) |
 | `make slice-budgets` | the routed slice alone at SS and FF with each port group's delay set to the top side that `make handoff` measured on the routed top: setup slack and the largest delay met per group, in `build/slice_budgets/` (fault target `slice-budgets-fault`) |
 | `make model` | the Murphi models (several minutes, outside CI) |
 | `make handoff` | the hand-off views of both levels and the sensor from the final databases and sign-off runs into `build/handoff/`, with a manifest of checksums; fails on any missing or empty view (fault target `handoff-fault`) |
