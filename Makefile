@@ -9,7 +9,7 @@ export FLOW_HOME
 
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all bench ci early model signoff clean
+.PHONY: all bench ci early model signoff record clean
 
 all: bench
 
@@ -37,6 +37,14 @@ ci:
 # the project's own checks. It takes hours and runs outside CI.
 signoff:
 	tests/signoff.sh
+
+# The figures that runs/signoff.csv records, renewed from the build of a
+# finished run, for a commit of their own.
+RECORD_CHECKS = bench,size,placement,routing,power,slack,constrained,exceptions
+
+record:
+	signoff run signoff/mdc_slice.toml --only $(RECORD_CHECKS) -j $(SIGNOFF_JOBS) --record --out build/signoff/record_slice
+	signoff run signoff/mdc_top.toml --only $(RECORD_CHECKS) -j $(SIGNOFF_JOBS) --record --out build/signoff/record_top
 
 clean:
 	rm -rf build/*

@@ -168,6 +168,30 @@ needs   = ["build/mdc_top/results/asap7/mdc_top/eco/6_final.v",
            "build/mdc_slice/results/asap7/mdc_slice/base/6_final.v",
            "build/mdc_slice/results/asap7/mdc_slice/base/6_final.spef"]
 
+# run_budgets.sh: the top's net into u_slice1/lkp_tag[20] slowed
+# Every resistor of that net is scaled by 10,000 in a copy of the top's
+# SPEF, so that the budget check times the lookup inputs past their budget.
+[[fault]]
+name    = "budget_lookup_net_slowed"
+build   = """
+mkdir -p build/faults && \
+python3 tests/faults/scale_spef_net.py build/mdc_top/results/asap7/mdc_top/eco/6_final.spef build/faults/6_final.spef u_slice1/lkp_tag[20] 10000 && \
+mv build/faults/6_final.spef build/mdc_top/results/asap7/mdc_top/eco/6_final.spef"""
+command = """
+BUDGET_TOP_NETLIST=build/mdc_top/results/asap7/mdc_top/eco/6_final.v \
+BUDGET_TOP_SPEF=build/mdc_top/results/asap7/mdc_top/eco/6_final.spef \
+BUDGET_SLICE_NETLIST=build/mdc_slice/results/asap7/mdc_slice/base/6_final.v \
+BUDGET_SLICE_SPEF=build/mdc_slice/results/asap7/mdc_slice/base/6_final.spef \
+tests/budgets/run_budgets.sh both build/faults/budgets"""
+says    = "MISS  lkp_valid"
+release = true
+needs   = ["build/mdc_top/results/asap7/mdc_top/eco/6_final.v",
+           "build/mdc_top/results/asap7/mdc_top/eco/6_final.spef",
+           "build/mdc_slice/results/asap7/mdc_slice/base/6_final.v",
+           "build/mdc_slice/results/asap7/mdc_slice/base/6_final.spef",
+           "build/mdc_slice/results/asap7/mdc_slice/base/mdc_slice_slow.lib",
+           "build/mdc_slice/results/asap7/mdc_slice/base/mdc_slice_fast.lib"]
+
 # check_targets.py: tap cell in the sensor halo
 [[fault]]
 name    = "sensor_halo"

@@ -34,16 +34,18 @@ step() {
 step slice_layout make slice-final
 step top_layout make mdc_top-final mdc_top-eco &
 top_layout=$!
-step signoff_slice signoff run signoff/mdc_slice.toml -j 4 --record --out build/signoff/mdc_slice
+step signoff_slice signoff run signoff/mdc_slice.toml -j 4 --out build/signoff/mdc_slice
 wait $top_layout
 
 # ---------------------------------------------------------------- sign-off command
 # A miss that stands in signoff/pending ends the run in SIGNOFF OPEN, which
-# exits 0. The own checks run beside it, the long scan shift first.
+# exits 0. The runs compare their figures with runs/signoff.csv and write
+# nothing outside build/, so the checkout stays as it was cloned; `make
+# record` renews that file from this build afterwards. The own checks run beside it, the long scan shift first.
 step scan_shift make scan-shift &
 scan_shift=$!
 step sensor_views make mdc_top-views-built
-step signoff_top signoff run signoff/mdc_top.toml -j "$jobs" --record --out build/signoff/mdc_top &
+step signoff_top signoff run signoff/mdc_top.toml -j "$jobs" --out build/signoff/mdc_top &
 signoff_top=$!
 
 # ---------------------------------------------------------------- own checks
@@ -53,6 +55,8 @@ signoff_top=$!
 step four_state make four-state
 wait $signoff_top
 step flat_timing make -k flat-timing
+step budget_check make budget-check
+step budget_check_fault make budget-check-fault
 step flat_timing_fault make flat-timing-fault
 step targets make -k targets
 step target_faults make -k targets-faults

@@ -50,6 +50,7 @@ HANDOFF_SLICE_SDC_func  = flow/mdc_slice/constraints/mdc_slice.sdc
 HANDOFF_SLICE_SDC_shift = flow/mdc_slice/constraints/mdc_slice_shift.sdc
 
 handoff-slice: $(HANDOFF_SLICE)/timing/func_SS_summary.txt \
+               $(HANDOFF_SLICE)/mdc_slice_budgets.toml $(HANDOFF_SLICE)/mdc_slice_budgets.txt \
                $(HANDOFF_SLICE)/mdc_slice.gds $(HANDOFF_SLICE)/mdc_slice.lef $(HANDOFF_SLICE)/mdc_slice.v \
                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/mdc_slice_$(corner).lib $(HANDOFF_SLICE)/mdc_slice_$(corner).spef) \
                $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/mdc_slice_$(mode)_$(corner).sdc))
@@ -96,6 +97,15 @@ $(HANDOFF_SLICE)/mdc_slice_%.sdc: $(HANDOFF_SLICE_ODB) | $(HANDOFF_SLICE)/timing
 	  HANDOFF_SDC=$(HANDOFF_SLICE_SDC_$(call handoff_mode,$*)) HANDOFF_TARGET=$@ \
 	  $(HANDOFF_OPENROAD) flow/handoff/constraints.tcl > $(HANDOFF_LOGS)/mdc_slice_$*.log 2>&1
 
+# Budget set and both sides of it, as the budget check of the sign-off run
+# timed them on these layouts.
+$(HANDOFF_SLICE)/mdc_slice_budgets.toml: signoff/mdc_slice.budgets.toml
+	cp $< $@
+
+$(HANDOFF_SLICE)/mdc_slice_budgets.txt: $(BUDGET_OUT)/both/budgets.txt
+	grep -q '^result PASS$$' $<
+	cp $< $@
+
 # ---------------------------------------------------------------- top
 HANDOFF_TOP_ODB = $(HANDOFF_TOP_RESULTS)/6_final.odb
 HANDOFF_TOP_SDC_func  = flow/mdc_top/constraints/mdc_top.sdc
@@ -109,7 +119,7 @@ handoff-top: $(HANDOFF_TOP)/timing/func_SS_summary.txt \
              $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/mdc_top_$(corner).spef) \
              $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/mdc_top_$(mode)_$(corner).sdc)) \
              $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/mdc_top_$(corner).lib) \
-             $(HANDOFF_TOP)/mdc_top.lef $(HANDOFF_SLICE)/mdc_slice_budgets.txt $(HANDOFF_TOP)/ir/sensor_supply.txt
+             $(HANDOFF_TOP)/mdc_top.lef $(HANDOFF_TOP)/ir/sensor_supply.txt
 
 # Reports of the sign-off run
 $(HANDOFF_TOP)/timing/func_SS_summary.txt: $(HANDOFF_TOP_ODB)
@@ -129,19 +139,12 @@ $(HANDOFF_TOP)/mdc_top.v: $(HANDOFF_TOP_ODB)
 $(HANDOFF_TOP)/mdc_top_%.spef: $(HANDOFF_TOP_SIGNOFF)/parasitics/%.spef | $(HANDOFF_TOP)/timing/func_SS_summary.txt
 	cp $< $@
 
-# The functional session at SS also measures the top side of every slice
-# port (slice_budgets.tcl) against the slice's own budget set.
 $(HANDOFF_TOP)/mdc_top_%.sdc: $(HANDOFF_TOP_ODB) | $(HANDOFF_TOP)/timing/func_SS_summary.txt
 	HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
 	  HANDOFF_MACRO_LIBS="$(HANDOFF_TOP_LIBS_$(call handoff_corner,$*))" HANDOFF_ODB=$< \
 	  HANDOFF_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(call handoff_corner,$*).spef \
 	  HANDOFF_SDC=$(HANDOFF_TOP_SDC_$(call handoff_mode,$*)) HANDOFF_TARGET=$@ \
-	  $(if $(filter func_SS,$*),HANDOFF_BUDGETS=$(HANDOFF_SLICE)/mdc_slice_budgets.txt \
-	    HANDOFF_SLICE_BUDGET_SCRIPT=flow/mdc_top/slice_budgets.tcl HANDOFF_SLICE_SDC=$(HANDOFF_SLICE_SDC_func)) \
 	  $(HANDOFF_OPENROAD) flow/handoff/constraints.tcl > $(HANDOFF_LOGS)/mdc_top_$*.log 2>&1
-
-$(HANDOFF_SLICE)/mdc_slice_budgets.txt: $(HANDOFF_TOP)/mdc_top_func_SS.sdc
-	test -s $@
 
 # One session a corner, or every model gets the slow clock-to-output.
 $(HANDOFF_TOP)/mdc_top_%.lib: $(HANDOFF_TOP)/mdc_top_func_%.sdc

@@ -63,7 +63,8 @@ for level, short in (("mdc_slice", "slice"), ("mdc_top", "top")):
         add(f"ir/{net}.log", "IR drop report", f"{signoff}/ir/{net}.log")
     if level == "mdc_top":
         add("ir/sensor_supply.txt", "IR drop at the sensor", f"{database}, {signoff}/ir, check_sensor_ir.py")
-        add("mdc_slice_budgets.txt", "slice port budgets", f"{database} at SS, slice_budgets.tcl", level="mdc_slice")
+        add("mdc_slice_budgets.toml", "slice port budget set", "signoff/mdc_slice.budgets.toml", level="mdc_slice")
+        add("mdc_slice_budgets.txt", "slice port budgets, both sides", "build/budgets/both/budgets.txt, make budget-check", level="mdc_slice")
 
 for name, view, source in [("mdc_tsensor.lef", "LEF", "views/mdc_tsensor.lef"),
                            ("mdc_tsensor.sv", "behavioural model", "rtl/models/mdc_tsensor.sv")] + \

@@ -127,7 +127,7 @@ def top_margin(group, side, figure):
     return -group["min"] - figure
 
 
-def judge(folder, budget_set, modes):
+def judge(folder, budget_set, modes, with_top):
     rows = []
     for mode in modes:
         groups = groups_of(budget_set, mode)
@@ -138,10 +138,11 @@ def judge(folder, budget_set, modes):
             latency[corner] = number(text, r"^mean clk latency of the slice's registers (-?[0-9.]+) ps$", slice_folder)
             if number(text, r"^groups ([0-9]+)$", slice_folder) != len(groups):
                 raise Unreadable(f"{slice_folder} timed another number of groups than the set holds")
-            top_folder = folder / f"top_{mode}_{corner}"
-            top_text = summary_of(top_folder)
-            if number(top_text, r"^groups ([0-9]+)$", top_folder) != len(groups):
-                raise Unreadable(f"{top_folder} timed another number of groups than the set holds")
+            if with_top:
+                top_folder = folder / f"top_{mode}_{corner}"
+                top_text = summary_of(top_folder)
+                if number(top_text, r"^groups ([0-9]+)$", top_folder) != len(groups):
+                    raise Unreadable(f"{top_folder} timed another number of groups than the set holds")
         for corner in ("SS", "FF"):
             text = summary_of(folder / f"slice_{mode}_{corner}")
             for group in groups:
@@ -157,13 +158,13 @@ def judge(folder, budget_set, modes):
                 slice_margin = ps(worst["slack"])
                 budget = group[side]
                 slice_room = budget + slice_margin if side == "max" else budget - slice_margin
-                top_worst = None
-                for place in PLACES:
+                top_worst = (None, None, "", "", "")
+                for place in PLACES if with_top else []:
                     report = folder / f"top_{mode}_{corner}" / f"group{group['index']}_{place}_{side}.json"
                     for check in checks(report):
                         figure = top_side(check, group, side, latency[corner], place, report)
                         margin = top_margin(group, side, figure)
-                        if top_worst is None or margin < top_worst[0]:
+                        if top_worst[0] is None or margin < top_worst[0]:
                             top_worst = (margin, figure, place, check["startpoint"], check["endpoint"])
                 rows.append({
                     "mode": mode, "group": group, "side": side, "corner": corner, "budget": budget,
@@ -186,11 +187,13 @@ def main():
     parser.add_argument("folder", type=Path)
     parser.add_argument("budget_set", type=Path)
     parser.add_argument("--modes", default="func,shift")
+    parser.add_argument("--levels", choices=["slice", "both"], default="both")
     arguments = parser.parse_args()
     out = arguments.folder / "budgets.txt"
     try:
         budget_set = tomllib.loads(arguments.budget_set.read_text())
-        rows = judge(arguments.folder, budget_set, arguments.modes.split(","))
+        with_top = arguments.levels == "both"
+        rows = judge(arguments.folder, budget_set, arguments.modes.split(","), with_top)
     except (Unreadable, OSError, tomllib.TOMLDecodeError, KeyError) as error:
         arguments.folder.mkdir(parents=True, exist_ok=True)
         out.write_text(f"ERROR {error}\nresult ERROR\n")
@@ -198,18 +201,22 @@ def main():
         return 2
 
     lines = [f"budget set {arguments.budget_set}, margin {MARGIN_PS:.0f} ps on each side",
-             "top: ps from the slice's mean register clock, worst of the four placements",
+             "top: the top's part in ps from the slice's mean register clock, worst of the four placements"
+             if with_top else "slice side only",
+             "room: the largest maximum or the smallest minimum delay that the slice meets",
              "",
-             f"{'mode':<6}{'side':<5}{'corner':<7}{'budget':>8}{'top':>9}{'top m':>8}{'slice m':>9}"
+             f"{'mode':<6}{'side':<5}{'corner':<7}{'budget':>8}{'top':>10}{'top m':>9}{'slice m':>9}"
              f"{'room':>9}  {'state':<5} group; worst top path; worst slice path"]
     failed = False
     for row in rows:
         state = "met"
-        if row["top_margin"] < MARGIN_PS or row["slice_margin"] < MARGIN_PS:
+        margins = [row["slice_margin"]] + ([row["top_margin"]] if with_top else [])
+        if min(margins) < MARGIN_PS:
             state = "MISS"
             failed = True
+        top = f"{row['top_figure']:>10.1f}{row['top_margin']:>9.1f}" if with_top else f"{'-':>10}{'-':>9}"
         lines.append(f"{row['mode']:<6}{row['side']:<5}{row['corner']:<7}{row['budget']:>8.1f}"
-                     f"{row['top_figure']:>9.1f}{row['top_margin']:>8.1f}{row['slice_margin']:>9.1f}"
+                     f"{top}{row['slice_margin']:>9.1f}"
                      f"{row['slice_room']:>9.1f}  {state:<5} {label(row['group'])}; "
                      f"{row['top_place']} {row['top_path']}; {row['slice_path']}")
     lines += ["", "result FAIL" if failed else "result PASS"]

@@ -100,6 +100,13 @@ sta::set_gated_clk_checks_enabled 1
 # had, so the parasitics are read a second time.
 read_parasitics
 
+# ---------------------------------------------------------------- budgets applied
+# The slice's SDC reads the set itself, and must have read this one.
+if {$level eq "slice"} {
+  if {![info exists budgets]} { give_up "$sdc read no budget set" }
+  if {$budgets ne $entries} { give_up "$sdc applied another budget set than $set" }
+}
+
 # ---------------------------------------------------------------- clock reference
 if {$level eq "slice"} {
   set mean [mean_clock_arrival clk]
