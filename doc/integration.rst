@@ -475,61 +475,80 @@ manifest            all files above                  the list of the hand-off's 
 9.1 Slice port budgets
 ----------------------
 
-Each slice port is registered at both ends. The budgets count from the mean
-arrival at the slice's registers, and one set is meant to hold for all four
-placements. The slice's own sign-off in run a15 meets them inside the slice.
-The set is this.
+One budget set holds for all four slice placements. It is written once, in
+``signoff/mdc_slice.budgets.toml``, which sign-off includes, the slice's
+SDCs apply and the top's budget check reads, and the hand-off carries it as
+``mdc_slice_budgets.toml``. Each figure counts from the mean clock arrival
+at the slice's own registers. An input's pair is its earliest and latest
+arrival after that edge. An output's pair is the SDC's minimum and maximum
+output delay, so a negative minimum is the time for which the slice must
+hold its output after the edge. Scan enable and test mode are constant in
+both modes and take the default. The set is this.
 
-======  ===========  ============  =====================  =====
-Mode    Input delay  Output delay  Driver                 Load
-======  ===========  ============  =====================  =====
-func    0 to 667 ps  0 to 667 ps   ``BUFx4_ASAP7_75t_R``  10 fF
-shift   0 to 2.0 ns  0 to 2.0 ns   ``BUFx4_ASAP7_75t_R``  10 fF
-======  ===========  ============  =====================  =====
+======================================  =========  ==================  ==================
+Group                                   Direction  Func, min to max    Shift, min to max
+======================================  =========  ==================  ==================
+default (``scan_en``, ``test_mode``)    both       0 to 667 ps         0 to 2,000 ps
+``lkp_*`` requests                      input      0 to 815 ps         0 to 2,000 ps
+``lkp_crd``                             output     -50 to 667 ps       -50 to 2,000 ps
+``res_*``, ``inst_*``, ``open_ok``      output     -62 to 667 ps       -62 to 2,000 ps
+``fwb_*`` queue                         output     -62 to 667 ps       -62 to 2,000 ps
+``fwb_pop``                             input      0 to 667 ps         0 to 2,000 ps
+``wb_valid``, ``wb_data``               output     -30 to 805 ps       -30 to 2,000 ps
+``wb_pull``                             input      0 to 667 ps         0 to 2,000 ps
+``fill_*``                              input      -15 to 757 ps       -15 to 2,000 ps
+``flush_start``                         input      -15 to 667 ps       -15 to 2,000 ps
+``flush_done``, ``empty``, ``idle``     output     -30 to 667 ps       -30 to 2,000 ps
+``rst_n``                               input      -20 to 667 ps       -20 to 2,000 ps
+``scan_in``                             input      0 to 782 ps         0 to 2,500 ps
+``scan_out``                            output     0 to 737 ps         0 to 2,500 ps
+======================================  =========  ==================  ==================
 
-The hand-off measures the top's side of each group on the routed top at SS
-with extracted parasitics, as the worst over the four slices, from the mean
-clock arrival at the top's registers (531.9 ps in run a15): an input as its
-arrival at the slice pin, an output as the time from the pin to the
-capturing register, setup included. The check ``make slice-budgets`` times
-the routed slice alone at SS with each group's delay set to that figure and
-gives the largest delay that the slice meets (run b01 on a15's slice). Both
-are listed below.
+Functional sign-off times ``scan_in`` to the scan input of each chain's
+first flip-flop with ``scan_en`` held low, so the scan ports carry a
+functional budget too. The top feeds them from its own scan input ports,
+whose input delay is part of the top's side.
 
-=============================  ==========  =========  ==============  ========
-Slice port group               Direction   Top side   Slice meets     Budget
-=============================  ==========  =========  ==============  ========
-``lkp_*``                      input       792.2 ps   831.4 ps        667 ps
-``scan_in``                    input       780.7 ps   795.0 ps        667 ps
-``fill_*``                     input       756.7 ps   771.1 ps        667 ps
-``flush_start``                input       489.3 ps   847.6 ps        667 ps
-``wb_pull``                    input       483.0 ps   814.9 ps        667 ps
-``fwb_pop``                    input       342.3 ps   863.6 ps        667 ps
-``rst_n``                      input       207.6 ps   863.2 ps        667 ps
-``wb_valid``, ``wb_data``      output      760.5 ps   815.5 ps        667 ps
-``scan_out``                   output      654.9 ps   774.8 ps        667 ps
-``inst_*``                     output      364.8 ps   776.2 ps        667 ps
-``empty``                      output      338.4 ps   863.6 ps        667 ps
-``flush_done``                 output      299.2 ps   841.7 ps        667 ps
-``res_*``                      output      272.4 ps   771.9 ps        667 ps
-``idle``                       output      265.5 ps   864.1 ps        667 ps
-``open_ok``                    output      255.8 ps   854.0 ps        667 ps
-``fwb_*``                      output      248.1 ps   825.4 ps        667 ps
-``lkp_crd``                    output      153.3 ps   863.4 ps        667 ps
-=============================  ==========  =========  ==============  ========
+The top's side of a group is timed as a path on the routed top with
+sign-off's extraction, with the slice as its Liberty model. An input is
+launched at the top register's own clock pin and ends at the slice pin; an
+output starts at the slice pin and is captured at the top register's clock
+pin, its setup or hold time included. Both count against the slice's clock
+pin plus the slice's own mean register latency at that corner, with the
+derates and common-path pessimism removal of flat timing. Clock uncertainty
+stays with the slice's side, which is the slice's own slack at its budget,
+so the two margins add up to the flat path. Each side must keep 10 ps: the
+maximum at SS and the minimum at SS and FF, in both modes and all four
+placements. ``make budget-check`` times both sides after sign-off and sets
+flat timing's worst path through each group beside their sum, and
+``make slice-budgets`` gives the slice's side alone.
 
-Four groups exceed the budget on the routed top: the lookup, scan and fill
-inputs and the writeback outputs, by up to 125 ps. The budget set
-therefore does not hold as written, but the slice meets every group at
-the delay that the top delivers, since each slice port is registered at
-its pin. The scan and fill inputs keep only 14.3 and 14.4 ps, less than
-the 16.6 ps by which the earliest slice's registers arrive before the
-top's mean, so for those two groups only flat timing, which passes in run
-a15 (section 10), settles the margin. A budget for each group between
-the two columns, such as 800 ps on the lookup inputs and writeback
-outputs, 790 ps on the scan inputs and 765 ps on the fill inputs, would
-hold on both sides at these figures; the slice has not been signed off
-against such a set.
+The set was derived from run a15's routed top and slice (run b02). The
+maximum budgets leave each side its 10 ps where the two sides together
+allow it, and the minimum budgets give the top its hold room on the slice's
+outputs and its early arrivals on the fill, flush and reset inputs, which
+the slice is rebuilt to meet. The groups that needed a figure other than
+the default are these, with the worst of the four placements.
+
+==================  ====================  ==========  ============  ============  ======
+Group, side         Worst placement       Top side    Top margin    Slice margin  Run
+==================  ====================  ==========  ============  ============  ======
+lookup, max, SS     ``u_slice1``          798.4 ps    16.6 ps       16.4 ps       b02
+writeback, max, SS  ``u_slice3``          792.8 ps    12.2 ps       10.5 ps       b02
+fill, max, SS       ``u_slice2``          742.6 ps    14.4 ps       14.1 ps       b02
+scan in, max, SS    ``u_slice0``          767.5 ps    14.5 ps       13.0 ps       b02
+scan out, max, SS   ``u_slice0``          700.5 ps    36.5 ps       37.8 ps       b02
+results, min, FF    ``u_slice2``          47.0 ps     15.0 ps       0.5 ps        b02
+queue, min, FF      ``u_slice3``          48.0 ps     14.0 ps       -1.5 ps       b02
+fill, min, FF       ``u_slice1``          3.8 ps      18.8 ps       0.8 ps        b02
+reset, min, FF      ``u_slice0``          0.5 ps      20.5 ps       2.7 ps        b02
+==================  ====================  ==========  ============  ============  ======
+
+The slice margins of b02 belong to a15's slice, which was built against a
+minimum of 0 ps on every port, so the four minimum rows are what the
+rebuilt slice must repair. The lookup inputs of ``u_slice1`` and
+``u_slice3`` arrive 250 to 380 ps later than those of ``u_slice0`` and
+``u_slice2``, since the dispatch stage sits nearer to the latter.
 
 10. Open Items
 ==============

@@ -14,9 +14,10 @@ slice-budgets:
 
 # ---------------------------------------------------------------- both sides
 # Every group of the four placements on the routed top, and the slice, on
-# sign-off's layouts and extraction. It runs after both sign-offs.
+# sign-off's layouts and extraction, beside flat timing's paths through
+# the same groups. It runs after both sign-offs and flat timing.
 budget-check:
-	$(BUDGET_RUN) both $(BUDGET_OUT)/both
+	BUDGET_FLAT=$(FLAT_OUT) $(BUDGET_RUN) both $(BUDGET_OUT)/both
 
 # ---------------------------------------------------------------- fault cases
 # The top's net into u_slice1/lkp_tag[20], slowed in a copy of its SPEF,

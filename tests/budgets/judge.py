@@ -15,6 +15,12 @@ import tomllib
 from pathlib import Path
 
 MARGIN_PS = 10.0
+# The two sides may add up to less than the flat path, where their worst
+# paths run through different pins. Where they add up to more, the slice's
+# own clock and input references differ from the top's, which is reported
+# beside the margins but does not fail the check: flat timing is the check
+# of those paths.
+APART_PS = 5.0
 PLACES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 # Maximum side at SS; minimum side at SS and FF.
 SIDES = [("max", "SS"), ("min", "SS"), ("min", "FF")]
@@ -158,22 +164,42 @@ def judge(folder, budget_set, modes, with_top):
                 slice_margin = ps(worst["slack"])
                 budget = group[side]
                 slice_room = budget + slice_margin if side == "max" else budget - slice_margin
-                top_worst = (None, None, "", "", "")
+                places = {}
                 for place in PLACES if with_top else []:
                     report = folder / f"top_{mode}_{corner}" / f"group{group['index']}_{place}_{side}.json"
                     for check in checks(report):
                         figure = top_side(check, group, side, latency[corner], place, report)
                         margin = top_margin(group, side, figure)
-                        if top_worst[0] is None or margin < top_worst[0]:
-                            top_worst = (margin, figure, place, check["startpoint"], check["endpoint"])
+                        if place not in places or margin < places[place][0]:
+                            places[place] = (margin, figure, f"{check['startpoint']} -> {check['endpoint']}")
+                worst_place = min(places, key=lambda place: places[place][0]) if places else ""
+                top_worst = places.get(worst_place, (None, None, ""))
                 rows.append({
                     "mode": mode, "group": group, "side": side, "corner": corner, "budget": budget,
-                    "top_figure": top_worst[1], "top_margin": top_worst[0], "top_place": top_worst[2],
-                    "top_path": f"{top_worst[3]} -> {top_worst[4]}",
+                    "top_figure": top_worst[1], "top_margin": top_worst[0], "top_place": worst_place,
+                    "top_path": top_worst[2], "places": places,
                     "slice_margin": slice_margin, "slice_room": slice_room,
                     "slice_path": f"{worst['startpoint']} -> {worst['endpoint']}",
                 })
     return rows
+
+
+def flat_slacks(flat, mode, corner):
+    """{(group, place, side): slack} from a flat timing session, if it ran."""
+    path = flat / corner / mode / "groups.tsv"
+    if not path.is_file():
+        raise Unreadable(f"no flat timing groups in {path}")
+    found = {}
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t")[:4] != ["group", "place", "side", "slack_ps"]:
+        raise Unreadable(f"unparsed header in {path}")
+    for line in lines[1:]:
+        words = line.split("\t")
+        try:
+            found[(int(words[0]), words[1], words[2])] = float(words[3])
+        except (IndexError, ValueError):
+            raise Unreadable(f"unparsed line in {path}: {line}")
+    return found
 
 
 def label(group):
@@ -188,12 +214,18 @@ def main():
     parser.add_argument("budget_set", type=Path)
     parser.add_argument("--modes", default="func,shift")
     parser.add_argument("--levels", choices=["slice", "both"], default="both")
+    parser.add_argument("--flat", type=Path, help="flat timing's folder, for the sum of both sides beside it")
     arguments = parser.parse_args()
     out = arguments.folder / "budgets.txt"
     try:
         budget_set = tomllib.loads(arguments.budget_set.read_text())
         with_top = arguments.levels == "both"
         rows = judge(arguments.folder, budget_set, arguments.modes.split(","), with_top)
+        flat = {}
+        if arguments.flat and with_top:
+            for mode in arguments.modes.split(","):
+                for corner in ("SS", "FF"):
+                    flat[(mode, corner)] = flat_slacks(arguments.flat, mode, corner)
     except (Unreadable, OSError, tomllib.TOMLDecodeError, KeyError) as error:
         arguments.folder.mkdir(parents=True, exist_ok=True)
         out.write_text(f"ERROR {error}\nresult ERROR\n")
@@ -219,6 +251,36 @@ def main():
                      f"{top}{row['slice_margin']:>9.1f}"
                      f"{row['slice_room']:>9.1f}  {state:<5} {label(row['group'])}; "
                      f"{row['top_place']} {row['top_path']}; {row['slice_path']}")
+    if with_top:
+        lines += ["", "Top side in each placement, ps from the slice's mean register clock",
+                  f"{'mode':<6}{'side':<5}{'corner':<7}" + "".join(f"{place:>10}" for place in PLACES) + "  group"]
+        for row in rows:
+            lines.append(f"{row['mode']:<6}{row['side']:<5}{row['corner']:<7}"
+                         + "".join(f"{row['places'][place][1]:>10.1f}" for place in PLACES)
+                         + f"  {label(row['group'])}")
+    apart = []
+    if flat:
+        lines += ["", "Both sides' margins against flat timing's worst path through the group, by placement",
+                  f"{'mode':<6}{'side':<5}{'corner':<7}{'place':>10}{'sum':>9}{'flat':>9}{'apart':>9}  {'state':<5} group"]
+        for row in rows:
+            slacks = flat[(row["mode"], row["corner"])]
+            for place in PLACES:
+                key = (row["group"]["index"], place, row["side"])
+                if key not in slacks:
+                    raise_line = f"ERROR flat timing has no path for group {key[0]} at {place}, {row['side']}"
+                    lines.append(raise_line)
+                    failed = True
+                    continue
+                total = row["places"][place][0] + row["slice_margin"]
+                state = ""
+                if total - slacks[key] > APART_PS:
+                    state = "over"
+                    apart.append(total - slacks[key])
+                lines.append(f"{row['mode']:<6}{row['side']:<5}{row['corner']:<7}{place:>10}{total:>9.1f}"
+                             f"{slacks[key]:>9.1f}{total - slacks[key]:>9.1f}  {state:<5} {label(row['group'])}")
+    if flat:
+        lines += ["", f"sum over flat by more than {APART_PS:.0f} ps: {len(apart)} rows"
+                  + (f", at most {max(apart):.1f} ps" if apart else "")]
     lines += ["", "result FAIL" if failed else "result PASS"]
     out.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

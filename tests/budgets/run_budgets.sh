@@ -78,7 +78,9 @@ if [ "$failed" -ne 0 ]; then
 fi
 
 # ---------------------------------------------------------------- judgement
-python3 tests/budgets/judge.py "$out" "$set_file" --levels "$levels"
+# With BUDGET_FLAT, flat timing's worst path through each group is set
+# beside the sum of both sides.
+python3 tests/budgets/judge.py "$out" "$set_file" --levels "$levels" ${BUDGET_FLAT:+--flat "$BUDGET_FLAT"}
 code=$?
 echo "run_budgets: $levels exit $code, table in $out/budgets.txt"
 exit "$code"

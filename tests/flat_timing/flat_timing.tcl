@@ -175,6 +175,37 @@ dict for {level sides} $worst_pin {
   }
 }
 
+# ---------------------------------------------------------------- slice port groups
+# The worst path through each group of the slice's budget set in each
+# placement, which the budget check sets beside the sum of its two sides.
+source $root/flow/mdc_slice/constraints/budgets.tcl
+if {[catch {port_budgets $root/signoff/mdc_slice.budgets.toml $mode} entries]} { give_up $entries }
+set groups [open $out/groups.tsv w]
+puts $groups "group\tplace\tside\tslack_ps\tstart\tend"
+set index 0
+foreach entry [lrange $entries 1 end] {
+  incr index
+  set direction [expr {[dict exists $entry input_ns] ? "input" : "output"}]
+  foreach instance $slices {
+    set pins {}
+    foreach pattern [dict get $entry name] {
+      foreach pin [get_pins -quiet $instance/$pattern] {
+        if {[get_property $pin direction] eq $direction} { lappend pins $pin }
+      }
+    }
+    if {![llength $pins]} { give_up "group $index has no $direction pin at $instance" }
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+      if {$path eq ""} { give_up "no path through group $index at $instance" }
+      puts $groups [format "%d\t%s\t%s\t%.1f\t%s\t%s" $index $instance $side \
+        [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+close $groups
+note "slice port groups $index, worst paths in groups.tsv"
+
 # ---------------------------------------------------------------- worst paths
 set fields {slew capacitance fanout input_pin}
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields $fields -digits 1 > $out/setup_paths.txt
