@@ -21,6 +21,15 @@ set driving_cells [regsub -all -line {^set_driving_cell .*$} $text "" text]
 if {$driving_cells != 1} {
   utl::error FLW 969 "expected one set_driving_cell in $::env(SLICE_SDC), found $driving_cells"
 }
+
+# The output load goes as well. The clock-to-output arcs are read from the
+# last arrivals that the session timed, and after a timing update those
+# still hold the SDC's load, which the top then counts a second time
+# (run x22: 28 ps).
+set output_loads [regsub -all -line {^set_load .*$} $text "" text]
+if {$output_loads != 1} {
+  utl::error FLW 977 "expected one set_load in $::env(SLICE_SDC), found $output_loads"
+}
 set view_sdc $::env(RESULTS_DIR)/mdc_slice_views_$corner.sdc
 set sdc_file [open $view_sdc w]
 puts $sdc_file $text
@@ -50,8 +59,6 @@ if {$corner eq "slow"} {
 
 # ---------------------------------------------------------------- register latency
 # The top feeds each slice so that these registers, not the longest clock
-# tree path of the model, meet the top's own mean arrival. They are
-# timed after the model is written, which a timing update before it would
-# change (run s07's arcs moved by 28 ps).
+# tree path of the model, meet the top's own mean arrival.
 source [file join [file dirname [info script]] .. common register_latency.tcl]
 write_register_latency $::env(RESULTS_DIR)/mdc_slice_$corner.latency clk

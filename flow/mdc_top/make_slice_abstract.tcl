@@ -20,7 +20,9 @@ foreach lib [glob $kit/lib/NLDM/fakeram*.lib] {
 read_db $::env(MDC_SLICE_ODB)
 
 # The views are written without the SDC's input drivers, since
-# write_timing_model would otherwise count a driving cell into every arc.
+# write_timing_model would otherwise count a driving cell into every arc,
+# and without its output load, which the register latency's timing update
+# would leave in the clock-to-output arcs for the top to count again.
 set sdc_in [file rootname $::env(MDC_SLICE_ODB)].sdc
 if {[info exists ::env(MDC_SLICE_SDC)]} {
   set sdc_in $::env(MDC_SLICE_SDC)
@@ -29,7 +31,7 @@ set sdc_out $views/mdc_slice_no_driver.sdc
 set source  [open $sdc_in]
 set target  [open $sdc_out w]
 foreach line [split [read $source] "\n"] {
-  if {![string match "*set_driving_cell*" $line]} {
+  if {![string match "*set_driving_cell*" $line] && ![string match "set_load *" $line]} {
     puts $target $line
   }
 }
