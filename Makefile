@@ -21,6 +21,7 @@ include tests/checks.mk
 include tests/targets.mk
 include tests/flat.mk
 include tests/budgets.mk
+include tests/abstract.mk
 include flow/handoff/handoff.mk
 
 # ---------------------------------------------------------------- function

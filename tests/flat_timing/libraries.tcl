@@ -7,7 +7,7 @@
 # The macros have typical views only, and the stall-buffer register file
 # carries its own derate in the SDC for that reason.
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set sensor [dict get {SS ss FF ff} $corner]
+set sensor [dict get {SS ss TT tt FF ff} $corner]
 set libraries {}
 foreach vt {LVT RVT SLVT} {
   lappend libraries $kit/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz

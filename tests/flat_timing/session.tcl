@@ -37,7 +37,7 @@ proc need {path} {
 }
 
 # ---------------------------------------------------------------- inputs
-if {$corner ni {SS FF}} { give_up "corner $corner is neither SS nor FF" }
+if {$corner ni {SS TT FF}} { give_up "corner $corner is not SS, TT or FF" }
 set top_netlist   [need $::env(FLAT_TOP_NETLIST)]
 set slice_netlist [need $::env(FLAT_SLICE_NETLIST)]
 set top_spef      [need $::env(FLAT_TOP_SPEF)]
