@@ -456,6 +456,9 @@ Liberty             ``mdc_top``, ``mdc_slice``,      block-level timing at the c
                                                      constraints without a driving cell on the
                                                      clock pin, because the timing model would
                                                      otherwise count that cell into every arc.
+                                                     The slice's views also leave out the output
+                                                     load, which their clock-to-output arcs
+                                                     would otherwise hold besides the top's.
 netlist             both levels, with scan           gate-level simulation, test patterns, flat
                                                      timing and LVS at the chip
 SPEF                both levels, SS, TT, FF          flat timing with the netlists
@@ -574,6 +577,11 @@ rest on the project's assumptions (section 6.3). The power of the SRAMs,
 register files and sensor is fixed, not simulated (section 5.3). The
 slices drive the top through their Liberty models in the top's own
 sign-off, and only flat timing times them with their own extraction.
+
+Against flat timing of both levels (run x23), the slice's clock-to-output
+arcs agree within 25.8 ps at every corner, and its input setup arcs are
+optimistic by up to 102.2 ps, because they are taken at an ideal input
+transition.
 
 The slice's model sets no transition limit on its input pins. The top's
 ECO keeps every slice input within 320 ps (none over in run a15), and

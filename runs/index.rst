@@ -83,6 +83,7 @@ a15s   mdc_slice   0cca701   release run      +48.2       0         +8.8    0   
 a15t   mdc_top     13b9d61   release run      +0.9        0         +18.2   0           0         11,836       a15-clean-signoff.rst, section 7
 k22    both        cdb6f19+  risk paths       +0.9        0         +12.9   n/a         n/a       n/a          a15-clean-signoff.rst, section 4
 k23    both        cdb6f19+  flat fault       -1,213.3    -2.303    +31.9   n/a         n/a       n/a          a15-clean-signoff.rst, section 7
+x23    mdc_slice   b78a55b   abstract check   n/a         n/a       n/a     n/a         n/a       n/a          x23-slice-abstract.rst
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Trials a07 to a11 ran the top's ECO on copies of run a05's build (the
@@ -193,3 +194,10 @@ and the clean copy passes with +0.9 ps.
 
 Run c09 is ``.ci/run`` on a fresh clone of 3ba14ce (release 1.0 declared)
 with an empty home folder: 10 of 10 steps passed in 1,479 s.
+
+Run x23 is ``make slice-abstract`` and its fault target at b78a55b on
+a15's levels with the slice views that the flow writes (x21): the views'
+arcs against flat timing per port group at SS, TT and FF. x22 is the same
+views written after a full timing update, and x24 its comparison; x25
+writes the views with the fix of 2347305, and x26 is the diagnostics. The
+record holds all six.

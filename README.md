@@ -129,9 +129,16 @@ record is `runs/r01-rtl-freeze.rst`.
 - The ECO does not guard port skew while it repairs; only its decision
   that a round is clean reads it. Late port registers are reported, not
   mended.
-- A timing update before `write_timing_model` moved the slice model's arcs
-  by 28 ps in a trial, so the slice's register latency is written after
-  the model; which of the two models is the truer was not settled.
+- The slice's Liberty views differ from flat timing of both levels (run
+  x23, `make slice-abstract`, which fails as a listed miss). Their
+  clock-to-output arcs agree within 25.8 ps at SS, TT and FF, but their
+  input setup arcs are optimistic by up to 102.2 ps (lookup inputs, SS),
+  since they are taken at an ideal input transition and many slice inputs
+  see slow ones on the top. The top's own sign-off times the slices
+  through these views; flat timing covers those paths. The 28 ps by
+  which a timing update before `write_timing_model` moved the arcs was the
+  SDC's 10 fF output load counted a second time, and the views are now
+  written without it (runs/x23-slice-abstract.rst).
 - Two top mutants survive that no port sequence can reveal: a slice
   beat-1 gate enable stuck at 1, whose extra loads rewrite the same beat,
   and a clock gate's test pin tied low, which only scan capture could see.
@@ -192,6 +199,7 @@ project's own checks need Icarus Verilog and OpenSTA (`sta`).
 | `make signoff` | both levels from RTL to GDS, `signoff run` at each level, and every own check (hours, outside CI) |
 | `make scan-shift`, `make four-state`, `make targets`, `make flat-timing` | the own checks one by one; each has a fault target (`scan-shift-fault`, `four-state-fault`, `targets-faults`, `flat-timing-fault`) |
 | `make risk-paths` | flat slack at SS and FF of the four known timing risks (response crossing, fill and writeback, read-modify-write loop, hazard check) and of the top's input ports, one table per corner in `build/flat_timing/risk_paths/`; a report that fails only when a group finds no cell or path (fault target `risk-paths-fault`) |
+| `make slice-abstract` | the slice's Liberty views against flat timing at SS, TT and FF: setup and hold requirements of the inputs and clock to output of the outputs per port group, failing where one parts from flat by more than 30 ps, in `build/slice_abstract/` (fault target `slice-abstract-fault`) |
 | `make slice-budgets` | the routed slice alone at SS and FF with each port group's delay set to the top side that `make handoff` measured on the routed top: setup slack and the largest delay met per group, in `build/slice_budgets/` (fault target `slice-budgets-fault`) |
 | `make model` | the Murphi models (several minutes, outside CI) |
 | `make handoff` | the hand-off views of both levels and the sensor from the final databases and sign-off runs into `build/handoff/`, with a manifest of checksums; fails on any missing or empty view (fault target `handoff-fault`) |
