@@ -5,8 +5,9 @@
 # by the top's budget check. Each figure counts from the mean clock arrival
 # at the slice's own registers. An input's pair is its earliest and latest
 # arrival, an output's the SDC's minimum and maximum output delay. The
-# groups after the default are tighter than it, as sign-off requires, and
-# each is derived in Delphinus-MDC Integration Notes, section 9.1.
+# groups after the default are tighter than it, as sign-off requires: no
+# later minimum above the default's and no later maximum below it. Each is
+# derived in Delphinus-MDC Integration Notes, section 9.1.
 #
 # Scan enable and test mode are held by case analysis in both modes, so
 # they are timed in neither and take the default.
@@ -15,7 +16,7 @@
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.000, 0.667]
+input_ns  = [0.015, 0.667]
 output_ns = [0.000, 0.667]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
@@ -24,7 +25,7 @@ load_ff   = 10
 [[timing.port]]
 name      = ["lkp_valid", "lkp_entry*", "lkp_set*", "lkp_tag*", "lkp_word*", "lkp_field*", "lkp_read", "lkp_update", "lkp_value*", "lkp_replay", "lkp_retry", "lkp_bypass", "lkp_release", "lkp_pend*"]
 modes     = ["func"]
-input_ns  = [0.000, 0.815]
+input_ns  = [0.015, 0.815]
 
 # lookup credit
 [[timing.port]]
@@ -66,7 +67,7 @@ input_ns  = [0.000, 0.667]
 [[timing.port]]
 name      = ["fill_*"]
 modes     = ["func"]
-input_ns  = [-0.015, 0.757]
+input_ns  = [-0.007, 0.757]
 
 # flush start
 [[timing.port]]
@@ -102,7 +103,7 @@ output_ns = [0.000, 0.737]
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.000, 2.000]
+input_ns  = [0.015, 2.000]
 output_ns = [0.000, 2.000]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
@@ -111,7 +112,7 @@ load_ff   = 10
 [[timing.port]]
 name      = ["lkp_valid", "lkp_entry*", "lkp_set*", "lkp_tag*", "lkp_word*", "lkp_field*", "lkp_read", "lkp_update", "lkp_value*", "lkp_replay", "lkp_retry", "lkp_bypass", "lkp_release", "lkp_pend*"]
 modes     = ["shift"]
-input_ns  = [0.000, 2.000]
+input_ns  = [0.015, 2.000]
 
 # lookup credit
 [[timing.port]]
@@ -153,7 +154,7 @@ input_ns  = [0.000, 2.000]
 [[timing.port]]
 name      = ["fill_*"]
 modes     = ["shift"]
-input_ns  = [-0.015, 2.000]
+input_ns  = [-0.007, 2.000]
 
 # flush start
 [[timing.port]]
