@@ -133,17 +133,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = -1000
 
 # ---------------------------------------------------------------- routing
-# The global-route stage repairs no timing. In run t05 its setup repair at
-# 100% inserted 142 and resized 569 cells, and the global router's
+# The platform's repair at global route stays off. In run t05 its setup
+# repair at 100% inserted 142 and resized 569 cells, and the global router's
 # incremental pass after it ran for over 50 minutes without an end (t04, at
-# 30%: 18 s). The tree stage's repair of every endpoint stands alone. Only
-# the test trees are checked again on global-route parasitics, and nets
-# over the slew target are split and routed incrementally (test_tree.tcl).
+# 30%: 18 s). The hook checks the test trees on global-route parasitics and
+# splits nets over the slew target (test_tree.tcl), then repairs setup on
+# the same parasitics, which come within 3% of the routed load where the
+# placement estimate falls 13% short (global_route_post.tcl). The ECO's
+# incremental pass over 17,611 changed nets took 67 s in run a15.
 export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(MDC_TOP_FLOW)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(MDC_TOP_FLOW)/test_tree.tcl
+export POST_GLOBAL_ROUTE_TCL = $(MDC_TOP_FLOW)/global_route_post.tcl
 
 # No repair runs after detailed routing: the routed database is not
 # routed again here (runs/s04-slice-outline.rst, section 3).
@@ -167,6 +169,6 @@ $(MDC_TOP_RESULTS)/3_3_place_gp.odb:  $(MDC_TOP_FLOW)/global_place_hold.tcl $(MD
 $(MDC_TOP_RESULTS)/3_5_place_dp.odb:  $(MDC_TOP_FLOW)/place_repair.tcl
 $(MDC_TOP_RESULTS)/4_1_cts.odb:      $(MDC_TOP_FLOW)/clock_split.tcl $(MDC_TOP_FLOW)/clock_join.tcl $(MDC_TOP_FLOW)/post_cts.tcl $(MDC_ROOT)/flow/common/mend_hold.tcl $(MDC_ROOT)/flow/common/clock_net_split.tcl $(MDC_TOP_FLOW)/clock_rehang.tcl \
                                       $(MDC_ROOT)/flow/common/netlist_walk.tcl $(MDC_TOP_FLOW)/test_tree.tcl
-$(MDC_TOP_RESULTS)/5_1_grt.odb:      $(MDC_TOP_FLOW)/test_tree.tcl $(MDC_TOP_FLOW)/global_route.tcl
+$(MDC_TOP_RESULTS)/5_1_grt.odb:      $(MDC_TOP_FLOW)/test_tree.tcl $(MDC_TOP_FLOW)/global_route.tcl $(MDC_TOP_FLOW)/global_route_post.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(MDC_ROOT)/flow/common/def_extensions.tcl \
                                      $(MDC_ROOT)/flow/common/def_extensions.py

@@ -1,0 +1,35 @@
+# ============================================================================
+# global_route_post.tcl : test trees, then setup on global-route wires
+# ============================================================================
+source [file join [file dirname [info script]] test_tree.tcl]
+
+# ---------------------------------------------------------------- setup repair
+# The tree stage repairs every endpoint on placement estimates, and those
+# price a long net below its route. On run a15's base the nets of the
+# failing paths carried 14% more load once routed than the tree stage had
+# estimated, the nets of long-wire buffers up to 1.7 times as much, and
+# paths left at +2 to +15 ps routed at -56 to -91 ps (probes p11 and p12).
+# The global router's parasitics came within 3% of the routed load on the
+# same nets (probe p14), so setup is repaired once more on them, with the
+# margin of the flow. Buffers are kept: a removed buffer joins two nets,
+# for which the incremental router then finds no route (GRT-0703).
+proc report_route_setup {label} {
+  puts "global_route_post: $label"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  puts "global_route_post: [sta::endpoint_violation_count max] failing setup endpoints"
+}
+
+estimate_parasitics -global_routing
+report_route_setup "before setup repair"
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -skip_buffer_removal
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_route_setup "after setup repair"
+
+report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 \
+  > $::env(REPORTS_DIR)/5_1_grt_repaired_paths.rpt
