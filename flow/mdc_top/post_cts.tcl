@@ -26,8 +26,13 @@ repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -verbos
 
 # The platform bars the HB delay cells with every other *xp* cell. They are
 # freed for hold repair alone, which needs delay rather than drive.
+# Hold cells keep off paths within the flow's setup margin: with no margin,
+# run a15's tree stage put two HB4xp67 on east_rdata_data[66], 306 ps at SS
+# on a path short of setup, where the routed base still had 130 ps of hold
+# at FF with them (probes p11 and p18). What this leaves short of hold goes
+# to the ECO.
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -setup_margin 0 -hold_margin 15 -verbose
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin 15 -verbose
 source [file join [file dirname [info script]] .. common mend_hold.tcl]
 ::mend_hold HB4xp67_ASAP7_75t_R 15.0
 set_dont_use [get_lib_cells HB*]
