@@ -415,9 +415,13 @@ if {$step eq "shift"} {
 # (::eco_setup_room). Endpoints that repair_timing leaves a fraction of a
 # ps short are not mended: counted from the margin itself, 2,221 of them
 # took a delay cell each in a trial on a05's base.
+# Hold cells keep off paths within the setup margin: with none, round 1 on
+# a15's base put 6,536 of them in and legalization took setup from +1.2 to
+# -30.1 ps through two of them in series (diagnostic p01); with the margin,
+# 160 and 165 went in and hold still ended at +20.0 ps at FF (p02, p21).
 proc ::eco_repair_hold {label} {
   unset_dont_use [get_lib_cells HB*]
-  repair_timing -hold -setup_margin 0 -hold_margin $::eco_hold_margin -repair_tns 100 -verbose
+  repair_timing -hold -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin -repair_tns 100 -verbose
   set_dont_use [get_lib_cells HB*]
   set first_cell $::eco_hold_cells
   set short {}
@@ -982,6 +986,22 @@ if {$step eq "repair"} {
   repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
   ::eco_step "setup repaired"
   ::eco_measure "setup repaired"
+
+  # setup on the routed wires again
+  # The resizer prices the nets of every cell that it changes on the
+  # placement estimate, and a cell that only changed its threshold voltage
+  # keeps its routed wires here. On a15's base it swapped the dispatch
+  # decode gate's OR3 driver and read its enable net at 4.3 fF, where the
+  # route around the register files holds 15.5 fF: setup +14.1 ps after the
+  # repair read -32.6 ps on the routed wires, before any cell moved (trial
+  # p21). The parasitics are therefore read again and setup repaired once
+  # more, which left +13.9 ps on the routed wires there.
+  ::eco_reread
+  ::eco_measure "setup on routed wires"
+  repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+  ::eco_reread
+  ::eco_step "setup repaired again"
+  ::eco_measure "setup repaired again"
 
   # hold
   ::eco_repair_hold "hold repaired"
