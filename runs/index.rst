@@ -84,6 +84,9 @@ a15t   mdc_top     13b9d61   release run      +0.9        0         +18.2   0   
 k22    both        cdb6f19+  risk paths       +0.9        0         +12.9   n/a         n/a       n/a          a15-clean-signoff.rst, section 4
 k23    both        cdb6f19+  flat fault       -1,213.3    -2.303    +31.9   n/a         n/a       n/a          a15-clean-signoff.rst, section 7
 x23    mdc_slice   b78a55b   abstract check   n/a         n/a       n/a     n/a         n/a       n/a          x23-slice-abstract.rst
+p11    mdc_top     cdb6f19+  routed base      -120.9      -4.090    -29.8   n/a         n/a       n/a          p11-top-base-families.rst
+p16b   mdc_top     13b3853+  global route     -9.9 (GR)   -0.018    -41.1   0 (first)   n/a       n/a          p11-top-base-families.rst, section 5
+p21    mdc_top     11ba968+  ECO round 1      +13.7       0         +18.4   n/a         n/a       n/a          p11-top-base-families.rst, section 6
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Trials a07 to a11 ran the top's ECO on copies of run a05's build (the
@@ -201,3 +204,10 @@ arcs against flat timing per port group at SS, TT and FF. x22 is the same
 views written after a full timing update, and x24 its comparison; x25
 writes the views with the fix of 2347305, and x26 is the diagnostics. The
 record holds all six.
+Runs p11 to p21 are probes of a15's routed base and of its tree-stage
+database in sessions of their own, from a scratch script that loads the
+top as ``eco.tcl`` does (hence the ``+``): p11 is the base on the ECO's
+extraction, grouped into setup families; p16b is the global-route hook of
+13b3853 on a15's ``4_cts.odb`` and ``4_cts.sdc``, stopped before detailed
+routing, with its figures on global-route parasitics after the repair; p21 is round 1 of the
+ECO of 11ba968 up to its measure after legalization, as p01 to p03.
