@@ -130,10 +130,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Nets are taken in the order of their names. Sorted as handles, whose text
+# is the object's address, they were destroyed in an order that changed
+# from run to run, and the cells created after took other table slots.
 set removed 0
 while {[llength $freed]} {
   set next {}
-  foreach net [lsort -unique $freed] {
+  foreach name [lsort -unique [lmap net $freed {$net getName}]] {
+    set net [$block findNet $name]
     if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} {
       continue
     }
@@ -522,7 +526,8 @@ set removed 0
 set pending $stale_nets
 while {[llength $pending]} {
   set next {}
-  foreach net [lsort -unique $pending] {
+  foreach name [lsort -unique [lmap net $pending {$net getName}]] {
+    set net [$block findNet $name]
     if {[llength [$net getBTerms]]} {
       continue
     }
