@@ -87,7 +87,8 @@
       "+test=config",
       "+test=reset",
       "+test=sensor",
-      "+test=workload"
+      "+test=workload",
+      "+test=capture"
     ]
   },
   "spec": "doc/spec.rst",

@@ -943,6 +943,22 @@ open through their test enable, and the reset synchronizers are bypassed.
 Macros are not in the chains. A shift simulation through every chain is one
 of the project's own checks.
 
+A capture cycle (``test_mode`` 1, ``scan_en`` 0) clocks every flip-flop,
+those behind a clock gate included, and each loads its functional input.
+Two gated groups load from a register that they share, so one capture cycle
+in mid-traffic shows at the ports. The bench run ``capture`` applies one in
+each of the cases below.
+
+==========================  ====================================  =========================================
+Group                       Input                                 Capture cycle
+==========================  ====================================  =========================================
+outstanding-table entries   record register, written into the     in the cycle in which a header is on
+                            entry in the cycle in which the       ``east_req``: every entry takes that
+                            request's header is on ``east_req``   request's record
+fill buffer of a slice,     fill register at the slice pins,      in the cycle in which beat 1 is written:
+beats 0 and 1               which holds the slice's last beat     the buffer holds beat 1 in both halves
+==========================  ====================================  =========================================
+
 9. Clocks
 =========
 

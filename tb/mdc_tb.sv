@@ -2077,6 +2077,157 @@ module mdc_tb;
     figure_at_most("rsp_latency_max_cycles", rsp_latency_max, 5);
   endtask
 
+  // ---------------------------------------------------------------- test: scan capture
+  // One capture cycle (test_mode 1, scan_en 0) is applied in mid-traffic.
+  // test_mode rises and falls while clk is low, so exactly one rising edge
+  // of clk sees it, and every clock gate passes that edge.
+  longint capture_cycle = -1;
+
+  task automatic capture_edge();
+    test_mode = 1'b1;
+    @(negedge clk);
+    test_mode     = 1'b0;
+    capture_cycle = cycle;
+  endtask
+
+  task automatic wait_capture();
+    int waited;
+    waited = 0;
+    while (capture_cycle < 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > LONG_WAIT) begin
+        fail($sformatf("the capture cycle never came (%s)", step));
+        stop_run();
+      end
+    end
+  endtask
+
+  // The capture falls in the cycle in which the last request's header is
+  // on east_req, when its record is written into the outstanding table.
+  // Every entry then holds that read's record, so the completions of the
+  // 127 writes no longer fit their entries and are dropped and counted.
+  task automatic case_capture_outstanding(int first_tag);
+    line_addr_t  last;
+    logic [63:0] value;
+    longint      sent;
+    step = "capture cycle with every outstanding-table entry in use";
+    dram_latency_min = 0;
+    dram_latency_max = 0;
+    last = host_line(0, 40, first_tag, 0);
+    read(last);
+    drain();
+
+    dram_latency_min = 600;
+    dram_latency_max = 600;
+    sent = east_requests;
+    for (int k = 0; k < 127; k++) begin
+      write(host_line(k % 4, 41, first_tag + 1 + k, 0));
+    end
+    while (east_requests < sent + 127) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+
+    capture_cycle = -1;
+    fork
+      begin
+        do begin
+          @(negedge clk);
+        end while (!(east_req_valid && east_req_hdr[1:0] == OP_MEM_RD && east_req_hdr[67:22] == last));
+        capture_edge();
+      end
+    join_none
+    read(last);
+    wait_capture();
+    if (dram_open_most < 128) begin
+      fail($sformatf("only %0d requests were open east at the capture, the case needs all 128 entries", dram_open_most));
+    end
+
+    while (dram_pending > 0 || host_outstanding > 127 || host_queue.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(40);
+    for (int k = 0; k < 127; k++) begin
+      reference.bad_response();
+    end
+    read_register(REG_STATUS, value);
+    if (host_outstanding != 127 || value[31:16] != 16'(reference.bad_responses)) begin
+      fail($sformatf("after the capture %0d of 127 write completions reached the host and BAD_RSP is %0d, expected none and %0d",
+                     127 - host_outstanding, value[31:16], reference.bad_responses));
+    end
+
+    // The dropped completions leave 127 entries in use.
+    reset_block(4, 0, 0, 1'b0);
+    start_block(1'b1, 1'b0, 1'b0);
+  endtask
+
+  // In each slice in turn a fill and a host read come back to back, and
+  // the capture falls in cycle F+5, in which the fill's beat 1 is written
+  // into the slice's fill buffer (beat 0 is on east_rdata in cycle F). Both
+  // beats of the buffer load from the fill register at the slice pins,
+  // which then holds beat 1, so the line is installed with beat 1 in both
+  // halves. The host read's beats pass every slice's pins before the
+  // install, with no fill beat for the slice.
+  task automatic case_capture_fill(int first_tag);
+    line_addr_t hit;
+    line_addr_t following;
+    line_addr_t missed;
+    line_addr_t line;
+    line_t      content;
+    step = "capture cycle as a fill's beat 1 is written into its fill buffer";
+    dram_latency_min      = 0;
+    dram_latency_max      = 0;
+    dram_fill_latency_min = 0;
+    dram_fill_latency_max = 0;
+    hit = host_line(0, 42, first_tag, 0);
+    read(hit);
+    drain();
+
+    for (int s = 0; s < 4; s++) begin
+      dram_hold_responses = 1'b1;
+      missed    = host_line(s, 43, first_tag + 1 + s, 200);
+      following = host_line(0, 42, first_tag, 1 + s);
+      line      = reference.meta_line(missed);
+      read(missed);
+      wait_fill_request(missed);
+      read(following);
+      while (!forwards.exists(following) || !forwards[following].forwarded) begin
+        @(posedge clk);
+      end
+      wait_cycles(4);
+
+      capture_cycle = -1;
+      fork
+        begin
+          do begin
+            @(negedge clk);
+          end while (!(east_rdata_valid && east_rdata_data == memory.read(line)[255:0]));
+          repeat (5) @(negedge clk);
+          capture_edge();
+        end
+      join_none
+      dram_hold_responses = 1'b0;
+      wait_capture();
+
+      // beat 0 of the line now holds beat 1
+      content              = reference.meta[line];
+      content[255:0]       = content[511:256];
+      reference.meta[line] = content;
+      drain();
+      for (int f = 0; f < 256; f += 16) begin
+        read({missed[45:8], 8'(f + 3)});
+      end
+      drain();
+    end
+  endtask
+
+  task automatic test_capture();
+    start_block(1'b1, 1'b0, 1'b0);
+    case_capture_outstanding(6100);
+    case_capture_fill(6400);
+  endtask
+
   // ---------------------------------------------------------------- figures against the interface bounds
   function automatic void figure_at_least(string name, int value, int bound);
     $display("FIGURE %s %0d", name, value);
@@ -2143,6 +2294,7 @@ module mdc_tb;
       "reset":    test_reset();
       "sensor":   test_sensor();
       "workload": test_workload();
+      "capture":  test_capture();
       default: begin
         fail($sformatf("unknown test %s", test));
       end
