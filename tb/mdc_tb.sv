@@ -556,9 +556,9 @@ module mdc_tb;
   task automatic test_smoke();
     logic [63:0] value;
 
-    // Test mode is only raised inside the reset, where it bypasses the
-    // reset synchronizers, because functional traffic in test mode is not
-    // specified.
+    // Test mode is raised here only inside the reset, where it bypasses the
+    // reset synchronizers. Functional traffic in test mode is specified only
+    // for single capture cycles (run capture).
     step = "reset with test mode raised inside it";
     fork
       begin
