@@ -95,8 +95,11 @@ shows the target failing on each damaged view.
 * The SRAMs and register files have typical views only, with 10% derates,
   and their power is fixed, so timing, power and drop are estimates. The
   sensor views rest on the project's assumptions.
-* Two top mutants survive that no port sequence can reveal (a slice
-  beat-1 gate enable stuck at 1, and a clock gate's test pin tied low).
+* Two top mutants survive the release's bench (a slice beat-1 gate
+  enable stuck at 1, and a clock gate's test pin tied low), 28 of 30 in
+  run a15. The bench run ``capture``, added on the main line after the
+  release, applies one scan capture cycle in mid-traffic and catches both,
+  30 of 30 and 20 of 20 in control logic (run m21).
 * At this commit a ``make signoff`` that goes on in an earlier build
   rewrites the slice's views and restarts the top from synthesis. Commit
   0117a5b on the main line, which is not part of the release, fixes it.

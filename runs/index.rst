@@ -87,6 +87,11 @@ x23    mdc_slice   b78a55b   abstract check   n/a         n/a       n/a     n/a 
 p11    mdc_top     cdb6f19+  routed base      -120.9      -4.090    -29.8   n/a         n/a       n/a          p11-top-base-families.rst
 p16b   mdc_top     13b3853+  global route     -9.9 (GR)   -0.018    -41.1   0 (first)   n/a       n/a          p11-top-base-families.rst, section 5
 p21    mdc_top     11ba968+  ECO round 1      +13.7       0         +18.4   n/a         n/a       n/a          p11-top-base-families.rst, section 6
+m20    mdc_top     cdb6f19+  capture trial    n/a         n/a       n/a     n/a         n/a       n/a          m21-capture-mutants.rst, section 4
+m21    mdc_top     ebc5a4a   bench, mutants   n/a         n/a       n/a     n/a         n/a       n/a          m21-capture-mutants.rst
+m22    mdc_top     ebc5a4a   bench, coverage  n/a         n/a       n/a     n/a         n/a       n/a          m21-capture-mutants.rst, section 3
+m23    mdc_top     173b073   capture, gates   n/a         n/a       n/a     n/a         n/a       n/a          m21-capture-mutants.rst, section 4
+m24    mdc_top     173b073   design check     n/a         n/a       n/a     n/a         n/a       n/a          m21-capture-mutants.rst, section 4
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Trials a07 to a11 ran the top's ECO on copies of run a05's build (the

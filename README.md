@@ -64,8 +64,8 @@ figure below is a15's unless the row names another run.
 | Header and beat rates | at least 1000 per kcycle, each way | 1000, 1000, 1000, 1000 | a15, 0cca701 (sign-off's bench) |
 | Hit latency west to east | at most 8 cycles | 7 | a15, 0cca701 |
 | Response latency east to west | at most 5 cycles | 5 | a15, 0cca701 |
-| Coverage | 90% lines and branches | slice 100% and 99.1%, top 99.9% and 98.8% | a15, 0cca701 |
-| Mutants | 26 of 30, 14 of 20 control | slice 30 and 20, top 28 and 20 | a15, 0cca701 |
+| Coverage | 90% lines and branches | slice 100% and 99.1%, top 99.9% and 98.8% | a15, 0cca701 (top: m22 the same) |
+| Mutants | 26 of 30, 14 of 20 control | slice 30 and 20 (a15, 0cca701), top 30 and 20 (m21, ebc5a4a; a15 28 and 20) | a15, m21 |
 | Flat timing, both levels | WNS >= 0 | SS func setup +0.9 ps, hold +31.9 ps; FF func setup +238.7 ps, hold +9.8 ps inside the slices and +12.9 ps at the top; FF shift hold +9.8 ps; pass | a15, 0cca701 |
 | Scan shift, every chain | no miss | top 21 chains and 27,743 flip-flops in 7,442 shift cycles, slice 4 chains and 3,223, pass | a15, 0cca701 |
 | Slice port budgets | one set that holds in all four placements | 667 ps each way; on the routed top four groups take more (up to 792.2 ps, lookup inputs), and the slice meets each at that delay (least 14.3 ps, scan inputs): not met as written | a15 (hand-off h02), b01 |
@@ -139,9 +139,15 @@ record is `runs/r01-rtl-freeze.rst`.
   which a timing update before `write_timing_model` moved the arcs was the
   SDC's 10 fF output load counted a second time, and the views are now
   written without it (runs/x23-slice-abstract.rst).
-- Two top mutants survive that no port sequence can reveal: a slice
-  beat-1 gate enable stuck at 1, whose extra loads rewrite the same beat,
-  and a clock gate's test pin tied low, which only scan capture could see.
+- The two top mutants that survived run a15, a slice beat-1 gate enable
+  stuck at 1 and a clock gate's test pin tied low, are caught since run
+  m21 by the bench run `capture`, which applies one scan capture cycle in
+  mid-traffic (Design Specification, section 8). Functional traffic alone
+  does not show either: with one fill buffer per slice no other fill beat
+  reaches the slice before the install, so the extra loads rewrite the
+  same beat, and the test pin acts only in test mode. The run covers the
+  gates of the outstanding table and of the fill buffers, not the others
+  (runs/m21-capture-mutants.rst).
 - The ECO stage's buffer insertions at slice outputs and slice inputs
   repeat one shape of code. The two levels' clock-join scripts still
   share the search for the chain's end buffer, and
