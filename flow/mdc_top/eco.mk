@@ -11,8 +11,11 @@ MDC_TOP_ECO  = $(MDC_TOP_BUILD)/results/asap7/mdc_top/eco
 # the slice's sign-off has ended by the time the ECO starts, so it takes
 # the top's twelve.
 MDC_TOP_ECO_THREADS = 12
+
+# Sign-off holds port skew at every corner, so the ECO's sessions load the
+# typical corner (TYP_LIB_FILES of config.mk) beside the flow's two.
 MDC_TOP_ECO_RUN     = $(MDC_TOP_MAKE) FLOW_VARIANT=eco NUM_CORES=$(MDC_TOP_ECO_THREADS) \
-                      RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/eco.tcl \
+                      RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/eco.tcl CORNERS="slow typ fast" \
                       MDC_TOP_SHIFT_SDC=$(MDC_ROOT)/flow/mdc_top/constraints/mdc_top_shift.sdc
 MDC_TOP_ECO_EXTRACT = $(MDC_TOP_MAKE) FLOW_VARIANT=eco NUM_CORES=$(MDC_TOP_ECO_THREADS) \
                       RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/eco_extract.tcl
@@ -105,7 +108,8 @@ $(eval $(call MDC_TOP_ECO_ROUND,eco4,$(MDC_TOP_ECO)/6_0_eco3_filled.odb,$(MDC_TO
 
 # ---------------------------------------------------------------- measures
 # The last round's database on its own extraction, against the figures of
-# the routed base that the first round measured.
+# the routed base that the first round measured: setup at SS, hold at SS
+# and FF, slew and clock-pin misses, and port skew at SS, TT and FF.
 $(MDC_TOP_ECO)/6_1_fill.odb: $(MDC_TOP_ECO)/6_0_$(MDC_TOP_ECO_LAST)_filled.odb \
                              $(MDC_TOP_ECO)/6_0_$(MDC_TOP_ECO_LAST)_filled.spef
 	$(MDC_TOP_ECO_RUN) MDC_TOP_ECO_TAG=$(MDC_TOP_ECO_LAST) MDC_TOP_ECO_STEP=measure MDC_TOP_ECO_DB=$< \

@@ -16,10 +16,9 @@ set ::eco_hold_cells 0
 source [file join [file dirname [info script]] .. common mend_hold.tcl]
 
 # ---------------------------------------------------------------- measures
-# Every figure is read on the extracted wires, setup at the slow corner and
-# hold at both. Clock pins are held to 60 ps at every corner loaded, which
-# at the slow corner is stricter than the typical corner that sign-off
-# judges. A session with the typical corner alone gives sign-off's figure.
+# Every figure is read on the extracted wires: setup at SS, hold at SS and
+# FF, and port skew at SS, TT and FF. Clock pins are held to 60 ps at every
+# corner loaded, which at SS is stricter than the TT that sign-off judges.
 set clock_slew_limit 60.0
 # The tree's own buffers are held to 120 ps at their inputs: in a04 the
 # buffers below three trunk nets saw 226 to 290 ps at SS, and their port
@@ -51,6 +50,10 @@ set ::eco_skew_stages  6
 # Port clock buffers, three at most: a fourth would hold a port register
 # 60 ps later, past the port-skew aim from the other side.
 set ::eco_port_clock_stages 3
+# A BUFx2 stage at TT and FF, scaled from the 15 ps at SS by the Liberty
+# delays of the cell with one register's load (24.8, 18.2 and 14.1 ps at a
+# 20 ps input slew and 2.88 fF).
+set ::eco_port_clock_stage_ps [dict create slow 15.0 typ 11.0 fast 8.5]
 
 proc ::eco_step {label} {
   set now [clock seconds]
@@ -182,72 +185,130 @@ proc ::eco_slow_block_inputs {limit} {
 
 # Port skew: sign-off holds the clock of each register on a path from or
 # to a port within 5% of the period of its clock's mean arrival at the
-# top's registers (55.6 ps at 900 MHz). Arrivals are the latest of the
-# corners loaded, that is the slow corner's. On trial a11's routed result
-# this measure read u_east_out.west_beat_inverted[148] 62.6 ps before the
-# mean where sign-off read 59.2 ps (59.0 against 56.2 ps on a12's), so it
-# aims ::eco_port_skew_margin inside the limit. Returns the worst distance from the mean, the number of
-# port registers beyond the limit less the margin (the aim), those that are
-# early and late by more, each as its database name, the ps by which it
-# passes the aim, and its timing cell, and the least room left to the limit.
+# top's registers (55.6 ps at 900 MHz), at every corner. The measure takes
+# the latest arrival at each corner loaded (SS, TT and FF): measured at SS
+# alone, a15's routed result read 47.3 ps where sign-off read 54.8 ps at FF
+# on u_west_in.wdq_data[158], clocked late. On trial a11's routed result
+# it read u_east_out.west_beat_inverted[148] 62.6 ps before the mean at SS
+# where sign-off read 59.2 ps (59.0 against 56.2 ps on a12's), so it aims
+# ::eco_port_skew_margin inside the limit.
 set ::eco_port_skew_share  0.05
 set ::eco_port_skew_margin 8.0
+
+# Latest rising arrival of a clock at a pin for each corner, read from the
+# tags of the pin's paths, which name the corner and the clock. Reading
+# the pin's arrival first brings the search up to date after an edit.
+proc ::eco_corner_arrivals {pin clock} {
+  get_property $pin arrival_max_rise
+  set arrivals {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner name] || $name ne $clock} {
+      continue
+    }
+    set arrival [sta::time_sta_ui [$path arrival]]
+    if {![dict exists $arrivals $corner] || $arrival > [dict get $arrivals $corner]} {
+      dict set arrivals $corner $arrival
+    }
+  }
+  $paths finish
+  return $arrivals
+}
+
+# Returns a dict: worst, the largest distance from the mean at any corner;
+# corners, that distance for each corner; room, the least room left to the
+# limit, and rooms, that room for each corner; means, each clock's mean
+# arrival for each corner; over, the number of port registers past the aim
+# at some corner; and past, each of those as a list of its database name,
+# timing cell, clock, the aim, and its distances and arrivals by corner.
 proc ::eco_port_skew {} {
   if {![info exists ::eco_port_names]} {
     set ::eco_port_names [::eco_port_registers]
   }
-  set arrivals {}
+  set registers {}
   foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ *DF*"] -filter "direction == input"] {
     if {![get_property $pin is_clock]} {
       continue
     }
     set clocks [get_property $pin clocks]
-    set arrival [get_property $pin arrival_max_rise]
-    if {[llength $clocks] != 1 || ![string is double -strict $arrival]} {
+    if {[llength $clocks] != 1 || ![string is double -strict [get_property $pin arrival_max_rise]]} {
       continue
     }
+    set clock [get_full_name $clocks]
     set cell [get_cells -of_objects $pin]
-    dict lappend arrivals [get_full_name $clocks] [list [[sta::sta_to_db_inst $cell] getName] $arrival $cell]
+    lappend registers [list [[sta::sta_to_db_inst $cell] getName] $cell $clock [::eco_corner_arrivals $pin $clock]]
+  }
+  set sums {}
+  set counts {}
+  foreach entry $registers {
+    lassign $entry - - clock arrivals
+    dict for {corner arrival} $arrivals {
+      dict set sums $clock $corner [expr {([dict exists $sums $clock $corner] ? [dict get $sums $clock $corner] : 0.0) + $arrival}]
+      dict set counts $clock $corner [expr {([dict exists $counts $clock $corner] ? [dict get $counts $clock $corner] : 0) + 1}]
+    }
+  }
+  set means {}
+  dict for {clock corners} $sums {
+    dict for {corner sum} $corners {
+      dict set means $clock $corner [expr {$sum / [dict get $counts $clock $corner]}]
+    }
   }
   set worst 0.0
   set room 1.0e6
-  set over 0
-  set early {}
-  set late {}
-  dict for {clock entries} $arrivals {
-    set sum 0.0
-    foreach entry $entries {
-      set sum [expr {$sum + [lindex $entry 1]}]
+  set by_corner {}
+  set room_by_corner {}
+  foreach corner $::env(CORNERS) {
+    dict set by_corner $corner 0.0
+    dict set room_by_corner $corner 1.0e6
+  }
+  set past {}
+  foreach entry $registers {
+    lassign $entry name cell clock arrivals
+    if {![dict exists $::eco_port_names $name]} {
+      continue
     }
-    set mean [expr {$sum / [llength $entries]}]
     set limit [expr {$::eco_port_skew_share * [get_property [get_clocks $clock] period]}]
     set aim [expr {$limit - $::eco_port_skew_margin}]
-    foreach entry $entries {
-      lassign $entry name arrival cell
-      if {![dict exists $::eco_port_names $name]} {
-        continue
-      }
-      set distance [expr {$arrival - $mean}]
+    set distances {}
+    set outside 0
+    dict for {corner arrival} $arrivals {
+      set distance [expr {$arrival - [dict get $means $clock $corner]}]
+      dict set distances $corner $distance
       set worst [expr {max($worst, abs($distance))}]
+      dict set by_corner $corner [expr {max([dict get $by_corner $corner], abs($distance))}]
       set room [expr {min($room, $limit - abs($distance))}]
+      dict set room_by_corner $corner [expr {min([dict get $room_by_corner $corner], $limit - abs($distance))}]
       if {abs($distance) > $aim} {
-        incr over
-        if {$distance < 0} {
-          lappend early [list $name [expr {-$distance - $aim}] $cell]
-        } else {
-          lappend late [list $name [expr {$distance - $aim}] $cell]
-        }
+        set outside 1
       }
     }
+    if {$outside} {
+      lappend past [list $name $cell $clock $aim $distances $arrivals]
+    }
   }
-  return [list $worst $over $early $late $room]
+  return [dict create worst $worst corners $by_corner room $room rooms $room_by_corner means $means \
+            over [llength $past] past $past]
 }
 
 # The port registers furthest past the port-skew aim, early and late.
-proc ::eco_port_skew_report {early late} {
+proc ::eco_port_skew_report {past} {
+  set early {}
+  set late {}
+  foreach entry $past {
+    lassign $entry name - - aim distances
+    foreach {corner distance} $distances {
+      if {$distance < -$aim} {
+        lappend early [list $name [expr {-$distance - $aim}] $corner]
+      } elseif {$distance > $aim} {
+        lappend late [list $name [expr {$distance - $aim}] $corner]
+      }
+    }
+  }
   foreach side {early late} {
     foreach entry [lrange [lsort -real -decreasing -index 1 [set $side]] 0 4] {
-      utl::info FLW 957 [format "eco: port register %s %.1f ps %s past the aim" [lindex $entry 0] [lindex $entry 1] $side]
+      lassign $entry name excess corner
+      utl::info FLW 957 [format "eco: port register %s %.1f ps %s past the aim at %s" $name $excess $side $corner]
     }
   }
 }
@@ -276,12 +337,19 @@ proc ::eco_measure {label} {
   }
   dict set figures clock_pins [llength [::eco_slow_clock_pins $::clock_slew_limit]]
   dict set figures slice_inputs [llength [::eco_slow_block_inputs 320.0]]
-  lassign [::eco_port_skew] port_worst port_over - - port_room
-  dict set figures port_skew $port_worst
-  dict set figures port_skew_registers $port_over
-  dict set figures port_skew_room $port_room
+  set skew [::eco_port_skew]
+  dict set figures port_skew [dict get $skew worst]
+  dict set figures port_skew_registers [dict get $skew over]
+  dict set figures port_skew_room [dict get $skew room]
+  set by_corner {}
+  dict for {corner distance} [dict get $skew corners] {
+    dict set figures port_skew_$corner $distance
+    dict set figures port_skew_room_$corner [dict get $skew rooms $corner]
+    lappend by_corner [format "%s %.1f" $corner $distance]
+  }
   append text "clock pins over $::clock_slew_limit ps at $::env(CORNERS): [dict get $figures clock_pins], "
-  append text [format "port skew %.1f ps (%d past %.0f ps inside the limit), " $port_worst $port_over $::eco_port_skew_margin]
+  append text [format "port skew %s ps (%d past %.0f ps inside the limit), " [join $by_corner ", "] \
+    [dict get $skew over] $::eco_port_skew_margin]
   append text "slice input pins over 320 ps: [dict get $figures slice_inputs]"
   utl::info FLW 991 [format "eco: %-22s %s" $label $text]
   return $figures
@@ -549,13 +617,13 @@ if {$step eq "repair"} {
   ::eco_step measured
 
   # A round whose routed database misses nothing that the ECO measures,
-  # keeps half the port-skew margin, and has no port register behind a
-  # skew chain, has nothing to repair. The port clock step leaves port
-  # registers a few ps past its aim, since taking loads off a leaf makes
-  # the leaf's other registers earlier (48 of them by up to 2.4 ps in
-  # trial a14, a fifth round on a12's result), so a round is clean with
-  # half the margin left. It passes the database on as it read it, and its
-  # routing step too.
+  # keeps half the port-skew margin at every corner, and has no port
+  # register behind a skew chain, has nothing to repair. The port clock
+  # step leaves port registers a few ps past its aim, since taking loads
+  # off a leaf makes the leaf's other registers earlier (48 of them by up
+  # to 2.4 ps in trial a14, a fifth round on a12's result), so a round is
+  # clean with half the margin left. It passes the database on as it read
+  # it, and its routing step too.
   set clean [expr {[dict get $routed setup_slow] >= 0.0 && [dict get $routed hold_slow] >= 0.0
                    && [dict get $routed hold_fast] >= 0.0 && [dict get $routed electrical_slow] == 0
                    && [dict get $routed electrical_fast] == 0 && [dict get $routed clock_pins] == 0
@@ -927,23 +995,38 @@ if {$step eq "repair"} {
 
   # port clocks
   # Port registers whose clock comes earlier than the mean by more than the
-  # port-skew aim get buffers ahead of their own clock pins, each counted
-  # at ::eco_skew_cell_ps, up to ::eco_port_clock_stages, where the paths
-  # that they launch keep the setup margin plus 30 ps as in the capture
-  # skew step. The hold repair below then sees the later captures of their
-  # input paths. Sign-off found u_east_out.west_beat_inverted[148] early
-  # by 59.2 ps at SS in trial a11 and by 56.2 ps in a12, against 55.6 ps;
-  # in trial a14 this step gave 57 early port registers 31 buffers and
-  # the routed result read 49.3 ps here. The chains are named portclk,
-  # so that the step that takes port registers off capture-skew chains
-  # leaves them. A port register that comes late is reported and left: it
-  # would need an earlier leaf.
-  lassign [::eco_port_skew] port_worst port_over early late
-  ::eco_port_skew_report $early $late
+  # port-skew aim at some corner get buffers ahead of their own clock pins,
+  # up to ::eco_port_clock_stages, as long as no corner then comes later
+  # than the aim and the paths that they launch keep the setup margin plus
+  # 30 ps as in the capture skew step. The hold repair below then sees the
+  # later captures of their input paths. Sign-off found
+  # u_east_out.west_beat_inverted[148] early by 59.2 ps at SS in trial a11
+  # and by 56.2 ps in a12, against 55.6 ps; in trial a14 this step gave 57
+  # early port registers 31 buffers and the routed result read 49.3 ps
+  # here. The chains are named portclk, so that the step that takes port
+  # registers off capture-skew chains leaves them. A register early at one
+  # corner and late at another is reported and left.
+  set skew [::eco_port_skew]
+  set means [dict get $skew means]
+  ::eco_port_skew_report [dict get $skew past]
+  set early {}
+  set late {}
+  foreach entry [dict get $skew past] {
+    lassign $entry name cell clock aim distances
+    set lowest [tcl::mathfunc::min {*}[dict values $distances]]
+    set highest [tcl::mathfunc::max {*}[dict values $distances]]
+    if {$lowest < -$aim && $highest > $aim} {
+      utl::warn FLW 956 [format "eco: port register %s %.1f ps early and %.1f ps late, left" $name [expr {-$lowest}] $highest]
+    } elseif {$lowest < -$aim} {
+      lappend early $entry
+    } else {
+      lappend late $entry
+    }
+  }
   set groups {}
   set delayed 0
   foreach entry $early {
-    lassign $entry name short cell
+    lassign $entry name cell clock aim distances
     set inst [$block findInst $name]
     set clock_iterm [$inst findITerm CLK]
     if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
@@ -956,26 +1039,106 @@ if {$step eq "repair"} {
         set launched $out_slack
       }
     }
-    set wanted [expr {int(ceil($short / $::eco_skew_cell_ps))}]
+    set wanted 0
     set room [expr {$launched eq "" ? $::eco_port_clock_stages : int(floor(($launched - $::eco_setup_margin - 30.0) / $::eco_skew_cell_ps))}]
+    dict for {corner distance} $distances {
+      set stage [dict get $::eco_port_clock_stage_ps $corner]
+      set wanted [expr {max($wanted, int(ceil((-$distance - $aim) / $stage)))}]
+      set room [expr {min($room, int(floor(($aim - $distance) / $stage)))}]
+    }
     set count [expr {min($::eco_port_clock_stages, $wanted, $room)}]
     if {$count < 1} {
-      utl::warn FLW 958 [format "eco: port register %s %.1f ps early past the aim, left: launched paths at %s ps" $name $short $launched]
+      utl::warn FLW 958 [format "eco: early port register %s left: %d stages wanted, room for %d, launched paths at %s ps" \
+        $name $wanted $room $launched]
       continue
     }
     dict lappend groups "[[$clock_iterm getNet] getName] $count" $clock_iterm
     incr delayed
   }
   lassign [::eco_clock_chains $groups ${::eco_tag}_portclk] port_buffers port_chains
-  if {$port_buffers > 0} {
+
+  # Port registers that come late leave their leaf for a copy of its
+  # buffer, placed beside it and driven from its input net, as in the
+  # clock pin slew step, so that both leaves drive less load at the same
+  # depth of the tree. Moved one by one to other leaves or to the net
+  # above, 27 late write-data registers loaded those nets, and the port
+  # registers came later still, up to 71.8 ps at FF (run e21). Where every
+  # load of a leaf is late, its far half goes to the copy. A register
+  # behind a port clock chain goes up one stage of it instead, and a chain
+  # buffer left without loads is removed.
+  set late_leaves {}
+  foreach entry $late {
+    set clock_iterm [[$block findInst [lindex $entry 0]] findITerm CLK]
+    if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"} {
+      dict lappend late_leaves [[$clock_iterm getNet] getName] $clock_iterm
+    }
+  }
+  set moved 0
+  set copies 0
+  set unchained 0
+  dict for {leaf_name iterms} $late_leaves {
+    set leaf [$block findNet $leaf_name]
+    set driver ""
+    set loads 0
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
+        || [[$driver findITerm A] getNet] eq "NULL" || $loads < 2} {
+      utl::warn FLW 955 "eco: [llength $iterms] late port registers on $leaf_name left: no buffer drives it, or it has one load"
+      continue
+    }
+    set source [[$driver findITerm A] getNet]
+    if {[string match *_portclk_*_net $leaf_name]} {
+      set target $source
+    } else {
+      if {[llength $iterms] >= $loads} {
+        set box [$driver getBBox]
+        set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set ranked {}
+        foreach iterm $iterms {
+          set box [[$iterm getInst] getBBox]
+          lappend ranked [list [expr {abs(([$box xMin] + [$box xMax]) / 2 - $driver_x) + abs(([$box yMin] + [$box yMax]) / 2 - $driver_y)}] $iterm]
+        }
+        set iterms [lmap entry [lrange [lsort -real -index 0 $ranked] [expr {[llength $ranked] / 2}] end] {lindex $entry 1}]
+      }
+      set target [odb::dbNet_create $block ${::eco_tag}_port_split_${copies}_net]
+      $target setSigType CLOCK
+      set copy [odb::dbInst_create $block [$driver getMaster] ${::eco_tag}_port_split_$copies]
+      [$copy findITerm A] connect $source
+      [$copy findITerm Y] connect $target
+      $copy setLocation {*}[$driver getLocation]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $target
+      incr moved
+    }
+    set net $leaf
+    while {[string match *_portclk_*_net [$net getName]] && [llength [$net getITerms]] == 1} {
+      set buffer [[lindex [$net getITerms] 0] getInst]
+      set above [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr unchained
+      set net $above
+    }
+  }
+  if {$port_buffers > 0 || $moved > 0} {
     ::eco_reread
   }
-  utl::info FLW 959 [format "eco: port skew %.1f ps, %d port registers past the aim; %d clock buffers in %d chains ahead of %d early ones" \
-    $port_worst $port_over $port_buffers $port_chains $delayed]
-  lassign [::eco_port_skew] - - early late
-  ::eco_port_skew_report $early $late
-  ::eco_step "port clocks delayed"
-  ::eco_measure "port clocks delayed"
+  utl::info FLW 959 [format "eco: port skew %.1f ps, %d port registers past the aim; %d clock buffers in %d chains ahead of %d early ones; %d late ones on %d copies of their leaf buffers, %d chain buffers removed" \
+    [dict get $skew worst] [dict get $skew over] $port_buffers $port_chains $delayed $moved $copies $unchained]
+  ::eco_port_skew_report [dict get [::eco_port_skew] past]
+  ::eco_step "port clocks mended"
+  ::eco_measure "port clocks mended"
 
   # setup
   # Every failing endpoint is repaired: the router takes every signal net
@@ -1209,7 +1372,8 @@ if {$step eq "route"} {
 # Figures of a routed database on its own extracted wires. Given the
 # figures of the routed base, the ECO's must be no worse in any of them
 # before its database becomes the variant's 6_1_fill.odb. The router moves
-# neighbours' wires too, so slack may drift by a few ps.
+# neighbours' wires too, so slack may drift by a few ps. Port skew may not
+# pass the limit at a corner where the base kept more room.
 if {$step eq "measure"} {
   ::eco_parasitics $::env(MDC_TOP_ECO_SPEF)
   set ::clock_tree_built 1
@@ -1228,6 +1392,13 @@ if {$step eq "measure"} {
       set new [dict get $figures $name]
       if {($worse eq "less" && $new < $old - 10.0) || ($worse eq "more" && $new > $old)} {
         error "eco: $name went from $old to $new"
+      }
+    }
+    foreach corner $::env(CORNERS) {
+      set old [dict get $before port_skew_room_$corner]
+      set new [dict get $figures port_skew_room_$corner]
+      if {$new < 0.0 && $new < $old} {
+        error [format "eco: port skew room at %s went from %.1f to %.1f ps" $corner $old $new]
       }
     }
     write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
