@@ -54,7 +54,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
                         $(PLATFORM_DIR)/lib/NLDM/$(RF_NAME).lib \
                         $(MDC_ROOT)/views/mdc_tsensor_ff.lib \
                         $(MDC_SLICE_VIEWS)/mdc_slice_fast.lib
-# The typical corner serves the ECO's port-skew measure alone (eco.mk).
+# The typical corner, which the ECO loads only when asked (eco.mk).
 export TYP_LIB_FILES  = $(TC_NLDM_LIB_FILES) \
                         $(PLATFORM_DIR)/lib/NLDM/$(RF_NAME).lib \
                         $(MDC_ROOT)/views/mdc_tsensor_tt.lib \

@@ -12,10 +12,15 @@ MDC_TOP_ECO  = $(MDC_TOP_BUILD)/results/asap7/mdc_top/eco
 # the top's twelve.
 MDC_TOP_ECO_THREADS = 12
 
-# Sign-off holds port skew at every corner, so the ECO's sessions load the
-# typical corner (TYP_LIB_FILES of config.mk) beside the flow's two.
+# The ECO's sessions time the flow's two corners. Port skew is measured
+# and mended at both; with the typical corner loaded too, the SDC's port
+# delays took another reference register, the setup repair ended 1.6 ps
+# short and round 1 then inserted 7,632 hold buffers on a15's base against
+# 170 with two corners (trials e24 and e27), so the typical corner is left
+# to sign-off. Set MDC_TOP_ECO_CORNERS to "slow typ fast" to measure it.
+MDC_TOP_ECO_CORNERS ?= slow fast
 MDC_TOP_ECO_RUN     = $(MDC_TOP_MAKE) FLOW_VARIANT=eco NUM_CORES=$(MDC_TOP_ECO_THREADS) \
-                      RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/eco.tcl CORNERS="slow typ fast" \
+                      RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/eco.tcl CORNERS="$(MDC_TOP_ECO_CORNERS)" \
                       MDC_TOP_SHIFT_SDC=$(MDC_ROOT)/flow/mdc_top/constraints/mdc_top_shift.sdc
 MDC_TOP_ECO_EXTRACT = $(MDC_TOP_MAKE) FLOW_VARIANT=eco NUM_CORES=$(MDC_TOP_ECO_THREADS) \
                       RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/eco_extract.tcl
