@@ -1,8 +1,6 @@
 # ============================================================================
 # global_route_post.tcl : test trees, then setup on global-route wires
 # ============================================================================
-source [file join [file dirname [info script]] test_tree.tcl]
-
 # ---------------------------------------------------------------- setup repair
 # The tree stage repairs every endpoint on placement estimates, and those
 # price a long net below its route. On run a15's base the nets of the
@@ -23,9 +21,15 @@ proc report_route_setup {label} {
 estimate_parasitics -global_routing
 report_route_setup "before setup repair"
 
-global_route -start_incremental
+# The resizer reroutes the nets that it changes while it works on
+# global-route parasitics, so the incremental route starts after it, as in
+# the flow's own repair, and takes only the moves of the legalization. The
+# repair comes before the test trees' incremental route: run t16 stopped
+# in it (EST-0104) after that route, whether the next one started before
+# the repair or after it.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -skip_buffer_removal
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -33,3 +37,6 @@ report_route_setup "after setup repair"
 
 report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 \
   > $::env(REPORTS_DIR)/5_1_grt_repaired_paths.rpt
+
+# ---------------------------------------------------------------- test trees
+source [file join [file dirname [info script]] test_tree.tcl]
