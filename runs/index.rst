@@ -92,6 +92,10 @@ m21    mdc_top     ebc5a4a   bench, mutants   n/a         n/a       n/a     n/a 
 m22    mdc_top     ebc5a4a   bench, coverage  n/a         n/a       n/a     n/a         n/a       n/a          m21-capture-mutants.rst, section 3
 m23    mdc_top     173b073   capture, gates   n/a         n/a       n/a     n/a         n/a       n/a          m21-capture-mutants.rst, section 4
 m24    mdc_top     173b073   design check     n/a         n/a       n/a     n/a         n/a       n/a          m21-capture-mutants.rst, section 4
+d11    mdc_top     cdb6f19   global route x2  n/a         n/a       n/a     0           n/a       n/a          d11-top-repeatability.rst
+d12    mdc_top     cdb6f19   global route     n/a         n/a       n/a     0           n/a       n/a          d11-top-repeatability.rst
+d13    mdc_top     e5e7b7a   routed base      -116.8      n/a       -35.0   0           0 (DRT)   n/a          d11-top-repeatability.rst
+d14    mdc_top     e5e7b7a   DRT, 1st iter.   n/a         n/a       n/a     0           n/a       n/a          d11-top-repeatability.rst
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Trials a07 to a11 ran the top's ECO on copies of run a05's build (the
@@ -216,3 +220,10 @@ extraction, grouped into setup families; p16b is the global-route hook of
 13b3853 on a15's ``4_cts.odb`` and ``4_cts.sdc``, stopped before detailed
 routing, with its figures on global-route parasitics after the repair; p21 is round 1 of the
 ECO of 11ba968 up to its measure after legalization, as p01 to p03.
+Runs d11 to d14 repeat the top's layout from a15's synthesis, two at a
+time on four cores each with the committed thread count. d11's two
+builds agree at every stage. d12 and d11 differ from the tree stage on,
+in the order of the same cells, and d13 and d14 (with the fix of
+e5e7b7a) agree through global route and the router's first iteration.
+d13's slack and hold are the ECO's measure of its routed base (setup at
+SS, hold at FF), as in a15's base row of its record.
