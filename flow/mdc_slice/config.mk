@@ -88,7 +88,11 @@ export POST_DETAIL_PLACE_TCL  = $(SLICE_FLOW)/check_placement.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export CTS_ARGS               = -sink_clustering_enable -sink_clustering_max_diameter 40 \
                                 -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_obstruction_aware
-export HOLD_SLACK_MARGIN      = 10
+# Hold is repaired 25 ps past zero. The port budgets ask for 10 ps at the
+# routed slice, and the ports' hold paths lost 5 to 15 ps between the
+# repair and the route in trials a16 and a17; a18 kept 11.9 ps or more on
+# every minimum row but the fill inputs' (8.5 ps at FF).
+export HOLD_SLACK_MARGIN      = 25
 export PRE_CTS_TCL            = $(SLICE_FLOW)/clock_split.tcl
 export POST_CTS_TCL           = $(SLICE_FLOW)/clock_join.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
