@@ -10,7 +10,9 @@ Delphinus-MDC Release Notes
 ==============
 
 Release 1.0 of Delphinus-MDC (``mdc_top`` with four ``mdc_slice`` blocks and
-the sensor black box ``mdc_tsensor``) is commit 13b9d61, tagged ``v1.0``.
+the sensor black box ``mdc_tsensor``) is commit 13b9d61. It was tagged
+``v1.0`` in the checkout where it was made, and since a clone carries no
+tag, the release is named by its commit.
 Its design, flow and sign-off files are those of commit 0cca701, and it
 adds the top's figures of run a15 to ``runs/signoff.csv``, which a release
 run compares. Run a15 is ``make signoff`` from a fresh clone of 0cca701
@@ -108,3 +110,56 @@ shows the target failing on each damaged view.
   top's net into ``u_slice2``'s ``fill_valid`` 10,000 times more
   resistive, so that flat timing completes and misses setup at that
   slice's fill beat clock gate by 1,213.3 ps at SS (run k23).
+
+5. Toward Release 1.1
+=====================
+
+Release 1.1 is not released. The main line after 13b9d61 re-budgets the
+slice ports and works on a top that closes the same way from every clean
+run. Its changes, and why each was made, are these.
+
+* The slice's port budgets are one set per port group and mode in
+  ``signoff/mdc_slice.budgets.toml``, which sign-off includes, the slice's
+  SDCs apply and the hand-off carries (Integration Notes, section 9.1).
+  1.0's single 667 ps budget did not hold on a15's routed top.
+* ``make budget-check``, a step of ``make signoff``, times every group of
+  the four placements on the routed top and the slice side at its budget,
+  and fails under 10 ps on either side; ``budget_lookup_net_slowed`` is
+  its release fault.
+* The top's tree stage gave other databases from run to run: a hook
+  destroyed nets in the order of their handles, which follows memory
+  addresses. Two runs of the top from one synthesis now give identical
+  databases through global routing (runs d13 and d14).
+* Setup is repaired once more on global-route parasitics, which the base's
+  failing nets match within 3% where the tree stage's estimate falls 13%
+  short (probes p11 to p16b). On a16's slice it takes the top from
+  -87.7 ps to -27.2 ps at global route (trial t16).
+* Hold repair in the tree stage and in the ECO keeps a 20 ps setup margin,
+  and the ECO repairs setup again after reading back the routed wires of
+  the cells whose threshold voltage it swapped. That re-estimate was the
+  source of 1.0's unexplained 30 ps legalization loss (probe p21).
+* The ECO measures and mends port skew at SS and FF, late port registers
+  included.
+* The sign-off runs of ``make signoff`` write nothing outside ``build/``;
+  ``make record`` renews ``runs/signoff.csv`` afterwards.
+* The bench run ``capture`` kills the two top mutants that survived 1.0
+  (run m21). Flat timing's release fault now times a slowed net and
+  misses (run k23). The own clock-slew check, which measured nothing, is
+  removed.
+* The slice's Liberty views are written without the SDC's output load,
+  which a timing update before ``write_timing_model`` counted twice (run
+  x23).
+
+Neither level has been signed off on this line. The slice was rebuilt
+against the set and signed off in trial a16 in every check but the
+record, whose setup slack moved from +48.2 ps to +4.1 ps, since the port
+paths of the new budgets are now the slice's worst. Hold at its ports
+stayed below the 10 ps that the set asks for in a16 and a17, and the
+slice's hold repair margin is raised for the next trial. The fill inputs'
+two sides come within a few picoseconds of the 20 ps that both margins
+need, and the two sides add up to more than flat timing on the output
+hold rows by up to 61 ps, since the slice's own analysis drives its
+clock port with the set's BUFx4 (run b04). The records are
+``runs/b02-slice-budget-set.rst``, ``runs/d11-top-repeatability.rst`` and
+``runs/p11-top-base-families.rst``.
+

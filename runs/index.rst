@@ -96,6 +96,14 @@ d11    mdc_top     cdb6f19   global route x2  n/a         n/a       n/a     0   
 d12    mdc_top     cdb6f19   global route     n/a         n/a       n/a     0           n/a       n/a          d11-top-repeatability.rst
 d13    mdc_top     e5e7b7a   routed base      -116.8      n/a       -35.0   0           0 (DRT)   n/a          d11-top-repeatability.rst
 d14    mdc_top     e5e7b7a   DRT, 1st iter.   n/a         n/a       n/a     0           n/a       n/a          d11-top-repeatability.rst
+b02    both        2c950a0   budget check     n/a         n/a       n/a     n/a         n/a       n/a          b02-slice-budget-set.rst
+b03    both        2c950a0   budget faults    n/a         n/a       n/a     n/a         n/a       n/a          b02-slice-budget-set.rst
+b04    both        67fbd8b   flat, budgets    +0.9        0         +9.8    n/a         n/a       n/a          b02-slice-budget-set.rst
+a16    mdc_slice   9b904ca   GDS, sign-off    +4.1        0         +0.5    0           0         3,027        b02-slice-budget-set.rst
+a17    mdc_slice   5d97d68   GDS              n/a         n/a       n/a     0           n/a       n/a          b02-slice-budget-set.rst
+a18    mdc_slice   f78391c+  GDS              n/a         n/a       n/a     0           n/a       n/a          b02-slice-budget-set.rst
+t16    mdc_top     7d68d23+  routed base      -42.5       n/a       -51.1   0           0 (DRT)   n/a          b02-slice-budget-set.rst
+c10    CI          d051d3a   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Trials a07 to a11 ran the top's ECO on copies of run a05's build (the
@@ -227,3 +235,18 @@ in the order of the same cells, and d13 and d14 (with the fix of
 e5e7b7a) agree through global route and the router's first iteration.
 d13's slack and hold are the ECO's measure of its routed base (setup at
 SS, hold at FF), as in a15's base row of its record.
+
+Runs b02 to b04 are the budget check on copies of a15's sign-off layouts
+and extraction with the set of 9b904ca: b02 derives the set, b03 is its
+fault target, and b04 flat timing with the paths through each port group
+beside the two sides' sum (its columns are flat timing's, SS setup and FF
+hold). Trials a16 to a18 rebuild the slice against the set; a16 ran the
+slice's sign-off (27 checks passed, the record failed on the moved setup
+slack), a17 and a18 were timed by the budget check's slice side on the
+flow's own extraction, and a18 has the slice hold margin of f78391c (hence
+the ``+``). Trial t16 is the top's layout on a16's slice with the flow of
+7d68d23 and the global-route hook of 0931754 (hence the ``+``); its
+columns are the ECO's measure of the routed base. Run c10 is ``.ci/run``
+on a fresh clone of d051d3a with an empty home folder: 10 of 10 steps in
+1,923 s.
+

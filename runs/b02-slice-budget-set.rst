@@ -1,0 +1,123 @@
+.. ============================================================================
+.. b02-slice-budget-set.rst : slice port budget set and its two sides
+.. ============================================================================
+
+==========================================
+b02 to a17 slice port budget set and sides
+==========================================
+
+1. Runs
+=======
+
+Release 1.0 budgeted every slice port at 667 ps from the mean clock
+arrival, and on a15's routed top four groups took more. The set is now
+one entry per port group and mode in ``signoff/mdc_slice.budgets.toml``,
+which sign-off includes, the slice's SDCs apply and ``make budget-check``
+reads. The runs below derived it and tried it.
+
+=====  ========  ====================================================  =====================================
+Run    Commit    What ran                                              Result
+=====  ========  ====================================================  =====================================
+b02    2c950a0   ``make budget-check`` on copies of a15's sign-off     the set derived; FAIL on 8 slice-side
+                 layouts and extraction, with the set of 9b904ca       minimum rows (a15's slice was built
+                                                                       against 0 ps)
+b03    2c950a0   ``make budget-check-fault`` on the same files         pass: slowed net exit 1, no port and
+                                                                       cut report exit 2
+b04    67fbd8b   flat timing of a15 with its port-group paths, and     sum over flat by more than 5 ps on
+                 ``make budget-check`` beside it                       121 of 312 rows
+a16    9b904ca   ``make slice-final`` and the slice's sign-off with    slice side: 4 misses under 10 ps
+                 the set                                               (see section 3)
+a17    5d97d68   the same with the lookup and fill minimums moved      see section 3
+=====  ========  ====================================================  =====================================
+
+2. Derivation
+=============
+
+Each group's top side is timed as a path on the routed top with the slice
+as its Liberty model (``tests/budgets/side.tcl``): an input from the top
+register's clock pin to the slice pin, an output from the slice pin to
+the top register, with setup or hold. Both count against the slice's clock
+pin plus the slice's mean register latency as its own SDC states it
+(265.3 ps at SS and 156.2 ps at FF on a15's slice), with CRPR and without
+clock uncertainty, which stays with the slice's side. The slice's side is
+its own slack at the budget. On a15 (b02), the groups that the default of
+667 ps and 0 ps did not serve were these, as the worst of the four
+placements.
+
+==================  ==========  ===========  ===========  ==========  ==========
+Group, side         Top side    Slice room   Sum of two   Budget      Run
+==================  ==========  ===========  ===========  ==========  ==========
+lookup, max, SS     798.4 ps    831.4 ps     33.0 ps      815 ps      b02
+writeback, max, SS  792.8 ps    815.5 ps     22.7 ps      805 ps      b02
+fill, max, SS       742.6 ps    771.1 ps     28.5 ps      757 ps      b02
+scan in, max, SS    767.5 ps    795.0 ps     27.5 ps      782 ps      b02
+scan out, max, SS   700.5 ps    774.8 ps     74.3 ps      737 ps      b02
+results, min, FF    47.0 ps     -62.5 ps     15.5 ps      -62 ps      b02
+queue, min, FF      48.0 ps     -60.5 ps     12.5 ps      -62 ps      b02
+fill, min, FF       3.8 ps      -15.8 ps     19.6 ps      -15 ps      b02
+reset, min, FF      0.5 ps      -22.7 ps     23.2 ps      -20 ps      b02
+==================  ==========  ===========  ===========  ==========  ==========
+
+The room is the largest maximum or the smallest minimum delay that the
+slice meets. The top's side of the lookup inputs differs most between the
+placements: 513.8 and 421.3 ps at ``u_slice0`` and ``u_slice2`` against
+798.4 and 768.1 ps at ``u_slice1`` and ``u_slice3``. On the output hold
+rows the minimum budget asks the slice to hold its outputs for longer than
+a15's slice did, which the rebuilt slice's hold repair is to give.
+
+Functional sign-off times ``scan_in`` to each chain's first scan input
+with ``scan_en`` held low (``scan_in[0]`` to ``u_input.entries[2][57]/SI``
+on a15's slice), so the scan ports have a functional budget. Scan enable
+and test mode are held by case analysis in both modes and have no path in
+either, so they take the default.
+
+3. Slice trials
+===============
+
+Trial a16 rebuilt the slice with the set of 9b904ca. Its slice side,
+timed on the flow's own extraction, kept 10 ps or more on every row but
+four.
+
+==================  ================  ==============  =====================================
+Group, side         Budget            Slice margin    Worst path
+==================  ================  ==============  =====================================
+lookup, min, FF     0 ps              0.5 ps          ``lkp_retry`` to ``input_lookup[4]``
+lookup, min, FF     0 ps (shift)      -0.6 ps         the same
+fill, max, SS       757 ps            4.2 ps          ``fill_data[49]`` to ``beat_data[49]``
+fill, min, FF       -15 ps            1.8 ps          ``fill_buf[1]`` to ``beat_buf[1]``
+==================  ================  ==============  =====================================
+
+The lookup inputs lost their hold room because the setup repair to the
+815 ps budget made their paths faster (a15's slice kept 16.5 ps at 0 ps).
+The fill inputs lost setup to the hold buffers that the -15 ps minimum
+asked for. Commit 5d97d68 therefore moves the lookup minimum to 15 ps,
+where a15's top keeps 17.8 ps, and the fill minimum to -7 ps, where it
+keeps 10.8 ps. Trial a17 rebuilds the slice with that set.
+
+4. Both sides against flat timing
+=================================
+
+The two margins of a group add up to its flat slack only where both
+sides' worst paths run through the same pin and both levels see the same
+clock. On a15 (b04) the sum is below flat on most setup rows, by up to
+74 ps where the worst pins differ, but above it on the output hold rows,
+by up to 61 ps in functional mode, and on the queue-pop input, by up to
+51 ps at SS. The queue-pop case reads directly: flat timing puts the
+popped register's clock 27 ps earlier than the slice's own analysis, and
+its data 42 ps later. The slice's SDC drives its clock port with the
+set's ``BUFx4_ASAP7_75t_R``, which places its registers about 28 ps later
+than the top's clock buffer does (236.7 ps from the slice pin in flat
+timing against 265.3 ps), and it drives the data inputs with the same
+cell, while on the top the slow inputs arrive with far longer transitions.
+Sign-off's port rule admits no driver stronger than drive 8, so the
+clock reference cannot be made the top's. The comparison is reported by
+the budget check and not judged; flat timing checks those paths.
+
+5. Not run
+==========
+
+Neither slice trial has a top built on it through the ECO, so the budget
+check has not run on a routed top of this set. The fill inputs' two sides
+are within a few picoseconds of the 20 ps that both margins need, and the
+fix at their cause, a copy of the response stage's fill registers next to
+each slice, is not made.

@@ -24,18 +24,29 @@ drivers, capture-skew and port clock chains and delay cells
 
 ## Targets and results
 
-Status: both levels are signed off. Run a15, `make signoff` from a clean
-checkout of commit 0cca701 with an empty `build/` and an empty home
-folder, ends in SIGNOFF PASS at the slice (27 checks) and at the top (29
-checks), and every own check passes (runs/a15-clean-signoff.rst). The run
-was stopped once at the end of a working session and went on in its build.
-Release 1.0 is commit 13b9d61 (tag `v1.0`), the files of 0cca701 with
-a15's recorded top figures: on copies of a15's build `signoff run
+Status: release 1.0, commit 13b9d61, is signed off at both levels. Run
+a15, `make signoff` from a clean checkout of commit 0cca701 with an empty
+`build/` and an empty home folder, ends in SIGNOFF PASS at the slice (27
+checks) and at the top (29 checks), and every own check passes
+(runs/a15-clean-signoff.rst). The run was stopped once at the end of a
+working session and went on in its build. Release 1.0 is the files of
+0cca701 with a15's recorded top figures (a clone carries no tag, so the
+release is named by its commit): on copies of a15's build `signoff run
 --release` ends in SIGNOFF PASS at the slice (run a15s, 29 checks) and at
 the top (run a15t, 31 checks), each release fault of the own checks
-caught, and `make handoff` wrote 95 views (run h02). The Delphinus-MDC
-Release Notes list what the hand-off holds and the known weaknesses. Every
-figure below is a15's unless the row names another run.
+caught, and `make handoff` wrote 95 views (run h02).
+
+The main line after 13b9d61 is not signed off. It re-budgets the slice
+ports per group and reworks the top's flow toward release 1.1
+(Delphinus-MDC Release Notes, section 5), and no `make signoff` has run
+on it. Its trials so far: the slice rebuilt against the budget set signs
+off in every check but the record (trial a16: setup +4.1 ps, hold +0.5 ps,
+27 passed); with the slice's hold repair margin raised, the slice keeps
+10 ps on every budget row but the fill inputs' minimum (trial a18, 8.5 ps
+at FF); the top's routed base on a16's slice reads -42.5 ps at SS on 10
+endpoints against a15's -120.9 ps on 133 (trial t16, the ECO's measure).
+Every figure in the table is a15's, the figures of release 1.0, unless
+the row names another run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -68,7 +79,7 @@ figure below is a15's unless the row names another run.
 | Mutants | 26 of 30, 14 of 20 control | slice 30 and 20 (a15, 0cca701), top 30 and 20 (m21, ebc5a4a; a15 28 and 20) | a15, m21 |
 | Flat timing, both levels | WNS >= 0 | SS func setup +0.9 ps, hold +31.9 ps; FF func setup +238.7 ps, hold +9.8 ps inside the slices and +12.9 ps at the top; FF shift hold +9.8 ps; pass | a15, 0cca701 |
 | Scan shift, every chain | no miss | top 21 chains and 27,743 flip-flops in 7,442 shift cycles, slice 4 chains and 3,223, pass | a15, 0cca701 |
-| Slice port budgets | one set that holds in all four placements | 667 ps each way; on the routed top four groups take more (up to 792.2 ps, lookup inputs), and the slice meets each at that delay (least 14.3 ps, scan inputs): not met as written | a15 (hand-off h02), b01 |
+| Slice port budgets | one set that holds in all four placements, 10 ps on each side at SS (maximum) and at SS and FF (minimum), func and shift | release 1.0: 667 ps each way, four groups taken past it on the routed top (up to 792.2 ps; a15, b01). Main line: a set per group (`signoff/mdc_slice.budgets.toml`); a18's slice keeps 11.9 ps or more on every row but the fill minimum (8.5 ps at FF); a15's top keeps 12.2 ps or more on every maximum row (b02); t16's top before its ECO misses the output hold rows: not met | a15, b01, b02, a18, t16 |
 
 The clock-slew rows are sign-off's clock-pin slew at TT. No SDC of the
 project sets a clock-path slew limit (`set_max_transition -clock_path`),
@@ -89,46 +100,56 @@ record is `runs/r01-rtl-freeze.rst`.
 
 ## What is open
 
-- Four slice port groups exceed the 667 ps budget on the routed top, from
-  the mean clock arrival: the lookup, scan and fill inputs (up to 792.2
-  ps) and the writeback outputs (760.5 ps), measured by the hand-off of
-  a15 (Integration Notes, section 9.1). Flat timing passes, since each
-  slice port is registered at its pin. `make slice-budgets` (run b01)
-  times the routed slice alone at those delays: every group meets, the
-  scan and fill inputs by only 14.3 and 14.4 ps, less than the 16.6 ps
-  by which a slice's registers may arrive before the top's mean. The
-  budget set has not been re-derived.
-- Port skew at FF is 54.8 ps against 55.6 ps, on a register clocked late
-  (`u_west_in.wdq_data[158]`); the ECO measures port skew at SS only.
-- The top's setup margin at SS is +0.9 ps, on the outstanding table's
-  read into E2 (the first of the known risks); the ECO's rounds ended
-  there with setup +0.9 ps by their own measure too. Every other risk
-  has 50 ps or more at SS, and the top's worst input path
-  (`east_rdata_valid` into a beat clock gate of the east input) has
-  +13.1 ps (run k22, Design Specification, section 16).
-- `make signoff` took 6 h 19 min of run time in run a15, more than one
-  working session here, so it is resumed in its build across sessions.
-  At 0cca701 the script's first step writes the slice's views again and
-  the top's synthesis then reruns from scratch, so a15's second part ran
-  the remaining steps by hand in the script's order; commit 0117a5b makes
-  the views content-stamped inputs of the top, and the part before a
-  resumption keeps its step log (runs/a15-clean-signoff.rst, section 1).
-- The first ECO round's legalization costs about 30 ps of setup (a15:
-  +1.2 ps repaired, -30.1 ps legalized; a09: -33.6 ps). Diagnostics p01
-  to p03 reran a15's round 1 on its base up to legalization
-  (runs/a15-clean-signoff.rst, section 2). As committed, hold repair
-  inserts 6,536 hold buffers with no setup margin, and the west input's
-  write-data paths fall to -30.1 ps through two hold buffers of about
-  107 ps. With a 20 ps setup margin it inserts 160, those paths stay
-  clean, and hold still ends at +20.0 ps at FF, but the dispatch decode
-  gate's enable falls to -30.0 ps all the same: no cell of that path
-  moves and its enable net keeps its pins, yet its wire reads 15.5 fF
-  after legalization against 4.3 fF before. Where that change of the
-  parasitic view comes from was not found. The rounds split 12, 4, 2 and
-  0 clock leaves in a15.
-- The ECO does not guard port skew while it repairs; only its decision
-  that a round is clean reads it. Late port registers are reported, not
-  mended.
+The main line is not signed off, and these items stand between it and
+release 1.1. Run names refer to `runs/index.rst`.
+
+- The slice port budget set (Integration Notes, section 9.1) has been
+  tried on rebuilt slices (a16 to a18) and on a15's top (b02), but not on
+  a top built on the new slice through its ECO, and `make budget-check`
+  has not run inside `make signoff`. On a18's slice every row keeps 10 ps
+  on the slice side but the fill inputs' minimum (8.5 ps at FF). The fill
+  inputs' hold window, a15's top's earliest arrival 3.8 ps after the
+  slice's mean clock at FF plus the 15.5 ps that a18's slice allows
+  before it, is under the 20 ps that both margins need, and their fix at
+  the cause (copies of the response stage's fill registers next to each
+  slice) is not made. On t16's top before its ECO the output hold rows
+  miss on the top's side, since the top repairs hold only in its ECO
+  (runs/b02-slice-budget-set.rst).
+- The two sides of a group add up to more than flat timing's slack on the
+  output hold rows (up to 61 ps in func) and on the queue-pop input (up to
+  51 ps at SS) on a15's levels (b04). The slice's own analysis drives its
+  clock port with the set's `BUFx4_ASAP7_75t_R`, which puts its registers
+  about 28 ps later than the top's clock buffer does, and its data inputs
+  with the same cell's slews. The budget check reports the comparison and
+  does not judge it; flat timing checks those paths.
+- The top's routed base on a16's slice reads -42.5 ps at SS on 10
+  endpoints, hold -51.1 ps at FF on 981 and port skew 71.4 ps at FF (t16,
+  the ECO's measure), against a15's -120.9 ps on 133. The setup repair on
+  global-route parasitics (-87.7 to -27.2 ps in t16) and the tree stage's
+  hold repair with a setup margin made the difference. The ECO with its
+  changes of this line had not finished a round on t16 when this was
+  written; its first round on a15's base reached +13.7 ps of setup after
+  legalization (probe p21) and 54.7 ps of port skew at FF (trial e23),
+  neither routed.
+- The ECO measures and mends port skew at SS and FF. With the typical
+  corner loaded as well, its SDC took another reference register and its
+  first round inserted 7,632 hold buffers on a15's base against 170
+  without it (e24, e27), so the typical corner is left to sign-off.
+- Two runs of the top from one synthesis now give identical databases
+  through global routing (d13, d14). Detailed routing was compared only
+  through its first iteration, since d14's was stopped for memory, and
+  two of the clock scripts still cache results keyed by the text of an
+  object's handle, which is its address (runs/d11-top-repeatability.rst).
+- The causes of the two paths that ended last in the clean runs of 1.0
+  are read (runs/p11-top-base-families.rst): the outstanding table's read
+  into E2 decodes its index after the register at the table's east end,
+  and the east read-data valid reaches the beat clock gates through a
+  decode placed by the port's input buffer. A predecoded table index and
+  a one-hot copy of the beat tail pass the bench, coverage, mutants and
+  proofs (runs/r21-top-rtl-predecode.rst) but are not on this line.
+- A `make signoff` no longer writes `runs/signoff.csv`, so the record of
+  the slice, whose setup slack moved from +48.2 to +4.1 ps in a16, is
+  renewed by `make record` from the build of the next full run.
 - The slice's Liberty views differ from flat timing of both levels (run
   x23, `make slice-abstract`, which fails as a listed miss). Their
   clock-to-output arcs agree within 25.8 ps at SS, TT and FF, but their
@@ -169,7 +190,7 @@ record is `runs/r01-rtl-freeze.rst`.
   the lists are updated. In run k22 the write from S6 into the data
   macros holds by +18.8 ps at FF, the least hold of the read-modify-write
   loop, which run f05 did not time.
-- `signoff/pending` holds no row.
+- `signoff/pending` holds one row, the budget check's figures.
 
 The runs and their records are in `runs/index.rst`.
 
