@@ -90,7 +90,8 @@ module mdc_backend
   logic                                 alloc;
   logic [1:0]                           alloc_kind;
   logic [17:0]                          alloc_payload;
-  logic [ORT_BITS-1:0]                  lookup_index;
+  logic [7:0]                           lookup_low;
+  logic [15:0]                          lookup_high;
   logic                                 lookup_valid;
   logic [1:0]                           lookup_kind;
   logic [17:0]                          lookup_payload;
@@ -110,6 +111,8 @@ module mdc_backend
   logic                                 header_valid;
   logic [19:0]                          header;
   logic [ORT_BITS-1:0]                  header_index;
+  logic [7:0]                           header_index_low;
+  logic [15:0]                          header_index_high;
   logic                                 header_take;
   logic                                 beat_valid;
   logic [BEAT_BITS-1:0]                 beat_data;
@@ -228,7 +231,8 @@ module mdc_backend
     .alloc          (alloc),
     .alloc_kind     (alloc_kind),
     .alloc_payload  (alloc_payload),
-    .lookup_index   (lookup_index),
+    .lookup_low     (lookup_low),
+    .lookup_high    (lookup_high),
     .lookup_valid   (lookup_valid),
     .lookup_kind    (lookup_kind),
     .lookup_payload (lookup_payload),
@@ -238,57 +242,62 @@ module mdc_backend
 
   // ---------------------------------------------------------------- response side
   mdc_east_in u_east_in (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .test_mode        (test_mode),
-    .east_rsp_valid   (east_rsp_valid),
-    .east_rsp_hdr     (east_rsp_hdr),
-    .east_rsp_crd     (east_rsp_crd),
-    .east_rdata_valid (east_rdata_valid),
-    .east_rdata_data  (east_rdata_data),
-    .east_rdata_crd   (east_rdata_crd),
-    .header_valid     (header_valid),
-    .header           (header),
-    .header_index     (header_index),
-    .header_take      (header_take),
-    .beat_valid       (beat_valid),
-    .beat_data        (beat_data),
-    .beat_take        (beat_take)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_mode         (test_mode),
+    .east_rsp_valid    (east_rsp_valid),
+    .east_rsp_hdr      (east_rsp_hdr),
+    .east_rsp_crd      (east_rsp_crd),
+    .east_rdata_valid  (east_rdata_valid),
+    .east_rdata_data   (east_rdata_data),
+    .east_rdata_crd    (east_rdata_crd),
+    .header_valid      (header_valid),
+    .header            (header),
+    .header_index      (header_index),
+    .header_index_low  (header_index_low),
+    .header_index_high (header_index_high),
+    .header_take       (header_take),
+    .beat_valid        (beat_valid),
+    .beat_data         (beat_data),
+    .beat_take         (beat_take)
   );
 
   mdc_response u_response (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .test_mode        (test_mode),
-    .header_valid     (header_valid),
-    .header           (header),
-    .header_index     (header_index),
-    .header_take      (header_take),
-    .beat_valid       (beat_valid),
-    .beat_data        (beat_data),
-    .beat_take        (beat_take),
-    .lookup_index     (lookup_index),
-    .lookup_valid     (lookup_valid),
-    .lookup_kind      (lookup_kind),
-    .lookup_payload   (lookup_payload),
-    .release_valid    (release_valid),
-    .release_index    (release_index),
-    .west_rsp_valid   (west_rsp_valid),
-    .west_rsp_hdr     (west_rsp_hdr),
-    .west_rsp_crd     (west_rsp_crd),
-    .west_rdata_valid (west_rdata_valid),
-    .west_rdata_data  (west_rdata_data),
-    .west_rdata_crd   (west_rdata_crd),
-    .loc_valid        (loc_valid),
-    .loc_hdr          (loc_hdr),
-    .loc_data         (loc_data),
-    .loc_ready        (loc_ready),
-    .fill_valid       (fill_valid),
-    .fill_buf         (fill_buf),
-    .fill_beat        (fill_beat),
-    .fill_data        (fill_data),
-    .bad_rsp          (bad_rsp),
-    .writeback_done   (writeback_done)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_mode         (test_mode),
+    .header_valid      (header_valid),
+    .header            (header),
+    .header_index      (header_index),
+    .header_index_low  (header_index_low),
+    .header_index_high (header_index_high),
+    .header_take       (header_take),
+    .beat_valid        (beat_valid),
+    .beat_data         (beat_data),
+    .beat_take         (beat_take),
+    .lookup_low        (lookup_low),
+    .lookup_high       (lookup_high),
+    .lookup_valid      (lookup_valid),
+    .lookup_kind       (lookup_kind),
+    .lookup_payload    (lookup_payload),
+    .release_valid     (release_valid),
+    .release_index     (release_index),
+    .west_rsp_valid    (west_rsp_valid),
+    .west_rsp_hdr      (west_rsp_hdr),
+    .west_rsp_crd      (west_rsp_crd),
+    .west_rdata_valid  (west_rdata_valid),
+    .west_rdata_data   (west_rdata_data),
+    .west_rdata_crd    (west_rdata_crd),
+    .loc_valid         (loc_valid),
+    .loc_hdr           (loc_hdr),
+    .loc_data          (loc_data),
+    .loc_ready         (loc_ready),
+    .fill_valid        (fill_valid),
+    .fill_buf          (fill_buf),
+    .fill_beat         (fill_beat),
+    .fill_data         (fill_data),
+    .bad_rsp           (bad_rsp),
+    .writeback_done    (writeback_done)
   );
 
 endmodule

@@ -23,6 +23,8 @@ module mdc_east_in
   output logic                    header_valid,
   output logic [19:0]             header,
   output logic [ORT_BITS-1:0]     header_index,
+  output logic [7:0]              header_index_low,
+  output logic [15:0]             header_index_high,
   input  logic                    header_take,
   output logic                    beat_valid,
   output logic [BEAT_BITS-1:0]    beat_data,
@@ -109,8 +111,31 @@ module mdc_east_in
   // cycle's head by the same select as header, one cycle earlier. Like the
   // input register and the queue, it has no reset; in reset it follows the
   // input register, as header does.
+  logic [ORT_BITS-1:0] index_next;
+
+  assign index_next = empty_next ? input_next[ORT_BITS+1:2] : head_next[ORT_BITS+1:2];
+
   always_ff @(posedge clk) begin
-    header_index <= empty_next ? input_next[ORT_BITS+1:2] : head_next[ORT_BITS+1:2];
+    header_index <= index_next;
+  end
+
+  // Index predecode
+  // One-hot groups of the next index, loaded with header_index, so that the
+  // table's read select is one AND per entry. They must always equal the
+  // decode of header_index (proof east_in_index).
+  logic [7:0]  low_next;
+  logic [15:0] high_next;
+
+  always_comb begin
+    low_next                   = '0;
+    high_next                  = '0;
+    low_next[index_next[2:0]]  = 1'b1;
+    high_next[index_next[6:3]] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    header_index_low  <= low_next;
+    header_index_high <= high_next;
   end
 
   always_ff @(posedge clk) begin

@@ -19,7 +19,8 @@ module mdc_ort
   input  logic [PAYLOAD_BITS-1:0] alloc_payload,
 
   // lookup and release by the response path
-  input  logic [ORT_BITS-1:0]     lookup_index,
+  input  logic [7:0]              lookup_low,
+  input  logic [15:0]             lookup_high,
   output logic                    lookup_valid,
   output logic [1:0]              lookup_kind,
   output logic [PAYLOAD_BITS-1:0] lookup_payload,
@@ -136,21 +137,21 @@ module mdc_ort
   end
 
   // ---------------------------------------------------------------- lookup
-  // The record is read through a decoded select and an AND-OR, which maps
-  // to fewer cells than a 128-way mux tree.
+  // The record is read through a select and an AND-OR, which maps to fewer
+  // cells than a 128-way mux tree. The select of each entry is one AND of
+  // two registered one-hot groups of the index, bits 2:0 and 6:3.
   logic [ORT_ENTRIES-1:0] lookup_select;
   logic [RECORD_BITS-1:0] record;
 
   always_comb begin
-    lookup_select               = '0;
-    lookup_select[lookup_index] = 1'b1;
-    record                      = '0;
+    record = '0;
     for (int e = 0; e < ORT_ENTRIES; e++) begin
-      record = record | ({RECORD_BITS{lookup_select[e]}} & entries[e]);
+      lookup_select[e] = lookup_low[e % 8] && lookup_high[e / 8];
+      record           = record | ({RECORD_BITS{lookup_select[e]}} & entries[e]);
     end
   end
 
-  assign lookup_valid   = occupied[lookup_index];
+  assign lookup_valid   = |(occupied & lookup_select);
   assign lookup_kind    = record[RECORD_BITS-1 -: 2];
   assign lookup_payload = record[PAYLOAD_BITS-1:0];
 

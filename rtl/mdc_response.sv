@@ -13,13 +13,16 @@ module mdc_response
   input  logic                    header_valid,
   input  logic [19:0]             header,
   input  logic [ORT_BITS-1:0]     header_index,
+  input  logic [7:0]              header_index_low,
+  input  logic [15:0]             header_index_high,
   output logic                    header_take,
   input  logic                    beat_valid,
   input  logic [BEAT_BITS-1:0]    beat_data,
   output logic                    beat_take,
 
   // outstanding table
-  output logic [ORT_BITS-1:0]     lookup_index,
+  output logic [7:0]              lookup_low,
+  output logic [15:0]             lookup_high,
   input  logic                    lookup_valid,
   input  logic [1:0]              lookup_kind,
   input  logic [17:0]             lookup_payload,
@@ -79,10 +82,11 @@ module mdc_response
   logic [ORT_BITS-1:0]     e2_index;
   logic                    e2_launch;
 
-  // The index comes from its own register in the east input, equal to
-  // header[ORT_BITS+1:2] in every cycle, so that the table read starts at a
-  // register.
-  assign lookup_index = header_index;
+  // The index and its one-hot groups come from registers of their own in
+  // the east input, equal to header[ORT_BITS+1:2] and its decode in every
+  // cycle, so that the table read starts at a register.
+  assign lookup_low   = header_index_low;
+  assign lookup_high  = header_index_high;
   assign header_take  = header_valid && (!e2_valid || e2_launch);
 
   always_ff @(posedge clk) begin
@@ -106,7 +110,7 @@ module mdc_response
       e2_known   <= header[17:ORT_BITS+2] == '0 && lookup_valid;
       e2_kind    <= lookup_kind;
       e2_payload <= lookup_payload;
-      e2_index   <= lookup_index;
+      e2_index   <= header_index;
     end
   end
 

@@ -3,8 +3,9 @@
 // ============================================================================
 // header_index is a register of its own that must equal the index bits of
 // header, the mux of the input register and queue entry 0, in every cycle
-// after the first clock edge, whatever the inputs, reset included
-// (east_in_index.sby).
+// after the first clock edge, whatever the inputs, reset included. Its
+// one-hot groups header_index_low and header_index_high must equal the
+// decode of its bits 2:0 and 6:3 in the same cycles (east_in_index.sby).
 module east_in_index
   import mdc_pkg::*;
 (
@@ -21,6 +22,8 @@ module east_in_index
   logic               header_valid;
   logic [19:0]        header;
   logic [ORT_BITS-1:0] header_index;
+  logic [7:0]         header_index_low;
+  logic [15:0]        header_index_high;
   logic               beat_valid;
   logic [BEAT_BITS-1:0] beat_data;
   logic               east_rsp_crd;
@@ -30,7 +33,7 @@ module east_in_index
     .clk, .rst_n, .test_mode,
     .east_rsp_valid, .east_rsp_hdr, .east_rsp_crd,
     .east_rdata_valid, .east_rdata_data, .east_rdata_crd,
-    .header_valid, .header, .header_index,
+    .header_valid, .header, .header_index, .header_index_low, .header_index_high,
     .header_take (header_take_in && header_valid),
     .beat_valid, .beat_data, .beat_take
   );
@@ -43,6 +46,8 @@ module east_in_index
   always_comb begin
     if (started) begin
       assert (header_index == header[ORT_BITS+1:2]);
+      assert (header_index_low == 8'(1 << header_index[2:0]));
+      assert (header_index_high == 16'(1 << header_index[6:3]));
     end
   end
 endmodule

@@ -42,6 +42,8 @@ check east_out_select east_out_select "$root/rtl" PASS
 # ---------------------------------------------------------------- fault cases
 damage index_pop mdc_east_in.sv 's/head_next = header_queue\[1\];/head_next = header_queue[0];/'
 check east_in_index_fault east_in_index "$out/index_pop_rtl" FAIL
+damage index_predecode mdc_east_in.sv "s/high_next\[index_next\[6:3\]\] = 1'b1;/high_next[index_next[5:2]] = 1'b1;/"
+check east_in_predecode_fault east_in_index "$out/index_predecode_rtl" FAIL
 
 damage operand_pick mdc_east_arb.sv 's/operand <= SUM_BITS.({capture_line\[pick_slice\], pick_slice});/operand <= SUM_BITS'"'"'({capture_line[0], pick_slice});/'
 check east_arb_operand_fault east_arb_operand "$out/operand_pick_rtl" FAIL
