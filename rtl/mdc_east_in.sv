@@ -152,6 +152,7 @@ module mdc_east_in
   logic [BEAT_DEPTH-1:0][BEAT_BITS-1:0] beat_queue;
   logic [3:0]                           beat_head;
   logic [3:0]                           beat_tail;
+  logic [BEAT_DEPTH-1:0]                beat_tail_select;
   logic [BEAT_DEPTH-1:0]                beat_select;
 
   assign beat_valid = beat_head != beat_tail;
@@ -175,13 +176,25 @@ module mdc_east_in
     end
   end
 
+  // One-hot tail
+  // A copy of beat_tail[2:0] that rotates with it, so that each beat gate's
+  // enable is one AND with the port and no decode. It must always equal the
+  // decode of beat_tail after a reset (proof east_in_tail).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_tail_select <= BEAT_DEPTH'(1);
+    end else if (east_rdata_valid) begin
+      beat_tail_select <= {beat_tail_select[BEAT_DEPTH-2:0], beat_tail_select[BEAT_DEPTH-1]};
+    end
+  end
+
   for (genvar e = 0; e < BEAT_DEPTH; e++) begin : g_beat
     logic                 gated_clk;
     logic [BEAT_BITS-1:0] data;
 
     mdc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (east_rdata_valid && beat_tail[2:0] == 3'(e)),
+      .enable    (east_rdata_valid && beat_tail_select[e]),
       .test_mode (test_mode),
       .gated_clk (gated_clk)
     );

@@ -36,6 +36,7 @@ damage() {  # name file sed_expression
 
 # ---------------------------------------------------------------- proofs
 check east_in_index east_in_index "$root/rtl" PASS
+check east_in_tail east_in_tail "$root/rtl" PASS
 check east_arb_operand east_arb_operand "$root/rtl" PASS
 check east_out_select east_out_select "$root/rtl" PASS
 
@@ -44,6 +45,8 @@ damage index_pop mdc_east_in.sv 's/head_next = header_queue\[1\];/head_next = he
 check east_in_index_fault east_in_index "$out/index_pop_rtl" FAIL
 damage index_predecode mdc_east_in.sv "s/high_next\[index_next\[6:3\]\] = 1'b1;/high_next[index_next[5:2]] = 1'b1;/"
 check east_in_predecode_fault east_in_index "$out/index_predecode_rtl" FAIL
+damage tail_rotate mdc_east_in.sv "s/beat_tail_select <= {beat_tail_select\[BEAT_DEPTH-2:0\], beat_tail_select\[BEAT_DEPTH-1\]};/beat_tail_select <= {beat_tail_select[BEAT_DEPTH-3:0], beat_tail_select[BEAT_DEPTH-1:BEAT_DEPTH-2]};/"
+check east_in_tail_fault east_in_tail "$out/tail_rotate_rtl" FAIL
 
 damage operand_pick mdc_east_arb.sv 's/operand <= SUM_BITS.({capture_line\[pick_slice\], pick_slice});/operand <= SUM_BITS'"'"'({capture_line[0], pick_slice});/'
 check east_arb_operand_fault east_arb_operand "$out/operand_pick_rtl" FAIL
