@@ -554,8 +554,11 @@ than in the crossing. It runs from the east queue's empty flag through the
 outstanding table's 128:1 read into E2, and misses by 286.1 ps at SS in t05.
 Commit 7dfc08d gives the table index of the head header a register of its
 own. Run t06, which has it, reads -8.4 ps at SS over the whole top at its
-tree stage. The routed top of run a15 signs the path off at +0.9 ps, still
-the top's worst path (section 16).
+tree stage. The east input also registers the decode of that index as two
+one-hot groups (bits 2:0 in 8 flip-flops and bits 6:3 in 16), loaded with
+the index, so that each entry's select is one AND gate after the registers.
+The routed top of run a15, which predates the groups, signs the path off
+at +0.9 ps, still the top's worst path (section 16).
 
 4.10 East arbitration
 ---------------------
@@ -1622,12 +1625,14 @@ slices, and the sensor's keep-out sits where a spine would run. The path is
 given whole cycles (section 4.9): E2 at the east end reads the outstanding
 table, and the transport registers E3 and E4 carry the header and beats in
 the bands above and below the sensor to E5 at the west edge. The table is
-read from a registered head index, so the 128:1 read starts at a register.
-The crossing itself has margin in run k22:
-E2 to E3 meets setup at SS with +35.9 ps, E3 to E4 with +109.5 ps and E4
+read from a registered head index and its registered one-hot groups, so the
+128:1 read starts at a register with one AND gate per entry, and the groups
+must always equal the decode of the index. The crossing itself has margin
+in run k22: E2 to E3 meets setup at SS with +35.9 ps, E3 to E4 with +109.5 ps and E4
 to E5 with +182.2 ps. The table read into E2 is the worst path of the whole
 top, at +0.9 ps (``u_east_in.header_index[3]`` to ``u_response.e2_payload[11]``),
-and the top's sign-off in run a15 reads the same figure.
+and the top's sign-off in run a15 reads the same figure. Both runs decode
+the index after its register, since they predate the one-hot groups.
 
 16.2 Fill and writeback through the top
 ---------------------------------------
@@ -1678,5 +1683,9 @@ reported beside them. In run k22 the worst is ``east_rdata_valid`` into the
 clock gate of beat 3 of the east input, with +13.1 ps at SS. The 550 ps
 east input delay leaves 561 ps, and the gate's clock pin sits high in the
 tree, 208 ps ahead of the clock arrival that the input delay counts from.
+Each beat gate's enable is one AND gate of the port with one bit of a
+one-hot copy of the beat tail counter (``beat_tail_select``), which must
+always equal the decode of the counter. Run k22 predates the copy and
+times a decode of the counter instead.
 The least hold, +14.8 ps at FF, is ``west_req_hdr[64]`` into the west
 input's request store.

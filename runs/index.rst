@@ -104,6 +104,15 @@ a17    mdc_slice   5d97d68   GDS              n/a         n/a       n/a     0   
 a18    mdc_slice   f78391c+  GDS              n/a         n/a       n/a     0           n/a       n/a          b02-slice-budget-set.rst
 t16    mdc_top     7d68d23+  routed base      -42.5       n/a       -51.1   0           0 (DRT)   n/a          b02-slice-budget-set.rst
 c10    CI          d051d3a   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
+r21    mdc_top     a795731   proofs           n/a         n/a       n/a     n/a         n/a       n/a          r21-top-rtl-predecode.rst
+r22    mdc_top     8c35b51   proofs           n/a         n/a       n/a     n/a         n/a       n/a          r21-top-rtl-predecode.rst
+r23    mdc_top     8c35b51   bench, mutants   n/a         n/a       n/a     n/a         n/a       n/a          r21-top-rtl-predecode.rst
+r24    mdc_top     8c35b51   synthesis        n/a         n/a       n/a     n/a         n/a       7,538        r21-top-rtl-predecode.rst
+r25    mdc_top     8c35b51   equiv, error     n/a         n/a       n/a     n/a         n/a       n/a          r21-top-rtl-predecode.rst
+r26    mdc_top     8c35b51   rtl, synthesis   n/a         n/a       n/a     n/a         n/a       n/a          r21-top-rtl-predecode.rst
+r27    mdc_top     bf2a887   synthesis        n/a         n/a       n/a     n/a         n/a       7,509        r21-top-rtl-predecode.rst
+r28    mdc_top     a795731   synthesis        n/a         n/a       n/a     n/a         n/a       7,535        r21-top-rtl-predecode.rst
+r29    mdc_top     8c35b51   unplaced STA     n/a         n/a       n/a     n/a         n/a       n/a          r21-top-rtl-predecode.rst
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Trials a07 to a11 ran the top's ECO on copies of run a05's build (the
@@ -250,3 +259,11 @@ columns are the ECO's measure of the routed base. Run c10 is ``.ci/run``
 on a fresh clone of d051d3a with an empty home folder: 10 of 10 steps in
 1,923 s.
 
+
+Runs r21 to r29 are the table index predecode and the one-hot beat tail
+of the east input, from a clone with an empty ``build/``: r21 and r22 are
+``make formal``'s script, r23 the top's function checks, r24, r27 and r28
+the top's synthesis with the slice's views of an earlier build (area is
+the synthesized standard cells), r25 and r26 the sign-off's ``equiv`` and
+``rtl`` checks on r24, and r29 OpenSTA on the unplaced netlists of r27
+and r24 from a scratch script outside the repository.
