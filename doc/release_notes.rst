@@ -140,6 +140,11 @@ run. Its changes, and why each was made, are these.
   source of 1.0's unexplained 30 ps legalization loss (probe p21).
 * The ECO measures and mends port skew at SS and FF, late port registers
   included.
+* The east input keeps a predecoded outstanding-table index and a one-hot
+  copy of its beat tail, the causes of the two paths that ended last in
+  1.0's clean runs (runs r21 to r29). With them the top on a16's slice
+  ends global routing's setup repair at +2.6 ps, against -27.2 ps without
+  (trials t17 and t16).
 * The sign-off runs of ``make signoff`` write nothing outside ``build/``;
   ``make record`` renews ``runs/signoff.csv`` afterwards.
 * The bench run ``capture`` kills the two top mutants that survived 1.0

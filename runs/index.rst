@@ -103,6 +103,7 @@ a16    mdc_slice   9b904ca   GDS, sign-off    +4.1        0         +0.5    0   
 a17    mdc_slice   5d97d68   GDS              n/a         n/a       n/a     0           n/a       n/a          b02-slice-budget-set.rst
 a18    mdc_slice   f78391c+  GDS              n/a         n/a       n/a     0           n/a       n/a          b02-slice-budget-set.rst
 t16    mdc_top     7d68d23+  routed base      -42.5       n/a       -51.1   0           0 (DRT)   n/a          b02-slice-budget-set.rst
+t17    mdc_top     7d86aeb-  global route     +2.6 (GR)   0         n/a     0           n/a       n/a          b02-slice-budget-set.rst
 c10    CI          d051d3a   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
 r21    mdc_top     a795731   proofs           n/a         n/a       n/a     n/a         n/a       n/a          r21-top-rtl-predecode.rst
 r22    mdc_top     8c35b51   proofs           n/a         n/a       n/a     n/a         n/a       n/a          r21-top-rtl-predecode.rst
@@ -255,7 +256,10 @@ slack), a17 and a18 were timed by the budget check's slice side on the
 flow's own extraction, and a18 has the slice hold margin of f78391c (hence
 the ``+``). Trial t16 is the top's layout on a16's slice with the flow of
 7d68d23 and the global-route hook of 0931754 (hence the ``+``); its
-columns are the ECO's measure of the routed base. Run c10 is ``.ci/run``
+columns are the ECO's measure of the routed base. Trial t17 is t16 with
+the east input's predecode and one-hot beat tail of cd207fb and 0393289
+(the files of 7d86aeb's design, hence the ``-``), its figure the setup on
+global-route parasitics after the hook's repair (t16: -27.2 ps). Run c10 is ``.ci/run``
 on a fresh clone of d051d3a with an empty home folder: 10 of 10 steps in
 1,923 s.
 

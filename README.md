@@ -142,11 +142,17 @@ release 1.1. Run names refer to `runs/index.rst`.
   object's handle, which is its address (runs/d11-top-repeatability.rst).
 - The causes of the two paths that ended last in the clean runs of 1.0
   are read (runs/p11-top-base-families.rst): the outstanding table's read
-  into E2 decodes its index after the register at the table's east end,
-  and the east read-data valid reaches the beat clock gates through a
-  decode placed by the port's input buffer. A predecoded table index and
-  a one-hot copy of the beat tail pass the bench, coverage, mutants and
-  proofs (runs/r21-top-rtl-predecode.rst) but are not on this line.
+  into E2 decoded its index after the register at the table's east end,
+  and the east read-data valid reached the beat clock gates through a
+  decode placed by the port's input buffer. The east input now keeps a
+  predecoded table index and a one-hot copy of the beat tail, which pass
+  the bench, coverage, mutants and proofs, and the synthesized netlist
+  equals the RTL by sign-off's rtl check (runs/r21-top-rtl-predecode.rst);
+  sign-off's equiv check, which needs a final layout, has not run on
+  them. With them the top on a16's slice ends global routing's setup
+  repair at +2.6 ps with no failing endpoint, against -27.2 ps on 6
+  without them (trials t17 and t16); t17's routing had not ended when
+  this was written.
 - A `make signoff` no longer writes `runs/signoff.csv`, so the record of
   the slice, whose setup slack moved from +48.2 to +4.1 ps in a16, is
   renewed by `make record` from the build of the next full run.
