@@ -113,11 +113,37 @@ Sign-off's port rule admits no driver stronger than drive 8, so the
 clock reference cannot be made the top's. The comparison is reported by
 the budget check and not judged; flat timing checks those paths.
 
-5. Not run
+5. Top trials on a16's slice
+============================
+
+Trial t16 laid out the top on a16's slice with the flow of 7d68d23 and
+the global-route hook of 0931754, and t17 the same with the east input's
+predecode and one-hot beat tail. The figures below are the hook's on
+global-route parasitics and the ECO's measure of the routed base.
+
+==========================================  ==================  ==================
+Figure                                      t16                 t17
+==========================================  ==================  ==================
+setup at global route, before the repair    -87.7 ps (179)      -106.6 ps (332)
+setup at global route, after the repair     -27.2 ps (6)        +2.6 ps (0)
+routed base, setup SS                       -42.5 ps (10)       not routed yet
+routed base, hold FF                        -51.1 ps (981)      not routed yet
+routed base, port skew SS and FF            61.9 and 71.4 ps    not routed yet
+==========================================  ==================  ==================
+
+The budget check on t16's routed base (its netlist written without the
+physical cells, the ECO's extraction, a16's slice against the set of
+5d97d68) keeps 10.8 ps or more on every maximum row on the top's side,
+the scan outputs' being the least. It misses the output hold rows, by
+11.4 ps on the results at SS, 41.0 ps on the queue outputs at SS and
+49.0 ps on the writeback outputs at FF, since the top's flow repairs hold
+only in its ECO.
+
+6. Not run
 ==========
 
-Neither slice trial has a top built on it through the ECO, so the budget
-check has not run on a routed top of this set. The fill inputs' two sides
+No slice trial has a top built on it through the ECO, so the budget check
+has not run on a finished top of this set. The fill inputs' two sides
 are within a few picoseconds of the 20 ps that both margins need, and the
 fix at their cause, a copy of the response stage's fill registers next to
 each slice, is not made.
