@@ -92,7 +92,10 @@ shows the target failing on each damaged view.
 * The ECO's first round loses about 30 ps of setup in legalization.
   Part of it comes from hold buffers inserted with no setup margin
   (diagnostic p01); the rest is a change of the parasitic view of a net
-  that legalization leaves untouched (p03), whose source was not found.
+  that legalization leaves untouched (p03), whose source was found after
+  the release: the resizer prices the net of a cell whose threshold
+  voltage it swapped on the placement estimate, and the ECO's re-read then
+  gives it back its routed wire (probe p21, runs/p11-top-base-families.rst).
   Later rounds recover it, at a cost of routing time.
 * The SRAMs and register files have typical views only, with 10% derates,
   and their power is fixed, so timing, power and drop are estimates. The

@@ -87,7 +87,10 @@ moved, and the net ``u_dispatch.decode_load`` kept its two pins at the
 same places, yet its wire capacitance reads 15.5 fF after legalization
 against 4.3 fF before, which takes the enable's slew from 62 ps to 205 ps
 and the gate's setup time to 93 ps. Where this change of the parasitic
-view of an untouched net comes from was not found. A setup margin in the
+view of an untouched net comes from was not found here; probe p21 found
+it later in the setup repair, which prices the net of a cell whose
+threshold voltage it swapped on the placement estimate, while the ECO's
+re-read gives it back its routed wire (runs/p11-top-base-families.rst). A setup margin in the
 hold repair removes one of the two sources of the loss, and has not been
 tried in a routed round.
 
