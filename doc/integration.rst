@@ -491,15 +491,15 @@ both modes and take the default. The set is this.
 ======================================  =========  ==================  ==================
 Group                                   Direction  Func, min to max    Shift, min to max
 ======================================  =========  ==================  ==================
-default (``scan_en``, ``test_mode``)    both       0 to 667 ps         0 to 2,000 ps
-``lkp_*`` requests                      input      0 to 815 ps         0 to 2,000 ps
+default (``scan_en``, ``test_mode``)    both       15 to 667 ps        15 to 2,000 ps
+``lkp_*`` requests                      input      15 to 815 ps        15 to 2,000 ps
 ``lkp_crd``                             output     -50 to 667 ps       -50 to 2,000 ps
 ``res_*``, ``inst_*``, ``open_ok``      output     -62 to 667 ps       -62 to 2,000 ps
 ``fwb_*`` queue                         output     -62 to 667 ps       -62 to 2,000 ps
 ``fwb_pop``                             input      0 to 667 ps         0 to 2,000 ps
 ``wb_valid``, ``wb_data``               output     -30 to 805 ps       -30 to 2,000 ps
 ``wb_pull``                             input      0 to 667 ps         0 to 2,000 ps
-``fill_*``                              input      -15 to 757 ps       -15 to 2,000 ps
+``fill_*``                              input      -7 to 757 ps        -7 to 2,000 ps
 ``flush_start``                         input      -15 to 667 ps       -15 to 2,000 ps
 ``flush_done``, ``empty``, ``idle``     output     -30 to 667 ps       -30 to 2,000 ps
 ``rst_n``                               input      -20 to 667 ps       -20 to 2,000 ps
@@ -549,16 +549,25 @@ reset, min, FF      ``u_slice0``          0.5 ps      20.5 ps       2.7 ps      
 
 The slice margins of b02 belong to a15's slice, which was built against a
 minimum of 0 ps on every port, so the four minimum rows are what the
-rebuilt slice must repair. The lookup inputs of ``u_slice1`` and
+rebuilt slice must repair. The slice rebuilt against that first set
+(trial a16) lost its hold room at the lookup inputs to their setup repair
+and its setup room at the fill inputs to the hold buffers that a -15 ps
+minimum asked for, so the lookup minimum rose to 15 ps and the fill
+minimum to -7 ps. With its hold repaired 25 ps past zero, the slice of
+trial a18 keeps 10 ps on every row but the fill inputs' minimum (8.5 ps
+at FF). The fill inputs' hold window, the top's 3.8 ps and the slice's
+15.5 ps, is under the 20 ps that both margins need, and is an open item
+(section 10). The lookup inputs of ``u_slice1`` and
 ``u_slice3`` arrive 250 to 380 ps later than those of ``u_slice0`` and
 ``u_slice2``, since the dispatch stage sits nearer to the latter.
 
 10. Open Items
 ==============
 
-Both levels are signed off in run a15, and flat timing of both levels
-passes there. The figures below are the least margins of that run and the
-items that rest on estimates.
+Both levels are signed off in run a15 (release 1.0), and flat timing of
+both levels passes there. The figures below are the least margins of that
+run, the open item of the main line's budget set, and the items that rest
+on estimates.
 
 ==================================  ==========  ================================================  =========
 Item                                Limit       Figure                                            Run
@@ -567,8 +576,10 @@ setup, top, SS                      0 ps        +0.9 ps, the outstanding table's
 port skew, top, FF                  55.6 ps     54.8 ps, ``u_west_in.wdq_data[158]`` clocked      a15
                                                 late
 flat hold, FF                       0 ps        +9.8 ps inside the slices, +12.9 ps at the top    a15
-slice port budgets                  667 ps      four groups over on the routed top, up to         a15, b01
+slice port budgets (1.0)            667 ps      four groups over on the routed top, up to         a15, b01
                                                 792.2 ps; the slice meets each (section 9.1)
+fill inputs' minimum, main line     10 ps       8.5 ps on the slice's side at FF, the top's and   a18, b02
+                                                the slice's windows 19.3 ps together
 ==================================  ==========  ================================================  =========
 
 The following figures are estimates. The SRAMs and register files have
