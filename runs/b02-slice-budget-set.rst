@@ -129,7 +129,15 @@ setup at global route, after the repair     -27.2 ps (6)        +2.6 ps (0)
 routed base, setup SS                       -42.5 ps (10)       not routed yet
 routed base, hold FF                        -51.1 ps (981)      not routed yet
 routed base, port skew SS and FF            61.9 and 71.4 ps    not routed yet
+ECO round 1 legalized, setup SS             -42.5 ps (8)        not run
+ECO round 1 legalized, hold FF              +17.9 ps            not run
+ECO round 1 legalized, port skew SS and FF  47.4 and 40.5 ps    not run
 ==========================================  ==================  ==================
+
+The ECO of this line could not repair t16's worst path, the east read
+data valid into the enable of the beat clock gate ``g_beat[3]`` (-41.8 ps
+after its setup repair), which t17's one-hot beat tail removes; t16's
+ECO was stopped by hand after round 1's legalization.
 
 The budget check on t16's routed base (its netlist written without the
 physical cells, the ECO's extraction, a16's slice against the set of

@@ -127,10 +127,11 @@ release 1.1. Run names refer to `runs/index.rst`.
   the ECO's measure), against a15's -120.9 ps on 133. The setup repair on
   global-route parasitics (-87.7 to -27.2 ps in t16) and the tree stage's
   hold repair with a setup margin made the difference. The ECO with its
-  changes of this line had not finished a round on t16 when this was
-  written; its first round on a15's base reached +13.7 ps of setup after
-  legalization (probe p21) and 54.7 ps of port skew at FF (trial e23),
-  neither routed.
+  changes of this line took t16 after its first round's legalization to
+  -42.5 ps at SS on 8 endpoints, hold +17.9 ps at FF and port skew 47.4
+  and 40.5 ps at SS and FF; the worst path, east read-data valid into a
+  beat clock gate's enable, is the one that the one-hot beat tail below
+  removes, and t16's ECO was stopped there.
 - The ECO measures and mends port skew at SS and FF. With the typical
   corner loaded as well, its SDC took another reference register and its
   first round inserted 7,632 hold buffers on a15's base against 170
