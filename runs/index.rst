@@ -105,6 +105,7 @@ a18    mdc_slice   f78391c+  GDS              n/a         n/a       n/a     0   
 t16    mdc_top     7d68d23+  routed base      -42.5       n/a       -51.1   0           0 (DRT)   n/a          b02-slice-budget-set.rst
 t17    mdc_top     7d86aeb-  global route     +2.6 (GR)   0         n/a     0           n/a       n/a          b02-slice-budget-set.rst
 c10    CI          d051d3a   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
+c11    CI          7d86aeb   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
 r21    mdc_top     a795731   proofs           n/a         n/a       n/a     n/a         n/a       n/a          r21-top-rtl-predecode.rst
 r22    mdc_top     8c35b51   proofs           n/a         n/a       n/a     n/a         n/a       n/a          r21-top-rtl-predecode.rst
 r23    mdc_top     8c35b51   bench, mutants   n/a         n/a       n/a     n/a         n/a       n/a          r21-top-rtl-predecode.rst
@@ -261,7 +262,8 @@ the east input's predecode and one-hot beat tail of cd207fb and 0393289
 (the files of 7d86aeb's design, hence the ``-``), its figure the setup on
 global-route parasitics after the hook's repair (t16: -27.2 ps). Run c10 is ``.ci/run``
 on a fresh clone of d051d3a with an empty home folder: 10 of 10 steps in
-1,923 s.
+1,923 s, and c11 the same on 7d86aeb, with the east input's predecode and
+one-hot beat tail: 10 of 10 in 2,225 s.
 
 
 Runs r21 to r29 are the table index predecode and the one-hot beat tail
