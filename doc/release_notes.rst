@@ -158,16 +158,18 @@ run. Its changes, and why each was made, are these.
   which a timing update before ``write_timing_model`` counted twice (run
   x23).
 
-Neither level has been signed off on this line. The slice was rebuilt
-against the set and signed off in trial a16 in every check but the
-record, whose setup slack moved from +48.2 ps to +4.1 ps, since the port
-paths of the new budgets are now the slice's worst. Hold at its ports
-stayed below the 10 ps that the set asks for in a16 and a17, and the
-slice's hold repair margin is raised for the next trial. The fill inputs'
-two sides come within a few picoseconds of the 20 ps that both margins
-need, and the two sides add up to more than flat timing on the output
-hold rows by up to 61 ps, since the slice's own analysis drives its
-clock port with the set's BUFx4 (run b04). The records are
-``runs/b02-slice-budget-set.rst``, ``runs/d11-top-repeatability.rst`` and
-``runs/p11-top-base-families.rst``.
-
+Neither level has been signed off on this line. The slice rebuilt
+against the set, with its hold repaired 25 ps past zero, signs off in
+every check but the record, whose cell area it moves by 7% (trial a18:
+setup +46.6 ps, hold +7.8 ps), and keeps 10 ps on every budget row but
+the fill inputs' minimum, 8.5 ps at FF. The fill inputs' two sides come
+within a few picoseconds of the 20 ps that both margins need, and the
+two sides add up to more than flat timing on the output hold rows by up
+to 61 ps, since the slice's own analysis drives its clock port with the
+set's BUFx4 (run b04). The top on a16's slice routes at -49.6 ps at SS
+(trial t17, against a15's -120.9 ps), and the ECO's first round repairs
+it to +20.0 ps and keeps +14.2 ps after legalization, with hold
++10.7 ps at FF; that round's routing had not ended at this writing. The
+records are ``runs/b02-slice-budget-set.rst``,
+``runs/d11-top-repeatability.rst``, ``runs/p11-top-base-families.rst``
+and ``runs/r21-top-rtl-predecode.rst``.

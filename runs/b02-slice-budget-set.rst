@@ -92,7 +92,16 @@ The lookup inputs lost their hold room because the setup repair to the
 The fill inputs lost setup to the hold buffers that the -15 ps minimum
 asked for. Commit 5d97d68 therefore moves the lookup minimum to 15 ps,
 where a15's top keeps 17.8 ps, and the fill minimum to -7 ps, where it
-keeps 10.8 ps. Trial a17 rebuilds the slice with that set.
+keeps 10.8 ps. Trial a17 rebuilt the slice with that set: its lookup,
+fill and scan inputs still kept only 5.0 to 8.6 ps of hold at FF, and
+the lookup, fill, scan, queue-pop and reset inputs -8.4 to 6.6 ps in
+shift. Commit f78391c therefore repairs the slice's
+hold 25 ps past zero, and trial a18 with it keeps 11.9 ps or more on
+every minimum row but the fill inputs' (8.5 ps at FF, room -15.5 ps) and
+46.8 ps or more on every maximum row. a18's sign-off passed 27 checks and
+failed only the record, on the cell area that the hold margin adds
+(3,250.9 against 3,036.9 um2), with setup +46.6 ps at SS and hold
++7.8 ps at FF.
 
 4. Both sides against flat timing
 =================================
@@ -126,18 +135,30 @@ Figure                                      t16                 t17
 ==========================================  ==================  ==================
 setup at global route, before the repair    -87.7 ps (179)      -106.6 ps (332)
 setup at global route, after the repair     -27.2 ps (6)        +2.6 ps (0)
-routed base, setup SS                       -42.5 ps (10)       not routed yet
-routed base, hold FF                        -51.1 ps (981)      not routed yet
-routed base, port skew SS and FF            61.9 and 71.4 ps    not routed yet
-ECO round 1 legalized, setup SS             -42.5 ps (8)        not run
-ECO round 1 legalized, hold FF              +17.9 ps            not run
-ECO round 1 legalized, port skew SS and FF  47.4 and 40.5 ps    not run
+routed base, setup SS                       -42.5 ps (10)       -49.6 ps (12)
+routed base, hold FF                        -51.1 ps (981)      -31.7 ps (140)
+routed base, port skew SS and FF            61.9 and 71.4 ps    69.0 and 62.0 ps
+ECO round 1 repaired, setup SS              -41.8 ps (8)        +20.0 ps (0)
+ECO round 1 legalized, setup SS             -42.5 ps (8)        +14.2 ps (0)
+ECO round 1 legalized, hold FF              +17.9 ps            +10.7 ps
+ECO round 1 legalized, port skew SS and FF  47.4 and 40.5 ps    52.8 and 39.9 ps
 ==========================================  ==================  ==================
 
 The ECO of this line could not repair t16's worst path, the east read
 data valid into the enable of the beat clock gate ``g_beat[3]`` (-41.8 ps
 after its setup repair), which t17's one-hot beat tail removes; t16's
-ECO was stopped by hand after round 1's legalization.
+ECO was stopped by hand after round 1's legalization. In t17 the routed
+base still reads -49.6 ps, since the repair on global-route parasitics
+does not see every route's detour, but the ECO's first round repairs it
+to +20.0 ps and legalization then costs 5.8 ps, against about 30 ps in
+release 1.0's first round. That round's routing had not ended when this
+was written.
+
+.. figure:: t17-top-routed.png
+
+   The routed base of trial t17: the four slices, the spine with the
+   register files at its west end and the sensor with its halo at the
+   centre.
 
 The budget check on t16's routed base (its netlist written without the
 physical cells, the ECO's extraction, a16's slice against the set of

@@ -101,9 +101,10 @@ b03    both        2c950a0   budget faults    n/a         n/a       n/a     n/a 
 b04    both        67fbd8b   flat, budgets    +0.9        0         +9.8    n/a         n/a       n/a          b02-slice-budget-set.rst
 a16    mdc_slice   9b904ca   GDS, sign-off    +4.1        0         +0.5    0           0         3,027        b02-slice-budget-set.rst
 a17    mdc_slice   5d97d68   GDS              n/a         n/a       n/a     0           n/a       n/a          b02-slice-budget-set.rst
-a18    mdc_slice   f78391c+  GDS              n/a         n/a       n/a     0           n/a       n/a          b02-slice-budget-set.rst
+a18    mdc_slice   f78391c+  GDS, sign-off    +46.6       0         +7.8    0           0         3,251        b02-slice-budget-set.rst
 t16    mdc_top     7d68d23+  routed base      -42.5       n/a       -51.1   0           0 (DRT)   n/a          b02-slice-budget-set.rst
-t17    mdc_top     7d86aeb-  global route     +2.6 (GR)   0         n/a     0           n/a       n/a          b02-slice-budget-set.rst
+t17    mdc_top     7d86aeb-  routed base      -49.6       n/a       -31.7   0           0 (DRT)   n/a          b02-slice-budget-set.rst
+t17e   mdc_top     7d86aeb-  ECO 1, legal     +14.2       n/a       +10.7   n/a         n/a       n/a          b02-slice-budget-set.rst
 c10    CI          d051d3a   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
 c11    CI          7d86aeb   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
 r21    mdc_top     a795731   proofs           n/a         n/a       n/a     n/a         n/a       n/a          r21-top-rtl-predecode.rst
@@ -255,12 +256,15 @@ hold). Trials a16 to a18 rebuild the slice against the set; a16 ran the
 slice's sign-off (27 checks passed, the record failed on the moved setup
 slack), a17 and a18 were timed by the budget check's slice side on the
 flow's own extraction, and a18 has the slice hold margin of f78391c (hence
-the ``+``). Trial t16 is the top's layout on a16's slice with the flow of
+the ``+``) and ran the slice's sign-off too. Trial t16 is the top's layout on a16's slice with the flow of
 7d68d23 and the global-route hook of 0931754 (hence the ``+``); its
 columns are the ECO's measure of the routed base. Trial t17 is t16 with
 the east input's predecode and one-hot beat tail of cd207fb and 0393289
-(the files of 7d86aeb's design, hence the ``-``), its figure the setup on
-global-route parasitics after the hook's repair (t16: -27.2 ps). Run c10 is ``.ci/run``
+(the files of 7d86aeb's design, hence the ``-``); its columns are the
+ECO's measure of the routed base, and t17e's those of its ECO's first
+round after legalization, before that round's routing. a18's sign-off
+passed 27 checks and failed the record on the cell area that its hold
+repair margin added (3,250.9 against 3,036.9 um2). Run c10 is ``.ci/run``
 on a fresh clone of d051d3a with an empty home folder: 10 of 10 steps in
 1,923 s, and c11 the same on 7d86aeb, with the east input's predecode and
 one-hot beat tail: 10 of 10 in 2,225 s.

@@ -39,12 +39,16 @@ caught, and `make handoff` wrote 95 views (run h02).
 The main line after 13b9d61 is not signed off. It re-budgets the slice
 ports per group and reworks the top's flow toward release 1.1
 (Delphinus-MDC Release Notes, section 5), and no `make signoff` has run
-on it. Its trials so far: the slice rebuilt against the budget set signs
-off in every check but the record (trial a16: setup +4.1 ps, hold +0.5 ps,
-27 passed); with the slice's hold repair margin raised, the slice keeps
-10 ps on every budget row but the fill inputs' minimum (trial a18, 8.5 ps
-at FF); the top's routed base on a16's slice reads -42.5 ps at SS on 10
-endpoints against a15's -120.9 ps on 133 (trial t16, the ECO's measure).
+on it. Its trials so far: the slice rebuilt against the budget set with
+its hold repaired 25 ps past zero signs off in every check but the
+record, which its added cell area moves (trial a18: setup +46.6 ps, hold
++7.8 ps, 27 passed), and keeps 10 ps on every budget row but the fill
+inputs' minimum (8.5 ps at FF); the top on a16's slice with the east
+input's new registers routes at -49.6 ps at SS, and the ECO's first round
+repairs that to +20.0 ps and keeps +14.2 ps after legalization, hold
++10.7 ps at FF (trial t17, the ECO's measure; its routing had not ended
+when this was written).
+
 Every figure in the table is a15's, the figures of release 1.0, unless
 the row names another run.
 
@@ -123,15 +127,18 @@ release 1.1. Run names refer to `runs/index.rst`.
   with the same cell's slews. The budget check reports the comparison and
   does not judge it; flat timing checks those paths.
 - The top's routed base on a16's slice reads -42.5 ps at SS on 10
-  endpoints, hold -51.1 ps at FF on 981 and port skew 71.4 ps at FF (t16,
-  the ECO's measure), against a15's -120.9 ps on 133. The setup repair on
-  global-route parasitics (-87.7 to -27.2 ps in t16) and the tree stage's
-  hold repair with a setup margin made the difference. The ECO with its
-  changes of this line took t16 after its first round's legalization to
-  -42.5 ps at SS on 8 endpoints, hold +17.9 ps at FF and port skew 47.4
-  and 40.5 ps at SS and FF; the worst path, east read-data valid into a
-  beat clock gate's enable, is the one that the one-hot beat tail below
-  removes, and t16's ECO was stopped there.
+  endpoints (t16) and, with the east input's new registers, -49.6 ps on
+  12 (t17), against a15's -120.9 ps on 133 (the ECO's measure): within
+  about 50 ps of zero, not yet the 30 ps aimed at. The setup repair on
+  global-route parasitics (-87.7 to -27.2 ps in t16, -106.6 to +2.6 ps
+  in t17) and the tree stage's hold repair with a setup margin made the
+  difference, and the repair does not see every route's detour. In t17
+  the ECO's first round repairs setup to +20.0 ps and loses 5.8 ps in
+  legalization (+14.2 ps, hold +10.7 ps at FF, port skew 52.8 and
+  39.9 ps at SS and FF), against about 30 ps in release 1.0's first
+  round; its routing and later rounds had not ended when this was
+  written. t16, without the east input's one-hot beat tail, could not
+  repair the beat clock gate's enable (-41.8 ps) and its ECO was stopped.
 - The ECO measures and mends port skew at SS and FF. With the typical
   corner loaded as well, its SDC took another reference register and its
   first round inserted 7,632 hold buffers on a15's base against 170
@@ -152,8 +159,8 @@ release 1.1. Run names refer to `runs/index.rst`.
   sign-off's equiv check, which needs a final layout, has not run on
   them. With them the top on a16's slice ends global routing's setup
   repair at +2.6 ps with no failing endpoint, against -27.2 ps on 6
-  without them (trials t17 and t16); t17's routing had not ended when
-  this was written.
+  without them (trials t17 and t16), and t17's ECO then repairs the
+  routed base (the item above).
 - A `make signoff` no longer writes `runs/signoff.csv`, so the record of
   the slice, whose setup slack moved from +48.2 to +4.1 ps in a16, is
   renewed by `make record` from the build of the next full run.
