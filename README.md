@@ -241,7 +241,8 @@ project's own checks need Icarus Verilog and OpenSTA (`sta`).
 | `make scan-shift`, `make four-state`, `make targets`, `make flat-timing` | the own checks one by one; each has a fault target (`scan-shift-fault`, `four-state-fault`, `targets-faults`, `flat-timing-fault`) |
 | `make risk-paths` | flat slack at SS and FF of the four known timing risks (response crossing, fill and writeback, read-modify-write loop, hazard check) and of the top's input ports, one table per corner in `build/flat_timing/risk_paths/`; a report that fails only when a group finds no cell or path (fault target `risk-paths-fault`) |
 | `make slice-abstract` | the slice's Liberty views against flat timing at SS, TT and FF: setup and hold requirements of the inputs and clock to output of the outputs per port group, failing where one parts from flat by more than 30 ps, in `build/slice_abstract/` (fault target `slice-abstract-fault`) |
-| `make slice-budgets` | the routed slice alone at SS and FF with each port group's delay set to the top side that `make handoff` measured on the routed top: setup slack and the largest delay met per group, in `build/slice_budgets/` (fault target `slice-budgets-fault`) |
+| `make budget-check`, `make slice-budgets` | the slice port budget set timed on both sides (the routed top in all four placements and the routed slice, func and shift, SS and FF, on sign-off's layouts and extraction, beside flat timing's paths through each group), failing under 10 ps on either side, in `build/budgets/`; `slice-budgets` times the slice's side alone (fault target `budget-check-fault`) |
+| `make record` | renews `runs/signoff.csv` from the build of a finished `make signoff`, for a commit of its own; the sign-off runs of `make signoff` write nothing outside `build/` |
 | `make model` | the Murphi models (several minutes, outside CI) |
 | `make handoff` | the hand-off views of both levels and the sensor from the final databases and sign-off runs into `build/handoff/`, with a manifest of checksums; fails on any missing or empty view (fault target `handoff-fault`) |
 | `make formal` | the RTL's proofs and bounded checks, each with its fault case (in CI) |
