@@ -469,7 +469,9 @@ SDC                 ``mdc_top``, func and shift      the constraints of section 
 sensor views        LEF, Liberty SS, TT, FF          the sensor's abstract and timing (section 6)
 slice views         register latency per corner      mean, min and max register arrival from the
                                                      slice's clock pin (section 3.2)
-slice budgets       ``mdc_slice``                    one set for all four placements (section 9.1)
+slice budgets       ``mdc_slice``, the set and the   one set for all four placements, and the
+                    budget check's table             budget check's figures of both sides
+                                                     (section 9.1)
 reports             sign-off of both levels, flat    setup and hold per mode and corner, slew,
                     timing                           clocks, IR drop and power
 manifest            all files above                  the list of the hand-off's files
