@@ -169,7 +169,8 @@ to 61 ps, since the slice's own analysis drives its clock port with the
 set's BUFx4 (run b04). The top on a16's slice routes at -49.6 ps at SS
 (trial t17, against a15's -120.9 ps), and the ECO's first round repairs
 it to +20.0 ps and keeps +14.2 ps after legalization, with hold
-+10.7 ps at FF; that round's routing had not ended at this writing. The
++10.7 ps at FF; routed, that round reads -29.8 ps at SS and -9.1 ps of
+hold at FF, against -63.5 ps and -1.6 ps in a15's first round. The
 records are ``runs/b02-slice-budget-set.rst``,
 ``runs/d11-top-repeatability.rst``, ``runs/p11-top-base-families.rst``
 and ``runs/r21-top-rtl-predecode.rst``.

@@ -142,6 +142,9 @@ ECO round 1 repaired, setup SS              -41.8 ps (8)        +20.0 ps (0)
 ECO round 1 legalized, setup SS             -42.5 ps (8)        +14.2 ps (0)
 ECO round 1 legalized, hold FF              +17.9 ps            +10.7 ps
 ECO round 1 legalized, port skew SS and FF  47.4 and 40.5 ps    52.8 and 39.9 ps
+ECO round 1 routed, setup SS                not routed          -29.8 ps (7)
+ECO round 1 routed, hold FF                 not routed          -9.1 ps (4)
+ECO round 1 routed, port skew SS and FF     not routed          52.3 and 47.9 ps
 ==========================================  ==================  ==================
 
 The ECO of this line could not repair t16's worst path, the east read
@@ -151,8 +154,10 @@ ECO was stopped by hand after round 1's legalization. In t17 the routed
 base still reads -49.6 ps, since the repair on global-route parasitics
 does not see every route's detour, but the ECO's first round repairs it
 to +20.0 ps and legalization then costs 5.8 ps, against about 30 ps in
-release 1.0's first round. That round's routing had not ended when this
-was written.
+release 1.0's first round. Routed, the round reads -29.8 ps at SS on 7
+endpoints and -9.1 ps of hold at FF on 4 (a15's first round: -63.5 ps and
+-1.6 ps), so routing still costs it 44 ps. t17's ECO was stopped by hand
+in its second round.
 
 .. figure:: t17-top-routed.png
 

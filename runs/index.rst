@@ -104,7 +104,7 @@ a17    mdc_slice   5d97d68   GDS              n/a         n/a       n/a     0   
 a18    mdc_slice   f78391c+  GDS, sign-off    +46.6       0         +7.8    0           0         3,251        b02-slice-budget-set.rst
 t16    mdc_top     7d68d23+  routed base      -42.5       n/a       -51.1   0           0 (DRT)   n/a          b02-slice-budget-set.rst
 t17    mdc_top     7d86aeb-  routed base      -49.6       n/a       -31.7   0           0 (DRT)   n/a          b02-slice-budget-set.rst
-t17e   mdc_top     7d86aeb-  ECO 1, legal     +14.2       n/a       +10.7   n/a         n/a       n/a          b02-slice-budget-set.rst
+t17e   mdc_top     7d86aeb-  ECO 1, routed    -29.8       n/a       -9.1    0           0 (DRT)   n/a          b02-slice-budget-set.rst
 c10    CI          d051d3a   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
 c11    CI          7d86aeb   make ci           n/a         n/a       n/a     n/a         n/a       n/a          this table, note below
 r21    mdc_top     a795731   proofs           n/a         n/a       n/a     n/a         n/a       n/a          r21-top-rtl-predecode.rst
@@ -262,7 +262,8 @@ columns are the ECO's measure of the routed base. Trial t17 is t16 with
 the east input's predecode and one-hot beat tail of cd207fb and 0393289
 (the files of 7d86aeb's design, hence the ``-``); its columns are the
 ECO's measure of the routed base, and t17e's those of its ECO's first
-round after legalization, before that round's routing. a18's sign-off
+round routed (+14.2 ps of setup and +10.7 ps of hold after legalization);
+it was stopped by hand in the second round. a18's sign-off
 passed 27 checks and failed the record on the cell area that its hold
 repair margin added (3,250.9 against 3,036.9 um2). Run c10 is ``.ci/run``
 on a fresh clone of d051d3a with an empty home folder: 10 of 10 steps in

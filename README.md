@@ -45,9 +45,9 @@ record, which its added cell area moves (trial a18: setup +46.6 ps, hold
 +7.8 ps, 27 passed), and keeps 10 ps on every budget row but the fill
 inputs' minimum (8.5 ps at FF); the top on a16's slice with the east
 input's new registers routes at -49.6 ps at SS, and the ECO's first round
-repairs that to +20.0 ps and keeps +14.2 ps after legalization, hold
-+10.7 ps at FF (trial t17, the ECO's measure; its routing had not ended
-when this was written).
+repairs that to +20.0 ps and keeps +14.2 ps after legalization, and
+-29.8 ps at SS with hold -9.1 ps at FF once routed (trial t17, the
+ECO's measure; stopped in its second round).
 
 Every figure in the table is a15's, the figures of release 1.0, unless
 the row names another run.
@@ -136,8 +136,10 @@ release 1.1. Run names refer to `runs/index.rst`.
   the ECO's first round repairs setup to +20.0 ps and loses 5.8 ps in
   legalization (+14.2 ps, hold +10.7 ps at FF, port skew 52.8 and
   39.9 ps at SS and FF), against about 30 ps in release 1.0's first
-  round; its routing and later rounds had not ended when this was
-  written. t16, without the east input's one-hot beat tail, could not
+  round. Routed, the round reads -29.8 ps at SS on 7 endpoints, hold
+  -9.1 ps at FF and port skew 52.3 and 47.9 ps (a15's first round routed
+  at -63.5 ps), so routing still costs a round about 44 ps; the later
+  rounds did not run. t16, without the east input's one-hot beat tail, could not
   repair the beat clock gate's enable (-41.8 ps) and its ECO was stopped.
 - The ECO measures and mends port skew at SS and FF. With the typical
   corner loaded as well, its SDC took another reference register and its
