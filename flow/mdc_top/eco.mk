@@ -31,6 +31,9 @@ MDC_TOP_ECO_INPUTS = $(MDC_TOP_ECO)/6_0_eco_routed.spef \
                      $(MDC_ROOT)/flow/mdc_top/parasitics.tcl \
                      $(MDC_ROOT)/flow/mdc_top/constraints/mdc_top.sdc \
                      $(MDC_ROOT)/flow/common/mend_hold.tcl \
+                     $(MDC_ROOT)/flow/mdc_top/budget_hold.tcl \
+                     $(MDC_ROOT)/signoff/mdc_slice.budgets.toml \
+                     $(MDC_ROOT)/flow/mdc_slice/constraints/budgets.tcl \
                      $(MDC_ROOT)/flow/common/spef_merge.py
 
 .PHONY: mdc_top-eco

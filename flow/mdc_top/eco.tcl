@@ -14,6 +14,7 @@ set ::eco_dir [file dirname [file normalize [info script]]]
 set ::eco_tag $::env(MDC_TOP_ECO_TAG)
 set ::eco_hold_cells 0
 source [file join [file dirname [info script]] .. common mend_hold.tcl]
+source [file join [file dirname [info script]] budget_hold.tcl]
 
 # ---------------------------------------------------------------- measures
 # Every figure is read on the extracted wires: setup at SS, hold at SS and
@@ -41,6 +42,20 @@ set ::eco_hold_cell_ps 15.0
 # a05e, where 60 ps had been allowed and the endpoint then missed setup by
 # 55.9 ps.
 set ::eco_hold_cell_ss_ps 125.0
+# The top's side of each slice pin's minimum budget (budget_hold.tcl) is
+# mended to this margin in the ECO's view, with BUFx2 (about 12 ps at FF
+# and 60 ps at SS) or, for a larger need, HB4xp67 cells (about 40 ps at FF
+# and 135 ps at SS; 41.7 and 138.5 ps on a18's slice), so that the budget
+# check keeps its 10 ps.
+set ::eco_budget_target  20.0
+# At setup the model's input arcs are the slice's own, which leave the top
+# more time than the budget set at the fill inputs (trial t17's first round:
+# 764.1 ps at a fill pin against the budget's 757 ps, met on the model).
+# The setup repairs therefore count this much more uncertainty at the
+# slices' clock pins, which time every slice input; every other input group
+# kept 115 ps or more of the top's side there.
+set ::eco_budget_setup_ps 30.0
+set ::eco_budget_cells   {{BUFx2_ASAP7_75t_R 12.0 60.0} {HB4xp67_ASAP7_75t_R 40.0 135.0}}
 # Clock buffers of the capture skew step, about 15 ps a stage at SS, six
 # at most. The step aims 45 ps past the limit on the routed wires.
 set ::eco_skew_cell    BUFx2_ASAP7_75t_L
@@ -534,6 +549,17 @@ proc ::eco_setup_room {pin cells} {
   return [expr {$setup_slack >= $::eco_setup_margin + $cells * $::eco_hold_cell_ss_ps}]
 }
 
+# The slices' clock pins take the SDC's setup uncertainty plus
+# ::eco_budget_setup_ps while the setup repairs run, and the SDC's alone for
+# every measure.
+proc ::eco_budget_setup {state} {
+  set uncertainty 30.0
+  if {$state eq "on"} {
+    set uncertainty [expr {$uncertainty + $::eco_budget_setup_ps}]
+  }
+  set_clock_uncertainty -setup $uncertainty [get_pins u_slice*/clk]
+}
+
 # Delay cells ahead of one input pin (::delay_chain of mend_hold.tcl).
 proc ::eco_delay_pin {iterm cells} {
   set master [[ord::get_db] findMaster $::eco_hold_cell]
@@ -624,7 +650,13 @@ if {$step eq "repair"} {
   # to 2.4 ps in trial a14, a fifth round on a12's result), so a round is
   # clean with half the margin left. It passes the database on as it read
   # it, and its routing step too.
-  set clean [expr {[dict get $routed setup_slow] >= 0.0 && [dict get $routed hold_slow] >= 0.0
+  # The top's side of the slice budgets at hold.
+  set budget [::budget_hold_short $::eco_budget_target $::env(CORNERS)]
+  utl::info FLW 978 [format "eco: routed: least top side of the slice budgets at hold %.1f ps, %d slice pins inside %.1f ps" \
+    [dict get $budget worst] [dict get $budget rows] $::eco_budget_target]
+  ::eco_step "budgets measured"
+  set clean [expr {[dict get $budget rows] == 0
+                   && [dict get $routed setup_slow] >= 0.0 && [dict get $routed hold_slow] >= 0.0
                    && [dict get $routed hold_fast] >= 0.0 && [dict get $routed electrical_slow] == 0
                    && [dict get $routed electrical_fast] == 0 && [dict get $routed clock_pins] == 0
                    && [dict get $routed slice_inputs] == 0
@@ -1146,7 +1178,9 @@ if {$step eq "repair"} {
   # costs no more routing than an unchanged one. No buffer is removed: the
   # incremental global router then joins the two nets' routes, finds none
   # on a routed net and stops (GRT-0703).
+  ::eco_budget_setup on
   repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+  ::eco_budget_setup off
   ::eco_step "setup repaired"
   ::eco_measure "setup repaired"
 
@@ -1161,7 +1195,9 @@ if {$step eq "repair"} {
   # more, which left +13.9 ps on the routed wires there.
   ::eco_reread
   ::eco_measure "setup on routed wires"
+  ::eco_budget_setup on
   repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+  ::eco_budget_setup off
   ::eco_reread
   ::eco_step "setup repaired again"
   ::eco_measure "setup repaired again"
@@ -1201,6 +1237,14 @@ if {$step eq "repair"} {
   }
   utl::info FLW 997 "eco: [expr {$::eco_hold_cells - $first_cell}] delay cells on $mended shift-mode hold endpoints of [llength $shift_list] listed"
   ::eco_step "shift-mode hold repaired"
+
+  # the slice budgets at hold
+  # Delay cells where the top's side of a slice pin's minimum budget is
+  # inside the target (budget_hold.tcl), on the parasitics of the edits.
+  ::eco_reread
+  ::budget_hold_pad $::eco_budget_target $::env(CORNERS) $::eco_budget_cells $::eco_setup_margin \
+    ${::eco_tag}_budget_
+  ::eco_step "slice budgets mended"
 
   # slew again
   # Delay cells on long nets break the slew limit (run t06e: hold34957/Y at
