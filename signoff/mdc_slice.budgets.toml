@@ -67,7 +67,7 @@ input_ns  = [0.000, 0.667]
 [[timing.port]]
 name      = ["fill_*"]
 modes     = ["func"]
-input_ns  = [-0.012, 0.757]
+input_ns  = [-0.007, 0.757]
 
 # flush start
 [[timing.port]]
@@ -154,7 +154,7 @@ input_ns  = [0.000, 2.000]
 [[timing.port]]
 name      = ["fill_*"]
 modes     = ["shift"]
-input_ns  = [-0.012, 2.000]
+input_ns  = [-0.007, 2.000]
 
 # flush start
 [[timing.port]]

@@ -251,12 +251,5 @@ repair_timing_helper -setup
 unset_dont_use [get_lib_cells HB*]
 repair_timing_helper -hold
 set_dont_use [get_lib_cells HB*]
-
-# The fill inputs' hold paths get what the repair left short of its margin
-# (port_hold.tcl). A BUFx2 adds about 13 ps at FF and 50 ps at SS, and the
-# fill data paths kept about 70 ps of setup at SS in run a18; a cell goes
-# only where 80 ps of setup slack remain, so that 30 ps stay after it.
-source [file join [file dirname [info script]] port_hold.tcl]
-::pad_port_hold [get_ports fill_*] BUFx2_ASAP7_75t_R 25.0 80.0 3
 detailed_placement
 check_placement -verbose

@@ -127,6 +127,6 @@ $(SLICE_RESULTS)/2_4_floorplan_pdn.odb:   $(SLICE_FLOW)/check_power.tcl $(SLICE_
 $(SLICE_RESULTS)/3_3_place_gp.odb:        flow/common/scan_stitch.tcl flow/common/netlist_walk.tcl
 $(SLICE_RESULTS)/3_5_place_dp.odb:        $(SLICE_FLOW)/check_placement.tcl
 $(SLICE_RESULTS)/4_1_cts.odb:             $(SLICE_FLOW)/clock_split.tcl $(SLICE_FLOW)/clock_join.tcl flow/common/clock_net_split.tcl \
-                                          flow/common/netlist_walk.tcl $(SLICE_FLOW)/port_hold.tcl flow/common/mend_hold.tcl
+                                          flow/common/netlist_walk.tcl
 $(SLICE_RESULTS)/5_1_grt.odb:             $(SLICE_FLOW)/route_margins.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: flow/common/def_extensions.tcl flow/common/def_extensions.py
