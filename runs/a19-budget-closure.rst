@@ -1,0 +1,141 @@
+.. ============================================================================
+.. a19-budget-closure.rst : closing both sides of the slice port budgets
+.. ============================================================================
+
+==============================================
+p22 to a20 closing both sides of the budgets
+==============================================
+
+1. Runs
+=======
+
+=====  ========  ========================================================  =====================================
+Run    Commit    What ran                                                  Result
+=====  ========  ========================================================  =====================================
+p22    95775cc   probe sessions on a18's slice: ``make slice-budgets`` on  fill inputs' hold read at each stage;
+                 its sign-off, the fill inputs' hold paths at the tree     the tree stage's hold repair stops
+                 stage and on the routed result, and a trial of            short (section 2)
+                 ``port_hold.tcl`` on its tree stage
+b05    95775cc   ``tests/budgets/run_budgets.sh both`` on t17's first ECO  FAIL on the rows of section 3
+                 round (routed, the flow's extraction for both corners;
+                 the slice of a16 from its flow's own files)
+p23    2350057   probe sessions on the same database: ``budget_hold.tcl``  252 slice pins inside a 20 ps target,
+                 measure and pads, and the slice clock pins' setup         none after 312 cells (section 3)
+                 uncertainty
+a19    2350057   ``make slice-final`` in a fresh clone with an empty       slice side worse than a18's on 7
+                 home (2,025 s), then ``make signoff`` on 0edf02d in the   input rows (section 2); stopped by
+                 same build                                                hand in the top's layout
+a20    4cc3236   ``make signoff`` in a fresh clone with an empty home,     see section 4
+                 the slice's build copied from a18 (the slice's inputs
+                 are a18's but for a comment and the top's RTL)
+=====  ========  ========================================================  =====================================
+
+2. Fill inputs at the slice (p22)
+=================================
+
+On a18's sign-off the fill inputs kept 8.5 ps of their minimum budget
+(-7 ps) at FF, the only slice-side row under 10 ps, with the worst path
+``fill_data[169]`` to ``u_fill.beat_data[169]``. Read at each stage:
+
+- The beat registers take the clock through the beat clock gate, 23 to
+  27 ps after the mean arrival at FF (176.7 ps at
+  ``u_fill.beat_data[169]`` against the reference register's 151 to
+  162 ps), so the fill inputs need more delay than any other input group.
+  At SS the same registers stand 41 ps before the reference (259.6 against
+  300.8 ps), which gives the fill data paths only about 70 ps of setup at
+  SS with one HB4xp67 (138.5 ps) already on each.
+- The tree stage's hold repair (``repair_timing -hold``, margin 25 ps,
+  setup margin 20 ps) ends with RSZ-0064 and leaves the fill data paths
+  9 to 12 ps past zero on the tree stage's database, -2.7 to 0.1 ps when
+  the SDC is read again on the built tree as the hook reads it.
+- No later stage adds delay there: 8.5 ps on the routed result.
+
+A first attempt at the cause, ``flow/mdc_slice/port_hold.tcl`` (2350057),
+gave each fill endpoint still inside 25 ps after that repair one BUFx2
+(about 13 ps at FF and 50 ps at SS) per pass, three passes, where 80 ps of
+setup slack remained, and moved the fill minimum from -7 to -12 ps. Tried
+on a18's tree stage with a 65 ps floor, it took the fill endpoints from
+-7.7 ps to 19.2 ps or more with 468 cells. In a19's build it put 278 cells
+on the tree stage (203 and 75 in two passes), but the global-route stage's
+setup repair (margin 40 ps) then found 1,773 endpoints inside its margin,
+the worst -18.3 ps at ``u_fill.beat_data[98]``, and ended at +18.1 ps by
+resizing 337 cells, among them the fill paths' own hold cells (on
+``fill_data[126]`` the first became a BUFx4 of the super-low threshold).
+``make slice-budgets`` on a19's routed slice (the flow's extraction, which
+gives a18's sign-off figures exactly on a18) read:
+
+==========================  ========  ==============  ==============  ======
+Row                         Budget    a18 margin      a19 margin      Run
+==========================  ========  ==============  ==============  ======
+fill, func, min, FF         -7 / -12  8.5 ps          2.6 ps          a19
+fill, func, max, SS         757       52.1 ps         38.4 ps         a19
+fill, shift, min, FF        -7 / -12  23.3 ps         -1.6 ps         a19
+lookup, func, min, FF       15        20.7 ps         8.3 ps          a19
+lookup, shift, min, FF      15        20.6 ps         1.0 ps          a19
+scan in, func, min, FF      0         15.4 ps         10.0 ps         a19
+scan in, shift, min, FF     0         15.3 ps         2.7 ps          a19
+==========================  ========  ==============  ==============  ======
+
+So the fill room at FF stayed where it was (-14.6 against -15.5 ps), the
+fill data paths lost 32 ps of setup, and three other input groups lost 5 to
+20 ps of hold in a slice that placed and routed differently. The attempt
+was reverted (4cc3236); the main line's slice is a18's again.
+
+Read as a whole path, the fill window is the flat path's: about 64 ps of
+setup at SS (the top's 14 ps and the slice's 50 ps on a15 and a18) and
+19 ps of hold at FF. Cells add about 3.3 ps at SS for each ps at FF, and
+wire the same at both corners, so a shorter top wire gives no hold room,
+and moving about 5 ps from setup to hold at FF would leave both totals over
+20 ps. That needs a step that the global-route stage's setup repair does
+not undo, or a beat register clock with less corner spread against the
+mean: the beat registers stand 23 to 27 ps after the reference at FF and
+41 ps before it at SS, the source of the narrow window. Neither has been
+tried.
+
+3. The top's side at hold and at the fill maximum (b05, p23)
+============================================================
+
+The top repairs hold on the slice's Liberty model, whose clock-to-output
+arcs leave the slice later than its minimum budgets say. On t17's first
+routed ECO round (b05, the flow's own extraction standing in for
+sign-off's) the top's side missed these rows:
+
+==========================  ========  ===========  ===========  ==========
+Group, side, corner         Budget    Top side     Slice side   Run
+==========================  ========  ===========  ===========  ==========
+queue outputs, min, SS      -62 ps    -42.5 ps     125.2 ps     b05
+queue outputs, min, FF      -62 ps    -39.1 ps     50.1 ps      b05
+writeback, min, FF          -30 ps    3.8 ps       10.6 ps      b05
+status outputs, min, SS     -30 ps    -1.5 ps      139.7 ps     b05
+status outputs, min, FF     -30 ps    -19.3 ps     53.3 ps      b05
+fill inputs, max, SS        757 ps    -7.1 ps      4.2 ps       b05
+scan inputs, max, SS        782 ps    7.3 ps       29.7 ps      b05
+==========================  ========  ===========  ===========  ==========
+
+The queue outputs' worst path is ``u_slice1/fwb_line[26]`` to
+``u_backend.u_east_arb.capture_line[60]``: the east arbiter's capture
+registers take the clock at 424.9 ps at FF, 104 ps after the slice's mean
+register arrival (151.4 + 169.8 ps), so a path of 2.4 ps meets hold on the
+model (+6.8 ps) only because the slice's own clock-to-output is 117 ps.
+
+``flow/mdc_top/budget_hold.tcl`` measures each slice pin's top side at
+hold at every corner that the ECO loads, from the slice clock pin's
+earliest arrival plus the mean latency of the slice view's latency file,
+and puts BUFx2 or HB4xp67 cells on the top's capture pins (outputs) or
+ahead of the slice pin (inputs) where the side is inside 20 ps and setup
+allows. On t17's round (p23) it found 252 pins inside the target (least
+-70.0 ps), put 312 cells on 182 pins and left none inside (least 25.1 ps on
+placement estimates), in about 200 s a measure. The ECO runs it after its
+hold repairs, and a round counts as clean only with no pin inside. Its
+measure is the budget check's less the 8 ps of hold uncertainty, which the
+check leaves to the slice's side.
+
+For the maximum rows the ECO's two setup repairs run with 30 ps more setup
+uncertainty at the slices' clock pins, which time every slice input: on
+t17's round a fill pin's model slack read 24.6 ps, -5.4 ps with it and
+24.6 ps again after.
+
+4. a19
+======
+
+To be completed from the run.
