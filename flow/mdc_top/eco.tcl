@@ -48,6 +48,10 @@ set ::eco_hold_cell_ss_ps 125.0
 # and 135 ps at SS; 41.7 and 138.5 ps on a18's slice), so that the budget
 # check keeps its 10 ps.
 set ::eco_budget_target  20.0
+# A routed round counts as clean with every pin 10 ps or more on the top's
+# side in this measure, which counts the SDC's 8 ps of hold uncertainty
+# that the budget check leaves to the slice's side.
+set ::eco_budget_clean   10.0
 # At setup the model's input arcs are the slice's own, which leave the top
 # more time than the budget set at the fill inputs (trial t17's first round:
 # 764.1 ps at a fill pin against the budget's 757 ps, met on the model).
@@ -651,9 +655,9 @@ if {$step eq "repair"} {
   # clean with half the margin left. It passes the database on as it read
   # it, and its routing step too.
   # The top's side of the slice budgets at hold.
-  set budget [::budget_hold_short $::eco_budget_target $::env(CORNERS)]
+  set budget [::budget_hold_short $::eco_budget_clean $::env(CORNERS)]
   utl::info FLW 978 [format "eco: routed: least top side of the slice budgets at hold %.1f ps, %d slice pins inside %.1f ps" \
-    [dict get $budget worst] [dict get $budget rows] $::eco_budget_target]
+    [dict get $budget worst] [dict get $budget rows] $::eco_budget_clean]
   ::eco_step "budgets measured"
   set clean [expr {[dict get $budget rows] == 0
                    && [dict get $routed setup_slow] >= 0.0 && [dict get $routed hold_slow] >= 0.0
