@@ -37,13 +37,19 @@ On a18's sign-off the fill inputs kept 8.5 ps of their minimum budget
 (-7 ps) at FF, the only slice-side row under 10 ps, with the worst path
 ``fill_data[169]`` to ``u_fill.beat_data[169]``. Read at each stage:
 
-- The beat registers take the clock through the beat clock gate, 23 to
-  27 ps after the mean arrival at FF (176.7 ps at
-  ``u_fill.beat_data[169]`` against the reference register's 151 to
-  162 ps), so the fill inputs need more delay than any other input group.
-  At SS the same registers stand 41 ps before the reference (259.6 against
-  300.8 ps), which gives the fill data paths only about 70 ps of setup at
-  SS with one HB4xp67 (138.5 ps) already on each.
+- In the hold check at FF the beat register's clock reaches
+  ``u_fill.beat_data[169]`` at 176.7 ps, against 151.3 ps for the input's
+  reference register (``u_writeback.buffer_data[278]``), 25.4 ps later;
+  in the setup check at SS the register stands at 259.6 ps against the
+  reference's 300.8 ps. Timed alone in the flow's final view, the two
+  registers' clocks differ by 1.7 ps at both corners (149.2 and 150.9 ps
+  at FF, 258.7 and 260.4 ps at SS). The SDC's 5% early and late derates
+  on both clock paths, which common-path pessimism removal does not credit
+  between a port's reference pin and a register, account for about 15 ps
+  of each; the rest was not traced. Every input group pays it, and the
+  fill data paths, a buffer and a hold cell from pin to register, have
+  the least delay of their own to pay it from. With one HB4xp67 (138.5 ps
+  at SS) already on each, they keep about 70 ps of setup at SS.
 - The tree stage's hold repair (``repair_timing -hold``, margin 25 ps,
   setup margin 20 ps) ends with RSZ-0064 and leaves the fill data paths
   9 to 12 ps past zero on the tree stage's database, -2.7 to 0.1 ps when
@@ -87,10 +93,9 @@ setup at SS (the top's 14 ps and the slice's 50 ps on a15 and a18) and
 wire the same at both corners, so a shorter top wire gives no hold room,
 and moving about 5 ps from setup to hold at FF would leave both totals over
 20 ps. That needs a step that the global-route stage's setup repair does
-not undo, or a beat register clock with less corner spread against the
-mean: the beat registers stand 23 to 27 ps after the reference at FF and
-41 ps before it at SS, the source of the narrow window. Neither has been
-tried.
+not undo, or a reference for the fill inputs whose clock path shares
+more of the beat registers' path, so that the derates cost less of the
+window. Neither has been tried.
 
 3. The top's side at hold and at the fill maximum (b05, p23)
 ============================================================
