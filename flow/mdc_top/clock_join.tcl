@@ -133,11 +133,18 @@ foreach inst [$block getInsts] {
 # Nets are taken in the order of their names. Sorted as handles, whose text
 # is the object's address, they were destroyed in an order that changed
 # from run to run, and the cells created after took other table slots.
+# They are carried by name from pass to pass: a net that one pass names as
+# the input of a removed buffer can itself be removed later in that pass,
+# and its handle is then stale (run a20 stopped there on a18's slice).
 set removed 0
+set freed [lmap net $freed {$net getName}]
 while {[llength $freed]} {
   set next {}
-  foreach name [lsort -unique [lmap net $freed {$net getName}]] {
+  foreach name [lsort -unique $freed] {
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
     if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} {
       continue
     }
@@ -146,7 +153,7 @@ while {[llength $freed]} {
       continue
     }
     if {[[$driver findITerm A] getNet] ne "NULL"} {
-      lappend next [[$driver findITerm A] getNet]
+      lappend next [[[$driver findITerm A] getNet] getName]
     }
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
