@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==============================================
-p22 to a20 closing both sides of the budgets
+p22 to a22 closing both sides of the budgets
 ==============================================
 
 1. Runs
@@ -25,9 +25,15 @@ p23    2350057   probe sessions on the same database: ``budget_hold.tcl``  252 s
 a19    2350057   ``make slice-final`` in a fresh clone with an empty       slice side worse than a18's on 7
                  home (2,025 s), then ``make signoff`` on 0edf02d in the   input rows (section 2); stopped by
                  same build                                                hand in the top's layout
-a20    4cc3236   ``make signoff`` in a fresh clone with an empty home,     see section 4
-                 the slice's build copied from a18 (the slice's inputs
-                 are a18's but for a comment and the top's RTL)
+a20    4cc3236   ``make signoff`` in a fresh clone with an empty home,     the top's tree stage stopped in
+                 the slice's build copied from a18 (the slice's inputs     ``clock_join.tcl`` (section 4);
+                 are a18's but for a comment and the top's RTL); the ECO   stopped by hand for a22
+                 files of 4f11d1d pulled before its ECO
+a21    ffad228   ``make slice-final`` on a copy of a18's build: the        slice side passes every row
+                 global-route stage onward with ``fill_hold.tcl``          (section 2)
+                 (1,617 s)
+a22    859196d   ``make signoff`` in a fresh clone with an empty home,     see section 4
+                 the slice's build copied from a21
 =====  ========  ========================================================  =====================================
 
 2. Fill inputs at the slice (p22)
@@ -95,7 +101,21 @@ and moving about 5 ps from setup to hold at FF would leave both totals over
 20 ps. That needs a step that the global-route stage's setup repair does
 not undo, or a reference for the fill inputs whose clock path shares
 more of the beat registers' path, so that the derates cost less of the
-window. Neither has been tried.
+window. The second attempt is the first of these.
+
+A second attempt (ffad228, ``flow/mdc_slice/fill_hold.tcl``) puts the
+cells on after the global-route stage's repairs, which are the last: one
+BUFx2 on each fill endpoint inside 25 ps of hold on the global-route
+parasitics that keeps 60 ps of setup, then incremental global routing,
+legalization and new guides. In a21, built from a18's tree stage, it padded
+72 endpoints, and ``make slice-budgets`` on the routed slice (the flow's
+extraction) passes every row: the fill inputs keep 19.5 ps at FF (room
+-26.5 ps, against a18's -15.5 ps), 58.8 ps at SS and 27.9 ps in shift,
+and their maximum 54.3 ps at SS (``fill_valid`` into the beat clock gate,
+52.1 ps in a18). The least slice-side margin is the writeback outputs'
+13.4 ps at FF; no other row is under 15 ps. With the top's earliest fill
+arrival of a15 (3.8 ps) the two sides leave 30.3 ps together.
+
 
 3. The top's side at hold and at the fill maximum (b05, p23)
 ============================================================
@@ -140,7 +160,19 @@ uncertainty at the slices' clock pins, which time every slice input: on
 t17's round a fill pin's model slack read 24.6 ps, -5.4 ps with it and
 24.6 ps again after.
 
-4. a19
-======
+4. a20 and a22
+==============
 
-To be completed from the run.
+a20's top stopped in its tree stage (722 s into the top's layout) with
+``invalid command name "NULL"`` in ``flow/mdc_top/clock_join.tcl``: the
+loop that removes the buffers which the clock gates' moves left without
+load carried the nets from one pass to the next as handles, and one of them
+had been destroyed later in the same pass, so the next pass read a stale
+handle. Ordering the nets by name (7d68d23) had kept the handles. With the
+slice of a16 (t16, t17, d13, d14) no such chain arose; with a18's, whose
+tree gives other arrivals, it did. 859196d carries the nets by name and
+skips a name whose net is gone.
+
+a22 is ``make signoff`` of 859196d in a fresh clone with an empty home
+folder, with a21's slice build copied in (the slice's inputs are the same
+at both commits, so its layout step only writes the views again).
