@@ -557,9 +557,20 @@ and its setup room at the fill inputs to the hold buffers that a -15 ps
 minimum asked for, so the lookup minimum rose to 15 ps and the fill
 minimum to -7 ps. With its hold repaired 25 ps past zero, the slice of
 trial a18 keeps 10 ps on every row but the fill inputs' minimum (8.5 ps
-at FF). The fill inputs' hold window, the top's 3.8 ps and the slice's
-15.5 ps, is under the 20 ps that both margins need, and is an open item
-(section 10). The lookup inputs of ``u_slice1`` and
+at FF); the fill inputs' hold window, the top's 3.8 ps and the slice's
+15.5 ps, was under the 20 ps that both margins need. The fill paths have
+the least delay of their own of any input group, and the global-route
+stage's setup repair undid cells put on them at the tree stage (trial
+a19). The slice therefore puts one delay cell on each fill endpoint still
+inside 25 ps of hold after that stage's repairs, where 60 ps of setup
+remain (``flow/mdc_slice/fill_hold.tcl``). The slice of trial a21 then
+keeps 19.5 ps on the fill inputs' minimum at FF (room -26.5 ps), 54.3 ps
+on their maximum at SS, and 13.4 ps or more on every row, by the flow's
+extraction (run a21). The top's ECO measures its own
+side of every slice pin at hold against the set and adds delay cells where
+it is inside 20 ps, and repairs setup with 30 ps more uncertainty at the
+slices' clock pins, since the slice's model leaves the top more room than
+the set does (section 10). The lookup inputs of ``u_slice1`` and
 ``u_slice3`` arrive 250 to 380 ps later than those of ``u_slice0`` and
 ``u_slice2``, since the dispatch stage sits nearer to the latter.
 
@@ -580,8 +591,9 @@ port skew, top, FF                  55.6 ps     54.8 ps, ``u_west_in.wdq_data[15
 flat hold, FF                       0 ps        +9.8 ps inside the slices, +12.9 ps at the top    a15
 slice port budgets (1.0)            667 ps      four groups over on the routed top, up to         a15, b01
                                                 792.2 ps; the slice meets each (section 9.1)
-fill inputs' minimum, main line     10 ps       8.5 ps on the slice's side at FF, the top's and   a18, b02
-                                                the slice's windows 19.3 ps together
+fill inputs' minimum, main line     10 ps       19.5 ps on the slice's side at FF (a18:       a21, b02
+                                                8.5 ps), with a15's top 30.3 ps together; not
+                                                yet judged on a top built on that slice
 ==================================  ==========  ================================================  =========
 
 The following figures are estimates. The SRAMs and register files have

@@ -169,8 +169,8 @@ loop that removes the buffers which the clock gates' moves left without
 load carried the nets from one pass to the next as handles, and one of them
 had been destroyed later in the same pass, so the next pass read a stale
 handle. Ordering the nets by name (7d68d23) had kept the handles. With the
-slice of a16 (t16, t17, d13, d14) no such chain arose; with a18's, whose
-tree gives other arrivals, it did. 859196d carries the nets by name and
+slices of the earlier trials (t16, t17, d13, d14) no such chain arose; with
+a18's, whose views give other latencies, it did. 859196d carries the nets by name and
 skips a name whose net is gone.
 
 a22 is ``make signoff`` of 859196d in a fresh clone with an empty home

@@ -107,18 +107,24 @@ record is `runs/r01-rtl-freeze.rst`.
 The main line is not signed off, and these items stand between it and
 release 1.1. Run names refer to `runs/index.rst`.
 
-- The slice port budget set (Integration Notes, section 9.1) has been
-  tried on rebuilt slices (a16 to a18) and on a15's top (b02), but not on
-  a top built on the new slice through its ECO, and `make budget-check`
-  has not run inside `make signoff`. On a18's slice every row keeps 10 ps
-  on the slice side but the fill inputs' minimum (8.5 ps at FF). The fill
-  inputs' hold window, a15's top's earliest arrival 3.8 ps after the
-  slice's mean clock at FF plus the 15.5 ps that a18's slice allows
-  before it, is under the 20 ps that both margins need, and their fix at
-  the cause (copies of the response stage's fill registers next to each
-  slice) is not made. On t16's top before its ECO the output hold rows
-  miss on the top's side, since the top repairs hold only in its ECO
-  (runs/b02-slice-budget-set.rst).
+- The slice port budget set (Integration Notes, section 9.1) has not yet
+  been judged by `make budget-check` inside a `make signoff`. On the
+  slice's side every row keeps 10 ps on the slice of trial a21, which adds
+  one delay cell to each fill input's hold path after the global-route
+  stage's repairs (`flow/mdc_slice/fill_hold.tcl`): the fill inputs keep
+  19.5 ps at FF where a18 kept 8.5 ps, and the least row is the writeback
+  outputs' 13.4 ps at FF (the flow's extraction, which gives a18's
+  sign-off figures exactly). A first attempt at the tree stage (a19) was
+  undone by the global-route stage's setup repair and was reverted. On the
+  top's side, t17's first ECO round missed the queue outputs' minimum by
+  up to 42.5 ps and the status outputs' by 19.3 ps, since the top repairs
+  hold on the slice's model, whose outputs leave later than the budgets
+  say; the ECO now measures every slice pin's top side at hold and puts
+  delay cells where it is inside 20 ps, and repairs setup with 30 ps more
+  uncertainty at the slices' clock pins, so that the fill inputs' maximum
+  (-7.1 ps on t17's round) is met on the budget, not the model
+  (runs/a19-budget-closure.rst). Trial a22, `make signoff` on a21's slice,
+  had not reached its ECO when this was written.
 - The two sides of a group add up to more than flat timing's slack on the
   output hold rows (up to 61 ps in func) and on the queue-pop input (up to
   51 ps at SS) on a15's levels (b04). The slice's own analysis drives its
