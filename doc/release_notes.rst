@@ -157,20 +157,33 @@ run. Its changes, and why each was made, are these.
 * The slice's Liberty views are written without the SDC's output load,
   which a timing update before ``write_timing_model`` counted twice (run
   x23).
+* The slice puts one delay cell on each fill input's hold path that is
+  still inside 25 ps after the global-route stage's repairs, where 60 ps
+  of setup remain. The fill paths have the least delay of their own of
+  any input group, and a18's slice kept only 8.5 ps of the fill budget at
+  FF; a21's keeps 19.5 ps (run a21). Cells put on at the tree stage were
+  undone by the global-route stage's setup repair (trial a19).
+* The ECO measures the top's side of every slice pin's minimum budget and
+  adds delay cells where it is inside 20 ps, and repairs setup with 30 ps
+  more uncertainty at the slices' clock pins. The top repairs on the
+  slice's model, whose outputs leave later and whose inputs ask for less
+  than the set: on t17's first round the queue outputs' top side missed
+  by up to 42.5 ps while their hold was met (run b05).
+* The top's clock join carries the nets it frees by name: on a18's slice
+  it read a handle that the same pass had destroyed (trial a20).
 
 Neither level has been signed off on this line. The slice rebuilt
 against the set, with its hold repaired 25 ps past zero, signs off in
 every check but the record, whose cell area it moves by 7% (trial a18:
 setup +46.6 ps, hold +7.8 ps), and keeps 10 ps on every budget row but
-the fill inputs' minimum, 8.5 ps at FF. The fill inputs' two sides come
-within a few picoseconds of the 20 ps that both margins need, and the
-two sides add up to more than flat timing on the output hold rows by up
-to 61 ps, since the slice's own analysis drives its clock port with the
+the fill inputs' minimum, 8.5 ps at FF; with the fill cells (a21) every
+row keeps 13.4 ps or more by the flow's extraction. The two sides add up
+to more than flat timing on the output hold rows by up to 61 ps, since the slice's own analysis drives its clock port with the
 set's BUFx4 (run b04). The top on a16's slice routes at -49.6 ps at SS
 (trial t17, against a15's -120.9 ps), and the ECO's first round repairs
 it to +20.0 ps and keeps +14.2 ps after legalization, with hold
 +10.7 ps at FF; routed, that round reads -29.8 ps at SS and -9.1 ps of
 hold at FF, against -63.5 ps and -1.6 ps in a15's first round. The
 records are ``runs/b02-slice-budget-set.rst``,
-``runs/d11-top-repeatability.rst``, ``runs/p11-top-base-families.rst``
-and ``runs/r21-top-rtl-predecode.rst``.
+``runs/d11-top-repeatability.rst``, ``runs/p11-top-base-families.rst``,
+``runs/r21-top-rtl-predecode.rst`` and ``runs/a19-budget-closure.rst``.
