@@ -167,8 +167,8 @@ run. Its changes, and why each was made, are these.
   adds delay cells where it is inside 20 ps, and repairs setup with 30 ps
   more uncertainty at the slices' clock pins. The top repairs on the
   slice's model, whose outputs leave later and whose inputs ask for less
-  than the set: on t17's first round the queue outputs' top side missed
-  by up to 42.5 ps while their hold was met (run b05).
+  than the set: on t17's first round the queue outputs' top side read
+  -42.5 ps while their hold was met (run b05).
 * The top's clock join carries the nets it frees by name: on a18's slice
   it read a handle that the same pass had destroyed (trial a20).
 

@@ -116,8 +116,8 @@ release 1.1. Run names refer to `runs/index.rst`.
   outputs' 13.4 ps at FF (the flow's extraction, which gives a18's
   sign-off figures exactly). A first attempt at the tree stage (a19) was
   undone by the global-route stage's setup repair and was reverted. On the
-  top's side, t17's first ECO round missed the queue outputs' minimum by
-  up to 42.5 ps and the status outputs' by 19.3 ps, since the top repairs
+  top's side, t17's first ECO round read -42.5 ps on the queue outputs'
+  minimum and -19.3 ps on the status outputs' (run b05), since the top repairs
   hold on the slice's model, whose outputs leave later than the budgets
   say; the ECO now measures every slice pin's top side at hold and puts
   delay cells where it is inside 20 ps, and repairs setup with 30 ps more
