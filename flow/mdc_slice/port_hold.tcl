@@ -13,7 +13,7 @@ source [file join [file dirname [info script]] .. common mend_hold.tcl]
 proc ::pad_port_hold {ports cell_name hold_target setup_floor passes parasitics} {
   set master [[ord::get_db] findMaster $cell_name]
   if {$master eq "NULL"} {
-    utl::error FLW 991 "pad_port_hold: no master $cell_name"
+    utl::error FLW 947 "pad_port_hold: no master $cell_name"
   }
   set added 0
   for {set pass 0} {$pass < $passes} {incr pass} {
@@ -40,7 +40,7 @@ proc ::pad_port_hold {ports cell_name hold_target setup_floor passes parasitics}
       }
       lappend chosen [sta::sta_to_db_pin $pin]
     }
-    utl::info FLW 992 "pad_port_hold pass $pass: [llength $endpoints] endpoints inside $hold_target ps,\
+    utl::info FLW 948 "pad_port_hold pass $pass: [llength $endpoints] endpoints inside $hold_target ps,\
       [llength $chosen] padded, $short without $setup_floor ps of setup slack"
     if {![llength $chosen]} {
       break
@@ -49,6 +49,6 @@ proc ::pad_port_hold {ports cell_name hold_target setup_floor passes parasitics}
       incr added [::delay_chain $iterm 1 $master port_hold_ $added]
     }
   }
-  utl::info FLW 993 "pad_port_hold: $added cells of $cell_name"
+  utl::info FLW 949 "pad_port_hold: $added cells of $cell_name"
   return $added
 }

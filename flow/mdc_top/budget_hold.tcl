@@ -25,7 +25,7 @@ proc ::budget_mean {corner} {
   set text [read $handle]
   close $handle
   if {![regexp {mean_ps ([-0-9.]+)} $text -> mean]} {
-    utl::error FLW 994 "budget_hold: no mean_ps in $path"
+    utl::error FLW 943 "budget_hold: no mean_ps in $path"
   }
   return $mean
 }
@@ -68,7 +68,7 @@ proc ::budget_hold_short {target corners} {
     foreach place {u_slice0 u_slice1 u_slice2 u_slice3} {
       set clock_arrival [::budget_min_arrival [get_pins $place/clk] $corner]
       if {$clock_arrival eq ""} {
-        utl::error FLW 995 "budget_hold: no clock arrival at $place/clk at $corner"
+        utl::error FLW 944 "budget_hold: no clock arrival at $place/clk at $corner"
       }
       set reference [expr {$clock_arrival + $mean}]
       foreach entry [lrange $entries 1 end] {
@@ -137,7 +137,7 @@ proc ::budget_hold_pad {target corners cells setup_margin prefix} {
   foreach kind $cells {
     set master [[ord::get_db] findMaster [lindex $kind 0]]
     if {$master eq "NULL"} {
-      utl::error FLW 996 "budget_hold: no master [lindex $kind 0]"
+      utl::error FLW 945 "budget_hold: no master [lindex $kind 0]"
     }
     lappend masters $master
   }
@@ -176,7 +176,7 @@ proc ::budget_hold_pad {target corners cells setup_margin prefix} {
       }
     }
   }
-  utl::info FLW 997 [format "budget_hold: least top side %.1f ps, %d slice pins inside %.1f ps; %d cells on %d pins, %d pins without the setup slack" \
+  utl::info FLW 946 [format "budget_hold: least top side %.1f ps, %d slice pins inside %.1f ps; %d cells on %d pins, %d pins without the setup slack" \
     [dict get $short worst] [dict get $short rows] $target $added $padded $refused]
   return $added
 }
