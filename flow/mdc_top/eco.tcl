@@ -1248,6 +1248,9 @@ if {$step eq "repair"} {
   ::eco_reread
   ::budget_hold_pad $::eco_budget_target $::env(CORNERS) $::eco_budget_cells $::eco_setup_margin \
     ${::eco_tag}_budget_
+  # The pads' nets have no parasitics after the read above, and the slew
+  # repair then stops with EST-0104 (trial a22), so they are read again.
+  ::eco_reread
   ::eco_step "slice budgets mended"
 
   # slew again
