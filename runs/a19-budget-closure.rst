@@ -176,3 +176,23 @@ skips a name whose net is gone.
 a22 is ``make signoff`` of 859196d in a fresh clone with an empty home
 folder, with a21's slice build copied in (the slice's inputs are the same
 at both commits, so its layout step only writes the views again).
+
+- The slice's sign-off passes 27 checks and fails only the record, on the
+  cell area (3,256.1 against the recorded 3,036.9 um2): setup +46.3 ps at
+  SS, hold +12.1 ps at FF (a18: +7.8 ps), port skew 50.4 ps, clock slew
+  39.8 ps, IR drop 0.81%, 49.7 mW (3,464 s).
+- The top's global-route stage reads -76.6 ps on 332 endpoints before its
+  setup repair and +13.8 ps with none failing after it (t17: -106.6 to
+  +2.6 ps). The routed base measures -34.8 ps at SS on 13 endpoints, hold
+  -81.7 ps at FF on 199, port skew 132.4 ps at SS on two port registers,
+  and 443 slice pins inside 10 ps on the top's side of the budgets (least
+  -89.7 ps), by the ECO's measure.
+- The ECO's first round stopped in its slew repair with EST-0104: the
+  budget pads' nets had no parasitics after the read that came before
+  them. 90800a3 reads them again after the pads, and the round was run
+  again by hand in the same build, with the rest of ``make signoff``'s
+  steps in their order. Its measures: setup repaired to +20.0 ps; hold at
+  FF +20.0 ps after the hold repairs; the budget pads found 163 slice pins
+  inside 20 ps (least -20.6 ps) after the hold repair and put 201 cells on
+  109 pins, one pin without the setup slack; legalized at setup +19.5 ps,
+  hold +19.2 ps at FF, port skew 45.5 and 46.6 ps at SS and FF.
