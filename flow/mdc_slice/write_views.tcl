@@ -62,3 +62,22 @@ if {$corner eq "slow"} {
 # tree path of the model, meet the top's own mean arrival.
 source [file join [file dirname [info script]] .. common register_latency.tcl]
 write_register_latency $::env(RESULTS_DIR)/mdc_slice_$corner.latency clk
+
+# ---------------------------------------------------------------- budget reference
+# The port budgets count from the mean register arrival as the slice's own
+# SDC states it, the driving cell of its clock port included, which the
+# budget check reads in its slice sessions (on a21's slice 278.0 ps at SS
+# and 162.5 ps at FF, against the view latency file's 253.3 and 158.2 ps,
+# which averages the late arrivals without the driver). The top's ECO
+# measures its side of the budgets from this one.
+read_sdc $::env(SLICE_SDC)
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+# The SDC's own measure (mean_clock_arrival, midway between the early and
+# late arrival at each register, clock gates and macros left out), which
+# the budget check's slice sessions read too.
+set budget_mean [mean_clock_arrival clk]
+set handle [open $::env(RESULTS_DIR)/mdc_slice_${corner}_budget.latency w]
+puts $handle [format "clock clk mean_ps %.1f (the SDC's mean register arrival, its clock driver included)" $budget_mean]
+close $handle
+utl::info FLW 939 [format "budget reference of clk: %.1f ps" $budget_mean]

@@ -18,9 +18,17 @@ set ::budget_root [file normalize [file join [file dirname [info script]] .. ..]
 source [file join $::budget_root flow mdc_slice constraints budgets.tcl]
 source [file join $::budget_root flow common mend_hold.tcl]
 
-# The slice's mean register latency at a corner, from its view's latency file.
+# The slice's mean register latency at a corner as its own SDC states it,
+# the budget check's reference, from the latency file that the slice's
+# views step writes for the budgets. The view's own latency file leaves out
+# the clock port's driving cell, and read from it the measure of trial a22
+# was about 20 ps optimistic on the inputs at SS (the reset input kept
+# 6.5 ps by the budget check's script).
 proc ::budget_mean {corner} {
-  set path [file join $::env(MDC_SLICE_VIEWS) mdc_slice_$corner.latency]
+  set path [file join $::env(MDC_SLICE_VIEWS) mdc_slice_${corner}_budget.latency]
+  if {![file exists $path]} {
+    utl::error FLW 943 "budget_hold: no $path"
+  }
   set handle [open $path]
   set text [read $handle]
   close $handle

@@ -56,9 +56,12 @@ set ::eco_budget_clean   10.0
 # more time than the budget set at the fill inputs (trial t17's first round:
 # 764.1 ps at a fill pin against the budget's 757 ps, met on the model).
 # The setup repairs therefore count this much more uncertainty at the
-# slices' clock pins, which time every slice input; every other input group
-# kept 115 ps or more of the top's side there.
-set ::eco_budget_setup_ps 30.0
+# slices' clock pins, which time every slice input: the slice's own margin
+# on its fill and scan inputs' maximum is 54.3 and 46.2 ps (trial a21), and
+# with 30 ps trial a22's first round left the scan inputs 2.8 ps of the
+# top's side. Every other input group kept 115 ps or more of the top's
+# side there.
+set ::eco_budget_setup_ps 50.0
 set ::eco_budget_cells   {{BUFx2_ASAP7_75t_R 12.0 60.0} {HB4xp67_ASAP7_75t_R 40.0 135.0}}
 # Clock buffers of the capture skew step, about 15 ps a stage at SS, six
 # at most. The step aims 45 ps past the limit on the routed wires.
