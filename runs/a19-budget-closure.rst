@@ -34,6 +34,9 @@ a21    ffad228   ``make slice-final`` on a copy of a18's build: the        slice
                  (1,617 s)
 a22    859196d   ``make signoff`` in a fresh clone with an empty home,     see section 4
                  the slice's build copied from a21
+b06    90800a3   ``tests/budgets/run_budgets.sh both`` on a22's first      FAIL on 4 groups' top side
+                 routed ECO round (the flow's extraction for the top,      (section 4)
+                 sign-off's for the slice)
 =====  ========  ========================================================  =====================================
 
 2. Fill inputs at the slice (p22)
@@ -196,3 +199,34 @@ at both commits, so its layout step only writes the views again).
   inside 20 ps (least -20.6 ps) after the hold repair and put 201 cells on
   109 pins, one pin without the setup slack; legalized at setup +19.5 ps,
   hold +19.2 ps at FF, port skew 45.5 and 46.6 ps at SS and FF.
+- Routed, the first round measures setup -15.9 ps at SS on 2 endpoints,
+  hold -14.5 ps at FF on 101, port skew 75.4 and 78.5 ps at SS and FF on
+  two port registers, and 82 slice pins inside 10 ps on the top's side
+  (least -40.8 ps): routing took 35 ps of setup, 34 ps of hold and 20 ps
+  of the pads' margin from the legalized figures.
+- The budget check's script on that round (b06, the flow's extraction
+  standing in for sign-off's on the top) passes the fill inputs on both
+  sides (maximum: top 20.3 ps, slice 54.3 ps; minimum at FF: top 12.2 ps,
+  slice 19.5 ps), and every slice-side row. It fails these top-side rows:
+
+  ===========================  ========  ==========  ===========  ======
+  Group, side, corner          Budget    Top side    Slice side   Run
+  ===========================  ========  ==========  ===========  ======
+  queue outputs, min, SS       -62 ps    -10.3 ps    125.4 ps     b06
+  queue outputs, min, FF       -62 ps    -27.6 ps    43.1 ps      b06
+  writeback, min, FF           -30 ps    -7.2 ps     13.4 ps      b06
+  reset input, min, SS         -20 ps    6.5 ps      91.4 ps      b06
+  scan inputs, max, SS         782 ps    2.8 ps      46.2 ps      b06
+  ===========================  ========  ==========  ===========  ======
+
+  The queue outputs' worst path is ``u_slice0/fwb_valid`` into
+  ``u_backend.u_east_arb.capture_valid[0]``. The reset input's row was
+  not seen by the ECO: its measure took the slice's mean latency from the
+  view latency file, the late arrivals without the clock driver (253.3 ps
+  at SS on a21's slice), where the budget check takes the SDC's own mean
+  (278.0 ps), so at SS it read the inputs' top side about 25 ps better.
+  0778e1c writes the SDC's mean beside the views for the ECO (162.5 and
+  278.0 ps, the check's figures), and raises the setup repairs' extra
+  uncertainty at the slice clock pins from 30 to 50 ps for the scan and
+  fill inputs' maximum. Neither change was in a22's ECO.
+

@@ -122,6 +122,7 @@ p23    mdc_top     2350057   probes           n/a         n/a       n/a     n/a 
 a19    mdc_slice   2350057   GDS              n/a         n/a       n/a     0           n/a       n/a          a19-budget-closure.rst
 a20    mdc_top     4cc3236   tree, error      n/a         n/a       n/a     n/a         n/a       n/a          a19-budget-closure.rst
 a21    mdc_slice   ffad228   GDS              n/a         n/a       n/a     0           n/a       n/a          a19-budget-closure.rst
+b06    both        90800a3   budget check     n/a         n/a       n/a     n/a         n/a       n/a          a19-budget-closure.rst
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Trials a07 to a11 ran the top's ECO on copies of run a05's build (the
@@ -285,10 +286,10 @@ the synthesized standard cells), r25 and r26 the sign-off's ``equiv`` and
 ``rtl`` checks on r24, and r29 OpenSTA on the unplaced netlists of r27
 and r24 from a scratch script outside the repository.
 
-Runs p22 to a21 close the budget set's two sides. p22 and p23 are probe
-sessions on a18's slice and on t17's first routed ECO round; b05 is the
-budget check's script on that round with the flow's extraction for both
-corners. a19 and a21 are slice layouts (a21 from a copy of a18's tree
+Runs p22 to b06 close the budget set's two sides. p22 and p23 are probe
+sessions on a18's slice and on t17's first routed ECO round; b05 and b06
+are the budget check's script on t17's and a22's first routed rounds with
+the flow's extraction of the top. a19 and a21 are slice layouts (a21 from a copy of a18's tree
 stage) judged by ``make slice-budgets`` on the flow's extraction, which
 gives a18's sign-off figures exactly; neither was signed off. a20 stopped
 in the top's tree stage on a stale handle in the clock join.
