@@ -123,8 +123,15 @@ release 1.1. Run names refer to `runs/index.rst`.
   delay cells where it is inside 20 ps, and repairs setup with 30 ps more
   uncertainty at the slices' clock pins, so that the fill inputs' maximum
   (-7.1 ps on t17's round) is met on the budget, not the model
-  (runs/a19-budget-closure.rst). Trial a22, `make signoff` on a21's slice,
-  had not reached its ECO when this was written.
+  (runs/a19-budget-closure.rst). In trial a22, `make signoff` on a21's
+  slice, the budget check's script on the first routed ECO round (b06,
+  the flow's extraction on the top) passes the fill inputs on both sides
+  and every slice-side row, and misses four top-side rows: the queue
+  outputs' minimum (-27.6 ps at FF), the writeback's (-7.2 ps at FF), the
+  reset input's at SS (6.5 ps; the ECO then measured from another
+  reference than the check, mended in 0778e1c) and the scan inputs'
+  maximum (2.8 ps). The slice of a21 signs off in every check but the
+  record (a22: setup +46.3 ps, hold +12.1 ps).
 - The two sides of a group add up to more than flat timing's slack on the
   output hold rows (up to 61 ps in func) and on the queue-pop input (up to
   51 ps at SS) on a15's levels (b04). The slice's own analysis drives its
@@ -132,21 +139,17 @@ release 1.1. Run names refer to `runs/index.rst`.
   about 28 ps later than the top's clock buffer does, and its data inputs
   with the same cell's slews. The budget check reports the comparison and
   does not judge it; flat timing checks those paths.
-- The top's routed base on a16's slice reads -42.5 ps at SS on 10
-  endpoints (t16) and, with the east input's new registers, -49.6 ps on
-  12 (t17), against a15's -120.9 ps on 133 (the ECO's measure): within
-  about 50 ps of zero, not yet the 30 ps aimed at. The setup repair on
-  global-route parasitics (-87.7 to -27.2 ps in t16, -106.6 to +2.6 ps
-  in t17) and the tree stage's hold repair with a setup margin made the
-  difference, and the repair does not see every route's detour. In t17
-  the ECO's first round repairs setup to +20.0 ps and loses 5.8 ps in
-  legalization (+14.2 ps, hold +10.7 ps at FF, port skew 52.8 and
-  39.9 ps at SS and FF), against about 30 ps in release 1.0's first
-  round. Routed, the round reads -29.8 ps at SS on 7 endpoints, hold
-  -9.1 ps at FF and port skew 52.3 and 47.9 ps (a15's first round routed
-  at -63.5 ps), so routing still costs a round about 44 ps; the later
-  rounds did not run. t16, without the east input's one-hot beat tail, could not
-  repair the beat clock gate's enable (-41.8 ps) and its ECO was stopped.
+- The top's routed base reads -34.8 ps at SS on 13 endpoints on a21's
+  slice (a22), -42.5 ps on 10 (t16) and -49.6 ps on 12 (t17) on a16's,
+  against a15's -120.9 ps on 133 (the ECO's measure), so about 5 ps short
+  of the 30 ps aimed at. The setup repair on global-route parasitics
+  (-76.6 to +13.8 ps in a22) and the tree stage's hold repair with a setup
+  margin made the difference. The ECO's first round keeps setup to within
+  a few ps through legalization (a22: +20.0 repaired, +19.5 ps legalized,
+  hold +19.2 ps at FF), but its routing still costs about 35 ps of setup
+  and 34 ps of hold (a22's first round routed: -15.9 ps at SS on 2
+  endpoints, hold -14.5 ps at FF, port skew 78.5 ps at FF on two port
+  registers), so a second round is needed.
 - The ECO measures and mends port skew at SS and FF. With the typical
   corner loaded as well, its SDC took another reference register and its
   first round inserted 7,632 hold buffers on a15's base against 170
