@@ -58,20 +58,3 @@ write_timing_model -library_name mdc_slice_$suffix -cell_name mdc_slice $views/m
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/mdc_slice.lef
 }
-
-# ---------------------------------------------------------------- budget reference
-# The port budgets count from the mean register arrival as the slice's own
-# SDC states it, its clock port's driving cell included (write_views.tcl).
-read_sdc $sdc_in
-if {[info exists stage]} {
-  set_propagated_clock [all_clocks]
-  set_clock_latency -source 0 [all_clocks]
-}
-# The SDC's own measure (mean_clock_arrival, midway between the early and
-# late arrival at each register, clock gates and macros left out), which
-# the budget check's slice sessions read too.
-set budget_mean [mean_clock_arrival clk]
-set handle [open $views/mdc_slice_${suffix}_budget.latency w]
-puts $handle [format "clock clk mean_ps %.1f (the SDC's mean register arrival, its clock driver included)" $budget_mean]
-close $handle
-utl::info FLW 939 [format "budget reference of clk: %.1f ps" $budget_mean]
