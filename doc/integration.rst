@@ -568,7 +568,7 @@ keeps 19.5 ps on the fill inputs' minimum at FF (room -26.5 ps), 54.3 ps
 on their maximum at SS, and 13.4 ps or more on every row, by the flow's
 extraction (run a21). The top's ECO measures its own
 side of every slice pin at hold against the set and adds delay cells where
-it is inside 20 ps, and repairs setup with 30 ps more uncertainty at the
+it is inside 20 ps, and repairs setup with 50 ps more uncertainty at the
 slices' clock pins, since the slice's model leaves the top more room than
 the set does (section 10). The lookup inputs of ``u_slice1`` and
 ``u_slice3`` arrive 250 to 380 ps later than those of ``u_slice0`` and

@@ -164,8 +164,10 @@ run. Its changes, and why each was made, are these.
   FF; a21's keeps 19.5 ps (run a21). Cells put on at the tree stage were
   undone by the global-route stage's setup repair (trial a19).
 * The ECO measures the top's side of every slice pin's minimum budget and
-  adds delay cells where it is inside 20 ps, and repairs setup with 30 ps
-  more uncertainty at the slices' clock pins. The top repairs on the
+  adds delay cells where it is inside 20 ps, and repairs setup with 50 ps
+  more uncertainty at the slices' clock pins. It measures from the budget
+  check's own reference, the SDC's mean register arrival, which the
+  slice's views step writes. The top repairs on the
   slice's model, whose outputs leave later and whose inputs ask for less
   than the set: on t17's first round the queue outputs' top side read
   -42.5 ps while their hold was met (run b05).

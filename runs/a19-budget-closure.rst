@@ -159,9 +159,9 @@ measure is the budget check's less the 8 ps of hold uncertainty, which the
 check leaves to the slice's side.
 
 For the maximum rows the ECO's two setup repairs run with 30 ps more setup
-uncertainty at the slices' clock pins, which time every slice input: on
-t17's round a fill pin's model slack read 24.6 ps, -5.4 ps with it and
-24.6 ps again after.
+uncertainty at the slices' clock pins (0edf02d; 50 ps since 0778e1c),
+which time every slice input: on t17's round a fill pin's model slack read
+24.6 ps, -5.4 ps with 30 ps and 24.6 ps again after.
 
 4. a20 and a22
 ==============

@@ -120,8 +120,8 @@ release 1.1. Run names refer to `runs/index.rst`.
   minimum and -19.3 ps on the status outputs' (run b05), since the top repairs
   hold on the slice's model, whose outputs leave later than the budgets
   say; the ECO now measures every slice pin's top side at hold and puts
-  delay cells where it is inside 20 ps, and repairs setup with 30 ps more
-  uncertainty at the slices' clock pins, so that the fill inputs' maximum
+  delay cells where it is inside 20 ps, and repairs setup with 50 ps more
+  uncertainty at the slices' clock pins (30 ps in a22), so that the fill inputs' maximum
   (-7.1 ps on t17's round) is met on the budget, not the model
   (runs/a19-budget-closure.rst). In trial a22, `make signoff` on a21's
   slice, the budget check's script on the first routed ECO round (b06,
