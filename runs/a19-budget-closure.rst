@@ -230,3 +230,15 @@ at both commits, so its layout step only writes the views again).
   uncertainty at the slice clock pins from 30 to 50 ps for the scan and
   fill inputs' maximum. Neither change was in a22's ECO.
 
+.. image:: a22-top-eco1-budget-cells.png
+   :width: 100%
+
+a22's first ECO round, routed (``6_0_eco_filled.odb``, drawn by
+``flow/common/layout_picture.py``): the four slices (blue), the spine with
+the register files at its west end and the sensor with its halo at the
+centre. Red marks the round's 201 budget cells. They stand ahead of the
+top's capture registers of the slices' outputs: results and installs in
+the dispatch stage (``arrive_entry``, ``arrive_pend``, ``install_pend``)
+and the release stage, status in the flush stage, queue lines in the east
+arbiter and writeback data in the east output stage.
+
