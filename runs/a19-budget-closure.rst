@@ -37,6 +37,8 @@ a22    859196d   ``make signoff`` in a fresh clone with an empty home,     see s
 b06    90800a3   ``tests/budgets/run_budgets.sh both`` on a22's first      FAIL on 4 groups' top side
                  routed ECO round (the flow's extraction for the top,      (section 4)
                  sign-off's for the slice)
+b07    90800a3   the same on a22's second routed ECO round                 FAIL on 2 groups' top side
+                                                                           (section 4)
 =====  ========  ========================================================  =====================================
 
 2. Fill inputs at the slice (p22)
@@ -229,6 +231,21 @@ at both commits, so its layout step only writes the views again).
   278.0 ps, the check's figures), and raises the setup repairs' extra
   uncertainty at the slice clock pins from 30 to 50 ps for the scan and
   fill inputs' maximum. Neither change was in a22's ECO.
+
+- The second round's budget pads found 15 slice pins inside 20 ps (least
+  2.4 ps) and put 10 cells on 9 pins; legalized at setup +20.3 ps, hold
+  +11.1 ps at FF, port skew 41.8 and 30.2 ps. Routed, it measures setup
+  -1.4 ps at SS on 2 endpoints, hold -9.9 ps at FF on 67, port skew 41.5
+  and 33.5 ps, and no slice pin inside 10 ps (least 24.4 ps). The budget
+  check's script on it (b07) passes every slice-side row and every
+  top-side row but two: the reset input's minimum at SS (7.5 ps in func,
+  3.8 ps in shift) and the scan inputs' maximum (1.8 ps), the two that
+  0778e1c addresses. The queue, writeback and status outputs, which b06
+  missed, keep 10 ps or more; the least top-side minimum elsewhere is the
+  reset input's 11.5 ps at FF and the fill inputs' 12.5 ps at FF, the
+  least slice side the writeback outputs' 13.4 ps at FF.
+- The third round was repairing when the session landed and was stopped
+  with it; the build keeps the second round's routed database.
 
 .. image:: a22-top-eco1-budget-cells.png
    :width: 100%

@@ -123,6 +123,9 @@ a19    mdc_slice   2350057   GDS              n/a         n/a       n/a     0   
 a20    mdc_top     4cc3236   tree, error      n/a         n/a       n/a     n/a         n/a       n/a          a19-budget-closure.rst
 a21    mdc_slice   ffad228   GDS              n/a         n/a       n/a     0           n/a       n/a          a19-budget-closure.rst
 b06    both        90800a3   budget check     n/a         n/a       n/a     n/a         n/a       n/a          a19-budget-closure.rst
+b07    both        90800a3   budget check     n/a         n/a       n/a     n/a         n/a       n/a          a19-budget-closure.rst
+a22    mdc_slice   859196d   sign-off         +46.3       0         +12.1   0           0         3,256        a19-budget-closure.rst
+a22e   mdc_top     90800a3   ECO 2, routed    -1.4        n/a       -9.9    0           0 (DRT)   n/a          a19-budget-closure.rst
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Trials a07 to a11 ran the top's ECO on copies of run a05's build (the
@@ -287,9 +290,11 @@ the synthesized standard cells), r25 and r26 the sign-off's ``equiv`` and
 and r24 from a scratch script outside the repository.
 
 Runs p22 to b06 close the budget set's two sides. p22 and p23 are probe
-sessions on a18's slice and on t17's first routed ECO round; b05 and b06
-are the budget check's script on t17's and a22's first routed rounds with
-the flow's extraction of the top. a19 and a21 are slice layouts (a21 from a copy of a18's tree
+sessions on a18's slice and on t17's first routed ECO round; b05, b06
+and b07 are the budget check's script on t17's first and a22's first and
+second routed rounds with the flow's extraction of the top. a22's slice
+row is its sign-off (record failed on cell area only), a22e its ECO's own
+measure of the second round, routed. a19 and a21 are slice layouts (a21 from a copy of a18's tree
 stage) judged by ``make slice-budgets`` on the flow's extraction, which
 gives a18's sign-off figures exactly; neither was signed off. a20 stopped
 in the top's tree stage on a stale handle in the clock join.

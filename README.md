@@ -130,8 +130,11 @@ release 1.1. Run names refer to `runs/index.rst`.
   outputs' minimum (-27.6 ps at FF), the writeback's (-7.2 ps at FF), the
   reset input's at SS (6.5 ps; the ECO then measured from another
   reference than the check, mended in 0778e1c) and the scan inputs'
-  maximum (2.8 ps). The slice of a21 signs off in every check but the
-  record (a22: setup +46.3 ps, hold +12.1 ps).
+  maximum (2.8 ps). On the second routed round (b07) only the reset
+  input's minimum at SS (3.8 ps in shift) and the scan inputs' maximum
+  (1.8 ps) miss, the two that 0778e1c addresses, and no a22 round ran
+  with it. The slice of a21 signs off in every check but the record (a22:
+  setup +46.3 ps, hold +12.1 ps).
 - The two sides of a group add up to more than flat timing's slack on the
   output hold rows (up to 61 ps in func) and on the queue-pop input (up to
   51 ps at SS) on a15's levels (b04). The slice's own analysis drives its
@@ -149,7 +152,9 @@ release 1.1. Run names refer to `runs/index.rst`.
   hold +19.2 ps at FF), but its routing still costs about 35 ps of setup
   and 34 ps of hold (a22's first round routed: -15.9 ps at SS on 2
   endpoints, hold -14.5 ps at FF, port skew 78.5 ps at FF on two port
-  registers), so a second round is needed.
+  registers). Its second round routed at -1.4 ps at SS on 2 endpoints,
+  hold -9.9 ps at FF on 67, port skew 41.5 and 33.5 ps at SS and FF; the
+  third was stopped by the session's end in its repair.
 - The ECO measures and mends port skew at SS and FF. With the typical
   corner loaded as well, its SDC took another reference register and its
   first round inserted 7,632 hold buffers on a15's base against 170
