@@ -591,9 +591,9 @@ port skew, top, FF                  55.6 ps     54.8 ps, ``u_west_in.wdq_data[15
 flat hold, FF                       0 ps        +9.8 ps inside the slices, +12.9 ps at the top    a15
 slice port budgets (1.0)            667 ps      four groups over on the routed top, up to         a15, b01
                                                 792.2 ps; the slice meets each (section 9.1)
-fill inputs' minimum, main line     10 ps       19.5 ps on the slice's side at FF (a18:           a21, b02
-                                                8.5 ps), with a15's top 30.3 ps together; not
-                                                yet judged on a top built on that slice
+fill inputs' minimum, main line     10 ps       19.5 ps on the slice's side at FF (a18:           a21, b07
+                                                8.5 ps) and 12.5 ps on the top's in a22's
+                                                second ECO round (the flow's extraction)
 ==================================  ==========  ================================================  =========
 
 The following figures are estimates. The SRAMs and register files have

@@ -189,3 +189,14 @@ hold at FF, against -63.5 ps and -1.6 ps in a15's first round. The
 records are ``runs/b02-slice-budget-set.rst``,
 ``runs/d11-top-repeatability.rst``, ``runs/p11-top-base-families.rst``,
 ``runs/r21-top-rtl-predecode.rst`` and ``runs/a19-budget-closure.rst``.
+
+Trial a22 (``make signoff`` on the slice with the fill cells, run on
+by hand after its first ECO round stopped) signs the slice off in every
+check but the record (setup +46.3 ps, hold +12.1 ps). Its top routes at
+-34.8 ps at SS on 13 endpoints before the ECO, and its second ECO round
+routes at -1.4 ps at SS and -9.9 ps of hold at FF, port skew 41.5 and
+33.5 ps. The budget check's script on that round, with the flow's
+extraction on the top (run b07), misses only the reset input's minimum at
+SS (3.8 ps in shift) and the scan inputs' maximum (1.8 ps), which the
+ECO's reference and extra uncertainty of 0778e1c address and no run has
+tried. The session ended in a22's third round, before the top's sign-off.
