@@ -244,8 +244,8 @@ at both commits, so its layout step only writes the views again).
   missed, keep 10 ps or more; the least top-side minimum elsewhere is the
   reset input's 11.5 ps at FF and the fill inputs' 12.5 ps at FF, the
   least slice side the writeback outputs' 13.4 ps at FF.
-- The third round was repairing when the session landed and was stopped
-  with it; the build keeps the second round's routed database.
+- a22 was stopped in the third round's repair; its build keeps the
+  second round's routed database.
 
 .. image:: a22-top-eco1-budget-cells.png
    :width: 100%
