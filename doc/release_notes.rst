@@ -199,4 +199,6 @@ routes at -1.4 ps at SS and -9.9 ps of hold at FF, port skew 41.5 and
 extraction on the top (run b07), misses only the reset input's minimum at
 SS (3.8 ps in shift) and the scan inputs' maximum (1.8 ps), which the
 ECO's reference and extra uncertainty of 0778e1c address and no run has
-tried. a22 was stopped in its third ECO round, before the top's sign-off.
+tried. Its third round routes at +9.9 ps at SS and +13.2 ps of hold at FF
+by the ECO's measure; a22 was stopped in its fourth round, before the
+top's sign-off.

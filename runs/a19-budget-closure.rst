@@ -244,8 +244,12 @@ at both commits, so its layout step only writes the views again).
   missed, keep 10 ps or more; the least top-side minimum elsewhere is the
   reset input's 11.5 ps at FF and the fill inputs' 12.5 ps at FF, the
   least slice side the writeback outputs' 13.4 ps at FF.
-- a22 was stopped in the third round's repair; its build keeps the
-  second round's routed database.
+- The third round's budget pads put 3 cells on 3 pins (least 14.7 ps
+  before); legalized at setup +20.8 ps, hold +16.2 ps at FF. Routed, it
+  measures setup +9.9 ps at SS with no failing endpoint, hold +46.4 ps at
+  SS and +13.2 ps at FF, port skew 42.3 ps, and two clock pins over the
+  ECO's 60 ps slew aim, so a fourth round began; a22 was stopped in it,
+  before the top's sign-off.
 
 .. image:: a22-top-eco1-budget-cells.png
    :width: 100%

@@ -126,6 +126,7 @@ b06    both        90800a3   budget check     n/a         n/a       n/a     n/a 
 b07    both        90800a3   budget check     n/a         n/a       n/a     n/a         n/a       n/a          a19-budget-closure.rst
 a22    mdc_slice   859196d   sign-off         +46.3       0         +12.1   0           0         3,256        a19-budget-closure.rst
 a22e   mdc_top     90800a3   ECO 2, routed    -1.4        n/a       -9.9    0           0 (DRT)   n/a          a19-budget-closure.rst
+a22f   mdc_top     90800a3   ECO 3, routed    +9.9        n/a       +13.2   0           0 (DRT)   n/a          a19-budget-closure.rst
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Trials a07 to a11 ran the top's ECO on copies of run a05's build (the
@@ -293,8 +294,8 @@ Runs p22 to b06 close the budget set's two sides. p22 and p23 are probe
 sessions on a18's slice and on t17's first routed ECO round; b05, b06
 and b07 are the budget check's script on t17's first and a22's first and
 second routed rounds with the flow's extraction of the top. a22's slice
-row is its sign-off (record failed on cell area only), a22e its ECO's own
-measure of the second round, routed. a19 and a21 are slice layouts (a21 from a copy of a18's tree
+row is its sign-off (record failed on cell area only), a22e and a22f its ECO's
+own measure of the second and third rounds, routed. a19 and a21 are slice layouts (a21 from a copy of a18's tree
 stage) judged by ``make slice-budgets`` on the flow's extraction, which
 gives a18's sign-off figures exactly; neither was signed off. a20 stopped
 in the top's tree stage on a stale handle in the clock join.

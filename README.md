@@ -153,8 +153,10 @@ release 1.1. Run names refer to `runs/index.rst`.
   and 34 ps of hold (a22's first round routed: -15.9 ps at SS on 2
   endpoints, hold -14.5 ps at FF, port skew 78.5 ps at FF on two port
   registers). Its second round routed at -1.4 ps at SS on 2 endpoints,
-  hold -9.9 ps at FF on 67, port skew 41.5 and 33.5 ps at SS and FF; a22
-  was stopped in the third round's repair.
+  hold -9.9 ps at FF on 67, port skew 41.5 and 33.5 ps at SS and FF, and
+  its third at +9.9 ps at SS, hold +13.2 ps at FF, port skew 42.3 ps, with
+  no failing endpoint (the ECO's measure); a22 was stopped in the fourth
+  round, which two clock pins over the ECO's slew aim had started.
 - The ECO measures and mends port skew at SS and FF. With the typical
   corner loaded as well, its SDC took another reference register and its
   first round inserted 7,632 hold buffers on a15's base against 170
