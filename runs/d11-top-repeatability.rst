@@ -153,13 +153,57 @@ clock pins over 60 ps       29               n/a              26
 The order of the tables alone moves the routed base's setup by several
 picoseconds and hold at FF by 5 ps, which the ECO then starts from.
 
-6. What was not run
+6. Two full runs (a22, a23)
+===========================
+
+Runs a22 and a23 are ``make signoff`` on fresh clones, each with an empty
+home folder, one in a folder of the machine's cache (an 18-character path
+to the clone) and one beside the locked limits (a 9-character path). a22's
+slice build was that of trial a21 (commit ffad228), copied in; a23 built
+its slice itself at 2f790a4. The slice's flow files of the two commits
+differ only in the message numbers of ``flow/mdc_slice/port_hold.tcl``
+and in a latency file that the views step writes beside the views. The
+top's flow files up to the routed base are the same at 859196d (a22) and
+2f790a4 (a23). Each stage's database was compared by its SHA-1, and the
+final GDS by the SHA-1 of its records with the dates of the library and
+its structures left out.
+
+=====================  ========================  ========================
+Stage                  a21 / a22                 a23
+=====================  ========================  ========================
+slice ``4_cts``        ``9010cbfd1a514edf1b07``  ``9010cbfd1a514edf1b07``
+slice ``5_1_grt``      ``9721acf5520ff5f77ec7``  ``7def45328bd7defa3604``
+slice ``5_route``      ``980a8d408867bee6f044``  ``980a8d408867bee6f044``
+slice ``6_final``      ``e699d78763252085395b``  ``e699d78763252085395b``
+slice GDS, no dates    ``5e65c3e836745e0e1411``  ``5e65c3e836745e0e1411``
+top ``4_cts``          ``32e45199fc3c64c342a5``  ``32e45199fc3c64c342a5``
+top ``5_1_grt``        ``c436d5f98f0386962ad8``  ``029878bf9e8e57c6f148``
+top ``5_2_route``      ``1096a362d6528cc3a99f``  ``1096a362d6528cc3a99f``
+top ``5_route``        ``5165f34f9c45715aa023``  ``5165f34f9c45715aa023``
+=====================  ========================  ========================
+
+Synthesis, floorplan and placement agree at both levels as well. The two
+routed bases of the top are the same file, and so are the routed and
+final slices. The global-route databases alone differ, by 8 bytes at the
+slice (28,271,919 against 28,271,911) and 40 bytes at the top. At the
+slice their DEF and their routing guides (every guide of every net,
+sorted by net name) were compared and are the same; at both levels their
+logs differ only in paths, times and message numbers. Whatever those bytes hold, the detailed router
+does not read it: it starts from the same guides and writes the same
+database. The slices' SPEF differ in their date line only. The fix of
+section 4 thus gives the same routed base from one commit in two clean
+runs, through detailed routing's 16 iterations, which d13 and d14 could
+not show. The ECO's rounds of a22 and a23 ran at different commits
+(a23 has 0778e1c) and are not compared here.
+
+7. What was not run
 ===================
 
 The ECO and sign-off were not run on d13. The detailed routing of d14 was
 stopped by a memory guard of the run after its first iteration, so that
-the routed databases of d13 and d14 were not compared, and the router's
-repeatability rests on that first iteration alone. The other clean run of
+the routed databases of d13 and d14 were not compared; section 6 compares
+those of two later full runs. The ECO's rounds of two runs at one commit
+have not been compared, nor two sign-off runs of one routed top. The other clean run of
 13b9d61 was not at hand, so its tree database was not compared; its
 difference from a15 is taken to be the one that a05, a15, d11A and d12
 show among themselves. No timing was read at global route, where the runs
