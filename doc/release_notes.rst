@@ -132,7 +132,9 @@ run. Its changes, and why each was made, are these.
 * The top's tree stage gave other databases from run to run: a hook
   destroyed nets in the order of their handles, which follows memory
   addresses. Two runs of the top from one synthesis now give identical
-  databases through global routing (runs d13 and d14).
+  databases through global routing (runs d13 and d14), and two clean runs
+  the same routed top base and slice, file for file (trial a22 and run
+  a23).
 * Setup is repaired once more on global-route parasitics, which the base's
   failing nets match within 3% where the tree stage's estimate falls 13%
   short (probes p11 to p16b). On a16's slice it takes the top from
@@ -202,3 +204,14 @@ ECO's reference and extra uncertainty of 0778e1c address and no run has
 tried. Its third round routes at +9.9 ps at SS and +13.2 ps of hold at FF
 by the ECO's measure; a22 was stopped in its fourth round, before the
 top's sign-off.
+
+Run a23 is ``make signoff`` from a fresh clone of 2f790a4, the first
+candidate for 1.1, beside the locked limits (runs/a23-release-candidate.rst).
+Its slice ends in SIGNOFF PASS with the lock and the record compared (29
+checks; setup +46.3 ps at SS, hold +12.1 ps at FF, 49.7 mW). Its top
+routes a22's base again and ends its fourth ECO round at +18.1 ps at SS
+and +14.9 ps of hold at FF, port skew 40.3 ps at SS and 35.4 ps at FF, by
+the ECO's measure, with no slice pin inside 10 ps of the budgets' top
+side from the second round on. a23 was stopped in the top's sign-off, so
+neither the top's verdict nor the budget check, flat timing or the
+hand-off is known for it.

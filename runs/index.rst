@@ -127,6 +127,9 @@ b07    both        90800a3   budget check     n/a         n/a       n/a     n/a 
 a22    mdc_slice   859196d   sign-off         +46.3       0         +12.1   0           0         3,256        a19-budget-closure.rst
 a22e   mdc_top     90800a3   ECO 2, routed    -1.4        n/a       -9.9    0           0 (DRT)   n/a          a19-budget-closure.rst
 a22f   mdc_top     90800a3   ECO 3, routed    +9.9        n/a       +13.2   0           0 (DRT)   n/a          a19-budget-closure.rst
+a23    mdc_slice   2f790a4   sign-off         +46.3       0         +12.1   0           0         3,256        a23-release-candidate.rst
+a23b   mdc_top     2f790a4   routed base      -34.8       n/a       -81.7   0           0 (DRT)   n/a          a23-release-candidate.rst
+a23e   mdc_top     2f790a4   ECO 4, routed    +18.1       n/a       +14.9   0           0 (DRT)   11,821       a23-release-candidate.rst
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Trials a07 to a11 ran the top's ECO on copies of run a05's build (the
@@ -299,3 +302,12 @@ own measure of the second and third rounds, routed. a19 and a21 are slice layout
 stage) judged by ``make slice-budgets`` on the flow's extraction, which
 gives a18's sign-off figures exactly; neither was signed off. a20 stopped
 in the top's tree stage on a stale handle in the clock join.
+
+Run a23 is ``make signoff`` on a fresh clone of 2f790a4 beside the locked
+limits, with an empty home folder and an empty ``build/``; it was stopped
+in the top's sign-off. Its slice row is the slice's sign-off (SIGNOFF
+PASS, 29 checks, lock and record compared), a23b and a23e are the ECO's
+own measure of the routed base and of the fourth and last round, routed;
+a23e's area is a scratch count of standard cells on the final database.
+a23's routed base and routed slice are the same files as trial a22's
+(runs/d11-top-repeatability.rst, section 6).

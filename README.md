@@ -38,16 +38,17 @@ caught, and `make handoff` wrote 95 views (run h02).
 
 The main line after 13b9d61 is not signed off. It re-budgets the slice
 ports per group and reworks the top's flow toward release 1.1
-(Delphinus-MDC Release Notes, section 5), and no `make signoff` has run
-on it. Its trials so far: the slice rebuilt against the budget set with
-its hold repaired 25 ps past zero signs off in every check but the
-record, which its added cell area moves (trial a18: setup +46.6 ps, hold
-+7.8 ps, 27 passed), and keeps 10 ps on every budget row but the fill
-inputs' minimum (8.5 ps at FF); the top on a16's slice with the east
-input's new registers routes at -49.6 ps at SS, and the ECO's first round
-repairs that to +20.0 ps and keeps +14.2 ps after legalization, and
--29.8 ps at SS with hold -9.1 ps at FF once routed (trial t17, the
-ECO's measure; stopped in its second round).
+(Delphinus-MDC Release Notes, section 5). Run a23, `make signoff` from a
+fresh clone of 2f790a4 beside the locked limits with an empty `build/`
+and an empty home folder, is its first candidate
+(runs/a23-release-candidate.rst): the slice ends in SIGNOFF PASS (29
+checks, the lock and the record compared; setup +46.3 ps at SS, hold
++12.1 ps at FF), and the top's layout routes its base at -34.8 ps at SS
+and ends its fourth ECO round at +18.1 ps at SS and +14.9 ps of hold at
+FF by the ECO's measure, with no slice pin inside 10 ps of the budgets'
+top side after round 3 (least 21.2 ps). a23 was stopped in the top's
+sign-off, so the top, flat timing, the budget check and the hand-off
+have no verdict on it yet.
 
 Every figure in the table is a15's, the figures of release 1.0, unless
 the row names another run.
@@ -133,8 +134,12 @@ release 1.1. Run names refer to `runs/index.rst`.
   maximum (2.8 ps). On the second routed round (b07) only the reset
   input's minimum at SS (3.8 ps in shift) and the scan inputs' maximum
   (1.8 ps) miss, the two that 0778e1c addresses, and no a22 round ran
-  with it. The slice of a21 signs off in every check but the record (a22:
-  setup +46.3 ps, hold +12.1 ps).
+  with it. In run a23, with 0778e1c, the ECO's own measure of the top
+  side at hold finds no slice pin inside 10 ps from the second routed
+  round on (least 20.6 ps after round 2, 21.2 ps after round 3); the
+  budget check itself has not run on a23, which was stopped in the top's
+  sign-off. The same slice signs off in a23 (SIGNOFF PASS, setup
+  +46.3 ps, hold +12.1 ps).
 - The two sides of a group add up to more than flat timing's slack on the
   output hold rows (up to 61 ps in func) and on the queue-pop input (up to
   51 ps at SS) on a15's levels (b04). The slice's own analysis drives its
@@ -156,16 +161,26 @@ release 1.1. Run names refer to `runs/index.rst`.
   hold -9.9 ps at FF on 67, port skew 41.5 and 33.5 ps at SS and FF, and
   its third at +9.9 ps at SS, hold +13.2 ps at FF, port skew 42.3 ps, with
   no failing endpoint (the ECO's measure); a22 was stopped in the fourth
-  round, which two clock pins over the ECO's slew aim had started.
+  round, which two clock pins over the ECO's slew aim had started. Run
+  a23 routed the same base (the same file) and, with 0778e1c, its rounds
+  routed at -9.7, +5.7, +9.2 and +18.1 ps at SS and -10.6, +6.4, +14.2
+  and +14.9 ps of hold at FF. Every round from the second on met setup
+  and hold and was still counted as repaired, since three or four clock
+  pins read over the ECO's 60 ps slew aim at SS or FF, which sign-off
+  judges at TT; so every one of the four rounds ran (14,714 s for the
+  top's layout).
 - The ECO measures and mends port skew at SS and FF. With the typical
   corner loaded as well, its SDC took another reference register and its
   first round inserted 7,632 hold buffers on a15's base against 170
   without it (e24, e27), so the typical corner is left to sign-off.
-- Two runs of the top from one synthesis now give identical databases
-  through global routing (d13, d14). Detailed routing was compared only
-  through its first iteration, since d14's was stopped for memory, and
-  two of the clock scripts still cache results keyed by the text of an
-  object's handle, which is its address (runs/d11-top-repeatability.rst).
+- Two clean runs now give the same routed top base and the same routed
+  slice, file for file (trial a22 and run a23, from clones in folders of
+  different path lengths; runs/d11-top-repeatability.rst, section 6).
+  Only their global-route databases differ, by a few bytes that the
+  detailed router does not read. The ECO's rounds and the sign-off of two
+  runs at one commit have not been compared. One cache in the top's
+  clock join is keyed by a net's handle; it is only looked up, never
+  walked in order.
 - The causes of the two paths that ended last in the clean runs of 1.0
   are read (runs/p11-top-base-families.rst): the outstanding table's read
   into E2 decoded its index after the register at the table's east end,
@@ -179,9 +194,11 @@ release 1.1. Run names refer to `runs/index.rst`.
   repair at +2.6 ps with no failing endpoint, against -27.2 ps on 6
   without them (trials t17 and t16), and t17's ECO then repairs the
   routed base (the item above).
-- A `make signoff` no longer writes `runs/signoff.csv`, so the record of
-  the slice, whose setup slack moved from +48.2 to +4.1 ps in a16, is
-  renewed by `make record` from the build of the next full run.
+- A `make signoff` no longer writes `runs/signoff.csv`. The slice's
+  record was renewed at 2f790a4 from trial a22's slice, by `signoff run
+  --record` with `make record`'s checks, and a23's slice sign-off
+  compares it and passes; the top's record still holds a15's figures
+  until a finished run renews it.
 - The slice's Liberty views differ from flat timing of both levels (run
   x23, `make slice-abstract`, which fails as a listed miss). Their
   clock-to-output arcs agree within 25.8 ps at SS, TT and FF, but their
