@@ -18,8 +18,9 @@ threads, the top's layout and ECO on 12, the slice's sign-off with 4
 workers beside them. The top's layout ended at 07:28 after its fourth ECO
 round; the top's sign-off (8 workers) and the scan shift then started beside
 each other. The run was stopped at the end of a working session at about
-08:25, in the top's sign-off, with every finished step kept in its build;
-the steps from the top's sign-off on are still to run there. The steps
+08:25, in the top's sign-off, after 26 of its checks had passed (section
+4), with every finished step kept in its build; the steps from the top's
+sign-off on are still to run there. The steps
 finished by then took these times.
 
 ============================  ======  ========  ===============================================
@@ -31,7 +32,8 @@ top_layout                    pass    14,714    floorplan to routed base, four E
                                                 final report and GDS
 sensor_views                  pass    0         the sensor's views, already built
 four_state                    pass    51        RTL and netlists
-signoff_top                   n/a     n/a       stopped with the run
+signoff_top                   n/a     n/a       stopped with the run; 26 checks passed
+                                                and 2 not applicable by 08:06 (section 4)
 scan_shift                    n/a     n/a       stopped with the run
 ============================  ======  ========  ===============================================
 
@@ -123,13 +125,47 @@ the centre. Red marks the 150 cells of the ECO's own names.
 The excerpt ``runs/excerpts/a23_eco.txt`` holds the ECO's measure lines
 of each round and the slice's sign-off verdict.
 
-4. What was not run
+4. Top sign-off, as far as it ran
+=================================
+
+By 08:06 the top's sign-off (8 workers, started 07:29) had printed these
+checks: lock (2 of 2 items: the locked limits compared), rebuilt, size,
+placement, crossings, structure, equiv, design, grid, lvs, parasitics,
+electrical, slack (36 of 36), corners, constrained, clocks (16 of 16),
+exceptions, sdc, coverage, routing, macros, bench, power, gatesim, rtl
+and ir passed; frozen and antenna were not applicable, as in a15.
+Mutants, drc, levels, goals and record had not ended. Sign-off's timing
+reports of the functional mode (``build/signoff/mdc_top/timing``) give
+these worst paths; the shift mode's hold is the same at each corner.
+
+======  =========  ==================================================================
+Corner  Slack      Worst path
+======  =========  ==================================================================
+SS      +18.1 ps   setup: ``u_west_in.request_count[0]`` to ``u_dispatch.head_lookup``
+SS      +46.0 ps   hold: ``u_hazard.line[190]`` to ``u_hazard.line[172]``
+TT      +157.4 ps  setup: ``east_rdata_valid`` to the clock gate of
+                   ``u_east_in.g_beat[5]``
+TT      +28.4 ps   hold: ``u_hazard.line[190]`` to ``u_hazard.line[172]``
+FF      +236.1 ps  setup: ``east_rdata_valid`` to the clock gate of
+                   ``u_east_in.g_beat[5]``
+FF      +14.9 ps   hold: ``u_ort.g_entry[30].data[7]`` to ``u_ort.g_entry[25].data[9]``
+======  =========  ==================================================================
+
+Setup at SS and hold at FF equal the ECO's own measure of the last round
+(+18.1 and +14.9 ps). Against release 1.0's a15 (+0.9 ps at SS, the table
+read into E2; +18.2 ps at FF) the top now keeps 18 ps of setup, and
+neither of 1.0's last two paths is the worst at SS. The port skew and
+clock slew figures of the clocks check, IR drop and power were not read
+out of the unfinished run.
+
+5. What was not run
 ===================
 
-The top's sign-off, the scan shift, flat timing, the budget check and its
-fault, flat timing's fault, the layout targets and their faults, and
-``make handoff`` have not run on a23: the run was stopped in the top's
-sign-off. The ECO's measure says nothing of port skew at TT, the budgets'
+The top's sign-off did not end (mutants, drc, levels, goals and record
+unjudged, and no verdict), and the scan shift, flat timing, the budget
+check and its fault, flat timing's fault, the layout targets and their
+faults, and ``make handoff`` have not run on a23: the run was stopped in
+the top's sign-off. The ECO's measure says nothing of port skew at TT, the budgets'
 slice side or flat timing. The top's recorded figures in
 ``runs/signoff.csv`` are still a15's. A scratch count of standard-cell
 area (every cell that is not a block, filler, decap or tap cell), which

@@ -47,8 +47,10 @@ checks, the lock and the record compared; setup +46.3 ps at SS, hold
 and ends its fourth ECO round at +18.1 ps at SS and +14.9 ps of hold at
 FF by the ECO's measure, with no slice pin inside 10 ps of the budgets'
 top side after round 3 (least 21.2 ps). a23 was stopped in the top's
-sign-off, so the top, flat timing, the budget check and the hand-off
-have no verdict on it yet.
+sign-off after 26 of its checks had passed, the lock and slack among them
+(setup +18.1 ps at SS, hold +14.9 ps at FF, the ECO's figures exactly);
+mutants, drc, levels, goals and record had not ended, so the top, flat
+timing, the budget check and the hand-off have no verdict on it yet.
 
 Every figure in the table is a15's, the figures of release 1.0, unless
 the row names another run.
