@@ -17,7 +17,7 @@ renewed from trial a22's slice (section 2). The slice's layout ran on 6
 threads, the top's layout and ECO on 12, the slice's sign-off with 4
 workers beside them. The top's layout ended at 07:28 after its fourth ECO
 round; the top's sign-off (8 workers) and the scan shift then started beside
-each other. The run was stopped at the end of a working session at about
+each other. The run was stopped at about
 08:25, in the top's sign-off, after 26 of its checks had passed (section
 4), with every finished step kept in its build; the steps from the top's
 sign-off on are still to run there. The steps
