@@ -212,6 +212,8 @@ checks; setup +46.3 ps at SS, hold +12.1 ps at FF, 49.7 mW). Its top
 routes a22's base again and ends its fourth ECO round at +18.1 ps at SS
 and +14.9 ps of hold at FF, port skew 40.3 ps at SS and 35.4 ps at FF, by
 the ECO's measure, with no slice pin inside 10 ps of the budgets' top
-side from the second round on. a23 was stopped in the top's sign-off, so
-neither the top's verdict nor the budget check, flat timing or the
-hand-off is known for it.
+side from the second round on. The top's sign-off ends in SIGNOFF PASS
+(31 checks, lock and record compared; setup +18.1 ps at SS, hold +14.9 ps
+at FF). a23 was stopped in flat timing, so flat timing, the budget check,
+the hand-off and the release runs are not known for it, and 1.1 is not
+released.

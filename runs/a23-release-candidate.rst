@@ -17,11 +17,10 @@ renewed from trial a22's slice (section 2). The slice's layout ran on 6
 threads, the top's layout and ECO on 12, the slice's sign-off with 4
 workers beside them. The top's layout ended at 07:28 after its fourth ECO
 round; the top's sign-off (8 workers) and the scan shift then started beside
-each other. The run was stopped at about
-08:25, in the top's sign-off, after 26 of its checks had passed (section
-4), with every finished step kept in its build; the steps from the top's
-sign-off on are still to run there. The steps
-finished by then took these times.
+each other. The top's sign-off ended at 08:22 in SIGNOFF PASS (section 4).
+The run was stopped at about 08:28, in flat timing, with every finished
+step kept in its build; the steps from flat timing on are still to run
+there. The steps finished by then took these times.
 
 ============================  ======  ========  ===============================================
 Step                          Status  Time (s)  Result
@@ -32,9 +31,9 @@ top_layout                    pass    14,714    floorplan to routed base, four E
                                                 final report and GDS
 sensor_views                  pass    0         the sensor's views, already built
 four_state                    pass    51        RTL and netlists
-signoff_top                   n/a     n/a       stopped with the run; 26 checks passed
-                                                and 2 not applicable by 08:06 (section 4)
-scan_shift                    n/a     n/a       stopped with the run
+scan_shift                    pass    2,643     every chain of both levels
+signoff_top                   pass    3,179     SIGNOFF PASS, 31 checks, lock and record
+                                                compared
 ============================  ======  ========  ===============================================
 
 2. Slice
@@ -125,17 +124,16 @@ the centre. Red marks the 150 cells of the ECO's own names.
 The excerpt ``runs/excerpts/a23_eco.txt`` holds the ECO's measure lines
 of each round and the slice's sign-off verdict.
 
-4. Top sign-off, as far as it ran
-=================================
+4. Top sign-off
+===============
 
-By 08:06 the top's sign-off (8 workers, started 07:29) had printed these
-checks: lock (2 of 2 items: the locked limits compared), rebuilt, size,
-placement, crossings, structure, equiv, design, grid, lvs, parasitics,
-electrical, slack (36 of 36), corners, constrained, clocks (16 of 16),
-exceptions, sdc, coverage, routing, macros, bench, power, gatesim, rtl
-and ir passed; frozen and antenna were not applicable, as in a15.
-Mutants, drc, levels, goals and record had not ended. Sign-off's timing
-reports of the functional mode (``build/signoff/mdc_top/timing``) give
+The top's sign-off (8 workers, 07:29 to 08:22) ends in SIGNOFF PASS: 31
+checks passed, frozen, antenna and faults not applicable. The lock (2 of
+2 items) compared the locked limits, and the record (21 of 21 items)
+compared the run's figures with a15's recorded ones within 2%: 46,166
+cells after synthesis, 11,821 um2 of standard cells, 850,060 um of wire,
+246.38 mW, 63,940 timed endpoints, 18 exceptions on 128 endpoints, setup
++18.1 ps and hold +14.9 ps. Sign-off's timing reports of the functional mode (``build/signoff/mdc_top/timing``) give
 these worst paths; the shift mode's hold is the same at each corner.
 
 ======  =========  ==================================================================
@@ -155,20 +153,15 @@ Setup at SS and hold at FF equal the ECO's own measure of the last round
 (+18.1 and +14.9 ps). Against release 1.0's a15 (+0.9 ps at SS, the table
 read into E2; +18.2 ps at FF) the top now keeps 18 ps of setup, and
 neither of 1.0's last two paths is the worst at SS. The port skew and
-clock slew figures of the clocks check, IR drop and power were not read
-out of the unfinished run.
+clock slew figures of the clocks check and the IR drop were not read out
+of the report here.
 
 5. What was not run
 ===================
 
-The top's sign-off did not end (mutants, drc, levels, goals and record
-unjudged, and no verdict), and the scan shift, flat timing, the budget
-check and its fault, flat timing's fault, the layout targets and their
-faults, and ``make handoff`` have not run on a23: the run was stopped in
-the top's sign-off. The ECO's measure says nothing of port skew at TT, the budgets'
+Flat timing, the budget check and its fault, flat timing's fault, the
+layout targets and their faults, and ``make handoff`` have not run to
+their end on a23: the run was stopped in flat timing. The release runs
+(``signoff run --release``) have not run. The ECO's measure says nothing of port skew at TT, the budgets'
 slice side or flat timing. The top's recorded figures in
-``runs/signoff.csv`` are still a15's. A scratch count of standard-cell
-area (every cell that is not a block, filler, decap or tap cell), which
-gives a15's recorded 11,836.4 um2 on a15's final database, gives
-11,821.1 um2 on a23's, within the record's 2%; the record has not been
-compared.
+``runs/signoff.csv`` are still a15's, and a23's are within 2% of them.

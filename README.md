@@ -46,11 +46,11 @@ checks, the lock and the record compared; setup +46.3 ps at SS, hold
 +12.1 ps at FF), and the top's layout routes its base at -34.8 ps at SS
 and ends its fourth ECO round at +18.1 ps at SS and +14.9 ps of hold at
 FF by the ECO's measure, with no slice pin inside 10 ps of the budgets'
-top side after round 3 (least 21.2 ps). a23 was stopped in the top's
-sign-off after 26 of its checks had passed, the lock and slack among them
-(setup +18.1 ps at SS, hold +14.9 ps at FF, the ECO's figures exactly);
-mutants, drc, levels, goals and record had not ended, so the top, flat
-timing, the budget check and the hand-off have no verdict on it yet.
+top side after round 3 (least 21.2 ps). The top's sign-off of a23 ends
+in SIGNOFF PASS too (31 checks, the lock and the record compared; setup
++18.1 ps at SS, hold +14.9 ps at FF). a23 was stopped in flat timing, so
+flat timing, the budget check, the layout targets, the hand-off and the
+release runs have not run on it, and release 1.1 is not declared.
 
 Every figure in the table is a15's, the figures of release 1.0, unless
 the row names another run.
@@ -139,7 +139,7 @@ release 1.1. Run names refer to `runs/index.rst`.
   with it. In run a23, with 0778e1c, the ECO's own measure of the top
   side at hold finds no slice pin inside 10 ps from the second routed
   round on (least 20.6 ps after round 2, 21.2 ps after round 3); the
-  budget check itself has not run on a23, which was stopped in the top's
+  budget check itself has not run on a23, which was stopped in flat timing after the top.s
   sign-off. The same slice signs off in a23 (SIGNOFF PASS, setup
   +46.3 ps, hold +12.1 ps).
 - The two sides of a group add up to more than flat timing's slack on the
