@@ -139,7 +139,7 @@ release 1.1. Run names refer to `runs/index.rst`.
   with it. In run a23, with 0778e1c, the ECO's own measure of the top
   side at hold finds no slice pin inside 10 ps from the second routed
   round on (least 20.6 ps after round 2, 21.2 ps after round 3); the
-  budget check itself has not run on a23, which was stopped in flat timing after the top.s
+  budget check itself has not run on a23, which was stopped in flat timing after the top's
   sign-off. The same slice signs off in a23 (SIGNOFF PASS, setup
   +46.3 ps, hold +12.1 ps).
 - The two sides of a group add up to more than flat timing's slack on the
