@@ -161,7 +161,6 @@ module mdc_backend
     .clk            (clk),
     .rst_n          (rst_n),
     .east_req_crd   (east_req_crd),
-    .east_wdata_crd (east_wdata_crd),
     .meta_base      (meta_base),
     .write_valid    (write_valid),
     .write_tag      (write_tag),
@@ -218,7 +217,8 @@ module mdc_backend
     .wb_data          (wb_data),
     .wb_pull          (wb_pull),
     .east_wdata_valid (east_wdata_valid),
-    .east_wdata_data  (east_wdata_data)
+    .east_wdata_data  (east_wdata_data),
+    .east_wdata_crd   (east_wdata_crd)
   );
 
   // ---------------------------------------------------------------- outstanding table

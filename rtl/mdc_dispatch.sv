@@ -477,11 +477,11 @@ module mdc_dispatch
   assign redecode = settle[1];
   assign source   = req_hdr_t'(redecode && request_valid ? request_hdr : request_next);
 
-  // Reserved region META_BASE <= A < META_BASE + 2**42, in line units
+  // Reserved region META_BASE <= A < META_BASE + 2**42 modulo 2**52, in line
+  // units. A region that passes 2**52 goes on from address 0.
   assign base_high_next = meta_base[45:36] + 10'd1;
   assign in_region      = (source.addr[45:36] == meta_base[45:36] && source.addr[35:0] >= meta_base[35:0])
-                          || (source.addr[45:36] == base_high_next && meta_base[45:36] != 10'h3FF
-                              && source.addr[35:0] < meta_base[35:0]);
+                          || (source.addr[45:36] == base_high_next && source.addr[35:0] < meta_base[35:0]);
   assign source_refused = source.addr[45:44] != 2'd0 || in_region;
 
   logic                   head_config;

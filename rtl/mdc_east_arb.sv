@@ -8,9 +8,8 @@ module mdc_east_arb
   input  logic                                  clk,
   input  logic                                  rst_n,
 
-  // east credits
+  // east request credits
   input  logic                                  east_req_crd,
-  input  logic                                  east_wdata_crd,
 
   // configuration
   input  logic [ADDR_BITS-1:0]                  meta_base,
@@ -63,48 +62,33 @@ module mdc_east_arb
   localparam int FWB         = SLICES + 1;
   localparam int POP_LATENCY = 3;
 
-  // ---------------------------------------------------------------- east credits
-  // Counts and their flags are formed for both outcomes of the grant, which
-  // then only selects between them.
+  // ---------------------------------------------------------------- east request credits
+  // The count and its flag are formed for both outcomes of the grant, which
+  // then only selects between them. Write data credits are spent by the
+  // east output as its beats leave, so a write header needs none.
   logic       req_crd_in;
-  logic       wdata_crd_in;
   logic [5:0] req_credits;
-  logic [5:0] wdata_credits;
   logic [5:0] req_kept;
   logic [5:0] req_spent;
-  logic [5:0] wdata_kept;
-  logic [5:0] wdata_spent;
   logic       req_any;
-  logic       wdata_pair;
   logic       req_ok;
-  logic       wdata_ok;
-  logic       claim_wdata;
 
-  assign req_kept    = req_credits + 6'(req_crd_in);
-  assign req_spent   = req_kept - 6'd1;
-  assign wdata_kept  = wdata_credits + 6'(wdata_crd_in);
-  assign wdata_spent = wdata_kept - 6'd2;
+  assign req_kept  = req_credits + 6'(req_crd_in);
+  assign req_spent = req_kept - 6'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_crd_in    <= 1'b0;
-      wdata_crd_in  <= 1'b0;
-      req_credits   <= '0;
-      wdata_credits <= '0;
-      req_any       <= 1'b0;
-      wdata_pair    <= 1'b0;
+      req_crd_in  <= 1'b0;
+      req_credits <= '0;
+      req_any     <= 1'b0;
     end else begin
-      req_crd_in    <= east_req_crd;
-      wdata_crd_in  <= east_wdata_crd;
-      req_credits   <= send_valid ? req_spent : req_kept;
-      wdata_credits <= claim_wdata ? wdata_spent : wdata_kept;
-      req_any       <= send_valid ? req_spent != '0 : req_kept != '0;
-      wdata_pair    <= claim_wdata ? wdata_spent >= 6'd2 : wdata_kept >= 6'd2;
+      req_crd_in  <= east_req_crd;
+      req_credits <= send_valid ? req_spent : req_kept;
+      req_any     <= send_valid ? req_spent != '0 : req_kept != '0;
     end
   end
 
-  assign req_ok   = req_any && free_valid;
-  assign wdata_ok = wdata_pair && order_ready;
+  assign req_ok = req_any && free_valid;
 
   // ---------------------------------------------------------------- fill and writeback capture
   // The slice registers fwb_pop at its pin, so after a pop the old head stays
@@ -253,11 +237,11 @@ module mdc_east_arb
   logic [REQUESTERS-1:0] grant;
   logic [REQUESTERS-1:0] last_grant;
 
-  assign eligible[0] = write_valid && order_ready && (write_drop || (req_ok && wdata_pair));
+  assign eligible[0] = write_valid && order_ready && (write_drop || req_ok);
   for (genvar s = 0; s < SLICES; s++) begin : g_read
     assign eligible[1+s] = read_request[s] && req_ok;
   end
-  assign eligible[FWB] = candidate_valid && req_ok && (!candidate_write || wdata_ok);
+  assign eligible[FWB] = candidate_valid && req_ok && (!candidate_write || order_ready);
 
   always_comb begin
     logic [REQUESTERS-1:0] upper;
@@ -289,7 +273,6 @@ module mdc_east_arb
   assign send_valid  = grant != '0 && !(grant[0] && write_drop);
   assign send_write  = grant[0] || (grant[FWB] && candidate_write);
   assign send_index  = free_index;
-  assign claim_wdata = send_valid && send_write;
 
   always_comb begin
     send_addr     = grant[0] ? write_addr : '0;

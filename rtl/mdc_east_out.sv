@@ -34,7 +34,8 @@ module mdc_east_out
 
   // east write data
   output logic                              east_wdata_valid,
-  output logic [BEAT_BITS-1:0]              east_wdata_data
+  output logic [BEAT_BITS-1:0]              east_wdata_data,
+  input  logic                              east_wdata_crd
 );
 
   // ---------------------------------------------------------------- east request
@@ -173,6 +174,37 @@ module mdc_east_out
                   | ({BEAT_BITS{wb_pull[3]}} & wb_data[3]);
   end
 
+  // ---------------------------------------------------------------- write data credits
+  // A credit is taken as a beat is pulled, and given back when the beat
+  // turns out to belong to a discarded write. The flags hold for the count
+  // after this cycle, so a pull needs two while another is under way.
+  logic       wdata_crd_in;
+  logic [5:0] credits;
+  logic [5:0] credits_next;
+  logic       credit_one;
+  logic       credit_two;
+  logic       credit_ok;
+  logic       moved;
+  logic       returned;
+
+  assign moved        = merge_load || east_slice_taken != '0;
+  assign returned     = captured && first_discard;
+  assign credits_next = credits + 6'(wdata_crd_in) + 6'(returned) - 6'(moved);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wdata_crd_in <= 1'b0;
+      credits      <= '0;
+      credit_one   <= 1'b0;
+      credit_two   <= 1'b0;
+    end else begin
+      wdata_crd_in <= east_wdata_crd;
+      credits      <= credits_next;
+      credit_one   <= credits_next != '0;
+      credit_two   <= credits_next >= 6'd2;
+    end
+  end
+
   // ---------------------------------------------------------------- beat output
   logic beat_done;
   logic send_beat;
@@ -240,7 +272,8 @@ module mdc_east_out
   assign target_slice   = far ? second_live[1:0] : first_live[1:0];
   assign target_present = far ? occupancy >= POINTER_BITS'(2) || (occupancy == POINTER_BITS'(1) && push_west)
                               : occupancy != '0 || push_west;
-  assign pull_next      = target_present && (!pull_active || (pull_west && target_west));
+  assign credit_ok      = credit_two || (credit_one && !pull_active);
+  assign pull_next      = target_present && (!pull_active || (pull_west && target_west)) && credit_ok;
 
   (* keep *)
   always_ff @(posedge clk) begin

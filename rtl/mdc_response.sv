@@ -167,20 +167,17 @@ module mdc_response
   logic [5:0] rdata_credits;
   logic       rsp_any;
   logic       rdata_any;
-  logic       rdata_pair;
   logic       rsp_spend;
-  logic [1:0] rdata_spend;
+  logic       rdata_spend;
   logic [5:0] rsp_kept;
   logic [5:0] rsp_spent;
   logic [5:0] rdata_kept;
-  logic [5:0] rdata_one;
-  logic [5:0] rdata_two;
+  logic [5:0] rdata_spent;
 
   assign rsp_kept   = rsp_credits + 6'(rsp_crd_in[1]);
   assign rsp_spent  = rsp_kept - 6'd1;
-  assign rdata_kept = rdata_credits + 6'(rdata_crd_in[1]);
-  assign rdata_one  = rdata_kept - 6'd1;
-  assign rdata_two  = rdata_kept - 6'd2;
+  assign rdata_kept  = rdata_credits + 6'(rdata_crd_in[1]);
+  assign rdata_spent = rdata_kept - 6'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,29 +187,13 @@ module mdc_response
       rdata_credits <= '0;
       rsp_any       <= 1'b0;
       rdata_any     <= 1'b0;
-      rdata_pair    <= 1'b0;
     end else begin
-      rsp_crd_in   <= {rsp_crd_in[0], west_rsp_crd};
-      rdata_crd_in <= {rdata_crd_in[0], west_rdata_crd};
-      rsp_credits  <= rsp_spend ? rsp_spent : rsp_kept;
-      rsp_any      <= rsp_spend ? rsp_spent != '0 : rsp_kept != '0;
-      case (rdata_spend)
-        2'd0: begin
-          rdata_credits <= rdata_kept;
-          rdata_any     <= rdata_kept != '0;
-          rdata_pair    <= rdata_kept >= 6'd2;
-        end
-        2'd1: begin
-          rdata_credits <= rdata_one;
-          rdata_any     <= rdata_one != '0;
-          rdata_pair    <= rdata_one >= 6'd2;
-        end
-        default: begin
-          rdata_credits <= rdata_two;
-          rdata_any     <= rdata_two != '0;
-          rdata_pair    <= rdata_two >= 6'd2;
-        end
-      endcase
+      rsp_crd_in    <= {rsp_crd_in[0], west_rsp_crd};
+      rdata_crd_in  <= {rdata_crd_in[0], west_rdata_crd};
+      rsp_credits   <= rsp_spend ? rsp_spent : rsp_kept;
+      rsp_any       <= rsp_spend ? rsp_spent != '0 : rsp_kept != '0;
+      rdata_credits <= rdata_spend ? rdata_spent : rdata_kept;
+      rdata_any     <= rdata_spend ? rdata_spent != '0 : rdata_kept != '0;
     end
   end
 
@@ -295,8 +276,10 @@ module mdc_response
   // ---------------------------------------------------------------- local response slot
   // A local response is served by a slot that starts here with its credits
   // and travels with the pipeline to the west output. It yields to DRAM
-  // headers until it has waited long enough to become urgent, and holds off
-  // DRAM beats for the two cycles of its own.
+  // headers until it has waited long enough to become urgent. A data
+  // response sends its first beat with the header and holds off DRAM beats
+  // until its second beat has found a credit.
+  logic       second_go;
   logic [1:0] loc_request;
   logic [1:0] loc_request_data;
   logic [2:0] cooldown;
@@ -315,7 +298,7 @@ module mdc_response
     end else begin
       loc_request      <= {loc_request[0], loc_valid};
       loc_request_data <= {loc_request_data[0], loc_hdr[1:0] == RSP_DATA};
-      reserved         <= loc_win && loc_request_data[1];
+      reserved         <= (loc_win && loc_request_data[1]) || (reserved && !rdata_any);
       if (loc_win) begin
         cooldown <= 3'(LOC_COOLDOWN);
       end else if (cooldown != '0) begin
@@ -329,19 +312,21 @@ module mdc_response
     end
   end
 
-  // The two beats of a local data response go west back to back, so it waits
-  // until every DRAM response launched ahead of it has sent its beats. Once
-  // urgent, it stops further data launches so that the tickets drain.
+  // The beats of a local data response must not interleave with DRAM beats,
+  // so it waits until every DRAM response launched ahead of it has sent its
+  // beats. Once urgent, it stops further data launches so that the tickets
+  // drain.
   assign urgent         = waited == 4'hf;
   assign loc_hold       = urgent && loc_request_data[1];
-  assign loc_credits_ok = rsp_any && (!loc_request_data[1] || rdata_pair);
+  assign loc_credits_ok = rsp_any && (!loc_request_data[1] || rdata_any);
   assign loc_beats_ok   = !loc_request_data[1] || ticket_empty;
   assign loc_win        = loc_request[1] && cooldown == '0 && loc_credits_ok && loc_beats_ok &&
                           !reserved && (urgent || !header_wants);
 
+  assign second_go   = reserved && rdata_any;
   assign rsp_spend   = (header_wants && !loc_win) || loc_win;
-  assign rdata_spend = loc_win && loc_request_data[1] ? 2'd2 :
-                       2'(beat_take && beat_dest == DEST_WEST);
+  assign rdata_spend = (loc_win && loc_request_data[1]) || second_go ||
+                       (beat_take && beat_dest == DEST_WEST);
 
   // ---------------------------------------------------------------- E3 transport
   logic                    e3_valid;
@@ -368,7 +353,7 @@ module mdc_response
       e3_loc        <= loc_win;
       e3_beat       <= beat_take && beat_dest == DEST_WEST;
       e3_loc_first  <= loc_win && loc_request_data[1];
-      e3_loc_second <= reserved;
+      e3_loc_second <= second_go;
       for (int s = 0; s < SLICES; s++) begin
         fill_valid[s] <= beat_take && beat_dest == DEST_FILL && ticket[3:2] == 2'(s);
       end

@@ -144,9 +144,13 @@ module mdc_slice_writeback
   assign head_data = buffer_data[head];
   assign head_way  = buffer_way[head];
 
+  // line word (2 * beat + half + way) mod 4
+  logic [1:0][1:0] word_index;
+
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      beat_data[h * WORD_BITS +: WORD_BITS] = head_data[2'(2 * int'(next_beat) + h + int'(head_way))];
+      word_index[h] = {next_beat, 1'b0} + 2'(h) + head_way;
+      beat_data[h * WORD_BITS +: WORD_BITS] = head_data[word_index[h]];
     end
   end
 

@@ -3,7 +3,9 @@
 // ============================================================================
 // The frozen arbiter (RTL freeze) and the present one see the same inputs
 // from reset on; every output must match in every cycle
-// (east_arb_operand.sby).
+// (east_arb_operand.sby). The present arbiter leaves write data credits to
+// the east output, so writes are offered only while the frozen one holds
+// two of them.
 module east_arb_operand
   import mdc_pkg::*;
 (
@@ -35,7 +37,7 @@ module east_arb_operand
   logic [OUT_BITS-1:0] frozen;
 
   mdc_east_arb u_present (
-    .clk, .rst_n, .east_req_crd, .east_wdata_crd, .meta_base,
+    .clk, .rst_n, .east_req_crd, .meta_base,
     .write_valid, .write_tag, .write_addr, .write_drop, .write_pop (present[0]),
     .read_request, .read_tag, .read_addr, .read_value, .read_grant (present[SLICES:1]),
     .fwb_valid, .fwb_write, .fwb_buf, .fwb_line, .fwb_pop (present[2*SLICES:SLICES+1]),
@@ -79,6 +81,8 @@ module east_arb_operand
     if (!started) begin
       assume (!rst_n);
     end
+    assume (!write_valid || write_drop || u_frozen.wdata_pair);
+    assume (!(u_frozen.candidate_valid && u_frozen.candidate_write) || u_frozen.wdata_pair);
     assert (present == frozen);
     assert (u_present.sum == u_frozen.sum);
     if (u_present.adding) begin

@@ -20,7 +20,8 @@ module east_out_select
   input logic                              wdq_valid,
   input logic [BEAT_BITS-1:0]              wdq_data,
   input logic [SLICES-1:0]                 wb_valid,
-  input logic [SLICES-1:0][BEAT_BITS-1:0]  wb_data
+  input logic [SLICES-1:0][BEAT_BITS-1:0]  wb_data,
+  input logic                              east_wdata_crd
 );
   logic                    east_req_valid;
   logic [REQ_HDR_BITS-1:0] east_req_hdr;
