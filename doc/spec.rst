@@ -65,8 +65,9 @@ A[51:50]    must be zero, else the request is refused
 
 A[13:6] selects one of the 256 fields of a metadata line, and A[49:14] names
 the line. Inside a slice a line is named by {tag, set}, 34 bits. The line lies
-in DRAM at ``META_BASE + A[49:14] * 64``, so the reserved region is 2**42
-bytes long. Consecutive metadata lines fall in consecutive slices, which
+in DRAM at ``META_BASE + A[49:14] * 64`` modulo 2**52, so the reserved region
+is 2**42 bytes long and goes on from address 0 where it passes 2**52.
+Consecutive metadata lines fall in consecutive slices, which
 spreads sequential traffic over all four.
 
 2.2 Slice organization
@@ -483,10 +484,10 @@ Step  Work
 ====  ========================================================================
 1     queue head captured by the east arbiter and taken (``fwb_pop``)
 2     address summed over four cycles, as for a fill
-3     writeback chosen in its turn with two east data credits at hand, ORT
-      entry (writeback)
+3     writeback chosen in its turn, ORT entry (writeback)
 4     memory write of ``META_BASE + line * 64`` on ``east_req``
-5     beats 0 and 1 taken by ``wb_pull`` in ``east_wdata`` order
+5     beats 0 and 1 taken by ``wb_pull`` in ``east_wdata`` order, each when
+      an east data credit is at hand
 6     completion from DRAM at E2 frees the ORT entry and lowers the count of
       writebacks in flight (``wb_idle``)
 ====  ========================================================================
@@ -509,10 +510,10 @@ Cycle  Register, place              Work
                                     stall-buffer entry when it carries Meta0-State
 2      transport                    toward the east
 3      write queue, east spine      waits until its two beats are counted in
-                                    the west queue and two east data credits
-                                    are at hand
+                                    the west queue
 4      east output, east edge       ORT entry, east tag
-5                                   header on ``east_req``, beats follow
+5                                   header on ``east_req``, beats follow as
+                                    east data credits allow
 =====  ===========================  ================================================
 
 4.9 Response path
@@ -537,10 +538,12 @@ Cycle  Stage  Register, place              Work
 
 A response holds its place in the pipe while it waits for west credits. A
 local response (configuration or refused request) joins at E5 with lower
-priority. A local data response sends its two beats back to back, so it
-waits until no beat of an earlier DRAM data response is still owed on
-``west_rdata``. After 15 cycles of waiting it becomes urgent and stops new
-DRAM data responses from starting until it has gone.
+priority. A local data response needs one ``west_rdata`` credit to start.
+Its first beat leaves with its header and its second as soon as a credit is
+at hand, and no DRAM beat goes west between them, so it waits until no beat
+of an earlier DRAM data response is still owed. After 15 cycles of waiting
+it becomes urgent and stops new DRAM data responses from starting until it
+has gone.
 
 The 288-bit crossing is given whole cycles. E3 and E4 are transport
 registers, E3 also driving the fill beats to the slices, and E5 at the west
@@ -566,8 +569,10 @@ at +0.9 ps, still the top's worst path (section 16).
 One header per cycle leaves on ``east_req``, chosen round robin among six
 requesters: the write queue, the four read queues, and one fill or writeback
 taken in turn from the slices' queues. A host write is granted only when its
-two beats are counted in the west write-data queue and two east data credits
-are at hand. The spare cycle of the hit path is meant to cover the
+two beats are counted in the west write-data queue. East data credits are
+counted by the write-data lane, which takes one as it pulls each beat, so a
+beat waits there for its credit and a header never waits for one. The spare
+cycle of the hit path is meant to cover the
 arbitration wait in the all-hit workload, and the sustained run measures it.
 The arbiter records the order of the memory-write headers it sends in a
 write-data order queue of 8 entries, and the write-data lane delivers beats
