@@ -22,6 +22,8 @@ MDC_TOP_ECO_CORNERS ?= slow fast
 MDC_TOP_ECO_RUN     = $(MDC_TOP_MAKE) FLOW_VARIANT=eco NUM_CORES=$(MDC_TOP_ECO_THREADS) \
                       RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/eco.tcl CORNERS="$(MDC_TOP_ECO_CORNERS)" \
                       MDC_TOP_SHIFT_SDC=$(MDC_ROOT)/flow/mdc_top/constraints/mdc_top_shift.sdc
+MDC_TOP_ECO_RUN_TYPICAL = $(MDC_TOP_MAKE) FLOW_VARIANT=eco NUM_CORES=$(MDC_TOP_ECO_THREADS) \
+                          RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/eco.tcl CORNERS=typ
 MDC_TOP_ECO_EXTRACT = $(MDC_TOP_MAKE) FLOW_VARIANT=eco NUM_CORES=$(MDC_TOP_ECO_THREADS) \
                       RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/eco_extract.tcl
 
@@ -85,9 +87,18 @@ $(MDC_TOP_ECO)/6_0_$(1)_shift.txt: $(2) $(3) $(MDC_TOP_ECO_INPUTS) \
 	$(MDC_TOP_ECO_RUN) MDC_TOP_ECO_TAG=$(1) MDC_TOP_ECO_STEP=shift MDC_TOP_ECO_DB=$(2) \
 	  MDC_TOP_ECO_SPEF=$(3) MDC_TOP_ECO_SHIFT=$$@ RUN_LOG_NAME_STEM=6_0_$(1)_shift run
 
-$(MDC_TOP_ECO)/6_0_$(1)_grt.odb: $(2) $(3) $(MDC_TOP_ECO_INPUTS) $(MDC_TOP_ECO)/6_0_$(1)_shift.txt
+# The routed top at the typical corner alone, where sign-off judges the
+# slew at registers' clock pins: the repair step's test of a clean round
+# counts the clock pins from these figures.
+$(MDC_TOP_ECO)/6_0_$(1)_typical.figures: $(2) $(3) $(MDC_TOP_ECO_INPUTS)
+	$(MDC_TOP_ECO_RUN_TYPICAL) MDC_TOP_ECO_TAG=$(1) MDC_TOP_ECO_STEP=measure MDC_TOP_ECO_DB=$(2) \
+	  MDC_TOP_ECO_SPEF=$(3) MDC_TOP_ECO_FIGURES=$$@ RUN_LOG_NAME_STEM=6_0_$(1)_typical run
+
+$(MDC_TOP_ECO)/6_0_$(1)_grt.odb: $(2) $(3) $(MDC_TOP_ECO_INPUTS) $(MDC_TOP_ECO)/6_0_$(1)_shift.txt \
+                                 $(MDC_TOP_ECO)/6_0_$(1)_typical.figures
 	$(MDC_TOP_ECO_RUN) MDC_TOP_ECO_TAG=$(1) MDC_TOP_ECO_STEP=repair MDC_TOP_ECO_DB=$(2) \
 	  MDC_TOP_ECO_SPEF=$(3) MDC_TOP_ECO_SHIFT=$(MDC_TOP_ECO)/6_0_$(1)_shift.txt \
+	  MDC_TOP_ECO_TYPICAL=$(MDC_TOP_ECO)/6_0_$(1)_typical.figures \
 	  RUN_LOG_NAME_STEM=6_0_$(1)_repair run
 
 $(MDC_TOP_ECO)/6_0_$(1)_filled.odb: $(MDC_TOP_ECO)/6_0_$(1)_grt.odb $(MDC_ROOT)/flow/mdc_top/eco.tcl

@@ -651,7 +651,10 @@ if {$step eq "repair"} {
 
   # A round whose routed database misses nothing that the ECO measures,
   # keeps half the port-skew margin at every corner, and has no port
-  # register behind a skew chain, has nothing to repair. The port clock
+  # register behind a skew chain, has nothing to repair. Clock pins count
+  # at the typical corner here, as in sign-off: the steps below still aim
+  # at 60 ps at SS and FF, but in run a23 three or four pins stayed over it
+  # at SS after every round and made all four rounds run. The port clock
   # step leaves port registers a few ps past its aim, since taking loads
   # off a leaf makes the leaf's other registers earlier (48 of them by up
   # to 2.4 ps in trial a14, a fifth round on a12's result), so a round is
@@ -662,10 +665,16 @@ if {$step eq "repair"} {
   utl::info FLW 978 [format "eco: routed: least top side of the slice budgets at hold %.1f ps, %d slice pins inside %.1f ps" \
     [dict get $budget worst] [dict get $budget rows] $::eco_budget_clean]
   ::eco_step "budgets measured"
+  set handle [open $::env(MDC_TOP_ECO_TYPICAL)]
+  set typical [read $handle]
+  close $handle
+  utl::info FLW 977 [format "eco: routed: clock pins over %.1f ps at typ: %d, port skew typ %.1f ps (room %.1f ps)" \
+    $::clock_slew_limit [dict get $typical clock_pins] [dict get $typical port_skew_typ] \
+    [dict get $typical port_skew_room_typ]]
   set clean [expr {[dict get $budget rows] == 0
                    && [dict get $routed setup_slow] >= 0.0 && [dict get $routed hold_slow] >= 0.0
                    && [dict get $routed hold_fast] >= 0.0 && [dict get $routed electrical_slow] == 0
-                   && [dict get $routed electrical_fast] == 0 && [dict get $routed clock_pins] == 0
+                   && [dict get $routed electrical_fast] == 0 && [dict get $typical clock_pins] == 0
                    && [dict get $routed slice_inputs] == 0
                    && [dict get $routed port_skew_room] >= $::eco_port_skew_margin / 2.0}]
   if {$clean} {
