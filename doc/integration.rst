@@ -117,12 +117,15 @@ clocked 54.8 ps after it, 0.8 ps inside the limit.
 3.1 Clock pins
 --------------
 
-The two clocks are asynchronous, and the block needs no phase or frequency
-relation between them. ``sensor_clk`` comes from a chip pin at 100 MHz in
-both modes and reaches the sensor and its interface through a tree of its
-own. Paths between the clocks are bounded inside the block to one period of
-``clk``. The constraints give both clocks 30 ps of setup and 8 ps of hold
-uncertainty in both modes. The clocks are these.
+The two clocks are asynchronous and need no phase relation. In functional
+mode ``clk`` must run at least four times as fast as ``sensor_clk``, so that
+the ``clk`` side of the sensor crossing stops taking readings before a sensor
+reset clears them. The rated 900 and 100 MHz give a ratio of 9.
+``sensor_clk`` comes from a chip pin at 100 MHz in both modes and reaches the
+sensor and its interface through a tree of its own. Paths between the clocks
+are bounded inside the block to one period of ``clk``. The constraints give
+both clocks 30 ps of setup and 8 ps of hold uncertainty in both modes. The
+clocks are these.
 
 ================  ==========  ==========  ===================================================
 Clock             func        shift       Reaches
@@ -237,15 +240,15 @@ Channel              Direction            Credits
 ``west_wdata``       host to block        8, returned by the block
 ``east_rsp``         DRAM to block        8, returned by the block
 ``east_rdata``       DRAM to block        8, returned by the block
-``west_rsp``         block to host        up to 63 accepted from the host
-``west_rdata``       block to host        up to 63 accepted from the host
-``east_req``         block to DRAM        up to 63 accepted from DRAM
-``east_wdata``       block to DRAM        up to 63 accepted from DRAM
+``west_rsp``         block to host        1 to 63, given by the host
+``west_rdata``       block to host        1 to 63, given by the host
+``east_req``         block to DRAM        1 to 63, given by DRAM
+``east_wdata``       block to DRAM        1 to 63, given by DRAM
 ===================  ===================  ==========================================
 
-The host must return response and read-data credits without waiting for any
-request. The DRAM controllers must keep the order of requests to one address
-and apply a write's data before a later read of the same address.
+The host and the DRAM controllers must also follow the rules on credits,
+order and write completion in the Delphinus-MDC Interface Specification,
+section 7.
 
 5. Power
 ========

@@ -42,6 +42,11 @@ Port              Dir    Width  Description
 ``scan_out``      out    21     Scan chain outputs
 ================  =====  =====  ==================================================
 
+The clocks need no phase relation, but in functional mode ``clk`` must run at
+least four times as fast as ``sensor_clk``, so that the ``clk`` side of the
+sensor crossing stops taking readings before a sensor reset clears them. The
+Delphinus-MDC Design Specification, section 6.3, derives this ratio.
+
 Chains 0 to 15 lie in the slices (four for each slice, slice ``n`` owning
 chains ``4n`` to ``4n+3``), chains 16 to 19 in the top logic on ``clk``, and
 chain 20 on ``sensor_clk``.
@@ -177,9 +182,9 @@ A memory read leaves east after its metadata lookup hits, and its response
 from DRAM returns west with the MetaValue inserted. A memory write leaves east
 when it first passes dispatch, in acceptance order, whether its metadata
 operation is carried out at once, parked behind a pending line or retried. It
-goes east exactly once. Its completion from DRAM returns west unchanged apart
-from the tag, and can reach the host before the metadata operation has taken
-effect.
+goes east exactly once. Its completion from DRAM returns west with the host's
+tag, opcode 1 and ``meta_value`` 0, its status unchanged, and can reach the
+host before the metadata operation has taken effect.
 
 While the cache is disabled (``CTRL.ENABLE`` = 0), no request looks up or
 changes metadata. Memory reads then respond with MetaValue 0, and the cached
@@ -190,10 +195,12 @@ lines are kept for when the cache is enabled again.
 
 A host memory request is refused at the west when ``A[51:50]`` is not zero, or
 when A lies in the reserved region that holds the metadata, that is
-``META_BASE <= A < META_BASE + 2**42``. A refused request does not go east and
-changes no metadata. A refused read is answered with a data response of
-status 1, MetaValue 0 and two zero beats. A refused write is answered with a
-completion of status 1, and its two beats are taken and dropped.
+``META_BASE <= A < META_BASE + 2**42`` taken modulo ``2**52``. A region that
+passes ``2**52`` continues from address 0, and a request whose line lies in
+either part is refused. A refused request does not go east and changes no
+metadata. A refused read is answered with a data response of status 1,
+MetaValue 0 and two zero beats. A refused write is answered with a completion
+of status 1, and its two beats are taken and dropped.
 
 Both checks apply whether the cache is enabled or not. Note that
 ``META_BASE`` is 0 after reset, so every request below 2**42 is refused until
@@ -289,7 +296,9 @@ Flush under traffic                            The ``FLUSH`` write is answered a
 Configuration packet during a flush            Answered in its turn, unless a memory request
                                                ahead of it is waiting.
 Configuration read under traffic               Answered in acceptance order with respect to
-                                               configuration writes. A read of ``SENSOR``
+                                               configuration writes. It returns the register
+                                               as it stands when the read leaves dispatch,
+                                               not at its acceptance. A read of ``SENSOR``
                                                never waits for the sensor.
 Host request into the reserved region          Refused (section 4.2).
 Address above ``A[49]``                        Refused (section 4.2).
@@ -299,9 +308,11 @@ Response of the wrong kind                     A data response to a write or wri
                                                completion to a read or fill, is dropped and
                                                counted like an unknown tag. Its entry stays
                                                in use.
-Response with status 1                         Passed west unchanged for a host request. A
-                                               fill is installed as returned, and the status
-                                               of a writeback's completion is ignored.
+Response with status 1                         Passed west for a host request, with the
+                                               host's tag restored and a read's MetaValue
+                                               inserted. A fill is installed as returned,
+                                               and the status of a writeback's completion is
+                                               ignored.
 =============================================  ==============================================
 
 A tag is unknown when ``tag[15:7]`` is not zero or ``tag[6:0]`` names an
@@ -313,8 +324,9 @@ outstanding-table entry that is not in use.
 Latency is counted from the cycle in which a header is valid on its input
 port to the cycle in which it is valid on its output port. The bounds hold
 without contention, that is with the credits needed at hand, room in every
-queue and table on the path, and no other header ready for the same output in
-that cycle.
+queue and table on the path, no other header ready for the same output in
+that cycle, and no configuration write in the two cycles ahead of it at
+dispatch.
 
 ========================================  =========
 Path                                      Cycles
@@ -326,8 +338,11 @@ response, east to west                    at most 5
 
 The block carries one request header and one write-data beat per cycle west to
 east, and one response header and one read-data beat per cycle east to west,
-on all-hit traffic spread over the four slices in turn, with equal reads and
-writes and half of the reads carrying Meta0-State.
+on the sustained workload. In it every memory request hits, the requests go
+to the four slices in turn, and reads and writes alternate on each slice
+(four reads, one to each slice, then four writes). The writes carry either
+``meta_field``, and half of the reads carry Meta0-State. Orders with longer
+runs of reads or of writes can carry less.
 
 5. Configuration registers
 ==========================
@@ -341,7 +356,8 @@ answers with status 1 and zero data. A write to ``ID``, ``STATUS`` or
 Index  Name            Access  Description
 =====  ==============  ======  =================================================
 0x00   ``ID``          R       0x0000_0000_4D44_4301
-0x01   ``CTRL``        RW      Bit 0 ``ENABLE``, bit 1 ``SENSOR_EN``. Reset 0.
+0x01   ``CTRL``        RW      Bit 0 ``ENABLE``, bit 1 ``SENSOR_EN``. Other
+                               bits read 0. Reset 0.
 0x02   ``META_BASE``   RW      Bits 51:6 of the reserved region's base. Other
                                bits read 0. Reset 0.
 0x03   ``FLUSH``       W       Writing bit 0 as 1 starts a flush. Refused with
@@ -385,7 +401,8 @@ Channel              Credits
 ``east_rdata``       8
 ===================  =======
 
-The block accepts up to 63 credits on each channel it sends on.
+The block works with any credit count from 1 to 63 on each channel it sends
+on.
 
 6.2 Resets
 ----------
@@ -430,8 +447,9 @@ reset ends.
 1. The host controller and the DRAM controllers are in the ``rst_n`` domain
    and follow section 6, returning their initial credits 16 cycles after
    their own internal reset ends.
-2. The DRAM controllers keep the order of requests to one address, and apply
-   a write's data before a later read of the same address.
+2. The DRAM controllers keep the order of requests to one address, apply a
+   write's data before a later read of the same address, and complete a write
+   only after they have taken both of its beats.
 3. The host returns response and read-data credits without waiting for any
    request.
 4. The two blocks of the expander cache separate metadata. No metadata line

@@ -239,10 +239,16 @@ Port                Dir    Width  Description
 ``fwb_write``       out    1      1 writeback, 0 fill
 ``fwb_buf``         out    2      fill or writeback buffer index
 ``fwb_line``        out    34     line {tag, set}
-``fwb_pop``         in     1      the top took the head
+``fwb_pop``         in     1      the top took the head. Registered at the pin, so
+                                  the next entry is shown no earlier than two
+                                  cycles after the pulse, and pulses are at least
+                                  two cycles apart.
 ``wb_valid``        out    1      a beat of the oldest taken writeback is valid
 ``wb_data``         out    256    writeback beat
-``wb_pull``         in     1      the top took the beat
+``wb_pull``         in     1      the top took the beat. Registered at the pin, so
+                                  the next beat is shown no earlier than two
+                                  cycles after the pulse, and pulses are at least
+                                  two cycles apart.
 ``fill_valid``      in     1      fill beat for this slice
 ``fill_buf``        in     2      fill buffer index
 ``fill_beat``       in     1      0 fields 0 to 127, 1 fields 128 to 255
@@ -295,16 +301,18 @@ output.
 4.2 Update and bypass
 ---------------------
 
-A hit with an update merges its MetaValue into the word in S5. The line's
-dirty bit and the set's pseudo-LRU bits are updated one cycle later. In S6 the merged word is written to
-its data macro at {set, word}, and in S7 it is kept one more cycle for the
-bypass. The data macros are single-port, so a lookup may enter S4 in the
-cycle of an S6 write only if it reads the same set and word. It then takes
-the word of the written way from S7, and its other ways come from the other
-three macros. Any other lookup waits one cycle. In S5 the newest copy of a
-word is used, from S6 before S7 before the macro. Back-to-back updates to one
-word therefore need no bubble, and a slice needs at most two macro cycles for
-each request.
+A hit with an update merges its MetaValue into the word in S5, and the line's
+dirty bit is set one cycle later. Every HIT other than a bypass, with or
+without an update, makes its way the most recently used of the set's
+pseudo-LRU tree one cycle after its S5, and every install does the same for
+the installed way. In S6 the merged word is written to its data macro at
+{set, word}, and in S7 it is kept one more cycle for the bypass. The data
+macros are single-port, so a lookup may enter S4 in the cycle of an S6 write
+only if it reads the same set and word. It then takes the word of the written
+way from S7, and its other ways come from the other three macros. Any other
+lookup waits one cycle. In S5 the newest copy of a word is used, from S6
+before S7 before the macro. Back-to-back updates to one word therefore need no
+bubble, and a slice needs at most two macro cycles for each request.
 
 This read-modify-write loop cannot be pipelined away. The path from the data
 macro output through way select, the bypass mux and the merge to the S6
@@ -796,17 +804,33 @@ acknowledge matches the request. The ``clk`` side captures them when the
 synchronized request differs from its acknowledge, and then toggles the
 acknowledge.
 
-The ``clk`` side also sees ``sensor_rst_n`` through an ``mdc_sync`` and
-clears its copy of code and count while it is low, a full ``sensor_clk``
-period before the sensor side clears the held values. The sensor side's
-acknowledge synchronizer is left out of the sensor reset, so it keeps
-tracking the ``clk`` side. After a reset of ``rst_n`` alone, a transfer that
-was pending or already taken is taken again, so ``SENSOR`` may show the last
-reading once more. The sensor itself has no reset. After the sensor domain's
-reset ends, the interface keeps ``start`` low for 20 cycles, longer than a
-conversion, and so drops a conversion started before the reset. A reading
-that ends while an acknowledge is still owed is dropped, since the held
-values must not move.
+The ``clk`` side takes the sensor domain's synchronized reset through an
+``mdc_sync`` of its own. While its copy is low, it clears its copy of code
+and count and takes nothing from the sensor side. The sensor side clears the
+held values and the request one ``sensor_clk`` period after its reset falls,
+and the ``clk`` side must stop taking them before then. The reset reaches the
+``mdc_sync`` within the bound of one ``clk`` period (section 12.4). The first
+stage sees it at the next edge, or one edge later after a metastable sample,
+and the second stage one cycle after that, so a capture can still fall up to
+two ``clk`` periods after the reset arrives. Three ``clk`` periods must
+therefore fit inside one ``sensor_clk`` period, and with one more period of
+margin ``clk`` must run at least four times as fast as ``sensor_clk``. At the
+rated clocks the last capture falls about 3.3 ns after the reset falls, 6.7 ns
+before the clear. The same ratio makes the sensor domain's internal
+reset, at least three cycles of ``sensor_clk`` long (section 7.2), last at
+least 12 ``clk`` cycles, so the ``clk`` side cannot miss it.
+
+The sensor side's acknowledge synchronizer is left out of the sensor reset,
+so it keeps tracking the ``clk`` side. After a reset of ``rst_n`` alone, a
+transfer that was pending or already taken is taken again, so ``SENSOR`` may
+show the last reading once more. The sensor itself has no reset. After the
+sensor domain's reset ends, the interface keeps ``start`` low for 20 cycles,
+longer than a conversion, and so drops a conversion started before the
+reset. A reading that ends while an acknowledge is still owed is dropped,
+since the held values must not move. This can happen only after a reset of
+``rst_n``, which clears the acknowledge while the sensor side may hold a
+request, and the conversion count counts only the readings that reach the
+``clk`` side.
 
 7. Resets
 =========
@@ -892,7 +916,8 @@ hazard table, retry lists         empty                               unchanged
 slice input queues, S3 to S7      emptied, an S6 write is dropped     unchanged
 cache lines                       valid and dirty cleared, so dirty   unchanged
                                   metadata is lost
-pseudo-LRU bits                   reset                               unchanged
+pseudo-LRU bits                   not reset. The installs rewrite     unchanged
+                                  them before they choose a victim.
 fill and writeback buffers        free                                unchanged
 pending lines, slice queues       free and empty                      unchanged
 read queues, write queue          emptied                             unchanged
@@ -910,10 +935,14 @@ host and DRAM links               partners reset with ``rst_n``       unaffected
 
 After a reset of ``sensor_rst_n``, ``SENSOR`` reads a count of 0 from no later
 than 50 ns after the pin falls until the first conversion after the reset
-ends. The ``clk`` side clears its copy within four ``clk`` cycles of the pin,
-so 50 ns leaves wide margin. The first conversion ends at least 36 cycles of
-``sensor_clk`` after the internal reset ends (20 held off and 16 converting). Software that must keep the metadata flushes the cache
-before it asserts ``rst_n``.
+ends. The sensor domain's internal reset starts 2 or 3 cycles of
+``sensor_clk`` after the pin falls and reaches the ``clk`` side's
+``mdc_sync`` within 1.111 ns, and the ``clk`` side clears its copy 3 or 4
+``clk`` cycles after that (section 6.3). At the rated clocks the copy is
+therefore cleared at most 30 + 1.1 + 4.4 ns, about 36 ns, after the pin
+falls. The first conversion ends at least 36 cycles of ``sensor_clk`` after
+the internal reset ends (20 held off and 16 converting). Software that must
+keep the metadata flushes the cache before it asserts ``rst_n``.
 
 8. Modes and Scan
 =================
@@ -1343,7 +1372,10 @@ Each path between the clocks, and each asynchronous input, keeps a bound by
 takes the code and count at least two cycles after the request toggle reaches
 its synchronizer, so a bound of one ``clk`` period on the data and on the
 toggle keeps the data stable a full period before it is taken.
-``sensor_rst_n`` enters each domain through a first stage of its own.
+``sensor_rst_n`` enters only the sensor domain's synchronizer. The ``clk``
+side takes that synchronizer's output through an ``mdc_sync`` of its own, on
+a path bounded like the other crossings, which the clock ratio of section
+6.3 rests on.
 
 =====================================  =================  =================  ==========
 Path                                   From               To                 Bound
@@ -1352,8 +1384,9 @@ code and count, held stable            ``sensor_clk``     ``clk`` capture    1.1
 request toggle                         ``sensor_clk``     ``clk`` sync       1.111 ns
 acknowledge toggle, ``SENSOR_EN``      ``clk``            ``sensor_clk``     1.111 ns
                                                           sync
+sensor domain's reset                  ``sensor_clk``     ``clk`` sync       1.111 ns
 ``rst_n``                              port               first stage        1.111 ns
-``sensor_rst_n``                       port               first stages       1.111 ns
+``sensor_rst_n``                       port               first stage        1.111 ns
 =====================================  =================  =================  ==========
 
 ``scan_en`` and ``test_mode`` are held by case analysis in each mode, which
@@ -1588,9 +1621,8 @@ Figure                      Meaning                                       Bound
 ``rsp_latency_max_cycles``  longest east-to-west latency of a response    at most 5
 ==========================  ============================================  ============
 
-The workload is all-hit traffic spread over the slices in turn, with equal
-reads and writes and half of the reads updating metadata. Each slice then sees
-one request every four cycles.
+The workload is the sustained workload of the Interface Specification,
+section 4.5. Each slice then sees one request every four cycles.
 
 16. Known Risks
 ===============

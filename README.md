@@ -79,7 +79,7 @@ the row names another run.
 | Outline | about 2:1 | 436 x 240 um (1.82:1) | a15, 0cca701 |
 | Die area | at most 104,640 um2 top, 18,112 um2 slice | 104,640 um2 and 18,111.9 um2 | a15, 0cca701 |
 | SLVT share | at most 28% of cells | slice 13.3%, top 0%, whole design 7.4% (own check) | a15, 0cca701 |
-| Header and beat rates | at least 1000 per kcycle, each way | 1000, 1000, 1000, 1000 | a15, 0cca701 (sign-off's bench) |
+| Header and beat rates on the sustained workload (Interface Specification, section 4.5) | at least 1000 per kcycle, each way | 1000, 1000, 1000, 1000 | a15, 0cca701 (sign-off's bench) |
 | Hit latency west to east | at most 8 cycles | 7 | a15, 0cca701 |
 | Response latency east to west | at most 5 cycles | 5 | a15, 0cca701 |
 | Coverage | 90% lines and branches | slice 100% and 99.1%, top 99.9% and 98.8% | a15, 0cca701 (top: m22 the same) |
