@@ -127,10 +127,12 @@ package mdc_reference_pkg;
       return meta_base + line_addr_t'(addr[43:8]);
     endfunction
 
+    // The region is taken modulo 2**52 like the metadata lines in it, so a
+    // region that passes 2**52 goes on from address 0.
     function bit in_region(line_addr_t addr);
-      logic [46:0] limit;
-      limit = {1'b0, meta_base} + REGION_LINES;
-      return (addr >= meta_base) && ({1'b0, addr} < limit);
+      line_addr_t offset;
+      offset = addr - meta_base;
+      return {1'b0, offset} < REGION_LINES;
     endfunction
 
     function bit refused(line_addr_t addr);
