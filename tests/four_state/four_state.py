@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# four_state.py : four-state reset simulation of mdc_top
+# four_state.py : four-state reset and writeback simulation of mdc_top
 # ============================================================================
 
 import argparse
@@ -80,6 +80,7 @@ def simulate(arguments, out):
 
     outputs = {}
     done = None
+    traffic = None
     for line in text.splitlines():
         match = re.match(r"^OUTPUT (\w+) unknown_in_reset (\d+) unknown_after (\d+) first_unknown (-?\d+) "
                          r"high_in_reset (\d+) pulses (\d+) first_pulse (-?\d+)$", line)
@@ -88,13 +89,18 @@ def simulate(arguments, out):
             outputs[match.group(1)] = dict(zip(keys, (int(value) for value in match.groups()[1:])))
         elif re.match(r"^DONE release_edge \d+ edges \d+$", line):
             done = [int(value) for value in line.split()[2::2]]
+        elif re.match(r"^TRAFFIC responses \d+ of \d+ writebacks \d+ of \d+ beats \d+ unknown_beats \d+ "
+                      r"first_unknown -?\d+$", line):
+            values = [int(value) for value in re.findall(r"-?\d+", line)]
+            keys = ("responses", "requests", "writebacks", "lines", "beats", "unknown_beats", "first_unknown")
+            traffic = dict(zip(keys, values))
         elif re.search(r"\$finish called at \d+", line):
             continue
         else:
             raise CannotRun(f"unexpected simulator line: {line[:120]}")
-    if done is None or set(outputs) != CREDIT_OUTPUTS | VALID_OUTPUTS or result.returncode != 0:
+    if done is None or traffic is None or set(outputs) != CREDIT_OUTPUTS | VALID_OUTPUTS or result.returncode != 0:
         raise CannotRun(f"simulation did not finish, see {out}/simulation.log")
-    return outputs, done
+    return outputs, done, traffic
 
 
 def judge(outputs, release_edge):
@@ -123,8 +129,26 @@ def judge(outputs, release_edge):
     return lines, misses
 
 
+# A dirty victim and a flush of the other four dirty lines give five
+# writebacks of two beats each.
+def judge_traffic(traffic):
+    line = (f"traffic: {traffic['responses']} of {traffic['requests']} responses, "
+            f"{traffic['writebacks']} of {traffic['lines']} writebacks, {traffic['beats']} beats on east_wdata, "
+            f"{traffic['unknown_beats']} with an unknown bit")
+    misses = []
+    if traffic["unknown_beats"]:
+        misses.append(f"east_wdata_data: unknown bits in {traffic['unknown_beats']} of {traffic['beats']} beats "
+                      f"while east_wdata_valid is 1, first at edge {traffic['first_unknown']}")
+    if traffic["responses"] != traffic["requests"]:
+        misses.append(f"traffic: {traffic['responses']} of {traffic['requests']} responses")
+    if traffic["writebacks"] != traffic["lines"] or traffic["beats"] != 2 * traffic["writebacks"]:
+        misses.append(f"traffic: {traffic['writebacks']} writebacks with {traffic['beats']} beats, "
+                      f"{traffic['lines']} with {2 * traffic['lines']} expected")
+    return line, misses
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Four-state reset simulation of mdc_top.")
+    parser = argparse.ArgumentParser(description="Four-state reset and writeback simulation of mdc_top.")
     parser.add_argument("kind", choices=("rtl", "netlist"))
     parser.add_argument("netlists", nargs="*", help="netlist: TOP_NETLIST SLICE_NETLIST")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder of the RTL")
@@ -138,15 +162,18 @@ def main():
     os.makedirs(out, exist_ok=True)
 
     try:
-        outputs, (release_edge, edges) = simulate(arguments, out)
+        outputs, (release_edge, edges), traffic = simulate(arguments, out)
     except (CannotRun, subprocess.CalledProcessError, OSError, SystemExit) as error:
         print(f"four-state {arguments.kind}: ERROR, cannot run: {error}")
         return 2
 
     lines, misses = judge(outputs, release_edge)
+    traffic_line, traffic_misses = judge_traffic(traffic)
+    misses += traffic_misses
     lines.append("")
     lines.append(f"rst_n released after edge {release_edge}, {edges - release_edge} cycles run after it, "
                  f"idle payload {arguments.payload}")
+    lines.append(traffic_line)
     lines += [f"MISS {miss}" for miss in misses]
     lines.append(f"four-state {arguments.kind}: {'MISS' if misses else 'PASS'}")
     text = "\n".join(lines)
