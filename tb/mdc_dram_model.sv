@@ -275,6 +275,12 @@ module mdc_dram_model (
           wdata_room--;
         end
         wbeats.push_back(east_wdata_data);
+
+        // A write is taken only with both beats, so with a single credit
+        // each beat's credit must return as the beat arrives.
+        if (dram_wdata_on_arrival) begin
+          wdata_owed++;
+        end
         if (verbose) begin
           $display("%0d dram receives beat %064h", cycle, east_wdata_data);
         end
@@ -324,7 +330,9 @@ module mdc_dram_model (
             end
             memory.write(request.addr, data);
             schedule(request, '0);
-            wdata_owed += 2;
+            if (!dram_wdata_on_arrival) begin
+              wdata_owed += 2;
+            end
           end
         end
       end

@@ -12,6 +12,7 @@ module mdc_tb;
   localparam logic [63:0] META_BASE_VALUE = 64'h0002_0000_0000_0000;
   localparam logic [63:0] META_BASE_OTHER = 64'h0000_C000_0000_0000;
   localparam logic [63:0] META_BASE_ODD   = 64'h0001_5A3C_9E27_1B40;
+  localparam logic [63:0] META_BASE_WRAP  = 64'h000F_FE00_0000_0000;
   localparam int          LONG_WAIT       = 40000;
 
   // ---------------------------------------------------------------- clocks
@@ -1560,6 +1561,98 @@ module mdc_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------- test: one credit on west_rdata
+  // A configuration read, or a memory read refused at the west, both
+  // answered by the block itself
+  function automatic void local_read();
+    logic [7:0] registers [5] = '{REG_ID, REG_CTRL, REG_META_BASE, REG_STATUS, 8'h06};
+    if (chance(60)) begin
+      config_read(registers[random_below(5)]);
+    end else if (chance(50)) begin
+      read({2'(1 + random_below(3)), 44'(random32())}, 1'b1, 2'(random32()));
+    end else begin
+      read(reference.meta_base + line_addr_t'(random32()), 1'b1, 2'(random32()));
+    end
+  endfunction
+
+  task automatic traffic_local(int count, int local_percent, int first_tag);
+    for (int i = 0; i < count; i++) begin
+      if (chance(local_percent)) begin
+        local_read();
+      end else begin
+        random_request(4'hF, 4, first_tag, 6, 16);
+      end
+      wait_queue(12);
+    end
+  endtask
+
+  // The host holds one read data credit and returns it as each beat
+  // arrives. A hang stops the run at the shortened watchdog.
+  task automatic test_rdata_credit();
+    logic [63:0] value;
+    dram_latency_min      = 0;
+    dram_latency_max      = 12;
+    dram_fill_latency_min = 4;
+    dram_fill_latency_max = 40;
+    host_rsp_credits      = 63;
+    host_rdata_credits    = 1;
+    stall_limit           = 2000;
+
+    step = "one west_rdata credit, a configuration read in the first cycle";
+    reset_block(5, 0, 0, 1'b0);
+    read_register(REG_ID, value);
+
+    step = "one west_rdata credit, DRAM read data and local data responses mixed";
+    start_block(1'b1, 1'b0, 1'b0);
+    traffic_local(800, 25, 7100);
+    drain();
+
+    step = "one west_rdata credit, configuration reads right behind read misses";
+    for (int round = 0; round < 8; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        read(host_line(s, 20 + round % 4, 7200 + round, s), round % 2 == 1, 2'(round));
+      end
+      for (int k = 0; k < 3; k++) begin
+        local_read();
+      end
+      read(host_line(round % 4, 20, 7200, 40 + round));
+      drain();
+    end
+    stall_limit = 20000;
+  endtask
+
+  // ---------------------------------------------------------------- test: one credit on east_wdata
+  // DRAM holds one write data credit and returns it as each beat arrives.
+  // Host writes, dirty victims and a flush then send every beat alone.
+  task automatic test_wdata_credit();
+    dram_latency_min      = 0;
+    dram_latency_max      = 12;
+    dram_fill_latency_min = 4;
+    dram_fill_latency_max = 40;
+    host_rsp_credits      = 63;
+    host_rdata_credits    = 63;
+    dram_req_credits      = 63;
+    dram_wdata_credits    = 1;
+    dram_wdata_on_arrival = 1'b1;
+    stall_limit           = 2000;
+
+    step = "one east_wdata credit, a No-Op write first";
+    reset_block(5, 0, 0, 1'b0);
+    start_block(1'b1, 1'b0, 1'b0);
+    write(host_line(0, 1, 7300, 0));
+    wait_responses();
+
+    step = "one east_wdata credit, host writes under traffic";
+    traffic(400, 4'hF, 4, 7310, 6, 16);
+    drain();
+
+    dram_latency_max      = 4;
+    dram_fill_latency_min = 0;
+    dram_fill_latency_max = 12;
+    case_state_by_set(4, 7400);
+    stall_limit = 20000;
+  endtask
+
   // ---------------------------------------------------------------- test: flush
   task automatic test_flush();
     logic [63:0] value;
@@ -1902,6 +1995,73 @@ module mdc_tb;
       wait_queue(8);
     end
     drain();
+  endtask
+
+  // ---------------------------------------------------------------- test: region that passes 2**52
+  task automatic check_not_east(int sent);
+    if (east_requests != sent) begin
+      fail($sformatf("%0d requests went east, where every request sent was to be refused (%s)", east_requests - sent, step));
+    end
+  endtask
+
+  // With META_BASE at 2**52 - 2**41 the region holds lines 0 to 2**35 - 1,
+  // which the metadata of host lines from A[49] up falls into.
+  task automatic test_wrapped_region();
+    line_addr_t target;
+    line_addr_t limit;
+    line_addr_t addr;
+    int         sent;
+    dram_latency_min      = 0;
+    dram_latency_max      = 4;
+    dram_fill_latency_min = 0;
+    dram_fill_latency_max = 12;
+    reset_block(5, 0, 0, 1'b0);
+
+    step = "a read with update whose metadata line lies in the wrapped part of the region";
+    target = 46'h800_0000_672A;
+    write_register(REG_META_BASE, META_BASE_WRAP);
+    write_register(REG_CTRL, 64'd1);
+    read(target, 1'b1, 2'd2);
+    wait_responses();
+
+    step = "flush that writes the metadata line back at the bottom of the address space";
+    write_register(REG_CTRL, 64'd0);
+    config_write(REG_FLUSH, 64'd1);
+    poll_flush();
+
+    step = "a No-Op write of zeros to the metadata line's own address";
+    sent = east_requests;
+    push(memory_header(OP_MEM_WR, reference.meta_line(target), 1'b0, 2'd0), '0);
+    wait_responses();
+    check_not_east(sent);
+
+    step = "the MetaValue read back after the refused write";
+    write_register(REG_CTRL, 64'd1);
+    read(target);
+    drain();
+
+    step = "reads and writes just below the end of the wrapped part";
+    limit = 46'(64'h1 << 35);
+    sent  = east_requests;
+    for (int k = 0; k < 12; k++) begin
+      case (k)
+        0: addr = '0;
+        1: addr = limit - 1;
+        2: addr = limit - 2;
+        3: addr = limit - 256;
+        default: addr = limit - 1 - line_addr_t'(random32());
+      endcase
+      read(addr, 1'b1, 2'(k));
+      write(addr, 1'b1, 2'(k));
+    end
+    wait_responses();
+    check_not_east(sent);
+
+    step = "requests from the first line above the region";
+    for (int k = 0; k < 4; k++) begin
+      touch(limit + line_addr_t'(k * 256 + k), k % 2, 2'(k + 1));
+    end
+    read_back();
   endtask
 
   // ---------------------------------------------------------------- test: rst_n mid-traffic and link partners
@@ -2282,24 +2442,43 @@ module mdc_tb;
     end
 
     $display("test %s seed %0d period %0.3f ns", test, seed_value, period_ns);
-    case (test)
-      "smoke":    test_smoke();
-      "mixed":    test_mixed();
-      "hazards":  test_hazards();
-      "misses":   test_misses();
-      "writes":   test_writes();
-      "credits":  test_credits();
-      "flush":    test_flush();
-      "config":   test_config();
-      "reset":    test_reset();
-      "sensor":   test_sensor();
-      "workload": test_workload();
-      "capture":  test_capture();
-      default: begin
-        fail($sformatf("unknown test %s", test));
+
+    // Tests named with commas between them run in turn, since the runs of
+    // the bench are limited to twelve.
+    begin
+      int start;
+      start = 0;
+      for (int i = 0; i <= test.len(); i++) begin
+        if (i == test.len() || test[i] == ",") begin
+          run_test(test.substr(start, i - 1));
+          start = i + 1;
+        end
       end
-    endcase
+    end
     finish_run();
   end
+
+  task automatic run_test(string name);
+    case (name)
+      "smoke":          test_smoke();
+      "mixed":          test_mixed();
+      "hazards":        test_hazards();
+      "misses":         test_misses();
+      "writes":         test_writes();
+      "credits":        test_credits();
+      "rdata_credit":   test_rdata_credit();
+      "wdata_credit":   test_wdata_credit();
+      "flush":          test_flush();
+      "config":         test_config();
+      "wrapped_region": test_wrapped_region();
+      "reset":          test_reset();
+      "sensor":         test_sensor();
+      "workload":       test_workload();
+      "capture":        test_capture();
+      default: begin
+        fail($sformatf("unknown test %s", name));
+      end
+    endcase
+  endtask
 
 endmodule

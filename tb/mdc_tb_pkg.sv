@@ -118,6 +118,7 @@ package mdc_tb_pkg;
   bit           dram_hold_req_credits = 0;
   bit           dram_hold_wdata_credits = 0;
   bit           dram_hold_responses = 0;
+  bit           dram_wdata_on_arrival = 0;
   int           dram_latency_min   = 0;
   int           dram_latency_max   = 0;
   int           dram_fill_latency_min = 0;
