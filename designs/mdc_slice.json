@@ -71,9 +71,9 @@
       "+test=hazards",
       "+test=misses",
       "+test=writes",
-      "+test=credits",
+      "+test=credits,rdata_credit,wdata_credit",
       "+test=flush",
-      "+test=config",
+      "+test=config,wrapped_region",
       "+test=reset",
       "+test=sensor",
       "+test=workload"
