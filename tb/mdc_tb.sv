@@ -1562,23 +1562,30 @@ module mdc_tb;
   endtask
 
   // ---------------------------------------------------------------- test: one credit on west_rdata
-  // A configuration read, or a memory read refused at the west, both
-  // answered by the block itself
-  function automatic void local_read();
+  function automatic line_addr_t refused_line();
+    if (chance(50)) begin
+      return {2'(1 + random_below(3)), 44'(random32())};
+    end
+    return reference.meta_base + line_addr_t'(random32());
+  endfunction
+
+  // A request answered by the block itself: a configuration read or a
+  // refused read, or a refused write when writes is set
+  function automatic void local_request(bit writes);
     logic [7:0] registers [5] = '{REG_ID, REG_CTRL, REG_META_BASE, REG_STATUS, 8'h06};
-    if (chance(60)) begin
+    if (writes) begin
+      write(refused_line(), 1'b1, 2'(random32()));
+    end else if (chance(60)) begin
       config_read(registers[random_below(5)]);
-    end else if (chance(50)) begin
-      read({2'(1 + random_below(3)), 44'(random32())}, 1'b1, 2'(random32()));
     end else begin
-      read(reference.meta_base + line_addr_t'(random32()), 1'b1, 2'(random32()));
+      read(refused_line(), 1'b1, 2'(random32()));
     end
   endfunction
 
-  task automatic traffic_local(int count, int local_percent, int first_tag);
+  task automatic traffic_local(int count, int local_percent, int first_tag, bit writes);
     for (int i = 0; i < count; i++) begin
       if (chance(local_percent)) begin
-        local_read();
+        local_request(writes);
       end else begin
         random_request(4'hF, 4, first_tag, 6, 16);
       end
@@ -1604,7 +1611,7 @@ module mdc_tb;
 
     step = "one west_rdata credit, DRAM read data and local data responses mixed";
     start_block(1'b1, 1'b0, 1'b0);
-    traffic_local(800, 25, 7100);
+    traffic_local(800, 25, 7100, 1'b0);
     drain();
 
     step = "one west_rdata credit, configuration reads right behind read misses";
@@ -1613,7 +1620,7 @@ module mdc_tb;
         read(host_line(s, 20 + round % 4, 7200 + round, s), round % 2 == 1, 2'(round));
       end
       for (int k = 0; k < 3; k++) begin
-        local_read();
+        local_request(1'b0);
       end
       read(host_line(round % 4, 20, 7200, 40 + round));
       drain();
@@ -1623,7 +1630,8 @@ module mdc_tb;
 
   // ---------------------------------------------------------------- test: one credit on east_wdata
   // DRAM holds one write data credit and returns it as each beat arrives.
-  // Host writes, dirty victims and a flush then send every beat alone.
+  // Host writes, dirty victims and a flush then send every beat alone, and
+  // the beats of refused writes are taken and dropped between them.
   task automatic test_wdata_credit();
     dram_latency_min      = 0;
     dram_latency_max      = 12;
@@ -1642,8 +1650,8 @@ module mdc_tb;
     write(host_line(0, 1, 7300, 0));
     wait_responses();
 
-    step = "one east_wdata credit, host writes under traffic";
-    traffic(400, 4'hF, 4, 7310, 6, 16);
+    step = "one east_wdata credit, host writes and refused writes under traffic";
+    traffic_local(400, 15, 7310, 1'b1);
     drain();
 
     dram_latency_max      = 4;
