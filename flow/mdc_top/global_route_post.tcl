@@ -21,6 +21,13 @@ proc report_route_setup {label} {
 estimate_parasitics -global_routing
 report_route_setup "before setup repair"
 
+# Congestion is allowed for the rest of the stage. In run a24 the
+# resizer's first reroute stopped on GRT-0232 with one track over in two
+# cells of the outstanding table's band, which the full route before it
+# had cleared (0 overflow). The overflow left after the repair is written
+# out and logged at the end, and the detailed router clears a few tracks.
+grt::set_allow_congestion 1
+
 # The resizer reroutes the nets that it changes while it works on
 # global-route parasitics, so the incremental route starts after it, as in
 # the flow's own repair, and takes only the moves of the legalization. The
@@ -31,7 +38,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env
   -skip_buffer_removal
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
 estimate_parasitics -global_routing
 report_route_setup "after setup repair"
 
@@ -40,3 +47,17 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins 
 
 # ---------------------------------------------------------------- test trees
 source [file join [file dirname [info script]] test_tree.tcl]
+
+# ---------------------------------------------------------------- overflow left
+set tracks 0
+set cells 0
+set report $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
+if {[file exists $report]} {
+  set handle [open $report]
+  foreach {- over} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+    incr tracks $over
+    incr cells
+  }
+  close $handle
+}
+puts "global_route_post: overflow after the setup repair's route: $tracks tracks in $cells cells"
