@@ -175,6 +175,18 @@ run. Its changes, and why each was made, are these.
   -42.5 ps while their hold was met (run b05).
 * The top's clock join carries the nets it frees by name: on a18's slice
   it read a handle that the same pass had destroyed (trial a20).
+* A local data response starts with one ``west_rdata`` credit, and east
+  write-data credits are taken by the write-data lane beat by beat, so a
+  partner that gives one credit no longer hangs a link. The reserved
+  region wraps past 2**52 as the metadata address does, and the
+  writeback's word index is unsigned, so no word is unknown in four-state
+  simulation (runs r31 and r32).
+* A round of the top's ECO counts clock pins at TT, where sign-off judges
+  their slew, when it decides whether the round is clean. In run a23 three
+  or four pins over 60 ps at SS or FF alone made rounds 3 and 4 run.
+* The top's setup repair on global-route wires runs with congestion
+  allowed and logs the overflow after it: in run a24 the resizer's
+  reroute stopped on one track that the full route had cleared.
 
 Neither level has been signed off on this line. The slice rebuilt
 against the set, with its hold repaired 25 ps past zero, signs off in
@@ -217,3 +229,10 @@ side from the second round on. The top's sign-off ends in SIGNOFF PASS
 at FF). a23 was stopped in flat timing, so flat timing, the budget check,
 the hand-off and the release runs are not known for it, and 1.1 is not
 released.
+
+Run a24 lays out the RTL of these mends in one build
+(runs/a24-credit-region-writeback.rst). Its slice's sign-off fails
+``electrical`` on one pin's slew at SS (357.3 ps), with setup +30.8 ps
+and hold +1.8 ps, and its top routes its base at -49.3 ps at SS and
+-49.9 ps of hold at FF by the ECO's measure. The top's ECO and sign-off
+had not ended when it was recorded.

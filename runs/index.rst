@@ -131,6 +131,12 @@ a23    mdc_slice   2f790a4   sign-off         +46.3       0         +12.1   0   
 a23b   mdc_top     2f790a4   routed base      -34.8       n/a       -81.7   0           0 (DRT)   n/a          a23-release-candidate.rst
 a23e   mdc_top     2f790a4   ECO 4, routed    +18.1       n/a       +14.9   0           0 (DRT)   11,821       a23-release-candidate.rst
 a23t   mdc_top     2f790a4   sign-off         +18.1       0         +14.9   0           n/a       n/a          a23-release-candidate.rst
+r30    mdc_top     07f8b77   bench, proofs    n/a         n/a       n/a     n/a         n/a       n/a          a24-credit-region-writeback.rst
+r31    both        e4809e9   new tests        n/a         n/a       n/a     n/a         n/a       n/a          a24-credit-region-writeback.rst
+r32    both        07f8b77   new tests        n/a         n/a       n/a     n/a         n/a       n/a          a24-credit-region-writeback.rst
+a24    mdc_slice   07f8b77   sign-off         +30.8       0         +1.8    0           0 (DRT)   n/a          a24-credit-region-writeback.rst
+a24g   mdc_top     2a1f8cb   global route     -107.8      -7.838    n/a     0 (stop)    n/a       n/a          a24-credit-region-writeback.rst
+a24b   mdc_top     97a1702   routed base      -49.3       n/a       -49.9   0           0 (DRT)   n/a          a24-credit-region-writeback.rst
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Trials a07 to a11 ran the top's ECO on copies of run a05's build (the
@@ -314,3 +320,12 @@ a23t is the top's sign-off: SIGNOFF PASS, 31 checks, lock and record
 compared. a23 was stopped in flat timing.
 a23's routed base and routed slice are the same files as trial a22's
 (runs/d11-top-repeatability.rst, section 6).
+
+Runs r30 to r32 check the RTL of the credit, region and writeback mends
+(07f8b77) and the new bench tests, before the mends (r31, each new test
+fails) and after them (r32, each passes). a24 is the main build's layout
+of that RTL: its slice row is the slice's sign-off as far as it was read
+(``electrical`` failed on one pin's slew at SS), a24g the top's
+global-route stage that stopped on GRT-0232 in its setup repair, and a24b
+the ECO's measure of the routed base after 97a1702. No ``make signoff``
+has run on it.

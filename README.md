@@ -52,6 +52,19 @@ in SIGNOFF PASS too (31 checks, the lock and the record compared; setup
 flat timing, the budget check, the layout targets, the hand-off and the
 release runs have not run on it, and release 1.1 is not declared.
 
+The main line then mends three RTL faults (07f8b77): a link whose partner
+gives one credit now carries every beat, host requests into the part of
+the reserved region that wraps past 2**52 are refused, and writeback words
+are known in four-state simulation. The new bench tests fail on the RTL
+before the mends and pass after them (runs r31 and r32). The main build's
+layout of this RTL (run a24, runs/a24-credit-region-writeback.rst) routes
+the slice, whose sign-off fails `electrical` on one pin's slew at SS
+(357.3 ps against 320 ps; pending row), with setup +30.8 ps at SS and hold
++1.8 ps at FF, and routes the top's base at -49.3 ps at SS and -49.9 ps of
+hold at FF by the ECO's measure. No `make signoff` has run on it, and the
+figures of the table below are those of the runs they name, on earlier
+RTL.
+
 Every figure in the table is a15's, the figures of release 1.0, unless
 the row names another run.
 
@@ -109,6 +122,21 @@ record is `runs/r01-rtl-freeze.rst`.
 
 The main line is not signed off, and these items stand between it and
 release 1.1. Run names refer to `runs/index.rst`.
+
+- The layout of 07f8b77's RTL (run a24) has not been signed off. Its
+  slice misses the slew limit on one pin at SS (pending row), and its
+  top's ECO rounds, sign-off, flat timing, budget check and own checks
+  have not run. A `make signoff` of a clean clone is the next run.
+- The new credit tests run inside the bench runs `credits` and `config`,
+  since sign-off allows 12 runs, so a failure early in either run hides
+  the tests after it. The bench does not check at idle that the block
+  holds all its credits, so a lost credit shows only as a hang; the
+  region test uses one base (2**52 - 2**41); the four-state traffic uses
+  one slice.
+- The top's global-route stage allows congestion while its setup repair
+  works (97a1702), since the resizer's reroute stopped on one track of
+  overflow that the full route had cleared; the overflow after the
+  repair is logged (0 in run a24), not judged.
 
 - The slice port budget set (Integration Notes, section 9.1) has not yet
   been judged by `make budget-check` inside a `make signoff`. On the
