@@ -232,7 +232,8 @@ released.
 
 Run a24 lays out the RTL of these mends in one build
 (runs/a24-credit-region-writeback.rst). Its slice's sign-off fails
-``electrical`` on one pin's slew at SS (357.3 ps), with setup +30.8 ps
+``electrical`` on one pin's slew at SS (357.3 ps) and ``clocks`` on one
+clock pin's slew at TT (76.9 ps), with setup +30.8 ps
 and hold +1.8 ps, and its top routes its base at -49.3 ps at SS and
 -49.9 ps of hold at FF by the ECO's measure. The top's ECO and sign-off
 had not ended when it was recorded.

@@ -68,7 +68,8 @@ the same run.
 proofs beside it): 19,168 synthesized cells (a23: 19,328), detailed
 routing to 0 violations in 49 minutes. Its sign-off (``signoff run
 signoff/mdc_slice.toml -j 3``, beside the top's layout and a CI run) passed
-every check read before this record was written except ``electrical``:
+every check read before this record was written except ``electrical`` and
+``clocks``:
 
 .. code-block:: text
 
@@ -77,11 +78,18 @@ every check read before this record was written except ``electrical``:
            fail slew/shift/SS: 1 pins over; worst _24885_/C 0.3573 ns (at most 0.32)
    PASS  slack        36 of 36 items passed, 7786 s
    PASS  bench        14 of 14 items passed, 7789 s
+   FAIL  clocks       8 of 10 items passed, 11413 s
+           fail slew/func/TT: 76.855 ps (at most 60), u_writeback.buffer_data[251]$_DFF_P_/CLK; 1 of 3223 pins over
+           fail slew/shift/TT: 76.855 ps (at most 60), u_writeback.buffer_data[251]$_DFF_P_/CLK; 1 of 3223 pins over
 
 The pin is the only load of a NAND2x1 placed 49.5 um away (``_24884_`` at
 x 155.4 um, ``_24885_`` at x 105.8 um). The global-route stage's repair
 did not buffer the net, and the slice has no repair after detailed
-routing. Its timing reports give setup +30.8 ps at SS and hold +1.8 ps at
+routing. The clock pin is 37.5 um from the split buffer that drives it
+and one other register (the leaf ``clknet_leaf_0_u_writeback.buffer_clock``
+split by the flow), at x 156.0 um against the buffer's 118.5 um. Both
+misses lie among the writeback buffer's registers, whose read mux the
+word-index mend widened. Its timing reports give setup +30.8 ps at SS and hold +1.8 ps at
 FF in func (a23: +46.3 and +12.1 ps). The verdict, mutants, IR drop and
 DRC had not been read when this record was written.
 
@@ -100,6 +108,14 @@ band. With 97a1702 the stage allows congestion while the repair works
 and logs the overflow after it. The rerun ended its repair at +11.3 ps
 with no failing endpoint and 0 overflow, and detailed routing ended with
 0 violations at about 23:14.
+
+The picture is the routed base (``runs/a24-top-routed-base.png``,
+written by ``flow/common/layout_picture.py``). The dense blue field in the
+east half of the spine, below its middle, is the outstanding table with
+its 128 gated clock nets, the band where the global route's overflow
+stood.
+
+.. image:: a24-top-routed-base.png
 
 The ECO's own measure of the routed base, against a23's, is this.
 
@@ -123,4 +139,5 @@ written.
 The top's ECO rounds, its sign-off, the scan shift, flat timing, the
 budget check, the layout targets and the four-state check on netlists
 have not run on this RTL, and no ``make signoff`` of a clean clone has.
-The slice's ``electrical`` miss stands in ``signoff/pending``.
+The slice's ``electrical`` and ``clocks`` misses stand in
+``signoff/pending``.

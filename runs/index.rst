@@ -325,7 +325,8 @@ Runs r30 to r32 check the RTL of the credit, region and writeback mends
 (07f8b77) and the new bench tests, before the mends (r31, each new test
 fails) and after them (r32, each passes). a24 is the main build's layout
 of that RTL: its slice row is the slice's sign-off as far as it was read
-(``electrical`` failed on one pin's slew at SS), a24g the top's
+(``electrical`` failed on one pin's slew at SS and ``clocks`` on one
+clock pin's slew at TT), a24g the top's
 global-route stage that stopped on GRT-0232 in its setup repair, and a24b
 the ECO's measure of the routed base after 97a1702. No ``make signoff``
 has run on it.

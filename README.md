@@ -59,7 +59,8 @@ are known in four-state simulation. The new bench tests fail on the RTL
 before the mends and pass after them (runs r31 and r32). The main build's
 layout of this RTL (run a24, runs/a24-credit-region-writeback.rst) routes
 the slice, whose sign-off fails `electrical` on one pin's slew at SS
-(357.3 ps against 320 ps; pending row), with setup +30.8 ps at SS and hold
+(357.3 ps against 320 ps) and `clocks` on one clock pin's slew at TT
+(76.9 ps against 60 ps; pending rows), with setup +30.8 ps at SS and hold
 +1.8 ps at FF, and routes the top's base at -49.3 ps at SS and -49.9 ps of
 hold at FF by the ECO's measure. No `make signoff` has run on it, and the
 figures of the table below are those of the runs they name, on earlier
@@ -124,7 +125,9 @@ The main line is not signed off, and these items stand between it and
 release 1.1. Run names refer to `runs/index.rst`.
 
 - The layout of 07f8b77's RTL (run a24) has not been signed off. Its
-  slice misses the slew limit on one pin at SS (pending row), and its
+  slice misses the slew limit on one pin at SS and the clock-slew limit
+  on one clock pin at TT, both among the writeback buffer's registers
+  (pending rows), and its
   top's ECO rounds, sign-off, flat timing, budget check and own checks
   have not run. A `make signoff` of a clean clone is the next run.
 - The new credit tests run inside the bench runs `credits` and `config`,
