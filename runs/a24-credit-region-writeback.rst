@@ -130,8 +130,14 @@ a24b    -49.3 (12)   -49.9 (847)  72.3/75.7     9 (SS, FF),     30 / 4      9
 
 The new typical-corner measure of 2a1f8cb ran on it in 133 s
 (``6_0_eco_typical.figures``: 9 clock pins over 60 ps at TT, port skew
-76.0 ps). The ECO's first round was still running when this record was
-written.
+76.0 ps). The ECO's first round repaired it to +7.0 ps of setup at SS,
++44.0 ps of hold at SS and +10.6 ps at FF, no electrical or clock-pin
+miss at SS and FF, and port skew 53.4 and 35.9 ps, after legalization;
+its detailed routing was still running when this record was written.
+
+Run c12 is ``.ci/run`` on a clone of 97a1702 beside the locked limits,
+with an empty home folder, beside the layout runs: 10 of 10 steps passed
+in 10,242 s.
 
 5. What was not run
 ===================

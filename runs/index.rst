@@ -137,6 +137,8 @@ r32    both        07f8b77   new tests        n/a         n/a       n/a     n/a 
 a24    mdc_slice   07f8b77   sign-off         +30.8       0         +1.8    0           0 (DRT)   n/a          a24-credit-region-writeback.rst
 a24g   mdc_top     2a1f8cb   global route     -107.8      -7.838    n/a     0 (stop)    n/a       n/a          a24-credit-region-writeback.rst
 a24b   mdc_top     97a1702   routed base      -49.3       n/a       -49.9   0           0 (DRT)   n/a          a24-credit-region-writeback.rst
+a24e   mdc_top     97a1702   ECO 1, legal.    +7.0        n/a       +10.6   n/a         n/a       n/a          a24-credit-region-writeback.rst
+c12    CI          97a1702   make ci           n/a         n/a       n/a     n/a         n/a       n/a          a24-credit-region-writeback.rst
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Trials a07 to a11 ran the top's ECO on copies of run a05's build (the
