@@ -14,7 +14,9 @@
 # Cells are placed at their centres and legalized by the next
 # detailed_placement.
 
-namespace eval clock_net_split {}
+namespace eval clock_net_split {
+  variable macro_boxes {}
+}
 
 # Half perimeter, in database units, of the box around the items
 # {inst x y}.
@@ -36,10 +38,25 @@ proc clock_net_split::gates {items} {
   return $count
 }
 
-# Groups of items, each of a span within the limit and with at most
-# gate_limit clock gates.
+# Whether the centre of the items lies on a macro, where legalization
+# would push the group's buffer off to one side.
+proc clock_net_split::on_macro {items} {
+  variable macro_boxes
+  lassign [centre $items] x y
+  foreach box $macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Groups of items, each of a span within the limit, with at most
+# gate_limit clock gates and its centre off the macros.
 proc clock_net_split::halve {items limit gate_limit} {
-  if {[llength $items] < 2 || ([span $items] <= $limit && [gates $items] <= $gate_limit)} {
+  if {[llength $items] < 2 || ([span $items] <= $limit && [gates $items] <= $gate_limit
+                               && ![on_macro $items])} {
     return [list $items]
   }
   set xs [lmap item $items {lindex $item 1}]
@@ -68,11 +85,24 @@ proc clock_net_split::centre {items} {
 # that clocks at least one register or gate, and whose sinks span more than
 # limit_um (half perimeter) or hold more than gate_limit clock gates. With
 # mixed 0, a net that also drives buffers of the tree is left alone: its
-# buffers would move with the groups and stretch the net above them.
+# buffers would move with the groups and stretch the net above them. With
+# avoid_macros 1, a net or group whose sinks centre on a macro is cut as
+# well, since its buffer would land beside the macro, as far as the whole
+# macro from the sinks across it.
 # Returns the number of buffers added.
-proc clock_net_split::run {limit_um masters {gate_limit 1000000} {mixed 1}} {
+proc clock_net_split::run {limit_um masters {gate_limit 1000000} {mixed 1} {avoid_macros 0}} {
+  variable macro_boxes
   set block [ord::get_db_block]
   set limit [expr {int($limit_um * [$block getDbUnitsPerMicron])}]
+  set macro_boxes {}
+  if {$avoid_macros} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
   set added 0
   # A split adds loads to the net above, which the next pass may split.
   for {set pass 0} {$pass < 4} {incr pass} {
@@ -110,7 +140,7 @@ proc clock_net_split::run {limit_um masters {gate_limit 1000000} {mixed 1}} {
       # Nets that drive only buffers of the tree are its trunk, which the
       # tree builder laid out by its own rule.
       if {$registers && ($mixed || !$buffers) && [llength $sinks] > 1
-          && ([span $sinks] > $limit || [gates $sinks] > $gate_limit)} {
+          && ([span $sinks] > $limit || [gates $sinks] > $gate_limit || [on_macro $sinks])} {
         lappend wide [list $net $buffer $input $sinks]
       }
     }

@@ -56,7 +56,7 @@ foreach name $::root_clock_loads {
 # run s06, one moved its buffer 135 um from a group of the leaf below,
 # whose 16 flops were then clocked 415 ps late at SS, 150 ps after the rest.
 source flow/common/clock_net_split.tcl
-utl::info FLW 968 "[clock_net_split::run 50 [list $::env(CTS_BUF_LIST)] 1000000 0] clock buffers added to wide nets"
+utl::info FLW 968 "[clock_net_split::run 50 [list $::env(CTS_BUF_LIST)] 1000000 0 1] clock buffers added to wide nets"
 
 # ---------------------------------------------------------------- leaf nets
 # A leaf is a net of the built tree that clocks ungated flops. A macro never

@@ -102,8 +102,9 @@ export SLICE_SDC              = $(SDC_FILE)
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export PRE_GLOBAL_ROUTE_TCL  = $(SLICE_FLOW)/route_margins.tcl
-# Delay cells on the fill inputs' hold paths after the stage's repairs.
-export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/fill_hold.tcl
+# Slew repaired again on the stage's final wires, then delay cells on the
+# fill inputs' hold paths.
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route_post.tcl
 
 # No repair runs after detailed routing: the routed database is not
 # routed again here (runs/s04-slice-outline.rst, section 3), so the margins
@@ -130,6 +131,6 @@ $(SLICE_RESULTS)/3_3_place_gp.odb:        flow/common/scan_stitch.tcl flow/commo
 $(SLICE_RESULTS)/3_5_place_dp.odb:        $(SLICE_FLOW)/check_placement.tcl
 $(SLICE_RESULTS)/4_1_cts.odb:             $(SLICE_FLOW)/clock_split.tcl $(SLICE_FLOW)/clock_join.tcl flow/common/clock_net_split.tcl \
                                           flow/common/netlist_walk.tcl
-$(SLICE_RESULTS)/5_1_grt.odb:             $(SLICE_FLOW)/route_margins.tcl $(SLICE_FLOW)/fill_hold.tcl $(SLICE_FLOW)/port_hold.tcl \
+$(SLICE_RESULTS)/5_1_grt.odb:             $(SLICE_FLOW)/route_margins.tcl $(SLICE_FLOW)/global_route_post.tcl $(SLICE_FLOW)/fill_hold.tcl $(SLICE_FLOW)/port_hold.tcl \
                                           flow/common/mend_hold.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: flow/common/def_extensions.tcl flow/common/def_extensions.py

@@ -14,11 +14,12 @@ SLICE_INPUTS = $(wildcard rtl/*.sv flow/mdc_slice/*.tcl flow/mdc_slice/*.mk \
                  flow/mdc_slice/constraints/*.sdc flow/mdc_slice/constraints/*.tcl \
                  signoff/mdc_slice.budgets.toml flow/common/*.tcl flow/common/*.py)
 
+# The slice's layout runs alone, ahead of the top's, on 12 threads.
 SLICE_MAKE = python3 flow/common/restamp.py $(SLICE_WORK)/stamps.json $(SLICE_INPUTS) && \
              $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(SLICE_CONFIG) \
              WORK_HOME=$(SLICE_WORK) \
-             NUM_CORES=6 \
+             NUM_CORES=12 \
              DONT_USE_CELLS='$(SLICE_DONT_USE)'
 
 # ---------------------------------------------------------------- stages
