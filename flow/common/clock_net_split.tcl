@@ -52,6 +52,18 @@ proc clock_net_split::on_macro {items} {
   return 0
 }
 
+# {axis sorted}: the index of the coordinate along the longer side of the
+# items' box (1 for x, 2 for y), and the items sorted along it.
+proc clock_net_split::along_longer_side {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis   [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  return [list $axis $sorted]
+}
+
 # Groups of items, each of a span within the limit, with at most
 # gate_limit clock gates and its centre off the macros.
 proc clock_net_split::halve {items limit gate_limit} {
@@ -59,12 +71,7 @@ proc clock_net_split::halve {items limit gate_limit} {
                                && ![on_macro $items])} {
     return [list $items]
   }
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis   [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $items]
+  lassign [along_longer_side $items] axis sorted
   set half   [expr {[llength $sorted] / 2}]
   return [concat [halve [lrange $sorted 0 [expr {$half - 1}]] $limit $gate_limit] \
                  [halve [lrange $sorted $half end] $limit $gate_limit]]
@@ -79,6 +86,70 @@ proc clock_net_split::centre {items} {
     incr sum_y [lindex $item 2]
   }
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# {buffer input} of a clock net driven by a buffer of the given masters
+# whose input is connected, else empty.
+proc clock_net_split::tree_buffer {net masters} {
+  if {[$net getSigType] ne "CLOCK"} {
+    return {}
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set buffer [$driver getInst]
+  if {[lsearch -exact $masters [[$buffer getMaster] getName]] < 0} {
+    return {}
+  }
+  set input [[$buffer findITerm A] getNet]
+  if {$input eq "NULL"} {
+    return {}
+  }
+  return [list $buffer $input]
+}
+
+# Gives each group of {iterm x y} but the first a copy of the net's buffer
+# at the group's centre, on a net of its own named <net>_<word>_<n> and
+# driven from input; the first group keeps the net, and its buffer moves
+# to that group's centre. Cells are legalized by the next
+# detailed_placement. Returns the number of copies.
+proc clock_net_split::part {net buffer input groups word} {
+  set block [ord::get_db_block]
+  set master [$buffer getMaster]
+  set half_width  [expr {[$master getWidth] / 2}]
+  set half_height [expr {[$master getHeight] / 2}]
+  lassign [centre [lindex $groups 0]] x y
+  $buffer setLocation [expr {$x - $half_width}] [expr {$y - $half_height}]
+  $buffer setPlacementStatus PLACED
+  set added 0
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set name "[$net getName]_${word}_$index"
+    while {[$block findNet $name] ne "NULL"} {
+      incr index
+      set name "[$net getName]_${word}_$index"
+    }
+    set copy [odb::dbInst_create $block $master "clksplit_[string map {. _} $name]"]
+    if {$copy eq "NULL"} {
+      utl::error FLW 991 "clock buffer for $name could not be made"
+    }
+    lassign [centre $group] x y
+    $copy setLocation [expr {$x - $half_width}] [expr {$y - $half_height}]
+    $copy setPlacementStatus PLACED
+    set part [odb::dbNet_create $block $name]
+    $part setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $part
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $part
+    }
+    incr added
+  }
+  return $added
 }
 
 # Splits every clock net that a buffer of one of the given masters drives,
@@ -108,19 +179,8 @@ proc clock_net_split::run {limit_um masters {gate_limit 1000000} {mixed 1} {avoi
   for {set pass 0} {$pass < 4} {incr pass} {
     set wide {}
     foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK"} {
-        continue
-      }
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      set buffer [$driver getInst]
-      if {[lsearch -exact $masters [[$buffer getMaster] getName]] < 0} {
-        continue
-      }
-      set input [[$buffer findITerm A] getNet]
-      if {$input eq "NULL"} {
+      lassign [tree_buffer $net $masters] buffer input
+      if {$buffer eq ""} {
         continue
       }
       set sinks {}
@@ -150,42 +210,86 @@ proc clock_net_split::run {limit_um masters {gate_limit 1000000} {mixed 1} {avoi
     foreach entry $wide {
       lassign $entry net buffer input sinks
       set groups [halve $sinks $limit $gate_limit]
-      set master [$buffer getMaster]
-      set half_width  [expr {[$master getWidth] / 2}]
-      set half_height [expr {[$master getHeight] / 2}]
-      lassign [centre [lindex $groups 0]] x y
-      $buffer setLocation [expr {$x - $half_width}] [expr {$y - $half_height}]
-      $buffer setPlacementStatus PLACED
-      set index 0
-      foreach group [lrange $groups 1 end] {
-        incr index
-        set name "[$net getName]_split_$index"
-        while {[$block findNet $name] ne "NULL"} {
-          incr index
-          set name "[$net getName]_split_$index"
-        }
-        set copy [odb::dbInst_create $block $master "clksplit_[string map {. _} $name]"]
-        if {$copy eq "NULL"} {
-          utl::error FLW 991 "clock buffer for $name could not be made"
-        }
-        lassign [centre $group] x y
-        $copy setLocation [expr {$x - $half_width}] [expr {$y - $half_height}]
-        $copy setPlacementStatus PLACED
-        set part [odb::dbNet_create $block $name]
-        $part setSigType CLOCK
-        [$copy findITerm A] connect $input
-        [$copy findITerm Y] connect $part
-        foreach item $group {
-          set iterm [lindex $item 0]
-          $iterm disconnect
-          $iterm connect $part
-        }
-        incr added
-      }
+      incr added [part $net $buffer $input $groups split]
       utl::info FLW 990 [format "%s: %d sinks over %.1f um cut into %d groups" \
         [$net getName] [llength $sinks] \
         [expr {[span $sinks] / double([$block getDbUnitsPerMicron])}] [llength $groups]]
     }
+  }
+  return $added
+}
+
+# Groups of the items {iterm x y}, cut at the widest gap along the longer
+# side of their box until each spans at most the limit.
+proc clock_net_split::cut_at_gaps {items limit} {
+  if {[llength $items] < 2 || [span $items] <= $limit} {
+    return [list $items]
+  }
+  lassign [along_longer_side $items] axis sorted
+  set cut    1
+  set widest -1
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut    $index
+    }
+  }
+  return [concat [cut_at_gaps [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+                 [cut_at_gaps [lrange $sorted $cut end] $limit]]
+}
+
+# Splits every trunk net of the tree, one that a buffer of the given
+# masters drives and whose loads are all buffers of the tree or its
+# balancing loads, where those loads span more than limit_um (half
+# perimeter). The loads are cut where they lie apart, and every group past
+# the first gets a copy of the trunk's buffer at its centre, driven from
+# the same net, so that each leaf keeps its depth in the tree and only
+# one wire crosses the gap. Run after the leaves are split, whose copies
+# hang on the trunk. Returns the number of buffers added.
+proc clock_net_split::trunks {limit_um masters} {
+  set block [ord::get_db_block]
+  set limit [expr {int($limit_um * [$block getDbUnitsPerMicron])}]
+  set wide {}
+  foreach net [$block getNets] {
+    lassign [tree_buffer $net $masters] buffer input
+    if {$buffer eq ""} {
+      continue
+    }
+    set loads {}
+    set trunk 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output ""
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+          set output [$pin getNet]
+        }
+      }
+      # A balancing load drives nothing; any other load must be a buffer.
+      if {$output ne "" && $output ne "NULL"
+          && [lsearch -exact $masters [[$inst getMaster] getName]] < 0} {
+        set trunk 0
+        break
+      }
+      lassign [$iterm getAvgXY] - x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {$trunk && [llength $loads] > 1 && [span $loads] > $limit} {
+      lappend wide [list $net $buffer $input $loads]
+    }
+  }
+  set added 0
+  foreach entry $wide {
+    lassign $entry net buffer input loads
+    set groups [cut_at_gaps $loads $limit]
+    incr added [part $net $buffer $input $groups trunk]
+    utl::info FLW 926 [format "%s: %d loads over %.1f um cut into %d groups" \
+      [$net getName] [llength $loads] \
+      [expr {[span $loads] / double([$block getDbUnitsPerMicron])}] [llength $groups]]
   }
   return $added
 }

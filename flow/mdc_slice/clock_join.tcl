@@ -58,6 +58,21 @@ foreach name $::root_clock_loads {
 source flow/common/clock_net_split.tcl
 utl::info FLW 968 "[clock_net_split::run 50 [list $::env(CTS_BUF_LIST)] 1000000 0 1] clock buffers added to wide nets"
 
+# ---------------------------------------------------------------- wide trunks
+# The writeback buffer's registers lie on both sides of the two east data
+# macros, and the tree builder drove the 13 leaves east of them from one
+# trunk buffer west of them, with the split leaves' copies on the same
+# net. On run a25's routed slice that net spanned 163 um and carried
+# 62 fF; the far leaves saw 203 ps of slew at SS and their 270 registers
+# were clocked about 65 ps after the mean, one port register 68.8 ps after
+# the port registers' mean against the 55.6 ps port skew limit (probe
+# p31). On a25's tree five trunks spanned more than 80 um: the writeback
+# buffer's two (163 and 88 um) and three of the ungated registers' (101
+# to 153 um, up to 56 fF). A trunk over 80 um is cut where its loads lie
+# apart, so that one wire crosses the gap to a copy of the trunk buffer
+# among the far leaves. The macros' trunk is made below, after this cut.
+utl::info FLW 929 "[clock_net_split::trunks 80 [list $::env(CTS_BUF_LIST)]] clock buffers added to wide trunks"
+
 # ---------------------------------------------------------------- leaf nets
 # A leaf is a net of the built tree that clocks ungated flops. A macro never
 # goes on a clock gate's branch, which would stop it while the gate is off.

@@ -83,13 +83,15 @@ proc budget_ps {entry key} {
 }
 
 # Each group's delays, then the default on every other port but the clock.
-proc apply_port_budgets {entries outside} {
+# A shift, where given, is added to the budgets in ps: a dict of any of
+# input_max, input_min, output_max and output_min.
+proc apply_port_budgets {entries outside {shift {}}} {
   set grouped {}
   foreach entry [lrange $entries 1 end] {
     set key [expr {[dict exists $entry input_ns] ? "input_ns" : "output_ns"}]
     set direction [expr {$key eq "input_ns" ? "input" : "output"}]
     set ports [get_ports -filter "direction == $direction" [dict get $entry name]]
-    set_port_budget $direction $outside [budget_ps $entry $key] $ports
+    set_port_budget $direction $outside [budget_ps $entry $key] $ports $shift
     lappend grouped {*}[lmap port $ports { get_full_name $port }]
   }
 
@@ -99,13 +101,19 @@ proc apply_port_budgets {entries outside} {
     foreach port [all_${direction}s] {
       set name [get_full_name $port]
       if {$name in $grouped || $name in $clocks} continue
-      set_port_budget $direction $outside [budget_ps $default ${direction}_ns] $port
+      set_port_budget $direction $outside [budget_ps $default ${direction}_ns] $port $shift
     }
   }
 }
 
-proc set_port_budget {direction outside budget ports} {
+proc set_port_budget {direction outside budget ports {shift {}}} {
   lassign $budget earliest latest
+  foreach side {min max} {
+    if {[dict exists $shift ${direction}_$side]} {
+      set bound [expr {$side eq "min" ? "earliest" : "latest"}]
+      set $bound [expr {[set $bound] + [dict get $shift ${direction}_$side]}]
+    }
+  }
   set_${direction}_delay {*}$outside -max $latest   $ports
   set_${direction}_delay {*}$outside -min $earliest $ports
 }
