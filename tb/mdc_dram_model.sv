@@ -447,6 +447,10 @@ module mdc_dram_model (
     end
     dram_held_rsp   = rsp_credits;
     dram_held_rdata = rdata_credits;
+    east_req_room   = req_room;
+    east_wdata_room = wdata_room;
+    east_req_owed   = req_owed;
+    east_wdata_owed = wdata_owed;
     if (dump_now) begin
       dump();
     end

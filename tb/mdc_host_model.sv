@@ -309,6 +309,10 @@ module mdc_host_model (
     end
     host_held_req   = req_credits;
     host_held_wdata = wdata_credits;
+    west_rsp_room   = rsp_room;
+    west_rdata_room = rdata_room;
+    west_rsp_owed   = rsp_owed;
+    west_rdata_owed = rdata_owed;
     if (dump_now) begin
       dump();
     end

@@ -513,6 +513,130 @@ module mdc_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------- credit audit of the send channels
+  // At idle the partner holds back its returns on one channel and the block
+  // gets more transfers for it than it holds credits. Exactly its credits
+  // must leave before it stops, and the rest must follow once the returns
+  // resume. A credit lost inside the block during the run shows here.
+  localparam int AUDIT_QUIET = 100;
+  localparam int AUDIT_TAG   = 28'h0A0_0000;
+
+  string  send_channel [4] = '{"west_rsp", "west_rdata", "east_req", "east_wdata"};
+  longint sent [4]         = '{0, 0, 0, 0};
+
+  always @(posedge clk) begin
+    if (west_rsp_valid)   sent[0]++;
+    if (west_rdata_valid) sent[1]++;
+    if (east_req_valid)   sent[2]++;
+    if (east_wdata_valid) sent[3]++;
+  end
+
+  function automatic int send_room(int channel);
+    case (channel)
+      0:       return west_rsp_room;
+      1:       return west_rdata_room;
+      2:       return east_req_room;
+      default: return east_wdata_room;
+    endcase
+  endfunction
+
+  function automatic int send_owed(int channel);
+    case (channel)
+      0:       return west_rsp_owed;
+      1:       return west_rdata_owed;
+      2:       return east_req_owed;
+      default: return east_wdata_owed;
+    endcase
+  endfunction
+
+  function automatic void hold_returns(int channel, bit hold);
+    case (channel)
+      0:       host_hold_rsp_credits   = hold;
+      1:       host_hold_rdata_credits = hold;
+      2:       dram_hold_req_credits   = hold;
+      default: dram_hold_wdata_credits = hold;
+    endcase
+  endfunction
+
+  // No-Op writes to lines of their own, above every reserved region that
+  // the bench sets, so that they go east whatever CTRL and META_BASE hold.
+  function automatic void audit_write(int index);
+    line_addr_t addr;
+    addr = host_line(index % 4, index / 4, AUDIT_TAG, index % 256);
+    if (reference.refused(addr)) begin
+      fail($sformatf("credit audit line 0x%0h lies in the reserved region", addr));
+    end
+    write(addr);
+  endfunction
+
+  task automatic audit_channel(int channel, output int room);
+    int     spent;
+    int     waited;
+    longint first;
+    longint seen;
+    longint quiet_from;
+    step   = $sformatf("credit audit of %s", send_channel[channel]);
+    waited = 0;
+    while (send_owed(channel) > 0 && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (send_owed(channel) > 0) begin
+      fail($sformatf("%s credit audit: the partner still owes %0d returns at idle", send_channel[channel], send_owed(channel)));
+    end
+    room = send_room(channel);
+    hold_returns(channel, 1'b1);
+    first = sent[channel];
+
+    // more transfers than credits
+    case (channel)
+      0: for (int k = 0; k < room + 3; k++) config_write(8'h09, 64'(k));
+      1: for (int k = 0; k < room / 2 + 2; k++) config_read(REG_ID);
+      2: for (int k = 0; k < room + 3; k++) audit_write(k);
+      default: for (int k = 0; k < room / 2 + 2; k++) audit_write(k);
+    endcase
+
+    // stopped once the channel is quiet
+    seen       = first;
+    quiet_from = cycle;
+    while (cycle - quiet_from < AUDIT_QUIET) begin
+      @(posedge clk);
+      if (sent[channel] != seen) begin
+        seen       = sent[channel];
+        quiet_from = cycle;
+      end
+    end
+    spent = int'(sent[channel] - first);
+    if (spent != room) begin
+      fail($sformatf("%s credit audit: %0d transfers left before the block stopped, where it held %0d credits by its partner's count",
+                     send_channel[channel], spent, room));
+    end
+
+    hold_returns(channel, 1'b0);
+    drain();
+  endtask
+
+  task automatic audit_credits();
+    string previous;
+    int    request_gap;
+    int    beat_gap;
+    int    room [4];
+    previous    = step;
+    request_gap = host_req_gap;
+    beat_gap    = host_beat_gap;
+    drain();
+    host_req_gap  = 0;
+    host_beat_gap = 0;
+    for (int channel = 0; channel < 4; channel++) begin
+      audit_channel(channel, room[channel]);
+    end
+    $display("credit audit at cycle %0d: west_rsp %0d, west_rdata %0d, east_req %0d, east_wdata %0d credits",
+             cycle, room[0], room[1], room[2], room[3]);
+    host_req_gap  = request_gap;
+    host_beat_gap = beat_gap;
+    step          = previous;
+  endtask
+
   task automatic quiet_status();
     logic [63:0] value;
     drain();
@@ -1489,7 +1613,7 @@ module mdc_tb;
     reset_block(5, 0, 0, 1'b0);
     start_block(1'b1, 1'b0, 1'b0);
     traffic(300, 4'hF, 4, 900, 6, 16);
-    drain();
+    audit_credits();
 
     step = "the most credits on every channel, each starved in turn";
     host_rsp_credits   = 63;
@@ -1520,6 +1644,7 @@ module mdc_tb;
       traffic(500, 4'hF, 4, 900, 6, 16);
       drain();
     end
+    audit_credits();
 
     step = "dirty victim missed again while east write data credits are held";
     dram_wdata_credits = 2;
@@ -2083,7 +2208,7 @@ module mdc_tb;
     dram_fill_latency_max = 60;
     start_block(1'b1, 1'b1, 1'b0);
     traffic(300, 4'hF, 4, 2000, 8, 16);
-    drain();
+    audit_credits();
 
     step = "rst_n alone in mid-traffic, link partners released up to 15 cycles apart";
     for (int i = 0; i < 8; i++) begin
@@ -2097,6 +2222,7 @@ module mdc_tb;
       quiet_status();
       wait_cycles(40);
       check_credits();
+      audit_credits();
     end
 
     step = "both resets at their minimum length from a random state";
@@ -2111,6 +2237,7 @@ module mdc_tb;
       quiet_status();
       wait_cycles(40);
       check_credits();
+      audit_credits();
       read_register(REG_SENSOR, value);
     end
   endtask
@@ -2144,6 +2271,7 @@ module mdc_tb;
     if (value[31:16] == 0) begin
       fail("SENSOR shows no conversion 600 ns after a sensor reset");
     end
+    audit_credits();
 
     step = "both resets at their minimum length, one sensor cycle later each time";
     for (int k = 0; k < 24; k++) begin
@@ -2459,6 +2587,7 @@ module mdc_tb;
       for (int i = 0; i <= test.len(); i++) begin
         if (i == test.len() || test[i] == ",") begin
           run_test(test.substr(start, i - 1));
+          audit_credits();
           start = i + 1;
         end
       end

@@ -86,6 +86,12 @@ package mdc_tb_pkg;
   int            host_held_wdata = 0;
   bit            dump_now = 0;
 
+  // Send credits of the block as the host counts them
+  int            west_rsp_room = 0;
+  int            west_rdata_room = 0;
+  int            west_rsp_owed = 0;
+  int            west_rdata_owed = 0;
+
   // Last configuration read, for the test program
   logic [63:0]   config_value = '0;
   int            config_reads = 0;
@@ -132,6 +138,12 @@ package mdc_tb_pkg;
   int           dram_held_rsp = 0;
   int           dram_held_rdata = 0;
   int           dram_open_most = 0;
+
+  // Send credits of the block as DRAM counts them
+  int           east_req_room = 0;
+  int           east_wdata_room = 0;
+  int           east_req_owed = 0;
+  int           east_wdata_owed = 0;
 
   typedef struct {
     logic [1:0]  opcode;
