@@ -295,9 +295,8 @@ package mdc_reference_pkg;
             end
           end
         end
-        REG_ID, REG_STATUS, REG_SENSOR: begin
-        end
         default: begin
+          // ID, STATUS, SENSOR and unknown registers: nothing changes.
           result.status = 2'd1;
         end
       endcase

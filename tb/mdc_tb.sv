@@ -2002,6 +2002,13 @@ module mdc_tb;
     read_register(8'h7F, value);
     read_register(8'hFF, value);
     write_register(8'h09, 64'h1234);
+    // Read-only registers: a write changes nothing and is answered with
+    // status 1 (Interface Specification, section 5).
+    write_register(REG_ID, 64'hFFFF_FFFF_FFFF_FFFF);
+    write_register(REG_STATUS, 64'hFFFF_FFFF_FFFF_FFFF);
+    write_register(REG_SENSOR, 64'hFFFF_FFFF_FFFF_FFFF);
+    read_register(REG_ID, value);
+    quiet_status();
     header        = '0;
     header[1:0]   = OP_CFG_RD;
     header[31:30] = 2'b11;
