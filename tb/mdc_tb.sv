@@ -2602,27 +2602,61 @@ module mdc_tb;
     finish_run();
   end
 
-  task automatic run_test(string name);
+  // ---------------------------------------------------------------- test processes
+  // Each test runs in a process of its own, started by name. Verilator
+  // makes one C++ function of each process with its tasks inlined: with
+  // every test called from the process above, that function held 235,167
+  // lines, and sign-off's build of the bench did not end within its hour
+  // on a loaded machine (run b29).
+  string requested_test;
+  event  test_requested;
+  bit    test_running;
+
+  function automatic bit known_test(string name);
     case (name)
-      "smoke":          test_smoke();
-      "mixed":          test_mixed();
-      "hazards":        test_hazards();
-      "misses":         test_misses();
-      "writes":         test_writes();
-      "credits":        test_credits();
-      "rdata_credit":   test_rdata_credit();
-      "wdata_credit":   test_wdata_credit();
-      "flush":          test_flush();
-      "config":         test_config();
-      "wrapped_region": test_wrapped_region();
-      "reset":          test_reset();
-      "sensor":         test_sensor();
-      "workload":       test_workload();
-      "capture":        test_capture();
-      default: begin
-        fail($sformatf("unknown test %s", name));
-      end
+      "smoke", "mixed", "hazards", "misses", "writes", "credits", "rdata_credit",
+      "wdata_credit", "flush", "config", "wrapped_region", "reset", "sensor",
+      "workload", "capture": return 1'b1;
+      default:                return 1'b0;
     endcase
+  endfunction
+
+  task automatic run_test(string name);
+    if (!known_test(name)) begin
+      fail($sformatf("unknown test %s", name));
+      return;
+    end
+    requested_test = name;
+    test_running   = 1'b1;
+    ->test_requested;
+    wait (!test_running);
   endtask
+
+`define MDC_TEST_PROCESS(NAME) \
+  initial forever begin \
+    @(test_requested); \
+    if (requested_test == `"NAME`") begin \
+      test_``NAME(); \
+      test_running = 1'b0; \
+    end \
+  end
+
+  `MDC_TEST_PROCESS(smoke)
+  `MDC_TEST_PROCESS(mixed)
+  `MDC_TEST_PROCESS(hazards)
+  `MDC_TEST_PROCESS(misses)
+  `MDC_TEST_PROCESS(writes)
+  `MDC_TEST_PROCESS(credits)
+  `MDC_TEST_PROCESS(rdata_credit)
+  `MDC_TEST_PROCESS(wdata_credit)
+  `MDC_TEST_PROCESS(flush)
+  `MDC_TEST_PROCESS(config)
+  `MDC_TEST_PROCESS(wrapped_region)
+  `MDC_TEST_PROCESS(reset)
+  `MDC_TEST_PROCESS(sensor)
+  `MDC_TEST_PROCESS(workload)
+  `MDC_TEST_PROCESS(capture)
+
+`undef MDC_TEST_PROCESS
 
 endmodule
