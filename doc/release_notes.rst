@@ -187,6 +187,20 @@ run. Its changes, and why each was made, are these.
 * The top's setup repair on global-route wires runs with congestion
   allowed and logs the overflow after it: in run a24 the resizer's
   reroute stopped on one track that the full route had cleared.
+* The slice's global-route stage repairs slew once more on its final
+  wires, and a clock leaf group whose centre lies on a macro is cut
+  further (run a24's two slew misses, probe p30). Clock trunk nets over
+  80 um are cut at their gaps, and the stage repairs every port path with
+  the budgets 20 ps tighter on both sides, since the SDC's reference
+  register, chosen on estimated wires, sat 19.4 ps from the mean on run
+  a25's routed slice (probe p31). Run a26's slice reads setup +19.3 ps
+  and hold +14.4 ps where a25's missed setup by 2.6 ps and port skew by
+  13.2 ps.
+* The bench audits every send channel's credits after each test, and
+  each test runs in a process of its own, so that sign-off's build of the
+  bench takes minutes rather than most of an hour (runs b29 and b30). The
+  reference model answers a write to ``ID``, ``STATUS`` or ``SENSOR``
+  with status 1, as the Interface Specification does.
 
 Neither level has been signed off on this line. The slice rebuilt
 against the set, with its hold repaired 25 ps past zero, signs off in

@@ -139,6 +139,18 @@ a24g   mdc_top     2a1f8cb   global route     -107.8      -7.838    n/a     0 (s
 a24b   mdc_top     97a1702   routed base      -49.3       n/a       -49.9   0           0 (DRT)   n/a          a24-credit-region-writeback.rst
 a24e   mdc_top     97a1702   ECO 1, legal.    +7.0        n/a       +10.6   n/a         n/a       n/a          a24-credit-region-writeback.rst
 c12    CI          97a1702   make ci           n/a         n/a       n/a     n/a         n/a       n/a          a24-credit-region-writeback.rst
+p30    mdc_slice   07f8b77   probe            n/a         n/a       n/a     n/a         n/a       n/a          a25-slice-port-timing.rst
+a25    mdc_slice   6706684   sign-off (part)  -2.6        -0.005    +0.0    0           0 (DRT)   n/a          a25-slice-port-timing.rst
+a25b   mdc_top     6706684   routed base      -28.8       n/a       -54.6   0           n/a       n/a          a25-slice-port-timing.rst
+a25e   mdc_top     6706684   ECO 1, routed    -55.0       n/a       -15.7   n/a         n/a       n/a          a25-slice-port-timing.rst
+p31    mdc_slice   6706684   probe            n/a         n/a       n/a     n/a         n/a       n/a          a25-slice-port-timing.rst
+tb29   mdc_top     6706684+  bench, faults    n/a         n/a       n/a     n/a         n/a       n/a          a25-slice-port-timing.rst
+tb30   mdc_top     1d09e3b   bench, config    n/a         n/a       n/a     n/a         n/a       n/a          a25-slice-port-timing.rst
+p32    mdc_slice   3bf0278   probe            +19.3       0         +14.4   n/a         n/a       n/a          a25-slice-port-timing.rst
+a26    mdc_slice   3bf0278   record run       +19.3       0         +14.4   0           0 (DRT)   3,320.9      a25-slice-port-timing.rst
+b29    mdc_top     1d09e3b   bench (ERROR)    n/a         n/a       n/a     n/a         n/a       n/a          a25-slice-port-timing.rst
+tb31   mdc_top     6233931   bench build      n/a         n/a       n/a     n/a         n/a       n/a          a25-slice-port-timing.rst
+b30    mdc_top     6233931   bench            n/a         n/a       n/a     n/a         n/a       n/a          a25-slice-port-timing.rst
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Trials a07 to a11 ran the top's ECO on copies of run a05's build (the
@@ -332,3 +344,18 @@ clock pin's slew at TT), a24g the top's
 global-route stage that stopped on GRT-0232 in its setup repair, and a24b
 the ECO's measure of the routed base after 97a1702. No ``make signoff``
 has run on it.
+
+Run a25 is ``make signoff`` of 6706684 in a fresh clone; the session's
+end stopped it in the slice's sign-off (its row: the checks that had
+reported, two of them failed) and in the top's second ECO round. a25b and
+a25e are the ECO's own measure of the top's routed base and routed first
+round. p30 and p31 are probes of a24's and a25's slice databases. tb29
+and tb30 are Verilator trials of the bench: the credit audit on the
+unchanged and on a faulty RTL (tb29, bench of 6b66855), and the config
+test with the model before and after 1d09e3b (tb30). a26 is ``make signoff`` of 3bf0278 in a fresh clone; its
+slice row is the record run of its slice from the checkout moved to
+6233931 (the bench split into processes; flow and RTL unchanged). p32
+reads a26's routed slice with the flow's extraction, as sign-off reads
+it. b29 and b30 are ``signoff run --only lock,design,bench`` of the top;
+b29's bench build did not end within sign-off's hour, tb31 is the split
+bench's build and runs with sign-off's commands.

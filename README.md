@@ -56,15 +56,16 @@ The main line then mends three RTL faults (07f8b77): a link whose partner
 gives one credit now carries every beat, host requests into the part of
 the reserved region that wraps past 2**52 are refused, and writeback words
 are known in four-state simulation. The new bench tests fail on the RTL
-before the mends and pass after them (runs r31 and r32). The main build's
-layout of this RTL (run a24, runs/a24-credit-region-writeback.rst) routes
-the slice, whose sign-off fails `electrical` on one pin's slew at SS
-(357.3 ps against 320 ps) and `clocks` on one clock pin's slew at TT
-(76.9 ps against 60 ps; pending rows), with setup +30.8 ps at SS and hold
-+1.8 ps at FF, and routes the top's base at -49.3 ps at SS and -49.9 ps of
-hold at FF by the ECO's measure. No `make signoff` has run on it, and the
-figures of the table below are those of the runs they name, on earlier
-RTL.
+before the mends and pass after them (runs r31 and r32). The layouts of
+this RTL and their fixes are in runs/a24-credit-region-writeback.rst and
+runs/a25-slice-port-timing.rst. Run a26, `make signoff` of a fresh clone
+of 3bf0278 (its checkout moved to 6233931 and ab7a66b before its sign-off
+steps, which change only the bench and the record), lays out a slice
+whose record run reads setup +19.3 ps at SS, hold +14.4 ps at FF,
+3,320.9 um2 of cells and 49.42 mW. The slice's full sign-off and the
+top's layout, sign-off, flat timing, budget check and own checks on it
+are the items under What is open; the figures of the table below are
+those of the runs they name, on earlier RTL.
 
 Every figure in the table is a15's, the figures of release 1.0, unless
 the row names another run.
@@ -124,18 +125,35 @@ record is `runs/r01-rtl-freeze.rst`.
 The main line is not signed off, and these items stand between it and
 release 1.1. Run names refer to `runs/index.rst`.
 
-- The layout of 07f8b77's RTL (run a24) has not been signed off. Its
-  slice misses the slew limit on one pin at SS and the clock-slew limit
-  on one clock pin at TT, both among the writeback buffer's registers
-  (pending rows), and its
-  top's ECO rounds, sign-off, flat timing, budget check and own checks
-  have not run. A `make signoff` of a clean clone is the next run.
+- The layout of 07f8b77's RTL has not been signed off at both levels.
+  Run a24's slice missed two slew limits and run a25's, after their
+  fixes, setup by 2.6 ps on four fill inputs and the port skew limit on
+  one register (68.8 ps against 55.6 ps). Both a25 misses are fixed at
+  cause in 3bf0278 (runs/a25-slice-port-timing.rst): wide clock trunks
+  are cut at their gaps, and the global-route stage repairs every port
+  path with the budgets 20 ps tighter on both sides, since the SDC's
+  budget reference register is chosen on estimated wires and sat 19.4 ps
+  from the mean on a25's routed slice. The 20 ps is a margin taken from
+  two runs (9.6 and 19.4 ps), not a measure: a slice ECO on the routed
+  database, with the reference chosen on the routed slice, would measure
+  it and is not written. Run a26's slice passes `slack` (setup +19.3 ps,
+  hold +14.4 ps), `electrical` and the record run's checks; its full
+  sign-off, the top's ECO rounds and sign-off, flat timing, the budget
+  check and the own checks on it had not ended when this was written.
 - The new credit tests run inside the bench runs `credits` and `config`,
   since sign-off allows 12 runs, so a failure early in either run hides
-  the tests after it. The bench does not check at idle that the block
-  holds all its credits, so a lost credit shows only as a hang; the
-  region test uses one base (2**52 - 2**41); the four-state traffic uses
-  one slice.
+  the tests after it. The credit audit (6b66855) checks at idle, after
+  every test, that each send channel stops after exactly its partner's
+  count, but it cannot see traffic that a reset cuts, its count-1 audits
+  only show that the check works, and the capture run does not audit
+  before its mid-run reset. The region test uses one base (2**52 -
+  2**41); the four-state traffic uses one slice.
+- Sign-off builds the bench with Verilator at -O1 and waits an hour. With
+  every test in one process the bench was one C++ function of 235,167
+  lines, and with the credit audit its build did not end within the hour
+  on a loaded machine (run b29). Each test now runs in a process of its
+  own (6233931) and the build takes about three minutes (trial tb31; run
+  b30, the top's bench, 16 of 16 items in 208 s).
 - The top's global-route stage allows congestion while its setup repair
   works (97a1702), since the resizer's reroute stopped on one track of
   overflow that the full route had cleared; the overflow after the
