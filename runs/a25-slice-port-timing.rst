@@ -147,6 +147,15 @@ cloned 38; the fill inputs' delay cells went on 89 of 256 endpoints
 inside 25 ps of hold (167 lacked 60 ps of setup). Detailed routing ended
 with no violation.
 
+The picture is a26's routed slice (``runs/a26-slice-routed.png``,
+written by ``flow/common/layout_picture.py``): flops orange, other cells
+green, the clock tree's buffers blue, the SRAM macros lilac and the 37
+copies of clock buffers that the tree stage's splits added in red. The
+column east of data macros 2 and 3 holds the writeback buffer's east
+registers, which now have their own trunk copy.
+
+.. image:: a26-slice-routed.png
+
 Probe p32 read the routed slice with the flow's extraction and the SDC
 read again, as sign-off reads it (``runs/excerpts/p32_slice_routed_reference.txt``).
 The registers' clock latency at SS spans 253.4 to 309.6 ps around a mean
