@@ -180,9 +180,24 @@ routing 6 of 6, power 3 of 3) and wrote the slice's figures:
 
 They are committed in ab7a66b (``runs/signoff.csv``; a23's slice: setup
 +46.3 ps, hold +12.1 ps, 3,256.1 um2). The slice's full sign-off of
-ab7a66b on a26's build started at 17:55 UTC.
+ab7a66b on a26's build (``signoff run signoff/mdc_slice.toml -j 4``,
+into the build's sign-off folder of the slice, which the top's sign-off
+reads) ran from 17:55 UTC for 1,764 s
+(``runs/excerpts/a26_signoff_slice.txt``):
 
-Its verdict had not been read when this record was written.
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       10 of 10 items passed, 1196 s
+   PASS  bench        14 of 14 items passed, 1208 s
+   PASS  mutants      2 of 2 items passed, 1764 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mdc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock was compared (2 of 2) and the record (20 of 20). So the slice
+of 07f8b77's RTL is signed off, on a26's layout of 3bf0278 at commit
+ab7a66b.
 
 Top: the top's layout on a26's slice started at 17:21 UTC.
 
@@ -226,16 +241,15 @@ function has 50,106 lines, and the build with sign-off's commands ends in
 RTL ``+test=smoke`` fails on each of the four channels. Run b30, the same
 sign-off command at 6233931: the top's bench passes 16 of 16 items in
 208 s, with the workload figures of before (1000 headers and beats per
-kcycle each way, hit latency 7, response latency 5).
+kcycle each way, hit latency 7, response latency 5), and the slice's 14 of
+14 in 201 s (``runs/excerpts/b29_b30_bench.txt``).
 
 7. What was not run
 ===================
 
-* The slice's full sign-off of ab7a66b on a26's build, and so its verdict.
 * The top's layout on a26's slice, its ECO rounds and sign-off, the scan
   shift, the four-state check, flat timing, the budget check and its
   fault, flat timing's fault, the layout targets and their faults.
-* The slice's bench on 6233931 (run b30's second half) and a CI run of
-  the head.
+* A CI run of the head (the landing's CI runs it).
 * A slice ECO on the routed database that chooses the budget reference
   on the routed slice; the global-route stage's 20 ps margin stands in.

@@ -147,7 +147,7 @@ p31    mdc_slice   6706684   probe            n/a         n/a       n/a     n/a 
 tb29   mdc_top     6706684+  bench, faults    n/a         n/a       n/a     n/a         n/a       n/a          a25-slice-port-timing.rst
 tb30   mdc_top     1d09e3b   bench, config    n/a         n/a       n/a     n/a         n/a       n/a          a25-slice-port-timing.rst
 p32    mdc_slice   3bf0278   probe            +19.3       0         +14.4   n/a         n/a       n/a          a25-slice-port-timing.rst
-a26    mdc_slice   3bf0278   record run       +19.3       0         +14.4   0           0 (DRT)   3,320.9      a25-slice-port-timing.rst
+a26    mdc_slice   ab7a66b   sign-off PASS    +19.3       0         +14.4   0           0         3,320.9      a25-slice-port-timing.rst
 b29    mdc_top     1d09e3b   bench (ERROR)    n/a         n/a       n/a     n/a         n/a       n/a          a25-slice-port-timing.rst
 tb31   mdc_top     6233931   bench build      n/a         n/a       n/a     n/a         n/a       n/a          a25-slice-port-timing.rst
 b30    mdc_top     6233931   bench            n/a         n/a       n/a     n/a         n/a       n/a          a25-slice-port-timing.rst
@@ -353,8 +353,10 @@ round. p30 and p31 are probes of a24's and a25's slice databases. tb29
 and tb30 are Verilator trials of the bench: the credit audit on the
 unchanged and on a faulty RTL (tb29, bench of 6b66855), and the config
 test with the model before and after 1d09e3b (tb30). a26 is ``make signoff`` of 3bf0278 in a fresh clone; its
-slice row is the record run of its slice from the checkout moved to
-6233931 (the bench split into processes; flow and RTL unchanged). p32
+slice row is the sign-off of its slice from the checkout moved to
+ab7a66b (the bench split into processes and the slice's record renewed;
+flow and RTL unchanged): SIGNOFF PASS, 29 checks, lock and record
+compared. p32
 reads a26's routed slice with the flow's extraction, as sign-off reads
 it. b29 and b30 are ``signoff run --only lock,design,bench`` of the top;
 b29's bench build did not end within sign-off's hour, tb31 is the split

@@ -60,12 +60,12 @@ before the mends and pass after them (runs r31 and r32). The layouts of
 this RTL and their fixes are in runs/a24-credit-region-writeback.rst and
 runs/a25-slice-port-timing.rst. Run a26, `make signoff` of a fresh clone
 of 3bf0278 (its checkout moved to 6233931 and ab7a66b before its sign-off
-steps, which change only the bench and the record), lays out a slice
-whose record run reads setup +19.3 ps at SS, hold +14.4 ps at FF,
-3,320.9 um2 of cells and 49.42 mW. The slice's full sign-off and the
-top's layout, sign-off, flat timing, budget check and own checks on it
-are the items under What is open; the figures of the table below are
-those of the runs they name, on earlier RTL.
+steps, which change only the bench and the record), lays out the slice,
+and its sign-off at ab7a66b ends in SIGNOFF PASS (29 checks, the lock and the record compared;
+setup +19.3 ps at SS, hold +14.4 ps at FF, 3,320.9 um2 of cells,
+49.42 mW). The top's layout, sign-off, flat timing, budget check and own
+checks on it are the items under What is open; the figures of the table
+below are those of the runs they name, on earlier RTL.
 
 Every figure in the table is a15's, the figures of release 1.0, unless
 the row names another run.
@@ -136,10 +136,9 @@ release 1.1. Run names refer to `runs/index.rst`.
   from the mean on a25's routed slice. The 20 ps is a margin taken from
   two runs (9.6 and 19.4 ps), not a measure: a slice ECO on the routed
   database, with the reference chosen on the routed slice, would measure
-  it and is not written. Run a26's slice passes `slack` (setup +19.3 ps,
-  hold +14.4 ps), `electrical` and the record run's checks; its full
-  sign-off, the top's ECO rounds and sign-off, flat timing, the budget
-  check and the own checks on it had not ended when this was written.
+  it and is not written. Run a26's slice ends in SIGNOFF PASS; the
+  top's ECO rounds and sign-off, flat timing, the budget check and the
+  own checks on it had not ended when this was written.
 - The new credit tests run inside the bench runs `credits` and `config`,
   since sign-off allows 12 runs, so a failure early in either run hides
   the tests after it. The credit audit (6b66855) checks at idle, after
