@@ -199,9 +199,34 @@ The lock was compared (2 of 2) and the record (20 of 20). So the slice
 of 07f8b77's RTL is signed off, on a26's layout of 3bf0278 at commit
 ab7a66b.
 
-Top: the top's layout on a26's slice started at 17:21 UTC.
+Top: the top's layout on a26's slice started at 17:21 UTC
+(``runs/excerpts/a26_top_eco.txt``). The global-route stage's setup
+repair went from -92.2 to +16.0 ps, and detailed routing ended with no
+violation at about 19:30. The picture is the routed base
+(``runs/a26-top-routed-base.png``): the four slices, lilac, above and
+below the spine, the register files at its west end and the sensor with
+its halo at its centre; the dense blue field in the east half is the
+outstanding table's gated clocks.
 
-It had not reached its detailed routing when this record was written.
+.. image:: a26-top-routed-base.png
+
+The ECO's own measure, against a25's on a25's slice:
+
+======  ===========  ===========  ============  ==========
+Run     Setup, SS    Hold, FF     Port skew     Electrical
+        (ps)         (ps)         SS / FF (ps)  SS / FF
+======  ===========  ===========  ============  ==========
+a25b    -28.8 (27)   -54.6 (69)   71.7/57.6     18 / 0
+a26b    -52.2 (33)   -37.1 (127)  79.1/66.4     34 / 0
+a26e1   +17.9 (0)    +16.2 (0)    52.7/43.4     0 / 0
+======  ===========  ===========  ============  ==========
+
+a26b is the routed base and a26e1 the first round after legalization;
+the first round's detailed routing was running when this record was
+written. The base reads 23 ps worse than a25's at SS; its slew repair
+alone takes it to -30.7 ps (17 endpoints). The top's sign-off, scan
+shift, four-state check, flat timing, budget check and targets of
+``make signoff`` follow the ECO rounds in the same run.
 
 6. Bench
 ========

@@ -151,6 +151,8 @@ a26    mdc_slice   ab7a66b   sign-off PASS    +19.3       0         +14.4   0   
 b29    mdc_top     1d09e3b   bench (ERROR)    n/a         n/a       n/a     n/a         n/a       n/a          a25-slice-port-timing.rst
 tb31   mdc_top     6233931   bench build      n/a         n/a       n/a     n/a         n/a       n/a          a25-slice-port-timing.rst
 b30    mdc_top     6233931   bench            n/a         n/a       n/a     n/a         n/a       n/a          a25-slice-port-timing.rst
+a26b   mdc_top     3bf0278   routed base      -52.2       n/a       -37.1   0           0 (DRT)   n/a          a25-slice-port-timing.rst
+a26e1  mdc_top     3bf0278   ECO 1, legal.    +17.9       n/a       +16.2   n/a         n/a       n/a          a25-slice-port-timing.rst
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Trials a07 to a11 ran the top's ECO on copies of run a05's build (the
@@ -360,4 +362,6 @@ compared. p32
 reads a26's routed slice with the flow's extraction, as sign-off reads
 it. b29 and b30 are ``signoff run --only lock,design,bench`` of the top;
 b29's bench build did not end within sign-off's hour, tb31 is the split
-bench's build and runs with sign-off's commands.
+bench's build and runs with sign-off's commands. a26b and a26e1 are the
+ECO's own measure of a26's routed top base and of its first round after
+legalization.

@@ -136,8 +136,11 @@ release 1.1. Run names refer to `runs/index.rst`.
   from the mean on a25's routed slice. The 20 ps is a margin taken from
   two runs (9.6 and 19.4 ps), not a measure: a slice ECO on the routed
   database, with the reference chosen on the routed slice, would measure
-  it and is not written. Run a26's slice ends in SIGNOFF PASS; the
-  top's ECO rounds and sign-off, flat timing, the budget check and the
+  it and is not written. Run a26's slice ends in SIGNOFF PASS. The
+  top on it routes its base at -52.2 ps at SS and -37.1 ps of hold at FF
+  by the ECO's measure (a25's on a25's slice: -28.8 and -54.6 ps), and
+  its first ECO round legalizes at +17.9 ps and +16.2 ps; the rest of
+  the rounds, the top's sign-off, flat timing, the budget check and the
   own checks on it had not ended when this was written.
 - The new credit tests run inside the bench runs `credits` and `config`,
   since sign-off allows 12 runs, so a failure early in either run hides
