@@ -219,11 +219,14 @@ Run     Setup, SS    Hold, FF     Port skew     Electrical
 a25b    -28.8 (27)   -54.6 (69)   71.7/57.6     18 / 0
 a26b    -52.2 (33)   -37.1 (127)  79.1/66.4     34 / 0
 a26e1   +17.9 (0)    +16.2 (0)    52.7/43.4     0 / 0
+a26r    -44.2 (17)   +8.9 (0)     62.9/52.9     1 / 1
 ======  ===========  ===========  ============  ==========
 
-a26b is the routed base and a26e1 the first round after legalization;
-the first round's detailed routing was running when this record was
-written. The base reads 23 ps worse than a25's at SS; its slew repair
+a26b is the routed base, a26e1 the first round after legalization and
+a26r the same round routed; the slew repair that starts the second
+round takes it to -3.7 ps at SS on 3 endpoints. Routing the round cost
+62 ps of setup, as in a25 (+13.0 to -55.0 ps); the second round was
+running when this record was written. The base reads 23 ps worse than a25's at SS; its slew repair
 alone takes it to -30.7 ps (17 endpoints). The top's sign-off, scan
 shift, four-state check, flat timing, budget check and targets of
 ``make signoff`` follow the ECO rounds in the same run.

@@ -153,6 +153,7 @@ tb31   mdc_top     6233931   bench build      n/a         n/a       n/a     n/a 
 b30    mdc_top     6233931   bench            n/a         n/a       n/a     n/a         n/a       n/a          a25-slice-port-timing.rst
 a26b   mdc_top     3bf0278   routed base      -52.2       n/a       -37.1   0           0 (DRT)   n/a          a25-slice-port-timing.rst
 a26e1  mdc_top     3bf0278   ECO 1, legal.    +17.9       n/a       +16.2   n/a         n/a       n/a          a25-slice-port-timing.rst
+a26r   mdc_top     3bf0278   ECO 1, routed    -44.2       n/a       +8.9    n/a         n/a       n/a          a25-slice-port-timing.rst
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Trials a07 to a11 ran the top's ECO on copies of run a05's build (the
@@ -364,4 +365,4 @@ it. b29 and b30 are ``signoff run --only lock,design,bench`` of the top;
 b29's bench build did not end within sign-off's hour, tb31 is the split
 bench's build and runs with sign-off's commands. a26b and a26e1 are the
 ECO's own measure of a26's routed top base and of its first round after
-legalization.
+legalization, a26r that round routed.

@@ -139,7 +139,9 @@ release 1.1. Run names refer to `runs/index.rst`.
   it and is not written. Run a26's slice ends in SIGNOFF PASS. The
   top on it routes its base at -52.2 ps at SS and -37.1 ps of hold at FF
   by the ECO's measure (a25's on a25's slice: -28.8 and -54.6 ps), and
-  its first ECO round legalizes at +17.9 ps and +16.2 ps; the rest of
+  its first ECO round legalizes at +17.9 ps and +16.2 ps and routes at
+  -44.2 ps (17 endpoints) and +8.9 ps, so routing a round still costs
+  about 60 ps of setup at SS (a25: +13.0 to -55.0 ps); the rest of
   the rounds, the top's sign-off, flat timing, the budget check and the
   own checks on it had not ended when this was written.
 - The new credit tests run inside the bench runs `credits` and `config`,
