@@ -14,9 +14,14 @@ MDC_TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # A stage reruns when the content of an input changes, not its date. The
 # slice's views are inputs too: `make slice-final` writes them again on
 # every call, and the flow's synthesis would otherwise start the top anew
-# whenever `make signoff` goes on in a build (run a15).
+# whenever `make signoff` goes on in a build (run a15). The slice's files
+# that the top's stages read (the scan swap at the floorplan, the budgets
+# in the ECO) are listed too: left out, a fresh checkout gave them new
+# dates and a build that went on started again at the floorplan (run a26).
 MDC_TOP_INPUTS = $(wildcard $(MDC_ROOT)/rtl/*.sv $(MDC_ROOT)/flow/mdc_top/*.tcl \
                    $(MDC_ROOT)/flow/mdc_top/*.mk $(MDC_ROOT)/flow/mdc_top/constraints/*.sdc \
+                   $(MDC_ROOT)/flow/mdc_slice/scan_swap.tcl $(MDC_ROOT)/flow/mdc_slice/constraints/budgets.tcl \
+                   $(MDC_ROOT)/signoff/mdc_slice.budgets.toml \
                    $(MDC_ROOT)/flow/common/*.tcl $(MDC_ROOT)/flow/common/*.py $(MDC_ROOT)/views/*.lef $(MDC_ROOT)/views/*.lib \
                    $(MDC_ROOT)/build/mdc_slice/results/asap7/mdc_slice/base/mdc_slice*.lib \
                    $(MDC_ROOT)/build/mdc_slice/results/asap7/mdc_slice/base/mdc_slice.lef)
