@@ -62,9 +62,13 @@ $(MDC_TOP_ECO)/6_0_eco_routed.spef: $(MDC_TOP_BASE)/5_route.odb \
 # registers, trial a11's third on that database setup -4.2 ps, and trial
 # a12's fourth passed every figure that the ECO measures
 # (runs/t08-top-eco-parasitics.rst). A round whose routed database misses
-# nothing passes it on without repair or routing, so the fourth costs
-# nothing where the third has closed.
-MDC_TOP_ECO_ROUNDS ?= 4
+# nothing passes it on without repair or routing. Routing a round costs
+# setup at SS of its own (run a26: +17.9 to -44.2 ps in round 1, +19.1 to
+# -13.1 ps in round 2, +16.7 to -2.1 ps in round 3), so after three rounds
+# the last few ps go by threshold voltage on the routed database, which
+# moves no cell and no wire (eco_vt.tcl). Set MDC_TOP_ECO_ROUNDS to 4 for a
+# fourth routed round ahead of it.
+MDC_TOP_ECO_ROUNDS ?= 3
 MDC_TOP_ECO_TAGS    = $(wordlist 1,$(MDC_TOP_ECO_ROUNDS),eco eco2 eco3 eco4)
 MDC_TOP_ECO_LAST    = $(lastword $(MDC_TOP_ECO_TAGS))
 
@@ -125,11 +129,25 @@ $(eval $(call MDC_TOP_ECO_ROUND,eco2,$(MDC_TOP_ECO)/6_0_eco_filled.odb,$(MDC_TOP
 $(eval $(call MDC_TOP_ECO_ROUND,eco3,$(MDC_TOP_ECO)/6_0_eco2_filled.odb,$(MDC_TOP_ECO)/6_0_eco2_filled.spef))
 $(eval $(call MDC_TOP_ECO_ROUND,eco4,$(MDC_TOP_ECO)/6_0_eco3_filled.odb,$(MDC_TOP_ECO)/6_0_eco3_filled.spef))
 
+# ---------------------------------------------------------------- threshold voltage
+# The last round's setup misses at SS, by RVT to LVT swaps on their paths
+# (eco_vt.tcl); the list of swapped cells goes beside the database. The
+# extraction of the last round stays the database's own.
+MDC_TOP_ECO_VT_RUN = $(MDC_TOP_MAKE) FLOW_VARIANT=eco NUM_CORES=$(MDC_TOP_ECO_THREADS) \
+                     RUN_SCRIPT=$(MDC_ROOT)/flow/mdc_top/eco_vt.tcl CORNERS="slow fast"
+
+$(MDC_TOP_ECO)/6_0_vt.odb: $(MDC_TOP_ECO)/6_0_$(MDC_TOP_ECO_LAST)_filled.odb \
+                           $(MDC_TOP_ECO)/6_0_$(MDC_TOP_ECO_LAST)_filled.spef \
+                           $(MDC_ROOT)/flow/mdc_top/eco_vt.tcl $(MDC_TOP_ECO_INPUTS)
+	$(MDC_TOP_ECO_VT_RUN) MDC_TOP_ECO_TAG=$(MDC_TOP_ECO_LAST) MDC_TOP_ECO_DB=$< \
+	  MDC_TOP_ECO_SPEF=$(MDC_TOP_ECO)/6_0_$(MDC_TOP_ECO_LAST)_filled.spef \
+	  MDC_TOP_VT_DB=$@ MDC_TOP_VT_LIST=$(MDC_TOP_ECO)/6_0_vt.txt RUN_LOG_NAME_STEM=6_0_vt run
+
 # ---------------------------------------------------------------- measures
-# The last round's database on its own extraction, against the figures of
-# the routed base that the first round measured: setup at SS, hold at SS
-# and FF, slew and clock-pin misses, and port skew at SS, TT and FF.
-$(MDC_TOP_ECO)/6_1_fill.odb: $(MDC_TOP_ECO)/6_0_$(MDC_TOP_ECO_LAST)_filled.odb \
+# The last database on its own extraction, against the figures of the
+# routed base that the first round measured: setup at SS, hold at SS and
+# FF, slew and clock-pin misses, and port skew at SS, TT and FF.
+$(MDC_TOP_ECO)/6_1_fill.odb: $(MDC_TOP_ECO)/6_0_vt.odb \
                              $(MDC_TOP_ECO)/6_0_$(MDC_TOP_ECO_LAST)_filled.spef
 	$(MDC_TOP_ECO_RUN) MDC_TOP_ECO_TAG=$(MDC_TOP_ECO_LAST) MDC_TOP_ECO_STEP=measure MDC_TOP_ECO_DB=$< \
 	  MDC_TOP_ECO_SPEF=$(MDC_TOP_ECO)/6_0_$(MDC_TOP_ECO_LAST)_filled.spef \
