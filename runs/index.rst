@@ -154,6 +154,10 @@ b30    mdc_top     6233931   bench            n/a         n/a       n/a     n/a 
 a26b   mdc_top     3bf0278   routed base      -52.2       n/a       -37.1   0           0 (DRT)   n/a          a25-slice-port-timing.rst
 a26e1  mdc_top     3bf0278   ECO 1, legal.    +17.9       n/a       +16.2   n/a         n/a       n/a          a25-slice-port-timing.rst
 a26r   mdc_top     3bf0278   ECO 1, routed    -44.2       n/a       +8.9    n/a         n/a       n/a          a25-slice-port-timing.rst
+a26e2  mdc_top     3bf0278   ECO 2, routed    -13.1       n/a       +17.1   n/a         0 (DRT)   n/a          a26-top-closure.rst
+a26e3  mdc_top     3bf0278   ECO 3, routed    -2.1        n/a       +17.4   n/a         0 (DRT)   n/a          a26-top-closure.rst
+v01    mdc_top     b88a586+  Vt swap trial    +106.2 (!)  n/a       n/a     n/a         n/a       n/a          a26-top-closure.rst
+v02    mdc_top     b88a586+  Vt swap trial    +9.1        n/a       +17.4   n/a         n/a       n/a          a26-top-closure.rst
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Trials a07 to a11 ran the top's ECO on copies of run a05's build (the
@@ -365,4 +369,9 @@ it. b29 and b30 are ``signoff run --only lock,design,bench`` of the top;
 b29's bench build did not end within sign-off's hour, tb31 is the split
 bench's build and runs with sign-off's commands. a26b and a26e1 are the
 ECO's own measure of a26's routed top base and of its first round after
-legalization, a26r that round routed.
+legalization, a26r that round routed. a26e2 and a26e3 are the second and
+third rounds routed, as the next round read them, after the build went on
+in a fresh clone of de8f907 (runs/a26-top-closure.rst). v01 and v02 are
+trials of ``flow/mdc_top/eco_vt.tcl`` on a26e3's database, from a copy of
+the script before its commit (v01 judged swaps without reading the
+extraction again, and its +106.2 ps is that error, not a slack).
