@@ -201,6 +201,17 @@ run. Its changes, and why each was made, are these.
   bench takes minutes rather than most of an hour (runs b29 and b30). The
   reference model answers a write to ``ID``, ``STATUS`` or ``SENSOR``
   with status 1, as the Interface Specification does.
+* The top's ECO runs three routed rounds and then swaps the cells on the
+  paths that still miss setup at SS from RVT to LVT on the routed
+  database, which moves no cell and no wire (``flow/mdc_top/eco_vt.tcl``).
+  Routing a round cost 62, 32 and 19 ps of setup at SS in run a26's
+  rounds 1 to 3, more than the 2.1 ps that round 3 left; three swaps took
+  that endpoint to +9.1 ps with hold unchanged
+  (runs/a26-top-closure.rst).
+* The slice files that the top's stages read (the scan swap, the budget
+  set and its reader) are on the top's list of inputs whose dates follow
+  their content, so a build that goes on in a fresh checkout no longer
+  starts the top again at its floorplan.
 
 Neither level has been signed off on this line. The slice rebuilt
 against the set, with its hold repaired 25 ps past zero, signs off in
@@ -251,3 +262,15 @@ clock pin's slew at TT (76.9 ps), with setup +30.8 ps
 and hold +1.8 ps, and its top routes its base at -49.3 ps at SS and
 -49.9 ps of hold at FF by the ECO's measure. The top's ECO and sign-off
 had not ended when it was recorded.
+
+Run a26 is ``make signoff`` of 3bf0278 from a fresh clone, and lays out
+that RTL again with the slice fixes of 3bf0278
+(runs/a25-slice-port-timing.rst, runs/a26-top-closure.rst). Its slice
+ends in SIGNOFF PASS at ab7a66b (29 checks, the lock and the record
+compared; setup +19.3 ps at SS, hold +14.4 ps at FF). Its top, with
+three routed ECO rounds and the threshold-voltage stage of b88a586, ends
+in SIGNOFF PASS at b88a586 (31 checks, the lock and the record compared;
+setup +5.4 ps at SS, hold +17.4 ps at FF, 242.1 mW). The run went on in
+its build after a stop, and its later steps ran from a script that
+repeats ``make signoff``'s; a fresh-clone ``make signoff`` of b88a586,
+the hand-off and the release runs have not run, so 1.1 is not released.

@@ -90,3 +90,31 @@ the stage did the same (475 s on twelve threads), and the ECO's measure of
 its database against the routed base passed: setup +9.1 ps at SS with no
 failing endpoint, hold +43.2 ps at SS and +17.4 ps at FF, no slew or
 capacitance miss, port skew 47.0 ps at SS and 41.5 ps at FF.
+
+The picture ``runs/a26-top-final.png`` is the top's final database: the
+four slices and the macros in lavender, flops orange, logic green, clock
+cells blue, taps and fill grey, and in red, drawn 1 um larger, the three
+swapped cells near the east edge of the spine.
+
+4. Sign-off and own checks
+==========================
+
+The top's layout (``make mdc_top-eco``: the threshold-voltage stage, the
+ECO's measure, final report and GDS) took 1,226 s. The steps of
+``make signoff`` after the slice's sign-off then ran in a26's build at
+b88a586, from a script that repeats them (``tests/signoff.sh`` would have
+laid out and signed off the slice again). Excerpt
+``runs/excerpts/a26_signoff_top.txt``.
+
+* ``signoff run signoff/mdc_top.toml -j 8``: SIGNOFF PASS, 31 checks
+  passed (frozen, antenna and faults not applicable), the lock compared
+  (2 of 2) and the record compared (21 of 21 within 2% of a15's top
+  figures), 4,588 s. Setup +5.4 ps at SS (input ``east_rdata_data[117]``
+  to ``u_east_in.g_beat[3].data[117]``; the ECO read +9.1 ps on its own
+  worst endpoint), +149.4 ps at TT, +219.6 ps at FF; hold +43.2, +28.6
+  and +17.4 ps at SS, TT and FF, func and shift alike; port skew 43.1 ps;
+  clock slew 58.5 ps at TT; IR drop 1.76%; 242.1 mW at TT; 46,238
+  synthesized and 69,990 placed cells, 11,785.9 um2 of cells; DRC 0 on
+  212 windows. The levels check read a26's slice sign-off (PASS, at
+  ab7a66b, whose slice flow and RTL b88a586 keeps).
+* ``make four-state``: pass (142 s).

@@ -158,6 +158,8 @@ a26e2  mdc_top     3bf0278   ECO 2, routed    -13.1       n/a       +17.1   n/a 
 a26e3  mdc_top     3bf0278   ECO 3, routed    -2.1        n/a       +17.4   n/a         0 (DRT)   n/a          a26-top-closure.rst
 v01    mdc_top     b88a586+  Vt swap trial    +106.2 (!)  n/a       n/a     n/a         n/a       n/a          a26-top-closure.rst
 v02    mdc_top     b88a586+  Vt swap trial    +9.1        n/a       +17.4   n/a         n/a       n/a          a26-top-closure.rst
+a26v   mdc_top     b88a586   Vt stage         +9.1        n/a       +17.4   n/a         0 (DRT)   n/a          a26-top-closure.rst
+a26    mdc_top     b88a586   sign-off PASS    +5.4        0         +17.4   0           0         11,785.9     a26-top-closure.rst
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Trials a07 to a11 ran the top's ECO on copies of run a05's build (the
@@ -374,4 +376,7 @@ third rounds routed, as the next round read them, after the build went on
 in a fresh clone of de8f907 (runs/a26-top-closure.rst). v01 and v02 are
 trials of ``flow/mdc_top/eco_vt.tcl`` on a26e3's database, from a copy of
 the script before its commit (v01 judged swaps without reading the
-extraction again, and its +106.2 ps is that error, not a slack).
+extraction again, and its +106.2 ps is that error, not a slack). a26v is
+the ECO's measure of a26's top after the threshold-voltage stage in
+``make mdc_top-eco`` at b88a586, and the a26 top row that top's sign-off
+(SIGNOFF PASS, 31 checks, lock and record compared).

@@ -36,7 +36,8 @@ release is named by its commit): on copies of a15's build `signoff run
 the top (run a15t, 31 checks), each release fault of the own checks
 caught, and `make handoff` wrote 95 views (run h02).
 
-The main line after 13b9d61 is not signed off. It re-budgets the slice
+The main line after 13b9d61 is not released; its run a26 (below) signs
+both levels off, with its own checks not all run. It re-budgets the slice
 ports per group and reworks the top's flow toward release 1.1
 (Delphinus-MDC Release Notes, section 5). Run a23, `make signoff` from a
 fresh clone of 2f790a4 beside the locked limits with an empty `build/`
@@ -63,27 +64,33 @@ of 3bf0278 (its checkout moved to 6233931 and ab7a66b before its sign-off
 steps, which change only the bench and the record), lays out the slice,
 and its sign-off at ab7a66b ends in SIGNOFF PASS (29 checks, the lock and the record compared;
 setup +19.3 ps at SS, hold +14.4 ps at FF, 3,320.9 um2 of cells,
-49.42 mW). The top's layout, sign-off, flat timing, budget check and own
-checks on it are the items under What is open; the figures of the table
-below are those of the runs they name, on earlier RTL.
+49.42 mW). The top on that slice, laid out with three routed ECO rounds
+and a threshold-voltage stage on the routed database (b88a586), ends in
+SIGNOFF PASS at b88a586 (31 checks, the lock and the record against
+a15's top figures compared; setup +5.4 ps at SS, hold +17.4 ps at FF,
+242.1 mW; runs/a26-top-closure.rst), and its four-state run passes. Flat
+timing, the budget check, the layout targets, their fault cases and the
+top's scan shift had not all ended when this was written (What is
+open). The figures of the table below are
+those of the runs they name; the a15 rows are of earlier RTL.
 
 Every figure in the table is a15's, the figures of release 1.0, unless
 the row names another run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slice, all corners and modes | WNS >= 0 | +48.2 ps at SS (36 of 36 slack items pass) | a15, 0cca701 (s07 the same) |
-| Hold, slice | WNS >= 0 | +8.8 ps at FF | a15, 0cca701 |
+| Setup, slice, all corners and modes | WNS >= 0 | +19.3 ps at SS (a15: +48.2 ps) | a26, ab7a66b |
+| Hold, slice | WNS >= 0 | +14.4 ps at FF (a15: +8.8 ps) | a26, ab7a66b |
 | Slew and capacitance, slice | 320 ps, Liberty's | pass | a15, 0cca701 |
 | Clock slew, slice | 60 ps at TT | 40.8 ps, 0 of 3,223 clock pins over | a15, 0cca701 |
 | Port skew, slice | 55.6 ps from the mean | 26.3 ps at SS, 28.7 ps at TT, 30.4 ps at FF | a15, 0cca701 |
-| Setup, top | WNS >= 0 | +0.9 ps at SS (`u_east_in.header_index[3]` to `u_response.e2_payload[11]`, the table read into E2), +151.5 ps at TT, +232.9 ps at FF | a15, 0cca701 |
-| Hold, top | WNS >= 0 | +45.9 ps at SS, +28.6 ps at TT, +18.2 ps at FF, func and shift | a15, 0cca701 |
+| Setup, top | WNS >= 0 | +5.4 ps at SS (input `east_rdata_data[117]` to `u_east_in.g_beat[3].data[117]`), +149.4 ps at TT, +219.6 ps at FF (release 1.0, a15: +0.9 ps at SS) | a26, b88a586 |
+| Hold, top | WNS >= 0 | +43.2 ps at SS, +28.6 ps at TT, +17.4 ps at FF, func and shift (a15: +18.2 ps at FF) | a26, b88a586 |
 | Slew, top | 320 ps | pass at SS, TT and FF (worst 266.3 ps at SS) | a15, 0cca701 |
-| Clock slew, top | 60 ps at TT | 51.6 ps, 0 of 14,851 clock pins over | a15, 0cca701 |
-| Port skew, top | 55.6 ps from the mean | 45.3 ps at SS, 50.6 ps at TT, 54.8 ps at FF (`u_west_in.wdq_data[158]`, clocked late), 0 of 5,570 port registers over | a15, 0cca701 |
+| Clock slew, top | 60 ps at TT | 58.5 ps (a15: 51.6 ps) | a26, b88a586 |
+| Port skew, top | 55.6 ps from the mean | 43.1 ps, worst corner (a15: 54.8 ps at FF) | a26, b88a586 |
 | Levels, top | the slice in place signed off | pass: the slice's sign-off of the same run says PASS | a15, 0cca701 |
-| Static IR drop, top | 2% | VDD 1.77% (12.4 mV at u_slice1), VSS 1.58%; power 245.5 mW at TT | a15, 0cca701 |
+| Static IR drop, top | 2% | 1.76% (12.3 mV); power 242.1 mW at TT (a15: VDD 1.77%, VSS 1.58%, 245.5 mW) | a26, b88a586 |
 | Sensor supply drop | 1% | VDD 0.147%, VSS 0.186% (own check) | a15, 0cca701 |
 | Static IR drop, slice | 1% | VDD 0.76%, VSS 0.81% | a15, 0cca701 |
 | Routing, LVS, equivalence | no marker, LVS clean, netlist equals RTL | slice pass, top pass | a15, 0cca701 |
@@ -122,11 +129,14 @@ record is `runs/r01-rtl-freeze.rst`.
 
 ## What is open
 
-The main line is not signed off, and these items stand between it and
-release 1.1. Run names refer to `runs/index.rst`.
+These items stand between the main line and release 1.1. Run names refer to `runs/index.rst`.
 
-- The layout of 07f8b77's RTL has not been signed off at both levels.
-  Run a24's slice missed two slew limits and run a25's, after their
+- The RTL of the credit, region and writeback mends (07f8b77) is signed off at both levels in run a26:
+  the slice at ab7a66b and the top at b88a586, each SIGNOFF PASS, both
+  from one build whose flow and RTL are those of 3bf0278 plus the top's
+  threshold-voltage stage. The own checks that follow the top's sign-off
+  in `make signoff` are listed in runs/a26-top-closure.rst, section 4,
+  with the ones that had not ended. Run a24's slice missed two slew limits and run a25's, after their
   fixes, setup by 2.6 ps on four fill inputs and the port skew limit on
   one register (68.8 ps against 55.6 ps). Both a25 misses are fixed at
   cause in 3bf0278 (runs/a25-slice-port-timing.rst): wide clock trunks
@@ -136,14 +146,19 @@ release 1.1. Run names refer to `runs/index.rst`.
   from the mean on a25's routed slice. The 20 ps is a margin taken from
   two runs (9.6 and 19.4 ps), not a measure: a slice ECO on the routed
   database, with the reference chosen on the routed slice, would measure
-  it and is not written. Run a26's slice ends in SIGNOFF PASS. The
-  top on it routes its base at -52.2 ps at SS and -37.1 ps of hold at FF
-  by the ECO's measure (a25's on a25's slice: -28.8 and -54.6 ps), and
-  its first ECO round legalizes at +17.9 ps and +16.2 ps and routes at
-  -44.2 ps (17 endpoints) and +8.9 ps, so routing a round still costs
-  about 60 ps of setup at SS (a25: +13.0 to -55.0 ps); the rest of
-  the rounds, the top's sign-off, flat timing, the budget check and the
-  own checks on it had not ended when this was written.
+  it and is not written. Run a26's slice ends in SIGNOFF PASS.
+- Routing an ECO round of the top costs setup at SS: 62.1, 32.2 and
+  18.8 ps in run a26's rounds 1 to 3 (legalized +17.9, +19.1 and
+  +16.7 ps; routed -44.2, -13.1 and -2.1 ps by the ECO's measure), since
+  the router takes every signal net again from its guide. The last 2.1 ps
+  went by three RVT to LVT swaps on the routed database (b88a586, trial
+  v02 and a26's own stage: +9.1 ps by the ECO's measure, sign-off +5.4 ps).
+  The stage can only mend misses of a few ps on paths that hold RVT cells;
+  a larger miss after round 3 needs `MDC_TOP_ECO_ROUNDS=4` or more, and a
+  cheaper routing of a round (incremental, which stopped on DRT-1231 on
+  this top) is not written. A fresh clone of b88a586 has not run
+  `make signoff`, so the three-round flow has run only as a26's build
+  going on from its earlier rounds (runs/a26-top-closure.rst, section 1).
 - The new credit tests run inside the bench runs `credits` and `config`,
   since sign-off allows 12 runs, so a failure early in either run hides
   the tests after it. The credit audit (6b66855) checks at idle, after
