@@ -118,3 +118,21 @@ laid out and signed off the slice again). Excerpt
   212 windows. The levels check read a26's slice sign-off (PASS, at
   ab7a66b, whose slice flow and RTL b88a586 keeps).
 * ``make four-state``: pass (142 s).
+* ``make scan-shift``: pass (5,009 s with its fault cases, on a loaded
+  machine): the top's 21 chains, 27,777 flip-flops in 7,468 shift cycles,
+  and the slice's 4 chains, 3,223 flip-flops in 1,652 cycles, with no
+  wrong or unknown bit; each broken-chain fault case gives its miss.
+* ``make -k flat-timing`` (both netlists with sign-off's extraction of
+  each level, excerpt ``runs/excerpts/a26_flat_timing.txt``): SS func
+  pass, setup +14.8 ps (top; +37.7 ps inside the slices), hold +39.7 ps;
+  SS shift pass, hold +39.7 ps; FF func pass, setup +228.1 ps, hold
+  +12.6 ps at the top and +14.6 ps inside the slices. FF shift had not
+  ended when this was written.
+
+Not run on a26's top when this was written: flat timing's FF shift
+session, ``make budget-check`` and its fault case, ``make
+flat-timing-fault``, ``make targets`` and ``make targets-faults``; the
+session's end stops them. Not run at all: a fresh-clone ``make signoff``
+of b88a586, ``make record`` for the top (the record compared within 2%,
+so the file still holds a15's top figures), ``make handoff`` and
+``signoff run --release`` at either level.

@@ -160,6 +160,7 @@ v01    mdc_top     b88a586+  Vt swap trial    +106.2 (!)  n/a       n/a     n/a 
 v02    mdc_top     b88a586+  Vt swap trial    +9.1        n/a       +17.4   n/a         n/a       n/a          a26-top-closure.rst
 a26v   mdc_top     b88a586   Vt stage         +9.1        n/a       +17.4   n/a         0 (DRT)   n/a          a26-top-closure.rst
 a26    mdc_top     b88a586   sign-off PASS    +5.4        0         +17.4   0           0         11,785.9     a26-top-closure.rst
+a26f   both        b88a586   flat timing      +14.8       0         +12.6   n/a         n/a       n/a          a26-top-closure.rst
 =====  ==========  ========  ===============  ==========  ========  ======  ==========  ========  ===========  =====================================
 
 Trials a07 to a11 ran the top's ECO on copies of run a05's build (the
@@ -379,4 +380,6 @@ the script before its commit (v01 judged swaps without reading the
 extraction again, and its +106.2 ps is that error, not a slack). a26v is
 the ECO's measure of a26's top after the threshold-voltage stage in
 ``make mdc_top-eco`` at b88a586, and the a26 top row that top's sign-off
-(SIGNOFF PASS, 31 checks, lock and record compared).
+(SIGNOFF PASS, 31 checks, lock and record compared). a26f is flat timing
+of both levels on a26 (SS func, SS shift and FF func; its FF shift
+session had not ended when it was recorded).

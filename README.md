@@ -68,10 +68,11 @@ setup +19.3 ps at SS, hold +14.4 ps at FF, 3,320.9 um2 of cells,
 and a threshold-voltage stage on the routed database (b88a586), ends in
 SIGNOFF PASS at b88a586 (31 checks, the lock and the record against
 a15's top figures compared; setup +5.4 ps at SS, hold +17.4 ps at FF,
-242.1 mW; runs/a26-top-closure.rst), and its four-state run passes. Flat
-timing, the budget check, the layout targets, their fault cases and the
-top's scan shift had not all ended when this was written (What is
-open). The figures of the table below are
+242.1 mW; runs/a26-top-closure.rst). Its four-state run and scan shift
+pass, and flat timing passes at SS (func and shift; setup +14.8 ps, hold
++39.7 ps) and FF func (hold +12.6 ps at the top, +14.6 ps inside the
+slices); flat timing's FF shift session, the budget check, the layout
+targets and their fault cases had not ended when this was written. The figures of the table below are
 those of the runs they name; the a15 rows are of earlier RTL.
 
 Every figure in the table is a15's, the figures of release 1.0, unless
@@ -106,8 +107,8 @@ the row names another run.
 | Response latency east to west | at most 5 cycles | 5 | a15, 0cca701 |
 | Coverage | 90% lines and branches | slice 100% and 99.1%, top 99.9% and 98.8% | a15, 0cca701 (top: m22 the same) |
 | Mutants | 26 of 30, 14 of 20 control | slice 30 and 20 (a15, 0cca701), top 30 and 20 (m21, ebc5a4a; a15 28 and 20) | a15, m21 |
-| Flat timing, both levels | WNS >= 0 | SS func setup +0.9 ps, hold +31.9 ps; FF func setup +238.7 ps, hold +9.8 ps inside the slices and +12.9 ps at the top; FF shift hold +9.8 ps; pass | a15, 0cca701 |
-| Scan shift, every chain | no miss | top 21 chains and 27,743 flip-flops in 7,442 shift cycles, slice 4 chains and 3,223, pass | a15, 0cca701 |
+| Flat timing, both levels | WNS >= 0 | SS func setup +14.8 ps, hold +39.7 ps; SS shift hold +39.7 ps; FF func setup +228.1 ps, hold +12.6 ps at the top and +14.6 ps inside the slices; FF shift not ended (a15: all four pass) | a26, b88a586 |
+| Scan shift, every chain | no miss | top 21 chains and 27,777 flip-flops in 7,468 shift cycles, slice 4 chains and 3,223 in 1,652, pass | a26, b88a586 |
 | Slice port budgets | one set that holds in all four placements, 10 ps on each side at SS (maximum) and at SS and FF (minimum), func and shift | release 1.0: 667 ps each way, four groups taken past it on the routed top (up to 792.2 ps; a15, b01). Main line: a set per group (`signoff/mdc_slice.budgets.toml`); a18's slice keeps 11.9 ps or more on every row but the fill minimum (8.5 ps at FF); a15's top keeps 12.2 ps or more on every maximum row (b02); t16's top before its ECO misses the output hold rows: not met | a15, b01, b02, a18, t16 |
 
 The clock-slew rows are sign-off's clock-pin slew at TT. No SDC of the
